@@ -1,0 +1,494 @@
+Cepheus-CMAC interface
+======================
+
+``secoc_cmac`` authenticates SecOC PDUs of a zonal gateway. It takes authentic PDUs
+from the routing engine on a 64-bit AXI4-Stream, generates or verifies their AES-128
+CMAC, and hands secured or verified PDUs back on a second 64-bit AXI4-Stream, in the
+order in which they arrived. Software configures contexts, freshness counters and
+keys over AXI4-Lite. A 272-bit bus of the switch core crosses the block through two
+register stages and is otherwise unrelated to it.
+
+This document gives everything that is seen at the ports and registers, fully enough
+to verify the block from it. The floorplan, clocking and derived budgets are in the
+specification.
+
+Ports
+-----
+
+All inputs and outputs are active high unless the name ends in ``_n`` or is
+``aresetn``. Every stream and pass-through port is registered inside the block, next
+to its pin, except ``m_axis_tready``, which enables the egress output register in the
+same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 125 MHz
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - Control clock, 62.5 MHz, from the same source as ``clk``; each rising edge
+       of ``aclk`` coincides with every other rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - (clk)
+     - Core reset, active low
+   * - ``aresetn``
+     - in
+     - 1
+     - (aclk)
+     - Control reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - clk
+     - Ingress data
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - clk
+     - Ingress byte enables, read on the last beat only
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - Last beat of a PDU
+   * - ``s_axis_tuser``
+     - in
+     - 26
+     - clk
+     - {direction, context index, data ID}, read on the first beat
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - Ingress beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - Ingress ready, driven by a register
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk
+     - Egress data
+   * - ``m_axis_tkeep``
+     - out
+     - 8
+     - clk
+     - Egress byte enables
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - Last beat of a PDU
+   * - ``m_axis_tuser``
+     - out
+     - 28
+     - clk
+     - {error, verify pass, direction, context index, data ID}
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - Egress beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - Egress ready
+   * - ``pt_in_data``, ``pt_in_side``
+     - in
+     - 256, 16
+     - clk
+     - Pass-through bus of the switch core, in
+   * - ``pt_out_data``, ``pt_out_side``
+     - out
+     - 256, 16
+     - clk
+     - Pass-through bus, out: the input delayed by exactly two ``clk`` cycles
+   * - ``s_axil_*``
+     - both
+     - 106 pins
+     - aclk
+     - AXI4-Lite slave: ``awaddr``/``araddr`` 12 bits, ``wdata``/``rdata`` 32
+       bits, ``wstrb`` 4, ``bresp``/``rresp`` 2, and the valid and ready of each
+       channel; no ``awprot``/``arprot``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode: the reset pins act directly; 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - Scan chains 0 to 7 (chain 7 on ``aclk``)
+
+PDU streams
+-----------
+
+Both streams follow AXI4-Stream. A beat transfers when TVALID and TREADY are both
+high at a rising edge of ``clk``. Byte *k* of a beat is ``tdata[8k+7:8k]`` and byte 0
+comes first in the PDU. Every beat of a PDU except the last is full, and its TKEEP is
+not read. The last beat (TLAST = 1) holds *n* bytes, where *n* is the index of the
+highest set TKEEP bit plus one, or 0 when TKEEP is 0. TKEEP on the last beat must be
+contiguous from bit 0. A PDU therefore has 8 x (beats - 1) + *n* bytes.
+
+TUSER is read on the first beat of each ingress PDU and ignored on the others. On
+egress, TUSER is the same on every beat of a PDU.
+
+.. list-table:: Ingress TUSER
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 25
+     - direction: 0 generate, 1 verify
+   * - 24:16
+     - context index, 0 to 511
+   * - 15:0
+     - data ID
+
+.. list-table:: Egress TUSER
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27
+     - error: the PDU was refused (see Errors)
+   * - 26
+     - verify pass; 1 on every generated PDU, 0 on every errored PDU
+   * - 25
+     - direction, as received
+   * - 24:16
+     - context index, as received
+   * - 15:0
+     - data ID, as received
+
+Egress PDUs leave in ingress order, whatever their direction, length or context.
+TVALID, TDATA, TKEEP, TLAST and TUSER hold while TVALID is high and TREADY is low.
+Bytes beyond *n* in the last egress beat are 0.
+
+Contexts
+--------
+
+Each of the 512 contexts has a 32-bit context word and a 64-bit freshness counter.
+
+.. list-table:: Context word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 5:0
+     - key slot
+     - 0 to 63
+   * - 9:6
+     - truncated freshness length FV, in bytes
+     - 0 to 8; 9 to 15 are invalid
+   * - 14:10
+     - truncated MAC length ML, in bytes
+     - 1 to 16; 0 and 17 to 31 are invalid
+   * - 15
+     - valid
+     - 0: the context is not configured
+   * - 31:16
+     - reserved
+     - stored and read back as written; no effect
+
+The counter C holds the last freshness value that was used by a generated PDU or
+accepted by a verified one.
+
+The 64 key slots each hold an AES-128 key, the CMAC subkey K1 derived from it, and an
+installed flag. K2 is derived from K1 for each PDU. Keys cannot be read back.
+
+Authentication
+--------------
+
+The MAC of a PDU is the AES-CMAC, as the CMAC standard defines it (NIST SP 800-38B),
+under the key of the context's slot, over the message
+
+   M = data ID (2 bytes, bits 15:8 first) || payload (L bytes) || F (8 bytes, most
+   significant byte first)
+
+where F is the PDU's full freshness value. The MAC is 16 bytes; its first ML bytes
+form the truncated MAC TM. TF is the FV least significant bytes of F, most
+significant of those first.
+
+**Generate** (direction 0). The ingress PDU is the payload, 0 to 2,048 bytes.
+F = C + 1. The egress PDU is payload || TF || TM, with error 0 and pass 1, and C
+becomes F.
+
+**Verify** (direction 1). The ingress PDU is payload || TF || TM as sent, so
+L = N - FV - ML. The received TF is the value R. F is rebuilt from C and R:
+
+* FV = 0: F = C + 1.
+* FV = 8: F = R.
+* otherwise, with w = 8 x FV, low = C mod 2\ :sup:`w` and upper = C >> w:
+  F = upper x 2\ :sup:`w` + R when R > low, else (upper + 1) x 2\ :sup:`w` + R.
+
+F is formed in 65 bits. The PDU passes when the received TM equals the first ML
+bytes of the MAC computed with this F, and C < F < 2\ :sup:`64`. The egress PDU is
+the payload alone (TF and TM removed), with error 0 and pass set as found, so a
+failed PDU is delivered too, flagged. C becomes F only when the PDU passes.
+
+A verified PDU with L = 0 leaves as one beat with TKEEP = 0 and TLAST = 1.
+
+Errors
+------
+
+A PDU is refused, and no MAC is computed for it, when any of these holds:
+
+* its context word has valid = 0, FV above 8, or ML of 0 or above 16;
+* its key slot is not installed;
+* it is longer than 2,048 bytes;
+* it is a verify PDU shorter than FV + ML bytes;
+* it is a generate PDU and C = 2\ :sup:`64` - 1.
+
+A refused PDU leaves, in its place in the order, as one beat: TDATA = 0, TKEEP = 0,
+TLAST = 1, error = 1, pass = 0, and direction, context index and data ID as received.
+Its counter is not written. Every beat of a refused PDU is still taken from the
+ingress stream.
+
+Ordering and shared resources
+-----------------------------
+
+A PDU reads its context's counter only after the previous PDU of the same context
+has left the counter as it will stay (written, or retired without a write). Every
+PDU therefore sees its predecessor's counter, and PDUs of one context are
+authenticated strictly one after the other. PDUs of different contexts overlap.
+
+The table below gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Two PDUs of one context
+     - The second waits until the first retires, then sees the counter that the
+       first left.
+   * - Counter write (FRESH_HI) and PDUs of its context
+     - PDUs that reached context lookup before the write was taken by the core
+       finish first, with the old counter; the write then lands; later PDUs see
+       the written value. When a PDU reaches lookup in the same cycle in which the
+       write is taken, the order is free.
+   * - Counter read (FRESH_LO) and PDUs of its context
+     - The read waits until the PDUs already in flight on that context retire and
+       returns a complete 64-bit value, never a mix of two writes. When a PDU
+       reaches lookup in the same cycle in which the read is taken, the order is
+       free.
+   * - Context word write (CTX_WORD) and PDUs of that context
+     - A PDU uses the word that it read at lookup. A write and a lookup of the
+       same context in one cycle: the order is free; the PDU sees either the old
+       or the new word, never a mix.
+   * - Key install and PDUs of its slot
+     - PDUs that already read the slot's key finish with the old key and K1; the
+       install waits for them. PDUs of the slot that reach the key read during
+       the install wait for it and then use the new key and its K1. A key and a K1
+       of different installs are never used together. Where a PDU and an install
+       meet in one cycle, the order is free.
+   * - Two key installs
+     - They are taken one after the other in the order of their AXI4-Lite writes.
+   * - Statistics read and a PDU retiring
+     - The read returns the count before or after that PDU; the order is free.
+   * - Staging memory
+     - Internal. Ingress stalls (TREADY low) while it is full; software has no
+       access.
+
+Control registers
+-----------------
+
+The AXI4-Lite slave decodes ``awaddr``/``araddr`` bits 11:2; bits 1:0 are ignored.
+Reads and writes are independent channels and may be outstanding together; each
+returns one response. A write is taken when AW and W have both been received. Only
+full-word writes are accepted: a write with WSTRB other than 1111 completes with
+SLVERR and changes nothing. A read of an unmapped or write-only address returns 0
+with OKAY for write-only registers and SLVERR for unmapped ones; a write to a
+read-only or unmapped address completes with SLVERR and changes nothing.
+
+Registers marked *core* need the core: the access is carried out in the ``clk``
+domain, and its response is given only when the core has finished it. While
+``rst_n`` is asserted such an access completes with SLVERR; while the core clears
+its context table after reset, the access waits (see Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 8 60
+
+   * - Offset
+     - Name
+     - Access
+     - Core
+     - Function
+   * - 0x000
+     - ID
+     - RO
+     -
+     - 0x5343_0100: block code and version 1.0
+   * - 0x004
+     - STATUS
+     - RO
+     -
+     - bit 0 core ready: out of reset and context table cleared; bit 1 a command
+       is pending in the core; other bits 0
+   * - 0x008
+     - CTX_INDEX
+     - RW
+     -
+     - bits 8:0, the context used by CTX_WORD, FRESH_LO and FRESH_HI; reset 0
+   * - 0x00C
+     - CTX_WORD
+     - RW
+     - yes
+     - the context word of CTX_INDEX
+   * - 0x010
+     - FRESH_LO
+     - RW
+     - yes (read)
+     - write: stages counter bits 31:0 in the register, without touching the
+       core. Read: returns bits 31:0 of the counter of CTX_INDEX, and captures
+       bits 63:32 of the same value for FRESH_HI
+   * - 0x014
+     - FRESH_HI
+     - RW
+     - yes (write)
+     - write: writes {written value, staged bits 31:0} as the counter of
+       CTX_INDEX. Read: returns the high word captured by the last FRESH_LO read,
+       without touching the core
+   * - 0x018
+     - KEY_SLOT
+     - RW
+     -
+     - bits 5:0, the slot used by KEY_CMD and KEY_W0 to KEY_W3; reset 0
+   * - 0x01C
+     - KEY_CMD
+     - WO
+     - yes
+     - writing 1 to bit 0 installs the key staged in KEY_W0 to KEY_W3 into
+       KEY_SLOT; the response is given once K1 is written. Writing 0 does nothing
+   * - 0x020 to 0x02C
+     - KEY_W0 to KEY_W3
+     - WO
+     -
+     - staged key: KEY_W0 holds key bytes 0 to 3 with byte 0 in bits 31:24, and so
+       on to KEY_W3 with bytes 12 to 15
+   * - 0x030
+     - SLOT_LO
+     - RO
+     - yes
+     - installed flags of slots 31 to 0 (bit *i* is slot *i*)
+   * - 0x034
+     - SLOT_HI
+     - RO
+     - yes
+     - installed flags of slots 63 to 32
+   * - 0x040
+     - CNT_GENERATED
+     - RO
+     - yes
+     - generate PDUs sent without error
+   * - 0x044
+     - CNT_PASSED
+     - RO
+     - yes
+     - verify PDUs that passed
+   * - 0x048
+     - CNT_FAILED
+     - RO
+     - yes
+     - verify PDUs that failed (error 0, pass 0)
+   * - 0x04C
+     - CNT_ERRORS
+     - RO
+     - yes
+     - PDUs refused with error 1
+
+The four statistics counters count PDUs as they leave the tag unit, stop at
+2\ :sup:`32` - 1 and are cleared by the core reset. Staged and captured values
+(CTX_INDEX, KEY_SLOT, KEY_W0 to KEY_W3, the staged low word and the captured high
+word) are cleared by the control reset.
+
+A 64-bit counter is written with FRESH_LO then FRESH_HI, and read with FRESH_LO then
+FRESH_HI; the core sees each as one access.
+
+Resets
+------
+
+Both resets are active low and may be asserted and released at any time. Each is
+sampled by two registers on its own clock, so it acts on the logic behind it at a
+clock edge, in assertion and in release. With ``test_mode`` high the pins act
+directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears the core: every PDU in flight is lost, ``s_axis_tready`` and
+       ``m_axis_tvalid`` fall within 3 ``clk`` cycles of the assertion, the
+       statistics counters and every slot's installed flag are cleared. After the
+       release the core writes 0 to all 512 context words, one a cycle;
+       ``s_axis_tready`` stays low and STATUS.core ready stays 0 until this ends,
+       at most 530 ``clk`` cycles after the release. The counters and the key memories keep their contents. A
+       counter or key write that is being clocked into memory when the reset
+       acts either completes or does not happen; no other address is written.
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - Clears the AXI4-Lite slave and its staged values. ``awready``, ``wready``
+       and ``arready`` are low, and ``bvalid`` and ``rvalid`` fall, within 3
+       ``aclk`` cycles of the assertion and until 3 ``aclk`` cycles after the
+       release. A command that the core has already taken is completed by the
+       core, without a response; one it has not taken is dropped. The core and
+       its traffic are not affected.
+   * - both
+     - the longer of the two
+     - Each acts as above; the order of release is free.
+
+The pass-through registers have no reset and keep moving data in every reset.
+
+After a core reset the ingress takes the next beat it accepts as the first beat of a
+new PDU, and an egress PDU that was leaving is cut short without TLAST. The routing
+engine and the switch core are expected to be reset with the block, so this does not
+arise in normal use.
+
+Pass-through
+------------
+
+``pt_out_data`` and ``pt_out_side`` equal ``pt_in_data`` and ``pt_in_side`` of two
+``clk`` cycles earlier. The bus is not read or changed by the block.
+
+Performance
+-----------
+
+With two engines the block computes one AES block every 5 cycles (3.2 Gb/s of MAC
+input), so one-block PDUs (L of 6 bytes or less) on different contexts are taken
+every 5 cycles. PDUs of up to 768 bytes keep that rate; longer ones get less, because
+only four PDUs fit in staging at once. A one-block PDU into an idle block leaves its
+last egress beat at most 30 cycles after its last ingress beat is taken, with
+``m_axis_tready`` held high.
