@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan added the cases S1 to S5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Where a run is marked *first full pass*, it has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-block PDU's latency was counted to the first egress beat; the 30-byte secured PDU's last beat left in cycle 31.
+     - serious
+     - K1/K2 fold and first AddRoundKey in stage 1 of round 1; the truncated MAC goes straight into the egress register; beats without MAC bytes leave early. The budget now ends in cycle 28.
+     - bench run test=workload (latency_cycles includes the 30-byte case)
+   * - R2
+     - A verify PDU was authenticated before its freshness was rebuilt: a lost PDU across the truncation boundary failed, and a replay with 8-byte freshness below the counter passed.
+     - serious
+     - F is formed at lookup in 65 bits, before assembly; a PDU passes only if C < F < 2^64 as well as on its MAC.
+     - bench run test=verify_failures; reference model tests
+   * - R3
+     - A failed verify PDU never released its context, so the next PDU of that context, and with in-order egress every later PDU, waited for ever.
+     - serious
+     - The tag unit retires every PDU in the scoreboard, with or without a counter write.
+     - bench run test=verify_failures; pipeline model
+   * - R4
+     - A control counter write raced a PDU in flight and was overwritten by its write-back; a 64-bit counter could be read torn.
+     - serious
+     - Control counter accesses join the scoreboard; 64-bit writes are staged and committed whole; reads capture the high word at the low read.
+     - bench run test=same_context; both models
+   * - R5
+     - A reset asserted during a write could write a wrong SRAM address.
+     - serious
+     - No reset on memory address, data and enable registers; enables cleared synchronously. See S3 for the remaining case.
+     - bench run test=resets
+   * - R6
+     - Ten identical rounds applied MixColumns ten times and never K10, and the next chained block had lost K0.
+     - serious
+     - Round 10 skips MixColumns and adds K10; each thread keeps K0 and reloads its round key from it.
+     - bench run test=multi_block (the CMAC standard's 40 and 64-byte examples); engine unit bench
+   * - R7
+     - A registered m_axis_tready halved the egress rate for multi-beat PDUs.
+     - serious
+     - m_axis_tready drives the egress output register's enables directly; 3.36 ns remain for it at the 4.4 ns budget.
+     - bench run test=workload; port timing at 4.4 ns
+   * - R8
+     - A two-port read leaves about 0.5 ns; a macro clocked 0.6 ns late against its capture register fails setup.
+     - serious
+     - Each macro's clock pin must arrive no later than its capture registers; the clock script checks every pair.
+     - post-tree timing of every SRAM read path (first full pass)
+   * - R9
+     - Skew measured over clock-gate pins fails by construction, since a gate leads its registers.
+     - serious
+     - Skew and insertion delay are measured at register and SRAM clock pins only.
+     - the project's clock script (first full pass)
+   * - R10
+     - With 2.7 ns of insertion delay counted from the clock pin, the egress budget leaves 0.04 ns.
+     - rejected
+     - Port budgets count from the mean clock arrival at the registers; the top balances the block's insertion delay.
+     - port timing at 4.0 and 4.4 ns
+   * - R11
+     - Two unrelated-looking trees for clk and aclk leave short crossing paths up to 0.76 ns short of hold.
+     - minor
+     - The trees are balanced and hold buffers on the crossings are budgeted.
+     - hold at the fast corner after the tree
+   * - R12
+     - Back-to-back 2,048-byte PDUs run at half the block rate.
+     - minor
+     - The rate is stated for PDUs of up to 768 bytes; the long-PDU rate is reported.
+     - bench run test=backpressure (long_pdu_cycles_per_block)
+   * - R13
+     - A verify PDU shorter than its trailer had no defined outcome.
+     - minor
+     - It is refused with error = 1 and no counter write.
+     - bench run test=errors
+   * - R14
+     - Scan shift drives memory enables and addresses and writes the arrays.
+     - minor
+     - The wrappers force the memory enables off while scan_en is 1.
+     - scan shift simulation (first full pass)
+   * - R15
+     - A long PDU read K1 after a new install of its slot and mixed a key with the wrong K1.
+     - minor
+     - An install waits until the slot drains; the slot's lookups wait until K1 is written.
+     - bench run test=errors (install during traffic)
+   * - R16
+     - The core's reset state was sampled asynchronously in aclk logic.
+     - minor
+     - Two-register synchronizer into aclk; the reset is now also asserted on clk edges (S3).
+     - bench run test=resets
+   * - R17
+     - A centred 150 um corridor left 4.5 um between u_fresh_hi and the free north-east zone.
+     - minor
+     - The corridor is shifted west.
+     - floorplan check
+   * - R18
+     - The IR limit was stated at 1.2 V only.
+     - minor
+     - 3% of the analysed corner's supply.
+     - sign-off ir check
+   * - R19
+     - Three engines need 1.2 staging reads a cycle.
+     - minor
+     - One-beat PDUs travel in their descriptor and never read staging.
+     - bench run test=workload at the chosen engine count
+   * - S1
+     - A control read of a counter could meet the tag unit's write-back of the same address in one cycle and return a mix of old and new bits.
+     - serious
+     - Control counter reads go through the scoreboard like writes, so a read never meets a write-back of its context.
+     - bench run test=same_context; pipeline model
+   * - S2
+     - The context valid bit powers up at random, so a never-written context could be taken as configured.
+     - serious
+     - After the core reset the core writes 0 to all 512 context words before it raises s_axis_tready and core ready.
+     - bench run test=errors (context never written after reset)
+   * - S3
+     - rst_n asserted just before a clock edge could reach the registers that feed memory enables and addresses in their setup window.
+     - serious
+     - Both edges of each reset are synchronized to its clock, so every register enters reset on a clock edge.
+     - bench run test=resets; crossings check
+   * - S4
+     - aresetn alone could clear the command registers of a pending control command unevenly and let the core execute a corrupted command.
+     - serious
+     - aresetn is synchronized to aclk in both edges; the command registers have no reset and stay stable until acknowledged; a command that the core took completes, one it did not take is dropped.
+     - bench run test=resets (control reset in each cycle of a transfer)
+   * - S5
+     - A core reset during a key install left the new key paired with the old K1.
+     - serious
+     - The core reset clears every slot's installed flag; an install clears the flag before writing the key and sets it after K1.
+     - bench run test=resets (core reset during an install)

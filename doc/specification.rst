@@ -1,0 +1,253 @@
+Cepheus-CMAC specification
+==========================
+
+``secoc_cmac`` is the SecOC PDU authentication engine of a zonal gateway controller.
+It is one flat block in IHP SG13G2 at 125 MHz, of about 31,000 standard cells and nine
+SRAM macros. The ports, PDU formats, authentication rules, registers and resets that a
+user sees are given in *Cepheus-CMAC interface*; this document gives the plan behind
+them: the units and their data flow, the memories, the clocks and modes, the budgets
+and the floorplan.
+
+Data flow
+---------
+
+A PDU moves west to east through seven units. Control sits on ``aclk`` and reaches the
+core through a command crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``ingress``
+     - Registers the ingress port, counts beats and bytes, writes every beat into
+       the staging ring (port A of ``u_stage_lo``/``u_stage_hi``, 512 beats) and
+       queues a PDU descriptor. A one-beat PDU travels in its descriptor. The last
+       32 bytes of each PDU are kept in the descriptor for the verify trailer. A PDU
+       over 2,048 bytes is drained without being staged and marked for refusal.
+   * - ``ctx_lookup``
+     - Holds a scoreboard of the contexts in flight. A PDU whose context is busy
+       waits until one cycle after the earlier PDU retires. It reads the context word
+       (``u_ctx``) and the counter (port A of ``u_fresh_lo``/``u_fresh_hi``) in
+       parallel, checks the error rules and forms the full freshness F in 65 bits.
+   * - ``block_asm``
+     - Reads the key and K1 of the slot (``u_key_*``, ``u_sub_*``), builds
+       data ID || payload || F in 16-byte blocks, pads the last and folds K1 or K2
+       into it, and hands blocks to a free engine thread. It also runs the key
+       install job: L = AES\ :sub:`K`\ (0), K1 = dbl(L), written to ``u_sub_*``.
+   * - ``cmac_engine``
+     - ``NUM_ENGINES`` engines of two threads each. A thread runs one AES-128 round
+       every two cycles through a two-stage round (AddRoundKey and SubBytes; then
+       ShiftRows and MixColumns), so a block takes 20 cycles. Round keys are expanded
+       forward on the fly.
+   * - ``tag_unit``
+     - Takes PDUs in order. It truncates the MAC, compares on verify, applies the
+       freshness rule, writes the counter back (port B of ``u_fresh_*``) and retires
+       the PDU in the scoreboard whether or not it wrote.
+   * - ``egress``
+     - Reads the payload back from staging (port B), inserts TF and TM, and drives
+       the egress output register. Beats that carry no MAC byte may leave before the
+       MAC is known; a verify PDU leaves only after its compare.
+   * - ``control``
+     - The AXI4-Lite slave on ``aclk``, its staged registers, and a four-phase
+       request and acknowledge to the core that executes each command exactly once.
+       The core's command executor serves context, counter, key, slot and
+       statistics commands, and clears the context table after a core reset.
+   * - ``pass_through``
+     - 272 bits in exactly two register stages: stage 1 beside the west pins, stage
+       2 beside the east pins.
+
+Replay rule
+-----------
+
+The freshness pipeline (counter read, freshness formed, MAC, compare, write-back) is a
+fixed loop: a context can have only one PDU in flight. The scoreboard enforces it for
+PDUs and for control accesses to a counter alike. A control read or write of a counter
+waits until its context drains and holds the context's new lookups until it is done,
+so a control read never meets a write-back of the same address on the other port of
+the macro, and a control write is never overwritten by a write-back that started from
+the old value. An entry is released when the tag unit retires its PDU, with or without
+a write-back, so a failed or refused PDU cannot block its context.
+
+Both rules were checked before the RTL was written, in two Murphi models described in
+*Protocol models* (``model/murphi``): one of the messages of a context and one of the
+lookup-to-write-back pipeline, cycle by cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 22 28
+
+   * - Instance
+     - Macro
+     - Contents
+     - Ports
+   * - ``u_ctx``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - context words
+     - lookup read; control read and write; lookup first
+   * - ``u_fresh_lo``, ``u_fresh_hi``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - counter bits 31:0, 63:32
+     - A: lookup and control read; B: write-back and control write
+   * - ``u_key_lo``, ``u_key_hi``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - key bits 63:0, 127:64
+     - dispatch read; install write
+   * - ``u_sub_lo``, ``u_sub_hi``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - K1 bits 63:0, 127:64
+     - dispatch read; install write
+   * - ``u_stage_lo``, ``u_stage_hi``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 512 staged beats
+     - A: ingress write; B: assembler and egress read
+
+Every memory sits behind a wrapper (``sram_1p_512x32``, ``sram_2p_512x32``,
+``sram_1p_64x64``) that ties A_DLY and B_DLY to 1, the BIST inputs off and the bit
+masks to all ones, and forces the memory enables off while ``scan_en`` is 1. The
+registers that drive addresses, data and enables have no reset; their enables are
+cleared synchronously by the core reset.
+
+Read access at the slow corner is 6.6 ns for the two-port macros, 6.4 ns for the
+512 x 32 single-port macro and 5.2 ns for the 64 x 64 macros, against a period of 8
+ns. Each read data bit therefore goes straight into a capture register beside its pin,
+with no logic in between, and addresses and controls come from registers through at
+most one arbitration multiplexer. A read is used two cycles after its address register
+is loaded. The two-port read leaves about 0.5 ns after 5% derate, 0.24 ns of
+uncertainty and the register's setup, so each macro's clock pin must arrive no later
+than its capture registers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8 ns
+     - core, pass-through, SRAMs, engines (gated one gate per engine)
+   * - ``aclk``
+     - 16 ns
+     - AXI4-Lite slave and its staged registers
+
+``aclk`` comes from the same source as ``clk``, and its rising edges coincide with every
+other rising edge of ``clk``. The paths between the two clocks are timed, at 8 ns, and
+need no synchronizer. The one place where the plan keeps a two-register synchronizer on
+such a path is the core's reset state into ``aclk``; it costs two registers.
+
+Each reset is sampled by a ``reset_sync`` on its own clock. Unlike a usual reset
+synchronizer, it synchronizes the assertion as well as the release: a raw assertion
+into registers that feed memory address and enable registers could otherwise land
+inside their setup window and write a wrong address. With both edges synchronized,
+every register behind a reset enters and leaves reset on a clock edge, and a memory
+write that is being clocked in when the reset acts completes correctly. The command
+registers of the crossing have no reset; they are loaded only when a command is issued
+and stay stable until the core acknowledges it, so a control reset can never present a
+half-cleared command to the core.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 8 ns, ``aclk`` 16 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns
+
+Every register is a scan register. There are eight chains, each in one clock domain:
+chains 0 to 6 on ``clk`` and chain 7 on ``aclk``. Clock gates are ``sg13g2_slgcp_1``
+with their test enable on ``scan_en``. ``test_mode`` makes both reset pins act directly.
+
+Budgets
+-------
+
+**Latency.** A one-block PDU (L of 6 bytes or less) into an idle block, counted to
+its last egress beat, with the last ingress beat taken in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle or edge
+     - Step
+   * - 0
+     - last ingress beat taken
+   * - edge 2, 3
+     - context and counter addresses clocked into the memories, data captured
+   * - edge 4, 5
+     - freshness formed and key and K1 addresses clocked, data captured; the block
+       is assembled in parallel
+   * - 5 to 24
+     - ten rounds; the K1 or K2 fold and the first AddRoundKey happen in stage 1 of
+       round 1
+   * - 26
+     - first beat that carries MAC bytes on the port
+   * - 28
+     - last beat of the 30-byte secured PDU (6-byte payload, 8-byte TF, 16-byte TM)
+
+The target is 30 cycles, so two cycles are spare; one can go to waiting for a thread's
+stage-1 slot.
+
+**Throughput.** Two engines of two threads give 4 blocks every 20 cycles, one block
+every 5 cycles, when dispatch refills a thread with no idle cycle. The lookup, the key
+read, the staging read and the write-back each serve one PDU every 5 cycles. Four PDUs
+must be in flight, so the rate holds for PDUs of up to 768 bytes (four fit in the
+512-beat staging ring); longer PDUs get less.
+
+**Timing.** 8 ns less 0.24 ns of uncertainty and 5% derate leaves about 7.3 ns. Stage
+1 of the round (the S-box after up to three XOR levels) is the longest logic; the memory
+capture paths are the longest wires.
+
+**Area.** About 5,000 registers and 26,000 other cells, about 0.65 mm\ :sup:`2`
+before the clock tree and repair; the macros take 0.884 mm\ :sup:`2`. Utilization is
+(standard cells + macros) / core area = 50%, which gives a core of about 3.1 to 3.2
+mm\ :sup:`2`, 2:1: a first cut of 2,530 x 1,265 um. The outline is fixed from the
+measured cell area at the RTL freeze.
+
+**Clock tree.** Skew 0.6 ns and insertion delay 2.7 ns, measured over the clock pins
+of every register and SRAM on ``clk``. Clock-gate pins are not sinks, because they lead
+their registers by design; the gating checks hold their enables.
+
+**IR drop.** 3% of the analysed corner's supply on each rail (36 mV at 1.2 V, 32.4 mV
+at 1.08 V), shared with the top level, whose own drop adds to it.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle, long side east-west.
+
+* North row, macros in R0 with their pins facing south into the logic: ``u_ctx`` at
+  the west end, then ``u_fresh_lo``; a 150 um corridor without macros, west of the
+  middle of the edge, for the AXI4-Lite, clock, reset and scan pins; then
+  ``u_fresh_hi``. The last 500 um of the north edge stays free of macros for the
+  egress pins of a later I/O revision, and the egress output registers are grouped near
+  the north-east corner.
+* South row, macros in MX with their pins facing north: ``u_stage_lo``,
+  ``u_stage_hi``, then the key stack (``u_key_lo``/``u_key_hi`` and
+  ``u_sub_lo``/``u_sub_hi``, each pair facing a shared 40 um pin channel). Channels
+  between macros hold rows for repeaters only.
+* Middle band, west to east: ingress and lookup, assembler, engines above the key
+  stack, tag unit, egress.
+* Pins: ingress on the west edge above the south row; egress on the east edge near the
+  north-east corner; pass-through in and out at the south ends of the west and east
+  edges; control, clocks, resets and scan in the north corridor.
+* The pass-through's 272 wires run on Metal5 over the south row, with repeaters in the
+  channels; stage 1 sits at the west end and stage 2 at the east end, so the long wire
+  has a full cycle.
+* Layers: signals on Metal1 to Metal5. Grid: Metal1 rails, Metal5 horizontal straps
+  (also across the macros' Metal4 supply pins) and TopMetal1 vertical straps, which are
+  the block's supply pins. TopMetal2 belongs to the top level. Metal5 straps take at
+  most 30% of Metal5 over the south row.
