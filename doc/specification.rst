@@ -70,7 +70,13 @@ the macro, and a control write is never overwritten by a write-back that started
 the old value. An entry is released when the tag unit retires its PDU, with or without
 a write-back, so a failed or refused PDU cannot block its context.
 
-Both rules were checked before the RTL was written, in two Murphi models described in
+Two further rules came out of the pipeline model. A control access to a counter
+raises its hold on the context before it looks at the scoreboard, so a PDU and a
+control access can never both find the context free in the same cycle. On port B of
+``u_fresh_*`` the tag unit's write-back has priority, and a control write waits for a
+cycle in which no write-back is due.
+
+These rules were checked before the RTL was written, in two Murphi models described in
 *Protocol models* (``model/murphi``): one of the messages of a context and one of the
 lookup-to-write-back pipeline, cycle by cycle.
 
