@@ -1,0 +1,148 @@
+# secoc_cmac: synthesis and layout
+
+DESIGN      := secoc_cmac
+THREADS     ?= 4
+BUILD       := build/$(DESIGN)
+PYTHON      ?= python3
+OPENROAD    ?= openroad
+SIGNOFF_DIR ?= /opt/signoff
+
+export THREADS
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_BUILD := $(BUILD)
+
+include tools/tools.mk
+
+# Sources
+RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_INCLUDES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
+SDC_FILES := constraints/secoc_cmac_func.sdc constraints/secoc_cmac_shift.sdc constraints/secoc_cmac_common.sdc
+FLOW_TCL  := flow/settings.tcl flow/common.tcl
+
+# Views, slow corner
+KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS      := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS  := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACRO_LEFS  := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+# Build folders
+SYNTH_DIR := $(BUILD)/synth
+NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
+PLACED    := $(BUILD)/place/$(DESIGN).odb
+CHECK_DIR := $(BUILD)/checks
+
+STAMP := $(PYTHON) scripts/stamp.py
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place ci-flow flow-checks flow-checks-selftest check-floorplan \
+        check-floorplan-selftest equivalence clean FORCE
+
+all: place
+
+# Synthesis
+synth: $(SYNTH_DIR)/summary.txt
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) FORCE
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json is missing, or give RTL_FILES)"; exit 1; }
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl $(SDC_FILES) --text "$(RTL_FILES)" --text "$(RTL_INCLUDES)"
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "== synthesis"
+	@rm -rf $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages
+	@mkdir -p $(SYNTH_DIR)/reports
+	DESIGN=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_REPORTS=$(SYNTH_DIR)/reports \
+	STDCELL_LIB=$(STDCELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	SDC_FILE=constraints/secoc_cmac_func.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_DIR) \
+	$(SYNTH) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+$(SYNTH_DIR)/summary.txt: $(NETLIST) scripts/synth_summary.py
+	$(PYTHON) scripts/synth_summary.py $(SYNTH_DIR)/reports/cell_usage.rpt $@
+
+# Layout stages
+# Each stage reads the checkpoint of the one before and writes its own; a
+# stage runs again when the content of its inputs changes.
+define stage_rules
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@$$(STAMP) $$@ flow/$(1).tcl $$(FLOW_TCL) $(2)
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
+	@echo "== $(1)"
+	@mkdir -p $(BUILD)/$(1)
+	$$(PNR) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
+endef
+
+$(eval $(call stage_rules,floorplan,$(NETLIST) $(SDC_FILES)))
+$(eval $(call stage_rules,scan_swap,$(BUILD)/floorplan/$(DESIGN).odb))
+$(eval $(call stage_rules,pdn,$(BUILD)/scan_swap/$(DESIGN).odb))
+$(eval $(call stage_rules,scan_stitch,$(BUILD)/pdn/$(DESIGN).odb))
+$(eval $(call stage_rules,place,$(BUILD)/scan_stitch/$(DESIGN).odb))
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+
+place: $(SYNTH_DIR)/summary.txt $(PLACED) $(BUILD)/place/layout.png $(BUILD)/place/timing.txt
+
+$(BUILD)/place/layout.png: $(PLACED) flow/image.tcl
+	IMAGE_STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl \
+	  > $(BUILD)/place/image.log 2>&1
+	@test -s $@
+
+$(BUILD)/place/timing.txt: $(PLACED) scripts/timing_summary.py
+	$(PYTHON) scripts/timing_summary.py $(BUILD)/place/reports $@
+
+# Checks
+# The flow checks run in both modes. The floorplan check holds the placed
+# design to the floorplan and scan targets. Each check's own test shows it
+# failing on a planted fault.
+ci-flow: place flow-checks check-floorplan check-floorplan-selftest flow-checks-selftest
+
+flow-checks: $(PLACED)
+	@echo "== flow checks"
+	@mkdir -p $(CHECK_DIR)
+	CHECK_MODE=func $(PNR) flow/checks.tcl 2>&1 | tee $(CHECK_DIR)/func.log
+	CHECK_MODE=shift $(PNR) flow/checks.tcl 2>&1 | tee $(CHECK_DIR)/shift.log
+
+check-floorplan: $(PLACED)
+	@echo "== floorplan check"
+	$(PYTHON) scripts/check_floorplan.py --targets $(BUILD)/floorplan/targets.json \
+	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def
+
+flow-checks-selftest: $(PLACED)
+	@echo "== flow checks on planted faults"
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/flow_checks_selftest.py "$(PNR)" $(CHECK_DIR)/selftest.log
+
+check-floorplan-selftest:
+	@echo "== floorplan check on planted faults"
+	$(PYTHON) scripts/check_floorplan_selftest.py
+
+# Equivalence of the placed netlist to the RTL
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder behind build/ with its inputs one level down.
+comma      := ,
+space      := $() $()
+EQUIV_LIBS := [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),'$(lib)')))]
+
+equivalence: $(PLACED) tools/reference.tcl tools/equivalence_job.yaml.in scripts/drop_ports.py
+	@echo "== equivalence"
+	folder=$$(realpath $(BUILD))/equivalence; \
+	rm -rf $$folder && mkdir -p $$folder/in; \
+	DESIGN=$(DESIGN) REFERENCE=$$folder/in/reference.v RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	STDCELL_LIB=$(STDCELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	$(SYNTH) tools/reference.tcl 2>&1 | tee $$folder/reference.log; \
+	$(PYTHON) scripts/drop_ports.py $(BUILD)/place/$(DESIGN).v $$folder/in/netlist.v scan_out; \
+	cp -r $(SYNTH_DIR)/stages $$folder/in/stages; \
+	sed -e 's|@DESIGN@|$(DESIGN)|g' -e "s|@LIBERTY@|$(EQUIV_LIBS)|g" -e 's|@THREADS@|$(THREADS)|g' \
+	  -e "s|@GOLDEN_X@|$$(cat $$folder/in/reference.v.golden_x)|g" tools/equivalence_job.yaml.in > $$folder/job.yaml; \
+	cd $$folder && $(EQUIV) job.yaml 2>&1 | tee equivalence.log
+
+clean:
+	rm -rf $(BUILD)
+include flow/backend.mk

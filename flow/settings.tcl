@@ -1,0 +1,131 @@
+# Flow settings for secoc_cmac
+
+set design secoc_cmac
+set build $::env(FLOW_BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set constraints constraints/secoc_cmac_func.sdc
+
+# Views
+set tech_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set macro_lefs [lmap master $macro_masters { string cat $kit/libs.ref/sg13g2_sram/lef/$master.lef }]
+set slow_libs [concat $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  [lmap master $macro_masters { string cat $kit/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
+
+# Timing
+# The layout times with the test controls free, so that shift paths are
+# timed too and scan_en gets a buffer tree. The sign-off modes hold them.
+set free_test_ports {scan_en test_mode}
+
+# Cells kept out of repair: latches and delay cells wait for hold repair,
+# and three-state and set-reset cells have no use here.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*}
+
+# Floorplan: outline
+# Utilization counts standard cells and macros over the core, from the
+# synthesized netlist; scan flops and repair buffers may take it to the
+# placed limit.
+set site CoreSite
+set row_height 3.78
+set core_utilization 0.50
+set place_utilization_max 0.62
+set core_aspect 0.5
+set die_margin 20.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Floorplan: macros, west to east in each row
+# Each entry: wrapper instance and orientation. The key stack is built
+# upward from the south edge in pairs that face a shared pin channel.
+set macro_halo 20.0
+set channel_width 30.0
+set pin_channel_width 40.0
+set corridor_width 150.0
+set eco_zone_width 500.0
+set north_row {
+  {u_ctx R0}
+  {u_fresh_lo R0}
+  corridor
+  {u_fresh_hi R0}
+}
+set south_row {
+  {u_stage_lo MX}
+  {u_stage_hi MX}
+  stack
+}
+set key_stack {
+  {u_key_lo MX}
+  {u_key_hi R0}
+  {u_sub_lo MX}
+  {u_sub_hi R0}
+}
+set macro_cell u_macro
+
+# Floorplan: groups
+# Width and height of the boxes that hold the pass-through stages and the
+# egress output register.
+set pass_region {100.0 300.0}
+set egress_region {200.0 200.0}
+set pass_stage1_pattern u_pass_through.stage1*
+set pass_stage2_pattern u_pass_through.stage2*
+set egress_ports {m_axis_tdata m_axis_tkeep m_axis_tlast m_axis_tuser m_axis_tvalid}
+
+# Floorplan: pins
+# Each entry: edge, start and end in um along the edge from the core's
+# lower left corner (negative from its upper or right end), port patterns.
+set pin_layer_horizontal {Metal3}
+set pin_layer_vertical {Metal2 Metal4}
+set pin_groups {
+  {left 0 300 {pt_in_data[*] pt_in_side[*]}}
+  {left 340 640 {s_axis_*}}
+  {right 0 300 {pt_out_data[*] pt_out_side[*]}}
+  {right -300 -20 {m_axis_*}}
+  {top corridor corridor {s_axil_* clk aclk rst_n aresetn scan_en test_mode scan_in[*] scan_out[*]}}
+}
+
+# Power grid
+set rail_width 0.44
+set strap_layer_vertical TopMetal1
+set strap_width_vertical 4.0
+set strap_pitch_vertical 50.0
+set strap_layer_horizontal Metal5
+set strap_width_horizontal 2.0
+set strap_pitch_horizontal 16.0
+set strap_spacing_horizontal 6.0
+set strap_share_max 0.30
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.0
+
+# Scan
+set scan_chains_clk 7
+set scan_chains_aclk 1
+set scan_band 60.0
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+}
+set scan_out_buffer sg13g2_buf_2
+
+# The sign-off's crossing check fails a chain that ends on a synchronizer's
+# first stage, so no chain ends on a flop of these names.
+set synchronizer_patterns {*reset_sync.stage* *sync*}
+
+# Placement
+# The placer reads the global router's capacity, with the cut that the
+# router will use on each layer.
+set place_density 0.60
+set layer_adjustment 0.30
+
+# The library allows slews up to 2.5 ns, which leaves long wires
+# unbuffered: repair keeps slews and loads to a share of the limits.
+set repair_slew_margin 60
+set repair_cap_margin 20
