@@ -40,7 +40,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow flow-checks flow-checks-selftest check-floorplan \
+.PHONY: ci unit model all synth floorplan place ci-flow flow-checks flow-checks-selftest check-floorplan \
         check-floorplan-selftest equivalence clean FORCE
 
 all: place
@@ -142,6 +142,19 @@ equivalence: $(PLACED) tools/reference.tcl tools/equivalence_job.yaml.in scripts
 	sed -e 's|@DESIGN@|$(DESIGN)|g' -e "s|@LIBERTY@|$(EQUIV_LIBS)|g" -e 's|@THREADS@|$(THREADS)|g' \
 	  -e "s|@GOLDEN_X@|$$(cat $$folder/in/reference.v.golden_x)|g" tools/equivalence_job.yaml.in > $$folder/job.yaml; \
 	cd $$folder && $(EQUIV) job.yaml 2>&1 | tee equivalence.log
+
+# Unit benches
+unit:
+	$(MAKE) -C tests/unit BUILD_DIR=$(abspath build/unit/cmac_engine)
+	BUILD_DIR=build/unit/control bash tests/unit/run_control.sh
+
+# Protocol models, outside continuous integration
+model:
+	MODEL_BUILD=$(abspath build/model) bash model/run_models.sh
+
+# Continuous integration
+ci:
+	THREADS=$(THREADS) scripts/run_ci.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -72,9 +72,9 @@ a write-back, so a failed or refused PDU cannot block its context.
 
 Two further rules came out of the pipeline model. A control access to a counter
 raises its hold on the context before it looks at the scoreboard, so a PDU and a
-control access can never both find the context free in the same cycle. On port B of
-``u_fresh_*`` the tag unit's write-back has priority, and a control write waits for a
-cycle in which no write-back is due.
+control access can never both find the context free in the same cycle. Port B of
+``u_fresh_*`` serves one writer a cycle: while a control write takes it, the tag unit
+holds its next write-back for that cycle.
 
 These rules were checked before the RTL was written, in two Murphi models described in
 *Protocol models* (``model/murphi``): one of the messages of a context and one of the
