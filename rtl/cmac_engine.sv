@@ -57,8 +57,10 @@ module cmac_engine (
   logic [1:0] finish;
   logic [1:0] busy_next;
 
-  // Gate the clock while both threads are idle
-  assign clock_enable = wake | (|start) | (|busy) | (|done);
+  // Gate the clock while both threads are idle. Keep it running in reset,
+  // so that the control registers also take their reset values on a clock
+  // edge when the reset never falls, as in a simulation that starts at zero.
+  assign clock_enable = wake | (|start) | (|busy) | (|done) | ~rst_n;
 
   clock_gate u_clock_gate (
     .clk       (clk),
