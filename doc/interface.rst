@@ -185,6 +185,7 @@ egress, TUSER is the same on every beat of a PDU.
      - data ID, as received
 
 Egress PDUs leave in ingress order, whatever their direction, length or context.
+Every egress beat before the last of its PDU has TKEEP = FF.
 TVALID, TDATA, TKEEP, TLAST and TUSER hold while TVALID is high and TREADY is low.
 Bytes beyond *n* in the last egress beat are 0.
 
@@ -357,7 +358,8 @@ its context table after reset, the access waits (see Resets).
      - CTX_INDEX
      - RW
      -
-     - bits 8:0, the context used by CTX_WORD, FRESH_LO and FRESH_HI; reset 0
+     - bits 8:0, the context used by CTX_WORD, FRESH_LO and FRESH_HI; other
+       bits read 0; reset 0
    * - 0x00C
      - CTX_WORD
      - RW
@@ -381,7 +383,8 @@ its context table after reset, the access waits (see Resets).
      - KEY_SLOT
      - RW
      -
-     - bits 5:0, the slot used by KEY_CMD and KEY_W0 to KEY_W3; reset 0
+     - bits 5:0, the slot used by KEY_CMD and KEY_W0 to KEY_W3; other bits
+       read 0; reset 0
    * - 0x01C
      - KEY_CMD
      - WO
@@ -454,8 +457,9 @@ directly.
        ``m_axis_tvalid`` fall within 3 ``clk`` cycles of the assertion, the
        statistics counters and every slot's installed flag are cleared. After the
        release the core writes 0 to all 512 context words, one a cycle;
-       ``s_axis_tready`` stays low and STATUS.core ready stays 0 until this ends,
-       at most 530 ``clk`` cycles after the release. The counters and the key memories keep their contents. A
+       ``s_axis_tready`` stays low and STATUS.core ready stays 0 until this
+       ends, at least 512 and at most 530 ``clk`` cycles after the release. The
+       counters and the key memories keep their contents. A
        counter or key write that is being clocked into memory when the reset
        acts either completes or does not happen; no other address is written.
    * - ``aresetn``
@@ -469,6 +473,14 @@ directly.
    * - both
      - the longer of the two
      - Each acts as above; the order of release is free.
+
+A core access that meets a core reset ends as follows. An OKAY response means
+that it was carried out in full. SLVERR means that it was refused or cut short: a
+counter write or key install then either landed whole or not at all, and no other
+context or slot was written; a context word reads 0 after the reset in either case,
+because the table is cleared. Because the core's reset state reaches the control
+logic through synchronizers, an access that starts within 8 ``aclk`` cycles of the
+release of ``rst_n`` may still complete with SLVERR.
 
 The pass-through registers have no reset and keep moving data in every reset.
 

@@ -30,7 +30,8 @@ package secoc_ref_pkg;
     8'h8c, 8'ha1, 8'h89, 8'h0d, 8'hbf, 8'he6, 8'h42, 8'h68, 8'h41, 8'h99, 8'h2d, 8'h0f, 8'hb0, 8'h54, 8'hbb, 8'h16
   };
 
-  // AES-128
+  // AES-128. The heavy functions carry a no_inline_task comment because Verilator
+  // would otherwise copy them into every caller, which makes the build far slower.
 
   function automatic logic [7:0] xtime(logic [7:0] value);
     return {value[6:0], 1'b0} ^ (value[7] ? 8'h1b : 8'h00);
@@ -41,7 +42,6 @@ package secoc_ref_pkg;
   endfunction
 
   function automatic round_keys_t expand_key(block_t key);
-
     /*verilator no_inline_task*/
     logic [31:0] words [44];
     logic [7:0] rcon;
@@ -76,12 +76,12 @@ package secoc_ref_pkg;
       state[k] = plain[127 - 8 * k -: 8] ^ round_keys[0][127 - 8 * k -: 8];
 
     for (int round = 1; round <= 10; round++) begin
-      // sub bytes and shift rows
+      // Substitute bytes and shift rows
       for (int column = 0; column < 4; column++)
         for (int row = 0; row < 4; row++)
           shifted[4 * column + row] = SBOX[state[4 * ((column + row) % 4) + row]];
 
-      // mix columns, skipped in the last round
+      // Mix columns, except in the last round
       if (round < 10) begin
         for (int column = 0; column < 4; column++) begin
           a0 = shifted[4 * column];
@@ -97,7 +97,7 @@ package secoc_ref_pkg;
         state = shifted;
       end
 
-      // add round key
+      // Add the round key
       for (int k = 0; k < 16; k++)
         state[k] = state[k] ^ round_keys[round][127 - 8 * k -: 8];
     end
@@ -118,7 +118,6 @@ package secoc_ref_pkg;
   endfunction
 
   function automatic block_t cmac(round_keys_t round_keys, block_t k1, byte_queue_t message);
-
     /*verilator no_inline_task*/
     int length;
     int blocks;
@@ -248,7 +247,6 @@ package secoc_ref_pkg;
 
   function automatic byte_queue_t mac_message(logic [15:0] data_id, byte_queue_t payload, int payload_length,
                                               logic [63:0] freshness);
-
     /*verilator no_inline_task*/
     byte_queue_t message;
     message.push_back(data_id[15:8]);
@@ -282,7 +280,7 @@ package secoc_ref_pkg;
     result.freshness = '0;
     result.reason = "";
 
-    // error checks, before any MAC
+    // Check for errors before any MAC
     if (!word[15])
       result.reason = "context not valid";
     else if (fv > 8)
@@ -318,7 +316,7 @@ package secoc_ref_pkg;
       return result;
     end
 
-    // rebuild the freshness value
+    // Rebuild the freshness value
     payload_length = length - fv - ml;
     received = '0;
     for (int i = 0; i < fv; i++)
@@ -378,7 +376,6 @@ package secoc_ref_pkg;
   endfunction
 
   function automatic pdu_item make_generate(int context_index, logic [15:0] data_id, byte_queue_t payload);
-
     /*verilator no_inline_task*/
     pdu_item pdu = new;
     pdu.direction = 0;
@@ -389,7 +386,6 @@ package secoc_ref_pkg;
   endfunction
 
   function automatic string hex_bytes(byte_queue_t data, int limit = 48);
-
     /*verilator no_inline_task*/
     string text = "";
     for (int i = 0; i < data.size() && i < limit; i++)
