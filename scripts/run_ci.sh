@@ -38,7 +38,7 @@ mkdir -p build/ci
 step reference-model python3 -m pytest model -q
 step unit-benches make unit
 step function signoff_step build/ci/function.log run signoff/secoc_cmac.toml -j "$threads" \
-  --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench}" --out build/signoff/ci-function
+  --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function
 step flow make ci-flow THREADS="$threads"
 step equivalence make equivalence THREADS="$threads"
 step early signoff_step build/ci/early.log run signoff/secoc_cmac.toml -j "$threads" \
