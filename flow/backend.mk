@@ -1,0 +1,81 @@
+# secoc_cmac back end: clock trees, routing, fill, GDS and own checks
+
+.PHONY: cts groute route final gds own-checks clock-check clock-check-selftest scan-test scan-test-selftest \
+        xcheck xcheck-selftest
+
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+FINAL       := $(BUILD)/final
+GDS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+FINAL_FILES := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef
+
+# Layout stages
+$(eval $(call stage_rules,cts,$(BUILD)/place/$(DESIGN).odb $(SDC_FILES) tools/pnr_hooks.tcl))
+$(eval $(call stage_rules,groute,$(BUILD)/cts/$(DESIGN).odb $(SDC_FILES)))
+$(eval $(call stage_rules,droute,$(BUILD)/groute/$(DESIGN).odb $(SDC_FILES) tools/pnr_hooks.tcl))
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+groute: $(BUILD)/groute/$(DESIGN).odb
+route: $(BUILD)/droute/$(DESIGN).odb
+
+# Fill and final views
+# The final stage writes into final/, which the sign-off reads.
+$(FINAL)/inputs.sha256: $(BUILD)/droute/$(DESIGN).odb $(SDC_FILES) tools/pnr_hooks.tcl FORCE
+	@$(STAMP) $@ flow/finish.tcl $(FLOW_TCL) $(BUILD)/droute/$(DESIGN).odb $(SDC_FILES) tools/pnr_hooks.tcl
+
+$(FINAL)/$(DESIGN).odb: $(FINAL)/inputs.sha256
+	@echo "== final"
+	@mkdir -p $(FINAL)
+	$(PNR) flow/finish.tcl 2>&1 | tee $(FINAL)/final.log
+
+$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef: $(FINAL)/$(DESIGN).odb
+	@test -s $@
+
+final: $(FINAL_FILES)
+
+# GDS and picture
+GDS_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+$(FINAL)/gds.sha256: $(FINAL)/$(DESIGN).def flow/gds.py FORCE
+	@$(STAMP) $@ $(FINAL)/$(DESIGN).def flow/gds.py
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/gds.sha256
+	@echo "== gds"
+	$(GDS_PYTHON) flow/gds.py --def $(FINAL)/$(DESIGN).def --top $(DESIGN) --out $@ \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach cell,$(GDS_CELLS),--gds $(cell)) \
+	  --map $(PLATFORM)/sg13g2.map --png $(FINAL)/layout.png --layer-properties $(PLATFORM)/sg13g2.lyp \
+	  2>&1 | tee $(FINAL)/gds.log
+
+gds: $(FINAL)/$(DESIGN).gds
+
+# Own checks on the final layout
+own-checks: clock-check clock-check-selftest scan-test scan-test-selftest xcheck xcheck-selftest
+
+clock-check: $(FINAL_FILES) scripts/clock_check.py flow/clock_report.tcl
+	$(PYTHON) scripts/clock_check.py --build $(BUILD) --openroad "$(OPENROAD)" --out $(FINAL)/clock
+
+# The same tables against a skew limit that the tree cannot meet must fail.
+clock-check-selftest: clock-check
+	@status=0; $(PYTHON) scripts/clock_check.py --build $(BUILD) --out $(FINAL)/clock --from-tables \
+	  --skew 0.05 > $(FINAL)/clock/selftest.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL .* clk skew" $(FINAL)/clock/selftest.log; then \
+	  echo "clock check failed a 0.05 ns skew limit, as it should"; \
+	else echo "clock check did not fail a 0.05 ns skew limit (status $$status); see $(FINAL)/clock/selftest.log"; exit 1; fi
+
+scan-test: $(FINAL)/$(DESIGN).v tests/scan/run.sh tests/scan/scan_tb.sv
+	SIM="$(SIM)" BUILD=$(BUILD) bash tests/scan/run.sh
+
+scan-test-selftest: $(FINAL)/$(DESIGN).v tests/scan/run.sh tests/scan/scan_tb.sv
+	SIM="$(SIM)" BUILD=$(BUILD) bash tests/scan/run.sh --fault chain
+	SIM="$(SIM)" BUILD=$(BUILD) bash tests/scan/run.sh --fault sram
+
+# The synthesized netlist, and the final one, whose scan outputs are real
+xcheck: $(NETLIST) $(FINAL)/$(DESIGN).v tests/xcheck/run.sh tests/xcheck/xcheck_tb.sv
+	@status=0; \
+	SIM="$(SIM)" BUILD=$(BUILD) NETLIST=$(NETLIST) WORK=$(BUILD)/xcheck/synth bash tests/xcheck/run.sh || status=1; \
+	SIM="$(SIM)" BUILD=$(BUILD) NETLIST=$(FINAL)/$(DESIGN).v WORK=$(BUILD)/xcheck/final bash tests/xcheck/run.sh || status=1; \
+	exit $$status
+
+xcheck-selftest: $(NETLIST) tests/xcheck/run.sh tests/xcheck/xcheck_tb.sv
+	SIM="$(SIM)" BUILD=$(BUILD) NETLIST=$(NETLIST) WORK=$(BUILD)/xcheck/synth bash tests/xcheck/run.sh --fault reset

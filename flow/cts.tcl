@@ -1,0 +1,329 @@
+# Clock trees of secoc_cmac
+
+source flow/common.tcl
+source tools/pnr_hooks.tcl
+set stage cts
+set reports $build/$stage/reports
+file mkdir $reports
+
+# Read the placement at both corners
+# read_stage loads the slow corner alone; hold repair needs the fast one too.
+proc fast_view {lib} {
+  set corner [expr {[string match *sg13g2_sram* $lib] ? "fast_1p32V_m55C" : "fast_1p32V_m40C"}]
+  string map [list slow_1p08V_125C $corner] $lib
+}
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [fast_view $lib]
+}
+read_db $build/place/$design.odb
+read_timing_setup
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the SRAM clock pins off clk
+# The tree builder would give the SRAMs a tree of their own, balanced to
+# their internal clock delay. They are hung on the register tree below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict lappend sram_clock_pins [$inst getName] $name
+    $iterm disconnect
+  }
+}
+puts "Disconnected [llength [concat {*}[dict values $sram_clock_pins]]] clock pins of [dict size $sram_clock_pins] SRAMs"
+
+# Build the trees
+# IHP's fanout limit of 8 holds on clocks too.
+clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Rising-edge arrival at a pin, midway between early and late; empty where
+# the pin sees only the falling edge.
+proc arrival {pin scene} {
+  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 5 $pin]
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return {}
+}
+
+proc clock_pin {inst name} { get_pins "[$inst getName]/$name" }
+
+# Registers that take an SRAM's read data, found through the logic between.
+proc capture_flops {inst} {
+  set seen {}
+  set flops {}
+  set front [lmap iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue
+  }]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} { dict set flops [$load getName] $load; continue }
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  dict values $flops
+}
+
+# Nets of a clock's tree ahead of any clock gate, each with its driver.
+proc tree_nets {port} {
+  set found {}
+  set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+            lappend found [list [$out getNet] $out]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc load_count {net} {
+  llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+
+# Hang a tap buffer on a net and time it: whether it fits the limits, the
+# SRAM's slow arrival, and a line for the log. A misfit is taken off again.
+proc try_tap {buffer inst pins net limit lead} {
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  set fits 1
+  set report {}
+  foreach scene {slow fast} {
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { arrival [clock_pin $inst $pin] $scene }]]
+    lappend report [format "%s %.3f (limit %.3f)" $scene $latest [dict get $limit $scene]]
+    if {$scene eq "slow"} { set slow $latest }
+    if {$latest > [dict get $limit $scene] || ($scene eq "slow" && $latest < [dict get $limit slow] - $lead)} {
+      set fits 0
+    }
+  }
+  if {!$fits} { [$buffer findITerm A] disconnect }
+  list $fits $slow [join $report {; }]
+}
+
+# Hang each SRAM on the register tree
+# Each SRAM gets a buffer on a tree net with a free load, chosen so that
+# the SRAM's clock arrives no later than any register that captures its read
+# data (a two-port read leaves about 0.5 ns) and at most sram_lead earlier.
+# The latest nets within reach are tried first, and one is kept only if the
+# timer agrees: every picosecond of lead adds to the SRAM's long input hold
+# time (1 ns at the slow corner) and to the skew.
+set sram_margin 0.05
+set sram_lead 0.30
+set sram_reach 600.0
+set sram_tries 60
+set tap_master [$db findMaster sg13g2_buf_4]
+set halo_offset [expr {$macro_halo + 2.0}]
+set taps {}
+set candidates [tree_nets clk]
+foreach {name pins} $sram_clock_pins {
+  set inst [$block findInst $name]
+  set flops [capture_flops $inst]
+  if {![llength $flops]} { error "$name: no register takes its read data" }
+  foreach scene {slow fast} {
+    set times [lsearch -all -inline -not [lmap flop $flops { arrival [get_pins "[$flop getName]/CLK"] $scene }] {}]
+    dict set limit $scene [expr {[tcl::mathfunc::min {*}$times] - $sram_margin}]
+  }
+
+  # Place the buffer outside the halo, off the edge that carries the pins
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$inst findITerm $pin] getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set box [$inst getBBox]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - [dbu $halo_offset]}]
+  } else {
+    set y [expr {[$box yMax] + [dbu $halo_offset]}]
+  }
+
+  set ranked {}
+  foreach item $candidates {
+    lassign $item net driver
+    if {[load_count $net] >= 8} continue
+    lassign [$driver getAvgXY] ok dx dy
+    if {abs($dx - $x) + abs($dy - $y) > [dbu $sram_reach]} continue
+    set start [arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slow]
+    if {$start eq "" || $start > [dict get $limit slow]} continue
+    lappend ranked [list $start [expr {abs($dx - $x) + abs($dy - $y)}] $net]
+  }
+
+  set tap_name "clock_tap_[string map {.u_macro {}} $name]"
+  set buffer [odb::dbInst_create $block $tap_master $tap_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block $tap_name]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm X] connect $tap_net
+  foreach pin $pins { [$inst findITerm $pin] connect $tap_net }
+
+  # Latest nets first, skipping those that the buffer's least delay so far
+  # makes too late; then nearest first
+  set chosen {}
+  set tries 0
+  foreach order [list [lsort -real -decreasing -index 0 $ranked] [lsort -real -index 1 $ranked]] {
+    set step {}
+    foreach item [lrange $order 0 [expr {$sram_tries - 1}]] {
+      lassign $item start distance net
+      if {$step ne "" && $start + 0.8 * $step > [dict get $limit slow]} continue
+      incr tries
+      lassign [try_tap $buffer $inst $pins $net $limit $sram_lead] fits latest report
+      set step [expr {$step eq "" ? $latest - $start : min($step, $latest - $start)}]
+      if {$fits} { set chosen $net; break }
+    }
+    if {$chosen ne ""} break
+  }
+
+  # Else hang on the nearest net that is early enough and add buffers
+  # behind the tap until the SRAM's clock comes within the lead.
+  if {$chosen eq "" && [llength $ranked]} {
+    set net [lindex [lsort -real -index 1 $ranked] 0 2]
+    lassign [try_tap $buffer $inst $pins $net $limit $sram_lead] fits latest report
+    if {$latest <= [dict get $limit slow]} {
+      [$buffer findITerm A] connect $net
+      set added 0
+      set increment 0.0
+      while {!$fits && $added < 8 && $latest + $increment <= [dict get $limit slow]} {
+        set before $latest
+        insert_buffer -buffer_cell [$tap_master getName] -net $tap_name \
+          -buffer_name ${tap_name}_delay_$added -net_name ${tap_name}_delay_$added
+        incr added
+        [$buffer findITerm A] disconnect
+        lassign [try_tap $buffer $inst $pins $net $limit $sram_lead] fits latest report
+        [$buffer findITerm A] connect $net
+        set increment [expr {$latest - $before}]
+      }
+      if {$fits} {
+        set chosen $net
+        append report "; $added buffers behind the tap"
+        lappend taps {*}[get_full_name [get_cells ${tap_name}_delay_*]]
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    error "$name: none of [llength $ranked] tree nets within $sram_reach um gives a clock arrival up to [expr {$sram_lead * 1000}] ps ahead of its capture registers"
+  }
+  puts "SRAM $name: [join $pins {, }] on [$chosen getName] through $tap_name after $tries tries, [llength $flops] capture registers, $report"
+  lappend taps $tap_name
+}
+set_dont_touch [get_cells $taps]
+
+# Match aclk's mean latency to clk's
+# The control tree is smaller and so earlier; the crossings between the
+# two clocks would otherwise need hold buffers for the whole difference.
+set aclk_target 0.10
+set aclk_steps 0
+set clk_means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+while {1} {
+  set gaps [dict map {scene mean} $clk_means { expr {$mean - [mean_clock_arrival aclk $scene]} }]
+  puts [format "clk leads aclk by %.3f ns (slow), %.3f ns (fast) after %d delay buffers" \
+    [dict get $gaps slow] [dict get $gaps fast] $aclk_steps]
+  if {[dict get $gaps slow] <= $aclk_target || $aclk_steps >= 20} break
+  set root [[$block findBTerm aclk] getNet]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$root getName] \
+    -buffer_name aclk_delay_$aclk_steps -net_name aclk_delay_$aclk_steps
+  incr aclk_steps
+  estimate_parasitics -placement
+}
+
+# Constraints again, now with the port budgets on the built trees
+read_timing_setup
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Worst slack and total negative slack at each corner, in ns.
+proc report_slack {label file} {
+  set channel [open $file a]
+  foreach scene {slow fast} {
+    set corner [sta::find_scene $scene]
+    set line [format "%-8s %-4s setup %7.3f %9.3f  hold %7.3f %9.3f" $label $scene \
+      [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+}
+file delete $reports/slack.txt
+report_slack tree $reports/slack.txt
+
+# Repair setup, then hold
+# Hold into the SRAMs needed a margin of 0.1 ns at sign-off, so every end
+# gets it.
+set hold_margin 0.10
+repair_timing -setup -setup_margin 0.05
+report_slack setup $reports/slack.txt
+repair_timing -hold -hold_margin $hold_margin
+report_slack hold $reports/slack.txt
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack placed $reports/slack.txt
+
+# Report the trees
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 3 > $reports/latency_$scene.rpt
+}
+report_cts -out_file $reports/cts.rpt
+set channel [open $reports/sram_taps.txt w]
+foreach {name pins} $sram_clock_pins {
+  set inst [$block findInst $name]
+  set flops [capture_flops $inst]
+  foreach scene {slow fast} {
+    set earliest [tcl::mathfunc::min {*}[lsearch -all -inline -not [lmap flop $flops { arrival [get_pins "[$flop getName]/CLK"] $scene }] {}]]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { arrival [clock_pin $inst $pin] $scene }]]
+    set line [format "%-22s %-4s SRAM %.3f  earliest capture %.3f  lead %6.3f" $name $scene $latest $earliest [expr {$earliest - $latest}]]
+    puts $line
+    puts $channel $line
+  }
+}
+close $channel
+foreach clock {clk aclk} {
+  foreach scene {slow fast} {
+    puts [format "Mean latency of %s at %s: %.3f ns" $clock $scene [mean_clock_arrival $clock $scene]]
+  }
+}
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/electrical.rpt
+tee -file $reports/area.rpt report_design_area
+
+write_stage $stage

@@ -1,0 +1,86 @@
+# Detailed routing of secoc_cmac
+
+source flow/common.tcl
+source tools/pnr_hooks.tcl
+set stage droute
+set reports $build/$stage/reports
+file mkdir $reports
+
+# Read the global routes at both corners
+proc fast_view {lib} {
+  set corner [expr {[string match *sg13g2_sram* $lib] ? "fast_1p32V_m55C" : "fast_1p32V_m40C"}]
+  string map [list slow_1p08V_125C $corner] $lib
+}
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [fast_view $lib]
+}
+read_db $build/groute/$design.odb
+set ::clock_tree_built 1
+read_timing_setup
+set_propagated_clock [all_clocks]
+
+proc report_slack {label file} {
+  set channel [open $file a]
+  foreach scene {slow fast} {
+    set corner [sta::find_scene $scene]
+    set line [format "%-8s %-4s setup %7.3f %9.3f  hold %7.3f %9.3f" $label $scene \
+      [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+}
+file delete $reports/slack.txt
+
+# Count the markers in a router report; a missing report is an error.
+proc marker_count {file} {
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Route
+# The time limit ends a route that does not converge; its markers are
+# then counted and the stage fails below.
+set route_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 5400}]
+set bottom [lindex $signal_layers 1]
+set top [lindex $signal_layers end]
+file delete $reports/drc.rpt
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+  {*}[route_limit_options $route_limit] -verbose 1
+set markers [marker_count $reports/drc.rpt]
+puts "Router markers: $markers"
+
+# Repair antennas the route left
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    {*}[route_limit_options $route_limit] -verbose 1
+  set markers [marker_count $reports/drc.rpt]
+  set antennas [check_antennas -report_file $reports/antenna.rpt]
+}
+puts "Antenna violations: $antennas"
+
+# Write the routes before extraction, which drops the router's patches
+write_stage $stage
+
+# Time on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$stage/$design.spef
+read_spef $build/$stage/$design.spef
+report_slack extracted $reports/slack.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/electrical.rpt
+
+if {$markers > 0 || $antennas > 0} {
+  error "routing left $markers router markers and $antennas antenna violations; see $reports"
+}
