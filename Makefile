@@ -25,9 +25,11 @@ KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS      := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS  := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-MACRO_LEFS  := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+# The platform's LEFs where it has them, as the sign-off reads them
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF    := $(PLATFORM_LEF)/sg13g2_tech.lef
+CELL_LEF    := $(PLATFORM_LEF)/sg13g2_stdcell.lef
+MACRO_LEFS  := $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) $(KIT)/sg13g2_sram/lef/$(macro).lef))
 
 # Build folders
 SYNTH_DIR := $(BUILD)/synth

@@ -33,8 +33,7 @@ $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef: $(FINAL)/$(
 final: $(FINAL_FILES)
 
 # GDS and picture
-GDS_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-            $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+GDS_LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 $(FINAL)/gds.sha256: $(FINAL)/$(DESIGN).def flow/gds.py FORCE

@@ -7,14 +7,20 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set constraints constraints/secoc_cmac_func.sdc
 
 # Views
-set tech_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The layout uses the platform's technology and cell LEFs, and a macro's LEF
+# from the platform where it has one, because the sign-off reads the same
+# files: the kit's own technology LEF names the TopMetal1 via rule otherwise,
+# and a DEF written with it does not read back against the platform's.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_masters {
   RM_IHPSG13_1P_512x32_c2_bm_bist
   RM_IHPSG13_2P_512x32_c2_bm_bist
   RM_IHPSG13_1P_64x64_c2_bm_bist
 }
-set macro_lefs [lmap master $macro_masters { string cat $kit/libs.ref/sg13g2_sram/lef/$master.lef }]
+set macro_lefs [lmap master $macro_masters {
+  expr {[file exists $platform/lef/$master.lef] ? "$platform/lef/$master.lef" : "$kit/libs.ref/sg13g2_sram/lef/$master.lef"}
+}]
 set slow_libs [concat $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   [lmap master $macro_masters { string cat $kit/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
 
