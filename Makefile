@@ -42,7 +42,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: ci unit model all synth floorplan place ci-flow flow-checks flow-checks-selftest check-floorplan \
+.PHONY: ci unit model picture all synth floorplan place ci-flow flow-checks flow-checks-selftest check-floorplan \
         check-floorplan-selftest equivalence clean FORCE
 
 all: place
@@ -153,6 +153,14 @@ unit:
 # Protocol models, outside continuous integration
 model:
 	MODEL_BUILD=$(abspath build/model) bash model/run_models.sh
+
+# Reduced layout picture for the README, from the latest stage that drew one
+picture:
+	@source=; for file in $(BUILD)/final/layout.png $(BUILD)/place/layout.png; do \
+	  if [ -z "$$source" ] && [ -s "$$file" ]; then source=$$file; fi; done; \
+	test -n "$$source" || { echo "picture: no layout picture under $(BUILD)"; exit 1; }; \
+	echo "picture: $$source"; \
+	convert "$$source" -resize 1000x -colors 64 doc/layout.png
 
 # Continuous integration
 ci:
