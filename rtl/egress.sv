@@ -295,8 +295,4 @@ module egress #(
     end
   end
 
-  // Every payload read is used by its own PDU
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    emit |-> ((read_pipe == '0) && (fifo_count == 3'(pop))));
-
 endmodule

@@ -319,13 +319,4 @@ module pdu_table #(
     end
   end
 
-  // Each context has at most one PDU between lookup and retire
-  for (genvar a = 0; a < RECORDS; a++) begin : g_unique
-    for (genvar b = a + 1; b < RECORDS; b++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (record_in_scoreboard[a] & record_in_scoreboard[b])
-        |-> (record_context_index[a] != record_context_index[b]));
-    end
-  end
-
 endmodule

@@ -762,21 +762,57 @@ module secoc_cmac #(
     .statistics      (statistics)
   );
 
+  // Checks
+  // Each check also waits for the rst_n pin. The synchronized reset starts at
+  // random in simulation and can read high for two edges while the pin is
+  // low, so core_rst_n alone does not show that a reset has acted.
+
   // Each memory port has one owner a cycle, and a two-port macro never reads
-  // and writes one address in the same cycle; checked once the core is out of
-  // reset and its table is clear
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || core_ready !== 1'b1)
+  // and writes one address in the same cycle, once the table is clear
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1 || core_ready !== 1'b1)
     lookup_read |-> !(command_ctx_enable | command_fresh_read));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || core_ready !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1 || core_ready !== 1'b1)
     writeback |-> !command_fresh_write);
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || core_ready !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1 || core_ready !== 1'b1)
     assembler_read |-> !egress_read);
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || core_ready !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1 || core_ready !== 1'b1)
     ((lookup_read | command_fresh_read) & (writeback | command_fresh_write))
     |-> ((lookup_read ? lookup_index : command_address)
          != (writeback ? writeback_index : command_address)));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || core_ready !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1 || core_ready !== 1'b1)
     (stage_write & (assembler_read | egress_read))
     |-> (stage_write_address != (assembler_read ? assembler_address : egress_address)));
+
+  // Each context has at most one PDU between lookup and retire
+  for (genvar a = 0; a < RECORDS; a++) begin : g_unique
+    for (genvar b = a + 1; b < RECORDS; b++) begin : g_pair
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+        (record_in_scoreboard[a] & record_in_scoreboard[b])
+        |-> (record_context[a] != record_context[b]));
+    end
+  end
+
+  // The engine and the assembler's count agree on when a block ends
+  for (genvar i = 0; i < THREADS; i++) begin : g_thread_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+      (thread_done[i] & u_block_asm.owned[i]) |-> (u_block_asm.due[i] == 5'd0));
+  end
+
+  // Starts only on a ready thread, one at a time
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    (|thread_start) |-> (((thread_start & ~thread_ready) == '0)
+                         && ((thread_start & (thread_start - 1'b1)) == '0)));
+
+  // One install job per request: none is chosen as the last one reports done
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    install_done |-> !u_block_asm.select_install);
+
+  // A thread finishes its next message long after its last capture
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    (|final_done) |-> ((final_done & u_tag_unit.pending) == '0));
+
+  // Every payload read is used by its own PDU
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    emit |-> ((u_egress.read_pipe == '0) && (u_egress.fifo_count == 3'(u_egress.pop))));
 
 endmodule

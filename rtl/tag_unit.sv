@@ -170,7 +170,4 @@ module tag_unit #(
     end
   end
 
-  // A thread finishes its next message long after its last capture
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|final_done) |-> ((final_done & pending) == '0));
-
 endmodule

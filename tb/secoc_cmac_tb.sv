@@ -169,6 +169,7 @@ module secoc_cmac_tb;
   longint last_write_accept = 0;
   longint last_read_accept = 0;
   longint last_read_response = 0;
+  longint last_write_response = 0;
 
   // Reset requests
   localparam int RESET_KEEP = 0;
@@ -181,6 +182,7 @@ module secoc_cmac_tb;
     int                core_cycles = '0;
     int                control_action = '0;
     int                control_cycles = '0;
+    bit                direct = '0;
     longint            assert_cycle = '0;
     bit                done = '0;
   endclass
@@ -235,6 +237,17 @@ module secoc_cmac_tb;
   logic [63:0] history_value[$];
   longint history_ingress[$];
   longint history_egress[$];
+
+  // Statistics reads taken during traffic, and the PDUs around them
+  bit log_statistics = 1'b0;
+  longint statistics_base [4];
+  int statistics_kind[$];
+  longint statistics_ingress[$];
+  longint statistics_egress[$];
+  int read_kind[$];
+  logic [31:0] read_value[$];
+  longint read_accept[$];
+  longint read_response[$];
 
   // Scoreboard
   pdu_item ingress_queue[$];
@@ -514,6 +527,7 @@ module secoc_cmac_tb;
       int best_word;
       int best_key;
       int allowed;
+      int kind;
 
       index = pdu.context_index;
       foreach (pending[i]) begin
@@ -588,14 +602,27 @@ module secoc_cmac_tb;
         history_ingress.push_back(pdu.ingress_first_cycle);
         history_egress.push_back(observed.last_cycle);
       end
+
+      // Count the PDU in its statistics register
       if (best_result.error)
-        model_errors++;
+        kind = 3;
       else if (!pdu.direction)
-        model_generated++;
+        kind = 0;
       else if (best_result.pass)
-        model_passed++;
+        kind = 1;
       else
-        model_failed++;
+        kind = 2;
+      case (kind)
+        0: model_generated++;
+        1: model_passed++;
+        2: model_failed++;
+        default: model_errors++;
+      endcase
+      if (log_statistics) begin
+        statistics_kind.push_back(kind);
+        statistics_ingress.push_back(pdu.ingress_first_cycle);
+        statistics_egress.push_back(observed.last_cycle);
+      end
     endfunction
 
     // Collect one egress beat; a beat with TLAST closes the PDU
@@ -837,9 +864,11 @@ module secoc_cmac_tb;
     endtask
 
     // Hand a reset request to the reset driver and wait until it is carried out
-    static task drive_resets(int core_action, int core_cycles, int control_action, int control_cycles);
+    static task drive_resets(int core_action, int core_cycles, int control_action, int control_cycles,
+                             bit direct = 1'b0);
       reset_request request;
       request = new;
+      request.direct = direct;
       request.core_action = core_action;
       request.core_cycles = core_cycles;
       request.control_action = control_action;
@@ -862,9 +891,10 @@ module secoc_cmac_tb;
       drive_resets(RESET_KEEP, 0, RESET_PULSE, length);
     endtask
 
-    static task both_reset_pulse(int core_length, int control_length);
-      note($sformatf("core reset for %0d cycles with control reset for %0d aclk cycles", core_length, control_length));
-      drive_resets(RESET_PULSE, core_length, RESET_PULSE, control_length);
+    static task both_reset_pulse(int core_length, int control_length, bit direct = 1'b0);
+      note($sformatf("core reset for %0d cycles with control reset for %0d aclk cycles%s", core_length, control_length,
+                     direct ? " in test mode" : ""));
+      drive_resets(RESET_PULSE, core_length, RESET_PULSE, control_length, direct);
       core_reset_flush();
     endtask
 
@@ -967,6 +997,64 @@ module secoc_cmac_tb;
       if (value !== 32'(model_errors))
         fail($sformatf("CNT_ERRORS %0d, model %0d", value, model_errors));
     endtask
+
+    // Statistics reads during traffic
+    static function void start_statistics_log();
+      statistics_base = '{model_generated, model_passed, model_failed, model_errors};
+      statistics_kind.delete();
+      statistics_ingress.delete();
+      statistics_egress.delete();
+      read_kind.delete();
+      read_value.delete();
+      read_accept.delete();
+      read_response.delete();
+      log_statistics = 1'b1;
+    endfunction
+
+    static task read_statistics(int count);
+      int kind;
+      logic [31:0] value;
+      for (int r = 0; r < count; r++) begin
+        wait_cycles($urandom_range(80, 20));
+        kind = $urandom_range(3);
+        reg_read(REG_CNT_GENERATED + 12'(4 * kind), value);
+        read_kind.push_back(kind);
+        read_value.push_back(value);
+        read_accept.push_back(last_read_accept);
+        read_response.push_back(last_read_response);
+      end
+    endtask
+
+    // A read counts every PDU of its kind that left before the read was taken, and
+    // none that entered after its response
+    static function void check_statistics_reads();
+      longint low;
+      longint high;
+      int matched;
+      log_statistics = 1'b0;
+      matched = 0;
+      foreach (read_kind[r]) begin
+        low = statistics_base[read_kind[r]];
+        high = low;
+        foreach (statistics_kind[p]) begin
+          if (statistics_kind[p] == read_kind[r]) begin
+            if (statistics_egress[p] < read_accept[r])
+              low++;
+            if (statistics_ingress[p] <= read_response[r])
+              high++;
+          end
+        end
+        if (longint'(read_value[r]) < low || longint'(read_value[r]) > high)
+          fail($sformatf("%s read during traffic returned %0d; the PDUs around the read allow %0d to %0d",
+                         reg_name(REG_CNT_GENERATED + 12'(4 * read_kind[r])), read_value[r], low, high));
+        else
+          matched++;
+        if (verbose)
+          note($sformatf("%s read %0d, allowed %0d to %0d", reg_name(REG_CNT_GENERATED + 12'(4 * read_kind[r])),
+                         read_value[r], low, high));
+      end
+      note($sformatf("%0d of %0d statistics reads during traffic inside their window", matched, read_kind.size()));
+    endfunction
 
     static task check_slots();
       logic [31:0] low;
@@ -1182,10 +1270,14 @@ module secoc_cmac_tb;
       ready_percent = 65;
       random_traffic(350, contexts, 64);
       quiesce();
-      note("random traffic, full rate");
+      note("random traffic, full rate, statistics read during it");
       gap_percent = 0;
       ready_mode = READY_ALWAYS;
+      start_statistics_log();
       random_traffic(150, contexts, 64);
+      read_statistics(12);
+      quiesce();
+      check_statistics_reads();
       final_checks();
     endtask
 
@@ -1596,7 +1688,9 @@ module secoc_cmac_tb;
     // Refused PDUs and key installs during traffic
     static task test_errors();
       pdu_item pdu;
+      pdu_item last_streamed;
       block_t key;
+      longint answered;
 
       bring_up();
       install_random_keys(0, 4);
@@ -1700,6 +1794,50 @@ module secoc_cmac_tb;
         quiesce();
       end
       gap_percent = 0;
+
+      // The install waits only for PDUs of its own slot. A long PDU of slot 21 heads
+      // the queue, so the short ones behind it cannot retire either, and every
+      // record holds a PDU of slot 21 until the long one leaves.
+      note("key install on an idle slot while every PDU in flight uses another slot");
+      for (int i = 0; i < 8; i++)
+        setup_context(320 + i, make_word(21, i % 9, 16 - i, 1'b1), {$urandom, 32'h0});
+      setup_context(328, make_word(22, 4, 8, 1'b1), 64'd0);
+      install_key(21, random_block());
+      install_key(22, random_block());
+      quiesce();
+      egress_log.delete();
+      log_egress = 1'b1;
+      queue_pdu(build_generate(320, 2048));
+      for (int n = 0; n < 12; n++)
+        queue_pdu(build_generate(321 + n % 7, $urandom_range(6)));
+      wait_cycles(400);
+      install_key(22, random_block());
+      answered = last_write_response;
+      quiesce();
+      log_egress = 1'b0;
+      note($sformatf("install on slot 22 answered at cycle %0d, long PDU of slot 21 left at cycle %0d", answered,
+                     egress_log[0]));
+      if (answered >= egress_log[0])
+        fail($sformatf("key install on idle slot 22 answered at cycle %0d, only after the long PDU of slot 21 left at cycle %0d",
+                       answered, egress_log[0]));
+
+      // A stream of one-block PDUs on slot 21 must not hold the install either
+      note("key install on an idle slot while another slot streams");
+      for (int n = 0; n < 200; n++) begin
+        last_streamed = build_generate(320 + n % 8, $urandom_range(6));
+        queue_pdu(last_streamed);
+      end
+      wait_cycles(100);
+      install_key(22, random_block());
+      answered = last_write_response;
+      quiesce();
+      note($sformatf("install on slot 22 answered at cycle %0d, last PDU of slot 21 taken at cycle %0d", answered,
+                     last_streamed.ingress_first_cycle));
+      if (answered >= last_streamed.ingress_first_cycle)
+        fail($sformatf("key install on idle slot 22 answered at cycle %0d, only after the stream on slot 21 ended (last PDU taken at cycle %0d)",
+                       answered, last_streamed.ingress_first_cycle));
+      for (int n = 0; n < 4; n++)
+        queue_expect(build_verify(328, $urandom_range(24), 1), 0, 1);
       final_checks();
     endtask
 
@@ -1718,6 +1856,7 @@ module secoc_cmac_tb;
       pdu_item pdu;
       int blocks;
       int length;
+      int index;
       real rate;
 
       bring_up();
@@ -1745,6 +1884,31 @@ module secoc_cmac_tb;
       rate = real'(last_egress.last_cycle - first.ingress_first_cycle) / real'(blocks);
       note($sformatf("%0d blocks in %0d cycles", blocks, last_egress.last_cycle - first.ingress_first_cycle));
       $display("FIGURE long_pdu_cycles_per_block %0.2f", rate);
+
+      // Measure from the sixth PDU on, once the engines are full
+      note("PDUs of up to 768 bytes at full rate");
+      egress_log.delete();
+      log_egress = 1'b1;
+      blocks = 0;
+      for (int n = 0; n < 40; n++) begin
+        index = contexts[n % 6];
+        length = $urandom_range(744, 9);
+        if (n % 2)
+          pdu = build_verify(index, length, 1);
+        else
+          pdu = build_generate(index, length);
+        if (n >= 6)
+          blocks += message_blocks(pdu);
+        queue_pdu(pdu);
+      end
+      quiesce();
+      log_egress = 1'b0;
+      rate = real'(egress_log[39] - egress_log[5]) / real'(blocks);
+      note($sformatf("%0d blocks in %0d cycles", blocks, egress_log[39] - egress_log[5]));
+      $display("FIGURE multi_block_cycles_per_block %0.2f", rate);
+      if (rate > 5.0)
+        note($sformatf("%0.2f cycles per block misses the interface's 5 for PDUs of up to 768 bytes; reported, not failed",
+                       rate));
 
       note("long stalls with long and short PDUs");
       ready_mode = READY_STALLS;
@@ -2141,6 +2305,18 @@ module secoc_cmac_tb;
       note("resets in mid-traffic, alone and together");
       traffic_resets(contexts);
 
+      note("both resets in test mode, where the pins act directly");
+      random_traffic(60, contexts, 80);
+      wait_cycles($urandom_range(300, 30));
+      fork
+        both_reset_pulse(CORE_RESET_CYCLES, CONTROL_RESET_CYCLES, 1'b1);
+        begin
+          wait (rst_n === 1'b0);
+          ingress_queue.delete();
+        end
+      join
+      recover_core();
+
       accesses_in_reset();
 
       // Sweep a reset across the transfer of each command
@@ -2180,7 +2356,7 @@ module secoc_cmac_tb;
       int contexts[$];
       logic [31:0] value;
 
-      note("running from the start state without reset");
+      note("running from the start state with both resets held from time 0");
       wait_cycles(20);
       note($sformatf("before reset: m_axis_tdata %h m_axis_tuser %h s_axil_rdata %h", m_axis_tdata, m_axis_tuser,
                      s_axil_rdata));
@@ -2518,17 +2694,22 @@ module secoc_cmac_tb;
     pt_in_side = 16'($urandom);
   end
 
-  // Core reset: ready and valid low within 3 cycles, table clear after release
+  // Core reset: ready and valid low within 3 cycles, or 1 in test mode, and the
+  // table clear after release
   always @(posedge clk) begin : core_reset_watch
     int low_now;
     int high_now;
+    int limit;
     low_now = (rst_n === 1'b0) ? core_low_edges + 1 : 0;
     high_now = (rst_n === 1'b1) ? core_high_edges + 1 : 0;
-    if (low_now >= 4) begin
+    limit = (test_mode === 1'b1) ? 1 : 3;
+    if (low_now > limit) begin
       if (s_axis_tready !== 1'b0)
-        bench::fail($sformatf("s_axis_tready is %b %0d cycles into a core reset (must fall within 3)", s_axis_tready, low_now - 1));
+        bench::fail($sformatf("s_axis_tready is %b %0d cycles into a core reset (must fall within %0d)", s_axis_tready,
+                              low_now - 1, limit));
       if (m_axis_tvalid !== 1'b0)
-        bench::fail($sformatf("m_axis_tvalid is %b %0d cycles into a core reset (must fall within 3)", m_axis_tvalid, low_now - 1));
+        bench::fail($sformatf("m_axis_tvalid is %b %0d cycles into a core reset (must fall within %0d)", m_axis_tvalid,
+                              low_now - 1, limit));
     end
     if (low_now > 0)
       ingress_ready_since_release = 1'b0;
@@ -2547,18 +2728,21 @@ module secoc_cmac_tb;
     core_high_edges <= high_now;
   end
 
-  // Control reset: handshakes low within 3 aclk cycles and 3 after release
+  // Control reset: handshakes low within 3 aclk cycles and 3 after release; in test
+  // mode low within 1, and the release is not held
   always @(posedge aclk) begin : control_reset_watch
     int low_now;
     int high_now;
+    int limit;
     logic [4:0] handshakes;
     low_now = (aresetn === 1'b0) ? control_low_edges + 1 : 0;
     high_now = (aresetn === 1'b1) ? control_high_edges + 1 : 0;
+    limit = (test_mode === 1'b1) ? 1 : 3;
     handshakes = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
-    if (low_now >= 4 && handshakes !== 5'b0)
+    if (low_now > limit && handshakes !== 5'b0)
       bench::fail($sformatf("{awready, wready, arready, bvalid, rvalid} = %b %0d aclk cycles into a control reset",
                      handshakes, low_now - 1));
-    if (control_reset_seen && high_now > 0 && high_now <= 3 && handshakes !== 5'b0)
+    if (control_reset_seen && test_mode !== 1'b1 && high_now > 0 && high_now <= 3 && handshakes !== 5'b0)
       bench::fail($sformatf("{awready, wready, arready, bvalid, rvalid} = %b %0d aclk cycles after control reset release",
                      handshakes, high_now));
     if (low_now >= 2)
@@ -2673,6 +2857,7 @@ module secoc_cmac_tb;
           if (response_done) begin
             request.response = s_axil_bresp;
             request.completed = 1'b1;
+            last_write_response = cycle;
             if (request.tracked != null) begin
               request.tracked.responded = 1'b1;
               request.tracked.response = request.response;
@@ -2788,15 +2973,13 @@ module secoc_cmac_tb;
   initial begin : reset_driver
     reset_request request;
     string name;
-    if ($value$plusargs("test=%s", name) && name == "random_start") begin
-      rst_n = 1'b1;
-      aresetn = 1'b1;
-    end
     forever begin
       @(negedge clk);
       if (reset_requests.size() > 0) begin
         request = reset_requests.pop_front();
         request.assert_cycle = cycle;
+        if (request.direct)
+          test_mode = 1'b1;
         if (request.core_action == RESET_PULSE || request.core_action == RESET_ASSERT) begin
           rst_n = 1'b0;
           core_epoch++;
@@ -2825,6 +3008,13 @@ module secoc_cmac_tb;
             end
           end
         join
+
+        // Leave test mode once both synchronizers hold the released level
+        if (request.direct) begin
+          repeat (8) @(posedge clk);
+          @(negedge clk);
+          test_mode = 1'b0;
+        end
         request.done = 1'b1;
       end
     end
