@@ -63,18 +63,18 @@ clock-check-selftest: clock-check
 	else echo "clock check did not fail a 0.05 ns skew limit (status $$status); see $(FINAL)/clock/selftest.log"; exit 1; fi
 
 scan-test: $(FINAL)/$(DESIGN).v tests/scan/run.sh tests/scan/scan_tb.sv
-	SIM="$(SIM)" BUILD=$(BUILD) bash tests/scan/run.sh
+	BUILD=$(BUILD) bash tests/scan/run.sh
 
 scan-test-selftest: $(FINAL)/$(DESIGN).v tests/scan/run.sh tests/scan/scan_tb.sv
-	SIM="$(SIM)" BUILD=$(BUILD) bash tests/scan/run.sh --fault chain
-	SIM="$(SIM)" BUILD=$(BUILD) bash tests/scan/run.sh --fault sram
+	BUILD=$(BUILD) bash tests/scan/run.sh --fault chain
+	BUILD=$(BUILD) bash tests/scan/run.sh --fault sram
 
 # The synthesized netlist, and the final one, whose scan outputs are real
 xcheck: $(NETLIST) $(FINAL)/$(DESIGN).v tests/xcheck/run.sh tests/xcheck/xcheck_tb.sv
 	@status=0; \
-	SIM="$(SIM)" BUILD=$(BUILD) NETLIST=$(NETLIST) WORK=$(BUILD)/xcheck/synth bash tests/xcheck/run.sh || status=1; \
-	SIM="$(SIM)" BUILD=$(BUILD) NETLIST=$(FINAL)/$(DESIGN).v WORK=$(BUILD)/xcheck/final bash tests/xcheck/run.sh || status=1; \
+	BUILD=$(BUILD) NETLIST=$(NETLIST) WORK=$(BUILD)/xcheck/synth bash tests/xcheck/run.sh || status=1; \
+	BUILD=$(BUILD) NETLIST=$(FINAL)/$(DESIGN).v WORK=$(BUILD)/xcheck/final bash tests/xcheck/run.sh || status=1; \
 	exit $$status
 
 xcheck-selftest: $(NETLIST) tests/xcheck/run.sh tests/xcheck/xcheck_tb.sv
-	SIM="$(SIM)" BUILD=$(BUILD) NETLIST=$(NETLIST) WORK=$(BUILD)/xcheck/synth bash tests/xcheck/run.sh --fault reset
+	BUILD=$(BUILD) NETLIST=$(NETLIST) WORK=$(BUILD)/xcheck/synth bash tests/xcheck/run.sh --fault reset

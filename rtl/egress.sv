@@ -237,11 +237,15 @@ module egress #(
   assign advance = next_valid & load;
   assign pop     = advance & needs_payload;
 
+  // Reset TLAST with TVALID and load it only with a beat, so that no control
+  // output is unknown after reset while the beat registers behind it are
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
     end else if (load) begin
       m_axis_tvalid <= next_valid;
+      m_axis_tlast  <= next_valid & next_last;
     end
   end
 
@@ -249,7 +253,6 @@ module egress #(
     if (load) begin
       m_axis_tdata <= next_data;
       m_axis_tkeep <= next_keep;
-      m_axis_tlast <= next_last;
       m_axis_tuser <= next_user;
     end
   end

@@ -13,7 +13,7 @@ if [[ ${1:-} == --fault ]]; then
   fault=$2
   work=$build/scan_fault_$fault
 fi
-: "${SIM:?give the simulator command in SIM}"
+simulate=$(dirname "$0")/../../tools/simulate
 
 for file in "$netlist" "$chains"; do
   [[ -s $file ]] || { echo "scan: missing $file"; exit 2; }
@@ -61,7 +61,7 @@ EOF
 # Simulate
 echo "scan: simulating $netlist"
 status=0
-$SIM -f "$work/files.f" --top scan_tb "${plusargs[@]}" > "$work/sim.log" 2>&1 || status=$?
+"$simulate" "$work/files.f" scan_tb 1 "${plusargs[@]}" > "$work/sim.log" 2>&1 || status=$?
 grep -E "^(scan|chain|SRAM|fault)" "$work/sim.log" || true
 passed=0
 if [[ $status -eq 0 ]] && grep -q "^scan: all chains shift and every SRAM keeps its contents" "$work/sim.log"; then

@@ -12,7 +12,7 @@ if [[ ${1:-} == --fault ]]; then
   fault=$2
   work=${work}_fault_$fault
 fi
-: "${SIM:?give the simulator command in SIM}"
+simulate=$(dirname "$0")/../../tools/simulate
 [[ -s $netlist ]] || { echo "xcheck: missing $netlist"; exit 2; }
 mkdir -p "$work"
 
@@ -44,7 +44,7 @@ LIST
 # Simulate from unknown state
 echo "xcheck: simulating $netlist from X"
 status=0
-$SIM -f "$work/files.f" --top xcheck_tb "${plusargs[@]}" > "$work/sim.log" 2>&1 || status=$?
+"$simulate" "$work/files.f" xcheck_tb 1 "${plusargs[@]}" > "$work/sim.log" 2>&1 || status=$?
 grep -E "^(xcheck|fault|[a-z_]+(\[[0-9]\])? +unknown)" "$work/sim.log" || true
 passed=0
 if [[ $status -eq 0 ]] && grep -q "^xcheck: every control output is known after reset" "$work/sim.log"; then
