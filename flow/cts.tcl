@@ -120,17 +120,22 @@ proc try_tap {buffer inst pins net limit lead} {
   [$buffer findITerm A] connect $net
   estimate_parasitics -placement
   set fits 1
+  set miss 0.0
   set report {}
   foreach scene {slow fast} {
     set latest [tcl::mathfunc::max {*}[lmap pin $pins { arrival [clock_pin $inst $pin] $scene }]]
     lappend report [format "%s %.3f (limit %.3f)" $scene $latest [dict get $limit $scene]]
-    if {$scene eq "slow"} { set slow $latest }
+    if {$scene eq "slow"} {
+      set slow $latest
+      set miss [expr {max($miss, [dict get $limit slow] - $lead - $latest)}]
+    }
+    set miss [expr {max($miss, $latest - [dict get $limit $scene])}]
     if {$latest > [dict get $limit $scene] || ($scene eq "slow" && $latest < [dict get $limit slow] - $lead)} {
       set fits 0
     }
   }
   if {!$fits} { [$buffer findITerm A] disconnect }
-  list $fits $slow [join $report {; }]
+  list $fits $slow [join $report {; }] $miss
 }
 
 # Hang each SRAM on the register tree
@@ -198,15 +203,17 @@ foreach {name pins} $sram_clock_pins {
   # makes too late; then nearest first
   set chosen {}
   set tries 0
+  set closest {}
   foreach order [list [lsort -real -decreasing -index 0 $ranked] [lsort -real -index 1 $ranked]] {
     set step {}
     foreach item [lrange $order 0 [expr {$sram_tries - 1}]] {
       lassign $item start distance net
       if {$step ne "" && $start + 0.8 * $step > [dict get $limit slow]} continue
       incr tries
-      lassign [try_tap $buffer $inst $pins $net $limit $sram_lead] fits latest report
+      lassign [try_tap $buffer $inst $pins $net $limit $sram_lead] fits latest report miss
       set step [expr {$step eq "" ? $latest - $start : min($step, $latest - $start)}]
       if {$fits} { set chosen $net; break }
+      if {$closest eq "" || $miss < [lindex $closest 0]} { set closest [list $miss $net $report] }
     }
     if {$chosen ne ""} break
   }
@@ -236,6 +243,14 @@ foreach {name pins} $sram_clock_pins {
         lappend taps {*}[get_full_name [get_cells ${tap_name}_delay_*]]
       }
     }
+  }
+  # Last, take the net that missed the limits by least. Hold repair and the
+  # clock check then see the SRAM's clock as it is.
+  if {$chosen eq "" && $closest ne ""} {
+    lassign $closest miss chosen report
+    [$buffer findITerm A] connect $chosen
+    append report [format "; the closest tap, %.3f ns outside the limits" $miss]
+    puts "Warning: $name: no tap within the limits"
   }
   if {$chosen eq ""} {
     error "$name: none of [llength $ranked] tree nets within $sram_reach um gives a clock arrival up to [expr {$sram_lead * 1000}] ps ahead of its capture registers"

@@ -28,7 +28,7 @@ proc report_slack {label file} {
   set channel [open $file a]
   foreach scene {slow fast} {
     set corner [sta::find_scene $scene]
-    set line [format "%-8s %-4s setup %7.3f %9.3f  hold %7.3f %9.3f" $label $scene \
+    set line [format "%-9s %-4s setup %7.3f %9.3f  hold %7.3f %9.3f" $label $scene \
       [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
       [expr {[sta::worst_slack_scene $corner min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
     puts $line
@@ -73,13 +73,59 @@ puts "Antenna violations: $antennas"
 write_stage $stage
 
 # Time on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$stage/$design.spef
-read_spef $build/$stage/$design.spef
-report_slack extracted $reports/slack.txt
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/setup_paths.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/electrical.rpt
+# The extraction refuses a layout with shorts; the markers then tell why.
+proc time_extracted {label} {
+  global build stage design platform reports
+  if {[catch { extract_parasitics -ext_model_file $platform/rcx_patterns.rules } message]} {
+    puts "No timing on extracted wires: $message"
+    return 0
+  }
+  write_spef $build/$stage/$design.spef
+  read_spef $build/$stage/$design.spef
+  report_slack $label $reports/slack.txt
+  return 1
+}
+
+proc timing_met {} {
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < 0} { return 0 }
+    }
+  }
+  return 1
+}
+
+set extracted [time_extracted extracted]
+
+# Repair what the detailed routes cost, and route the changes
+# A round reroutes only the nets it touched; a few rounds may be needed.
+# The first round always runs, for the slews and loads of long routes. The
+# sign-off's slow corner adds 12% to the extracted capacitance, and read
+# 0.25 ns less setup slack than this stage, hence the setup margin.
+set round 0
+while {$extracted && ($round == 0 || ![timing_met]) && $round < 3} {
+  incr round
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_timing -setup -setup_margin 0.30
+  repair_timing -hold -hold_margin 0.10
+  detailed_placement
+  global_route -end_incremental
+  file delete $reports/drc.rpt
+  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    {*}[route_limit_options $route_limit] -verbose 1
+  set markers [marker_count $reports/drc.rpt]
+  set antennas [check_antennas -report_file $reports/antenna.rpt]
+  puts "After repair round $round: $markers router markers, $antennas antenna violations"
+  write_stage $stage
+  set extracted [time_extracted "round $round"]
+}
+
+if {$extracted} {
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/setup_paths.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/electrical.rpt
+}
 
 if {$markers > 0 || $antennas > 0} {
   error "routing left $markers router markers and $antennas antenna violations; see $reports"

@@ -25,6 +25,25 @@ read_timing_setup
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Rename nets that share a name with an instance or another port
+# The clock tree stage names each tap and delay buffer's output net after
+# the buffer, and a Verilog reader refuses a cell and a wire of one name.
+# The scan stitch moves a scan_out port off its tie net, which keeps the
+# port's name, and a reader then takes the tie cell as a second driver.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename "${name}_tie"
+    incr renamed
+  } elseif {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_out"
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets named as instances or other ports"
+
 # Fill the rows
 # Plain fill cells only: the decap cells break the kit's rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

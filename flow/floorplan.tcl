@@ -142,8 +142,10 @@ foreach entry $south_row {
   set x [expr {[lindex [place_wrapper $wrapper $x $core_y $orient] 0] + $channel_width}]
 }
 
-# Cut the rows under the macros and one row around them
-cut_rows -halo_width_x $track_pitch_x -halo_width_y $row_height
+# Cut the rows under the macros, one row above and below them, and a strip
+# beside them wide enough for the kit's well spacing to the SRAMs' buried
+# n-layer
+cut_rows -halo_width_x $macro_row_margin -halo_width_y $row_height
 
 # Keep cells off the macros' edges
 # Between two macros that face each other closer than a pin channel, the gap

@@ -63,7 +63,6 @@ proc split_chains {insts count} {
   return $chains
 }
 
-# Move a synchronizer flop off the end of a chain.
 proc is_synchronizer {inst} {
   global synchronizer_patterns
   foreach pattern $synchronizer_patterns {
@@ -72,11 +71,28 @@ proc is_synchronizer {inst} {
   return 0
 }
 
+# A flop whose reset pin is driven by logic, not by a tie cell.
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [expr {![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]}]
+    }
+  }
+  return 0
+}
+
+# End each chain on a flop with reset, so that scan_out is known once reset
+# is asserted. A synchronizer flop never ends a chain.
 proc settle_end {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![is_synchronizer [lindex $chain $index]]} break
+    set inst [lindex $chain $index]
+    if {![is_synchronizer $inst] && [has_reset $inst]} break
   }
-  if {$index < 0} { error "a chain holds only synchronizer flops" }
+  if {$index < 0} { error "a chain holds no flop with reset outside the synchronizers" }
   set last [lindex $chain $index]
   concat [lreplace $chain $index $index] [list $last]
 }

@@ -29,9 +29,10 @@ set slow_libs [concat $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V
 # timed too and scan_en gets a buffer tree. The sign-off modes hold them.
 set free_test_ports {scan_en test_mode}
 
-# Cells kept out of repair: latches and delay cells wait for hold repair,
-# and three-state and set-reset cells have no use here.
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*}
+# Cells kept out of repair: latches, three-state and set-reset cells have
+# no use here. The delay cells (sg13g2_dlygate*) stay allowed for hold repair.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_dlhq_* sg13g2_dlhr_* sg13g2_dlhrq_* sg13g2_dllr_* sg13g2_dllrq_*}
 
 # Floorplan: outline
 # Utilization counts standard cells and macros over the core, from the
@@ -51,8 +52,9 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # Each entry: wrapper instance and orientation. The key stack is built
 # upward from the south edge in pairs that face a shared pin channel.
 set macro_halo 20.0
+set macro_row_margin 4.32
 set channel_width 30.0
-set pin_channel_width 40.0
+set pin_channel_width 60.0
 set corridor_width 150.0
 set eco_zone_width 500.0
 set north_row {
@@ -77,7 +79,7 @@ set macro_cell u_macro
 # Floorplan: groups
 # Width and height of the boxes that hold the pass-through stages and the
 # egress output register.
-set pass_region {100.0 300.0}
+set pass_region {200.0 300.0}
 set egress_region {200.0 200.0}
 set pass_stage1_pattern u_pass_through.stage1*
 set pass_stage2_pattern u_pass_through.stage2*
@@ -101,6 +103,7 @@ set rail_width 0.44
 set strap_layer_vertical TopMetal1
 set strap_width_vertical 4.0
 set strap_pitch_vertical 50.0
+set strap_edge_clearance 1.0
 set strap_layer_horizontal Metal5
 set strap_width_horizontal 2.0
 set strap_pitch_horizontal 16.0

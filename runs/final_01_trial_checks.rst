@@ -27,7 +27,9 @@ slow corner, into ``u_stage_hi``, with a clock latency of 0.93 ns where the
 clock check read 1.70 ns. ``extract_parasitics`` without ``-for_timing`` does
 not hand its result to the timer, so that report had no wires. The final
 stage now reads back the SPEF it writes, and the routing stage extracts with
-``-for_timing``. With the wires the same layout read:
+``-for_timing``. A detailed route with shorts left makes the extraction refuse the layout,
+so the routing stage then reports its markers without timing. With the
+wires the same layout read:
 
 .. list-table::
    :header-rows: 1

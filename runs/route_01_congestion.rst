@@ -167,6 +167,57 @@ signal wires::
 
 (6 cut shorts and 15 cut spacings on TopVia1, 2 spacings on Metal5, all of
 ``VDD`` between x = 1,668 and 1,671 um, beside the key stack's west edge.)
+The router's check of the clock tree database of the floorplan as built
+finds the same 23 markers at x = 1,568 to 1,571 um: the ``VDD`` strap of
+TopMetal1 at x = 1,570.16 um crosses the key stack's west edge, and its
+TopVia1 arrays at the Metal5 straps there break the cut rules. They come
+from the power grid, before any routing.
+
+Repair after detailed routing
+-----------------------------
+
+A second trial route, with the clock tree stage at ``-max_skew 0.15`` and a
+setup margin of 0.2 ns, ended at -0.269 ns (TNS -2.119) at the slow corner.
+The routing stage now repairs on the extracted wires and reroutes the nets
+it touched. On that route one round took 15 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - detailed route
+     - slow
+     - -0.269
+     - -2.119
+     - 0.217
+     - 0
+   * - detailed route
+     - fast
+     - 2.054
+     - 0
+     - 0.072
+     - 0
+   * - after one repair round
+     - slow
+     - 0.001
+     - 0
+     - 0.363
+     - 0
+   * - after one repair round
+     - fast
+     - 2.051
+     - 0
+     - 0.117
+     - 0
+
+The round resized 17 cells and added 497 hold buffers, most of them to lift
+fast-corner ends from 0.072 ns to the 0.1 ns margin; the reroute left the
+same 23 supply markers and nothing else.
 
 Not checked
 -----------

@@ -34,5 +34,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after the first global placement"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words, so the two byte-address bits of the AXI4-Lite addresses select nothing"
+
+# Reset entry
+# In shift, test_mode passes both reset pins straight to the registers,
+# past the synchronizers, so that scan controls reset from the pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers while the chains shift, and the testers hold both resets steady then"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and is sampled by the two-flop synchronizer u_reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+modes = ["func"]
+reason = "aresetn is asynchronous to aclk and is sampled by the two-flop synchronizer u_areset_sync on aclk"
+
+# The kit's release rules only: the extra rules take over an hour on this
+# die, which holds far more than 10,000 cells.
+[decks]
+extra_rules = false
+
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
