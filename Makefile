@@ -42,7 +42,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: ci unit model picture all synth floorplan place ci-flow flow-checks flow-checks-selftest check-floorplan \
+.PHONY: ci unit model picture signoff all synth floorplan place ci-flow flow-checks flow-checks-selftest check-floorplan \
         check-floorplan-selftest equivalence clean FORCE
 
 all: place
@@ -161,6 +161,15 @@ picture:
 	test -n "$$source" || { echo "picture: no layout picture under $(BUILD)"; exit 1; }; \
 	echo "picture: $$source"; \
 	convert "$$source" -resize 1000x -colors 64 doc/layout.png
+
+# Whole sign-off from a clean checkout: layout to GDS, the own checks, then
+# the sign-off command on that layout; both run, and either failing fails
+signoff: gds
+	@status=0; \
+	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	signoff run signoff/secoc_cmac.toml -j $(THREADS) -D build=$(BUILD) \
+	  --out build/signoff/secoc_cmac-base || status=1; \
+	exit $$status
 
 # Continuous integration
 ci:

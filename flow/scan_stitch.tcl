@@ -97,7 +97,50 @@ proc settle_end {chain} {
   concat [lreplace $chain $index $index] [list $last]
 }
 
-set chains [concat [split_chains $clk_flops $scan_chains_clk] [split_chains $aclk_flops $scan_chains_aclk]]
+# A flop that may end a chain
+proc can_end {inst} {
+  expr {![is_synchronizer $inst] && [has_reset $inst]}
+}
+
+# Give a chain that holds no flop that may end it the nearest such flop of
+# another chain of its clock that has one to spare, appended at its end.
+# Chains cut by location can fall wholly on registers without reset, such as
+# the pass-through's.
+proc lend_ends {chains} {
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    set eligible 0
+    foreach inst $chain { if {[can_end $inst]} { incr eligible } }
+    if {$eligible} continue
+    lassign [[lindex $chain end] getLocation] x y
+    set best {}
+    for {set other_index 0} {$other_index < [llength $chains]} {incr other_index} {
+      if {$other_index == $index} continue
+      set other [lindex $chains $other_index]
+      set spare 0
+      foreach inst $other { if {[can_end $inst]} { incr spare } }
+      if {$spare < 2} continue
+      foreach inst $other {
+        if {![can_end $inst]} continue
+        lassign [$inst getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $other_index $inst]
+        }
+      }
+    }
+    if {$best eq {}} { error "no chain has a flop with reset to spare for chain $index" }
+    lassign $best distance other_index inst
+    set other [lindex $chains $other_index]
+    set other [lreplace $other [lsearch -exact $other $inst] [lsearch -exact $other $inst]]
+    lset chains $other_index $other
+    lset chains $index [concat $chain [list $inst]]
+    puts "Chain $index: borrowed [$inst getName] from chain $other_index, [format %.1f [expr {$distance / 1000.0}]] um away"
+  }
+  return $chains
+}
+
+set chains [concat [lend_ends [split_chains $clk_flops $scan_chains_clk]] [split_chains $aclk_flops $scan_chains_aclk]]
 
 # The net on a flop's Q, made if Q drives nothing yet.
 proc output_net {inst} {

@@ -16,7 +16,15 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  // Pass the raw reset in test mode, so that scan controls it from the pin
-  assign reset_n_out = test_mode ? reset_n_in : stage2;
+  // Pass the raw reset in test mode, so that scan controls it from the pin.
+  // The multiplexer is one cell, so that synthesis can't add the consensus
+  // term reset_n_in & stage2, through which the raw reset would reach the
+  // registers behind the synchronizer with test_mode low.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (reset_n_in),
+    .S  (test_mode),
+    .X  (reset_n_out)
+  );
 
 endmodule

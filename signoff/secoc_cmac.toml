@@ -5,11 +5,12 @@ patience = 3
 
 [vars]
 variant = "base"
+build = "build/secoc_cmac"
 
 [files]
-synth = "build/secoc_cmac/synth/secoc_cmac.v"
-def = "build/secoc_cmac/final/secoc_cmac.def"
-gds = "build/secoc_cmac/final/secoc_cmac.gds"
+synth = "$build/synth/secoc_cmac.v"
+def = "$build/final/secoc_cmac.def"
+gds = "$build/final/secoc_cmac.gds"
 
 [[mode]]
 name = "func"

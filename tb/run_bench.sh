@@ -24,6 +24,7 @@ files=(
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   tb/models/sg13g2_slgcp_1.sv
+  tb/models/sg13g2_mux2_1.sv
   tb/secoc_ref_pkg.sv
   "${rtl_files[@]}"
   tb/secoc_cmac_tb.sv

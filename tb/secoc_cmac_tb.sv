@@ -1095,8 +1095,10 @@ module secoc_cmac_tb;
     // Bring the block up from both resets at their minimum lengths
     static task bring_up();
       logic [31:0] value;
-      monitors_on = 1'b1;
+      // Judge the streams only once the first reset has acted: before it the
+      // outputs show the registers' start state, which no rule covers
       drive_resets(RESET_PULSE, CORE_RESET_CYCLES, RESET_PULSE, CONTROL_RESET_CYCLES);
+      monitors_on = 1'b1;
       core_reset_flush();
       wait_core_ready();
       reg_read(REG_ID, value);

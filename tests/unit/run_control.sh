@@ -7,6 +7,7 @@ build=${BUILD_DIR:-$repo/build/unit/control}
 seed=${SEED:-1}
 top=control_tb
 sources=(
+  "$repo/tb/models/sg13g2_mux2_1.sv"
   "$repo/rtl/reset_sync.sv"
   "$repo/rtl/control.sv"
   "$repo/rtl/pass_through.sv"

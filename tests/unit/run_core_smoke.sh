@@ -217,6 +217,7 @@ $memories/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 $memories/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 $memories/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 $repo/tb/models/sg13g2_slgcp_1.sv
+$repo/tb/models/sg13g2_mux2_1.sv
 $repo/rtl/aes_sbox.sv
 $repo/rtl/clock_gate.sv
 $repo/rtl/reset_sync.sv
