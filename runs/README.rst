@@ -84,3 +84,51 @@ record beside this file.
      - 303 to 409
      - 23
      - -
+   * - synth_01_engine_count
+     - synthesis, 1 to 3 engines
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 49,641 cells at 2 engines
+   * - place_07_routable_floorplan
+     - global route
+     - -
+     - -
+     - -
+     - 363, then 26
+     - -
+     - -
+   * - route_02_clean_route (layout 1)
+     - detailed route, fill, GDS
+     - +0.047
+     - 0
+     - +0.367 slow, +0.125 fast
+     - 363
+     - 0
+     - 63,622 cells
+   * - route_02_clean_route (final layout)
+     - detailed route, fill, GDS
+     - +0.305
+     - 0
+     - +0.375 slow, +0.136 fast
+     - 26
+     - 0
+     - 63,184 cells, 54%
+   * - signoff_01_first_pass (layout 1, whole run)
+     - sign-off FAIL
+     - -0.201
+     - -0.201
+     - passed
+     - -
+     - NBL.c, NBL.d, NW.b1
+     - -
+   * - signoff_01_first_pass (final layout, no bench checks)
+     - sign-off FAIL (crossings only)
+     - +0.094
+     - 0
+     - +0.125
+     - -
+     - 0 (release rules)
+     - -

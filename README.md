@@ -9,46 +9,63 @@ and keys over AXI4-Lite. A 272-bit bus of the switch core crosses the block in
 exactly two register stages. The block is flat, in IHP SG13G2, with nine SRAM
 macros.
 
-![Layout after global placement](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture (`make picture`) shows the block after global placement, from the flow of
-commit `d01ee2e`:
-context and counter memories along the north edge, staging and key memories along
-the south edge, the logic between them, and the free zone at the north-east
-corner that is kept for the egress pins of the I/O revision.
+The picture (`make picture`) shows the routed block from the layout of the
+sign-off record `runs/signoff_01_first_pass.rst`: context and counter memories
+along the north edge, staging and key memories along the south edge, the logic
+between them, and the free zone at the north-east corner that is kept for the
+egress pins of the I/O revision.
 
 ## Targets and results
 
+Figures from the final layout of `runs/signoff_01_first_pass.rst` are the
+sign-off command's own, from a run of every group but the testbench checks; that
+layout was built from the RTL as it stood before commit `e4f6d8f`.
+
 | Target | Specification | Result | From |
 | --- | --- | --- | --- |
-| Clock | 125 MHz (8 ns) | WNS +0.337 ns after placement and setup repair, slow corner, 5% OCV, 0.24 ns uncertainty, ideal clocks | `make ci-flow` at commit `d01ee2e` |
+| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty | +0.094 ns, every mode and corner, extracted | sign-off `slack`, runs/signoff_01_first_pass.rst |
+| Hold | slow and fast, 50 ps uncertainty | +0.125 ns | sign-off `slack` |
+| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met; the constraints use 4.0 ns for ingress and 4.4 ns for egress, the I/O revision's figures | sign-off `slack`, `sdc` |
+| Clock skew, insertion delay | 0.6 ns, 2.7 ns | 0.562 ns and 1.788 ns at the slow corner | scripts/clock_check.py on the final layout |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | sign-off bench, run `test=workload` |
 | Latency, one-block PDU | at most 30 cycles | 30 | sign-off bench, run `test=workload` |
-| Size | about 31,000 cells (ceiling 62,000) | 47,396 after synthesis without buffers and ties, 50,119 with them; 61,499 placed | `make synth` at `d01ee2e`; runs/place_06_rtl_channels.rst |
-| Utilization | 50% | 50.0% at the floorplan, 57.0% placed | runs/place_06_rtl_channels.rst |
-| Coverage | 90% of lines and branches | 99.8%, 99.1% | sign-off coverage check |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants check |
-| Clock skew, insertion delay | 0.6 ns, 2.7 ns | not measured on a routed layout yet | |
-| Setup and hold, every mode and corner, extracted | no negative slack | not run: the block does not route yet | |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| Rate, PDUs up to 768 bytes | 5.0 cycles per block (interface) | 5.99 for mixed 9 to 744-byte PDUs; 4.87 at 768 and 5.18 at 256 bytes | bench run `test=backpressure`; core smoke bench |
+| Size | about 31,000 cells (ceiling 62,000) | 47,396 after synthesis without buffers and ties; 63,184 in the final layout | `make synth`; runs/route_02_clean_route.rst |
+| Utilization | 50% | 50.0% at the floorplan, 54% routed | runs/route_02_clean_route.rst |
+| Routing | no marker, no antenna violation | 0 and 0; overflow 26 tracks at global route | runs/route_02_clean_route.rst |
+| DRC, LVS | clean | both pass (the kit's release rules; extra and density rules not run) | sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail | passed on the layout before the final one; not rerun | runs/signoff_01_first_pass.rst |
+| Coverage | 90% of lines and branches | 99.80%, 99.33% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
 
 ## Status
 
+The design is not signed off: no whole sign-off run has passed yet.
+
 Closed: the specification (`doc/`), the protocol and reference models, the full
 RTL with `NUM_ENGINES = 2`, the block testbench (eleven runs, all passing in the
-sign-off's bench check), constraints for the functional and shift modes, and the
-flow through global placement with scan stitched, proved equivalent to the RTL.
+sign-off's bench check), constraints for the functional and shift modes, the flow
+through global placement with scan stitched and proved equivalent to the RTL
+(`make ci`), and the first full pass to GDS with its sign-off record.
 
-Open:
+Open (each with its figure in `signoff/pending` and the records in `runs/`):
 
-- The design is not signed off. The flow after placement (clock trees, routing,
-  GDS) is being built; the first placement of the real netlist overflowed in
-  global routing (see `runs/route_01_congestion.rst`).
-- The block is about 1.5 times the planned cell count. Most of the excess is the
-  per-PDU state of the core (see `runs/`).
-- PDUs of 768 bytes measured 5.66 cycles per block in the core's smoke bench,
-  above the rate that the interface promises for PDUs of up to 768 bytes.
+- The reset crossing of `rst_n` failed on the final layout, because synthesis
+  had built the test-mode reset bypass with a consensus term; the bypass is now
+  one multiplexer cell (commit `e4f6d8f`), and the layout must be rebuilt and
+  signed off again.
+- Gate-level simulation failed from an all-ones or random start, because the
+  testbench judged egress beats before the first reset had acted; fixed in the
+  testbench in `e4f6d8f`, not yet rerun on netlists.
+- The rate for multi-block PDUs misses the interface's one block every 5 cycles
+  for PDUs of up to 768 bytes (figures above); the assembler prepares one job at
+  a time.
+- The block is about 1.5 times the planned 31,000 cells (runs/synth_01_engine_count.rst);
+  most of the excess is the core's per-PDU state.
+- The RTL is not frozen yet, and the outline is not yet fixed from the measured
+  cell area; the I/O revision (ECO) has not been started.
 
 ## Using the repository
 
@@ -62,7 +79,8 @@ placement with its checks, the equivalence check of the placed netlist against t
 RTL, and the sign-off's early check of the placed DEF, and ends with one
 `N passed, N failed` line.
 
-Other targets: `make synth`, `make place`, `make unit`, `make model` (the Murphi
+Other targets: `make synth`, `make place`, `make gds`, `make own-checks`, `make signoff`
+(layout to GDS, the own checks and the whole sign-off), `make unit`, `make model` (the Murphi
 models, outside CI; needs Debian's `rumur`).
 
 The project needs the sign-off command `signoff` (its configuration is
