@@ -121,6 +121,7 @@ proc try_tap {buffer inst pins net limit lead} {
   estimate_parasitics -placement
   set fits 1
   set miss 0.0
+  set late -1.0
   set report {}
   foreach scene {slow fast} {
     set latest [tcl::mathfunc::max {*}[lmap pin $pins { arrival [clock_pin $inst $pin] $scene }]]
@@ -130,12 +131,13 @@ proc try_tap {buffer inst pins net limit lead} {
       set miss [expr {max($miss, [dict get $limit slow] - $lead - $latest)}]
     }
     set miss [expr {max($miss, $latest - [dict get $limit $scene])}]
+    set late [expr {max($late, $latest - [dict get $limit $scene])}]
     if {$latest > [dict get $limit $scene] || ($scene eq "slow" && $latest < [dict get $limit slow] - $lead)} {
       set fits 0
     }
   }
   if {!$fits} { [$buffer findITerm A] disconnect }
-  list $fits $slow [join $report {; }] $miss
+  list $fits $slow [join $report {; }] $miss $late
 }
 
 # Hang each SRAM on the register tree
@@ -146,7 +148,9 @@ proc try_tap {buffer inst pins net limit lead} {
 # timer agrees: every picosecond of lead adds to the SRAM's long input hold
 # time (1 ns at the slow corner) and to the skew.
 set sram_margin 0.05
-set sram_lead 0.30
+# The skew limit counts SRAM clock pins too: the registers spread about 0.4 ns,
+# so an SRAM may lead its captures by 0.2 ns at most.
+set sram_lead 0.20
 set sram_reach 600.0
 set sram_tries 60
 set tap_master [$db findMaster sg13g2_buf_4]
@@ -204,16 +208,18 @@ foreach {name pins} $sram_clock_pins {
   set chosen {}
   set tries 0
   set closest {}
+  set early {}
   foreach order [list [lsort -real -decreasing -index 0 $ranked] [lsort -real -index 1 $ranked]] {
     set step {}
     foreach item [lrange $order 0 [expr {$sram_tries - 1}]] {
       lassign $item start distance net
       if {$step ne "" && $start + 0.8 * $step > [dict get $limit slow]} continue
       incr tries
-      lassign [try_tap $buffer $inst $pins $net $limit $sram_lead] fits latest report miss
+      lassign [try_tap $buffer $inst $pins $net $limit $sram_lead] fits latest report miss late
       set step [expr {$step eq "" ? $latest - $start : min($step, $latest - $start)}]
       if {$fits} { set chosen $net; break }
       if {$closest eq "" || $miss < [lindex $closest 0]} { set closest [list $miss $net $report] }
+      if {$late <= 0.0 && ($early eq "" || $miss < [lindex $early 0])} { set early [list $miss $net $report] }
     }
     if {$chosen ne ""} break
   }
@@ -243,6 +249,15 @@ foreach {name pins} $sram_clock_pins {
         lappend taps {*}[get_full_name [get_cells ${tap_name}_delay_*]]
       }
     }
+  }
+  # Else take the net that is early at both corners and misses the lead by
+  # least: an early SRAM clock costs only hold buffers, a late one breaks
+  # its read paths.
+  if {$chosen eq "" && $early ne ""} {
+    lassign $early miss chosen report
+    [$buffer findITerm A] connect $chosen
+    append report [format "; the closest early tap, %.3f ns more lead than wanted" $miss]
+    puts "Warning: $name: no tap within the lead"
   }
   # Last, take the net that missed the limits by least. Hold repair and the
   # clock check then see the SRAM's clock as it is.

@@ -109,6 +109,9 @@ while {$extracted && ($round == 0 || ![timing_met]) && $round < 3} {
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin 0.30
   repair_timing -hold -hold_margin 0.10
+  # Repair loads again: hold buffers hung on repair buffers left three of
+  # them over their capacitance limit at the sign-off's slow corner
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   detailed_placement
   global_route -end_incremental
   file delete $reports/drc.rpt

@@ -132,3 +132,11 @@ record beside this file.
      - -
      - 0 (release rules)
      - -
+   * - signoff_02_rebuilt (build/rerun2, whole run)
+     - sign-off FAIL (3 capacitance pins)
+     - +0.268
+     - 0
+     - +0.122 fast
+     - -
+     - 0
+     - 63,400 cells, 54.0%
