@@ -11,61 +11,63 @@ macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture (`make picture`) shows the routed block from the layout of the
-sign-off record `runs/signoff_01_first_pass.rst`: context and counter memories
+The picture (`make picture`) shows the routed block from the final layout of the
+first full pass (`runs/signoff_01_first_pass.rst`): context and counter memories
 along the north edge, staging and key memories along the south edge, the logic
 between them, and the free zone at the north-east corner that is kept for the
 egress pins of the I/O revision.
 
 ## Targets and results
 
-Figures from the final layout of `runs/signoff_01_first_pass.rst` are the
-sign-off command's own, from a run of every group but the testbench checks; that
-layout was built from the RTL as it stood before commit `e4f6d8f`.
+Figures are the sign-off command's own from its whole run on the layout rebuilt
+from the RTL of commit `e4f6d8f` (`runs/signoff_02_rebuilt.rst`), unless the last
+column names another source. That run failed on three capacitance pins only.
 
 | Target | Specification | Result | From |
 | --- | --- | --- | --- |
-| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty | +0.094 ns, every mode and corner, extracted | sign-off `slack`, runs/signoff_01_first_pass.rst |
-| Hold | slow and fast, 50 ps uncertainty | +0.125 ns | sign-off `slack` |
+| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty | +0.268 ns, worst of both modes and three corners, extracted | sign-off `slack` |
+| Hold | slow and fast, 50 ps uncertainty | +0.122 ns | sign-off `slack` |
 | Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met; the constraints use 4.0 ns for ingress and 4.4 ns for egress, the I/O revision's figures | sign-off `slack`, `sdc` |
-| Clock skew, insertion delay | 0.6 ns, 2.7 ns | 0.562 ns and 1.788 ns at the slow corner | scripts/clock_check.py on the final layout |
+| Slew, capacitance, fanout | Liberty and SDC limits | 3 pins over 300 fF (329 fF worst); fixed in the flow since, not yet signed off | sign-off `electrical` |
+| Clock skew, insertion delay, registers and SRAMs | 0.6 ns, 2.7 ns | 0.665 ns and 1.839 ns at the slow corner: skew missed | scripts/clock_check.py |
+| SRAM clock no later than its captures | lead at least 0 | `u_key_lo` 0.251 ns late: missed | scripts/clock_check.py |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | sign-off bench, run `test=workload` |
 | Latency, one-block PDU | at most 30 cycles | 30 | sign-off bench, run `test=workload` |
-| Rate, PDUs up to 768 bytes | 5.0 cycles per block (interface) | 5.99 for mixed 9 to 744-byte PDUs; 4.87 at 768 and 5.18 at 256 bytes | bench run `test=backpressure`; core smoke bench |
-| Size | about 31,000 cells (ceiling 62,000) | 47,396 after synthesis without buffers and ties; 63,184 in the final layout | `make synth`; runs/route_02_clean_route.rst |
-| Utilization | 50% | 50.0% at the floorplan, 54% routed | runs/route_02_clean_route.rst |
-| Routing | no marker, no antenna violation | 0 and 0; overflow 26 tracks at global route | runs/route_02_clean_route.rst |
+| Rate, PDUs up to 768 bytes | 5.0 cycles per block (interface) | 5.99 for mixed 9 to 744-byte PDUs; 4.87 at 768 and 5.18 at 256 bytes: missed | bench run `test=backpressure`; core smoke bench |
+| Size | about 31,000 cells (ceiling 62,000) | 47,332 logic cells after synthesis; 63,400 placed with tree and repair | sign-off `size`, `placement` |
+| Utilization | 50% | 46.9% at the floorplan (the south macro row sets the width), 54.0% routed | sign-off `placement` |
+| Routing | no marker, no antenna violation | 0 and 0 | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | both pass (the kit's release rules; extra and density rules not run) | sign-off `drc`, `lvs` |
-| Static IR drop | 3% per rail | passed on the layout before the final one; not rerun | runs/signoff_01_first_pass.rst |
+| Static IR drop | 3% per rail | 0.15% (1.78 mV), fed over every TopMetal1 strap | sign-off `ir` |
+| Power | (no target) | 65.0 mW on the workload run | sign-off `power` |
 | Coverage | 90% of lines and branches | 99.80%, 99.33% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
 
 ## Status
 
-The design is not signed off: no whole sign-off run has passed yet.
+The design is not signed off: no whole sign-off run has passed, and the
+project's clock check fails.
 
 Closed: the specification (`doc/`), the protocol and reference models, the full
 RTL with `NUM_ENGINES = 2`, the block testbench (eleven runs, all passing in the
-sign-off's bench check), constraints for the functional and shift modes, the flow
-through global placement with scan stitched and proved equivalent to the RTL
-(`make ci`), and the first full pass to GDS with its sign-off record.
+sign-off's bench check and in gate-level simulation), constraints for the
+functional and shift modes, the flow through global placement with scan stitched
+and proved equivalent to the RTL (`make ci`), and the full pass to GDS: routed
+clean, DRC and LVS passing, timing met in every mode and corner, reset crossings
+and equivalence passing.
 
-Open (each with its figure in `signoff/pending` and the records in `runs/`):
+Open (each with its figure in `signoff/pending`, the records in `runs/`):
 
-- The reset crossing of `rst_n` failed on the final layout, because synthesis
-  had built the test-mode reset bypass with a consensus term; the bypass is now
-  one multiplexer cell (commit `e4f6d8f`), and the layout must be rebuilt and
-  signed off again.
-- Gate-level simulation failed from an all-ones or random start, because the
-  testbench judged egress beats before the first reset had acted; fixed in the
-  testbench in `e4f6d8f`, not yet rerun on netlists.
+- Three repair buffers over their capacitance limit, and the clock skew and the
+  `u_key_lo` clock tap of the project's clock check (table above). The flow now
+  repairs loads after hold repair and prefers early SRAM taps; the layout built
+  with those changes is not signed off yet.
 - The rate for multi-block PDUs misses the interface's one block every 5 cycles
-  for PDUs of up to 768 bytes (figures above); the assembler prepares one job at
-  a time.
-- The block is about 1.5 times the planned 31,000 cells (runs/synth_01_engine_count.rst);
-  most of the excess is the core's per-PDU state.
-- The RTL is not frozen yet, and the outline is not yet fixed from the measured
-  cell area; the I/O revision (ECO) has not been started.
+  for PDUs of up to 768 bytes; the assembler prepares one job at a time.
+- The block is about 1.5 times the planned 31,000 cells
+  (`runs/synth_01_engine_count.rst`); most of the excess is the core's per-PDU
+  state.
+- The RTL is not frozen yet; the I/O revision (ECO) has not been started.
 
 ## Using the repository
 
