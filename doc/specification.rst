@@ -223,6 +223,14 @@ before the clock tree and repair; the macros take 0.884 mm\ :sup:`2`. Utilizatio
 mm\ :sup:`2`, 2:1: a first cut of 2,530 x 1,265 um. The outline is fixed from the
 measured cell area at the RTL freeze.
 
+The first full pass measured more. Synthesis gives 0.80 mm\ :sup:`2` of standard
+cells (47,332 logic cells, 7,958 registers), so cells and macros take 1.68
+mm\ :sup:`2` and 50% utilization asks for 3.36 mm\ :sup:`2`, 2,593 x 1,296 um at 2:1.
+The south macro row is wider than that: two two-port macros, the key stack, the
+channels and halos need 2,657 um. The core is therefore 2,657 x 1,331 um (3.54
+mm\ :sup:`2`), the synthesized cells and macros fill 46.9% of it, and the routed
+design, with its clock tree and repair buffers, 54.0%.
+
 **Clock tree.** Skew 0.6 ns and insertion delay 2.7 ns, measured over the clock pins
 of every register and SRAM on ``clk``. Clock-gate pins are not sinks, because they lead
 their registers by design; the gating checks hold their enables.

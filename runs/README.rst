@@ -140,3 +140,11 @@ record beside this file.
      - -
      - 0
      - 63,400 cells, 54.0%
+   * - cts_02_sram_tap_fallback (build/rerun3)
+     - detailed route (stopped)
+     - +0.232 (after the tree)
+     - 0
+     - +0.100 fast (after the tree)
+     - 96
+     - -
+     - -
