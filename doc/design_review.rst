@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan added the cases S1 to S5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Where a run is marked *first full pass*, it has not been run yet.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan added the cases S1 to S5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The runs named are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -51,22 +51,22 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A two-port read leaves about 0.5 ns; a macro clocked 0.6 ns late against its capture register fails setup.
      - serious
      - Each macro's clock pin must arrive no later than its capture registers; the clock script checks every pair.
-     - post-tree timing of every SRAM read path (first full pass)
+     - scripts/clock_check.py on the routed layout; u_key_lo was 0.251 ns late in sign-off run 2, open (runs/cts_02_sram_tap_fallback.rst)
    * - R9
      - Skew measured over clock-gate pins fails by construction, since a gate leads its registers.
      - serious
      - Skew and insertion delay are measured at register and SRAM clock pins only.
-     - the project's clock script (first full pass)
+     - scripts/clock_check.py: 0.665 ns over registers and SRAMs in sign-off run 2, open; the sign-off's register-only skew 0.408 ns
    * - R10
      - With 2.7 ns of insertion delay counted from the clock pin, the egress budget leaves 0.04 ns.
      - rejected
      - Port budgets count from the mean clock arrival at the registers; the top balances the block's insertion delay.
-     - port timing at 4.0 and 4.4 ns
+     - sign-off slack with the SDC at 4.0 and 4.4 ns (run 2)
    * - R11
      - Two unrelated-looking trees for clk and aclk leave short crossing paths up to 0.76 ns short of hold.
      - minor
      - The trees are balanced and hold buffers on the crossings are budgeted.
-     - hold at the fast corner after the tree
+     - sign-off slack: hold +0.122 ns at the fast corner (run 2)
    * - R12
      - Back-to-back 2,048-byte PDUs run at half the block rate.
      - minor
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Scan shift drives memory enables and addresses and writes the arrays.
      - minor
      - The wrappers force the memory enables off while scan_en is 1.
-     - scan shift simulation (first full pass)
+     - tests/scan on the routed netlist: no SRAM word changed over the shift
    * - R15
      - A long PDU read K1 after a new install of its slot and mixed a key with the wrong K1.
      - minor
@@ -96,12 +96,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A centred 150 um corridor left 4.5 um between u_fresh_hi and the free north-east zone.
      - minor
      - The corridor is shifted west.
-     - floorplan check
+     - scripts/check_floorplan.py in CI (halos and keep-outs)
    * - R18
      - The IR limit was stated at 1.2 V only.
      - minor
      - 3% of the analysed corner's supply.
-     - sign-off ir check
+     - sign-off ir: 0.15% (run 2)
    * - R19
      - Three engines need 1.2 staging reads a cycle.
      - minor
@@ -121,7 +121,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - rst_n asserted just before a clock edge could reach the registers that feed memory enables and addresses in their setup window.
      - serious
      - Both edges of each reset are synchronized to its clock, so every register enters reset on a clock edge.
-     - bench run test=resets; crossings check
+     - bench run test=resets; sign-off crossings (run 2)
    * - S4
      - aresetn alone could clear the command registers of a pending control command unevenly and let the core execute a corrupted command.
      - serious
