@@ -141,10 +141,18 @@ record beside this file.
      - 0
      - 63,400 cells, 54.0%
    * - cts_02_sram_tap_fallback (build/rerun3)
-     - detailed route (stopped)
+     - clock tree (estimate)
      - +0.232 (after the tree)
      - 0
      - +0.100 fast (after the tree)
      - 96
      - -
+     - -
+   * - signoff_03_clock_taps (build/rerun3, whole run)
+     - sign-off: all finished checks pass (DRC, LVS unfinished)
+     - +0.263 (routing stage)
+     - 0
+     - +0.115 fast (routing stage)
+     - 96
+     - 0 router markers
      - -

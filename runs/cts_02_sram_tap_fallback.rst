@@ -34,12 +34,11 @@ The stage's own estimate after its repair, on the layout of
   after repair: slow setup +0.232, hold +0.217; fast setup +1.846, hold +0.100
 
 Both key macros still end a few picoseconds late at the fast corner in this
-estimate, after hold repair, so the taps of the key stack are not closed by
-this change. Global routing overflowed by 96 tracks (limit 600). Detailed
-routing then worked on one net (``net13546``) with one violation left for
-more than 13 minutes, and the run was stopped for time before the repair
-round, the final stage and a sign-off run; no routed figure exists for these
-changes.
+estimate, after hold repair. Global routing overflowed by 96 tracks (limit
+600). Detailed routing worked on one net (``net13546``) with one violation
+left for about 14 minutes and then reached 0. On the routed layout the SRAM
+clocks all arrive no later than their captures, and the skew reads 0.715 ns
+(sign-off run 3 record).
 
 In every layout so far the latest register clocks are the key capture
 registers beside the key stack's pin channels (1.84 to 2.04 ns after routing),
