@@ -21,16 +21,19 @@ egress pins of the I/O revision.
 
 Figures are the sign-off command's own from its whole run on the layout rebuilt
 from the RTL of commit `e4f6d8f` (`runs/signoff_02_rebuilt.rst`), unless the last
-column names another source. That run failed on three capacitance pins only.
+column names another source. That run failed on three capacitance pins only. The
+next layout (`runs/signoff_03_clock_taps.rst`, flow of commit `9ad4432`) passed
+every check of its whole run that had finished, electrical included; its DRC and
+LVS had not finished when these figures were written.
 
 | Target | Specification | Result | From |
 | --- | --- | --- | --- |
 | Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty | +0.268 ns, worst of both modes and three corners, extracted | sign-off `slack` |
 | Hold | slow and fast, 50 ps uncertainty | +0.122 ns | sign-off `slack` |
 | Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met; the constraints use 4.0 ns for ingress and 4.4 ns for egress, the I/O revision's figures | sign-off `slack`, `sdc` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 3 pins over 300 fF (329 fF worst); fixed in the flow since, not yet signed off | sign-off `electrical` |
-| Clock skew, insertion delay, registers and SRAMs | 0.6 ns, 2.7 ns | 0.665 ns and 1.839 ns at the slow corner: skew missed | scripts/clock_check.py |
-| SRAM clock no later than its captures | lead at least 0 | `u_key_lo` 0.251 ns late: missed | scripts/clock_check.py |
+| Slew, capacitance, fanout | Liberty and SDC limits | 3 pins over 300 fF (329 fF worst) in run 2; all pass in run 3 | sign-off `electrical`, runs 2 and 3 |
+| Clock skew, insertion delay, registers and SRAMs | 0.6 ns, 2.7 ns | 0.715 ns and 1.991 ns at the slow corner in run 3 (0.665 ns in run 2): skew missed | scripts/clock_check.py |
+| SRAM clock no later than its captures | lead at least 0 | met in run 3 (`u_key_lo` 0.251 ns late in run 2) | scripts/clock_check.py |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | sign-off bench, run `test=workload` |
 | Latency, one-block PDU | at most 30 cycles | 30 | sign-off bench, run `test=workload` |
 | Rate, PDUs up to 768 bytes | 5.0 cycles per block (interface) | 5.99 for mixed 9 to 744-byte PDUs; 4.87 at 768 and 5.18 at 256 bytes: missed | bench run `test=backpressure`; core smoke bench |
@@ -58,10 +61,11 @@ and equivalence passing.
 
 Open (each with its figure in `signoff/pending`, the records in `runs/`):
 
-- Three repair buffers over their capacitance limit, and the clock skew and the
-  `u_key_lo` clock tap of the project's clock check (table above). The flow now
-  repairs loads after hold repair and prefers early SRAM taps; the layout built
-  with those changes is not signed off yet.
+- The clock skew of the project's clock check: 0.715 ns over register and SRAM
+  clock pins against 0.6 ns, set by the key capture registers beside the key
+  stack, whose clocks arrive about 0.4 ns after the mean
+  (`runs/signoff_03_clock_taps.rst`). DRC and LVS of that layout have not been
+  seen to finish, and no run has been recorded with `--record`.
 - The rate for multi-block PDUs misses the interface's one block every 5 cycles
   for PDUs of up to 768 bytes; the assembler prepares one job at a time.
 - The block is about 1.5 times the planned 31,000 cells
