@@ -14,21 +14,23 @@ It was signed off in full::
 
   signoff run signoff/secoc_cmac.toml -j 8 -D build=build/rerun3 --out build/signoff/secoc_cmac-rerun3
 
-Every check that had finished when this record was written passed: lock,
-design, size, bench, structure, placement, coverage, grid, crossings,
-antenna, equiv, parasitics, slack, corners, macros, power, rtl, gatesim,
-exceptions, clocks, constrained, sdc, ir, routing and mutants. Electrical
-failed only on its pending row, which no longer matched a failure and is
-removed::
+The run took 28 minutes. Every check passed but two: lock, design, size,
+bench, structure, placement, coverage, grid, crossings, antenna, equiv,
+parasitics, slack, corners, macros, power, rtl, gatesim (22 of 22),
+exceptions, clocks, constrained, sdc, ir, routing, mutants, DRC (the kit's
+release rules) and LVS (12 of 12), 28 in all. Electrical failed only on its
+pending row, which no longer matched a failure and is removed::
 
   FAIL  electrical   19 of 20 items passed
           fail pending/capacitance/*: nothing fails under the pending row secoc_cmac:electrical:capacitance/*: remove the row
+  OPEN  record       0 of 1 items passed
+  SIGNOFF FAIL secoc_cmac-base (not signed off): 28 passed; failed: electrical; open: record
 
 So the repair of loads after hold repair cleared the three capacitance pins of
-run 2. DRC and LVS were still running when the session's time ran out; their
-verdict is not known, and run 2's (both passed, on the layout before this one)
-does not carry over. The record check stays open until a run with
-``--record``.
+run 2, and with the row removed the command's verdict on this layout would be
+OPEN, on the record row alone; that was not rerun. The record check stays open
+until a run with ``--record``, which is due once the project's own clock check
+passes too.
 
 The project's own checks on this layout:
 

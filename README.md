@@ -23,8 +23,8 @@ Figures are the sign-off command's own from its whole run on the layout rebuilt
 from the RTL of commit `e4f6d8f` (`runs/signoff_02_rebuilt.rst`), unless the last
 column names another source. That run failed on three capacitance pins only. The
 next layout (`runs/signoff_03_clock_taps.rst`, flow of commit `9ad4432`) passed
-every check of its whole run that had finished, electrical included; its DRC and
-LVS had not finished when these figures were written.
+28 checks of its whole run, electrical, DRC and LVS included, and failed only on
+a pending row that no longer matched a failure (since removed).
 
 | Target | Specification | Result | From |
 | --- | --- | --- | --- |
@@ -64,8 +64,8 @@ Open (each with its figure in `signoff/pending`, the records in `runs/`):
 - The clock skew of the project's clock check: 0.715 ns over register and SRAM
   clock pins against 0.6 ns, set by the key capture registers beside the key
   stack, whose clocks arrive about 0.4 ns after the mean
-  (`runs/signoff_03_clock_taps.rst`). DRC and LVS of that layout have not been
-  seen to finish, and no run has been recorded with `--record`.
+  (`runs/signoff_03_clock_taps.rst`). No run has been recorded with `--record`
+  yet.
 - The rate for multi-block PDUs misses the interface's one block every 5 cycles
   for PDUs of up to 768 bytes; the assembler prepares one job at a time.
 - The block is about 1.5 times the planned 31,000 cells
