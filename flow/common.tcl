@@ -90,3 +90,74 @@ proc clear_channels {} {
   foreach blockage $closed { odb::dbBlockage_destroy $blockage }
   foreach inst $held { $inst setPlacementStatus PLACED }
 }
+
+# Clock tree queries
+
+# Rising-edge arrival at a pin, midway between early and late; empty where
+# the pin sees only the falling edge.
+proc arrival {pin scene} {
+  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 5 $pin]
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return {}
+}
+
+proc clock_pin {inst name} { get_pins "[$inst getName]/$name" }
+
+# Registers that take an SRAM's read data, found through the logic between.
+proc capture_flops {inst} {
+  set seen {}
+  set flops {}
+  set front [lmap iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue
+  }]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} { dict set flops [$load getName] $load; continue }
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  dict values $flops
+}
+
+# Nets of a clock's tree below a root net and ahead of any clock gate, each
+# with its driver.
+proc tree_nets {root} {
+  set found {}
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+            lappend found [list [$out getNet] $out]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc load_count {net} {
+  llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}

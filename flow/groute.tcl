@@ -74,6 +74,250 @@ if {$total > $overflow_limit} {
 estimate_parasitics -global_routing
 report_slack routed $reports/slack.txt
 
+# Balance clk on the global routes
+# The tree builder balances on its own wire estimates, which foretold the
+# routed clock arrivals poorly: over the registers of the first full pass
+# they correlated at 0.07, and the branches into the key stack's pin
+# channels, which detour round the macros, came out 0.4 ns late. Arrivals on
+# the global routes correlated at 0.95 with the routed ones, so here late
+# branches are moved to an earlier net of their own branch, whole subtrees
+# first and then single leaf buffers, and each SRAM tap is checked again
+# against its capture registers.
+set balance_spread 0.25
+set balance_reach 400.0
+set balance_tries 6
+set sram_lead_min 0.05
+set sram_lead_max 0.20
+set sram_reach 600.0
+set sram_tries 20
+set block [ord::get_db_block]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc is_tree_buffer {inst} {
+  regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# Net at the head of a buffer's branch: the clock port's net or the output
+# of a clock gate.
+proc branch_root {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Register clock pins below a buffer, through buffers and clock gates; an
+# SRAM tap below it makes the list empty, since the SRAM would move too.
+proc subtree_sinks {inst} {
+  set sinks {}
+  set front [list [output_net $inst]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[string match clock_tap_* [$load getName]] || [$master isBlock]} { return {} }
+        if {[$master isSequential] && ![string match sg13g2_slgcp* [$master getName]]} {
+          lappend sinks [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+        } elseif {[output_net $load] ne "NULL"} {
+          lappend next [output_net $load]
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+proc iterm_pin {iterm} { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+# Earliest and latest arrival over a list of pins at the slow corner.
+proc window {pins} {
+  set times [lsearch -all -inline -not [lmap pin $pins { arrival $pin slow }] {}]
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+proc move_input {iterm net} {
+  global_route -start_incremental
+  $iterm disconnect
+  $iterm connect $net
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# Move a buffer's input to a net of its branch that brings its sinks into
+# the window from low to high, aiming the latest sink at goal; nets of the
+# SRAM taps are left alone. Keeps the best try, or the old net where no try
+# is better.
+proc retap {buffer sinks low high goal reach tries_limit} {
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  lassign [window $sinks] early late
+  set miss [expr {max(0.0, $late - $high) + max(0.0, $low - $early)}]
+  set best [list $miss $old]
+  set delay [expr {$late - [arrival [iterm_pin $input] slow]}]
+  lassign [$buffer getLocation] x y
+  set ranked {}
+  foreach item [tree_nets [branch_root $buffer]] {
+    lassign $item net driver
+    if {$net eq $old || [load_count $net] >= 8} continue
+    if {[string match clock_tap_* [[$driver getInst] getName]] || [$driver getInst] eq $buffer} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance > [dbu $reach]} continue
+    set start [arrival [iterm_pin $driver] slow]
+    if {$start eq ""} continue
+    lappend ranked [list [expr {abs($start + $delay - $goal)}] $distance $net]
+  }
+  set tries 0
+  foreach item [lsort -real -index 0 $ranked] {
+    if {$tries >= $tries_limit || [lindex $best 0] == 0.0} break
+    incr tries
+    set net [lindex $item 2]
+    move_input $input $net
+    lassign [window $sinks] early late
+    set miss [expr {max(0.0, $late - $high) + max(0.0, $low - $early)}]
+    puts [format "  on %s: %.3f to %.3f ns" [$net getName] $early $late]
+    if {$miss < [lindex $best 0]} { set best [list $miss $net] }
+  }
+  if {[$input getNet] ne [lindex $best 1]} { move_input $input [lindex $best 1] }
+  lassign [window $sinks] early late
+  list [lindex $best 1] $tries $early $late
+}
+
+# Sinks of clk below each buffer of its trees
+set subtrees {}
+set roots [list [[$block findBTerm clk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { lappend roots [output_net $inst] }
+}
+foreach root $roots {
+  foreach item [tree_nets $root] {
+    set inst [[lindex $item 1] getInst]
+    if {[string match clock_tap_* [$inst getName]] || [string match aclk_* [$inst getName]]} continue
+    set sinks [subtree_sinks $inst]
+    if {[llength $sinks]} { dict set subtrees [$inst getName] $sinks }
+  }
+}
+set latest {}
+set leaves 0
+dict for {name sinks} $subtrees {
+  set driven [lmap iterm [[output_net [$block findInst $name]] getITerms] {
+    if {[$iterm isInputSignal]} { set iterm } else continue
+  }]
+  if {[llength $driven] == [llength $sinks]} {
+    dict set latest $name [lindex [window $sinks] 1]
+  }
+}
+set sorted [lsort -real [dict values $latest]]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+set high [expr {$median + $balance_spread}]
+set low [expr {$median - $balance_spread}]
+set goal [expr {$high - 0.10}]
+puts [format "clk: %d buffers, %d leaf buffers, latest sink %.3f to %.3f ns, median %.3f, window %.3f to %.3f" \
+  [dict size $subtrees] [dict size $latest] [lindex $sorted 0] [lindex $sorted end] $median $low $high]
+
+# Move whole subtrees that are late throughout, largest first
+set moved 0
+foreach name [lsort -command {apply {{a b} {
+  expr {[llength [dict get $::subtrees $b]] - [llength [dict get $::subtrees $a]]}
+}}} [dict keys $subtrees]] {
+  set sinks [dict get $subtrees $name]
+  if {[dict exists $latest $name]} continue
+  lassign [window $sinks] early late
+  if {$late <= $high || $early < $median} continue
+  lassign [retap [$block findInst $name] $sinks $low $high $goal $balance_reach $balance_tries] net tries after_early after_late
+  if {$after_late < $late} { incr moved }
+  puts [format "subtree %s (%d sinks): %.3f to %.3f -> %.3f to %.3f ns on %s after %d tries" \
+    $name [llength $sinks] $early $late $after_early $after_late [$net getName] $tries]
+}
+
+# Then single leaf buffers, latest first
+foreach {name value} [lsort -real -decreasing -stride 2 -index 1 $latest] {
+  if {$value <= $high} break
+  set sinks [dict get $subtrees $name]
+  lassign [window $sinks] early late
+  if {$late <= $high} continue
+  lassign [retap [$block findInst $name] $sinks $low $high $goal $balance_reach $balance_tries] net tries after_early after_late
+  if {$after_late < $late} { incr moved }
+  puts [format "leaf %s: latest %.3f -> %.3f ns on %s after %d tries" $name $late $after_late [$net getName] $tries]
+}
+puts "clk buffers moved: $moved"
+
+# Delay buffers between an SRAM's tap and its clock pins
+proc tap_chain {tap} {
+  set chain {}
+  set net [output_net $tap]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1 || ![is_tree_buffer [[lindex $loads 0] getInst]]} break
+    set inst [[lindex $loads 0] getInst]
+    lappend chain $inst
+    set net [output_net $inst]
+  }
+  return $chain
+}
+
+proc sram_lead {inst pins} {
+  set captures [lindex [window [lmap flop [capture_flops $inst] { get_pins "[$flop getName]/CLK" }]] 0]
+  list $captures [expr {$captures - [lindex [window $pins] 1]}]
+}
+
+# Check each SRAM tap against its capture registers again
+# An SRAM whose captures moved ahead of it first loses the delay buffers
+# behind its tap, then its tap moves to an earlier net.
+set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+foreach inst $srams {
+  set pins [lmap name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    clock_pin $inst $name
+  }]
+  lassign [sram_lead $inst $pins] captures lead
+  set before $lead
+  set tap [$block findInst "clock_tap_[string map {.u_macro {}} [$inst getName]]"]
+  set chain [tap_chain $tap]
+  while {$lead < $sram_lead_min && [llength $chain]} {
+    set name [[lindex $chain end] getName]
+    set chain [lrange $chain 0 end-1]
+    unset_dont_touch [get_cells $name]
+    global_route -start_incremental
+    remove_buffers [get_cells $name]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    lassign [sram_lead $inst $pins] captures lead
+    puts [format "  without %s: lead %.3f ns" $name $lead]
+  }
+  if {$lead >= $sram_lead_min && $lead <= $sram_lead_max} {
+    puts [format "SRAM %s: lead %.3f -> %.3f ns on its captures, %d delay buffers left" [$inst getName] $before $lead [llength $chain]]
+    continue
+  }
+  unset_dont_touch [get_cells [$tap getName]]
+  lassign [retap $tap $pins [expr {$captures - $sram_lead_max}] [expr {$captures - $sram_lead_min}] \
+    [expr {$captures - ($sram_lead_min + $sram_lead_max) / 2.0}] $sram_reach $sram_tries] net tries
+  set_dont_touch [get_cells [$tap getName]]
+  lassign [sram_lead $inst $pins] captures lead
+  puts [format "SRAM %s: lead %.3f -> %.3f ns on %s after %d tries" [$inst getName] $before $lead [$net getName] $tries]
+}
+report_slack balanced $reports/slack.txt
+
 # Repair what the routes cost
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0
