@@ -1,6 +1,6 @@
 # secoc_cmac back end: clock trees, routing, fill, GDS and own checks
 
-.PHONY: cts groute route final gds own-checks clock-check clock-check-selftest scan-test scan-test-selftest \
+.PHONY: cts groute route final gds own-checks final-floorplan-check clock-check clock-check-selftest scan-test scan-test-selftest \
         xcheck xcheck-selftest
 
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -49,7 +49,12 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/gds.sha256
 gds: $(FINAL)/$(DESIGN).gds
 
 # Own checks on the final layout
-own-checks: clock-check clock-check-selftest scan-test scan-test-selftest xcheck xcheck-selftest
+own-checks: clock-check clock-check-selftest scan-test scan-test-selftest xcheck xcheck-selftest final-floorplan-check
+
+# Utilization, pin sides, halos, chains and layers on the final layout
+final-floorplan-check: $(FINAL)/$(DESIGN).def scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --targets $(BUILD)/floorplan/targets.json \
+	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(FINAL)/$(DESIGN).def
 
 clock-check: $(FINAL_FILES) scripts/clock_check.py flow/clock_report.tcl
 	$(PYTHON) scripts/clock_check.py --build $(BUILD) --openroad "$(OPENROAD)" --out $(FINAL)/clock

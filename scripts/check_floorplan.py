@@ -9,7 +9,9 @@ import sys
 from collections import defaultdict
 
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
-REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$|^sg13g2_dlygate\w+$")
+FILLER = ("sg13g2_fill", "sg13g2_decap")
+PHYSICAL = FILLER + ("sg13g2_antenna",)
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 EPSILON = 0.02
 
@@ -348,7 +350,7 @@ class Check:
             size = self.masters[component["master"]]["size"]
             if self.master_class(component).startswith("BLOCK"):
                 macros += size[0] * size[1]
-            elif not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            elif not component["master"].startswith(FILLER):
                 total += size[0] * size[1]
         return total, macros
 
@@ -502,6 +504,8 @@ class Check:
                 in_halo.append(f"{name} overlaps {near[0]}")
                 continue
             kind = self.channel_kind(box)
+            if component["master"].startswith(PHYSICAL):
+                continue
             if kind is None:
                 in_halo.append(f"{name} ({component['master']}) lies in the halo of {near[0]}")
             elif kind == "repeater":
@@ -611,7 +615,7 @@ class Check:
         for instance, pin in self.loads[net]:
             component = self.layout["components"].get(instance) if instance != "PIN" else None
             if component is not None and REPEATER.match(component["master"]) and depth < 32:
-                output = "X" if "_buf_" in component["master"] else "Y"
+                output = "Y" if "_inv_" in component["master"] else "X"
                 inner, inner_fanouts = self.through_buffers(self.net_of.get((instance, output)), depth + 1,
                                                             inverted != (output == "Y"))
                 loads += inner
