@@ -500,7 +500,10 @@ Performance
 
 With two engines the block computes one AES block every 5 cycles (3.2 Gb/s of MAC
 input), so one-block PDUs (L of 6 bytes or less) on different contexts are taken
-every 5 cycles. PDUs of up to 768 bytes keep that rate; longer ones get less, because
-only four PDUs fit in staging at once. A one-block PDU into an idle block leaves its
+every 5 cycles. PDUs of one length up to 768 bytes on different contexts keep that
+rate; longer ones get less, because only four PDUs fit in staging at once. With mixed
+lengths the rate is lower. PDUs leave in ingress order and at most six are in the
+block, so a long PDU at the head keeps the places of the short ones that finished
+behind it, and fewer blocks are in flight. A one-block PDU into an idle block leaves its
 last egress beat at most 30 cycles after its last ingress beat is taken, with
 ``m_axis_tready`` held high.

@@ -231,6 +231,11 @@ channels and halos need 2,657 um. The core is therefore 2,657 x 1,331 um (3.54
 mm\ :sup:`2`), the synthesized cells and macros fill 46.9% of it, and the routed
 design, with its clock tree and repair buffers, 54.0%.
 
+**RTL freeze.** The RTL is frozen at commit ``e4f6d8f`` with ``NUM_ENGINES`` = 2, and
+the outline above (core 2,657 x 1,331 um) is fixed with it. From the freeze on, a change
+to the RTL needs a reason from a report, a review or a failing test, given in its
+commit message.
+
 **Clock tree.** Skew 0.6 ns and insertion delay 2.7 ns, measured over the clock pins
 of every register and SRAM on ``clk``. Clock-gate pins are not sinks, because they lead
 their registers by design; the gating checks hold their enables.

@@ -36,7 +36,7 @@ a pending row that no longer matched a failure (since removed).
 | SRAM clock no later than its captures | lead at least 0 | met in run 3 (`u_key_lo` 0.251 ns late in run 2) | scripts/clock_check.py |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | sign-off bench, run `test=workload` |
 | Latency, one-block PDU | at most 30 cycles | 30 | sign-off bench, run `test=workload` |
-| Rate, PDUs up to 768 bytes | 5.0 cycles per block (interface) | 5.99 for mixed 9 to 744-byte PDUs; 4.87 at 768 and 5.18 at 256 bytes: missed | bench run `test=backpressure`; core smoke bench |
+| Rate, multi-block PDUs | 5.0 cycles per block (interface) | 4.87 for 768-byte PDUs on distinct contexts; 5.99 for mixed 9 to 744-byte PDUs over six contexts: missed (`runs/rate_01_job_register_per_engine.rst`) | core smoke bench; bench run `test=backpressure` |
 | Size | about 31,000 cells (ceiling 62,000) | 47,332 logic cells after synthesis; 63,400 placed with tree and repair | sign-off `size`, `placement` |
 | Utilization | 50% | 46.9% at the floorplan (the south macro row sets the width), 54.0% routed | sign-off `placement` |
 | Routing | no marker, no antenna violation | 0 and 0 | sign-off `routing`, `antenna` |
@@ -66,12 +66,15 @@ Open (each with its figure in `signoff/pending`, the records in `runs/`):
   stack, whose clocks arrive about 0.4 ns after the mean
   (`runs/signoff_03_clock_taps.rst`). No run has been recorded with `--record`
   yet.
-- The rate for multi-block PDUs misses the interface's one block every 5 cycles
-  for PDUs of up to 768 bytes; the assembler prepares one job at a time.
+- The rate for multi-block PDUs of mixed lengths: 5.99 cycles per block for 9 to
+  744-byte PDUs over six contexts, against one block every 5 cycles. PDUs of one
+  length up to 768 bytes keep the rate (4.87). The six PDU records with in-order
+  egress set the mixed figure; a second job register in the assembler was tried
+  and not taken (`runs/rate_01_job_register_per_engine.rst`).
 - The block is about 1.5 times the planned 31,000 cells
   (`runs/synth_01_engine_count.rst`); most of the excess is the core's per-PDU
   state.
-- The RTL is not frozen yet; the I/O revision (ECO) has not been started.
+- The I/O revision (ECO) has not been started.
 
 ## Using the repository
 
