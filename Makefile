@@ -163,11 +163,13 @@ picture:
 	convert "$$source" -resize 1000x -colors 64 doc/layout.png
 
 # Whole sign-off from a clean checkout: layout to GDS, the own checks, then
-# the sign-off command on that layout; both run, and either failing fails
+# the sign-off command on that layout; both run, and either failing fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; \
 	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
-	signoff run signoff/secoc_cmac.toml -j $(THREADS) -D build=$(BUILD) \
+	signoff run signoff/secoc_cmac.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/secoc_cmac-base || status=1; \
 	exit $$status
 

@@ -97,6 +97,62 @@ proc timing_met {} {
 
 set extracted [time_extracted extracted]
 
+# Delay the SRAM clocks that lead their captures by far
+# The global routes foretold the key stack's SRAM clocks about 0.2 ns later
+# than they routed, so those SRAMs led their capture registers by 0.28 to
+# 0.35 ns and set the clock skew. On the extracted wires each SRAM that
+# leads by more than sram_lead_max at the slow corner gets one buffer behind
+# its tap, kept if its lead stays at least sram_lead_min there and
+# sram_fast_lead_min at the fast corner. A second buffer behind the tap of
+# u_key_hi left hold misses at its data pins that repair could not clear at
+# the fast corner. The new net is timed without wires until the next
+# extraction, which makes the lead look a little longer than it is, hence
+# the floors.
+set sram_lead_min 0.08
+set sram_fast_lead_min 0.03
+set sram_lead_max 0.25
+proc sram_leads {captures pins} {
+  lmap scene {slow fast} {
+    set earliest [tcl::mathfunc::min {*}[lsearch -all -inline -not [lmap pin $captures { arrival $pin $scene }] {}]]
+    expr {$earliest - [tcl::mathfunc::max {*}[lmap pin $pins { arrival $pin $scene }]]}
+  }
+}
+proc trim_sram_leads {} {
+  global sram_lead_min sram_fast_lead_min sram_lead_max
+  set block [ord::get_db_block]
+  set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+  foreach inst $srams {
+    set pins [lmap name {A_CLK B_CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      clock_pin $inst $name
+    }]
+    set captures [lmap flop [capture_flops $inst] { get_pins "[$flop getName]/CLK" }]
+    set before [sram_leads $captures $pins]
+    set leads $before
+    set added 0
+    if {[lindex $leads 0] > $sram_lead_max} {
+      set name "clock_trim_[string map {.u_macro {}} [$inst getName]]"
+      set net [[[$inst findITerm A_CLK] getNet] getName]
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+      unset_dont_touch $driver
+      unset_dont_touch [get_nets $net]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name $name -net_name $name
+      set_dont_touch $driver
+      set after [sram_leads $captures $pins]
+      if {[lindex $after 0] < $sram_lead_min || [lindex $after 1] < $sram_fast_lead_min} {
+        remove_buffers [get_cells $name]
+      } else {
+        set_dont_touch [get_cells $name]
+        set leads $after
+        set added 1
+      }
+    }
+    puts [format "SRAM %s: lead %.3f -> %.3f ns slow, %.3f -> %.3f ns fast, on %d captures, %d buffer behind its tap" \
+      [$inst getName] [lindex $before 0] [lindex $leads 0] [lindex $before 1] [lindex $leads 1] [llength $captures] $added]
+  }
+}
+
 # Repair what the detailed routes cost, and route the changes
 # A round reroutes only the nets it touched; a few rounds may be needed.
 # The first round always runs, for the slews and loads of long routes. The
@@ -106,6 +162,7 @@ set round 0
 while {$extracted && ($round == 0 || ![timing_met]) && $round < 3} {
   incr round
   global_route -start_incremental
+  if {$round == 1} { trim_sram_leads }
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin 0.30
   repair_timing -hold -hold_margin 0.10
