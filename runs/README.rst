@@ -156,3 +156,27 @@ record beside this file.
      - 96
      - 0 router markers
      - -
+   * - cts_03_balance_on_global_routes (build/secoc_cmac, clean rebuild)
+     - global route with the clock balanced
+     - +0.084 (after repair)
+     - 0
+     - +0.091 fast (after repair)
+     - 96
+     - -
+     - -
+   * - signoff_04_clean_rebuild (build/secoc_cmac, whole run)
+     - sign-off OPEN (record only); own checks pass, skew 0.585 ns
+     - +0.366
+     - 0
+     - +0.059
+     - 96
+     - 0
+     - 63,166 cells, 53.9%
+   * - rate_01_job_register_per_engine
+     - bench, coverage, mutants, placement of an RTL variant (not taken)
+     - +0.337 (placed, variant)
+     - 0
+     - -
+     - -
+     - -
+     - 52,601 cells (variant)
