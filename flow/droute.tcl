@@ -132,21 +132,28 @@ proc trim_sram_leads {} {
     set leads $before
     set added 0
     if {[lindex $leads 0] > $sram_lead_max} {
-      set name "clock_trim_[string map {.u_macro {}} [$inst getName]]"
+      set prefix "clock_trim_[string map {.u_macro {}} [$inst getName]]"
       set net [[[$inst findITerm A_CLK] getNet] getName]
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
       unset_dont_touch $driver
       unset_dont_touch [get_nets $net]
-      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name $name -net_name $name
-      set_dont_touch $driver
+      # The tool adds a number to the given name: take the new buffer's
+      # name from the SRAM's clock net, which it now drives.
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name $prefix -net_name $prefix
+      set name [lindex [lmap iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] getName } else continue
+      }] 0]
+      if {![string match ${prefix}* $name]} { error "$prefix: no new buffer drives [$inst getName]'s clock" }
       set after [sram_leads $captures $pins]
       if {[lindex $after 0] < $sram_lead_min || [lindex $after 1] < $sram_fast_lead_min} {
         remove_buffers [get_cells $name]
+        if {[$block findInst $name] ne "NULL"} { error "$name: the trial buffer could not be removed" }
       } else {
         set_dont_touch [get_cells $name]
         set leads $after
         set added 1
       }
+      set_dont_touch $driver
     }
     puts [format "SRAM %s: lead %.3f -> %.3f ns slow, %.3f -> %.3f ns fast, on %d captures, %d buffer behind its tap" \
       [$inst getName] [lindex $before 0] [lindex $leads 0] [lindex $before 1] [lindex $leads 1] [llength $captures] $added]
