@@ -51,22 +51,22 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A two-port read leaves about 0.5 ns; a macro clocked 0.6 ns late against its capture register fails setup.
      - serious
      - Each macro's clock pin must arrive no later than its capture registers; the clock script checks every pair.
-     - scripts/clock_check.py on the routed layout; u_key_lo was 0.251 ns late in sign-off run 2, open (runs/cts_02_sram_tap_fallback.rst)
+     - scripts/clock_check.py on the routed layout: every SRAM leads its captures by at least 0.102 ns (slow) and 0.039 ns (fast) in sign-off run 5 (runs/signoff_05_sram_trim_pass.rst)
    * - R9
      - Skew measured over clock-gate pins fails by construction, since a gate leads its registers.
      - serious
      - Skew and insertion delay are measured at register and SRAM clock pins only.
-     - scripts/clock_check.py: 0.665 ns over registers and SRAMs in sign-off run 2, open; the sign-off's register-only skew 0.408 ns
+     - scripts/clock_check.py: 0.531 ns over registers and SRAMs in sign-off run 5; the sign-off's register-only skew 0.333 ns
    * - R10
      - With 2.7 ns of insertion delay counted from the clock pin, the egress budget leaves 0.04 ns.
      - rejected
      - Port budgets count from the mean clock arrival at the registers; the top balances the block's insertion delay.
-     - sign-off slack with the SDC at 4.0 and 4.4 ns (run 2)
+     - sign-off slack with the SDC at 4.0 and 4.4 ns: worst port path m_axis_tready, +0.367 ns (run 5)
    * - R11
      - Two unrelated-looking trees for clk and aclk leave short crossing paths up to 0.76 ns short of hold.
      - minor
      - The trees are balanced and hold buffers on the crossings are budgeted.
-     - sign-off slack: hold +0.122 ns at the fast corner (run 2)
+     - sign-off slack: hold +0.039 ns at the fast corner (run 5)
    * - R12
      - Back-to-back 2,048-byte PDUs run at half the block rate.
      - minor
@@ -101,7 +101,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The IR limit was stated at 1.2 V only.
      - minor
      - 3% of the analysed corner's supply.
-     - sign-off ir: 0.15% (run 2)
+     - sign-off ir: 0.14% (run 5)
    * - R19
      - Three engines need 1.2 staging reads a cycle.
      - minor

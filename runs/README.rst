@@ -180,3 +180,11 @@ record beside this file.
      - -
      - -
      - 52,601 cells (variant)
+   * - signoff_05_sram_trim_pass (build/secoc_cmac, whole run, recorded)
+     - SIGNOFF PASS; own checks pass, skew 0.531 ns
+     - +0.367
+     - 0
+     - +0.039
+     - 96
+     - 0
+     - 63,174 cells, 53.9%

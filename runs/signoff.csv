@@ -1,0 +1,18 @@
+name,figure,value
+secoc_cmac-base,bench_cycles_per_block,5
+secoc_cmac-base,bench_latency_cycles,30
+secoc_cmac-base,bench_long_pdu_cycles_per_block,12.6
+secoc_cmac-base,bench_multi_block_cycles_per_block,5.99
+secoc_cmac-base,cell_area_um2,1.02164e+06
+secoc_cmac-base,core_area_um2,3.53567e+06
+secoc_cmac-base,die_area_um2,3.71168e+06
+secoc_cmac-base,excepted_endpoints,1356
+secoc_cmac-base,exceptions,10
+secoc_cmac-base,hold_slack_ns,0.038634
+secoc_cmac-base,max_delays_ns,64
+secoc_cmac-base,period_ns,8
+secoc_cmac-base,power_mw,65.0477
+secoc_cmac-base,setup_slack_ns,0.366868
+secoc_cmac-base,synth_cells,50402
+secoc_cmac-base,timed_endpoints,34538
+secoc_cmac-base,wire_length_um,6.11535e+06

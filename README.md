@@ -11,70 +11,72 @@ macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture (`make picture`) shows the routed block from the final layout of the
-first full pass (`runs/signoff_01_first_pass.rst`): context and counter memories
-along the north edge, staging and key memories along the south edge, the logic
+The picture (`make picture`) shows the routed block of sign-off run 5
+(`runs/signoff_05_sram_trim_pass.rst`): context and counter memories along the
+north edge, staging memories and the key stack along the south edge, the logic
 between them, and the free zone at the north-east corner that is kept for the
 egress pins of the I/O revision.
 
 ## Targets and results
 
-Figures are the sign-off command's own from its whole run on the layout rebuilt
-from the RTL of commit `e4f6d8f` (`runs/signoff_02_rebuilt.rst`), unless the last
-column names another source. That run failed on three capacitance pins only. The
-next layout (`runs/signoff_03_clock_taps.rst`, flow of commit `9ad4432`) passed
-28 checks of its whole run, electrical, DRC and LVS included, and failed only on
-a pending row that no longer matched a failure (since removed).
+The base revision is signed off: `make signoff` on commit `21eaf45` gave
+SIGNOFF PASS (29 checks passed) and every one of the project's own checks
+passed. Figures are the sign-off command's own from that run, recorded in
+`runs/signoff.csv`, unless the last column names another source. The RTL is
+that of the freeze, commit `e4f6d8f`.
 
 | Target | Specification | Result | From |
 | --- | --- | --- | --- |
-| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty | +0.268 ns, worst of both modes and three corners, extracted | sign-off `slack` |
-| Hold | slow and fast, 50 ps uncertainty | +0.122 ns | sign-off `slack` |
-| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met; the constraints use 4.0 ns for ingress and 4.4 ns for egress, the I/O revision's figures | sign-off `slack`, `sdc` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 3 pins over 300 fF (329 fF worst) in run 2; all pass in run 3 | sign-off `electrical`, runs 2 and 3 |
-| Clock skew, insertion delay, registers and SRAMs | 0.6 ns, 2.7 ns | 0.715 ns and 1.991 ns at the slow corner in run 3 (0.665 ns in run 2): skew missed | scripts/clock_check.py |
-| SRAM clock no later than its captures | lead at least 0 | met in run 3 (`u_key_lo` 0.251 ns late in run 2) | scripts/clock_check.py |
+| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty | +0.367 ns, worst of both modes and three corners, extracted | sign-off `slack` |
+| Hold | slow and fast, 50 ps uncertainty | +0.039 ns (fast) | sign-off `slack` |
+| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at the I/O revision's 4.0 ns ingress and 4.4 ns egress; worst `m_axis_tready`, +0.367 ns | sign-off `slack`, `sdc`; run 5 record |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | sign-off `electrical` |
+| Clock skew, registers and SRAMs | 0.6 ns | 0.531 ns slow, 0.200 ns fast | scripts/clock_check.py |
+| Insertion delay | 2.7 ns | 1.759 ns slow | scripts/clock_check.py |
+| SRAM clock no later than its captures | lead at least 0 | 0.102 ns slow, 0.039 ns fast at least | scripts/clock_check.py |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | sign-off bench, run `test=workload` |
 | Latency, one-block PDU | at most 30 cycles | 30 | sign-off bench, run `test=workload` |
-| Rate, multi-block PDUs | 5.0 cycles per block (interface) | 4.87 for 768-byte PDUs on distinct contexts; 5.99 for mixed 9 to 744-byte PDUs over six contexts: missed (`runs/rate_01_job_register_per_engine.rst`) | core smoke bench; bench run `test=backpressure` |
-| Size | about 31,000 cells (ceiling 62,000) | 47,332 logic cells after synthesis; 63,400 placed with tree and repair | sign-off `size`, `placement` |
-| Utilization | 50% | 46.9% at the floorplan (the south macro row sets the width), 54.0% routed | sign-off `placement` |
+| Rate, multi-block PDUs | 5.0 cycles per block (interface) | 4.87 for 768-byte PDUs on distinct contexts; 5.99 for mixed 9 to 744-byte PDUs over six contexts: open (`runs/rate_01_job_register_per_engine.rst`) | core smoke bench; bench run `test=backpressure` |
+| Size | about 31,000 cells (ceiling 62,000) | 47,332 logic cells after synthesis; 63,174 placed with tree and repair | sign-off `size`, `placement` |
+| Outline, utilization | 2:1, 50% | core 2,657.28 x 1,330.56 um; 46.9% at the floorplan (the south macro row sets the width), 53.9% routed | sign-off `placement`; floorplan check |
+| Pin sides, halos, scan chains | as planned | 876 pins on their edges, 20 um halos, 8 chains (7 on `clk`, 1 on `aclk`) | scripts/check_floorplan.py on the final layout |
 | Routing | no marker, no antenna violation | 0 and 0 | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | both pass (the kit's release rules; extra and density rules not run) | sign-off `drc`, `lvs` |
-| Static IR drop | 3% per rail | 0.15% (1.78 mV), fed over every TopMetal1 strap | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.14% (1.74 mV), fed over every TopMetal1 strap | sign-off `ir` |
 | Power | (no target) | 65.0 mW on the workload run | sign-off `power` |
 | Coverage | 90% of lines and branches | 99.80%, 99.33% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | tests/scan, tests/xcheck |
 
 ## Status
 
-The design is not signed off: no whole sign-off run has passed, and the
-project's clock check fails.
+RTL freeze: the RTL is frozen at commit `e4f6d8f` with `NUM_ENGINES = 2`, and
+the outline (core 2,657.28 x 1,330.56 um) with it; the specification derives
+the outline from the measured cell area. An RTL change from here on needs a
+reason from a report, a review or a failing test, given in its commit.
 
 Closed: the specification (`doc/`), the protocol and reference models, the full
-RTL with `NUM_ENGINES = 2`, the block testbench (eleven runs, all passing in the
-sign-off's bench check and in gate-level simulation), constraints for the
-functional and shift modes, the flow through global placement with scan stitched
-and proved equivalent to the RTL (`make ci`), and the full pass to GDS: routed
-clean, DRC and LVS passing, timing met in every mode and corner, reset crossings
-and equivalence passing.
+RTL, the block testbench (eleven runs, passing in the sign-off's bench check and
+in gate-level simulation), constraints for the functional and shift modes, the
+flow through global placement with scan stitched and proved equivalent to the
+RTL (`make ci`, coverage included), and the base layout: routed clean, DRC and
+LVS passing, timing met in every mode and corner, clock skew and insertion delay
+within the specification, signed off by `make signoff` (`runs/`).
 
-Open (each with its figure in `signoff/pending`, the records in `runs/`):
+Open:
 
-- The clock skew of the project's clock check: 0.715 ns over register and SRAM
-  clock pins against 0.6 ns, set by the key capture registers beside the key
-  stack, whose clocks arrive about 0.4 ns after the mean
-  (`runs/signoff_03_clock_taps.rst`). No run has been recorded with `--record`
-  yet.
-- The rate for multi-block PDUs of mixed lengths: 5.99 cycles per block for 9 to
-  744-byte PDUs over six contexts, against one block every 5 cycles. PDUs of one
-  length up to 768 bytes keep the rate (4.87). The six PDU records with in-order
-  egress set the mixed figure; a second job register in the assembler was tried
-  and not taken (`runs/rate_01_job_register_per_engine.rst`).
+- The rate for multi-block PDUs of mixed lengths (in `signoff/pending`): 5.99
+  cycles per block for 9 to 744-byte PDUs over six contexts, against one block
+  every 5 cycles. PDUs of one length up to 768 bytes keep the rate (4.87). The
+  six PDU records with in-order egress set the mixed figure; a second job
+  register in the assembler was tried and not taken
+  (`runs/rate_01_job_register_per_engine.rst`).
 - The block is about 1.5 times the planned 31,000 cells
   (`runs/synth_01_engine_count.rst`); most of the excess is the core's per-PDU
   state.
+- The kit's extra and density DRC rules have not been run.
 - The I/O revision (ECO) has not been started.
+- Known weaknesses of the testbench are listed in `tb/README.rst`.
 
 ## Using the repository
 
