@@ -58,6 +58,13 @@ which wrote ``runs/signoff.csv``::
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS secoc_cmac-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+A second whole run on the same layout, without ``--record``
+(``signoff run signoff/secoc_cmac.toml -j 8 -D build=build/secoc_cmac``),
+compared the figures with the recorded ones::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS secoc_cmac-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The project's own checks on the same layout::
 
   PASS slow func  clk skew (7516 pins)                      0.531 ns (limit 0.6)
