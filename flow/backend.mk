@@ -1,6 +1,6 @@
 # secoc_cmac back end: clock trees, routing, fill, GDS and own checks
 
-.PHONY: cts groute route final gds own-checks final-floorplan-check clock-check clock-check-selftest scan-test scan-test-selftest \
+.PHONY: cts groute route final gds views own-checks final-floorplan-check clock-check clock-check-selftest scan-test scan-test-selftest \
         xcheck xcheck-selftest
 
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -47,6 +47,33 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/gds.sha256
 	  2>&1 | tee $(FINAL)/gds.log
 
 gds: $(FINAL)/$(DESIGN).gds
+
+# Hand-off views
+# An abstract LEF, a Liberty view for each corner, and copies of the GDS,
+# netlist, SPEF, DEF and constraints, all in one folder.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_COPIES  := $(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(DESIGN).def
+
+$(VIEWS)/inputs.sha256: $(FINAL_FILES) constraints/secoc_cmac_views.sdc FORCE
+	@mkdir -p $(VIEWS)
+	@$(STAMP) $@ flow/views.tcl $(FLOW_TCL) constraints/secoc_cmac_views.sdc $(FINAL_FILES)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha256
+	@echo "== views, $* corner"
+	VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$*.log
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+	@test -s $@
+
+$(VIEWS)/%: $(FINAL)/% $(VIEWS)/inputs.sha256
+	cp $< $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
+       $(addprefix $(VIEWS)/,$(VIEW_COPIES)) $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(VIEWS)/constraints
+	cp $(SDC_FILES) constraints/secoc_cmac_views.sdc $(VIEWS)/constraints/
+	@ls -l $(VIEWS)
 
 # Own checks on the final layout
 own-checks: clock-check clock-check-selftest scan-test scan-test-selftest xcheck xcheck-selftest final-floorplan-check

@@ -90,7 +90,9 @@ placement with its checks, the equivalence check of the placed netlist against t
 RTL, and the sign-off's early check of the placed DEF, and ends with one
 `N passed, N failed` line.
 
-Other targets: `make synth`, `make place`, `make gds`, `make own-checks`, `make signoff`
+Other targets: `make synth`, `make place`, `make gds`, `make views` (the hand-off
+views in `build/secoc_cmac/views`: abstract LEF, Liberty at the slow, typical and
+fast corners, GDS, netlist, SPEF, DEF and constraints), `make own-checks`, `make signoff`
 (layout to GDS, the own checks and the whole sign-off), `make unit`, `make model` (the Murphi
 models, outside CI; needs Debian's `rumur`).
 
