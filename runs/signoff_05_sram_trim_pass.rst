@@ -65,6 +65,12 @@ compared the figures with the recorded ones::
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS secoc_cmac-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Last, ``make signoff THREADS=8`` in a fresh clone of commit ``9c8a5fe``, with
+an empty build folder, rebuilt the block from the RTL to GDS and gave the same
+figures: clock skew 0.531 ns, setup +0.367 ns, hold +0.039 ns, and
+``SIGNOFF PASS secoc_cmac-base: 30 passed`` with the record compared. The
+layout is therefore reproduced by one make command from the committed files.
+
 The project's own checks on the same layout::
 
   PASS slow func  clk skew (7516 pins)                      0.531 ns (limit 0.6)

@@ -19,9 +19,12 @@ egress pins of the I/O revision.
 
 ## Targets and results
 
-The base revision is signed off: `make signoff` on commit `21eaf45` gave
-SIGNOFF PASS (29 checks passed) and every one of the project's own checks
-passed. Figures are the sign-off command's own from that run, recorded in
+The base revision passes sign-off: `make signoff` on commit `21eaf45` gave
+SIGNOFF PASS (29 checks), a second run on the same layout compared its figures
+with the record and passed all 30, and every one of the project's own checks
+passed. `make signoff` in a fresh clone of commit `9c8a5fe` rebuilt the same
+layout from the RTL and passed again. The I/O revision is not done yet, so the block is not ready for
+hand-off. Figures are the sign-off command's own from that run, recorded in
 `runs/signoff.csv`, unless the last column names another source. The RTL is
 that of the freeze, commit `e4f6d8f`.
 
