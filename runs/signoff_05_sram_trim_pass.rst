@@ -122,6 +122,13 @@ outputs +2.269, pass-through +1.968 and +2.437, AXI4-Lite +6.515 and +7.260 ns
 of setup slack at the slow corner; hold at the fast corner is at least +0.131
 ns on every port.
 
-Not run: the kit's extra and density DRC rules (the sign-off notes that
-``decks.extra_rules`` is false for a design of over 10,000 cells, and that
-density was not checked). The I/O revision is not part of this run.
+The kit's extra DRC rules, which the configuration leaves out of the whole
+run (``decks.extra_rules = false``, allowed over 10,000 cells), were run once on
+this layout from a copy of the configuration with the key set to true and
+``--only drc``: it took 65 minutes and passed, with no marker::
+
+  PASS  drc          3 of 3 items passed, 3878 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+Not run: the kit's density rules. The I/O revision is not part of this run.

@@ -44,7 +44,7 @@ that of the freeze, commit `e4f6d8f`.
 | Outline, utilization | 2:1, 50% | core 2,657.28 x 1,330.56 um; 46.9% at the floorplan (the south macro row sets the width), 53.9% routed | sign-off `placement`; floorplan check |
 | Pin sides, halos, scan chains | as planned | 876 pins on their edges, 20 um halos, 8 chains (7 on `clk`, 1 on `aclk`) | scripts/check_floorplan.py on the final layout |
 | Routing | no marker, no antenna violation | 0 and 0 | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | both pass (the kit's release rules; extra and density rules not run) | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | both pass; the kit's extra rules pass too (run once, 65 minutes); density rules not run | sign-off `drc`, `lvs`; run 5 record |
 | Static IR drop | 3% per rail | 0.14% (1.74 mV), fed over every TopMetal1 strap | sign-off `ir` |
 | Power | (no target) | 65.0 mW on the workload run | sign-off `power` |
 | Coverage | 90% of lines and branches | 99.80%, 99.33% | sign-off `coverage` |
@@ -77,7 +77,8 @@ Open:
 - The block is about 1.5 times the planned 31,000 cells
   (`runs/synth_01_engine_count.rst`); most of the excess is the core's per-PDU
   state.
-- The kit's extra and density DRC rules have not been run.
+- The kit's density DRC rules have not been run. The extra rules are left out
+  of `make signoff` for their run time; they passed once on this layout.
 - The I/O revision (ECO) has not been started.
 - Known weaknesses of the testbench are listed in `tb/README.rst`.
 
