@@ -83,3 +83,10 @@ max = 5.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30
+
+# outline fixed at RTL freeze: core 2,657.28 x 1,330.56 um (50% utilization
+# at 2:1 from the measured cell area, widened to the south macro row), 20 um
+# die margin; die 2,697.60 x 1,375.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 3712000
