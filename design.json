@@ -67,7 +67,8 @@
       "+test=resets +seed=8",
       "+test=random_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=registers +seed=10",
-      "+test=pass_through +seed=11"
+      "+test=pass_through +seed=11",
+      "+test=rates +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,8 @@ module secoc_cmac_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
+  localparam int WRITEBACK_FIRST = 16;
+  localparam int WRITEBACK_SWEEP = 20;
 
   // Clocks, resets and test pins
   logic clk = 1'b0;
@@ -236,7 +238,7 @@ module secoc_cmac_tb;
   int watch_context = -1;
   logic [63:0] history_value[$];
   longint history_ingress[$];
-  longint history_egress[$];
+  longint history_first_egress[$];
 
   // Statistics reads taken during traffic, and the PDUs around them
   bit log_statistics = 1'b0;
@@ -600,7 +602,7 @@ module secoc_cmac_tb;
       if (index == watch_context) begin
         history_value.push_back(model_counter[index]);
         history_ingress.push_back(pdu.ingress_first_cycle);
-        history_egress.push_back(observed.last_cycle);
+        history_first_egress.push_back(observed.first_cycle);
       end
 
       // Count the PDU in its statistics register
@@ -1530,10 +1532,10 @@ module secoc_cmac_tb;
       watch_context = 62;
       history_value.delete();
       history_ingress.delete();
-      history_egress.delete();
+      history_first_egress.delete();
       history_value.push_back(model_counter[62]);
       history_ingress.push_back(-1);
-      history_egress.push_back(-1);
+      history_first_egress.push_back(-1);
       for (int n = 0; n < 60; n++)
         queue_pdu(build_generate(62, $urandom_range(12)));
       for (int r = 0; r < 8; r++) begin
@@ -1548,7 +1550,7 @@ module secoc_cmac_tb;
         low_bound = 0;
         high_bound = 0;
         for (int k = 1; k < history_value.size(); k++) begin
-          if (history_egress[k] < read_request[r])
+          if (history_first_egress[k] < read_request[r])
             low_bound = k;
           if (history_ingress[k] <= read_response[r])
             high_bound = k;
@@ -1598,7 +1600,124 @@ module secoc_cmac_tb;
           queue_pdu(build_generate(63, $urandom_range(16)));
         quiesce();
       end
+
+      counter_read_behind_pdu();
+      counter_write_against_writeback();
       final_checks();
+    endtask
+
+    // Reads of a counter placed from the last ingress beat of a long PDU of its
+    // context to its retirement. Once the PDU's first egress beat has left, the
+    // PDU is past lookup, so the read must wait for it and return its counter.
+    static task counter_read_behind_pdu();
+      int delays [9] = '{0, 4, 8, 16, 32, 64, 128, 256, 400};
+      pdu_item pdu;
+      logic [63:0] old_value;
+      logic [63:0] new_value;
+      logic [63:0] value;
+      longint request_cycle;
+      longint response_cycle;
+      int exact;
+
+      note("counter reads between a PDU's last ingress beat and its retirement");
+      setup_context(64, make_word(1, 8, 16, 1'b1), 64'h0000_0000_0000_7000);
+      quiesce();
+      exact = 0;
+      foreach (delays[i]) begin
+        old_value = model_counter[64];
+        pdu = build_generate(64, 512);
+        queue_pdu(pdu);
+        while (!pdu.ingress_complete)
+          @(posedge clk);
+        wait_cycles(delays[i]);
+        read_counter(64, value, request_cycle, response_cycle);
+        quiesce();
+        new_value = model_counter[64];
+
+        // Judge the read by the PDU's first egress beat
+        if (last_egress.first_cycle < request_cycle) begin
+          if (value !== new_value)
+            fail($sformatf("counter read taken %0d cycles after the first egress beat of PDU #%0d returned %016x, expected %016x as that PDU left it",
+                           request_cycle - last_egress.first_cycle, pdu.serial, value, new_value));
+          else if (request_cycle + 20 < last_egress.last_cycle)
+            exact++;
+        end else if (value !== old_value && value !== new_value) begin
+          fail($sformatf("counter read taken before the first egress beat of PDU #%0d returned %016x, expected %016x or %016x",
+                         pdu.serial, value, old_value, new_value));
+        end
+        note($sformatf("read taken %0d cycles after the last ingress beat and %0d after the first egress beat: %016x",
+                       request_cycle - pdu.ingress_last_cycle, request_cycle - last_egress.first_cycle, value));
+      end
+      if (exact < 4)
+        fail($sformatf("only %0d counter reads fell between a first egress beat and the PDU's MAC", exact));
+    endtask
+
+    // Control counter writes swept over every cycle of another context's
+    // write-back, so that the two meet on port B of the counter memory in each
+    // relative cycle. Both counters must hold their own values afterwards.
+    static task counter_write_against_writeback();
+      model_event tracked;
+      axil_request request;
+      pdu_item pdu;
+      logic [63:0] value;
+      logic [63:0] readback;
+      longint request_cycle;
+      longint response_cycle;
+      int pdu_delay;
+      int write_delay;
+
+      note("counter writes swept over the write-back of another context");
+      setup_context(65, make_word(2, 4, 8, 1'b1), 64'h0000_0000_0000_0100);
+      setup_context(66, make_word(2, 4, 8, 1'b1), 64'h0000_0000_0000_0200);
+      quiesce();
+      for (int step = 0; step < WRITEBACK_SWEEP; step++) begin
+        value = {16'h0065, 16'(step), $urandom};
+        reg_write(REG_CTX_INDEX, 65);
+        reg_write(REG_FRESH_LO, value[31:0]);
+        pdu = build_generate(66, 4);
+        tracked = new;
+        tracked.kind = EVENT_COUNTER;
+        tracked.index = 65;
+        tracked.value = value;
+        request = new;
+        request.address = REG_FRESH_HI;
+        request.data = value[63:32];
+        request.strobe = 4'hF;
+        request.tracked = tracked;
+
+        // Step the write by two cycles (one aclk cycle) and the PDU by one
+        pdu_delay = step % 2;
+        write_delay = WRITEBACK_FIRST + step - step % 2;
+        @(posedge aclk);
+        @(negedge clk);
+        for (int c = 0; c <= write_delay || c <= pdu_delay; c++) begin
+          if (c == pdu_delay)
+            queue_pdu(pdu);
+          if (c == write_delay) begin
+            pending.push_back(tracked);
+            write_requests.push_back(request);
+          end
+          @(negedge clk);
+        end
+        while (!request.done)
+          @(negedge clk);
+        if (request.response !== OKAY)
+          fail($sformatf("counter write at sweep step %0d: response %b", step, request.response));
+        sender_counter[65] = value;
+        quiesce();
+
+        read_counter(65, readback, request_cycle, response_cycle);
+        if (readback !== value)
+          fail($sformatf("counter of context 65 reads %016x after a write of %016x that met the write-back of context 66 (sweep step %0d)",
+                         readback, value, step));
+        read_counter(66, readback, request_cycle, response_cycle);
+        if (readback !== model_counter[66])
+          fail($sformatf("counter of context 66 reads %016x after its write-back met a control write (sweep step %0d), model %016x",
+                         readback, step, model_counter[66]));
+        if (verbose)
+          note($sformatf("sweep step %0d: PDU from cycle %0d, write accepted in cycle %0d", step, pdu.ingress_first_cycle,
+                         tracked.accept_cycle));
+      end
     endtask
 
     // Failing verify PDUs
@@ -1933,6 +2052,60 @@ module secoc_cmac_tb;
       quiesce();
       ready_mode = READY_ALWAYS;
       gap_percent = 0;
+      final_checks();
+    endtask
+
+    // Stream PDUs at full rate over contexts in turn; cycles per block from the
+    // sixth PDU on, once the engines are full
+    static task stream_rate(int contexts[$], int count, int shortest, int longest, output real rate);
+      pdu_item pdu;
+      int blocks;
+      int length;
+      int index;
+      egress_log.delete();
+      log_egress = 1'b1;
+      blocks = 0;
+      for (int n = 0; n < count; n++) begin
+        index = contexts[n % contexts.size()];
+        length = $urandom_range(longest, shortest);
+        if (n % 2)
+          pdu = build_verify(index, length - word_fv(sender_word[index]) - word_ml(sender_word[index]), 1);
+        else
+          pdu = build_generate(index, length);
+        if (n >= 6)
+          blocks += message_blocks(pdu);
+        queue_pdu(pdu);
+      end
+      quiesce();
+      log_egress = 1'b0;
+      rate = real'(egress_log[count - 1] - egress_log[5]) / real'(blocks);
+      note($sformatf("%0d blocks in %0d cycles", blocks, egress_log[count - 1] - egress_log[5]));
+    endtask
+
+    // Multi-block rates on distinct contexts
+    static task test_rates();
+      int contexts[$];
+      real rate;
+
+      bring_up();
+      install_random_keys(0, 4);
+      for (int i = 0; i < 12; i++) begin
+        setup_context(200 + i, make_word(i % 4, (3 * i) % 9, 1 + (5 * i) % 16, 1'b1), {$urandom, $urandom} >> 2);
+        contexts.push_back(200 + i);
+      end
+      quiesce();
+      gap_percent = 0;
+      ready_mode = READY_ALWAYS;
+
+      note("768-byte PDUs on distinct contexts at full rate");
+      stream_rate(contexts, 20, 768, 768, rate);
+      $display("FIGURE uniform_768_cycles_per_block %0.2f", rate);
+      if (rate > 5.0)
+        fail($sformatf("uniform_768_cycles_per_block %0.2f misses the interface's 5.0", rate));
+
+      note("PDUs of 9 to 744 bytes on distinct contexts at full rate");
+      stream_rate(contexts, 40, 9, 744, rate);
+      $display("FIGURE mixed_distinct_cycles_per_block %0.2f", rate);
       final_checks();
     endtask
 
@@ -3211,6 +3384,7 @@ module secoc_cmac_tb;
       "verify_failures": bench::test_verify_failures();
       "errors":          bench::test_errors();
       "backpressure":    bench::test_backpressure();
+      "rates":           bench::test_rates();
       "resets":          bench::test_resets();
       "random_start":    bench::test_random_start();
       "registers":       bench::test_registers();
