@@ -69,3 +69,13 @@ extra_rules = false
 
 [power]
 workload = "test=workload,seed=1"
+
+# Write-back ignores hold
+[[fault]]
+patch = "tests/cases/faults/writeback_ignores_hold.patch"
+fails = "bench"
+
+# Early counter read
+[[fault]]
+patch = "tests/cases/faults/counter_read_early.patch"
+fails = "bench"
