@@ -296,10 +296,17 @@ resource.
        the written value. When a PDU reaches lookup in the same cycle in which the
        write is taken, the order is free.
    * - Counter read (FRESH_LO) and PDUs of its context
-     - The read waits until the PDUs already in flight on that context retire and
-       returns a complete 64-bit value, never a mix of two writes. When a PDU
-       reaches lookup in the same cycle in which the read is taken, the order is
-       free.
+     - The read waits until every PDU of that context that has passed context
+       lookup has retired, and returns a complete 64-bit value, never a mix of
+       two writes. A PDU whose first egress beat has left has passed lookup, so
+       a read whose address handshake comes after that beat returns the counter
+       that this PDU left, or that of a later PDU. A read never counts a PDU
+       whose first ingress beat is taken after the read's response. For a PDU
+       between these two points the read returns the counter before or after
+       it.
+   * - Counter write (FRESH_HI) and the write-back of another context
+     - Both land whole. Port B of the counter memory takes one writer a cycle,
+       so the write-back waits one cycle when the two meet.
    * - Context word write (CTX_WORD) and PDUs of that context
      - A PDU uses the word that it read at lookup. A write and a lookup of the
        same context in one cycle: the order is free; the PDU sees either the old

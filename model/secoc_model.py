@@ -172,6 +172,24 @@ def decode_context(word):
     }
 
 
+# Counter values that a control read taken during traffic may return.
+# history holds, for each PDU of the context in order, the counter it left and the
+# cycles of its first ingress beat and first egress beat. A PDU whose first egress
+# beat left before the read's address handshake has passed lookup, so the read
+# waits for it; one whose first ingress beat came after the read's response is
+# never counted.
+def counter_read_values(start, history, read_accept, read_response):
+    values = [start] + [value for value, _, _ in history]
+    low = 0
+    high = 0
+    for number, (_, first_ingress, first_egress) in enumerate(history, 1):
+        if first_egress < read_accept:
+            low = number
+        if first_ingress <= read_response:
+            high = number
+    return values[low:max(low, high) + 1]
+
+
 class SecocModel:
     def __init__(self):
         self.contexts = [0] * NUM_CONTEXTS

@@ -14,6 +14,7 @@ from secoc_model import (
     aes_cmac,
     cmac_subkeys,
     context_word,
+    counter_read_values,
     mac_message,
     rebuild_freshness,
 )
@@ -352,3 +353,21 @@ def test_pdu_vectors_replay():
         assert (error, passed, model.read_counter(context)) == tuple(values[10:13])
         directions.add((direction, error, passed))
     assert directions >= {(0, 0, 1), (0, 1, 0), (1, 0, 1), (1, 0, 0), (1, 1, 0)}
+
+
+def test_counter_read_waits_for_pdus_past_lookup():
+    # Counter 10; PDUs leave 11, 12 and 13
+    history = [(11, 100, 110), (12, 120, 180), (13, 300, 310)]
+    # Taken after the second PDU's first egress beat: 12 at least
+    assert counter_read_values(10, history, 190, 250) == [12]
+    # Taken before its first egress beat: before or after it
+    assert counter_read_values(10, history, 150, 250) == [11, 12]
+    # A PDU that entered after the response is never counted
+    assert counter_read_values(10, history, 50, 90) == [10]
+    assert counter_read_values(10, history, 320, 400) == [13]
+
+
+def test_counter_read_rule_rejects_an_early_read():
+    history = [(11, 100, 110), (12, 120, 180)]
+    # A read that did not wait for the second PDU would return 11
+    assert 11 not in counter_read_values(10, history, 200, 260)
