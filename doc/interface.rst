@@ -507,10 +507,52 @@ Performance
 
 With two engines the block computes one AES block every 5 cycles (3.2 Gb/s of MAC
 input), so one-block PDUs (L of 6 bytes or less) on different contexts are taken
-every 5 cycles. PDUs of one length up to 768 bytes on different contexts keep that
-rate; longer ones get less, because only four PDUs fit in staging at once. With mixed
-lengths the rate is lower. PDUs leave in ingress order and at most six are in the
-block, so a long PDU at the head keeps the places of the short ones that finished
-behind it, and fewer blocks are in flight. A one-block PDU into an idle block leaves its
-last egress beat at most 30 cycles after its last ingress beat is taken, with
-``m_axis_tready`` held high.
+every 5 cycles. A one-block PDU into an idle block leaves its last egress beat at
+most 30 cycles after its last ingress beat is taken, with ``m_axis_tready`` held
+high.
+
+The blocks of one PDU are chained, so each PDU runs on one engine thread at 20
+cycles a block, and the rate holds only while four PDUs have blocks left. PDUs leave
+in ingress order and at most six are in the block. The table gives the rate that you
+can expect for each kind of stream, with ``m_axis_tready`` held high, measured from
+the sixth PDU's last egress beat to the last PDU's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Stream
+     - Cycles per block
+     - Measured by
+   * - One-block PDUs, different contexts
+     - 5.0 (limit)
+     - 5.00, ``cycles_per_block``, run ``test=workload,seed=1``
+   * - PDUs of one length up to 768 bytes, different contexts
+     - 5.0 (limit)
+     - 4.99 at 768 bytes, ``uniform_768_cycles_per_block``, run
+       ``test=rates,seed=12``
+   * - PDUs of 9 to 744 bytes, different contexts
+     - no limit
+     - 6.58, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``
+   * - PDUs of 9 to 744 bytes over six contexts
+     - no limit
+     - 5.99, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``
+   * - PDUs of 1,000 to 2,048 bytes over six contexts
+     - no limit
+     - 12.60, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``
+
+PDUs longer than 768 bytes get less, because only four PDUs fit in staging at once.
+
+Mixed lengths are slower because of the in-order egress, not because of the contexts
+or the assembler alone. While a long PDU runs on its thread, the short PDUs behind it
+finish and keep their records until the long one has left, so all six records are
+taken and a free thread has no PDU to start. A probe of the engine threads during
+the mixed run of ``test=rates,seed=12`` (5,375 cycles) found the threads computing
+70.5% of the time, against 81.6% in the 768-byte run of the same test. The
+difference is made up of free threads that wait while all six records are taken
+(7.3% of thread time, against 0.0%; 2.05 of the six records then hold a finished PDU
+on average) and free threads that wait while the assembler's one job register
+prepares a block for another thread (7.6%, against 3.2%). No thread waited for a
+context, for lookup or for staging space. The remaining loss in both runs is the
+lead of each next block (about 5%) and the drain after the last ingress beat (about
+8%).
