@@ -30,8 +30,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R4
      - A control counter write raced a PDU in flight and was overwritten by its write-back; a 64-bit counter could be read torn.
      - serious
-     - Control counter accesses join the scoreboard; 64-bit writes are staged and committed whole; reads capture the high word at the low read.
-     - bench run test=same_context; both models
+     - Control counter accesses join the scoreboard; 64-bit writes are staged and committed whole; reads capture the high word at the low read. Port B of the counter memory takes one writer a cycle, so the tag unit holds its write-back for the cycle of a control write.
+     - bench run test=same_context,seed=4 (counter writes to a busy context; a counter write swept over every cycle of another context's write-back, which catches tests/cases/faults/writeback_ignores_hold.patch); both models
    * - R5
      - A reset asserted during a write could write a wrong SRAM address.
      - serious
@@ -111,7 +111,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A control read of a counter could meet the tag unit's write-back of the same address in one cycle and return a mix of old and new bits.
      - serious
      - Control counter reads go through the scoreboard like writes, so a read never meets a write-back of its context.
-     - bench run test=same_context; pipeline model
+     - bench run test=same_context,seed=4 (counter reads during traffic, and reads placed from the last ingress beat of a long PDU to its retirement, which catch tests/cases/faults/counter_read_early.patch); pipeline model
    * - S2
      - The context valid bit powers up at random, so a never-written context could be taken as configured.
      - serious
