@@ -1,4 +1,4 @@
-include = "signoff/secoc_cmac.limits.toml"
+include = ["signoff/secoc_cmac.limits.toml", "signoff/secoc_cmac_$variant.toml"]
 name = "secoc_cmac-$variant"
 design = "design.json"
 patience = 3
@@ -11,14 +11,6 @@ build = "build/secoc_cmac"
 synth = "$build/synth/secoc_cmac.v"
 def = "$build/final/secoc_cmac.def"
 gds = "$build/final/secoc_cmac.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/secoc_cmac_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/secoc_cmac_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
