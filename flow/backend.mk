@@ -49,31 +49,40 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/gds.sha256
 gds: $(FINAL)/$(DESIGN).gds
 
 # Hand-off views
-# An abstract LEF, a Liberty view for each corner, and copies of the GDS,
-# netlist, SPEF, DEF and constraints, all in one folder.
-VIEWS        := $(BUILD)/views
+# For a revision's build folder: an abstract LEF, a Liberty view and a SPEF
+# for each corner, and copies of the GDS, netlist, DEF and the constraints by
+# mode, all in one folder. $(1) is the build folder, $(2) the SDC files.
 VIEW_CORNERS := slow typ fast
-VIEW_COPIES  := $(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(DESIGN).def
+VIEW_COPIES  := $(DESIGN).gds $(DESIGN).v $(DESIGN).def
 
-$(VIEWS)/inputs.sha256: $(FINAL_FILES) constraints/secoc_cmac_views.sdc FORCE
-	@mkdir -p $(VIEWS)
-	@$(STAMP) $@ flow/views.tcl $(FLOW_TCL) constraints/secoc_cmac_views.sdc $(FINAL_FILES)
+define view_rules
+$(1)/views/inputs.sha256: $(1)/final/$(DESIGN).odb constraints/secoc_cmac_views.sdc FORCE
+	@mkdir -p $(1)/views
+	@$$(STAMP) $$@ flow/views.tcl $$(FLOW_TCL) constraints/secoc_cmac_views.sdc $(1)/final/$(DESIGN).odb
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha256
-	@echo "== views, $* corner"
-	VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$*.log
+$(1)/views/$(DESIGN)_%.lib: $(1)/views/inputs.sha256
+	@echo "== views of $(1), $$* corner"
+	FLOW_BUILD=$(1) VIEW_CORNER=$$* $$(PNR) flow/views.tcl 2>&1 | tee $(1)/views/views_$$*.log
 
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
-	@test -s $@
+$(1)/views/$(DESIGN).lef: $(1)/views/$(DESIGN)_slow.lib
+	@test -s $$@
 
-$(VIEWS)/%: $(FINAL)/% $(VIEWS)/inputs.sha256
-	cp $< $@
+$(1)/views/%: $(1)/final/% $(1)/views/inputs.sha256
+	cp $$< $$@
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
-       $(addprefix $(VIEWS)/,$(VIEW_COPIES)) $(FINAL)/$(DESIGN).gds
-	@mkdir -p $(VIEWS)/constraints
-	cp $(SDC_FILES) constraints/secoc_cmac_views.sdc $(VIEWS)/constraints/
-	@ls -l $(VIEWS)
+$(1)/views/constraints: $(2) constraints/secoc_cmac_views.sdc FORCE
+	@mkdir -p $$@
+	cp $(2) constraints/secoc_cmac_views.sdc $$@/
+
+.PHONY: $(1)-views
+$(1)-views: $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).lib) $(1)/views/$(DESIGN).lef \
+            $(addprefix $(1)/views/,$(VIEW_COPIES)) $(1)/views/constraints
+	@ls -l $(1)/views
+endef
+
+$(eval $(call view_rules,$(BUILD),$(SDC_FILES)))
+
+views: $(BUILD)-views
 
 # Own checks on the final layout
 own-checks: clock-check clock-check-selftest scan-test scan-test-selftest xcheck xcheck-selftest final-floorplan-check

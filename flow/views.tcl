@@ -24,7 +24,14 @@ foreach lib $slow_libs { read_liberty [corner_view $lib $corner] }
 read_db $build/final/$design.odb
 read_sdc constraints/secoc_cmac_views.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/final/$design.spef
+
+# Extract with the corner's own rules
+# The kit gives extraction rules at minimum, nominal and maximum RC: the
+# slow view takes the maximum, the fast view the minimum.
+set rc_rules [dict get {slow max typ nom fast min} $corner]
+extract_parasitics -ext_model_file $kit/libs.tech/librelane/openrcx/ihp-sg13g2.$rc_rules.magic.rules
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 
 # Write the timing view
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
