@@ -556,3 +556,57 @@ prepares a block for another thread (7.6%, against 3.2%). No thread waited for a
 context, for lookup or for staging space. The remaining loss in both runs is the
 lead of each next block (about 5%) and the drain after the last ingress beat (about
 8%).
+
+Block timing
+~~~~~~~~~~~~
+
+The cycle in which each block starts, and with it each egress beat that waits for a
+MAC, follows from the rules in this section. Cycles are counted in rising ``clk``
+edges, a beat belongs to the cycle of the edge that takes it, and ``m_axis_tready``
+is held high.
+
+The block has four engine threads: threads 0 and 1 in engine 0, threads 2 and 3 in
+engine 1. A thread that starts a block in cycle *s* finishes it in cycle *s* + 20 and
+can start its next block in that same cycle.
+
+One job register prepares one block at a time. It selects the block in one cycle, and
+the block can start 3 cycles later if it reads no staged beat, 4 cycles later if it
+reads one and 5 cycles later if it reads two. The block starts in the first cycle from
+then on in which its thread can start. The register can select the next block in the
+cycle in which the previous one starts. It chooses in this order:
+
+1. The next block of a PDU in flight, from 5 cycles before its thread finishes the
+   current block. If several are waiting, the one on the lowest-numbered thread goes
+   first, whatever the order of their PDUs.
+2. A key install, which starts 4 cycles after its selection on a free thread.
+3. The first block of the oldest PDU not yet started, from the fourth cycle after its
+   last ingress beat, if a thread is free or finishes the last block of its PDU
+   within 3 cycles. The block goes to the lowest-numbered free thread that can start
+   in its start cycle.
+
+The two threads of an engine take turns to start, one cycle each, while the engine's
+clock runs. That clock runs from the cycle after the register selects any block to
+the cycle in which that block starts, while a thread of the engine computes, and in
+the cycle in which one of its threads finishes. While the clock is stopped, the turn
+stays with one thread:
+
+* after a core reset, thread 0 of each engine (threads 0 and 2);
+* after an engine falls idle, the thread other than the one that finished last.
+
+If the register selects a block in cycle *s* while an engine is stopped, the thread
+that holds the turn can start in cycles *s* + 1, *s* + 3, *s* + 5 and so on, and the
+other thread in the cycles between.
+
+The beats of a generate PDU that carry MAC bytes leave one a cycle, from the cycle
+after its last block finishes. PDUs leave in order, with one idle cycle between two
+PDUs. The last beat of a generate PDU therefore leaves in cycle *f* + *m*, where *f*
+is the cycle in which its last block finishes and *m* the number of its beats that
+carry MAC bytes. A generate PDU of up to three beats that the PDU before it holds
+back leaves its last beat *b* + 1 cycles after that PDU's last beat instead, where
+*b* is its number of beats.
+
+For a one-block PDU into an idle block, with its last ingress beat in cycle 0, the
+block is selected in cycle 4 and runs from cycle 7 to 27, and the last beat of a
+30-byte secured PDU leaves in cycle 30. These rules give the exact cycles that the
+``resets`` run checks after two PDUs on engine 1 wait for their next block in the
+same cycle.
