@@ -2467,6 +2467,70 @@ module secoc_cmac_tb;
       note($sformatf("%s takes %0d cycles from acceptance to response", command_name(command), length));
     endtask
 
+    // Two PDUs on engine 1 whose next blocks wait in the same cycle, after the
+    // engine has fallen idle. Start from a core reset, because the thread that
+    // holds an engine's turn depends on everything the engine ran before.
+    static task turn_after_idle();
+      int lengths [5] = '{8, 2, 8, 8, 104};
+      int fv [5] = '{3, 6, 0, 3, 6};
+      int ml [5] = '{5, 10, 15, 4, 9};
+      longint ingress_offsets [5] = '{0, 1, 2, 5, 22};
+      longint egress_offsets [5] = '{48, 52, 61, 64, 194};
+      pdu_item warm [3];
+      pdu_item pdus [5];
+      longint start;
+      int matched;
+
+      note("two PDUs tied for their next block on engine 1 after it fell idle");
+      core_reset_pulse(CORE_RESET_CYCLES);
+      recover_core();
+      for (int i = 0; i < 3; i++)
+        setup_context(320 + i, make_word(i, 2, 4, 1'b1), 64'h100 * (i + 1));
+      for (int i = 0; i < 5; i++)
+        setup_context(323 + i, make_word(i % 4, fv[i], ml[i], 1'b1), 64'h1000 * (i + 1));
+      quiesce();
+
+      // Run the third of three one-block PDUs on thread 2, then let engine 1 stop
+      for (int n = 0; n < 3; n++) begin
+        warm[n] = build_generate(320 + n, n + 1);
+        queue_pdu(warm[n]);
+      end
+      quiesce();
+      wait_cycles(20);
+      for (int n = 1; n < 3; n++)
+        if (warm[n].ingress_last_cycle != warm[0].ingress_last_cycle + n)
+          fail($sformatf("one-block PDU %0d taken %0d cycles after the first; the case needs back-to-back beats", n,
+                         warm[n].ingress_last_cycle - warm[0].ingress_last_cycle));
+
+      // Send five PDUs back to back and time their last egress beats
+      egress_log.delete();
+      log_egress = 1'b1;
+      for (int n = 0; n < 5; n++) begin
+        pdus[n] = build_generate(323 + n, lengths[n]);
+        queue_pdu(pdus[n]);
+      end
+      quiesce();
+      log_egress = 1'b0;
+      start = pdus[0].ingress_last_cycle;
+      for (int n = 1; n < 5; n++)
+        if (pdus[n].ingress_last_cycle - start != ingress_offsets[n])
+          fail($sformatf("PDU %0d of the tie case: last ingress beat at +%0d, the timeline assumes +%0d", n,
+                         pdus[n].ingress_last_cycle - start, ingress_offsets[n]));
+      if (egress_log.size() != 5) begin
+        fail($sformatf("%0d egress PDUs logged in the tie case, expected 5", egress_log.size()));
+        return;
+      end
+      matched = 0;
+      for (int n = 0; n < 5; n++) begin
+        if (egress_log[n] - start != egress_offsets[n])
+          fail($sformatf("PDU %0d of the tie case (%0d bytes): last egress beat at +%0d, the block timing gives +%0d",
+                         n, lengths[n], egress_log[n] - start, egress_offsets[n]));
+        else
+          matched++;
+      end
+      note($sformatf("%0d of 5 last egress beats in the tie case at their cycle", matched));
+    endtask
+
     static task test_resets();
       int contexts[$];
       int length;
@@ -2519,6 +2583,8 @@ module secoc_cmac_tb;
         end
       end
       note($sformatf("%0d commands cut by resets", sweeps));
+
+      turn_after_idle();
 
       note("traffic after the resets");
       install_key(30, recovery_key[30]);
