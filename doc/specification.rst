@@ -193,19 +193,20 @@ its last egress beat, with the last ingress beat taken in cycle 0:
      - last ingress beat taken
    * - edge 2, 3
      - context and counter addresses clocked into the memories, data captured
-   * - edge 4, 5
-     - freshness formed and key and K1 addresses clocked, data captured; the block
-       is assembled in parallel
-   * - 5 to 24
-     - ten rounds; the K1 or K2 fold and the first AddRoundKey happen in stage 1 of
-       round 1
-   * - 26
-     - first beat that carries MAC bytes on the port
-   * - 28
-     - last beat of the 30-byte secured PDU (6-byte payload, 8-byte TF, 16-byte TM)
+   * - 4 to 6
+     - freshness formed; the job register selects the block, reads the key and K1
+       and assembles the block
+   * - 7 to 27
+     - ten rounds on one thread; the K1 or K2 fold and the first AddRoundKey happen in
+       stage 1 of round 1
+   * - 28 to 30
+     - the three beats that carry MAC bytes, one a cycle; the last beat of the 30-byte
+       secured PDU (6-byte payload, 8-byte TF, 16-byte TM) leaves in cycle 30
 
-The target is 30 cycles, so two cycles are spare; one can go to waiting for a thread's
-stage-1 slot.
+The target is 30 cycles, and the block meets it with no cycle to spare. The plan's
+budget had the rounds start in cycle 5 and the last beat leave in cycle 28; the job
+register's lead of 3 cycles from selection to start (see *Cepheus-CMAC interface*,
+Block timing) took the two spare cycles. The bench run ``test=workload`` measures 30.
 
 **Throughput.** Two engines of two threads give 4 blocks every 20 cycles, one block
 every 5 cycles, when dispatch refills a thread with no idle cycle. The lookup, the key
