@@ -15,7 +15,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R1
      - A one-block PDU's latency was counted to the first egress beat; the 30-byte secured PDU's last beat left in cycle 31.
      - serious
-     - K1/K2 fold and first AddRoundKey in stage 1 of round 1; the truncated MAC goes straight into the egress register; beats without MAC bytes leave early. The budget now ends in cycle 28.
+     - K1/K2 fold and first AddRoundKey in stage 1 of round 1; the truncated MAC goes straight into the egress register; beats without MAC bytes leave early. The budget ended in cycle 28; the built block ends in cycle 30, at the target (the job register takes 3 cycles from selection to start).
      - bench run test=workload (latency_cycles includes the 30-byte case)
    * - R2
      - A verify PDU was authenticated before its freshness was rebuilt: a lost PDU across the truncation boundary failed, and a replay with 8-byte freshness below the counter passed.
