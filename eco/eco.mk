@@ -1,0 +1,55 @@
+# secoc_cmac I/O revision: ECO on the base's final database
+
+.PHONY: eco eco-own-checks
+
+BASE_BUILD := build/$(DESIGN)
+ECO_BUILD  := build/$(DESIGN)_eco
+ECO_FINAL  := $(ECO_BUILD)/final
+ECO_TCL    := eco/eco.tcl eco/settings.tcl $(FLOW_TCL) tools/pnr_hooks.tcl
+ECO_BASE_FILES := $(BASE_BUILD)/final/$(DESIGN).odb $(BASE_BUILD)/final/$(DESIGN).spef $(BASE_BUILD)/floorplan/targets.json
+ECO_FILES  := $(ECO_FINAL)/$(DESIGN).odb $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).spef
+
+# ECO stage
+# The stage reads the base's final views and runs again when their content
+# or the scripts change.
+$(ECO_FINAL)/inputs.sha256: $(ECO_BASE_FILES) FORCE
+	@mkdir -p $(ECO_FINAL)
+	@$(STAMP) $@ $(ECO_TCL) $(SDC_FILES) $(ECO_BASE_FILES)
+
+$(ECO_FINAL)/$(DESIGN).odb: $(ECO_FINAL)/inputs.sha256
+	@echo "== eco"
+	ECO_BASE=$(BASE_BUILD) ECO_BUILD=$(ECO_BUILD) $(PNR) eco/eco.tcl 2>&1 | tee $(ECO_FINAL)/eco.log
+
+$(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).spef: $(ECO_FINAL)/$(DESIGN).odb
+	@test -s $@
+
+# Base views that the own checks read
+# The ECO changes no logic, scan chain or floorplan outside the pins, so
+# the checks read the base's synthesized netlist, chain list and floorplan
+# through links; the stage writes its own pin targets.
+ECO_LINKS := $(ECO_BUILD)/synth $(ECO_BUILD)/scan_stitch $(ECO_BUILD)/floorplan/$(DESIGN).def
+
+$(ECO_BUILD)/synth $(ECO_BUILD)/scan_stitch $(ECO_BUILD)/floorplan/$(DESIGN).def: $(ECO_FINAL)/$(DESIGN).odb
+	@mkdir -p $(dir $@)
+	ln -sfn $$(realpath --relative-to=$(dir $@) $(BASE_BUILD)/$(patsubst $(ECO_BUILD)/%,%,$@)) $@
+
+# GDS and picture, as for the base
+$(ECO_FINAL)/gds.sha256: $(ECO_FINAL)/$(DESIGN).def flow/gds.py FORCE
+	@$(STAMP) $@ $(ECO_FINAL)/$(DESIGN).def flow/gds.py
+
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/gds.sha256
+	@echo "== eco gds"
+	$(GDS_PYTHON) flow/gds.py --def $(ECO_FINAL)/$(DESIGN).def --top $(DESIGN) --out $@ \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach cell,$(GDS_CELLS),--gds $(cell)) \
+	  --map $(PLATFORM)/sg13g2.map --png $(ECO_FINAL)/layout.png --layer-properties $(PLATFORM)/sg13g2.lyp \
+	  2>&1 | tee $(ECO_FINAL)/gds.log
+
+eco: $(ECO_FILES) $(ECO_FINAL)/$(DESIGN).gds $(ECO_LINKS)
+
+# Own checks on the ECO layout
+# The base's recipes, run on the ECO folder; its built files are taken as
+# they are, so that make does not try to build them there by the base's
+# rules.
+eco-own-checks: eco
+	$(MAKE) own-checks BUILD=$(ECO_BUILD) THREADS=$(THREADS) \
+	  $(foreach file,$(ECO_FILES) $(ECO_BUILD)/synth/$(DESIGN).v,-o $(file))
