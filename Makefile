@@ -180,3 +180,4 @@ ci:
 clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
+include eco/eco.mk
