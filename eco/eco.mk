@@ -1,6 +1,6 @@
 # secoc_cmac I/O revision: ECO on the base's final database
 
-.PHONY: eco eco-own-checks
+.PHONY: eco eco-own-checks eco-floorplan-fault
 
 BASE_BUILD := build/$(DESIGN)
 ECO_BUILD  := build/$(DESIGN)_eco
@@ -29,7 +29,7 @@ $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).spef:
 # through links; the stage writes its own pin targets.
 ECO_LINKS := $(ECO_BUILD)/synth $(ECO_BUILD)/scan_stitch $(ECO_BUILD)/floorplan/$(DESIGN).def
 
-$(ECO_BUILD)/synth $(ECO_BUILD)/scan_stitch $(ECO_BUILD)/floorplan/$(DESIGN).def: $(ECO_FINAL)/$(DESIGN).odb
+$(ECO_LINKS): | $(ECO_FINAL)/$(DESIGN).odb
 	@mkdir -p $(dir $@)
 	ln -sfn $$(realpath --relative-to=$(dir $@) $(BASE_BUILD)/$(patsubst $(ECO_BUILD)/%,%,$@)) $@
 
@@ -49,7 +49,17 @@ eco: $(ECO_FILES) $(ECO_FINAL)/$(DESIGN).gds $(ECO_LINKS)
 # Own checks on the ECO layout
 # The base's recipes, run on the ECO folder; its built files are taken as
 # they are, so that make does not try to build them there by the base's
-# rules.
-eco-own-checks: eco
+# rules. In that call make warns that the ECO rules above replace the
+# base's for the same files.
+eco-own-checks: eco eco-floorplan-fault check-floorplan-selftest
 	$(MAKE) own-checks BUILD=$(ECO_BUILD) THREADS=$(THREADS) \
 	  $(foreach file,$(ECO_FILES) $(ECO_BUILD)/synth/$(DESIGN).v,-o $(file))
+
+# The ECO layout held to the base's pin targets must fail on its pin sides.
+eco-floorplan-fault: eco
+	@status=0; $(PYTHON) scripts/check_floorplan.py --targets $(BASE_BUILD)/floorplan/targets.json \
+	  --floorplan $(BASE_BUILD)/floorplan/$(DESIGN).def --placed $(ECO_FINAL)/$(DESIGN).def \
+	  > $(ECO_FINAL)/floorplan_fault.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL pin sides: 103 problems" $(ECO_FINAL)/floorplan_fault.log; then \
+	  echo "floorplan check failed the base's pin sides on the ECO layout, as it should"; \
+	else echo "floorplan check did not fail the base's pin sides (status $$status); see $(ECO_FINAL)/floorplan_fault.log"; exit 1; fi

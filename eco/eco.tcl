@@ -278,7 +278,9 @@ puts "Moved nets to repair: [llength $repairs]"
 
 # Buffer each such net next to its pin
 # Fill is taken out only around the new buffers, every other cell is held
-# while the buffers are legalized, and the gaps get fill again.
+# while the buffers are legalized, and the gaps get fill again. A buffer
+# inside a region joins its group, because the legalizer keeps every other
+# cell out of it.
 set added {}
 set removed_fill 0
 if {[llength $repairs]} {
@@ -313,6 +315,14 @@ if {[llength $repairs]} {
     }
     set inst [$block findInst [get_full_name $buffer]]
     lappend added $inst
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region eq "NULL"} continue
+      set box [lindex [$region getBoundaries] 0]
+      if {[$box xMin] <= [dbu $x] && [dbu $x] <= [$box xMax] && [$box yMin] <= [dbu $y] && [dbu $y] <= [$box yMax]} {
+        $group addInst $inst
+      }
+    }
     foreach iterm [$inst getITerms] {
       set touched [$iterm getNet]
       if {$touched ne "NULL" && [$touched getWire] ne "NULL"} { odb::dbWire_destroy [$touched getWire] }
