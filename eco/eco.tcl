@@ -128,7 +128,6 @@ foreach name $pin_layer_vertical {
 # Move the pins and unroute their nets
 global_route -start_incremental
 set index 0
-set moved_nets {}
 foreach name $ports {
   set layer [lindex $pin_layer_vertical [expr {$index % [llength $pin_layer_vertical]}]]
   set x [expr {$first + $index * $moved_pin_pitch}]
@@ -137,7 +136,6 @@ foreach name $ports {
     -pin_size [list $width $length] -force_to_die_boundary -placed_status
   set net [[$block findBTerm $name] getNet]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  lappend moved_nets $net
   incr index
 }
 global_route -end_incremental

@@ -188,3 +188,11 @@ record beside this file.
      - 96
      - 0
      - 63,174 cells, 53.9%
+   * - eco_01_north_egress_pins (build/secoc_cmac_eco, ECO on run 5)
+     - egress pins moved, rerouted, GDS; frozen check 0 cells added or moved
+     - +0.283
+     - 0
+     - +0.039
+     - 11 at first, 3 edges left over the adjusted capacity
+     - 0
+     - 63,174 cells, 53.9%
