@@ -6,6 +6,8 @@ The I/O revision moves the 103 egress ports (``m_axis_tdata``, ``m_axis_tkeep``,
 the east edge to the free zone at the east end of the north edge. It is built
 as an ECO on the base's final database (sign-off run 5), with
 ``make eco THREADS=8`` on commit ``a732abd``, into ``build/secoc_cmac_eco``.
+The same command on commit ``a2939ce`` wrote the same DEF, netlist and SPEF,
+byte for byte.
 
 Change
 ------
@@ -130,6 +132,19 @@ neighbours. The goal ``eco_cells`` passed; the other goals of the limits
 failed in that run only because ``--only`` left out the checks that measure
 them.
 
+The same configuration with ``--only equiv`` and with
+``--only drc,lvs,routing,antenna,placement,grid -j 4`` (33 minutes) passed::
+
+  PASS  equiv        6 of 6 items passed, 50 s
+  PASS  placement    3 of 3 items passed, 43 s
+  PASS  grid         7 of 7 items passed, 142 s
+  PASS  antenna      1 of 1 items passed, 149 s
+  PASS  lvs          12 of 12 items passed, 1341 s
+  PASS  routing      6 of 6 items passed, 1554 s
+  PASS  drc          3 of 3 items passed, 1952 s
+          note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+          note: density was not checked
+
 Own checks
 ----------
 
@@ -186,7 +201,9 @@ Its ``netlist`` item failed on the two buffers, as expected: keep
 Not checked
 -----------
 
-DRC and LVS were not run on the ECO's GDS in this record; the router's own
-check found no marker. Moving or enlarging ``input15102`` next to the new
-pin could win back some of the 0.084 ns of ``m_axis_tready`` and was not
-tried, because nothing called for a repair.
+No whole sign-off run was made on the ECO layout, so ``bench``, ``gatesim``,
+``power``, ``ir``, ``crossings`` and the other checks outside the runs above
+are not covered here. The kit's extra and density DRC rules were not run.
+Moving or enlarging ``input15102`` next to the new pin could win back some
+of the 0.084 ns of ``m_axis_tready`` and was not tried, because nothing
+called for a repair.
