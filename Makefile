@@ -162,15 +162,19 @@ picture:
 	echo "picture: $$source"; \
 	convert "$$source" -resize 1000x -colors 64 doc/layout.png
 
-# Whole sign-off from a clean checkout: layout to GDS, the own checks, then
-# the sign-off command on that layout; both run, and either failing fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# Whole sign-off from a clean checkout: the base and the I/O revision to GDS,
+# the own checks on both, then the sign-off command on each revision in turn.
+# Every step runs, and any failing fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
-signoff: gds
+signoff: gds eco
 	@status=0; \
 	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k eco-own-checks THREADS=$(THREADS) || status=1; \
 	signoff run signoff/secoc_cmac.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/secoc_cmac-base || status=1; \
+	signoff run signoff/secoc_cmac.toml -j $(THREADS) -D variant=eco -D build=$(ECO_BUILD) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/secoc_cmac-eco || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -63,3 +63,8 @@ eco-floorplan-fault: eco
 	if [ $$status -eq 1 ] && grep -q "^FAIL pin sides: 103 problems" $(ECO_FINAL)/floorplan_fault.log; then \
 	  echo "floorplan check failed the base's pin sides on the ECO layout, as it should"; \
 	else echo "floorplan check did not fail the base's pin sides (status $$status); see $(ECO_FINAL)/floorplan_fault.log"; exit 1; fi
+
+# Hand-off views of the revision, in its own folder
+$(eval $(call view_rules,$(ECO_BUILD),constraints/secoc_cmac_eco_func.sdc $(SDC_FILES)))
+
+views: $(ECO_BUILD)-views

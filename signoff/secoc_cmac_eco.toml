@@ -14,7 +14,7 @@ sdc = ["constraints/secoc_cmac_shift.sdc"]
 # and the pin order change. Every other port keeps its place.
 [frozen]
 start = "build/secoc_cmac/final/secoc_cmac.def"
-keep = ["logic", "clock_tree", "ports", "outline"]
+keep = ["logic", "clock_tree", "ports", "outline", "placement", "netlist"]
 reason = "the I/O revision moves the 103 egress stream ports (m_axis_*) to the north edge; pin shapes and pin order change for those ports alone"
 
 # Port budgets of the switch core's revision
