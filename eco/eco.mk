@@ -65,6 +65,10 @@ eco-floorplan-fault: eco
 	else echo "floorplan check did not fail the base's pin sides (status $$status); see $(ECO_FINAL)/floorplan_fault.log"; exit 1; fi
 
 # Hand-off views of the revision, in its own folder
-$(eval $(call view_rules,$(ECO_BUILD),constraints/secoc_cmac_eco_func.sdc $(SDC_FILES)))
+# The own checks call make with the revision's folder as BUILD, which already
+# has view rules of its own then.
+ifneq ($(BUILD),$(ECO_BUILD))
+$(eval $(call view_rules,$(ECO_BUILD),constraints/secoc_cmac_eco_func.sdc $(SDC_FILES),build/signoff/$(DESIGN)-eco))
 
 views: $(ECO_BUILD)-views
+endif

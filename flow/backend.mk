@@ -50,19 +50,22 @@ gds: $(FINAL)/$(DESIGN).gds
 
 # Hand-off views
 # For a revision's build folder: an abstract LEF, a Liberty view and a SPEF
-# for each corner, and copies of the GDS, netlist, DEF and the constraints by
-# mode, all in one folder. $(1) is the build folder, $(2) the SDC files.
+# for each corner, copies of the GDS, netlist, DEF and the constraints by
+# mode, and the worst slack of each port group, all in one folder. $(1) is
+# the build folder, $(2) the SDC files, $(3) the revision's sign-off folder,
+# whose parasitics the views take.
 VIEW_CORNERS := slow typ fast
 VIEW_COPIES  := $(DESIGN).gds $(DESIGN).v $(DESIGN).def
 
 define view_rules
 $(1)/views/inputs.sha256: $(1)/final/$(DESIGN).odb constraints/secoc_cmac_views.sdc FORCE
 	@mkdir -p $(1)/views
-	@$$(STAMP) $$@ flow/views.tcl $$(FLOW_TCL) constraints/secoc_cmac_views.sdc $(1)/final/$(DESIGN).odb
+	@test -d $(3)/parasitics || { echo "views: no sign-off parasitics in $(3); run make signoff first"; exit 1; }
+	@$$(STAMP) $$@ flow/views.tcl $$(FLOW_TCL) constraints/secoc_cmac_views.sdc $(1)/final/$(DESIGN).odb $(3)/parasitics/*.spef
 
 $(1)/views/$(DESIGN)_%.lib: $(1)/views/inputs.sha256
 	@echo "== views of $(1), $$* corner"
-	FLOW_BUILD=$(1) VIEW_CORNER=$$* $$(PNR) flow/views.tcl 2>&1 | tee $(1)/views/views_$$*.log
+	FLOW_BUILD=$(1) VIEW_CORNER=$$* VIEW_PARASITICS=$(3)/parasitics $$(PNR) flow/views.tcl 2>&1 | tee $(1)/views/views_$$*.log
 
 $(1)/views/$(DESIGN).lef: $(1)/views/$(DESIGN)_slow.lib
 	@test -s $$@
@@ -74,13 +77,20 @@ $(1)/views/constraints: $(2) constraints/secoc_cmac_views.sdc FORCE
 	@mkdir -p $$@
 	cp $(2) constraints/secoc_cmac_views.sdc $$@/
 
+$(1)/views/port_margin.txt: $(1)/views/$(DESIGN)_slow.lib $(1)/views/$(DESIGN)_fast.lib flow/port_margin.tcl
+	FLOW_BUILD=$(1) MARGIN_CORNER=slow $$(PNR) flow/port_margin.tcl 2>&1 | tee $(1)/views/port_margin_slow.log
+	FLOW_BUILD=$(1) MARGIN_CORNER=fast $$(PNR) flow/port_margin.tcl 2>&1 | tee $(1)/views/port_margin_fast.log
+	paste $(1)/views/port_margin_slow.txt $(1)/views/port_margin_fast.txt | \
+	  awk 'BEGIN { print "group          dir  setup slow  hold fast" } { printf "%-14s %-4s %10s %10s\n", $$$$1, $$$$2, $$$$4, $$$$8 }' > $$@
+	cat $$@
+
 .PHONY: $(1)-views
 $(1)-views: $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).lib) $(1)/views/$(DESIGN).lef \
-            $(addprefix $(1)/views/,$(VIEW_COPIES)) $(1)/views/constraints
+            $(addprefix $(1)/views/,$(VIEW_COPIES)) $(1)/views/constraints $(1)/views/port_margin.txt
 	@ls -l $(1)/views
 endef
 
-$(eval $(call view_rules,$(BUILD),$(SDC_FILES)))
+$(eval $(call view_rules,$(BUILD),$(SDC_FILES),build/signoff/$(DESIGN)-base))
 
 views: $(BUILD)-views
 

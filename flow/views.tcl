@@ -25,12 +25,13 @@ read_db $build/final/$design.odb
 read_sdc constraints/secoc_cmac_views.sdc
 set_propagated_clock [all_clocks]
 
-# Extract with the corner's own rules
-# The kit gives extraction rules at minimum, nominal and maximum RC: the
-# slow view takes the maximum, the fast view the minimum.
-set rc_rules [dict get {slow max typ nom fast min} $corner]
-extract_parasitics -ext_model_file $kit/libs.tech/librelane/openrcx/ihp-sg13g2.$rc_rules.magic.rules
-write_spef $views/${design}_$corner.spef
+# Read the sign-off's parasitics of this corner
+# The sign-off extracts the final layout once for each corner, with the RC
+# of that corner, and the views hand those parasitics on unchanged.
+set parasitics $::env(VIEW_PARASITICS)
+set spef_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].spef
+if {![file exists $parasitics/$spef_name]} { error "no sign-off parasitics $parasitics/$spef_name: run make signoff first" }
+file copy -force $parasitics/$spef_name $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 
 # Write the timing view
