@@ -72,3 +72,11 @@ $(eval $(call view_rules,$(ECO_BUILD),constraints/secoc_cmac_eco_func.sdc $(SDC_
 
 views: $(ECO_BUILD)-views
 endif
+
+# Margin at the moved ports
+# Worst setup and hold slack of each egress group in both revisions' latest
+# sign-off runs.
+.PHONY: port-margin
+port-margin:
+	@mkdir -p $(ECO_BUILD)
+	$(PYTHON) scripts/port_margin.py build/signoff/$(DESIGN)-base build/signoff/$(DESIGN)-eco | tee $(ECO_BUILD)/port_margin.txt

@@ -50,10 +50,9 @@ gds: $(FINAL)/$(DESIGN).gds
 
 # Hand-off views
 # For a revision's build folder: an abstract LEF, a Liberty view and a SPEF
-# for each corner, copies of the GDS, netlist, DEF and the constraints by
-# mode, and the worst slack of each port group, all in one folder. $(1) is
-# the build folder, $(2) the SDC files, $(3) the revision's sign-off folder,
-# whose parasitics the views take.
+# for each corner, and copies of the GDS, netlist, DEF and the constraints by
+# mode, all in one folder. $(1) is the build folder, $(2) the SDC files, $(3)
+# the revision's sign-off folder, whose parasitics the views take.
 VIEW_CORNERS := slow typ fast
 VIEW_COPIES  := $(DESIGN).gds $(DESIGN).v $(DESIGN).def
 
@@ -77,16 +76,9 @@ $(1)/views/constraints: $(2) constraints/secoc_cmac_views.sdc FORCE
 	@mkdir -p $$@
 	cp $(2) constraints/secoc_cmac_views.sdc $$@/
 
-$(1)/views/port_margin.txt: $(1)/views/$(DESIGN)_slow.lib $(1)/views/$(DESIGN)_fast.lib flow/port_margin.tcl
-	FLOW_BUILD=$(1) MARGIN_CORNER=slow $$(PNR) flow/port_margin.tcl 2>&1 | tee $(1)/views/port_margin_slow.log
-	FLOW_BUILD=$(1) MARGIN_CORNER=fast $$(PNR) flow/port_margin.tcl 2>&1 | tee $(1)/views/port_margin_fast.log
-	paste $(1)/views/port_margin_slow.txt $(1)/views/port_margin_fast.txt | \
-	  awk 'BEGIN { print "group          dir  setup slow  hold fast" } { printf "%-14s %-4s %10s %10s\n", $$$$1, $$$$2, $$$$4, $$$$8 }' > $$@
-	cat $$@
-
 .PHONY: $(1)-views
 $(1)-views: $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).lib) $(1)/views/$(DESIGN).lef \
-            $(addprefix $(1)/views/,$(VIEW_COPIES)) $(1)/views/constraints $(1)/views/port_margin.txt
+            $(addprefix $(1)/views/,$(VIEW_COPIES)) $(1)/views/constraints
 	@ls -l $(1)/views
 endef
 
