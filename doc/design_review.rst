@@ -116,19 +116,19 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The context valid bit powers up at random, so a never-written context could be taken as configured.
      - serious
      - After the core reset the core writes 0 to all 512 context words before it raises s_axis_tready and core ready.
-     - bench run test=errors (context never written after reset)
+     - bench run test=errors,seed=6 (context never written after reset)
    * - S3
      - rst_n asserted just before a clock edge could reach the registers that feed memory enables and addresses in their setup window.
      - serious
      - Both edges of each reset are synchronized to its clock, so every register enters reset on a clock edge.
-     - bench run test=resets; sign-off crossings (run 2)
+     - bench run test=resets,seed=8; sign-off crossings (run 2)
    * - S4
      - aresetn alone could clear the command registers of a pending control command unevenly and let the core execute a corrupted command.
      - serious
      - aresetn is synchronized to aclk in both edges; the command registers have no reset and stay stable until acknowledged; a command that the core took completes, one it did not take is dropped.
-     - bench run test=resets (control reset in each cycle of a transfer)
+     - bench run test=resets,seed=8 (control reset in each cycle of a transfer)
    * - S5
      - A core reset during a key install left the new key paired with the old K1.
      - serious
      - The core reset clears every slot's installed flag; an install clears the flag before writing the key and sets it after K1.
-     - bench run test=resets (core reset during an install)
+     - bench run test=resets,seed=8 (core reset during an install)
