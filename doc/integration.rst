@@ -2,9 +2,31 @@ Integration notes
 =================
 
 These notes are for the team that places ``secoc_cmac`` in the zonal gateway
-controller. The block is delivered as a hard macro with its GDS, LEF, Liberty views,
-netlist, SPEF and constraints; the ports and their behaviour are in *Cepheus-CMAC
-interface*.
+controller. The block is delivered as a hard macro in two revisions with equal
+logic: the base, with the egress stream on the east edge, and the I/O revision,
+with the egress stream on the east half of the north edge. The ports and their
+behaviour are in *Cepheus-CMAC interface*.
+
+``make views`` writes each revision's hand-off views into a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Folder
+     - Contents
+   * - base
+     - ``build/secoc_cmac/views``
+     - GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist,
+       SPEF for each corner, DEF, and the constraints by mode
+   * - I/O revision
+     - ``build/secoc_cmac_eco/views``
+     - the same, with the new pin places in the LEF, GDS and DEF
+
+The SPEF of each corner is the parasitics that the sign-off extracted and timed
+the revision with, so ``make views`` needs a ``make signoff`` run first. Each
+Liberty view is written in a session with that corner alone and carries the block's
+own arcs, without port budgets or input drivers.
 
 Clocks
 ------
@@ -14,10 +36,76 @@ edge of ``aclk`` on a rising edge of ``clk``. The block times every path between
 two clocks as synchronous, so a phase shift between them at the top eats directly into
 those paths. There are no asynchronous clocks.
 
-The block's clock tree has an insertion delay of at most 2.7 ns and a skew of at most
-0.6 ns on ``clk``. Balance this insertion delay in your own tree: every port budget
-below counts from the mean clock arrival at the block's registers, not from the clock
-pin.
+Budget the block's clock latency in your own tree. Every port budget below counts
+from the mean clock arrival at the block's registers, not from the clock pin. The
+clock tree is the same in both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+     - Limit
+   * - ``clk`` mean arrival at the registers
+     - 1.571 ns
+     - 0.632 ns
+     -
+   * - ``clk`` insertion delay (latest sink)
+     - 1.759 ns
+     - 0.722 ns
+     - 2.7 ns
+   * - ``clk`` skew over registers and SRAMs
+     - 0.531 ns
+     - 0.200 ns
+     - 0.6 ns
+   * - ``aclk`` mean arrival less ``clk``'s
+     - -0.012 ns
+     - +0.019 ns
+     - 0.3 ns
+
+The figures are from the project's clock check on the final layouts of sign-off run
+6 (``runs/signoff_06_release.rst``).
+
+Pins
+----
+
+Positions are the pin centres in um along the edge, from the die's lower left
+corner (die 2,697.60 x 1,375.92 um). Only the egress stream differs between the
+revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Base
+     - I/O revision
+   * - ``pt_in_*``
+     - 272
+     - west, 55.86 to 321.30
+     - west, 55.86 to 321.30
+   * - ``s_axis_*``
+     - 101
+     - west, 363.30 to 662.34
+     - west, 363.30 to 662.34
+   * - ``pt_out_*``
+     - 272
+     - east, 57.54 to 321.30
+     - east, 57.54 to 321.30
+   * - ``m_axis_*``
+     - 103
+     - east, 1,119.30 to 1,204.98
+     - north, 2,471.52 to 2,667.36, in bus order west to east (TDATA, TKEEP, TLAST,
+       TUSER, TVALID, TREADY), 1.92 um apart, on Metal2 and Metal4 in turn
+   * - ``s_axil_*``
+     - 106
+     - north, 1,172.64 to 1,282.08
+     - north, 1,172.64 to 1,282.08
+   * - ``clk``, ``aclk``, resets, ``scan_*``, ``test_mode``
+     - 22
+     - north, 1,188.00 to 1,272.48
+     - north, 1,188.00 to 1,272.48
 
 Port budgets
 ------------
@@ -27,30 +115,91 @@ Port budgets
 
    * - Ports
      - Delay outside the block, in and out
-     - Edge
    * - ``s_axis_*``
-     - 3.2 ns (the block is built for 4.0 ns)
-     - west
+     - 4.0 ns (specification 3.2 ns)
    * - ``m_axis_*``
-     - 3.2 ns (the block is built for 4.4 ns)
-     - east, north end
+     - 4.4 ns (specification 3.2 ns)
    * - ``pt_in_*``, ``pt_out_*``
      - 4.0 ns
-     - west in, east out, south ends
    * - ``s_axil_*``
      - 7.0 ns of the 16 ns ``aclk`` period
-     - north
    * - ``rst_n``, ``aresetn``, ``scan_*``, ``test_mode``
      - 25% of their clock's period
-     - north
 
-Every input is characterised with an ``sg13g2_buf_2`` driver and every output with a
-20 fF load. Every stream and pass-through port goes to or from a register next to its
-pin, except ``m_axis_tready``, which enables the egress output register in the same
-cycle.
+Both revisions are signed off at the switch core's revised budgets of 4.0 ns on
+ingress and 4.4 ns on egress. The base's functional constraints already carry them,
+and the I/O revision's constraints read the base's unchanged. Every input is timed
+with an ``sg13g2_buf_2`` driver and every output with a 20 fF load. Every stream and
+pass-through port goes to or from a register next to its pin, except
+``m_axis_tready``, which enables the egress output register in the same cycle.
 
 The pass-through bus has exactly two register stages inside the block; your timing
 plan for the switch core counts on it. Its registers have no reset.
+
+Hold at the ports
+-----------------
+
+The constraints time hold with no delay outside the block (``-min 0``). At the fast
+corner the worst port hold slack is +0.13 ns in both revisions, so a path at the top
+that arrives no earlier than the clock edge at the block's mean register arrival
+holds. Inside the block the worst hold slack is +0.039 ns, into ``u_key_hi`` from the
+control registers. Keep at least 50 ps of hold margin at the top on every path into
+the block, as the block does inside.
+
+Margin at the moved bus
+-----------------------
+
+The I/O revision moves the 103 egress ports and reroutes only their nets, adding,
+moving and resizing no cell. The table gives the worst slack of each moved group at
+4.4 ns of outside delay, from the sign-off's own timing of each revision: setup at
+the slow corner (1.08 V, 125 C) and hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, base (east)
+     - Setup, I/O revision (north)
+     - Hold, base
+     - Hold, I/O revision
+   * - ``m_axis_tdata``
+     - +2.378 ns
+     - +2.134 ns
+     - +0.221 ns
+     - +0.265 ns
+   * - ``m_axis_tkeep``
+     - +2.408 ns
+     - +2.235 ns
+     - +0.219 ns
+     - +0.258 ns
+   * - ``m_axis_tlast``
+     - +2.507 ns
+     - +2.270 ns
+     - +0.231 ns
+     - +0.292 ns
+   * - ``m_axis_tuser``
+     - +2.433 ns
+     - +2.198 ns
+     - +0.223 ns
+     - +0.266 ns
+   * - ``m_axis_tvalid``
+     - +2.269 ns
+     - +2.122 ns
+     - +0.310 ns
+     - +0.347 ns
+   * - ``m_axis_tready``
+     - +0.367 ns
+     - +0.283 ns
+     - +0.243 ns
+     - +0.268 ns
+
+The figures are from sign-off run 6 of each revision (``make port-margin`` reads
+them from the sign-off's timing). ``m_axis_tready`` is the block's worst setup path
+in both revisions: it enables about 105 registers of the egress output register
+through a buffer tree, and its input buffer stayed where the base placed it, about
+240 um below the new pin. It keeps 0.283 ns in the I/O revision, so the switch core
+must deliver it within the 4.4 ns budget with no allowance beyond it. The outputs
+keep over 2.1 ns.
 
 Resets
 ------
@@ -69,20 +218,53 @@ Tie ``scan_en`` and ``test_mode`` low in functional mode. In shift mode both are
 and both clocks run at 25 MHz. Chains 0 to 6 are on ``clk`` and chain 7 on ``aclk``;
 connect ``scan_in[i]`` and ``scan_out[i]`` to your scan controller.
 
-Power and layers
-----------------
+Power, layers and fill
+----------------------
 
 Signals use Metal1 to Metal5. The supply pins are the TopMetal1 vertical straps of the
-block's grid; TopMetal2 above the block is yours. The block's static IR drop is held to
-3% of the supply on each rail; the top's own drop comes on top of that, so budget the
-two together.
+block's grid; TopMetal2 above the block is yours. The block's static IR drop is
+0.14% (1.74 mV) of the supply with every TopMetal1 strap fed, against a limit of 3%
+for block and top together, so your grid down to the straps may drop up to 2.8%.
 
-I/O revision
-------------
+The block is not filled. The kit's density rules fail on it alone, and the top fills
+the whole die inside its seal ring, the block's area included:
 
-A revision of the switch core's floorplan moves the egress stream (data, TKEEP, TLAST,
-TUSER, TVALID and TREADY) to the east half of the north edge and tightens the ingress
-budget to 4.0 ns and the egress budget to 4.4 ns. The base design is built to those
-budgets already, and the 500 um at the east end of the north edge is kept free of
-macros for the moved pins. The revision is delivered as a separate database, equal in
-logic to the base.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density in the block
+     - Kit's rule
+   * - Activ
+     - 32.5%
+     - 35 to 55%
+   * - GatPoly
+     - 22.7%
+     - at least 15% (met)
+   * - Metal1
+     - 25.6%
+     - 35 to 60%; 25% in every 800 um window (5 windows under)
+   * - Metal2
+     - 15.6%
+     - 35 to 60%; 25% in every 800 um window (18 under)
+   * - Metal3
+     - 21.2%
+     - 35 to 60%; 25% in every 800 um window (15 under)
+   * - Metal4
+     - 18.6%
+     - 35 to 60%; 25% in every 800 um window (18 under)
+   * - Metal5
+     - 18.8%
+     - 35 to 60%; 25% in every 800 um window (16 under)
+   * - TopMetal1
+     - 16.7%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+
+The figures are from the base (``runs/decks_01_density.rst``); the I/O revision
+differs only in the wires of the egress nets. The block's timing is extracted
+without fill. Fill beside the block's wires adds coupling that the figures above do
+not contain, so time the filled die flat, or keep fill off the block's signal layers
+near ``m_axis_tready`` and the SRAM read paths, which have the least setup margin.
