@@ -196,3 +196,27 @@ record beside this file.
      - 11 at first, 3 edges left over the adjusted capacity
      - 0
      - 63,174 cells, 53.9%
+   * - decks_01_density (build/secoc_cmac, density rules once)
+     - DRC density rules: 13 minimums not met without fill; the top fills
+     - -
+     - -
+     - -
+     - -
+     - 0 release-rule markers
+     - -
+   * - signoff_06_release, base (build/secoc_cmac, whole run, recorded)
+     - SIGNOFF PASS, 30 checks with ``faults``; own checks pass
+     - +0.367
+     - 0
+     - +0.039
+     - 96
+     - 0
+     - 63,174 cells, 53.9%
+   * - signoff_06_release, I/O revision (build/secoc_cmac_eco, whole run, recorded)
+     - SIGNOFF PASS, 31 checks with ``frozen``; own checks pass
+     - +0.283
+     - 0
+     - +0.039
+     - 96 (base), 3 edges over the adjusted capacity in the ECO's incremental route
+     - 0
+     - 63,174 cells, 53.9%

@@ -207,3 +207,6 @@ are not covered here. The kit's extra and density DRC rules were not run.
 Moving or enlarging ``input15102`` next to the new pin could win back some
 of the 0.084 ns of ``m_axis_tready`` and was not tried, because nothing
 called for a repair.
+
+Sign-off run 6 then ran the whole sign-off on this layout, from the released
+configuration, and it passed (``runs/signoff_06_release.rst``).

@@ -197,7 +197,10 @@ def main():
                              for (corner, mode), value in figures.items()]
     verdict = f"clock: {len(failures)} failed" if failures else "clock: all passed"
     lines.append(verdict)
-    (out / "summary.txt").write_text("\n".join(lines) + "\n")
+    # Keep the measured run's summary when tables are judged again, as the
+    # own test does against a limit that the tree cannot meet.
+    summary = "rejudged.txt" if args.from_tables else "summary.txt"
+    (out / summary).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if failures else 0
 

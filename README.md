@@ -11,76 +11,92 @@ macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture (`make picture`) shows the routed block of sign-off run 5
-(`runs/signoff_05_sram_trim_pass.rst`): context and counter memories along the
-north edge, staging memories and the key stack along the south edge, the logic
-between them, and the free zone at the north-east corner that is kept for the
-egress pins of the I/O revision.
+The picture (`make picture`) shows the routed I/O revision, the layout that ships
+last: context and counter memories along the north edge, staging memories and the
+key stack along the south edge, the logic between them, and the 103 egress pins at
+the east end of the north edge. The base has the same cells and wires, with the
+egress pins on the east edge.
 
-## Targets and results
+## Release 1.0
 
-The base revision passes sign-off: `make signoff` on commit `21eaf45` gave
-SIGNOFF PASS (29 checks), a second run on the same layout compared its figures
-with the record and passed all 30, and every one of the project's own checks
-passed. `make signoff` in a fresh clone of commit `9c8a5fe` rebuilt the same
-layout from the RTL and passed again. The I/O revision is not done yet, so the block is not ready for
-hand-off. Figures are the sign-off command's own from that run, recorded in
-`runs/signoff.csv`, unless the last column names another source. The RTL is
-that of the freeze, commit `e4f6d8f`.
+Both revisions are signed off. The base (`build/secoc_cmac`) has the egress
+stream on the east edge. The I/O revision (`build/secoc_cmac_eco`) moves it to the
+north edge's east half by a script on the base's routed database, with no cell
+added, moved or resized. `make signoff` builds both from the RTL and runs both
+sign-offs and all of the project's own checks.
 
-| Target | Specification | Result | From |
-| --- | --- | --- | --- |
-| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty | +0.367 ns, worst of both modes and three corners, extracted | sign-off `slack` |
-| Hold | slow and fast, 50 ps uncertainty | +0.039 ns (fast) | sign-off `slack` |
-| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at the I/O revision's 4.0 ns ingress and 4.4 ns egress; worst `m_axis_tready`, +0.367 ns | sign-off `slack`, `sdc`; run 5 record |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | sign-off `electrical` |
-| Clock skew, registers and SRAMs | 0.6 ns | 0.531 ns slow, 0.200 ns fast | scripts/clock_check.py |
-| Insertion delay | 2.7 ns | 1.759 ns slow | scripts/clock_check.py |
-| SRAM clock no later than its captures | lead at least 0 | 0.102 ns slow, 0.039 ns fast at least | scripts/clock_check.py |
-| Throughput | at most 5.0 cycles per AES block | 5.00 | sign-off bench, run `test=workload` |
-| Latency, one-block PDU | at most 30 cycles | 30 | sign-off bench, run `test=workload` |
-| Rate, multi-block PDUs | 5.0 cycles per block (interface) | 4.87 for 768-byte PDUs on distinct contexts; 5.99 for mixed 9 to 744-byte PDUs over six contexts: open (`runs/rate_01_job_register_per_engine.rst`) | core smoke bench; bench run `test=backpressure` |
-| Size | about 31,000 cells (ceiling 62,000) | 47,332 logic cells after synthesis; 63,174 placed with tree and repair | sign-off `size`, `placement` |
-| Outline, utilization | 2:1, 50% | core 2,657.28 x 1,330.56 um; 46.9% at the floorplan (the south macro row sets the width), 53.9% routed | sign-off `placement`; floorplan check |
-| Pin sides, halos, scan chains | as planned | 876 pins on their edges, 20 um halos, 8 chains (7 on `clk`, 1 on `aclk`) | scripts/check_floorplan.py on the final layout |
-| Routing | no marker, no antenna violation | 0 and 0 | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | both pass; the kit's extra rules pass too (run once, 65 minutes); density rules not run | sign-off `drc`, `lvs`; run 5 record |
-| Static IR drop | 3% per rail | 0.14% (1.74 mV), fed over every TopMetal1 strap | sign-off `ir` |
-| Power | (no target) | 65.0 mW on the workload run | sign-off `power` |
-| Coverage | 90% of lines and branches | 99.80%, 99.33% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
-| Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | tests/scan, tests/xcheck |
+The figures below come from commit `a7d411f`. In a clean checkout of it, with an
+empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt both
+revisions from the RTL, passed every own check, and gave SIGNOFF PASS at the
+release bars, with the figures compared to the record, on the base (31 checks) and
+on the I/O revision (32 checks, `frozen` included). Later commits change only
+documents and run records (`runs/signoff_06_release.rst`).
+
+| Target | Specification | Base | I/O revision | From |
+| --- | --- | --- | --- | --- |
+| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty | +0.367 ns | +0.283 ns (`m_axis_tready`) | sign-off `slack` |
+| Hold | slow and fast, 50 ps uncertainty | +0.039 ns (fast) | +0.039 ns (fast) | sign-off `slack` |
+| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress | met at 4.0 ns ingress and 4.4 ns egress | sign-off `slack`, `sdc`; `doc/integration.rst` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | sign-off `electrical` |
+| Clock skew, registers and SRAMs | 0.6 ns | 0.531 ns slow, 0.200 ns fast | the same | scripts/clock_check.py |
+| Insertion delay | 2.7 ns | 1.759 ns slow | the same | scripts/clock_check.py |
+| SRAM clock no later than its captures | lead at least 0 | 0.102 ns slow, 0.039 ns fast at least | the same | scripts/clock_check.py |
+| Throughput | at most 5.0 cycles per AES block | 5.00 | 5.00 | sign-off bench, run `test=workload` |
+| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block | 4.99 at 768 bytes | 4.99 | sign-off bench, run `test=rates` |
+| Latency, one-block PDU | at most 30 cycles | 30 | 30 | sign-off bench, run `test=workload` |
+| Size | about 31,000 cells (ceiling 62,000) | 47,332 logic cells after synthesis; 63,174 placed | the same | sign-off `size`, `placement` |
+| Outline, utilization | 2:1, 50%; die at most 3,712,000 um2 | die 3,711,682 um2; 46.9% at the floorplan, 53.9% routed | the same | sign-off `goals`, `placement` |
+| Pin sides, halos, scan chains | as planned | 876 pins on their edges, 20 um halos, 8 chains | egress on the north edge | scripts/check_floorplan.py |
+| ECO size | at most 1,500 cells added or moved | - | 0 added, 0 moved, 108 nets rerouted | sign-off `frozen`, `goals` |
+| Frozen against the base | logic, clock tree, ports, outline | - | unchanged, and placement and netlist too | sign-off `frozen`, `equiv` |
+| Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | pass; extra rules pass | pass; extra rules EXTRA_ECO | sign-off `drc`, `lvs`; `runs/signoff_06_release.rst` |
+| Density | the kit's rules | not met without fill; the top fills | not run | `runs/decks_01_density.rst` |
+| Static IR drop | 3% per rail | 0.14% (1.74 mV) | 0.14% | sign-off `ir` |
+| Power | (no target) | 65.0 mW on the workload run | 65.1 mW | sign-off `power` |
+| Coverage | 90% of lines and branches | 99.80%, 99.33% | the same | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same | sign-off `mutants` |
+| Planted bench faults | caught | 2 of 2 | 2 of 2 | sign-off `faults` |
+| Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | pass | tests/scan, tests/xcheck |
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit `e4f6d8f` with `NUM_ENGINES = 2`, and
-the outline (core 2,657.28 x 1,330.56 um) with it; the specification derives
-the outline from the measured cell area. An RTL change from here on needs a
-reason from a report, a review or a failing test, given in its commit.
+The RTL is frozen at commit `e4f6d8f`, with `NUM_ENGINES = 2` and the outline
+(core 2,657.28 x 1,330.56 um). The outline stands in the specification's limits
+as a goal on the die area.
 
-Closed: the specification (`doc/`), the protocol and reference models, the full
-RTL, the block testbench (eleven runs, passing in the sign-off's bench check and
-in gate-level simulation), constraints for the functional and shift modes, the
-flow through global placement with scan stitched and proved equivalent to the
-RTL (`make ci`, coverage included), and the base layout: routed clean, DRC and
-LVS passing, timing met in every mode and corner, clock skew and insertion delay
-within the specification, signed off by `make signoff` (`runs/`).
+Closed: the specification (`doc/`), the protocol and reference models, the RTL,
+the block testbench (twelve runs, in the sign-off's bench check and in gate-level
+simulation), constraints by mode, the flow from synthesis to GDS, the base layout,
+the I/O revision as an ECO on it, the hand-off views of both (`make views`) and the
+integration notes (`doc/integration.rst`, with the margin at the moved bus). The
+bench now catches two faults that once passed it, each planted by the sign-off's
+`faults` check on every whole run, and mutant 109 (a clock enable that only shows
+in the cycle of two blocks) is caught by an exact-cycle case.
 
-Open:
+Open, with figures and causes:
 
-- The rate for multi-block PDUs of mixed lengths (in `signoff/pending`): 5.99
-  cycles per block for 9 to 744-byte PDUs over six contexts, against one block
-  every 5 cycles. PDUs of one length up to 768 bytes keep the rate (4.87). The
-  six PDU records with in-order egress set the mixed figure; a second job
-  register in the assembler was tried and not taken
-  (`runs/rate_01_job_register_per_engine.rst`).
+- Mixed-length multi-block PDUs do not keep one block every 5 cycles: 6.58 cycles
+  per block for 9 to 744-byte PDUs on distinct contexts (run `test=rates`) and 5.99
+  over six contexts (run `test=backpressure`). The specification holds PDUs of one
+  length to the rate, not mixed ones. Short PDUs that finish behind a long one keep
+  their records until it leaves, since egress is in order, so all six records are
+  taken and free threads wait (7.3% of thread time), and the one job register of
+  the assembler adds 7.6% (`doc/interface.rst`, Performance).
+- The rate at 768 bytes, 4.99, passes its bar of 5.0 by 0.01.
 - The block is about 1.5 times the planned 31,000 cells
   (`runs/synth_01_engine_count.rst`); most of the excess is the core's per-PDU
   state.
-- The kit's density DRC rules have not been run. The extra rules are left out
-  of `make signoff` for their run time; they passed once on this layout.
-- The I/O revision (ECO) has not been started.
-- Known weaknesses of the testbench are listed in `tb/README.rst`.
+- The block carries no fill and fails the kit's density rules alone (Activ 32.5%,
+  Metal1 to Metal5 16 to 26%, TopMetal1 16.7%, TopMetal2 0%); the top fills the die.
+  Its timing is extracted without fill (`runs/decks_01_density.rst`,
+  `doc/integration.rst`).
+- Two mutants survive and are argued equivalent in `tb/README.rst` (27 widens a mask
+  that no reader uses; 96 needs two threads to finish in one cycle, which the job
+  register prevents). The sign-off could not prove either within its time.
+- The kit's extra DRC rules stay out of `make signoff` for their run time (over an
+  hour each); they were run once on each revision's GDS.
+- Other known weaknesses of the testbench are listed in `tb/README.rst`.
 
 ## Using the repository
 
@@ -94,14 +110,19 @@ placement with its checks, the equivalence check of the placed netlist against t
 RTL, and the sign-off's early check of the placed DEF, and ends with one
 `N passed, N failed` line.
 
-Other targets: `make synth`, `make place`, `make gds`, `make views` (the hand-off
-views in `build/secoc_cmac/views`: abstract LEF, Liberty at the slow, typical and
-fast corners, GDS, netlist, SPEF, DEF and constraints), `make own-checks`, `make signoff`
-(layout to GDS, the own checks and the whole sign-off), `make unit`, `make model` (the Murphi
-models, outside CI; needs Debian's `rumur`).
+Other targets: `make synth`, `make place`, `make gds`, `make eco` (the I/O
+revision from the base's final database), `make own-checks` and `make
+eco-own-checks`, `make signoff` (both revisions to GDS, the own checks and both
+whole sign-offs), `make views` (after `make signoff`: each revision's hand-off
+views in `build/secoc_cmac/views` and `build/secoc_cmac_eco/views`, with abstract
+LEF, Liberty and SPEF at the slow, typical and fast corners, GDS, netlist, DEF and
+constraints by mode), `make port-margin` (the margin at the moved bus from both
+sign-offs), `make unit`, `make model` (the Murphi models, outside CI; needs
+Debian's `rumur`).
 
 The project needs the sign-off command `signoff` (its configuration is
-`signoff/secoc_cmac.toml`; the specification's limits are in
+`signoff/secoc_cmac.toml`, with `-D variant=eco` for the I/O revision, whose own
+part is `signoff/secoc_cmac_eco.toml`; the specification's limits are in
 `signoff/secoc_cmac.limits.toml`), Verilator, OpenROAD, KLayout, Python 3 with
 pytest, and the synthesis, layout, simulation and equivalence tools that
 [`tools/README.rst`](tools/README.rst) lists with their versions. `build/` holds all
@@ -115,8 +136,9 @@ results and is never committed.
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC by mode |
 | `flow/` | layout scripts, one per stage, and their settings |
+| `eco/` | the I/O revision's script, settings and make rules |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | own checks and helpers |
 | `signoff/` | sign-off configuration, limits and open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes for both revisions |
 | `runs/` | one record for each run that decided something |
