@@ -115,7 +115,23 @@ pin sides with 103 problems, as it should.
 Extra DRC rules
 ---------------
 
-EXTRA_RULES
+The kit's extra rules, which the configuration leaves out of the whole run for
+their time, were run once on each released layout, from a copy of the
+configuration with ``decks.extra_rules = true`` and ``--only drc``.
+
+* I/O revision: ``-j 2`` gave the extra deck one thread, and it took 2 hours 47
+  minutes and passed with no marker::
+
+    PASS  drc          3 of 3 items passed, 10045 s
+            note: density was not checked
+
+  The GDS that it read is the recording run's; ``strmcmp`` finds it equal to the
+  one that the release run streamed from the same DEF.
+* Base: the extra rules passed on the layout of run 5 (65 minutes,
+  ``runs/signoff_05_sram_trim_pass.rst``). The release run's base GDS is streamed
+  from a DEF byte for byte equal to run 5's, and ``strmcmp`` finds the two GDS
+  files equal, so that result stands for the released base and was not run
+  again.
 
 Release run from a clean checkout
 ---------------------------------

@@ -50,7 +50,7 @@ documents and run records (`runs/signoff_06_release.rst`).
 | ECO size | at most 1,500 cells added or moved | - | 0 added, 0 moved, 108 nets rerouted | sign-off `frozen`, `goals` |
 | Frozen against the base | logic, clock tree, ports, outline | - | unchanged, and placement and netlist too | sign-off `frozen`, `equiv` |
 | Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | pass; extra rules pass | pass; extra rules EXTRA_ECO | sign-off `drc`, `lvs`; `runs/signoff_06_release.rst` |
+| DRC, LVS | clean | pass; the extra rules pass (run once) | pass; the extra rules pass (run once) | sign-off `drc`, `lvs`; `runs/signoff_06_release.rst` |
 | Density | the kit's rules | not met without fill; the top fills | not run | `runs/decks_01_density.rst` |
 | Static IR drop | 3% per rail | 0.14% (1.74 mV) | 0.14% | sign-off `ir` |
 | Power | (no target) | 65.0 mW on the workload run | 65.1 mW | sign-off `power` |
