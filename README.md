@@ -29,8 +29,9 @@ The figures below come from commit `a7d411f`. In a clean checkout of it, with an
 empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt both
 revisions from the RTL, passed every own check, and gave SIGNOFF PASS at the
 release bars, with the figures compared to the record, on the base (31 checks) and
-on the I/O revision (32 checks, `frozen` included). Later commits change only
-documents and run records (`runs/signoff_06_release.rst`).
+on the I/O revision (32 checks, `frozen` included). Later commits change
+documents and run records, and the name of the file in which the clock check's own
+test writes its verdict (`runs/signoff_06_release.rst`).
 
 | Target | Specification | Base | I/O revision | From |
 | --- | --- | --- | --- | --- |
@@ -71,8 +72,9 @@ simulation), constraints by mode, the flow from synthesis to GDS, the base layou
 the I/O revision as an ECO on it, the hand-off views of both (`make views`) and the
 integration notes (`doc/integration.rst`, with the margin at the moved bus). The
 bench now catches two faults that once passed it, each planted by the sign-off's
-`faults` check on every whole run, and mutant 109 (a clock enable that only shows
-in the cycle of two blocks) is caught by an exact-cycle case.
+`faults` check on every whole run. Mutant 109 (engine 1's clock enable without its
+finish term, which only changes the order of two blocks that wait together) is
+caught by a case that checks the exact cycle of each egress beat.
 
 Open, with figures and causes:
 
