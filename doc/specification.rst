@@ -271,3 +271,27 @@ The core is a 2:1 rectangle, long side east-west.
   (also across the macros' Metal4 supply pins) and TopMetal1 vertical straps, which are
   the block's supply pins. TopMetal2 belongs to the top level. Metal5 straps take at
   most 30% of Metal5 over the south row.
+
+I/O revision
+------------
+
+The switch core's revised floorplan moves the egress stream (``m_axis_tdata``,
+``_tkeep``, ``_tlast``, ``_tuser``, ``_tvalid`` and ``_tready``, 103 ports) to the
+east half of the north edge and tightens the outside delays to 4.0 ns on ingress and
+4.4 ns on egress. Both revisions ship.
+
+The revision is made as an ECO on the base's routed database, so that the base's
+RTL and scripts stay as they are and keep rebuilding the base:
+
+* The 103 ports are placed in bus order in the free zone at the east end of the north
+  edge, above the egress output registers, on the vertical pin layers (Metal2 and
+  Metal4 in turn).
+* Only the nets of the moved ports are routed again. A moved net is repaired only
+  where its slack or slew calls for it, and the clock tree is never touched.
+* The limit is 1,500 cells added or moved. The result must be equivalent to the frozen
+  netlist.
+
+The base is already built and timed to the 4.0 and 4.4 ns budgets, and every moved
+port except ``m_axis_tready`` goes to or from a register next to the pins, so the move
+needs no logic change. The sign-off holds the revision to the base's database with a
+frozen table (logic, clock tree, ports, outline, placement and netlist).
