@@ -1,6 +1,5 @@
 include = ["signoff/secoc_cmac.limits.toml", "signoff/secoc_cmac_$variant.toml"]
 name = "secoc_cmac-$variant"
-design = "design.json"
 patience = 3
 
 [vars]
@@ -61,13 +60,3 @@ extra_rules = false
 
 [power]
 workload = "test=workload,seed=1"
-
-# Write-back ignores hold
-[[fault]]
-patch = "tests/cases/faults/writeback_ignores_hold.patch"
-fails = "bench"
-
-# Early counter read
-[[fault]]
-patch = "tests/cases/faults/counter_read_early.patch"
-fails = "bench"

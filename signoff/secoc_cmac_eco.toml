@@ -1,6 +1,8 @@
 # I/O revision: egress stream on the north edge's east half, made by a
 # script on the base's routed database
 
+design = "design.json"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/secoc_cmac_eco_func.sdc"]
@@ -35,3 +37,13 @@ output_ns = [0.0, 4.4]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 1500
+
+# Write-back ignores hold
+[[fault]]
+patch = "tests/cases/faults/writeback_ignores_hold.patch"
+fails = "bench"
+
+# Early counter read
+[[fault]]
+patch = "tests/cases/faults/counter_read_early.patch"
+fails = "bench"
