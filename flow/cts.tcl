@@ -46,6 +46,13 @@ clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
+# Hold the spare flops now that they are sinks of the trees
+set spare_flops [lmap inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] && ![$inst isDoNotTouch]} { $inst getName } else continue
+}]
+if {[llength $spare_flops]} { set_dont_touch [get_cells $spare_flops] }
+puts "Spares: [llength $spare_flops] flops held"
+
 # Hang a tap buffer on a net and time it: whether it fits the limits, the
 # SRAM's slow arrival, and a line for the log. A misfit is taken off again.
 proc try_tap {buffer inst pins net limit lead} {

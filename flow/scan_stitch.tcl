@@ -21,6 +21,336 @@ proc scan_flops {clock} {
   }
   return $found
 }
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Spare field
+# Clusters go on a grid over the free standard-cell area, and at half the
+# pitch over the control, command and tag logic as this placement has put
+# it. Each cluster is placed legally and LOCKED, so that the placer works
+# around it and no later step moves it.
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+# Row segments by height; macros split a row into several
+set row_segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $row_segments]]
+set row_step [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+
+# The segment at a height that holds a span, or empty
+proc segment_at {y x0 x1} {
+  global row_segments
+  if {![dict exists $row_segments $y]} { return {} }
+  foreach segment [dict get $row_segments $y] {
+    lassign $segment sx0 sx1
+    if {$x0 >= $sx0 && $x1 <= $sx1} { return $segment }
+  }
+  return {}
+}
+
+# Boxes that no cluster may touch: macros with their halo, register
+# boxes with a margin, and placement blockages
+set keepouts {}
+set halo [expr {int([dbu $macro_halo])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set margin [expr {int([dbu $spare_region_margin])}]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Cluster size from its masters
+proc row_width {entries} {
+  global db
+  set width 0
+  foreach entry $entries {
+    lassign $entry kind master count
+    incr width [expr {$count * [[$db findMaster $master] getWidth]}]
+  }
+  return $width
+}
+set cluster_width [expr {max([row_width $spare_flops], [row_width $spare_gates])}]
+set cluster_height [expr {2 * $row_step}]
+set cluster_area 0.0
+foreach entry [concat $spare_flops $spare_gates] {
+  lassign $entry kind master count
+  set master [$db findMaster $master]
+  set cluster_area [expr {$cluster_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Standard-cell area and the dense box, from the placed logic
+set cell_area 0.0
+set dense_x {}
+set dense_y {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  foreach pattern $spare_dense_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      lassign [center $inst] x y
+      lappend dense_x $x
+      lappend dense_y $y
+      break
+    }
+  }
+}
+proc share_of {values low high} {
+  set sorted [lsort -integer $values]
+  set count [llength $sorted]
+  list [lindex $sorted [expr {int($low * $count)}]] [lindex $sorted [expr {int($high * $count) - 1}]]
+}
+lassign [share_of $dense_x 0.1 0.9] dense_x0 dense_x1
+lassign [share_of $dense_y 0.1 0.9] dense_y0 dense_y1
+puts [format "Spares: dense box (%.0f %.0f) (%.0f %.0f) um from %d registers" \
+  [um $dense_x0] [um $dense_y0] [um $dense_x1] [um $dense_y1] [llength $dense_x]]
+
+proc inside_core {x0 y0 x1 y1} {
+  global core
+  expr {$x0 >= [$core xMin] && $y0 >= [$core yMin] && $x1 <= [$core xMax] && $y1 <= [$core yMax]}
+}
+proc is_free {x0 y0 x1 y1} {
+  global keepouts
+  if {![inside_core $x0 $y0 $x1 $y1]} { return 0 }
+  foreach box $keepouts {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} { return 0 }
+  }
+  return 1
+}
+
+# Lower left corner of a legal cluster box nearest to a point: on a row
+# with one more row above it, on the site grid, clear of every keep-out and
+# of the clusters placed so far. Offsets are tried nearest first, out to
+# the reach; empty if none is free.
+proc offsets {reach} {
+  set step [expr {int([dbu 10.0])}]
+  set found {}
+  for {set dy -$reach} {$dy <= $reach} {incr dy $step} {
+    for {set dx -$reach} {$dx <= $reach} {incr dx $step} {
+      lappend found [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+    }
+  }
+  lsort -integer -index 0 $found
+}
+proc cluster_spot {x y reach taken} {
+  global row_ys row_step cluster_width cluster_height site_width offset_cache
+  if {![info exists offset_cache($reach)]} { set offset_cache($reach) [offsets $reach] }
+  set bottom [lindex $row_ys 0]
+  foreach offset $offset_cache($reach) {
+    lassign $offset distance dx dy
+    set index [expr {int(round(double($y + $dy - $cluster_height / 2 - $bottom) / $row_step))}]
+    set row_y [expr {$bottom + $index * $row_step}]
+    set x0 [expr {$x + $dx - $cluster_width / 2}]
+    set segment [segment_at $row_y $x0 [expr {$x0 + $cluster_width}]]
+    if {$segment eq {}} continue
+    set x0 [expr {[lindex $segment 0] + (($x0 - [lindex $segment 0]) / $site_width) * $site_width}]
+    set x1 [expr {$x0 + $cluster_width}]
+    set y1 [expr {$row_y + $cluster_height}]
+    if {[segment_at $row_y $x0 $x1] eq {} || [segment_at [expr {$row_y + $row_step}] $x0 $x1] eq {}} continue
+    if {![is_free $x0 $row_y $x1 $y1]} continue
+    set clash 0
+    foreach box $taken {
+      lassign $box tx0 ty0 tx1 ty1
+      if {$x0 < $tx1 && $tx0 < $x1 && $row_y < $ty1 && $ty0 < $y1} { set clash 1; break }
+    }
+    if {$clash} continue
+    return [list $distance $x0 $row_y]
+  }
+  return {}
+}
+
+# Grid points: the pitch gives the field its share of the cell area
+proc grid_points {pitch} {
+  global core dense_x0 dense_y0 dense_x1 dense_y1
+  set points {}
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+      lappend points [list $x $y 0]
+    }
+  }
+  set half [expr {$pitch / 2}]
+  for {set x [expr {[$core xMin] + $pitch / 4}]} {$x < [$core xMax]} {incr x $half} {
+    for {set y [expr {[$core yMin] + $pitch / 4}]} {$y < [$core yMax]} {incr y $half} {
+      if {$x < $dense_x0 || $x > $dense_x1 || $y < $dense_y0 || $y > $dense_y1} continue
+      set near 0
+      foreach point $points {
+        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) < $half} { set near 1; break }
+      }
+      if {!$near} { lappend points [list $x $y 1] }
+    }
+  }
+  return $points
+}
+proc place_clusters {pitch} {
+  set spots {}
+  set taken {}
+  foreach point [grid_points $pitch] {
+    lassign $point x y dense
+    set reach [expr {$dense ? $pitch / 4 : $pitch / 2}]
+    set spot [cluster_spot $x $y $reach $taken]
+    if {$spot eq {}} continue
+    lassign $spot distance x0 y0
+    global cluster_width cluster_height
+    lappend taken [list $x0 $y0 [expr {$x0 + $cluster_width}] [expr {$y0 + $cluster_height}]]
+    lappend spots [list $x0 $y0 $dense]
+  }
+  return $spots
+}
+set wanted [expr {$spare_area_share * $cell_area / $cluster_area}]
+set free_area [expr {double([$core dx]) * [$core dy]}]
+foreach box $keepouts {
+  lassign $box x0 y0 x1 y1
+  set free_area [expr {$free_area - double($x1 - $x0) * ($y1 - $y0)}]
+}
+set pitch_step [expr {int([dbu 10.0])}]
+set pitch [expr {(int(sqrt(max($free_area, 0.0) / $wanted) / $pitch_step) + 4) * $pitch_step}]
+set spots [place_clusters $pitch]
+while {[llength $spots] >= $wanted} {
+  set pitch [expr {$pitch + $pitch_step}]
+  set spots [place_clusters $pitch]
+}
+while {[llength $spots] < $wanted && $pitch > 10 * $pitch_step} {
+  set pitch [expr {$pitch - $pitch_step}]
+  set spots [place_clusters $pitch]
+}
+puts [format "Spares: pitch %.0f um, %d clusters for %.0f wanted, %.1f um2 each" \
+  [um $pitch] [llength $spots] $wanted $cluster_area]
+
+# Clock of each cluster's flops: that of most flops around it
+proc nearby_count {insts x y radius} {
+  set count 0
+  foreach inst $insts {
+    lassign [center $inst] ix iy
+    if {abs($ix - $x) <= $radius && abs($iy - $y) <= $radius} { incr count }
+  }
+  return $count
+}
+set clk_flops [scan_flops clk]
+set aclk_flops [scan_flops aclk]
+
+# Make each cluster: flops on its lower row, the rest on the upper row,
+# every input tied, no output connected
+set clock_net(clk) [[$block findBTerm clk] getNet]
+set clock_net(aclk) [[$block findBTerm aclk] getNet]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set plan {}
+set number 0
+foreach spot $spots {
+  lassign $spot x0 y0 dense
+  set cluster [format c%03d $number]
+  incr number
+  set cx [expr {$x0 + $cluster_width / 2}]
+  set cy [expr {$y0 + $row_step}]
+  set radius [expr {int([dbu $spare_clock_radius])}]
+  set clock [expr {[nearby_count $aclk_flops $cx $cy $radius] > [nearby_count $clk_flops $cx $cy $radius] ? "aclk" : "clk"}]
+
+  set made {}
+  foreach entries [list $spare_flops $spare_gates] row_y [list $y0 [expr {$y0 + $row_step}]] {
+    set orient [lindex [segment_at $row_y $x0 [expr {$x0 + $cluster_width}]] 2]
+    set x $x0
+    foreach entry $entries {
+      lassign $entry kind master_name count
+      set master [$db findMaster $master_name]
+      for {set copy 0} {$copy < $count} {incr copy} {
+        set inst [odb::dbInst_create $block $master "${spare_prefix}${cluster}_${kind}_$copy"]
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus LOCKED
+        dict lappend made $kind $inst
+        incr x [$master getWidth]
+      }
+    }
+  }
+
+  # Tie every input: resets high, the rest low, a tie cell for each
+  # group of inputs up to the fanout limit
+  set high [odb::dbNet_create $block "${spare_prefix}${cluster}_high"]
+  [[lindex [dict get $made tiehi] 0] findITerm L_HI] connect $high
+  set low_nets [lmap tie [dict get $made tielo] {
+    set net [odb::dbNet_create $block "[$tie getName]_low"]
+    [$tie findITerm L_LO] connect $net
+    set net
+  }]
+  set loads 0
+  dict for {kind insts} $made {
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        switch -- $pin {
+          CLK { $iterm connect $clock_net($clock) }
+          SCE { $iterm connect $scan_enable_net }
+          SCD { }
+          RESET_B { $iterm connect $high }
+          default {
+            $iterm connect [lindex $low_nets [expr {$loads / $spare_tie_fanout}]]
+            incr loads
+          }
+        }
+      }
+    }
+  }
+  if {$loads > $spare_tie_fanout * [llength $low_nets]} {
+    error "cluster $cluster has $loads tied inputs for [llength $low_nets] tie cells"
+  }
+  lappend plan [list $cluster [um $cx] [um $cy] $clock $dense]
+}
+global_connect
+
+# Keep repair and sizing off the spare gates. The flops stay free here,
+# because the tree builder refuses a sink that is dont_touch; the clock
+# tree stage holds them once it has built the tree.
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}* [$inst getName]]} continue
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} continue
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[string match ${spare_prefix}* [$net getName]]} { $net setDoNotTouch 1 }
+}
+
+# Write the plan for the floorplan check
+set kinds {}
+foreach entry [concat $spare_flops $spare_gates] {
+  lassign $entry kind master count
+  lappend kinds "\"$kind\": {\"master\": \"$master\", \"count\": $count}"
+}
+set clusters [lmap item $plan {
+  lassign $item name x y clock dense
+  format {{"name": "%s", "x": %.2f, "y": %.2f, "clock": "%s", "dense": %s}} $name $x $y $clock [expr {$dense ? "true" : "false"}]
+}]
+set channel [open $build/$stage/spares.json w]
+puts $channel "{"
+puts $channel "  \"prefix\": \"$spare_prefix\","
+puts $channel "  \"pitch_um\": [format %.1f [um $pitch]],"
+puts $channel "  \"kinds\": {[join $kinds {, }]},"
+puts $channel "  \"clusters\": \[\n    [join $clusters ",\n    "]\n  \],"
+puts $channel "  \"radius_um\": $spare_radius,"
+puts $channel "  \"max_gap_um\": [format %.1f [um $pitch]],"
+puts $channel "  \"dense_region\": \[[format {%.2f, %.2f, %.2f, %.2f} [um $dense_x0] [um $dense_y0] [um $dense_x1] [um $dense_y1]]\]"
+puts $channel "}"
+close $channel
+set on_aclk [llength [lsearch -all -index 3 $plan aclk]]
+puts "Spares: [llength $plan] clusters, $on_aclk with flops on aclk, [llength [lsearch -all -index 4 $plan 1]] in the dense box"
+
+# Count the scan flops again, spares included
 set clk_flops [scan_flops clk]
 set aclk_flops [scan_flops aclk]
 set count 0
@@ -29,11 +359,6 @@ foreach inst [$block getInsts] {
 }
 if {$count != [llength $clk_flops] + [llength $aclk_flops]} {
   error "$count scan flops, but [llength $clk_flops] on clk and [llength $aclk_flops] on aclk"
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Order flops in bands of rows, snaking east and west, so that each link is short.

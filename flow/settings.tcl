@@ -128,6 +128,39 @@ set scan_out_buffer sg13g2_buf_2
 # first stage, so no chain ends on a flop of these names.
 set synchronizer_patterns {*reset_sync.stage* *sync*}
 
+# Spare cells
+# Clusters of spare gates and scan flops on a regular grid over the
+# standard-cell area, at half the pitch over the control, command and tag
+# logic, where late changes land. The pitch is chosen so that the field
+# takes about this share of the standard-cell area. Each entry: kind,
+# master, count. Row 0 of a cluster holds the flops, row 1 the rest.
+set spare_area_share 0.015
+set spare_dense_patterns {u_control.* u_cmd_exec.* u_tag_unit.*}
+set spare_prefix spare_
+set spare_flops {
+  {flop sg13g2_sdfrbpq_1 2}
+}
+set spare_gates {
+  {tielo sg13g2_tielo 3}
+  {tiehi sg13g2_tiehi 1}
+  {inv sg13g2_inv_1 2}
+  {nand2 sg13g2_nand2_1 2}
+  {nor2 sg13g2_nor2_1 2}
+  {aoi21 sg13g2_a21oi_1 1}
+  {oai21 sg13g2_o21ai_1 1}
+  {mux2 sg13g2_mux2_1 1}
+  {xor2 sg13g2_xor2_1 1}
+  {buf sg13g2_buf_2 1}
+}
+# A tie cell drives at most this many inputs, the library's fanout limit.
+set spare_tie_fanout 8
+# A flop takes aclk where most flops within this distance are on aclk.
+set spare_clock_radius 60.0
+set spare_radius 30.0
+# The pass-through and egress buses fan into their register boxes, so
+# clusters keep this far from the boxes.
+set spare_region_margin 60.0
+
 # Placement
 # The placer reads the global router's capacity, with the cut that the
 # router will use on each layer.
