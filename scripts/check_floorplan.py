@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import re
+import math
 import sys
 from collections import defaultdict
 
@@ -65,6 +66,43 @@ def read_lef(paths):
                 elif words[1] == current["name"]:
                     current = None
     return masters
+
+
+def read_spares(path):
+    if not os.path.isfile(path):
+        raise InputError(f"missing spare plan {path}")
+    with open(path) as handle:
+        plan = json.load(handle)
+
+    # Shape of the plan
+    for key in ("prefix", "kinds", "clusters", "radius_um", "max_gap_um", "dense_region"):
+        if key not in plan:
+            raise InputError(f"{path}: no {key}")
+    if not isinstance(plan["prefix"], str) or not plan["prefix"]:
+        raise InputError(f"{path}: the prefix is empty")
+    if not isinstance(plan["kinds"], dict) or not plan["kinds"]:
+        raise InputError(f"{path}: no spare kinds")
+    for kind, entry in plan["kinds"].items():
+        if not isinstance(entry.get("master"), str) or not isinstance(entry.get("count"), int) or entry["count"] < 1:
+            raise InputError(f"{path}: kind {kind} needs a master and a count of 1 or more")
+    if not isinstance(plan["clusters"], list) or not plan["clusters"]:
+        raise InputError(f"{path}: no clusters")
+    names = set()
+    for cluster in plan["clusters"]:
+        if not isinstance(cluster.get("name"), str) or not all(isinstance(cluster.get(axis), (int, float))
+                                                               for axis in ("x", "y")):
+            raise InputError(f"{path}: cluster {cluster} needs a name, x and y")
+        if cluster["name"] in names:
+            raise InputError(f"{path}: cluster {cluster['name']} is planned twice")
+        names.add(cluster["name"])
+    for key in ("radius_um", "max_gap_um"):
+        if not isinstance(plan[key], (int, float)) or plan[key] <= 0:
+            raise InputError(f"{path}: {key} must be a positive number")
+    region = plan["dense_region"]
+    if not isinstance(region, list) or len(region) != 4 or not all(isinstance(value, (int, float)) for value in region) \
+            or region[0] >= region[2] or region[1] >= region[3]:
+        raise InputError(f"{path}: dense_region must be [x0, y0, x1, y1] with x0 < x1 and y0 < y1")
+    return plan
 
 
 def sections(text):
@@ -249,6 +287,10 @@ def intersection(first, second):
     return (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
 
 
+def density(count, region_area):
+    return f"{count / (region_area / 1e6):.1f}" if region_area > 0 else "n/a"
+
+
 def glob(pattern):
     """A port or instance pattern with * and ? only; brackets are literal."""
     return re.compile("^" + re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") + "$")
@@ -271,6 +313,7 @@ class Check:
             rows.append((x1, y1, x2, y1 + count * masters[site]["size"][1]))
         if not rows:
             raise InputError("the placed DEF has no rows")
+        self.rows = rows
         self.core = (min(row[0] for row in rows), min(row[1] for row in rows),
                      max(row[2] for row in rows), max(row[3] for row in rows))
         self.macros = {name: component for name, component in placed["components"].items()
@@ -768,21 +811,212 @@ class Check:
                     problems.append(f"{layers['south_strap_layer']} straps cover {over:.1%} of {name}")
         self.report("layers", problems, f"{len(supply)} supply pins, south row strap share {share:.1%}")
 
+    # Spare cells
+
+    def row_samples(self, pitch=20.0):
+        """Points on a grid of about the pitch that fall on a row and outside every macro and its halo."""
+        width, height = self.core[2] - self.core[0], self.core[3] - self.core[1]
+        columns, lines = max(1, round(width / pitch)), max(1, round(height / pitch))
+        xs = [self.core[0] + (index + 0.5) * width / columns for index in range(columns)]
+        ys = [self.core[1] + (index + 0.5) * height / lines for index in range(lines)]
+        halo = self.targets["macro_halo"]
+        keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+                    for name, box in self.boxes.items() if name in self.macros]
+        samples = []
+        for y in ys:
+            spans = [(row[0], row[2]) for row in self.rows if row[1] <= y < row[3]]
+            for x in xs:
+                if any(low <= x < high for low, high in spans) and \
+                        not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in keepouts):
+                    samples.append((x, y))
+        return samples
+
+    def unplanned_spare(self, name, plan):
+        rest = name[len(plan["prefix"]):]
+        owners = [cluster["name"] for cluster in plan["clusters"] if rest.startswith(cluster["name"] + "_")]
+        if not owners:
+            return f"{name} belongs to no planned cluster"
+        cluster = max(owners, key=len)
+        match = re.fullmatch(r"(.+)_(\d+)", rest[len(cluster) + 1:])
+        if match is None or match.group(1) not in plan["kinds"]:
+            return f"{name} is of no planned kind"
+        count = plan["kinds"][match.group(1)]["count"]
+        if int(match.group(2)) < count:
+            return f"{name} is not a planned name"
+        return f"{name} is beyond the {count} {match.group(1)} cells planned for {cluster}"
+
+    def check_spares(self, plan):
+        problems = []
+        prefix, kinds, radius = plan["prefix"], plan["kinds"], plan["radius_um"]
+        components = self.layout["components"]
+        per_cluster = sum(entry["count"] for entry in kinds.values())
+
+        # Count and place the cells of every cluster
+        planned = set()
+        complete = []
+        kind_clusters = defaultdict(list)
+        present = defaultdict(int)
+        for cluster in plan["clusters"]:
+            faults = []
+            missing = 0
+            for kind, entry in kinds.items():
+                good = 0
+                for index in range(entry["count"]):
+                    name = f"{prefix}{cluster['name']}_{kind}_{index}"
+                    planned.add(name)
+                    component = components.get(name)
+                    if component is None:
+                        missing += 1
+                        faults.append(f"{name} is missing")
+                        continue
+                    present[kind] += 1
+                    if component["master"] != entry["master"]:
+                        faults.append(f"{name} is {component['master']}, planned {entry['master']}")
+                    elif component["status"] not in ("PLACED", "FIXED"):
+                        faults.append(f"{name} is {component['status'] or 'UNPLACED'}, not placed")
+                    else:
+                        box = self.boxes[name]
+                        distance = math.hypot((box[0] + box[2]) / 2 - cluster["x"], (box[1] + box[3]) / 2 - cluster["y"])
+                        if distance > radius + EPSILON:
+                            faults.append(f"{name} is {distance:.1f} um from its cluster point, over {radius} um")
+                        else:
+                            good += 1
+                if good == entry["count"]:
+                    kind_clusters[kind].append(cluster)
+            if missing == per_cluster:
+                problems.append(f"{cluster['name']} at ({cluster['x']:.1f}, {cluster['y']:.1f}): "
+                                f"all {per_cluster} cells are missing")
+            else:
+                problems += faults
+            if not faults:
+                complete.append(cluster)
+
+        # Reject cells outside the plan
+        spares = [name for name in components if name.startswith(prefix)]
+        for name in sorted(set(spares) - planned):
+            problems.append(self.unplanned_spare(name, plan))
+
+        # Check the dense flags against the region
+        region = plan["dense_region"]
+
+        def dense(cluster):
+            return region[0] <= cluster["x"] <= region[2] and region[1] <= cluster["y"] <= region[3]
+
+        for cluster in plan["clusters"]:
+            if "dense" in cluster and bool(cluster["dense"]) != dense(cluster):
+                problems.append(f"{cluster['name']} is marked {'dense' if cluster['dense'] else 'not dense'}, "
+                                f"but lies {'outside' if cluster['dense'] else 'inside'} the dense region")
+
+        # Measure the gaps between complete clusters over the rows
+        samples = self.row_samples()
+        largest, where, nearest = 0.0, None, None
+        far = 0
+        for x, y in samples:
+            squared, name = min((((x - cluster["x"]) ** 2 + (y - cluster["y"]) ** 2, cluster["name"])
+                                 for cluster in complete), default=(math.inf, None))
+            gap = math.sqrt(squared)
+            if gap > plan["max_gap_um"]:
+                far += 1
+            if gap > largest:
+                largest, where, nearest = gap, (x, y), name
+        if not samples:
+            problems.append("no row sample lies outside the macros and their halos")
+        elif not complete:
+            problems.append(f"no cluster is complete, so none of the {len(samples)} row samples is covered")
+        elif far:
+            problems.append(f"{far} of {len(samples)} row samples lie over {plan['max_gap_um']} um from a complete "
+                            f"cluster, the farthest {largest:.1f} um at ({where[0]:.1f}, {where[1]:.1f})")
+
+        # Report the field
+        cell_area = sum(area(self.boxes[name]) if name in self.boxes else
+                        self.masters[components[name]["master"]]["size"][0] *
+                        self.masters[components[name]["master"]]["size"][1] for name in spares)
+        gap_text = (f"largest gap {largest:.1f} um at ({where[0]:.1f}, {where[1]:.1f}) from {nearest}"
+                    if where and nearest else "no gap measured")
+        self.report("spares", problems,
+                    f"{len(complete)} of {len(plan['clusters'])} clusters complete, {len(spares)} cells in "
+                    f"{cell_area:.1f} um2, {gap_text}, limit {plan['max_gap_um']} um over {len(samples)} row samples")
+        dense_area = area(intersection(region, self.core))
+        other_area = area(self.core) - dense_area
+        for kind, entry in kinds.items():
+            inside_count = sum(1 for cluster in kind_clusters[kind] if dense(cluster))
+            outside_count = len(kind_clusters[kind]) - inside_count
+            print(f"    {kind} ({entry['master']}): {present[kind]} cells, {len(kind_clusters[kind])} of "
+                  f"{len(plan['clusters'])} clusters, {inside_count} in the dense region "
+                  f"({density(inside_count, dense_area)} per mm2), {outside_count} outside "
+                  f"({density(outside_count, other_area)} per mm2)")
+
+
+# Fault copy
+
+def drop_cluster(placed, plan, cluster, out):
+    """Write a copy of the placed DEF without the named spare cluster's cells or their net connections."""
+    if cluster not in {entry["name"] for entry in plan["clusters"]}:
+        raise InputError(f"no cluster {cluster} in the spare plan")
+    names = {f"{plan['prefix']}{cluster}_{kind}_{index}"
+             for kind, entry in plan["kinds"].items() for index in range(entry["count"])}
+    if not os.path.isfile(placed):
+        raise InputError(f"missing DEF {placed}")
+    with open(placed) as handle:
+        text = handle.read()
+
+    # Remove the cells and correct the section's count
+    section = re.search(r"^(\s*COMPONENTS\s+)(\d+)(\s*;)(.*?)(^\s*END\s+COMPONENTS\b)", text, re.S | re.M)
+    if section is None:
+        raise InputError(f"{placed}: no COMPONENTS section")
+    kept, removed = [], 0
+    for statement in re.findall(r"[^;]*;|[^;]+$", section.group(4)):
+        tokens = statement.split()
+        if len(tokens) > 1 and tokens[0] == "-" and unescape(tokens[1]) in names:
+            removed += 1
+        else:
+            kept.append(statement)
+    if removed == 0:
+        raise InputError(f"{placed} holds no cell of cluster {cluster}")
+    text = (text[:section.start()] + section.group(1) + str(int(section.group(2)) - removed) + section.group(3) +
+            "".join(kept) + section.group(5) + text[section.end():])
+
+    # Remove their pins from the nets
+    def unhook(match):
+        return "" if unescape(match.group(1)) in names else match.group(0)
+
+    for name in ("NETS", "SPECIALNETS"):
+        found = re.search(rf"^\s*{name}\b[^;]*;(.*?)^\s*END\s+{name}\b", text, re.S | re.M)
+        if found:
+            cleaned = re.sub(r"\(\s*(\S+)\s+\S+\s*\)", unhook, found.group(1))
+            text = text[:found.start(1)] + cleaned + text[found.end(1):]
+    with open(out, "w") as handle:
+        handle.write(text)
+    print(f"check_floorplan: wrote {out}, {placed} less the {removed} cells of spare cluster {cluster}")
+
 
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
-        epilog="The targets are those that the floorplan stage records from the flow's settings. "
+        epilog="The targets are those that the floorplan stage records from the flow's settings, and the spare "
+               "plan is the one that the scan stitch stage writes. "
                "Exit 0 when every check passes, 1 when one fails, 2 when an input can't be read.")
-    parser.add_argument("--targets", required=True)
-    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
+    parser.add_argument("--targets")
+    parser.add_argument("--floorplan", help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--spares", help="spare plan (JSON); adds the spare check")
+    parser.add_argument("--drop-cluster", metavar="NAME",
+                        help="only write a copy of the placed DEF without this spare cluster, for a fault test")
+    parser.add_argument("--write", metavar="DEF", help="the copy that --drop-cluster writes")
     args = parser.parse_args()
+    if args.drop_cluster and not (args.spares and args.write):
+        parser.error("--drop-cluster needs --spares and --write")
+    if not args.drop_cluster and not (args.targets and args.floorplan):
+        parser.error("the check needs --targets and --floorplan")
     try:
+        plan = read_spares(args.spares) if args.spares else None
+        if args.drop_cluster:
+            drop_cluster(args.placed, plan, args.drop_cluster, args.write)
+            return
         with open(args.targets) as handle:
             targets = json.load(handle)
         masters = read_lef([os.path.expandvars(path) for path in targets["lefs"]])
-        print(f"check_floorplan: {args.placed} against {args.targets}")
+        print(f"check_floorplan: {args.placed} against {args.targets}" + (f" and {args.spares}" if plan else ""))
         check = Check(targets, read_def(args.floorplan), read_def(args.placed), masters)
         check.check_outline()
         check.check_utilization()
@@ -793,6 +1027,8 @@ def main():
         check.check_pins()
         check.check_scan()
         check.check_layers()
+        if plan is not None:
+            check.check_spares(plan)
     except (InputError, OSError, KeyError, ValueError, IndexError, json.JSONDecodeError) as error:
         print(f"ERROR check_floorplan could not run: {type(error).__name__}: {error}")
         sys.exit(2)
@@ -800,7 +1036,6 @@ def main():
         print(f"check_floorplan: {len(check.failures)} of {check.count} checks failed: {', '.join(check.failures)}")
         sys.exit(1)
     print(f"check_floorplan: all {check.count} checks passed")
-
 
 if __name__ == "__main__":
     main()
