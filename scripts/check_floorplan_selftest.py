@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Shows that the floorplan check passes a small good layout and fails its bad copy."""
+"""Shows that the floorplan check passes a small good layout and fails its bad copies."""
 
+import json
 import os
 import re
 import subprocess
 import sys
+import tempfile
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "floorplan")
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.py")
+SPARES = os.path.join(CASES, "spares.json")
 
 # Faults planted in bad.def, one for each check that must catch it
 EXPECTED_FAILURES = {
@@ -16,26 +19,84 @@ EXPECTED_FAILURES = {
     "pin sides": "a scan input on the west edge",
     "scan": "a chain that loses its link into the egress flop",
     "layers": "a supply stripe on TopMetal2",
+    "spares": "spare cluster c001 taken out",
 }
 
 
-def run(case):
-    path = os.path.join(CASES, case)
-    result = subprocess.run([sys.executable, CHECK, "--targets", os.path.join(CASES, "targets.json"),
-                             "--floorplan", path, "--placed", path], capture_output=True, text=True)
+def move(name, old, new):
+    return lambda text: text.replace(f"{name} {old}", f"{name} {new}")
+
+
+def add(line):
+    def edit(text):
+        count = int(re.search(r"COMPONENTS (\d+) ;", text).group(1))
+        anchor = "END COMPONENTS"
+        return text.replace(f"COMPONENTS {count} ;", f"COMPONENTS {count + 1} ;").replace(anchor, f"    - {line} ;\n{anchor}")
+    return edit
+
+
+def remove(name):
+    return lambda text: re.sub(rf"^ *- {name} [^;]*;\n", "", text, flags=re.M)
+
+
+def plan_with(change):
+    def edit(plan):
+        change(plan)
+        return plan
+    return edit
+
+
+# Spare faults on copies of good.def or of the spare plan: the fault, the edit of the DEF, the edit of
+# the plan, the checks that must fail and a phrase of the spare check's report
+SPARE_FAULTS = [
+    ("a spare cell of the wrong master", move("spare_c002_nand2_0", "sg13g2_nand2_1", "sg13g2_nand2_2"), None,
+     {"spares"}, "spare_c002_nand2_0 is sg13g2_nand2_2, planned sg13g2_nand2_1"),
+    ("a spare cell moved 20 um east", move("spare_c005_inv_1", "sg13g2_inv_1 + PLACED ( 858240",
+                                           "sg13g2_inv_1 + PLACED ( 878400"), None,
+     {"spares"}, "spare_c005_inv_1 is 19.1 um from its cluster point, over 15.0 um"),
+    ("an unplaced spare cell", move("spare_c006_tiehi_0", "sg13g2_tiehi + PLACED ( 1421280 858060 ) N",
+                                    "sg13g2_tiehi + UNPLACED"), None,
+     {"spares", "macro halos"}, "spare_c006_tiehi_0 is UNPLACED, not placed"),
+    ("one spare cell missing", remove("spare_c007_nand2_0"), None,
+     {"spares"}, "spare_c007_nand2_0 is missing"),
+    ("a spare cell of an unplanned cluster", add("spare_c099_inv_0 sg13g2_inv_1 + PLACED ( 303360 298620 ) N"), None,
+     {"spares"}, "spare_c099_inv_0 belongs to no planned cluster"),
+    ("a spare cell beyond its kind's count", add("spare_c000_inv_2 sg13g2_inv_1 + PLACED ( 303360 298620 ) N"), None,
+     {"spares"}, "spare_c000_inv_2 is beyond the 2 inv cells planned for c000"),
+    ("a spare cell of an unplanned kind", add("spare_c000_xor2_0 sg13g2_xor2_1 + PLACED ( 303360 302400 ) N"), None,
+     {"spares"}, "spare_c000_xor2_0 is of no planned kind"),
+    ("a gap limit under the largest gap", None, plan_with(lambda plan: plan.update(max_gap_um=350.0)),
+     {"spares"}, "row samples lie over 350.0 um from a complete cluster, the farthest 383.5 um"),
+    ("a dense cluster marked not dense", None, plan_with(lambda plan: plan["clusters"][8].update(dense=False)),
+     {"spares"}, "c008 is marked not dense, but lies inside the dense region"),
+]
+
+
+def run(placed, spares=SPARES):
+    arguments = [sys.executable, CHECK, "--targets", os.path.join(CASES, "targets.json"),
+                 "--floorplan", placed, "--placed", placed]
+    if spares:
+        arguments += ["--spares", spares]
+    result = subprocess.run(arguments, capture_output=True, text=True)
     failed = set(re.findall(r"^FAIL ([^:]+):", result.stdout, re.M))
     return result.returncode, failed, result.stdout + result.stderr
 
 
 def main():
     problems = []
+    good = os.path.join(CASES, "good.def")
 
-    code, failed, output = run("good.def")
+    code, failed, output = run(good)
     print(f"good.def: exit {code}, {len(failed)} checks failed")
-    if code != 0:
-        problems.append(f"good.def should pass, but exited {code}:\n{output}")
+    if code != 0 or "PASS spares:" not in output:
+        problems.append(f"good.def should pass with its spare plan, but exited {code}:\n{output}")
 
-    code, failed, output = run("bad.def")
+    code, failed, output = run(good, spares=None)
+    print(f"good.def without a spare plan: exit {code}")
+    if code != 0 or "spares" in output:
+        problems.append(f"good.def should pass without the spare check, but exited {code}:\n{output}")
+
+    code, failed, output = run(os.path.join(CASES, "bad.def"))
     print(f"bad.def: exit {code}, failed: {', '.join(sorted(failed)) or 'none'}")
     if code != 1:
         problems.append(f"bad.def should fail with exit 1, but exited {code}:\n{output}")
@@ -46,12 +107,61 @@ def main():
     for name in sorted(failed - set(EXPECTED_FAILURES)):
         problems.append(f"bad.def: the check '{name}' failed, but no fault was planted for it")
 
+    with tempfile.TemporaryDirectory() as work:
+        with open(good) as handle:
+            good_text = handle.read()
+        with open(SPARES) as handle:
+            plan_text = handle.read()
+
+        # Plant each spare fault in its own copy
+        print("spare faults on copies of good.def:")
+        for fault, edit_def, edit_plan, expected, phrase in SPARE_FAULTS:
+            placed, spares = good, SPARES
+            if edit_def:
+                placed = os.path.join(work, "fault.def")
+                text = edit_def(good_text)
+                if text == good_text:
+                    problems.append(f"{fault}: the edit changed nothing in good.def")
+                    continue
+                with open(placed, "w") as handle:
+                    handle.write(text)
+            if edit_plan:
+                spares = os.path.join(work, "fault.json")
+                with open(spares, "w") as handle:
+                    json.dump(edit_plan(json.loads(plan_text)), handle)
+            code, failed, output = run(placed, spares)
+            caught = code == 1 and failed == expected and phrase in output
+            print(f"  {'caught' if caught else 'MISSED'}: {fault} (exit {code}, failed: {', '.join(sorted(failed)) or 'none'})")
+            if not caught:
+                problems.append(f"{fault}: expected exit 1, failures {sorted(expected)} and '{phrase}':\n{output}")
+
+        # Take a cluster out with the check's own option
+        dropped = os.path.join(work, "dropped.def")
+        result = subprocess.run([sys.executable, CHECK, "--placed", good, "--spares", SPARES,
+                                 "--drop-cluster", "c001", "--write", dropped], capture_output=True, text=True)
+        code, failed, output = run(dropped) if result.returncode == 0 else (result.returncode, set(), result.stdout)
+        caught = code == 1 and failed == {"spares"} and "c001 at (860.0, 300.0): all 4 cells are missing" in output
+        print(f"  {'caught' if caught else 'MISSED'}: cluster c001 dropped by --drop-cluster (exit {code})")
+        if not caught:
+            problems.append(f"--drop-cluster c001: expected exit 1 and a failure of spares only:\n{result.stdout}{output}")
+
+        # Unreadable plans stop the check
+        broken = os.path.join(work, "broken.json")
+        with open(broken, "w") as handle:
+            json.dump({key: value for key, value in json.loads(plan_text).items() if key != "max_gap_um"}, handle)
+        for case, spares in (("a missing spare plan", os.path.join(work, "absent.json")),
+                             ("a spare plan without max_gap_um", broken)):
+            code, _, output = run(good, spares)
+            print(f"  {'stopped' if code == 2 else 'MISSED'}: {case} (exit {code})")
+            if code != 2 or "ERROR" not in output:
+                problems.append(f"{case}: expected exit 2 and an ERROR line:\n{output}")
+
     if problems:
         print("\n".join(problems))
         print(f"check_floorplan selftest: {len(problems)} problems")
         sys.exit(1)
     print("check_floorplan selftest: the check passes good.def and catches all "
-          f"{len(EXPECTED_FAILURES)} faults of bad.def")
+          f"{len(EXPECTED_FAILURES)} faults of bad.def and all {len(SPARE_FAULTS) + 1} spare faults")
 
 
 if __name__ == "__main__":

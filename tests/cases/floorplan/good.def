@@ -15,7 +15,7 @@ TRACKS X 0 DO 4751 STEP 480 LAYER Metal4 ;
 TRACKS Y 0 DO 2772 STEP 420 LAYER Metal4 ;
 TRACKS X 0 DO 4751 STEP 480 LAYER Metal5 ;
 TRACKS Y 0 DO 2772 STEP 420 LAYER Metal5 ;
-COMPONENTS 10 ;
+COMPONENTS 46 ;
     - u_west.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 20160 1077200 ) N ;
     - u_east.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 954640 1077200 ) N ;
     - u_low.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 140160 22680 ) FS ;
@@ -26,6 +26,42 @@ COMPONENTS 10 ;
     - out_valid sg13g2_sdfrbpq_1 + PLACED ( 2100480 1099980 ) FS ;
     - u_control.state sg13g2_sdfrbpq_1 + PLACED ( 900000 597240 ) N ;
     - scan_enable_buffer sg13g2_buf_1 + PLACED ( 930240 41580 ) FS ;
+    - spare_c000_inv_0 sg13g2_inv_1 + PLACED ( 296640 298620 ) N ;
+    - spare_c000_inv_1 sg13g2_inv_1 + PLACED ( 298080 298620 ) N ;
+    - spare_c000_nand2_0 sg13g2_nand2_1 + PLACED ( 299520 298620 ) N ;
+    - spare_c000_tiehi_0 sg13g2_tiehi + PLACED ( 301440 298620 ) N ;
+    - spare_c001_inv_0 sg13g2_inv_1 + PLACED ( 856800 298620 ) N ;
+    - spare_c001_inv_1 sg13g2_inv_1 + PLACED ( 858240 298620 ) N ;
+    - spare_c001_nand2_0 sg13g2_nand2_1 + PLACED ( 859680 298620 ) N ;
+    - spare_c001_tiehi_0 sg13g2_tiehi + PLACED ( 861600 298620 ) N ;
+    - spare_c002_inv_0 sg13g2_inv_1 + PLACED ( 1416480 298620 ) N ;
+    - spare_c002_inv_1 sg13g2_inv_1 + PLACED ( 1417920 298620 ) N ;
+    - spare_c002_nand2_0 sg13g2_nand2_1 + PLACED ( 1419360 298620 ) N ;
+    - spare_c002_tiehi_0 sg13g2_tiehi + PLACED ( 1421280 298620 ) N ;
+    - spare_c003_inv_0 sg13g2_inv_1 + PLACED ( 1976640 298620 ) N ;
+    - spare_c003_inv_1 sg13g2_inv_1 + PLACED ( 1978080 298620 ) N ;
+    - spare_c003_nand2_0 sg13g2_nand2_1 + PLACED ( 1979520 298620 ) N ;
+    - spare_c003_tiehi_0 sg13g2_tiehi + PLACED ( 1981440 298620 ) N ;
+    - spare_c004_inv_0 sg13g2_inv_1 + PLACED ( 296640 858060 ) N ;
+    - spare_c004_inv_1 sg13g2_inv_1 + PLACED ( 298080 858060 ) N ;
+    - spare_c004_nand2_0 sg13g2_nand2_1 + PLACED ( 299520 858060 ) N ;
+    - spare_c004_tiehi_0 sg13g2_tiehi + PLACED ( 301440 858060 ) N ;
+    - spare_c005_inv_0 sg13g2_inv_1 + PLACED ( 856800 858060 ) N ;
+    - spare_c005_inv_1 sg13g2_inv_1 + PLACED ( 858240 858060 ) N ;
+    - spare_c005_nand2_0 sg13g2_nand2_1 + PLACED ( 859680 858060 ) N ;
+    - spare_c005_tiehi_0 sg13g2_tiehi + PLACED ( 861600 858060 ) N ;
+    - spare_c006_inv_0 sg13g2_inv_1 + PLACED ( 1416480 858060 ) N ;
+    - spare_c006_inv_1 sg13g2_inv_1 + PLACED ( 1417920 858060 ) N ;
+    - spare_c006_nand2_0 sg13g2_nand2_1 + PLACED ( 1419360 858060 ) N ;
+    - spare_c006_tiehi_0 sg13g2_tiehi + PLACED ( 1421280 858060 ) N ;
+    - spare_c007_inv_0 sg13g2_inv_1 + PLACED ( 1976640 858060 ) N ;
+    - spare_c007_inv_1 sg13g2_inv_1 + PLACED ( 1978080 858060 ) N ;
+    - spare_c007_nand2_0 sg13g2_nand2_1 + PLACED ( 1979520 858060 ) N ;
+    - spare_c007_tiehi_0 sg13g2_tiehi + PLACED ( 1981440 858060 ) N ;
+    - spare_c008_inv_0 sg13g2_inv_1 + PLACED ( 2146560 498960 ) N ;
+    - spare_c008_inv_1 sg13g2_inv_1 + PLACED ( 2148000 498960 ) N ;
+    - spare_c008_nand2_0 sg13g2_nand2_1 + PLACED ( 2149440 498960 ) N ;
+    - spare_c008_tiehi_0 sg13g2_tiehi + PLACED ( 2151360 498960 ) N ;
 END COMPONENTS
 PINS 13 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
