@@ -896,17 +896,6 @@ class Check:
         for name in sorted(set(spares) - planned):
             problems.append(self.unplanned_spare(name, plan))
 
-        # Check the dense flags against the region
-        region = plan["dense_region"]
-
-        def dense(cluster):
-            return region[0] <= cluster["x"] <= region[2] and region[1] <= cluster["y"] <= region[3]
-
-        for cluster in plan["clusters"]:
-            if "dense" in cluster and bool(cluster["dense"]) != dense(cluster):
-                problems.append(f"{cluster['name']} is marked {'dense' if cluster['dense'] else 'not dense'}, "
-                                f"but lies {'outside' if cluster['dense'] else 'inside'} the dense region")
-
         # Measure the gaps between complete clusters over the rows
         samples = self.row_samples()
         largest, where, nearest = 0.0, None, None
@@ -928,18 +917,22 @@ class Check:
                             f"cluster, the farthest {largest:.1f} um at ({where[0]:.1f}, {where[1]:.1f})")
 
         # Report the field
-        cell_area = sum(area(self.boxes[name]) if name in self.boxes else
-                        self.masters[components[name]["master"]]["size"][0] *
-                        self.masters[components[name]["master"]]["size"][1] for name in spares)
+        sizes = [self.masters[components[name]["master"]]["size"] for name in spares]
+        cell_area = sum(width * height for width, height in sizes)
         gap_text = (f"largest gap {largest:.1f} um at ({where[0]:.1f}, {where[1]:.1f}) from {nearest}"
                     if where and nearest else "no gap measured")
         self.report("spares", problems,
                     f"{len(complete)} of {len(plan['clusters'])} clusters complete, {len(spares)} cells in "
                     f"{cell_area:.1f} um2, {gap_text}, limit {plan['max_gap_um']} um over {len(samples)} row samples")
+
+        # Count clusters in the dense region by their points. The plan's dense flag marks only the
+        # clusters added for density, not the grid clusters that fall inside the region.
+        region = plan["dense_region"]
         dense_area = area(intersection(region, self.core))
         other_area = area(self.core) - dense_area
         for kind, entry in kinds.items():
-            inside_count = sum(1 for cluster in kind_clusters[kind] if dense(cluster))
+            inside_count = sum(1 for cluster in kind_clusters[kind]
+                               if region[0] <= cluster["x"] <= region[2] and region[1] <= cluster["y"] <= region[3])
             outside_count = len(kind_clusters[kind]) - inside_count
             print(f"    {kind} ({entry['master']}): {present[kind]} cells, {len(kind_clusters[kind])} of "
                   f"{len(plan['clusters'])} clusters, {inside_count} in the dense region "

@@ -67,8 +67,6 @@ SPARE_FAULTS = [
      {"spares"}, "spare_c000_xor2_0 is of no planned kind"),
     ("a gap limit under the largest gap", None, plan_with(lambda plan: plan.update(max_gap_um=350.0)),
      {"spares"}, "row samples lie over 350.0 um from a complete cluster, the farthest 383.5 um"),
-    ("a dense cluster marked not dense", None, plan_with(lambda plan: plan["clusters"][8].update(dense=False)),
-     {"spares"}, "c008 is marked not dense, but lies inside the dense region"),
 ]
 
 
