@@ -101,8 +101,8 @@ $(BUILD)/place/timing.txt: $(PLACED) scripts/timing_summary.py
 
 # Checks
 # The flow checks run in both modes. The floorplan check holds the placed
-# design to the floorplan and scan targets. Each check's own test shows it
-# failing on a planted fault.
+# design to the floorplan and scan targets and to the spare plan. Each
+# check's own test shows it failing on a planted fault.
 ci-flow: place flow-checks check-floorplan check-floorplan-selftest flow-checks-selftest
 
 flow-checks: $(PLACED)
@@ -114,7 +114,8 @@ flow-checks: $(PLACED)
 check-floorplan: $(PLACED)
 	@echo "== floorplan check"
 	$(PYTHON) scripts/check_floorplan.py --targets $(BUILD)/floorplan/targets.json \
-	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def
+	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def \
+	  --spares $(BUILD)/scan_stitch/spares.json
 
 flow-checks-selftest: $(PLACED)
 	@echo "== flow checks on planted faults"
