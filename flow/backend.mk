@@ -1,7 +1,7 @@
 # secoc_cmac back end: clock trees, routing, fill, GDS and own checks
 
-.PHONY: cts groute route final gds views own-checks final-floorplan-check clock-check clock-check-selftest scan-test scan-test-selftest \
-        xcheck xcheck-selftest
+.PHONY: cts groute route final gds views own-checks final-floorplan-check spare-field-fault clock-check clock-check-selftest \
+        scan-test scan-test-selftest xcheck xcheck-selftest
 
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 FINAL       := $(BUILD)/final
@@ -87,12 +87,31 @@ $(eval $(call view_rules,$(BUILD),$(SDC_FILES),build/signoff/$(DESIGN)-base))
 views: $(BUILD)-views
 
 # Own checks on the final layout
-own-checks: clock-check clock-check-selftest scan-test scan-test-selftest xcheck xcheck-selftest final-floorplan-check
+own-checks: clock-check clock-check-selftest scan-test scan-test-selftest xcheck xcheck-selftest final-floorplan-check \
+            spare-field-fault
 
-# Utilization, pin sides, halos, chains and layers on the final layout
+# Utilization, pin sides, halos, chains, layers and spare field on the final layout
 final-floorplan-check: $(FINAL)/$(DESIGN).def scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --targets $(BUILD)/floorplan/targets.json \
-	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(FINAL)/$(DESIGN).def
+	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(FINAL)/$(DESIGN).def \
+	  --spares $(BUILD)/scan_stitch/spares.json
+
+# The final layout less one spare cluster must fail the spare check on that
+# cluster. Cluster c000, the first of the plan, is taken, because its
+# problems are listed first and so are never cut from the report.
+SPARE_FAULT_CLUSTER ?= c000
+
+spare-field-fault: $(FINAL)/$(DESIGN).def scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --placed $(FINAL)/$(DESIGN).def --spares $(BUILD)/scan_stitch/spares.json \
+	  --drop-cluster $(SPARE_FAULT_CLUSTER) --write $(FINAL)/spare_fault.def
+	@status=0; $(PYTHON) scripts/check_floorplan.py --targets $(BUILD)/floorplan/targets.json \
+	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(FINAL)/spare_fault.def \
+	  --spares $(BUILD)/scan_stitch/spares.json > $(FINAL)/spare_fault.log 2>&1 || status=$$?; \
+	rm -f $(FINAL)/spare_fault.def; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL spares" $(FINAL)/spare_fault.log && \
+	   grep -q "^    $(SPARE_FAULT_CLUSTER) at .*: all [0-9]* cells are missing" $(FINAL)/spare_fault.log; then \
+	  echo "floorplan check failed the spare field without $(SPARE_FAULT_CLUSTER), as it should"; \
+	else echo "floorplan check did not fail the spare field without $(SPARE_FAULT_CLUSTER) (status $$status); see $(FINAL)/spare_fault.log"; exit 1; fi
 
 clock-check: $(FINAL_FILES) scripts/clock_check.py flow/clock_report.tcl
 	$(PYTHON) scripts/clock_check.py --build $(BUILD) --openroad "$(OPENROAD)" --out $(FINAL)/clock
