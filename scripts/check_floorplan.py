@@ -896,7 +896,7 @@ class Check:
         for name in sorted(set(spares) - planned):
             problems.append(self.unplanned_spare(name, plan))
 
-        # Measure the gaps between complete clusters over the rows
+        # Measure the gap from every row sample to the nearest complete cluster
         samples = self.row_samples()
         largest, where, nearest = 0.0, None, None
         far = 0
@@ -908,13 +908,14 @@ class Check:
                 far += 1
             if gap > largest:
                 largest, where, nearest = gap, (x, y), name
+        # List the spread first, so that a long list of cells never hides it
         if not samples:
-            problems.append("no row sample lies outside the macros and their halos")
+            problems.insert(0, "no row sample lies outside the macros and their halos")
         elif not complete:
-            problems.append(f"no cluster is complete, so none of the {len(samples)} row samples is covered")
+            problems.insert(0, f"no cluster is complete, so none of the {len(samples)} row samples is covered")
         elif far:
-            problems.append(f"{far} of {len(samples)} row samples lie over {plan['max_gap_um']} um from a complete "
-                            f"cluster, the farthest {largest:.1f} um at ({where[0]:.1f}, {where[1]:.1f})")
+            problems.insert(0, f"{far} of {len(samples)} row samples lie over {plan['max_gap_um']} um from a complete "
+                               f"cluster, the farthest {largest:.1f} um at ({where[0]:.1f}, {where[1]:.1f})")
 
         # Report the field
         sizes = [self.masters[components[name]["master"]]["size"] for name in spares]
