@@ -98,7 +98,7 @@ final-floorplan-check: $(FINAL)/$(DESIGN).def scripts/check_floorplan.py
 
 # The final layout less one spare cluster must fail the spare check on that
 # cluster. Cluster c000, the first of the plan, is taken, because its
-# problems are listed first and so are never cut from the report.
+# problems lead the list of cells and so are never cut from the report.
 SPARE_FAULT_CLUSTER ?= c000
 
 spare-field-fault: $(FINAL)/$(DESIGN).def scripts/check_floorplan.py
