@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed layout."""
+"""Floorplan, scan and spare-field check of a placed layout."""
 
 import argparse
 import json
