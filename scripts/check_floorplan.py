@@ -814,7 +814,8 @@ class Check:
     # Spare cells
 
     def row_samples(self, pitch=20.0):
-        """Points on a grid of about the pitch that fall on a row and outside every macro and its halo."""
+        """Points on a grid of about the pitch that fall on a row, outside every macro and its halo and
+        outside the register boxes, which hold their own groups' registers alone."""
         width, height = self.core[2] - self.core[0], self.core[3] - self.core[1]
         columns, lines = max(1, round(width / pitch)), max(1, round(height / pitch))
         xs = [self.core[0] + (index + 0.5) * width / columns for index in range(columns)]
@@ -822,6 +823,7 @@ class Check:
         halo = self.targets["macro_halo"]
         keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
                     for name, box in self.boxes.items() if name in self.macros]
+        keepouts += list(self.layout["regions"].values())
         samples = []
         for y in ys:
             spans = [(row[0], row[2]) for row in self.rows if row[1] <= y < row[3]]
