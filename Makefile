@@ -165,18 +165,21 @@ picture:
 	convert "$$source" -resize 1000x -colors 64 doc/layout.png
 
 # Whole sign-off from a clean checkout: the base and the I/O revision to GDS,
-# the own checks on both, then the sign-off command on each revision in turn.
-# Every step runs, and any failing fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from this run.
+# both again with the key-store lock in metal, the own checks on all four,
+# then the sign-off command on each revision in turn. Every step runs, and
+# any failing fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv from
+# this run.
 SIGNOFF_FLAGS ?=
-signoff: gds eco
+SIGNOFF_REVISIONS := base:$(BUILD) eco:$(ECO_BUILD) base_keylock:$(KEYLOCK_BASE) eco_keylock:$(KEYLOCK_ECO)
+signoff: gds eco keylock
 	@status=0; \
 	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) -k eco-own-checks THREADS=$(THREADS) || status=1; \
-	signoff run signoff/secoc_cmac.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
-	  --out build/signoff/secoc_cmac-base || status=1; \
-	signoff run signoff/secoc_cmac.toml -j $(THREADS) -D variant=eco -D build=$(ECO_BUILD) $(SIGNOFF_FLAGS) \
-	  --out build/signoff/secoc_cmac-eco || status=1; \
+	$(MAKE) -k keylock-own-checks THREADS=$(THREADS) || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  signoff run signoff/secoc_cmac.toml -j $(THREADS) -D variant=$${revision%%:*} -D build=$${revision#*:} \
+	    $(SIGNOFF_FLAGS) --out build/signoff/secoc_cmac-$${revision%%:*} || status=1; \
+	done; \
 	exit $$status
 
 # Continuous integration
@@ -187,3 +190,4 @@ clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
 include eco/eco.mk
+include eco/keylock/keylock.mk
