@@ -272,6 +272,36 @@ The core is a 2:1 rectangle, long side east-west.
   the block's supply pins. TopMetal2 belongs to the top level. Metal5 straps take at
   most 30% of Metal5 over the south row.
 
+Spare cells
+~~~~~~~~~~~
+
+Both revisions carry a field of spare cells, so that a late functional change can be
+made in metal alone, with every base layer kept. The field is planned from the area
+and from the changes that it should serve.
+
+* A cluster holds two scan flops (``sg13g2_sdfrbpq_1``), two inverters, two NAND2,
+  two NOR2, an AOI21, an OAI21, a MUX2, an XOR2 and a buffer (``sg13g2_buf_2``), with
+  three low and one high tie cells. It fills 34 um of two rows, 255.8 um\ :sup:`2`.
+* Clusters stand on a square grid over the standard-cell area, and at half the pitch
+  over the control, command and tag logic, where late changes land. That box is the
+  middle 80% of those units' registers after the first placement.
+* The pitch is the largest that gives the field at least 1.5% of the standard-cell
+  area. A change the size of the key-store lock (44 gates and 2 flops, see Key-store
+  lock) then finds its cells within the nearest eight clusters.
+* No cluster lies within a macro's halo, a placement blockage or 60 um of a register
+  box, because the pass-through and egress buses fan into those boxes.
+* The flops take the clock of the logic around them: ``aclk`` where most flops within
+  60 um are on ``aclk``, ``clk`` elsewhere. They are leaves of the existing trees and
+  links of the scan chains, with D tied low and the reset tied high.
+* Every other input is tied low, through tie cells of at most eight loads each, and
+  no output is connected. Repair and sizing leave the spares alone (``dont_touch``),
+  and the cells are placed legally and locked before the main placement.
+
+The layout's floorplan check counts the spares of each kind in each cluster, checks
+that each cell lies within 30 um of its cluster's point, and fails when any point of
+the rows outside the macros, their halos and the register boxes lies farther than one
+pitch from a complete cluster.
+
 I/O revision
 ------------
 

@@ -84,3 +84,11 @@ keylock-own-checks: keylock
 	    || status=1; \
 	done; \
 	exit $$status
+
+# Map of the spare field for the documents, from the base's lock revision,
+# with the spares that the lock took
+.PHONY: spare-map
+spare-map: $(KEYLOCK_BASE)/final/$(DESIGN).def
+	$(PYTHON) scripts/spare_map.py --def $< --spares $(BASE_BUILD)/scan_stitch/spares.json \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --used $(KEYLOCK_BASE)/final/reports/keylock.txt \
+	  --svg $(KEYLOCK_BASE)/final/spare_map.svg --png doc/spare_map.png
