@@ -50,9 +50,10 @@ gds: $(FINAL)/$(DESIGN).gds
 
 # Hand-off views
 # For a revision's build folder: an abstract LEF, a Liberty view and a SPEF
-# for each corner, and copies of the GDS, netlist, DEF and the constraints by
-# mode, all in one folder. $(1) is the build folder, $(2) the SDC files, $(3)
-# the revision's sign-off folder, whose parasitics the views take.
+# for each corner, copies of the GDS, netlist and DEF, and constraints for
+# each mode and corner, all in one folder. $(1) is the build folder, $(2) the
+# SDC files, $(3) the revision's sign-off folder, whose parasitics and timed
+# constraints the views take.
 VIEW_CORNERS := slow typ fast
 VIEW_COPIES  := $(DESIGN).gds $(DESIGN).v $(DESIGN).def
 
@@ -72,9 +73,13 @@ $(1)/views/$(DESIGN).lef: $(1)/views/$(DESIGN)_slow.lib
 $(1)/views/%: $(1)/final/% $(1)/views/inputs.sha256
 	cp $$< $$@
 
-$(1)/views/constraints: $(2) constraints/secoc_cmac_views.sdc FORCE
-	@mkdir -p $$@
-	cp $(2) constraints/secoc_cmac_views.sdc $$@/
+# Write the port budgets of each mode and corner with the clock arrivals that
+# the sign-off timed them at, rather than copy $(2): those files source the
+# sign-off's own helper, which the top does not have.
+$(1)/views/constraints: constraints/secoc_cmac_views.sdc scripts/handoff_sdc.py FORCE
+	@rm -rf $$@ && mkdir -p $$@
+	$$(PYTHON) scripts/handoff_sdc.py --design $(DESIGN) --signoff $(3) --out $$@
+	cp constraints/secoc_cmac_views.sdc $$@/
 
 .PHONY: $(1)-views
 $(1)-views: $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).lib) $(1)/views/$(DESIGN).lef \
