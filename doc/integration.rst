@@ -146,6 +146,101 @@ holds. Inside the block the worst hold slack is +0.039 ns, into ``u_key_hi`` fro
 control registers. Keep at least 50 ps of hold margin at the top on every path into
 the block, as the block does inside.
 
+Hand-off constraints
+--------------------
+
+The constraints in each revision's ``views/constraints`` folder are self-contained.
+You can read them without the sign-off's tools, and every port budget in them counts
+from the block's clock ports. There is one file for each mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Corner
+   * - ``secoc_cmac_func_slow_1p08V_125C.sdc``
+     - functional
+     - slow (1.08 V, 125 C)
+   * - ``secoc_cmac_func_typ_1p20V_25C.sdc``
+     - functional
+     - typical (1.20 V, 25 C)
+   * - ``secoc_cmac_func_fast_1p32V_m40C.sdc``
+     - functional
+     - fast (1.32 V, -40 C)
+   * - ``secoc_cmac_shift_slow_1p08V_125C.sdc``
+     - scan shift
+     - slow
+   * - ``secoc_cmac_shift_typ_1p20V_25C.sdc``
+     - scan shift
+     - typical
+   * - ``secoc_cmac_shift_fast_1p32V_m40C.sdc``
+     - scan shift
+     - fast
+   * - ``secoc_cmac_views.sdc``
+     - functional
+     - every corner, the Liberty views' own arcs only
+
+Each mode and corner file holds what the sign-off timed there: both clocks with their
+periods and uncertainty, the port budgets, the limits on the reset inputs, the mode's
+levels on ``scan_en``, ``test_mode`` and the SRAM test pins, the input driver, the
+output load, the 5% derates and the fanout limit. Read the file of the mode and
+corner that you time. The files name pins inside the block (the SRAM test pins), so
+they read against the block's netlist with ``secoc_cmac`` as the current design. When
+you time the block through its Liberty views, only the clock and port lines apply.
+Capacitances are in pF, the kit's unit, and each file states its units in a
+``set_units`` line.
+
+The project's own constraints set each budget against the clock arrival at one
+register near the mean arrival, which a helper of the sign-off tool finds while the
+timer runs, so they cannot be handed off as they are. ``make views`` runs
+``scripts/handoff_sdc.py`` on the revision's latest sign-off run
+(``build/signoff/secoc_cmac-base`` or ``build/signoff/secoc_cmac-eco``). For each mode
+and corner, it reads the constraints as the sign-off's timer held them, which name the
+chosen register on every budget, and the clock arrival that the sign-off recorded at
+that register. It adds the arrival to every input budget and takes it off every output
+budget. The script writes nothing and fails when a mode or corner is missing from the
+run, when a register has no recorded arrival, or when a line is in a form that it does
+not handle. The title of each file names the script and the sign-off run folder, and
+lists the registers and arrivals that went into it.
+
+For example, ``m_axis_tready`` has a 4.4 ns budget, and in the base at the slow corner
+``clk`` arrives at the reference register at 1.618863 ns. The functional slow file of
+the base therefore reads:
+
+.. code-block:: tcl
+
+   set_input_delay 6.018863 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
+
+The arrivals are the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``aclk``
+   * - slow
+     - 1.619 ns
+     - 1.574 ns
+   * - typical
+     - 1.024 ns
+     - 0.987 ns
+   * - fast
+     - 0.685 ns
+     - 0.671 ns
+
+The figures are from sign-off run 6 of the base. The I/O revision's differ by less
+than 0.1 ps. They are the arrivals at the registers that the sign-off chose, from its
+own timing, and differ from the clock check's mean arrivals under *Clocks* by up to
+0.053 ns. The budgets in the files use the sign-off's.
+
+Each arrival is the mean of the early and late arrival at the reference register. The
+sign-off timed each budget against the derated arrival instead, the late one for the
+setup of an input and the early one for its hold. A port's slack timed with these
+files can therefore differ from the sign-off's by up to 5% of the arrival, which is
+0.08 ns at the slow corner.
+
 Margin at the moved bus
 -----------------------
 
