@@ -71,6 +71,12 @@ KEYLOCK_REVISIONS := $(KEYLOCK_BASE) $(KEYLOCK_ECO)
 ifeq ($(filter $(BUILD),$(KEYLOCK_REVISIONS)),)
 $(eval $(call keylock_rules,$(BASE_BUILD),$(KEYLOCK_BASE),constraints/secoc_cmac_func.sdc,$(BASE_BUILD)/scan_stitch/$(DESIGN).odb))
 $(eval $(call keylock_rules,$(ECO_BUILD),$(KEYLOCK_ECO),constraints/secoc_cmac_eco_func.sdc,$(ECO_BUILD)/scan_stitch))
+
+# Hand-off views of both lock revisions, as for the others
+$(eval $(call view_rules,$(KEYLOCK_BASE),,build/signoff/$(DESIGN)-base_keylock))
+$(eval $(call view_rules,$(KEYLOCK_ECO),,build/signoff/$(DESIGN)-eco_keylock))
+
+views: $(KEYLOCK_BASE)-views $(KEYLOCK_ECO)-views
 endif
 
 keylock: keylock-synth $(KEYLOCK_REVISIONS)
