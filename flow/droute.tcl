@@ -107,10 +107,13 @@ set extracted [time_extracted extracted]
 # u_key_hi left hold misses at its data pins that repair could not clear at
 # the fast corner. The new net is timed without wires until the next
 # extraction, which makes the lead look a little longer than it is, hence
-# the floors.
+# the floors. An SRAM that leads by less than a floor, as the key stack's
+# did once the spare field took places near it, gets a stronger tap buffer
+# instead, where one raises its lesser lead.
 set sram_lead_min 0.08
 set sram_fast_lead_min 0.03
 set sram_lead_max 0.25
+set sram_tap_masters {sg13g2_buf_8 sg13g2_buf_16}
 proc sram_leads {captures pins} {
   lmap scene {slow fast} {
     set earliest [tcl::mathfunc::min {*}[lsearch -all -inline -not [lmap pin $captures { arrival $pin $scene }] {}]]
@@ -118,7 +121,7 @@ proc sram_leads {captures pins} {
   }
 }
 proc trim_sram_leads {} {
-  global sram_lead_min sram_fast_lead_min sram_lead_max
+  global sram_lead_min sram_fast_lead_min sram_lead_max sram_tap_masters
   set block [ord::get_db_block]
   set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
   foreach inst $srams {
@@ -155,8 +158,26 @@ proc trim_sram_leads {} {
       }
       set_dont_touch $driver
     }
-    puts [format "SRAM %s: lead %.3f -> %.3f ns slow, %.3f -> %.3f ns fast, on %d captures, %d buffer behind its tap" \
-      [$inst getName] [lindex $before 0] [lindex $leads 0] [lindex $before 1] [lindex $leads 1] [llength $captures] $added]
+    # Give a tap whose SRAM trails or barely leads its captures a stronger
+    # buffer, the strongest that raises the lesser lead
+    set sized ""
+    if {[lindex $leads 0] < $sram_lead_min || [lindex $leads 1] < $sram_fast_lead_min} {
+      set tap [get_cells "clock_tap_[string map {.u_macro {}} [$inst getName]]"]
+      set original [get_property [get_lib_cells -of_objects $tap] name]
+      set best [list [tcl::mathfunc::min {*}$leads] $original $leads]
+      unset_dont_touch $tap
+      foreach master $sram_tap_masters {
+        replace_cell $tap $master
+        set trial [sram_leads $captures $pins]
+        if {[tcl::mathfunc::min {*}$trial] > [lindex $best 0]} { set best [list [tcl::mathfunc::min {*}$trial] $master $trial] }
+      }
+      replace_cell $tap [lindex $best 1]
+      set_dont_touch $tap
+      set leads [lindex $best 2]
+      if {[lindex $best 1] ne $original} { set sized ", tap now [lindex $best 1]" }
+    }
+    puts [format "SRAM %s: lead %.3f -> %.3f ns slow, %.3f -> %.3f ns fast, on %d captures, %d buffer behind its tap%s" \
+      [$inst getName] [lindex $before 0] [lindex $leads 0] [lindex $before 1] [lindex $leads 1] [llength $captures] $added $sized]
   }
 }
 

@@ -82,14 +82,19 @@ report_slack routed $reports/slack.txt
 # the global routes correlated at 0.95 with the routed ones, so here late
 # branches are moved to an earlier net of their own branch, whole subtrees
 # first and then single leaf buffers, and each SRAM tap is checked again
-# against its capture registers.
+# against its capture registers. Only an SRAM that leads by too little
+# moves: one that leads by too much is delayed once extracted, in the
+# detailed routing stage, where a retap here once turned a lead of 0.217 ns
+# into a lag. Its search reaches further than the tree stage's, because
+# the key stack's nearer nets all came too late once the spare field took
+# places beside it.
 set balance_spread 0.25
 set balance_reach 400.0
 set balance_tries 6
 set sram_lead_min 0.05
 set sram_lead_max 0.20
-set sram_reach 600.0
-set sram_tries 20
+set sram_reach 1000.0
+set sram_tries 40
 set block [ord::get_db_block]
 
 proc net_driver {net} {
@@ -305,7 +310,7 @@ foreach inst $srams {
     lassign [sram_lead $inst $pins] captures lead
     puts [format "  without %s: lead %.3f ns" $name $lead]
   }
-  if {$lead >= $sram_lead_min && $lead <= $sram_lead_max} {
+  if {$lead >= $sram_lead_min} {
     puts [format "SRAM %s: lead %.3f -> %.3f ns on its captures, %d delay buffers left" [$inst getName] $before $lead [llength $chain]]
     continue
   }

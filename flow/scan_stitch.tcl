@@ -53,10 +53,10 @@ proc segment_at {y x0 x1} {
   return {}
 }
 
-# Boxes that no cluster may touch: macros with their halo, register
-# boxes with a margin, and placement blockages
+# Boxes that no cluster may touch: macros and register boxes with their
+# margins, and placement blockages
 set keepouts {}
-set halo [expr {int([dbu $macro_halo])}]
+set halo [expr {int([dbu [expr {$macro_halo + $spare_macro_margin}]])}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]

@@ -158,8 +158,13 @@ set spare_tie_fanout 8
 set spare_clock_radius 60.0
 set spare_radius 30.0
 # The pass-through and egress buses fan into their register boxes, so
-# clusters keep this far from the boxes.
+# clusters keep this far from the boxes. They also keep this far beyond a
+# macro's halo, which keeps them out of the key stack's pin channels: a
+# cluster there detoured the SRAMs' clock and data wires, and the key
+# SRAMs' clocks routed up to 0.08 ns later than the global routes foretold,
+# behind their capture registers.
 set spare_region_margin 60.0
+set spare_macro_margin 25.0
 
 # Placement
 # The placer reads the global router's capacity, with the cut that the
