@@ -360,7 +360,8 @@ its context table after reset, the access waits (see Resets).
      - RO
      -
      - bit 0 core ready: out of reset and context table cleared; bit 1 a command
-       is pending in the core; other bits 0
+       is pending in the core; other bits 0. The lock revisions add bits 2 and 3
+       (see Key-store lock)
    * - 0x008
      - CTX_INDEX
      - RW
@@ -397,7 +398,8 @@ its context table after reset, the access waits (see Resets).
      - WO
      - yes
      - writing 1 to bit 0 installs the key staged in KEY_W0 to KEY_W3 into
-       KEY_SLOT; the response is given once K1 is written. Writing 0 does nothing
+       KEY_SLOT; the response is given once K1 is written. Writing 0 does nothing.
+       The lock revisions add bit 1 (see Key-store lock)
    * - 0x020 to 0x02C
      - KEY_W0 to KEY_W3
      - WO
@@ -471,7 +473,8 @@ directly.
        acts either completes or does not happen; no other address is written.
    * - ``aresetn``
      - 4 ``aclk`` cycles
-     - Clears the AXI4-Lite slave and its staged values. ``awready``, ``wready``
+     - Clears the AXI4-Lite slave and its staged values, and in the lock revisions
+       the key-store lock and its refusal flag. ``awready``, ``wready``
        and ``arready`` are low, and ``bvalid`` and ``rvalid`` fall, within 3
        ``aclk`` cycles of the assertion and until 3 ``aclk`` cycles after the
        release. A command that the core has already taken is completed by the
@@ -495,6 +498,64 @@ After a core reset the ingress takes the next beat it accepts as the first beat 
 new PDU, and an egress PDU that was leaving is cut short without TLAST. The routing
 engine and the switch core are expected to be reset with the block, so this does not
 arise in normal use.
+
+Key-store lock
+--------------
+
+The lock revisions (``base_keylock`` and ``eco_keylock``) let you lock the key store
+once every key is installed. The base and I/O revisions of release 1.0 do not have
+the lock. In them KEY_CMD bit 1 is ignored and STATUS bits 2 and 3 read 0.
+
+You install the keys as usual and then write 2 to KEY_CMD (bit 1 set, bit 0 clear).
+From then on every install is refused, and PDUs keep using the keys installed
+before the lock. The lock holds until the next control reset, so you set it again
+after every ``aresetn``. In the lock revisions the two registers read as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 8 60
+
+   * - Offset
+     - Name
+     - Access
+     - Core
+     - Function
+   * - 0x004
+     - STATUS
+     - RO
+     -
+     - bit 0 core ready; bit 1 a command is pending in the core; bit 2 the key
+       store is locked; bit 3 an install was refused by the lock since the last
+       control reset; other bits 0
+   * - 0x01C
+     - KEY_CMD
+     - WO
+     - yes (install)
+     - bit 0 = 1 installs the staged key into KEY_SLOT as in release 1.0, or is
+       refused while the key store is locked. Bit 1 = 1 with bit 0 = 0 locks the
+       key store, with an OKAY response. Bit 1 is read only in a write with bit 0
+       clear, so a write of 3 installs and does not lock. Writing 0 does nothing
+
+The rules of the lock:
+
+* As for every register, only a full-word write counts. A KEY_CMD write with WSTRB
+  other than 1111 completes with SLVERR and neither locks nor installs.
+* A lock write while the key store is locked completes with OKAY and changes
+  nothing.
+* While the key store is locked, a KEY_CMD write with bit 0 set completes with
+  SLVERR without waiting for the core. No key or K1 is written, no K1 is derived,
+  and no command reaches the core. The slot keeps its key, K1 and installed flag,
+  and KEY_SLOT and KEY_W0 to KEY_W3 keep their staged values.
+* The AXI4-Lite slave takes one write at a time, so an install taken before the
+  lock write completes normally and every install taken after it is refused.
+* STATUS bit 3 is set by the first refused install and stays set until the next
+  control reset. The block counts refused commands nowhere else, because
+  CNT_ERRORS counts refused PDUs only. Bit 3 is therefore the one record of a
+  refused install, and software that needs a count must keep its own.
+* Only ``aresetn`` clears bits 2 and 3. A core reset leaves them set but clears
+  every slot's installed flag, as it always does. After a core reset in a locked
+  block no slot is installed, and every PDU is refused (error 1) until a control
+  reset clears the lock and you install the keys again.
 
 Pass-through
 ------------

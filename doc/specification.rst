@@ -80,6 +80,38 @@ These rules were checked before the RTL was written, in two Murphi models descri
 *Protocol models* (``model/murphi``): one of the messages of a context and one of the
 lookup-to-write-back pipeline, cycle by cycle.
 
+Key-store lock
+--------------
+
+The lock revisions add a key-store lock, so that software can freeze the keys once
+it has installed them. The base and I/O revisions of release 1.0 do not have the
+lock. Its register rules are given in *Cepheus-CMAC interface*, Key-store lock.
+
+The lock is one register in ``control``, on ``aclk`` and behind the control reset.
+A full-word KEY_CMD write with bit 1 set and bit 0 clear sets it. While it is set,
+``control`` treats a KEY_CMD write with bit 0 set as a register error, as it treats a
+write with a partial WSTRB: the write completes with SLVERR at once and no command
+crosses to the core. The key and K1 memories are therefore not written, the
+assembler runs no K1 job, and every later PDU uses the keys that were installed
+before the lock. A second register records that an install was refused. Both
+registers read back in STATUS, and only ``aresetn`` clears them, so a core reset
+leaves the lock set.
+
+The change to ``control`` is these two registers and their cones, and nothing else
+in the block changes:
+
+* the lock sets on a full-word KEY_CMD write that has bit 1 set and bit 0 clear;
+* the refusal flag sets on a full-word KEY_CMD write that has bit 0 set while the
+  lock is set;
+* the refusal joins the WSTRB term of the write decode, so a refused install takes
+  the existing error path;
+* the two STATUS bits are ORed into the input of the read data register while a
+  STATUS read waits, and the read decode is left as it is.
+
+The lock revisions are made later as metal-only changes on spare cells, which map
+these cones at exactly these register boundaries. The equivalence check compares
+the layout against this RTL, so the boundaries must not move.
+
 Memories
 --------
 
@@ -325,3 +357,18 @@ The base is already built and timed to the 4.0 and 4.4 ns budgets, and every mov
 port except ``m_axis_tready`` goes to or from a register next to the pins, so the move
 needs no logic change. The sign-off holds the revision to the base's database with a
 frozen table (logic, clock tree, ports, outline, placement and netlist).
+
+Lock revisions
+--------------
+
+``base_keylock`` adds the key-store lock to the base, and ``eco_keylock`` adds it to
+the I/O revision. Both are made later, as metal-only changes on the spare cells of
+their start layouts, so no cell is added, removed, resized or moved. The sign-off
+holds each to its start layout with a frozen table (base layers, clock tree, ports,
+pins, pin order, outline and placement, with the grid on TopMetal1) and to a size
+goal of no changed cell.
+
+The released RTL and testbench stay as they are, because the base and the I/O
+revision keep building from them. The lock revisions build from a copy of both with
+one patch applied (``eco/keylock/keylock.patch``), which ``make keylock-source``
+writes to ``build/secoc_cmac_keylock/src`` with its own design description.
