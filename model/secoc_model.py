@@ -191,17 +191,26 @@ def counter_read_values(start, history, read_accept, read_response):
 
 
 class SecocModel:
-    def __init__(self):
+    # key_lock selects a lock revision; release 1.0's revisions have no lock
+    def __init__(self, key_lock=False):
         self.contexts = [0] * NUM_CONTEXTS
         self.counters = [0] * NUM_CONTEXTS
         self.keys = [bytes(16)] * NUM_SLOTS
         self.k1 = [bytes(16)] * NUM_SLOTS
         self.installed = [False] * NUM_SLOTS
+        self.key_lock = key_lock
+        self.locked = False
+        self.install_refused = False
 
-    # Core reset keeps counters and key memories
+    # Core reset keeps counters, key memories and the lock
     def core_reset(self):
         self.contexts = [0] * NUM_CONTEXTS
         self.installed = [False] * NUM_SLOTS
+
+    # Control reset clears the lock and the refusal flag
+    def control_reset(self):
+        self.locked = False
+        self.install_refused = False
 
     def write_context(self, index, word):
         self.contexts[index] = word & 0xFFFFFFFF
@@ -223,6 +232,21 @@ class SecocModel:
         self.keys[slot] = key_bytes
         _, self.k1[slot], _ = cmac_subkeys(key_bytes)
         self.installed[slot] = True
+
+    # Full-word KEY_CMD write; True for OKAY, False for SLVERR
+    def key_command(self, slot, key_bytes, value):
+        if value & 1:
+            if self.locked:
+                self.install_refused = True
+                return False
+            self.install_key(slot, key_bytes)
+        elif value & 2 and self.key_lock:
+            self.locked = True
+        return True
+
+    # STATUS bits 3 and 2: install refused, locked
+    def lock_status(self):
+        return (self.install_refused << 3) | (self.locked << 2)
 
     def error_reason(self, direction, context, input_length):
         fields = decode_context(self.contexts[context])

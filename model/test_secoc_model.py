@@ -41,8 +41,8 @@ def read_published(path=CASES / "cmac_vectors.txt"):
 PUBLISHED = read_published()
 
 
-def make_model(context=7, slot=3, fv=2, ml=8, counter=0, key=KEY):
-    model = SecocModel()
+def make_model(context=7, slot=3, fv=2, ml=8, counter=0, key=KEY, key_lock=False):
+    model = SecocModel(key_lock)
     model.write_context(context, context_word(slot, fv, ml))
     model.write_counter(context, counter)
     model.install_key(slot, key)
@@ -320,6 +320,48 @@ def test_key_install_replaces_subkey():
     model.install_key(3, OTHER_KEY)
     output, _, _ = model.process(GENERATE, 7, 5, b"k")
     assert output[-16:] == aes_cmac(OTHER_KEY, mac_message(5, b"k", 1))
+
+
+# Key-store lock
+def test_release_has_no_lock():
+    print("release 1.0: KEY_CMD bit 1 does nothing and installs keep working")
+    model = make_model(fv=1, ml=16, counter=0)
+    assert model.key_command(3, OTHER_KEY, 2)
+    assert model.lock_status() == 0
+    assert model.key_command(3, OTHER_KEY, 1)
+    output, _, _ = model.process(GENERATE, 7, 5, b"k")
+    assert output[-16:] == aes_cmac(OTHER_KEY, mac_message(5, b"k", 1))
+
+
+def test_lock_refuses_installs():
+    print("lock revision: a locked install is refused and PDUs keep the old key")
+    model = make_model(fv=1, ml=16, counter=0, key_lock=True)
+    assert model.key_command(3, KEY, 3)
+    assert model.lock_status() == 0
+    assert model.key_command(3, KEY, 2)
+    assert model.lock_status() == 0b0100
+    assert model.key_command(3, KEY, 0)
+    assert not model.key_command(3, OTHER_KEY, 1)
+    assert not model.key_command(4, OTHER_KEY, 3)
+    assert model.lock_status() == 0b1100
+    assert not model.installed[4]
+    output, _, _ = model.process(GENERATE, 7, 5, b"k")
+    assert output[-16:] == aes_cmac(KEY, mac_message(5, b"k", 1))
+
+
+def test_lock_survives_core_reset():
+    print("lock revision: only the control reset clears the lock and the refusal flag")
+    model = make_model(key_lock=True)
+    model.key_command(3, KEY, 2)
+    model.key_command(3, KEY, 1)
+    model.core_reset()
+    assert model.lock_status() == 0b1100
+    assert not model.key_command(3, KEY, 1)
+    assert not model.installed[3]
+    model.control_reset()
+    assert model.lock_status() == 0
+    assert model.key_command(3, OTHER_KEY, 1)
+    assert model.installed[3]
 
 
 # Known-answer PDU file
