@@ -190,4 +190,5 @@ clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
 include eco/eco.mk
+include eco/keylock/source.mk
 include eco/keylock/keylock.mk
