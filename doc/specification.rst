@@ -320,8 +320,10 @@ and from the changes that it should serve.
 * The pitch is the largest that gives the field at least 1.5% of the standard-cell
   area. A change the size of the key-store lock (44 gates and 2 flops, see Key-store
   lock) then finds its cells within the nearest eight clusters.
-* No cluster lies within a macro's halo, a placement blockage or 60 um of a register
-  box, because the pass-through and egress buses fan into those boxes.
+* No cluster lies within 25 um of a macro's halo, in a placement blockage or within
+  60 um of a register box. The margin keeps clusters out of the key stack's pin
+  channels, where they detoured the SRAMs' clock wires, and the pass-through and
+  egress buses fan into the register boxes.
 * The flops take the clock of the logic around them: ``aclk`` where most flops within
   60 um are on ``aclk``, ``clk`` elsewhere. They are leaves of the existing trees and
   links of the scan chains, with D tied low and the reset tied high.
@@ -331,8 +333,9 @@ and from the changes that it should serve.
 
 The layout's floorplan check counts the spares of each kind in each cluster, checks
 that each cell lies within 30 um of its cluster's point, and fails when any point of
-the rows outside the macros, their halos and the register boxes lies farther than one
-pitch from a complete cluster.
+the rows outside the macros (with their halos and the 25 um margin) and the register
+boxes lies farther from a complete cluster than the diagonal of a grid square, so that
+a point may lose one grid neighbour to a keep-out but not two.
 
 I/O revision
 ------------

@@ -327,6 +327,9 @@ foreach net [$block getNets] {
 }
 
 # Write the plan for the floorplan check
+# No point of the rows may lie farther from a complete cluster than the
+# diagonal of a grid square: a point may lose one grid neighbour to a
+# keep-out, not two.
 set kinds {}
 foreach entry [concat $spare_flops $spare_gates] {
   lassign $entry kind master count
@@ -343,7 +346,8 @@ puts $channel "  \"pitch_um\": [format %.1f [um $pitch]],"
 puts $channel "  \"kinds\": {[join $kinds {, }]},"
 puts $channel "  \"clusters\": \[\n    [join $clusters ",\n    "]\n  \],"
 puts $channel "  \"radius_um\": $spare_radius,"
-puts $channel "  \"max_gap_um\": [format %.1f [um $pitch]],"
+puts $channel "  \"macro_margin_um\": $spare_macro_margin,"
+puts $channel "  \"max_gap_um\": [format %.1f [expr {sqrt(2.0) * [um $pitch]}]],"
 puts $channel "  \"dense_region\": \[[format {%.2f, %.2f, %.2f, %.2f} [um $dense_x0] [um $dense_y0] [um $dense_x1] [um $dense_y1]]\]"
 puts $channel "}"
 close $channel

@@ -813,14 +813,14 @@ class Check:
 
     # Spare cells
 
-    def row_samples(self, pitch=20.0):
-        """Points on a grid of about the pitch that fall on a row, outside every macro and its halo and
-        outside the register boxes, which hold their own groups' registers alone."""
+    def row_samples(self, pitch=20.0, margin=0.0):
+        """Points on a grid of about the pitch that fall on a row, outside every macro with its halo and
+        the given margin, and outside the register boxes, which hold their own groups' registers alone."""
         width, height = self.core[2] - self.core[0], self.core[3] - self.core[1]
         columns, lines = max(1, round(width / pitch)), max(1, round(height / pitch))
         xs = [self.core[0] + (index + 0.5) * width / columns for index in range(columns)]
         ys = [self.core[1] + (index + 0.5) * height / lines for index in range(lines)]
-        halo = self.targets["macro_halo"]
+        halo = self.targets["macro_halo"] + margin
         keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
                     for name, box in self.boxes.items() if name in self.macros]
         keepouts += list(self.layout["regions"].values())
@@ -899,7 +899,7 @@ class Check:
             problems.append(self.unplanned_spare(name, plan))
 
         # Measure the gap from every row sample to the nearest complete cluster
-        samples = self.row_samples()
+        samples = self.row_samples(margin=plan.get("macro_margin_um", 0.0))
         largest, where, nearest = 0.0, None, None
         far = 0
         for x, y in samples:
