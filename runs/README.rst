@@ -220,3 +220,11 @@ record beside this file.
      - 96 (base), 3 edges over the adjusted capacity in the ECO's incremental route
      - 0
      - 63,174 cells, 53.9%
+   * - keylock_01_function (build/secoc_cmac_keylock/src, function checks)
+     - design, bench, coverage, mutants and faults of the base's lock revision pass; no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
