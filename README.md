@@ -76,6 +76,13 @@ bench now catches two faults that once passed it, each planted by the sign-off's
 finish term, which only changes the order of two blocks that wait together) is
 caught by a case that checks the exact cycle of each egress beat.
 
+Lock revisions: `base_keylock` and `eco_keylock` add a key-store lock (KEY_CMD
+bit 1, STATUS bits 2 and 3) to the base and the I/O revision. They build from the
+released RTL and testbench with one patch (`make keylock-source`), and their layouts
+are made later as metal-only changes on spare cells. Their function checks pass on
+the base's lock revision (`runs/keylock_01_function.rst`). Their layouts, and every
+check that reads one, do not exist yet.
+
 Open, with figures and causes:
 
 - Mixed-length multi-block PDUs do not keep one block every 5 cycles: 6.58 cycles
@@ -119,7 +126,9 @@ whole sign-offs), `make views` (after `make signoff`: each revision's hand-off
 views in `build/secoc_cmac/views` and `build/secoc_cmac_eco/views`, with abstract
 LEF, Liberty and SPEF at the slow, typical and fast corners, GDS, netlist, DEF and
 constraints by mode), `make port-margin` (the margin at the moved bus from both
-sign-offs), `make unit`, `make model` (the Murphi models, outside CI; needs
+sign-offs), `make keylock-source` (the lock revisions' patched RTL and testbench
+with their design description and planted faults, in
+`build/secoc_cmac_keylock/src`), `make unit`, `make model` (the Murphi models, outside CI; needs
 Debian's `rumur`).
 
 The project needs the sign-off command `signoff` (its configuration is
