@@ -39,6 +39,9 @@ step reference-model python3 -m pytest model -q
 step unit-benches make unit
 step function signoff_step build/ci/function.log run signoff/secoc_cmac.toml -j "$threads" \
   --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function
+step keylock-source make keylock-source
+step keylock-function signoff_step build/ci/keylock.log run signoff/secoc_cmac.toml -j "$threads" \
+  -D variant=base_keylock --only design,bench --out build/signoff/ci-keylock-function
 step flow make ci-flow THREADS="$threads"
 step equivalence make equivalence THREADS="$threads"
 step early signoff_step build/ci/early.log run signoff/secoc_cmac.toml -j "$threads" \
