@@ -181,6 +181,58 @@ proc trim_sram_leads {} {
   }
 }
 
+# Give far clock sinks a buffer of their own
+# A leaf of the tree can hold a register whose route detours round a macro:
+# a capture register in the key stack's pin channel, on a leaf above the
+# stack, got 1.6 mm of wire and 255 ps of clock slew at the typical corner,
+# over the sign-off's 150 ps. On the extracted wires each register clock
+# pin over clock_sink_slew_max at the slow corner moves, with the other such
+# pins of its net, onto a new buffer placed among them.
+set clock_sink_slew_max 0.20
+proc pin_slew {pin} {
+  tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
+}
+proc split_far_clock_sinks {} {
+  global clock_sink_slew_max
+  set block [ord::get_db_block]
+  set roots [list [[$block findBTerm clk] getNet] [[$block findBTerm aclk] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      lappend roots [[$inst findITerm GCLK] getNet]
+    }
+  }
+  set count 0
+  foreach root $roots {
+    foreach item [concat [list [list $root {}]] [tree_nets $root]] {
+      set net [lindex $item 0]
+      set far {}
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set pin [get_pins "[$inst getName]/CLK"]
+        if {[pin_slew $pin] <= $clock_sink_slew_max} continue
+        lappend far $pin
+        lassign [$inst getLocation] x y
+        lappend xs [um $x]
+        lappend ys [um $y]
+      }
+      if {![llength $far]} continue
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set before [tcl::mathfunc::max {*}[lmap pin $far { pin_slew $pin }]]
+      set name clock_split_$count
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list $x $y] -buffer_name $name -net_name $name
+      incr count
+      puts [format "Clock net %s: %d sinks up to %.3f ns of slew onto a buffer of their own at (%.1f, %.1f)" \
+        [$net getName] [llength $far] $before $x $y]
+    }
+  }
+  puts "Clock sinks split: $count nets"
+}
+
 # Repair what the detailed routes cost, and route the changes
 # A round reroutes only the nets it touched; a few rounds may be needed.
 # The first round always runs, for the slews and loads of long routes. The
@@ -190,7 +242,10 @@ set round 0
 while {$extracted && ($round == 0 || ![timing_met]) && $round < 3} {
   incr round
   global_route -start_incremental
-  if {$round == 1} { trim_sram_leads }
+  if {$round == 1} {
+    trim_sram_leads
+    split_far_clock_sinks
+  }
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin 0.30
   repair_timing -hold -hold_margin 0.10
