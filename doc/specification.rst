@@ -108,9 +108,10 @@ in the block changes:
 * the two STATUS bits are ORed into the input of the read data register while a
   STATUS read waits, and the read decode is left as it is.
 
-The lock revisions are made later as metal-only changes on spare cells, which map
-these cones at exactly these register boundaries. The equivalence check compares
-the layout against this RTL, so the boundaries must not move.
+The lock revisions are made as metal-only changes on spare cells (see Lock
+revisions), which map these cones at exactly these register boundaries. The
+equivalence check compares the layout against this RTL, so the boundaries must not
+move.
 
 Memories
 --------
@@ -365,11 +366,18 @@ Lock revisions
 --------------
 
 ``base_keylock`` adds the key-store lock to the base, and ``eco_keylock`` adds it to
-the I/O revision. Both are made later, as metal-only changes on the spare cells of
-their start layouts, so no cell is added, removed, resized or moved. The sign-off
-holds each to its start layout with a frozen table (base layers, clock tree, ports,
-pins, pin order, outline and placement, with the grid on TopMetal1) and to a size
-goal of no changed cell.
+the I/O revision. Both are made as metal-only changes on the spare cells of their
+start layouts' final databases, so no cell is added, removed, resized or moved, and
+the clock tree is not touched. The sign-off holds each to its start layout with a
+frozen table (base layers, clock tree, ports, pins, pin order, outline and
+placement, with the grid on TopMetal1) and to a size goal of no changed cell.
+
+The changed registers' cones are cut at the existing registers: the lock and refusal
+registers themselves, the strobe check's use of ``w_strb_q[0]``, and the inputs of
+STATUS bits 2 and 3 of the read data register. The cones are synthesized onto the
+spare field's cell types (44 gates), each gate is placed on the nearest free spare of
+its type, two spare flops on ``aclk`` take the new registers, and only the nets that
+change are routed again (``make keylock``).
 
 The released RTL and testbench stay as they are, because the base and the I/O
 revision keep building from them. The lock revisions build from a copy of both with
