@@ -107,12 +107,14 @@ set extracted [time_extracted extracted]
 # u_key_hi left hold misses at its data pins that repair could not clear at
 # the fast corner. The new net is timed without wires until the next
 # extraction, which makes the lead look a little longer than it is, hence
-# the floors. An SRAM that leads by less than a floor, as the key stack's
+# the floors. The skew counts SRAM clock pins, and an SRAM that led by
+# 0.244 ns was the earliest sink of 0.759 ns of skew, hence a bound of
+# 0.20 ns. An SRAM that leads by less than a floor, as the key stack's
 # did once the spare field took places near it, gets a stronger tap buffer
 # instead, where one raises its lesser lead.
 set sram_lead_min 0.08
 set sram_fast_lead_min 0.03
-set sram_lead_max 0.25
+set sram_lead_max 0.20
 set sram_tap_masters {sg13g2_buf_8 sg13g2_buf_16}
 proc sram_leads {captures pins} {
   lmap scene {slow fast} {
@@ -181,56 +183,86 @@ proc trim_sram_leads {} {
   }
 }
 
-# Give far clock sinks a buffer of their own
+# Move far clock sinks to a nearer leaf
 # A leaf of the tree can hold a register whose route detours round a macro:
 # a capture register in the key stack's pin channel, on a leaf above the
 # stack, got 1.6 mm of wire and 255 ps of clock slew at the typical corner,
-# over the sign-off's 150 ps. On the extracted wires each register clock
-# pin over clock_sink_slew_max at the slow corner moves, with the other such
-# pins of its net, onto a new buffer placed among them.
+# over the sign-off's 150 ps. On the extracted wires each
+# register clock pin over clock_sink_slew_max at the slow corner therefore
+# moves to the leaf net with a free load whose driver is nearest to it,
+# among those within clock_sink_reach. Where none has room, the register
+# moves next to its leaf buffer, and the detailed placement legalizes it. A
+# leaf buffer of its own, tried first, made it the latest sink by 0.16 ns,
+# or slowed its neighbours by 0.5 ns where it hung on their parent net.
 set clock_sink_slew_max 0.20
+set clock_sink_reach 150.0
 proc pin_slew {pin} {
   tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
 }
-proc split_far_clock_sinks {} {
-  global clock_sink_slew_max
+proc leaf_nets {} {
   set block [ord::get_db_block]
   set roots [list [[$block findBTerm clk] getNet] [[$block findBTerm aclk] getNet]]
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-      lappend roots [[$inst findITerm GCLK] getNet]
-    }
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { lappend roots [[$inst findITerm GCLK] getNet] }
   }
-  set count 0
+  set leaves {}
   foreach root $roots {
-    foreach item [concat [list [list $root {}]] [tree_nets $root]] {
-      set net [lindex $item 0]
-      set far {}
-      set xs {}
-      set ys {}
+    foreach item [tree_nets $root] {
+      lassign $item net driver
+      set registers 0
       foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        set pin [get_pins "[$inst getName]/CLK"]
-        if {[pin_slew $pin] <= $clock_sink_slew_max} continue
-        lappend far $pin
-        lassign [$inst getLocation] x y
-        lappend xs [um $x]
-        lappend ys [um $y]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
       }
-      if {![llength $far]} continue
-      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-      set before [tcl::mathfunc::max {*}[lmap pin $far { pin_slew $pin }]]
-      set name clock_split_$count
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list $x $y] -buffer_name $name -net_name $name
-      incr count
-      puts [format "Clock net %s: %d sinks up to %.3f ns of slew onto a buffer of their own at (%.1f, %.1f)" \
-        [$net getName] [llength $far] $before $x $y]
+      if {$registers} { lappend leaves [list $net $driver $root] }
     }
   }
-  puts "Clock sinks split: $count nets"
+  return $leaves
+}
+proc move_far_clock_sinks {} {
+  global clock_sink_slew_max clock_sink_reach
+  set leaves [leaf_nets]
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net driver root
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set inst [$iterm getInst]
+      set pin [get_pins "[$inst getName]/CLK"]
+      set before [pin_slew $pin]
+      if {$before <= $clock_sink_slew_max} continue
+      lassign [$inst getLocation] x y
+      set ranked {}
+      foreach other $leaves {
+        lassign $other other_net other_driver other_root
+        if {$other_net eq $net || $other_root ne $root || [load_count $other_net] >= 8} continue
+        lassign [$other_driver getAvgXY] ok dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance <= [dbu $clock_sink_reach]} { lappend ranked [list $distance $other_net] }
+      }
+      if {[llength $ranked]} {
+        set target [lindex [lsort -integer -index 0 $ranked] 0 1]
+        $iterm disconnect
+        $iterm connect $target
+        puts [format "Clock sink %s: %s -> %s, slew %.3f ns before" [$inst getName] [$net getName] [$target getName] $before]
+        incr moved
+        continue
+      }
+
+      # Else move the register next to its leaf buffer. Its data route
+      # gets longer instead; the key stack's read paths have over 2 ns to
+      # spare at the slow corner.
+      lassign [$driver getAvgXY] ok dx dy
+      $inst setLocation $dx $dy
+      foreach other [$inst getITerms] {
+        set touched [$other getNet]
+        if {$touched ne "NULL" && [$touched getWire] ne "NULL"} { odb::dbWire_destroy [$touched getWire] }
+      }
+      puts [format "Clock sink %s: %.3f ns of slew, moved %.1f um to its leaf buffer" [$inst getName] $before \
+        [um [expr {abs($dx - $x) + abs($dy - $y)}]]]
+      incr moved
+    }
+  }
+  puts "Clock sinks moved: $moved"
 }
 
 # Repair what the detailed routes cost, and route the changes
@@ -244,7 +276,7 @@ while {$extracted && ($round == 0 || ![timing_met]) && $round < 3} {
   global_route -start_incremental
   if {$round == 1} {
     trim_sram_leads
-    split_far_clock_sinks
+    move_far_clock_sinks
   }
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin 0.30
