@@ -41,8 +41,11 @@ foreach inst [$block getInsts] {
 puts "Disconnected [llength [concat {*}[dict values $sram_clock_pins]]] clock pins of [dict size $sram_clock_pins] SRAMs"
 
 # Build the trees
-# IHP's fanout limit of 8 holds on clocks too.
-clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
+# IHP's fanout limit of 8 holds on clocks too. A leaf's registers lie within
+# a bounded span, so that no leaf wire detours round a macro to reach one
+# register in a pin channel: one such wire was 1.6 mm long and gave 255 ps
+# of clock slew at the typical corner.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter $leaf_diameter {*}$tree_options
 set ::clock_tree_built 1
 estimate_parasitics -placement
 

@@ -190,10 +190,11 @@ proc trim_sram_leads {} {
 # over the sign-off's 150 ps. On the extracted wires each
 # register clock pin over clock_sink_slew_max at the slow corner therefore
 # moves to the leaf net with a free load whose driver is nearest to it,
-# among those within clock_sink_reach. Where none has room, the register
-# moves next to its leaf buffer, and the detailed placement legalizes it. A
-# leaf buffer of its own, tried first, made it the latest sink by 0.16 ns,
-# or slowed its neighbours by 0.5 ns where it hung on their parent net.
+# among those within clock_sink_reach. Where none has room, it trades
+# leaves with the sink of a nearer leaf that lies nearest to its own leaf
+# buffer. A leaf buffer of its own made it the latest sink by 0.16 ns, and
+# moving the register to its leaf left 370 fF on the SRAM output that it
+# captures (64 fF allowed).
 set clock_sink_slew_max 0.20
 set clock_sink_reach 150.0
 proc pin_slew {pin} {
@@ -248,17 +249,37 @@ proc move_far_clock_sinks {} {
         continue
       }
 
-      # Else move the register next to its leaf buffer. Its data route
-      # gets longer instead; the key stack's read paths have over 2 ns to
-      # spare at the slow corner.
-      lassign [$driver getAvgXY] ok dx dy
-      $inst setLocation $dx $dy
-      foreach other [$inst getITerms] {
-        set touched [$other getNet]
-        if {$touched ne "NULL" && [$touched getWire] ne "NULL"} { odb::dbWire_destroy [$touched getWire] }
+      # Else trade places with the sink of a nearer full leaf that lies
+      # nearest to this leaf's buffer, so that both wires get short
+      set best {}
+      lassign [$driver getAvgXY] ok lx ly
+      foreach item [lsort -integer -index 0 [lmap other $leaves {
+        lassign $other other_net other_driver other_root
+        if {$other_net eq $net || $other_root ne $root} continue
+        lassign [$other_driver getAvgXY] ok dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance > [dbu $clock_sink_reach]} continue
+        list $distance $other_net
+      }]] {
+        set other_net [lindex $item 1]
+        foreach other_iterm [$other_net getITerms] {
+          if {![$other_iterm isInputSignal] || [[$other_iterm getMTerm] getName] ne "CLK"} continue
+          lassign [[$other_iterm getInst] getLocation] sx sy
+          set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
+          if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $other_iterm $other_net] }
+        }
       }
-      puts [format "Clock sink %s: %.3f ns of slew, moved %.1f um to its leaf buffer" [$inst getName] $before \
-        [um [expr {abs($dx - $x) + abs($dy - $y)}]]]
+      if {$best eq {} || [lindex $best 0] > [dbu $clock_sink_reach]} {
+        puts [format "Clock sink %s: %.3f ns of slew, no leaf within reach to move to or trade with" [$inst getName] $before]
+        continue
+      }
+      lassign $best distance other_iterm other_net
+      $iterm disconnect
+      $other_iterm disconnect
+      $iterm connect $other_net
+      $other_iterm connect $net
+      puts [format "Clock sink %s: %.3f ns of slew, traded leaves with %s (%s <-> %s)" [$inst getName] $before \
+        [[$other_iterm getInst] getName] [$net getName] [$other_net getName]]
       incr moved
     }
   }

@@ -166,6 +166,10 @@ set spare_radius 30.0
 set spare_region_margin 60.0
 set spare_macro_margin 25.0
 
+# Clock trees
+# Largest span of the registers on one leaf, in um
+set leaf_diameter 100.0
+
 # Placement
 # The placer reads the global router's capacity, with the cut that the
 # router will use on each layer.
