@@ -95,6 +95,17 @@ proc timing_met {} {
   return 1
 }
 
+# Loads and slews within a share of their limits
+# The sign-off's slow corner adds 12% to the extracted capacitance, so a
+# net that uses over 85% of its limit here goes to another round: a repair
+# buffer that drove 3.7 mm of detoured wire used 96% of its limit here and
+# 107% at sign-off.
+set load_share_spare 0.15
+proc loads_met {} {
+  global load_share_spare
+  expr {[sta::max_capacitance_check_slack_limit] >= $load_share_spare && [sta::max_slew_check_slack_limit] >= $load_share_spare}
+}
+
 set extracted [time_extracted extracted]
 
 # Delay the SRAM clocks that lead their captures by far
@@ -292,7 +303,7 @@ proc move_far_clock_sinks {} {
 # sign-off's slow corner adds 12% to the extracted capacitance, and read
 # 0.25 ns less setup slack than this stage, hence the setup margin.
 set round 0
-while {$extracted && ($round == 0 || ![timing_met]) && $round < 3} {
+while {$extracted && ($round == 0 || ![timing_met] || ![loads_met]) && $round < 3} {
   incr round
   global_route -start_incremental
   if {$round == 1} {
