@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-SCALE = 0.35
+SCALE = 0.5
 MACRO = re.compile(r"^RM_IHPSG13_")
 
 
@@ -91,16 +91,16 @@ def main():
         colour = "#d03030" if cluster["clock"] == "aclk" else "#208020"
         taken = sum(1 for name in cells if name in used)
         shapes.append(f'<circle cx="{x(cluster["x"]):.1f}" cy="{y(cluster["y"]):.1f}" r="5" fill="{colour}"/>')
-        label = cluster["name"] + (f" ({taken})" if taken else "")
-        shapes.append(f'<text x="{x(cluster["x"]) + 7:.1f}" y="{y(cluster["y"]) + 4:.1f}" font-size="11" '
+        label = cluster["name"][1:] + (f" ({taken})" if taken else "")
+        shapes.append(f'<text x="{x(cluster["x"]) + 7:.1f}" y="{y(cluster["y"]) + 4:.1f}" font-size="9" '
                       f'font-family="DejaVu Sans">{label}</text>')
     if missing:
         sys.exit(f"spare_map: {missing} planned clusters have no cell in {args.def_path}")
 
-    legend = ("green: clusters with flops on clk; red: on aclk; yellow: the denser box; blue: register boxes; "
+    legend = ("numbers: clusters; green: flops on clk; red: on aclk; yellow: the denser box; blue: register boxes; "
               "grey: SRAMs" + ("; (n): spare cells used by the lock" if used else ""))
     shapes.append(f'<text x="4" y="{height * SCALE + 16:.1f}" font-size="12" font-family="DejaVu Sans">{legend}</text>')
-    svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * SCALE:.0f}" height="{height * SCALE + 24:.0f}">\n'
+    svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * SCALE + 60:.0f}" height="{height * SCALE + 24:.0f}">\n'
            + "\n".join(shapes) + "\n</svg>\n")
     with open(args.svg, "w") as handle:
         handle.write(svg)
