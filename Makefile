@@ -156,9 +156,10 @@ model:
 	MODEL_BUILD=$(abspath build/model) bash model/run_models.sh
 
 # Reduced layout picture for the README, from the latest layout that drew
-# one: the I/O revision, which ships last, else the base
+# one: the I/O revision with the key-store lock, which ships last, else the
+# I/O revision, else the base
 picture:
-	@source=; for file in $(BUILD)_eco/final/layout.png $(BUILD)/final/layout.png $(BUILD)/place/layout.png; do \
+	@source=; for file in $(KEYLOCK_ECO)/final/layout.png $(BUILD)_eco/final/layout.png $(BUILD)/final/layout.png $(BUILD)/place/layout.png; do \
 	  if [ -z "$$source" ] && [ -s "$$file" ]; then source=$$file; fi; done; \
 	test -n "$$source" || { echo "picture: no layout picture under $(BUILD)"; exit 1; }; \
 	echo "picture: $$source"; \

@@ -313,6 +313,130 @@ Tie ``scan_en`` and ``test_mode`` low in functional mode. In shift mode both are
 and both clocks run at 25 MHz. Chains 0 to 6 are on ``clk`` and chain 7 on ``aclk``;
 connect ``scan_in[i]`` and ``scan_out[i]`` to your scan controller.
 
+Spare cells
+-----------
+
+Every revision carries the same field of spare cells, for a late change that must be
+made in metal. There are 62 clusters on a 250 um grid, and at half that pitch over the
+control, command and tag logic. Each cluster holds two scan flops, two inverters, two
+NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2 and a buffer, with three low and
+one high tie cell. The field has 1,054 cells and 15,861.5 um\ :sup:`2`, about 1.6% of
+the placed standard-cell area. The plan and its rules are in the specification,
+Floorplan, Spare cells.
+
+.. figure:: spare_map.png
+
+   The clusters of the base's lock revision (``make spare-map``, from its final DEF):
+   green ones have their flops on ``clk``, red ones on ``aclk``. A number in brackets
+   gives the spare cells that the key-store lock took from that cluster.
+
+The spare flops are leaves of the clock trees and links of the scan chains, so the
+scan chains are longer than the registers of the RTL: chain lengths are in
+``build/<revision>/scan_stitch/reports/chains.txt``. Each unused spare flop shifts
+like any other register; its D is tied low and its reset high.
+
+The key-store lock took 44 gates and 2 flops from eight clusters of the denser box
+(c019, c023 and c050 to c055), the same spares in both lock revisions. The table
+gives what is left for the next change (``reports/keylock.txt`` in each lock
+revision's ``final`` folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - In the field
+     - Taken by the lock
+     - Left
+   * - scan flop (``sg13g2_sdfrbpq_1``)
+     - 124
+     - 2
+     - 122
+   * - inverter (``sg13g2_inv_1``)
+     - 124
+     - 10
+     - 114
+   * - NAND2 (``sg13g2_nand2_1``)
+     - 124
+     - 14
+     - 110
+   * - NOR2 (``sg13g2_nor2_1``)
+     - 124
+     - 15
+     - 109
+   * - AOI21 (``sg13g2_a21oi_1``)
+     - 62
+     - 3
+     - 59
+   * - OAI21 (``sg13g2_o21ai_1``)
+     - 62
+     - 2
+     - 60
+   * - MUX2 (``sg13g2_mux2_1``)
+     - 62
+     - 0
+     - 62
+   * - XOR2 (``sg13g2_xor2_1``)
+     - 62
+     - 0
+     - 62
+   * - buffer (``sg13g2_buf_2``)
+     - 62
+     - 0
+     - 62
+
+A later change follows the same steps as ``eco/keylock``: write the changed
+registers' cones in ``cones.sv``, bind their ports to register pins of the layout in
+``settings.tcl``, and the script maps them onto the nearest free spares. Cells of the
+denser box run out first: of its 18 clusters, eight gave cells to the lock.
+
+Key-store lock revisions
+------------------------
+
+``base_keylock`` and ``eco_keylock`` are the base and the I/O revision with the
+key-store lock (*Cepheus-CMAC interface*, Key-store lock). Their ports, pins, outline,
+cells and clock tree are those of their start revisions; only the connections of the
+spares that the lock took and the wires of the nets that changed differ. Use the
+views of the revision that you integrate: the netlist, DEF, GDS, SPEF and Liberty
+differ from the start revision's, the LEF does not.
+
+The change rewired 44 spare gates and 2 spare flops (``key_lock_q`` and
+``key_refused_q`` on ``spare_c053_flop_1`` and ``_0``, on ``aclk``) and routed 98
+nets again, in each lock revision. The changed paths are all on ``aclk`` and keep
+their margin; the slack from the change's own timing (``reports/changed_paths.txt``),
+setup at the slow corner and hold at the fast one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - into STATUS bits 2 and 3 of ``rdata_q``
+     - +4.195 ns
+     - +3.665 ns
+     - +0.318 ns
+     - +0.415 ns
+   * - through ``w_strb_q[0]`` (the strobe check)
+     - +8.875 ns
+     - +7.483 ns
+     - +0.176 ns
+     - +0.292 ns
+   * - into the two new registers
+     - (tied)
+     - +11.159 ns
+     - (tied)
+     - +0.336 ns
+   * - from the two new registers
+     - +14.978 ns
+     - +7.199 ns
+     - +0.174 ns
+     - +0.228 ns
+
+The figures are the same in both lock revisions to the picosecond, because the
+change and its routes lie in the control logic, away from the moved egress pins.
+
 Power, layers and fill
 ----------------------
 
