@@ -31,10 +31,20 @@ def worst_slacks(folder):
                     if group in GROUPS:
                         found[group].append(float(fields[4]))
         missing = [group for group in GROUPS if not found[group]]
-        if missing:
+        # The tables keep the worst path of each endpoint. An input's hold
+        # can go unlisted there, where every register that it reaches has a
+        # worse hold path from elsewhere; its setup and every output must be
+        # listed.
+        if kind == "max" and missing:
             sys.exit(f"no {kind} slack for {', '.join(missing)} in {path}")
-        worst[kind] = {group: min(values) for group, values in found.items()}
+        for group in missing:
+            print(f"{group}: no {kind} path of its own among the worst path of each endpoint in {path}")
+        worst[kind] = {group: min(found[group]) if found[group] else None for group in GROUPS}
     return worst
+
+
+def shown(value, width):
+    return f"{value:{width}.3f}" if value is not None else f"{'not listed':>{width}s}"
 
 
 def main():
@@ -47,8 +57,8 @@ def main():
     eco = worst_slacks(args.eco)
     print(f"{'ports':16s} {'setup base':>11s} {'setup eco':>10s} {'hold base':>10s} {'hold eco':>9s}")
     for group in GROUPS:
-        print(f"{group:16s} {base['max'][group]:11.3f} {eco['max'][group]:10.3f} "
-              f"{base['min'][group]:10.3f} {eco['min'][group]:9.3f}")
+        print(f"{group:16s} {shown(base['max'][group], 11)} {shown(eco['max'][group], 10)} "
+              f"{shown(base['min'][group], 10)} {shown(eco['min'][group], 9)}")
 
 
 if __name__ == "__main__":

@@ -292,10 +292,50 @@ proc new_net {name} {
 
 global_route -start_incremental
 
-# New registers: reset from their domain's reset net
+# New registers: reset from their domain's reset tree
+# The net nearest to the flop among the buffered nets of the tree that
+# resets the named register, with a load to spare under the library's
+# fanout limit of 8.
+proc buffer_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+proc reset_net_near {net flop} {
+  while {[set driver [buffer_driver $net]] ne "NULL"} { set net [[$driver findITerm A] getNet] }
+  set nets [list $net]
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach item $front {
+      foreach iterm [$item getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} { lappend next $out; lappend nets $out }
+      }
+    }
+    set front $next
+  }
+  lassign [center $flop] x y
+  set best {}
+  foreach item $nets {
+    if {[load_count $item] >= 8} continue
+    set driver [lindex [lmap iterm [$item getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $item] }
+  }
+  if {$best eq {}} { error "no net of [$net getName]'s reset tree has a load to spare" }
+  lindex $best 1
+}
 dict for {name entry} $new_flops {
   lassign $entry flop reset
-  connect_pin [$flop findITerm RESET_B] $reset
+  set net [reset_net_near $reset $flop]
+  connect_pin [$flop findITerm RESET_B] $net
+  puts "Register $name: reset from [$net getName], now [load_count $net] loads"
 }
 
 # Cone cells on their spares
