@@ -2,9 +2,10 @@ Integration notes
 =================
 
 These notes are for the team that places ``secoc_cmac`` in the zonal gateway
-controller. The block is delivered as a hard macro in two revisions with equal
-logic: the base, with the egress stream on the east edge, and the I/O revision,
-with the egress stream on the east half of the north edge. The ports and their
+controller. The block is delivered as a hard macro in four revisions: the base, with
+the egress stream on the east edge; the I/O revision, with the egress stream on the
+east half of the north edge; and each of them with the key-store lock, made in metal
+on the spare cells (``base_keylock`` and ``eco_keylock``). The ports and their
 behaviour are in *Cepheus-CMAC interface*.
 
 ``make views`` writes each revision's hand-off views into a folder of its own:
@@ -22,6 +23,12 @@ behaviour are in *Cepheus-CMAC interface*.
    * - I/O revision
      - ``build/secoc_cmac_eco/views``
      - the same, with the new pin places in the LEF, GDS and DEF
+   * - base with the lock
+     - ``build/secoc_cmac_base_keylock/views``
+     - the same as the base, with the lock's netlist and wires
+   * - I/O revision with the lock
+     - ``build/secoc_cmac_eco_keylock/views``
+     - the same as the I/O revision, with the lock's netlist and wires
 
 The SPEF of each corner is the parasitics that the sign-off extracted and timed
 the revision with, so ``make views`` needs a ``make signoff`` run first. Each
@@ -38,7 +45,7 @@ those paths. There are no asynchronous clocks.
 
 Budget the block's clock latency in your own tree. Every port budget below counts
 from the mean clock arrival at the block's registers, not from the clock pin. The
-clock tree is the same in both revisions:
+clock tree is the same in all four revisions:
 
 .. list-table::
    :header-rows: 1
@@ -48,24 +55,24 @@ clock tree is the same in both revisions:
      - Fast corner
      - Limit
    * - ``clk`` mean arrival at the registers
-     - 1.571 ns
-     - 0.632 ns
+     - 1.739 ns
+     - 0.720 ns
      -
    * - ``clk`` insertion delay (latest sink)
-     - 1.759 ns
-     - 0.722 ns
+     - 1.996 ns
+     - 0.808 ns
      - 2.7 ns
    * - ``clk`` skew over registers and SRAMs
-     - 0.531 ns
+     - 0.579 ns
      - 0.200 ns
      - 0.6 ns
    * - ``aclk`` mean arrival less ``clk``'s
-     - -0.012 ns
-     - +0.019 ns
+     - -0.017 ns
+     - 0.000 ns
      - 0.3 ns
 
-The figures are from the project's clock check on the final layouts of sign-off run
-6 (``runs/signoff_06_release.rst``).
+The figures are from the project's clock check on the base's final layout of sign-off
+run 7 (``runs/signoff_07_release_1_1.rst``); the other three revisions gave the same.
 
 Pins
 ----
@@ -140,10 +147,10 @@ Hold at the ports
 -----------------
 
 The constraints time hold with no delay outside the block (``-min 0``). At the fast
-corner the worst port hold slack is +0.13 ns in both revisions, so a path at the top
-that arrives no earlier than the clock edge at the block's mean register arrival
-holds. Inside the block the worst hold slack is +0.039 ns, into ``u_key_hi`` from the
-control registers. Keep at least 50 ps of hold margin at the top on every path into
+corner the worst port hold slack is +0.148 ns (``pt_in_data[5]``) in both revisions,
+so a path at the top that arrives no earlier than the clock edge at the block's mean
+register arrival holds. Inside the block the worst hold slack is +0.010 ns, into
+``u_key_lo`` from the control registers. Keep at least 50 ps of hold margin at the top on every path into
 the block, as the block does inside.
 
 Hand-off constraints
@@ -205,12 +212,12 @@ not handle. The title of each file names the script and the sign-off run folder,
 lists the registers and arrivals that went into it.
 
 For example, ``m_axis_tready`` has a 4.4 ns budget, and in the base at the slow corner
-``clk`` arrives at the reference register at 1.618863 ns. The functional slow file of
+``clk`` arrives at the reference register at 1.829172 ns. The functional slow file of
 the base therefore reads:
 
 .. code-block:: tcl
 
-   set_input_delay 6.018863 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
+   set_input_delay 6.229172 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
 
 The arrivals are the same in both modes:
 
@@ -221,25 +228,25 @@ The arrivals are the same in both modes:
      - ``clk``
      - ``aclk``
    * - slow
-     - 1.619 ns
-     - 1.574 ns
+     - 1.829 ns
+     - 1.768 ns
    * - typical
-     - 1.024 ns
-     - 0.987 ns
+     - 1.180 ns
+     - 1.124 ns
    * - fast
-     - 0.685 ns
-     - 0.671 ns
+     - 0.806 ns
+     - 0.770 ns
 
-The figures are from sign-off run 6 of the base. The I/O revision's differ by less
+The figures are from sign-off run 7 of the base. The I/O revision's differ by less
 than 0.1 ps. They are the arrivals at the registers that the sign-off chose, from its
 own timing, and differ from the clock check's mean arrivals under *Clocks* by up to
-0.053 ns. The budgets in the files use the sign-off's.
+0.09 ns. The budgets in the files use the sign-off's.
 
 Each arrival is the mean of the early and late arrival at the reference register. The
 sign-off timed each budget against the derated arrival instead, the late one for the
 setup of an input and the early one for its hold. A port's slack timed with these
 files can therefore differ from the sign-off's by up to 5% of the arrival, which is
-0.08 ns at the slow corner.
+0.09 ns at the slow corner.
 
 Margin at the moved bus
 -----------------------
@@ -258,43 +265,46 @@ the slow corner (1.08 V, 125 C) and hold at the fast corner.
      - Hold, base
      - Hold, I/O revision
    * - ``m_axis_tdata``
-     - +2.378 ns
-     - +2.134 ns
-     - +0.221 ns
-     - +0.265 ns
+     - +2.405 ns
+     - +2.114 ns
+     - +0.206 ns
+     - +0.245 ns
    * - ``m_axis_tkeep``
-     - +2.408 ns
-     - +2.235 ns
-     - +0.219 ns
-     - +0.258 ns
+     - +2.424 ns
+     - +2.289 ns
+     - +0.213 ns
+     - +0.253 ns
    * - ``m_axis_tlast``
-     - +2.507 ns
-     - +2.270 ns
-     - +0.231 ns
-     - +0.292 ns
+     - +2.456 ns
+     - +2.197 ns
+     - +0.235 ns
+     - +0.301 ns
    * - ``m_axis_tuser``
-     - +2.433 ns
-     - +2.198 ns
-     - +0.223 ns
-     - +0.266 ns
+     - +2.410 ns
+     - +2.222 ns
+     - +0.207 ns
+     - +0.238 ns
    * - ``m_axis_tvalid``
-     - +2.269 ns
-     - +2.122 ns
-     - +0.310 ns
-     - +0.347 ns
+     - +2.454 ns
+     - +2.265 ns
+     - +0.236 ns
+     - +0.284 ns
    * - ``m_axis_tready``
-     - +0.367 ns
-     - +0.283 ns
-     - +0.243 ns
-     - +0.268 ns
+     - +0.299 ns
+     - +0.223 ns
+     - not listed
+     - not listed
 
-The figures are from sign-off run 6 of each revision (``make port-margin`` reads
-them from the sign-off's timing). ``m_axis_tready`` is the block's worst setup path
-in both revisions: it enables about 105 registers of the egress output register
-through a buffer tree, and its input buffer stayed where the base placed it, about
-240 um below the new pin. It keeps 0.283 ns in the I/O revision, so the switch core
-must deliver it within the 4.4 ns budget with no allowance beyond it. The outputs
-keep over 2.1 ns.
+The figures are from sign-off run 7 of each revision (``make port-margin`` reads
+them from the sign-off's timing); the lock revisions do not touch these paths.
+``m_axis_tready`` is the block's worst setup path in both revisions: it enables
+about 105 registers of the egress output register through a buffer tree, and its
+input buffer stayed where the base placed it, about 240 um below the new pin. It
+keeps 0.223 ns in the I/O revision, so the switch core must deliver it within the
+4.4 ns budget with no allowance beyond it. The outputs keep over 2.1 ns. The
+sign-off's tables keep the worst path of each endpoint, and every register that
+``m_axis_tready`` enables has a worse hold path from elsewhere, so its own hold
+slack is not listed; it is at least the block's worst hold slack, +0.010 ns.
 
 Resets
 ------
@@ -442,7 +452,7 @@ Power, layers and fill
 
 Signals use Metal1 to Metal5. The supply pins are the TopMetal1 vertical straps of the
 block's grid; TopMetal2 above the block is yours. The block's static IR drop is
-0.14% (1.74 mV) of the supply with every TopMetal1 strap fed, against a limit of 3%
+0.12% (1.42 mV) of the supply with every TopMetal1 strap fed, against a limit of 3%
 for block and top together, so your grid down to the straps may drop up to 2.8%.
 
 The block is not filled. The kit's density rules fail on it alone, and the top fills

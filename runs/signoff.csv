@@ -5,36 +5,36 @@ secoc_cmac-base,bench_long_pdu_cycles_per_block,12.6
 secoc_cmac-base,bench_mixed_distinct_cycles_per_block,6.58
 secoc_cmac-base,bench_multi_block_cycles_per_block,5.99
 secoc_cmac-base,bench_uniform_768_cycles_per_block,4.99
-secoc_cmac-base,cell_area_um2,1.02164e+06
+secoc_cmac-base,cell_area_um2,1.05086e+06
 secoc_cmac-base,core_area_um2,3.53567e+06
 secoc_cmac-base,die_area_um2,3.71168e+06
 secoc_cmac-base,excepted_endpoints,1356
 secoc_cmac-base,exceptions,10
-secoc_cmac-base,hold_slack_ns,0.038634
+secoc_cmac-base,hold_slack_ns,0.009577
 secoc_cmac-base,max_delays_ns,64
 secoc_cmac-base,period_ns,8
-secoc_cmac-base,power_mw,65.0477
-secoc_cmac-base,setup_slack_ns,0.366868
+secoc_cmac-base,power_mw,66.2593
+secoc_cmac-base,setup_slack_ns,0.299439
 secoc_cmac-base,synth_cells,50402
-secoc_cmac-base,timed_endpoints,34538
-secoc_cmac-base,wire_length_um,6.11535e+06
+secoc_cmac-base,timed_endpoints,34786
+secoc_cmac-base,wire_length_um,6.25953e+06
 secoc_cmac-eco,bench_cycles_per_block,5
 secoc_cmac-eco,bench_latency_cycles,30
 secoc_cmac-eco,bench_long_pdu_cycles_per_block,12.6
 secoc_cmac-eco,bench_mixed_distinct_cycles_per_block,6.58
 secoc_cmac-eco,bench_multi_block_cycles_per_block,5.99
 secoc_cmac-eco,bench_uniform_768_cycles_per_block,4.99
-secoc_cmac-eco,cell_area_um2,1.02164e+06
+secoc_cmac-eco,cell_area_um2,1.05086e+06
 secoc_cmac-eco,core_area_um2,3.53567e+06
 secoc_cmac-eco,die_area_um2,3.71168e+06
 secoc_cmac-eco,eco_cells_added_or_moved,0
 secoc_cmac-eco,excepted_endpoints,1356
 secoc_cmac-eco,exceptions,10
-secoc_cmac-eco,hold_slack_ns,0.038634
+secoc_cmac-eco,hold_slack_ns,0.009577
 secoc_cmac-eco,max_delays_ns,64
 secoc_cmac-eco,period_ns,8
-secoc_cmac-eco,power_mw,65.0656
-secoc_cmac-eco,setup_slack_ns,0.282942
+secoc_cmac-eco,power_mw,66.2772
+secoc_cmac-eco,setup_slack_ns,0.222652
 secoc_cmac-eco,synth_cells,50402
-secoc_cmac-eco,timed_endpoints,34538
-secoc_cmac-eco,wire_length_um,6.14438e+06
+secoc_cmac-eco,timed_endpoints,34786
+secoc_cmac-eco,wire_length_um,6.28826e+06
