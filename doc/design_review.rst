@@ -132,3 +132,40 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The core reset clears every slot's installed flag; an install clears the flag before writing the key and sets it after K1.
      - bench run test=resets,seed=8 (core reset during an install)
+
+Release 1.1: spare field and key-store lock
+-------------------------------------------
+
+The spare field and the key-store lock were not given to a separate review. The cases
+below were found while they were designed and built; each was fixed, or its
+consequence is stated, and is covered by the test or run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - A KEY_CMD write with bits 0 and 1 set: the lock would set in the first cycle of the write while the install waits for the core, and the waiting install would then be answered as refused.
+     - serious
+     - Bit 1 is acted on only in a write with bit 0 clear; such a write installs and does not lock.
+     - bench run test=keylock,seed=10 in the lock revisions
+   * - K2
+     - A core reset while the lock is set clears every slot's installed flag, and installs are refused, so every PDU is refused until a control reset.
+     - minor
+     - None: the lock keeps the key store as it is until the control reset, and the interface says so (Key-store lock).
+     - bench run test=keylock,seed=10 (core reset keeps the lock)
+   * - K3
+     - Spare clusters in the key stack's pin channels detoured the SRAMs' clock wires, and the key SRAMs' clocks came after their capture registers.
+     - serious
+     - Clusters keep 25 um beyond each macro's halo; the tree's leaves span at most 100 um.
+     - scripts/clock_check.py; runs/spares_01_field.rst
+   * - K4
+     - The lock's two new registers hung on a reset net that had its eight loads, over the library's fanout limit.
+     - serious
+     - Each new register takes the nearest net of its reset tree with a load to spare.
+     - sign-off electrical on both lock revisions; runs/keylock_02_metal_change.rst

@@ -410,7 +410,7 @@ views of the revision that you integrate: the netlist, DEF, GDS, SPEF and Libert
 differ from the start revision's, the LEF does not.
 
 The change rewired 44 spare gates and 2 spare flops (``key_lock_q`` and
-``key_refused_q`` on ``spare_c053_flop_1`` and ``_0``, on ``aclk``) and routed 98
+``key_refused_q`` on ``spare_c053_flop_1`` and ``_0``, on ``aclk``) and routed 99
 nets again, in each lock revision. The changed paths are all on ``aclk`` and keep
 their margin; the slack from the change's own timing (``reports/changed_paths.txt``),
 setup at the slow corner and hold at the fast one:
@@ -425,24 +425,24 @@ setup at the slow corner and hold at the fast one:
      - Hold after
    * - into STATUS bits 2 and 3 of ``rdata_q``
      - +4.195 ns
-     - +3.665 ns
+     - +3.685 ns
      - +0.318 ns
      - +0.415 ns
    * - through ``w_strb_q[0]`` (the strobe check)
      - +8.875 ns
-     - +7.483 ns
+     - +7.452 ns
      - +0.176 ns
-     - +0.292 ns
+     - +0.281 ns
    * - into the two new registers
      - (tied)
-     - +11.159 ns
+     - +11.164 ns
      - (tied)
-     - +0.336 ns
+     - +0.352 ns
    * - from the two new registers
      - +14.978 ns
-     - +7.199 ns
+     - +7.151 ns
      - +0.174 ns
-     - +0.228 ns
+     - +0.242 ns
 
 The figures are the same in both lock revisions to the picosecond, because the
 change and its routes lie in the control logic, away from the moved egress pins.

@@ -228,3 +228,19 @@ record beside this file.
      - -
      - -
      - -
+   * - spares_01_field (build/secoc_cmac, rebuilt with the spare field)
+     - detailed route, fill, GDS; clock check failed on the key SRAMs, then on clock slew, until the tree's leaves were bounded
+     - +0.334, then +0.276
+     - 0
+     - +0.133, then +0.005 fast
+     - 157, then 53
+     - 0
+     - 65,722 cells, 54.7%
+   * - keylock_02_metal_change (both lock revisions, on spares)
+     - spare gates and flops rewired, 99 nets rerouted, GDS; no cell added, moved, removed or resized
+     - changed paths +3.685 and more
+     - 0
+     - changed paths +0.242 and more
+     - -
+     - 0
+     - 65,722 cells, 54.7%

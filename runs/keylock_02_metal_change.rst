@@ -17,19 +17,26 @@ scan link was the strobe check's NAND4:
 
    Register key_lock_q: spare_c053_flop_1 on aclk
    Register key_refused_q: spare_c053_flop_0 on aclk
+   Register key_lock_q: reset from net9613, now 7 loads
+   Register key_refused_q: reset from net9590, now 7 loads
    Load _055566_/A (sg13g2_nand4_1) now on keylock_strobe_checked
-   Rewired 44 spare gates and 2 spare flops; 98 nets to route
+   Rewired 44 spare gates and 2 spare flops; 99 nets to route
    placement faults             0
    antenna violations           0
    router markers               0
    signal nets without wires    0
 
 The spares came from clusters c019, c023 and c050 to c055, all in the denser box
-over the control logic. Both revisions took the same spares and routed the same 98
+over the control logic. Both revisions took the same spares and routed the same 99
 nets: the tie nets that the used spares left, the new nets, the old D nets of
-``rdata_q[2]`` and ``rdata_q[3]``, ``w_strb_q[0]``'s net, the reset net of the new
-registers and the register outputs that the cones read. Three tie nets of cluster
+``rdata_q[2]`` and ``rdata_q[3]``, ``w_strb_q[0]``'s net, two nets of the control
+reset tree and the register outputs that the cones read. Three tie nets of cluster
 c053 were left with a driver and no load.
+
+A first build hung both new registers on the reset net of ``bvalid_q``, which had
+its eight loads already, and the sign-off's ``electrical`` check failed it on
+fanout (9, at most 8). The script now takes, for each new register, the nearest net
+of that register's reset tree with a load to spare.
 
 Slack of the changed paths
 --------------------------
@@ -48,24 +55,24 @@ same figures.
      - Hold after
    * - into STATUS bits 2 and 3
      - +4.195
-     - +3.665
+     - +3.685
      - +0.318
      - +0.415
    * - through ``w_strb_q[0]``
      - +8.875
-     - +7.483
+     - +7.452
      - +0.176
-     - +0.292
+     - +0.281
    * - into the new registers
      - (tied)
-     - +11.159
+     - +11.164
      - (tied)
-     - +0.336
+     - +0.352
    * - from the new registers
      - +14.978
-     - +7.199
+     - +7.151
      - +0.174
-     - +0.228
+     - +0.242
 
 The sign-off's figures for both lock revisions, with the frozen check's cell counts,
 are in ``runs/signoff_07_release_1_1.rst``.
