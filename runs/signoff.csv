@@ -18,6 +18,26 @@ secoc_cmac-base,setup_slack_ns,0.299439
 secoc_cmac-base,synth_cells,50402
 secoc_cmac-base,timed_endpoints,34786
 secoc_cmac-base,wire_length_um,6.25953e+06
+secoc_cmac-base_keylock,bench_cycles_per_block,5
+secoc_cmac-base_keylock,bench_latency_cycles,30
+secoc_cmac-base_keylock,bench_long_pdu_cycles_per_block,12.6
+secoc_cmac-base_keylock,bench_mixed_distinct_cycles_per_block,6.58
+secoc_cmac-base_keylock,bench_multi_block_cycles_per_block,5.99
+secoc_cmac-base_keylock,bench_uniform_768_cycles_per_block,4.99
+secoc_cmac-base_keylock,cell_area_um2,1.05086e+06
+secoc_cmac-base_keylock,core_area_um2,3.53567e+06
+secoc_cmac-base_keylock,die_area_um2,3.71168e+06
+secoc_cmac-base_keylock,excepted_endpoints,1360
+secoc_cmac-base_keylock,exceptions,10
+secoc_cmac-base_keylock,hold_slack_ns,0.00916
+secoc_cmac-base_keylock,keylock_cells_changed,0
+secoc_cmac-base_keylock,max_delays_ns,64
+secoc_cmac-base_keylock,period_ns,8
+secoc_cmac-base_keylock,power_mw,66.265
+secoc_cmac-base_keylock,setup_slack_ns,0.299201
+secoc_cmac-base_keylock,synth_cells,50393
+secoc_cmac-base_keylock,timed_endpoints,34794
+secoc_cmac-base_keylock,wire_length_um,6.27338e+06
 secoc_cmac-eco,bench_cycles_per_block,5
 secoc_cmac-eco,bench_latency_cycles,30
 secoc_cmac-eco,bench_long_pdu_cycles_per_block,12.6
