@@ -58,3 +58,23 @@ secoc_cmac-eco,setup_slack_ns,0.222652
 secoc_cmac-eco,synth_cells,50402
 secoc_cmac-eco,timed_endpoints,34786
 secoc_cmac-eco,wire_length_um,6.28826e+06
+secoc_cmac-eco_keylock,bench_cycles_per_block,5
+secoc_cmac-eco_keylock,bench_latency_cycles,30
+secoc_cmac-eco_keylock,bench_long_pdu_cycles_per_block,12.6
+secoc_cmac-eco_keylock,bench_mixed_distinct_cycles_per_block,6.58
+secoc_cmac-eco_keylock,bench_multi_block_cycles_per_block,5.99
+secoc_cmac-eco_keylock,bench_uniform_768_cycles_per_block,4.99
+secoc_cmac-eco_keylock,cell_area_um2,1.05086e+06
+secoc_cmac-eco_keylock,core_area_um2,3.53567e+06
+secoc_cmac-eco_keylock,die_area_um2,3.71168e+06
+secoc_cmac-eco_keylock,excepted_endpoints,1360
+secoc_cmac-eco_keylock,exceptions,10
+secoc_cmac-eco_keylock,hold_slack_ns,0.00916
+secoc_cmac-eco_keylock,keylock_cells_changed,0
+secoc_cmac-eco_keylock,max_delays_ns,64
+secoc_cmac-eco_keylock,period_ns,8
+secoc_cmac-eco_keylock,power_mw,66.2829
+secoc_cmac-eco_keylock,setup_slack_ns,0.222395
+secoc_cmac-eco_keylock,synth_cells,50393
+secoc_cmac-eco_keylock,timed_endpoints,34794
+secoc_cmac-eco_keylock,wire_length_um,6.30211e+06
