@@ -133,9 +133,10 @@ Port budgets
    * - ``rst_n``, ``aresetn``, ``scan_*``, ``test_mode``
      - 25% of their clock's period
 
-Both revisions are signed off at the switch core's revised budgets of 4.0 ns on
+All four revisions are signed off at the switch core's revised budgets of 4.0 ns on
 ingress and 4.4 ns on egress. The base's functional constraints already carry them,
-and the I/O revision's constraints read the base's unchanged. Every input is timed
+and the I/O revision's constraints read the base's unchanged; each lock revision
+uses its start revision's. Every input is timed
 with an ``sg13g2_buf_2`` driver and every output with a 20 fF load. Every stream and
 pass-through port goes to or from a register next to its pin, except
 ``m_axis_tready``, which enables the egress output register in the same cycle.
@@ -147,10 +148,11 @@ Hold at the ports
 -----------------
 
 The constraints time hold with no delay outside the block (``-min 0``). At the fast
-corner the worst port hold slack is +0.148 ns (``pt_in_data[5]``) in both revisions,
+corner the worst port hold slack is +0.148 ns (``pt_in_data[5]``) in the base and
+the I/O revision,
 so a path at the top that arrives no earlier than the clock edge at the block's mean
-register arrival holds. Inside the block the worst hold slack is +0.010 ns, into
-``u_key_lo`` from the control registers. Keep at least 50 ps of hold margin at the top on every path into
+register arrival holds. Inside the block the worst hold slack is +0.010 ns (+0.009
+ns in the lock revisions), into ``u_key_lo`` from the control registers. Keep at least 50 ps of hold margin at the top on every path into
 the block, as the block does inside.
 
 Hand-off constraints
@@ -465,22 +467,22 @@ the whole die inside its seal ring, the block's area included:
      - Density in the block
      - Kit's rule
    * - Activ
-     - 32.5%
+     - 32.6%
      - 35 to 55%
    * - GatPoly
-     - 22.7%
+     - 22.6%
      - at least 15% (met)
    * - Metal1
-     - 25.6%
+     - 25.8%
      - 35 to 60%; 25% in every 800 um window (5 windows under)
    * - Metal2
-     - 15.6%
+     - 15.9%
      - 35 to 60%; 25% in every 800 um window (18 under)
    * - Metal3
-     - 21.2%
+     - 21.6%
      - 35 to 60%; 25% in every 800 um window (15 under)
    * - Metal4
-     - 18.6%
+     - 18.8%
      - 35 to 60%; 25% in every 800 um window (18 under)
    * - Metal5
      - 18.8%
@@ -492,8 +494,11 @@ the whole die inside its seal ring, the block's area included:
      - 0%
      - 25 to 70%
 
-The figures are from the base (``runs/decks_01_density.rst``); the I/O revision
-differs only in the wires of the egress nets. The block's timing is extracted
+The figures are from the base's lock revision, whose GDS ships
+(``runs/decks_02_lock_revisions.rst``); the I/O revision's lock revision differs by
+at most 0.11 points (Metal4 18.9%, Metal5 18.9%), in the wires of the egress nets.
+The base and the I/O revision without the lock differ from them only in the wires
+of the lock's 99 nets. The block's timing is extracted
 without fill. Fill beside the block's wires adds coupling that the figures above do
 not contain, so time the filled die flat, or keep fill off the block's signal layers
 near ``m_axis_tready`` and the SRAM read paths, which have the least setup margin.

@@ -244,3 +244,43 @@ record beside this file.
      - -
      - 0
      - 65,722 cells, 54.7%
+   * - signoff_07_release_1_1, base (build/secoc_cmac, whole run, recorded)
+     - SIGNOFF PASS, 30 checks; own checks pass
+     - +0.299
+     - 0
+     - +0.010
+     - 53
+     - 0
+     - 65,722 cells, 54.7%
+   * - signoff_07_release_1_1, I/O revision (build/secoc_cmac_eco, whole run, recorded)
+     - SIGNOFF PASS, 31 checks with ``frozen``; own checks pass
+     - +0.223
+     - 0
+     - +0.010
+     - 53 (base)
+     - 0
+     - 65,722 cells, 54.7%
+   * - signoff_07_release_1_1, base with the lock (build/secoc_cmac_base_keylock, whole run, recorded)
+     - SIGNOFF PASS, 31 checks with ``frozen`` (no cell changed) and three faults; own checks pass
+     - +0.299
+     - 0
+     - +0.009
+     - -
+     - 0
+     - 65,722 cells, 54.7%
+   * - signoff_07_release_1_1, I/O revision with the lock (build/secoc_cmac_eco_keylock, whole run, recorded)
+     - SIGNOFF PASS, 31 checks with ``frozen`` (no cell changed) and three faults; own checks pass
+     - +0.222
+     - 0
+     - +0.009
+     - -
+     - 0
+     - 65,722 cells, 54.7%
+   * - decks_02_lock_revisions (both lock revisions, density and extra rules once)
+     - density: 13 minimums not met without fill, the top fills; extra rules: see the record
+     - -
+     - -
+     - -
+     - -
+     - 0 release-rule markers
+     - -
