@@ -79,10 +79,12 @@ Extra rules
 -----------
 
 The extra rules did not finish before these files were committed. The run on the
-base's lock revision had split the deck into six parts and finished three of them
-(``extra0`` to ``extra2``), each with no marker; the other three parts and the run on
-the I/O revision's lock revision were still running. The extra rules are therefore
-not signed off on the layouts of release 1.1, and stand open. In release 1.0 they
+base's lock revision had split the deck into six parts and finished four of them
+(``extra1`` to ``extra4``), each with no marker; ``extra0``, ``extra5`` and the wells
+part were still running. The run on the I/O revision's lock revision, started later
+with two threads, was stopped, because it could not finish in the time left. The
+extra rules are therefore not signed off on the layouts of release 1.1, and stand
+open. In release 1.0 they
 passed on both revisions' GDS (``runs/signoff_06_release.rst``); the layouts of
 release 1.1 differ by the spare field, the tree and the repairs around them, and by
 the lock's wires.

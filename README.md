@@ -59,7 +59,7 @@ runs have not been made yet (see Open).
 | ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added, 0 moved, 122 nets rerouted | 0, 0, 0, 0; 101 nets rerouted | 0, 0, 0, 0; 101 nets rerouted | sign-off `frozen`, `goals` |
 | Frozen against the start | I/O: logic, clock tree, ports, outline; lock: base layers, clock tree, ports, pins, outline, placement, TopMetal1 | - | unchanged, and placement and netlist too | unchanged, and pin order | unchanged, and pin order | sign-off `frozen`, `equiv` |
 | Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | pass | pass | pass; extra rules not finished (3 of 6 parts, no marker) | pass; extra rules not finished | sign-off `drc`, `lvs`; `runs/decks_02_lock_revisions.rst` |
+| DRC, LVS | clean | pass | pass | pass; extra rules not finished (4 of 6 parts, no marker) | pass; extra rules not finished | sign-off `drc`, `lvs`; `runs/decks_02_lock_revisions.rst` |
 | Density | the kit's rules | not run on this layout, which differs from its lock revision in 99 nets | not run, as for the base | not met without fill (13 minimums); the top fills | not met without fill (13 minimums) | `runs/decks_02_lock_revisions.rst` |
 | Static IR drop | 3% per rail | 0.12% (1.42 mV) | 0.12% | 0.12% | 0.12% | sign-off `ir` |
 | Power | (no target) | 66.26 mW on the workload run | 66.28 mW | 66.27 mW | 66.28 mW | sign-off `power` |
@@ -135,8 +135,8 @@ Open, with figures and causes:
 - The spare field and the lock were not given to a separate review; the cases found
   while building them are in `doc/design_review.rst` (K1 to K4).
 - The kit's extra DRC rules did not finish on the lock revisions' GDS in this
-  session: on the base's lock revision three of six parts had finished with no
-  marker, and the rest was still running (`runs/decks_02_lock_revisions.rst`). They
+  session: on the base's lock revision four of six parts had finished with no
+  marker, and the rest was still running; the I/O revision's lock run was stopped (`runs/decks_02_lock_revisions.rst`). They
   stay out of `make signoff` for their run time (over an hour each).
 - Other known weaknesses of the testbench are listed in `tb/README.rst`.
 
