@@ -183,6 +183,30 @@ signoff: gds eco keylock
 	done; \
 	exit $$status
 
+# Kit decks on the layouts that ship
+# The density rules and the kit's extra DRC rules take about an hour a run on
+# this die, so make signoff leaves them out. make decks runs them once on each
+# lock revision's GDS, from a copy of the sign-off configuration with that deck
+# switched on.
+DECK_NAMES := density extra
+DECK_VARIANTS := base_keylock eco_keylock
+DECK_RUNS := $(foreach deck,$(DECK_NAMES),$(foreach variant,$(DECK_VARIANTS),deck-$(deck)-$(variant)))
+.PHONY: decks $(DECK_RUNS)
+decks: $(DECK_RUNS)
+
+$(DECK_RUNS): deck-%: keylock
+	@mkdir -p build/decks
+	@deck=$(word 1,$(subst -, ,$*)); variant=$(word 2,$(subst -, ,$*)); \
+	case $$deck in \
+	  density) setting='extra_rules = false\ndensity = true' ;; \
+	  extra) setting='extra_rules = true' ;; \
+	esac; \
+	sed "s/^extra_rules = false$$/$$setting/" signoff/secoc_cmac.toml > build/decks/$*.toml; \
+	grep -q "^$${deck/extra/extra_rules} = true$$" build/decks/$*.toml || { echo "decks: no [decks] setting to switch in signoff/secoc_cmac.toml"; exit 1; }; \
+	echo "== $$deck rules on $$variant"; \
+	signoff run build/decks/$*.toml --only drc -j $(THREADS) -D variant=$$variant -D build=build/$(DESIGN)_$$variant \
+	  --out build/signoff/deck-$*
+
 # Continuous integration
 ci:
 	THREADS=$(THREADS) scripts/run_ci.sh
