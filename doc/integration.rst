@@ -204,7 +204,8 @@ The project's own constraints set each budget against the clock arrival at one
 register near the mean arrival, which a helper of the sign-off tool finds while the
 timer runs, so they cannot be handed off as they are. ``make views`` runs
 ``scripts/handoff_sdc.py`` on the revision's latest sign-off run
-(``build/signoff/secoc_cmac-base`` or ``build/signoff/secoc_cmac-eco``). For each mode
+(``build/signoff/secoc_cmac-base``, ``-eco``, ``-base_keylock`` or
+``-eco_keylock``, each revision its own). For each mode
 and corner, it reads the constraints as the sign-off's timer held them, which name the
 chosen register on every budget, and the clock arrival that the sign-off recorded at
 that register. It adds the arrival to every input budget and takes it off every output
@@ -239,8 +240,8 @@ The arrivals are the same in both modes:
      - 0.806 ns
      - 0.770 ns
 
-The figures are from sign-off run 7 of the base. The I/O revision's differ by less
-than 0.1 ps. They are the arrivals at the registers that the sign-off chose, from its
+The figures are from sign-off run 7 of the base. Those of the other three revisions
+differ by less than 0.1 ps. They are the arrivals at the registers that the sign-off chose, from its
 own timing, and differ from the clock check's mean arrivals under *Clocks* by up to
 0.09 ns. The budgets in the files use the sign-off's.
 
@@ -318,6 +319,12 @@ After ``rst_n`` is released, wait for STATUS bit 0 (core ready) before sending P
 configuring contexts; then configure contexts and counters and install keys again,
 because the core reset clears the context table and every slot's installed flag.
 
+In the lock revisions, assert ``aresetn`` with every ``rst_n``. A core reset alone
+leaves the key store locked with no slot installed, so every install is refused and
+every PDU is refused (error 1) until the next control reset. After a control reset,
+read STATUS until bit 1 (command pending) is 0 before you set the lock again: an
+install that the core took before the reset still lands after it.
+
 Test
 ----
 
@@ -343,9 +350,30 @@ Floorplan, Spare cells.
    gives the spare cells that the key-store lock took from that cluster.
 
 The spare flops are leaves of the clock trees and links of the scan chains, so the
-scan chains are longer than the registers of the RTL: chain lengths are in
-``build/<revision>/scan_stitch/reports/chains.txt``. Each unused spare flop shifts
-like any other register; its D is tied low and its reset high.
+scan chains are longer than the registers of the RTL. The chains are the same in all
+four revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers in each
+   * - 0 to 4
+     - ``clk``
+     - 1,087
+   * - 5
+     - ``clk``
+     - 1,088
+   * - 6
+     - ``clk``
+     - 1,086
+   * - 7
+     - ``aclk``
+     - 473
+
+Each unused spare flop shifts like any other register; its D is tied low and its
+reset high.
 
 The key-store lock took 44 gates and 2 flops from eight clusters of the denser box
 (c019, c023 and c050 to c055), the same spares in both lock revisions. The table
@@ -399,7 +427,11 @@ revision's ``final`` folder):
 A later change follows the same steps as ``eco/keylock``: write the changed
 registers' cones in ``cones.sv``, bind their ports to register pins of the layout in
 ``settings.tcl``, and the script maps them onto the nearest free spares. Cells of the
-denser box run out first: of its 18 clusters, eight gave cells to the lock.
+denser box run out first. The lock took cells from eight clusters: c050 to c055,
+six of the box's 18, and c019 and c023 of the square grid, which lie inside the box.
+Those eight clusters have 2 NAND2, 1 NOR2 and 6 inverters left, so the next change
+in the control logic takes its NAND2 and NOR2 from the box's other clusters (c044 to
+c049 and c056 to c061) and from c011, c015 and c027.
 
 Key-store lock revisions
 ------------------------
@@ -413,7 +445,11 @@ differ from the start revision's, the LEF does not.
 
 The change rewired 44 spare gates and 2 spare flops (``key_lock_q`` and
 ``key_refused_q`` on ``spare_c053_flop_1`` and ``_0``, on ``aclk``) and routed 99
-nets again, in each lock revision. The changed paths are all on ``aclk`` and keep
+nets again, in each lock revision. The two flops kept their clock and scan
+connections. Their D pins moved from the cluster's low tie to the new cones, and
+their RESET_B pins from the high tie to the nearest net of the ``aclk`` reset tree
+with a load to spare, so they are cleared by ``aresetn`` like the other control
+registers. The changed paths are all on ``aclk`` and keep
 their margin; the slack from the change's own timing (``reports/changed_paths.txt``),
 setup at the slow corner and hold at the fast one:
 
@@ -445,9 +481,16 @@ setup at the slow corner and hold at the fast one:
      - +7.151 ns
      - +0.174 ns
      - +0.242 ns
+   * - reset of the two new registers (recovery, removal)
+     - (tied)
+     - +14.466 ns
+     - (tied)
+     - +0.398 ns
 
 The figures are the same in both lock revisions to the picosecond, because the
 change and its routes lie in the control logic, away from the moved egress pins.
+The reset row is from the sign-off's timing of each lock revision (sign-off run 7):
+recovery at the slow corner and removal at the fast one.
 
 Power, layers and fill
 ----------------------

@@ -319,6 +319,15 @@ resource.
        meet in one cycle, the order is free.
    * - Two key installs
      - They are taken one after the other in the order of their AXI4-Lite writes.
+   * - Lock write (KEY_CMD = 2) and a STATUS read, lock revisions
+     - A read whose address handshake comes after the lock write's response
+       handshake returns bit 2 set. A read that is outstanding together with the
+       lock write returns bit 2 set or clear; the order is free. The same holds
+       for a refused install and bit 3.
+   * - Lock write and an install, lock revisions
+     - The install whose write the slave takes first is carried out first; one
+       taken after the lock write is refused. An install that the core took
+       before a control reset is the exception (see Key-store lock).
    * - Statistics read and a PDU retiring
      - The read returns the count before or after that PDU; the order is free.
    * - Staging memory
@@ -548,14 +557,34 @@ The rules of the lock:
   and KEY_SLOT and KEY_W0 to KEY_W3 keep their staged values.
 * The AXI4-Lite slave takes one write at a time, so an install taken before the
   lock write completes normally and every install taken after it is refused.
+* A control reset does not stop an install that the core has already taken (see
+  Resets). That install still writes its key and K1 after the reset, and STATUS
+  bit 1 stays set until it has. After a control reset, read STATUS until bit 1 is 0
+  before you write the lock, because a lock written earlier does not hold back
+  that install.
+* The lock write, a refused install and a write with a partial WSTRB never wait for
+  the core. Each is answered by the slave in every state of the core, also while
+  ``rst_n`` is asserted and while the core clears its context table: BVALID rises
+  at the ``aclk`` edge after the one that takes the later of AW and W. The lock
+  write gets OKAY and locks, and a refused install gets SLVERR.
 * STATUS bit 3 is set by the first refused install and stays set until the next
-  control reset. The block counts refused commands nowhere else, because
+  control reset. A KEY_CMD write with WSTRB other than 1111 never sets it. The block counts refused commands nowhere else, because
   CNT_ERRORS counts refused PDUs only. Bit 3 is therefore the one record of a
   refused install, and software that needs a count must keep its own.
 * Only ``aresetn`` clears bits 2 and 3. A core reset leaves them set but clears
   every slot's installed flag, as it always does. After a core reset in a locked
   block no slot is installed, and every PDU is refused (error 1) until a control
-  reset clears the lock and you install the keys again.
+  reset clears the lock and you install the keys again. To avoid that state,
+  assert ``aresetn`` with every ``rst_n`` in the lock revisions.
+
+The ID register reads the same in every revision, and in the base and I/O revisions
+a lock write gets OKAY and does nothing. Read STATUS after the lock write: bit 2
+reads 1 only in a lock revision that has locked.
+
+The two lock registers are scan registers on chain 7, like every other register, so
+a scan shift can set or clear them. The lock holds in functional mode only. After
+any use of scan, assert ``aresetn`` and set the lock again, and keep ``test_mode``
+and ``scan_en`` out of reach of the software that the lock is meant to stop.
 
 Pass-through
 ------------

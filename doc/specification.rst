@@ -293,7 +293,10 @@ The core is a 2:1 rectangle, long side east-west.
   ``u_sub_lo``/``u_sub_hi``, each pair facing a shared 40 um pin channel). Channels
   between macros hold rows for repeaters only.
 * Middle band, west to east: ingress and lookup, assembler, engines above the key
-  stack, tag unit, egress.
+  stack, tag unit, egress. This is the data flow's order. The block is placed flat,
+  and the placer is free to move a unit's logic along the band: in release 1.1 the
+  middle 80% of the tag unit's registers lie between 0.42 and 1.16 mm from the die's
+  west edge, below ``u_fresh_lo``.
 * Pins: ingress on the west edge above the south row; egress on the east edge near the
   north-east corner; pass-through in and out at the south ends of the west and east
   edges; control, clocks, resets and scan in the north corridor.
@@ -317,7 +320,14 @@ and from the changes that it should serve.
   three low and one high tie cells. It fills 34 um of two rows, 255.8 um\ :sup:`2`.
 * Clusters stand on a square grid over the standard-cell area, and at half the pitch
   over the control, command and tag logic, where late changes land. That box is the
-  middle 80% of those units' registers after the first placement.
+  middle 80% of those units' registers after the first placement, taken over the
+  three units together. In release 1.1 it holds 301 of the 518 registers of
+  ``control``, 109 of the 157 of ``cmd_exec`` and 50 of the 224 of ``tag_unit``,
+  whose registers lie farther west. Every register of the tag unit and of the
+  command logic is within 155 um of a cluster. The registers of ``control`` that hold
+  the staged key and the command data beside the key stack are up to 403 um from
+  one, and its AXI4-Lite registers in the north pin corridor up to 261 um, because
+  they sit between macros, where the keep-outs leave no room for a cluster.
 * The pitch is the largest that gives the field at least 1.5% of the standard-cell
   area. A change the size of the key-store lock (44 gates and 2 flops, see Key-store
   lock) then finds its cells within the nearest eight clusters.
@@ -377,7 +387,10 @@ registers themselves, the strobe check's use of ``w_strb_q[0]``, and the inputs 
 STATUS bits 2 and 3 of the read data register. The cones are synthesized onto the
 spare field's cell types (44 gates), each gate is placed on the nearest free spare of
 its type, two spare flops on ``aclk`` take the new registers, and only the nets that
-change are routed again (``make keylock``).
+change are routed again (``make keylock``). The two flops keep their clock and scan
+connections. Their reset pins move from the cluster's high tie to the nearest net of
+the ``aclk`` reset tree with a load to spare, so the new registers take the
+control reset, and their recovery and removal are timed with the rest.
 
 The released RTL and testbench stay as they are, because the base and the I/O
 revision keep building from them. The lock revisions build from a copy of both with

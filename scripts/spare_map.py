@@ -83,6 +83,23 @@ def main():
     shapes.append(f'<rect x="{x(dx0):.1f}" y="{y(dy1):.1f}" width="{(dx1 - dx0) * SCALE:.1f}" height="{(dy1 - dy0) * SCALE:.1f}" '
                   'fill="#fff0c0" stroke="#c09000"/>')
 
+    # Alternate labels above and below where clusters crowd one row
+    crowded = {}
+    for cluster in plan["clusters"]:
+        cx, cy = x(cluster["x"]), y(cluster["y"])
+        if any(other is not cluster and abs(y(other["y"]) - cy) < 8 and 0 < x(other["x"]) - cx < 60
+               for other in plan["clusters"]):
+            crowded[cluster["name"]] = cy
+    row_index = {}
+    for cluster in sorted(plan["clusters"], key=lambda item: item["x"]):
+        name = cluster["name"]
+        neighbour = any(abs(y(other["y"]) - y(cluster["y"])) < 8 and 0 < x(cluster["x"]) - x(other["x"]) < 60
+                        and other["name"] in crowded for other in plan["clusters"])
+        if name in crowded or neighbour:
+            row = round(y(cluster["y"]))
+            row_index[name] = row_index.get(f"row{row}", 0)
+            row_index[f"row{row}"] = row_index[name] + 1
+
     missing = 0
     for cluster in plan["clusters"]:
         cells = [name for name in spares if name.startswith(f"{plan['prefix']}{cluster['name']}_")]
@@ -92,8 +109,14 @@ def main():
         taken = sum(1 for name in cells if name in used)
         shapes.append(f'<circle cx="{x(cluster["x"]):.1f}" cy="{y(cluster["y"]):.1f}" r="5" fill="{colour}"/>')
         label = cluster["name"][1:] + (f" ({taken})" if taken else "")
-        shapes.append(f'<text x="{x(cluster["x"]) + 7:.1f}" y="{y(cluster["y"]) + 4:.1f}" font-size="9" '
-                      f'font-family="DejaVu Sans">{label}</text>')
+        if cluster["name"] in row_index:
+            above = row_index[cluster["name"]] % 2 == 0
+            label_y = y(cluster["y"]) + (-9 if above else 16)
+            shapes.append(f'<text x="{x(cluster["x"]):.1f}" y="{label_y:.1f}" font-size="9" text-anchor="middle" '
+                          f'font-family="DejaVu Sans">{label}</text>')
+        else:
+            shapes.append(f'<text x="{x(cluster["x"]) + 7:.1f}" y="{y(cluster["y"]) + 4:.1f}" font-size="9" '
+                          f'font-family="DejaVu Sans">{label}</text>')
     if missing:
         sys.exit(f"spare_map: {missing} planned clusters have no cell in {args.def_path}")
 
