@@ -136,9 +136,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Release 1.1: spare field and key-store lock
 -------------------------------------------
 
-The spare field and the key-store lock were not given to a separate review. The cases
-below were found while they were designed and built; each was fixed, or its
-consequence is stated, and is covered by the test or run named.
+The cases K1 to K4 were found while the spare field and the key-store lock were
+designed and built; each was fixed, or its consequence is stated, and is covered by
+the test or run named. After they were built, their plan (the specification, the
+interface and the integration notes) was reviewed by reviewers who had no part in
+it and saw only the requirements, the change that was asked for and the plan. That
+review gave the cases L1 to L12. None of them needed a change to the RTL or the
+layouts; the fixes are to the documents, the map and the lock bench.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +173,63 @@ consequence is stated, and is covered by the test or run named.
      - serious
      - Each new register takes the nearest net of its reset tree with a load to spare.
      - sign-off electrical on both lock revisions; runs/keylock_02_metal_change.rst
+   * - L1
+     - An install that the core took before a control reset still lands after it; software that sets the lock right after the reset sees the key replaced under the lock, up to about 1,300 ``aclk`` cycles later when the install waits for PDUs of its slot.
+     - serious
+     - None in the RTL, because the command crossing already completes a taken command across a control reset (S4). STATUS bit 1 stays set until that install has written its key and K1, and the interface now tells software to read it as 0 before setting the lock.
+     - bench run test=keylock,seed=10 (Install across a control reset)
+   * - L2
+     - The integration notes told software to install keys again after a core reset, which the lock refuses; the block then refuses every PDU until a control reset (K2).
+     - minor
+     - The integration notes and the interface ask for ``aresetn`` with every ``rst_n`` in the lock revisions.
+     - bench run test=keylock,seed=10 (core reset keeps the lock)
+   * - L3
+     - A lock write while ``rst_n`` is asserted or while the core clears its table: KEY_CMD is a core register, so its response (SLVERR, or a wait of up to 530 ``clk`` cycles) and its effect were not stated.
+     - minor
+     - The lock write and a refused install never go to the core; the interface now says that they are answered at once in every core state, with OKAY and SLVERR.
+     - bench run test=keylock,seed=10 (First access after a core reset, Core reset sweeps, Response timing with ``rst_n`` asserted and during the table clear)
+   * - L4
+     - A STATUS read that meets a lock write or a refused install had no stated outcome.
+     - minor
+     - Two rows in the interface's ordering table: a read after the write's response sees the bit set; a read outstanding together with it may see either value.
+     - bench run test=keylock,seed=10 (a STATUS read held by ``rready`` across the lock write; every later STATUS read compared with the model)
+   * - L5
+     - "SLVERR at once" had no bound in cycles.
+     - minor
+     - The interface gives it: BVALID rises at the ``aclk`` edge after the one that takes the later of AW and W.
+     - bench run test=keylock,seed=10 (Response timing)
+   * - L6
+     - Whether a partial-WSTRB install while locked sets STATUS bit 3 was not stated.
+     - minor
+     - The interface says that it never does.
+     - bench run test=keylock,seed=10 (Partial installs while locked)
+   * - L7
+     - The plan did not say how the spare flops, whose reset is tied high, take the control reset, and the changed paths had no reset rows.
+     - minor
+     - The specification and the integration notes say that their reset pins move to the ``aclk`` reset tree; recovery and removal are in the integration notes' table.
+     - sign-off slack (recovery and removal) and equiv on both lock revisions
+   * - L8
+     - A scan shift can set or clear the lock, against "only ``aresetn`` clears it".
+     - minor
+     - None in the design, as every register is on a chain. The interface says that the lock holds in functional mode only and that ``test_mode`` and ``scan_en`` must be kept from the software that the lock stops.
+     - none (a property of full scan)
+   * - L9
+     - The denser box ends west of where the floorplan text put the tag unit.
+     - minor
+     - The specification now says where the placer put the tag unit (0.42 to 1.16 mm) and how much of each unit the box holds; every tag unit register is within 155 um of a cluster. The next base revision can take the box for each unit and join them.
+     - figures from the base's final DEF (sign-off run 7)
+   * - L10
+     - The integration notes said the lock took cells from eight of the box's 18 clusters (it took six of them and two of the grid), the totals hid that those eight have 2 NAND2 and 1 NOR2 left, and two labels on the map were printed over.
+     - minor
+     - Count and remainder corrected; the map alternates labels where clusters crowd.
+     - ``make spare-map``
+   * - L11
+     - The ID register reads the same in every revision, and a lock write on a revision without the lock gets OKAY.
+     - minor
+     - None in the design. The interface tells software to read STATUS bit 2 back after the lock write.
+     - bench run test=keylock,seed=10 (readback)
+   * - L12
+     - The integration notes named no sign-off run for the lock revisions' hand-off constraints, and pointed to the scan chain lengths in a build folder that the views do not contain.
+     - minor
+     - Each revision's constraints come from its own sign-off run; the chain lengths are in the integration notes.
+     - ``make views``

@@ -487,8 +487,10 @@ directly.
        and ``arready`` are low, and ``bvalid`` and ``rvalid`` fall, within 3
        ``aclk`` cycles of the assertion and until 3 ``aclk`` cycles after the
        release. A command that the core has already taken is completed by the
-       core, without a response; one it has not taken is dropped. The core and
-       its traffic are not affected.
+       core, without a response; one it has not taken is dropped. An access
+       whose response has not been taken when the reset is asserted may still
+       get its normal response within those 3 cycles, or none. The core and its
+       traffic are not affected.
    * - both
      - the longer of the two
      - Each acts as above; the order of release is free.
@@ -559,7 +561,7 @@ The rules of the lock:
   lock write completes normally and every install taken after it is refused.
 * A control reset does not stop an install that the core has already taken (see
   Resets). That install still writes its key and K1 after the reset, and STATUS
-  bit 1 stays set until it has. After a control reset, read STATUS until bit 1 is 0
+  bit 1 clears only after both are written. After a control reset, read STATUS until bit 1 is 0
   before you write the lock, because a lock written earlier does not hold back
   that install.
 * The lock write, a refused install and a write with a partial WSTRB never wait for
