@@ -171,7 +171,8 @@ picture:
 # any failing fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv from
 # this run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_REVISIONS := base:$(BUILD) eco:$(ECO_BUILD) base_keylock:$(KEYLOCK_BASE) eco_keylock:$(KEYLOCK_ECO)
+# Expanded late, because the ECO rules included below define these folders
+SIGNOFF_REVISIONS = base:$(BUILD) eco:$(ECO_BUILD) base_keylock:$(KEYLOCK_BASE) eco_keylock:$(KEYLOCK_ECO)
 signoff: gds eco keylock
 	@status=0; \
 	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
