@@ -240,8 +240,9 @@ The arrivals are the same in both modes:
      - 0.806 ns
      - 0.770 ns
 
-The figures are from sign-off run 7 of the base. Those of the other three revisions
-differ by less than 0.1 ps. They are the arrivals at the registers that the sign-off chose, from its
+The figures are from sign-off run 7 of the base. The I/O revision's differ by less
+than 0.1 ps, and the lock revisions' by up to 2 ps, because each sign-off chooses its
+own reference registers. They are the arrivals at the registers that the sign-off chose, from its
 own timing, and differ from the clock check's mean arrivals under *Clocks* by up to
 0.09 ns. The budgets in the files use the sign-off's.
 
