@@ -277,10 +277,26 @@ record beside this file.
      - 0
      - 65,722 cells, 54.7%
    * - decks_02_lock_revisions (both lock revisions, density and extra rules once)
-     - density: 13 minimums not met without fill, the top fills; extra rules: see the record
+     - density: 13 minimums not met without fill, the top fills; extra rules: pass, no marker (make decks)
      - -
      - -
      - -
      - -
      - 0 release-rule markers
      - -
+   * - signoff_08_release_1_1_clean, first attempt (clean checkout of ab2d40d, make signoff --release)
+     - base: SIGNOFF PASS, record compared; the other three stopped on an empty build folder (Makefile fault, fixed)
+     - +0.299
+     - 0
+     - +0.010
+     - -
+     - 0
+     - 65,722 cells, 54.7%
+   * - signoff_08_release_1_1_clean, all four revisions (clean checkout of 7c07a26, make signoff --release)
+     - SIGNOFF PASS on all four with records compared; own checks pass
+     - +0.299 / +0.223 / +0.299 / +0.222
+     - 0
+     - +0.010 / +0.010 / +0.009 / +0.009
+     - -
+     - 0
+     - 65,722 cells, 54.7%

@@ -35,11 +35,13 @@ Four revisions ship, all signed off:
 `make signoff` builds all four from the RTL and runs the four sign-offs and every
 own check. Release 1.0 is commit `31f5617`, and it stays buildable from there.
 
-The figures below come from commit `8cb096d`: each revision was built by `make
-signoff`'s targets from the committed flow and recorded once by a whole sign-off with
-`--record` (SIGNOFF PASS on all four; `runs/signoff_07_release_1_1.rst`). The
-clean-checkout run of `make signoff` over all four revisions and the `--release`
-runs have not been made yet (see Open).
+Release 1.1 is commit `7c07a26`, and the figures below come from it. A clean clone
+of that commit with an empty build folder ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--release`: it rebuilt all four revisions, passed every own check, and
+gave SIGNOFF PASS on each, with its figures compared with the records of run 7
+(`runs/signoff_08_release_1_1_clean.rst`). The four layouts are equal to those that
+run 7 recorded (commit `8cb096d`, `runs/signoff_07_release_1_1.rst`). Later commits
+change only run records and documents.
 
 | Target | Specification | Base | I/O revision | Base, lock | I/O revision, lock | From |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -59,7 +61,7 @@ runs have not been made yet (see Open).
 | ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added, 0 moved, 122 nets rerouted | 0, 0, 0, 0; 101 nets rerouted | 0, 0, 0, 0; 101 nets rerouted | sign-off `frozen`, `goals` |
 | Frozen against the start | I/O: logic, clock tree, ports, outline; lock: base layers, clock tree, ports, pins, outline, placement, TopMetal1 | - | unchanged, and placement and netlist too | unchanged, and pin order | unchanged, and pin order | sign-off `frozen`, `equiv` |
 | Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | pass | pass | pass; extra rules not finished (4 of 6 parts, no marker) | pass; extra rules not finished | sign-off `drc`, `lvs`; `runs/decks_02_lock_revisions.rst` |
+| DRC, LVS | clean | pass | pass | pass, and the kit's extra rules pass | pass, and the extra rules pass | sign-off `drc`, `lvs`; `make decks`, `runs/decks_02_lock_revisions.rst` |
 | Density | the kit's rules | not run on this layout, which differs from its lock revision in 99 nets | not run, as for the base | not met without fill (13 minimums); the top fills | not met without fill (13 minimums) | `runs/decks_02_lock_revisions.rst` |
 | Static IR drop | 3% per rail | 0.12% (1.42 mV) | 0.12% | 0.12% | 0.12% | sign-off `ir` |
 | Power | (no target) | 66.26 mW on the workload run | 66.28 mW | 66.27 mW | 66.28 mW | sign-off `power` |
@@ -95,19 +97,29 @@ Closed in release 1.1:
 - Hand-off constraints: each revision's views carry one self-contained SDC for each
   mode and corner, with the budgets' clock references resolved to numbers from the
   sign-off's timing (`make views`; `doc/integration.rst`, Hand-off constraints).
-- Density on the layouts that ship: the kit's density rules were run on both lock
-  revisions' GDS (`runs/decks_02_lock_revisions.rst`); the figures in
+- Decks on the layouts that ship: the kit's extra DRC rules pass on both lock
+  revisions' GDS, and its density rules were run on them
+  (`make decks`, `runs/decks_02_lock_revisions.rst`); the density figures in
   `doc/integration.rst` come from those runs.
+- Release runs: one `make signoff` with `--release` on a clean checkout of
+  `7c07a26` gave SIGNOFF PASS on all four revisions with their records compared,
+  and every own check passed (`runs/signoff_08_release_1_1_clean.rst`). Its first
+  attempt found that `make signoff` passed an empty build folder to the three later
+  revisions; that is fixed.
+- Review: the plan of the spare field and the lock was reviewed after they were
+  built (`doc/design_review.rst`, L1 to L12). No case needed a change to the RTL
+  or the layouts. The documents now state the lock's behaviour across a control
+  reset, in every core state and against STATUS reads, and the lock bench
+  (`test=keylock`) checks it, with a lock set while PDUs stream, resets swept over
+  lock writes and refused installs, the first access after each reset, and the
+  response time.
 
 Open, with figures and causes:
 
-- Release runs: the figures come from one recorded whole sign-off of each revision
-  on the development build at commit `8cb096d`. The clean-checkout `make
-  signoff` over the four revisions (about two and a half hours here) and a
-  `--release` run of each have not been made. The base's and the I/O revision's
-  rows in `runs/signoff.csv` were written again from their runs' `report.json`
-  after a checkout lost the rows that `--record` had written
-  (`runs/signoff_07_release_1_1.rst`).
+- The base's and the I/O revision's rows in `runs/signoff.csv` were written again
+  from their recording runs' `report.json` after a checkout lost the rows that
+  `--record` had written (`runs/signoff_07_release_1_1.rst`). The release runs
+  compared every figure with them and passed.
 - Thin margins: hold inside the block is +0.010 ns at the fast corner (into
   `u_key_lo` from the control registers; release 1.0 had +0.039 ns), and the clock
   skew over registers and SRAMs is 0.579 ns against 0.6 ns, set by `u_key_lo`'s clock,
@@ -130,14 +142,17 @@ Open, with figures and causes:
   sign-off could not prove either within its time. No mutant of the sign-off's draw
   falls in the lock's logic; 20 hand-made mutants of it were all caught by
   `test=keylock` (`tb/README.rst`).
-- The lock's bench sets the lock only while the block is idle, with one seed, and
-  never cuts it with a reset in mid-write.
-- The spare field and the lock were not given to a separate review; the cases found
-  while building them are in `doc/design_review.rst` (K1 to K4).
-- The kit's extra DRC rules did not finish on the lock revisions' GDS in this
-  session: on the base's lock revision four of six parts had finished with no
-  marker, and the rest was still running; the I/O revision's lock run was stopped (`runs/decks_02_lock_revisions.rst`). They
-  stay out of `make signoff` for their run time (over an hour each).
+- The lock's bench runs one seed in the sign-off (seeds 1 to 30 passed once by
+  hand), since the sign-off takes at most twelve runs. It cuts a carried install
+  with a control reset at one point only, and does not run a reset that falls before
+  the core has taken an install (`tb/README.rst`, Limits).
+- A scan shift can set or clear the lock, as it can every register; the lock holds
+  in functional mode only (`doc/interface.rst`, Key-store lock).
+- The spare field's denser box holds 50 of the tag unit's 224 registers, because it
+  was taken over the control, command and tag logic together; every tag register is
+  within 155 um of a cluster (review case L9).
+- The kit's extra DRC rules and density rules stay out of `make signoff` for their
+  run time (over an hour a run); `make decks` runs them.
 - Other known weaknesses of the testbench are listed in `tb/README.rst`.
 
 ## Using the repository
@@ -162,7 +177,8 @@ signoff`: each revision's hand-off views in its build folder's `views`, with
 abstract LEF, Liberty and SPEF at the slow, typical and fast corners, GDS, netlist,
 DEF and self-contained constraints for each mode and corner), `make port-margin`
 (the margin at the moved bus from the sign-offs), `make spare-map` (the map of the
-spare field in `doc/spare_map.png`), `make keylock-source` (the lock revisions'
+spare field in `doc/spare_map.png`), `make decks` (the kit's density rules and extra
+DRC rules on both lock revisions' GDS; fails while the block is not filled), `make keylock-source` (the lock revisions'
 patched RTL and testbench with their design description and planted faults, in
 `build/secoc_cmac_keylock/src`), `make unit`, `make model` (the Murphi models,
 outside CI; needs Debian's `rumur`).
