@@ -120,8 +120,9 @@ Open, with figures and causes:
   from their recording runs' `report.json` after a checkout lost the rows that
   `--record` had written (`runs/signoff_07_release_1_1.rst`). The release runs
   compared every figure with them and passed.
-- Thin margins: hold inside the block is +0.010 ns at the fast corner (into
-  `u_key_lo` from the control registers; release 1.0 had +0.039 ns), and the clock
+- Thin margins: hold inside the block is +0.010 ns at the fast corner, +0.009 ns in
+  the lock revisions (into `u_key_lo` from the control registers; release 1.0 had
+  +0.039 ns), and the clock
   skew over registers and SRAMs is 0.579 ns against 0.6 ns, set by `u_key_lo`'s clock,
   which leads its captures by 0.266 ns because a delay buffer behind its tap would
   leave under 0.03 ns of lead at the fast corner.
