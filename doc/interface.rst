@@ -487,7 +487,8 @@ directly.
        and ``arready`` are low, and ``bvalid`` and ``rvalid`` fall, within 3
        ``aclk`` cycles of the assertion and until 3 ``aclk`` cycles after the
        release. A command that the core has already taken is completed by the
-       core, without a response; one it has not taken is dropped. An access
+       core, without a response, and a core access after the reset waits until
+       it has finished; one it has not taken is dropped. An access
        whose response has not been taken when the reset is asserted may still
        get its normal response within those 3 cycles, or none. The core and its
        traffic are not affected.
