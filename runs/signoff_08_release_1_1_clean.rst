@@ -150,6 +150,16 @@ The lock bench of this commit ran at gate level too: ``gatesim`` passed its 24
 items on the synthesized and final netlists of both lock revisions, and the mutants
 left the same two survivors as before (27 and 96).
 
+Views
+-----
+
+``make views THREADS=8`` then built each revision's hand-off views in the clean
+clone: abstract LEF, Liberty and SPEF at three corners, GDS, netlist, DEF, and the
+seven constraint files, each revision's from its own sign-off run of this
+commit. The reference arrivals in the constraints equal those of the development
+build (``clk`` at 1.829175 ns in the base and 1.831120 ns in the base's lock
+revision at the slow corner).
+
 Not run
 -------
 
