@@ -97,7 +97,9 @@ proc clear_channels {} {
 # the pin sees only the falling edge.
 proc arrival {pin scene} {
   sta::with_output_to_variable text [list report_arrival -scene $scene -digits 5 $pin]
-  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  # A pin that no edge reaches reads "--"
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]
+      && [string is double -strict $early] && [string is double -strict $late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return {}

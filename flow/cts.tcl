@@ -188,7 +188,7 @@ foreach {name pins} $sram_clock_pins {
       if {$fits} {
         set chosen $net
         append report "; $added buffers behind the tap"
-        lappend taps {*}[get_full_name [get_cells ${tap_name}_delay_*]]
+        lappend taps {*}[lmap cell [get_cells ${tap_name}_delay_*] { get_full_name $cell }]
       }
     }
   }
