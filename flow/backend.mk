@@ -1,6 +1,6 @@
 # secoc_cmac back end: clock trees, routing, fill, GDS and own checks
 
-.PHONY: cts groute route final gds views own-checks final-floorplan-check spare-field-fault clock-check clock-check-selftest \
+.PHONY: cts groute route final gds views own-checks final-floorplan-check spare-field-fault gated-share gated-share-selftest clock-check clock-check-selftest \
         scan-test scan-test-selftest xcheck xcheck-selftest
 
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -93,7 +93,7 @@ views: $(BUILD)-views
 
 # Own checks on the final layout
 own-checks: clock-check clock-check-selftest scan-test scan-test-selftest xcheck xcheck-selftest final-floorplan-check \
-            spare-field-fault
+            spare-field-fault gated-share gated-share-selftest
 
 # Utilization, pin sides, halos, chains, layers and spare field on the final layout
 final-floorplan-check: $(FINAL)/$(DESIGN).def scripts/check_floorplan.py
@@ -117,6 +117,25 @@ spare-field-fault: $(FINAL)/$(DESIGN).def scripts/check_floorplan.py
 	   grep -q "^    $(SPARE_FAULT_CLUSTER) at .*: all [0-9]* cells are missing" $(FINAL)/spare_fault.log; then \
 	  echo "floorplan check failed the spare field without $(SPARE_FAULT_CLUSTER), as it should"; \
 	else echo "floorplan check did not fail the spare field without $(SPARE_FAULT_CLUSTER) (status $$status); see $(FINAL)/spare_fault.log"; exit 1; fi
+
+# Clock gates, their registers and the gated share, against the gating plan
+# of the specification: most registers behind a gate, no gate for fewer
+# than 16, and no spare flop behind one.
+GATED_SHARE_FLAGS := --min-share 0.70 --min-sinks 16 --free-prefix spare_
+
+gated-share: $(FINAL)/$(DESIGN).v scripts/gated_share.py
+	$(PYTHON) scripts/gated_share.py $(FINAL)/$(DESIGN).v $(GATED_SHARE_FLAGS) \
+	  --out $(FINAL)/gated_share.txt --json $(FINAL)/gated_share.json
+
+# The final netlist with one spare flop moved behind a gate must fail.
+gated-share-selftest: $(FINAL)/$(DESIGN).v scripts/gated_share.py
+	$(PYTHON) scripts/gated_share.py $(FINAL)/$(DESIGN).v $(GATED_SHARE_FLAGS) --plant-spare $(FINAL)/gated_fault.v
+	@status=0; $(PYTHON) scripts/gated_share.py $(FINAL)/gated_fault.v $(GATED_SHARE_FLAGS) \
+	  > $(FINAL)/gated_fault.log 2>&1 || status=$$?; \
+	rm -f $(FINAL)/gated_fault.v; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL 1 registers of spare_\* sit behind a gate" $(FINAL)/gated_fault.log; then \
+	  echo "gated share check failed a spare flop behind a gate, as it should"; \
+	else echo "gated share check did not fail a spare flop behind a gate (status $$status); see $(FINAL)/gated_fault.log"; exit 1; fi
 
 clock-check: $(FINAL_FILES) scripts/clock_check.py flow/clock_report.tcl
 	$(PYTHON) scripts/clock_check.py --build $(BUILD) --openroad "$(OPENROAD)" --out $(FINAL)/clock
