@@ -42,7 +42,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: ci unit model picture signoff all synth floorplan place ci-flow flow-checks flow-checks-selftest check-floorplan \
+.PHONY: ci unit model power-table bank-duty picture signoff all synth floorplan place ci-flow flow-checks flow-checks-selftest check-floorplan \
         check-floorplan-selftest equivalence clean FORCE
 
 all: place
@@ -154,6 +154,29 @@ unit:
 # Protocol models, outside continuous integration
 model:
 	MODEL_BUILD=$(abspath build/model) bash model/run_models.sh
+
+# Power by unit and kind from a sign-off's power and activity, with the
+# register banks by clock gate and their load duty in the workload run,
+# outside continuous integration
+SIGNOFF_OUT ?= build/signoff/secoc_cmac-base
+POWER_OUT   := build/power/$(notdir $(SIGNOFF_OUT))
+DUTY_DIR    := build/power/duty
+DUTY        := $(DUTY_DIR)/bank_duty.json
+
+power-table: $(DUTY)
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power_table.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	  --netlist $(BUILD)/final/$(DESIGN).v --liberty $(STDCELL_LIB) $(MACRO_LIBS) \
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --duty $(DUTY) \
+	  --text $(POWER_OUT)/power_table.txt --json $(POWER_OUT)/power_table.json
+
+bank-duty: $(DUTY)
+
+$(DUTY): $(RTL_FILES) tb/secoc_cmac_tb.sv tb/secoc_ref_pkg.sv tests/power/power_top.sv tests/power/run.sh \
+         tests/power/banks.tsv scripts/bank_duty.py
+	BUILD_DIR=$(DUTY_DIR) THREADS=$(THREADS) bash tests/power/run.sh
+	$(PYTHON) scripts/bank_duty.py --vcd $(DUTY_DIR)/workload.vcd --banks tests/power/banks.tsv \
+	  --json $@ --text $(DUTY_DIR)/bank_duty.txt
 
 # Reduced layout picture for the README, from the latest layout that drew
 # one: the I/O revision with the key-store lock, which ships last, else the
