@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import subprocess
@@ -56,14 +57,23 @@ def read_banks(path):
     return rows, commit
 
 
+UNITS_NS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
+
+
 def read_header(file, path):
     scopes = []
     variables = {}
+    timescale = None
     for line in file:
         tokens = line.split()
         if not tokens:
             continue
-        if tokens[0] == "$scope":
+        if tokens[0] == "$timescale":
+            found = re.match(r"(\d+)\s*([munpf]?s)$", " ".join(tokens[1:-1]))
+            if tokens[-1] != "$end" or not found:
+                raise InputError(f"{path}: unparsed timescale {line.strip()!r}")
+            timescale = int(found.group(1)) * UNITS_NS[found.group(2)]
+        elif tokens[0] == "$scope":
             scopes.append(tokens[2])
         elif tokens[0] == "$upscope":
             scopes.pop()
@@ -72,7 +82,9 @@ def read_header(file, path):
                 raise InputError(f"{path}: unparsed declaration {line.strip()!r}")
             variables[".".join(scopes + [tokens[4]])] = (tokens[3], int(tokens[2]))
         elif tokens[0] == "$enddefinitions":
-            return variables
+            if timescale is None:
+                raise InputError(f"{path}: no $timescale")
+            return variables, timescale
     raise InputError(f"{path}: no $enddefinitions")
 
 
@@ -92,10 +104,10 @@ def rtl_changed(commit):
     return f"rtl/ is unchanged since {commit}"
 
 
-def measure(vcd_path, rows, scope):
+def measure(vcd_path, rows, scope, window):
     with open(vcd_path) as file:
         print(f"bank duty: reading {vcd_path}")
-        variables = read_header(file, vcd_path)
+        variables, timescale = read_header(file, vcd_path)
 
         # Find the block's scope
         if scope is None:
@@ -173,6 +185,8 @@ def measure(vcd_path, rows, scope):
         steps = 0
 
         def close_step():
+            if not window[0] <= time * timescale <= window[1]:
+                return
             rose = set()
             for code, clock in clock_codes.items():
                 if code in before and before[code] == "0" and values[code] == "1":
@@ -245,13 +259,16 @@ def main():
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--banks", required=True, help="bank table (bank, unit, clock, slices, enable)")
     parser.add_argument("--scope", help="scope of the block in the trace (default: the one ending in .dut)")
+    parser.add_argument("--from-ns", type=float, default=0.0, help="count edges from this time on")
+    parser.add_argument("--to-ns", type=float, default=math.inf, help="count edges up to this time")
     parser.add_argument("--json", required=True)
     parser.add_argument("--text", required=True)
     arguments = parser.parse_args()
 
     try:
         rows, commit = read_banks(arguments.banks)
-        scope, banks, groups, group_changes, edges = measure(arguments.vcd, rows, arguments.scope)
+        window = (arguments.from_ns, arguments.to_ns)
+        scope, banks, groups, group_changes, edges = measure(arguments.vcd, rows, arguments.scope, window)
     except (InputError, OSError) as error:
         print(f"bank duty: FAIL: {error}")
         return 1
@@ -276,15 +293,20 @@ def main():
                               "members": group["members"], "bits": group["bits"],
                               "changes": group_changes[key], "duty": duty(group_changes[key], edges[group["clock"]])})
     group_records.sort(key=lambda group: (-group["bits"], group["unit"], group["enable"]))
-    result = {"vcd": arguments.vcd, "scope": scope, "bank_table": arguments.banks, "bank_table_commit": commit,
-              "rtl": staleness, "edges": edges, "banks": bank_records, "groups": group_records}
+    result = {"vcd": arguments.vcd, "scope": scope,
+              "window_ns": [arguments.from_ns, arguments.to_ns if math.isfinite(arguments.to_ns) else None],
+              "bank_table": arguments.banks, "bank_table_commit": commit, "rtl": staleness, "edges": edges, "banks": bank_records, "groups": group_records}
     with open(arguments.json, "w") as file:
         json.dump(result, file, indent=1)
 
     # Write the tables
+    if window == (0.0, math.inf):
+        span = "the whole run"
+    else:
+        span = f"{window[0]:g} ns to {window[1]:g} ns"
     lines = [f"Register bank duty from {arguments.vcd} (scope {scope})",
              f"Duty is the share of the clock's rising edges after which at least one bit of the bank changed,",
-             f"over the whole run: {edges['clk']} clk and {edges['aclk']} aclk edges.",
+             f"over {span}: {edges['clk']} clk and {edges['aclk']} aclk edges.",
              f"Enables from {arguments.banks}, read at commit {commit}; {staleness}.", "",
              "Enable groups, by bits", ""]
     lines.append(f"{'unit':<15} {'clock':<5} {'bits':>5} {'banks':>5} {'duty':>7}  enable")
