@@ -82,6 +82,7 @@ module idle_tb;
   end
 
   int failures;
+  bit fault_strobe;
 
   function automatic void fail(string message);
     failures++;
@@ -104,7 +105,7 @@ module idle_tb;
     s_axil_awaddr = address;
     s_axil_awvalid = 1'b1;
     s_axil_wdata = data;
-    s_axil_wstrb = 4'hF;
+    s_axil_wstrb = fault_strobe && address == KEY_CMD ? 4'h7 : 4'hF;
     s_axil_wvalid = 1'b1;
     while (s_axil_awvalid || s_axil_wvalid) begin
       address_taken = s_axil_awvalid && s_axil_awready === 1'b1;
@@ -206,6 +207,10 @@ module idle_tb;
 
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 4000;
     if (!$value$plusargs("vcd=%s", vcd)) vcd = "idle.vcd";
+
+    // A planted fault writes KEY_CMD with a partial WSTRB, which must fail
+    fault_strobe = $test$plusargs("fault_strobe");
+    if (fault_strobe) $display("fault: KEY_CMD written with WSTRB 0111");
 
     // Reset both domains with the clocks running
     repeat (RESET_CYCLES) @(posedge clk);
