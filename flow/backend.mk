@@ -164,3 +164,24 @@ xcheck: $(NETLIST) $(FINAL)/$(DESIGN).v tests/xcheck/run.sh tests/xcheck/xcheck_
 
 xcheck-selftest: $(NETLIST) tests/xcheck/run.sh tests/xcheck/xcheck_tb.sv
 	BUILD=$(BUILD) NETLIST=$(NETLIST) WORK=$(BUILD)/xcheck/synth bash tests/xcheck/run.sh --fault reset
+
+# Idle power
+# Outside CI, after make final and the sign-off: a gate-level simulation of
+# the final netlist sets up one context, key and counter and then idles,
+# and the power report reads its VCD with the sign-off's typical
+# parasitics. BUILD names the layout and SIGNOFF_OUT the sign-off folder.
+# The layout is only read, so results go to build/<revision>/idle.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)-base
+IDLE_DIR    := build/$(notdir $(BUILD))/idle
+IDLE_CYCLES ?= 4000
+IDLE_SCOPE  ?= idle_tb/dut
+
+.PHONY: idle-power
+idle-power:
+	@mkdir -p $(IDLE_DIR)
+	BUILD=$(BUILD) WORK=$(IDLE_DIR) CYCLES=$(IDLE_CYCLES) bash tests/idle/run.sh
+	@echo "== idle power of $(BUILD)"
+	POWER_LAYOUT=$(FINAL)/$(DESIGN).odb POWER_PARASITICS=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	POWER_ACTIVITY=$(IDLE_DIR)/idle.vcd POWER_SCOPE=$(IDLE_SCOPE) POWER_REPORT=$(IDLE_DIR)/idle_power.txt \
+	$(PNR) flow/idle_power.tcl 2>&1 | tee $(IDLE_DIR)/idle_power.log
+	@grep "^idle_power_mw " $(IDLE_DIR)/idle_power.txt
