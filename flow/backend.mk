@@ -176,7 +176,7 @@ IDLE_DIR    := build/$(notdir $(BUILD))/idle
 IDLE_CYCLES ?= 4000
 IDLE_SCOPE  ?= idle_tb/dut
 
-.PHONY: idle-power
+.PHONY: idle-power idle-power-selftest
 idle-power:
 	@mkdir -p $(IDLE_DIR)
 	BUILD=$(BUILD) WORK=$(IDLE_DIR) CYCLES=$(IDLE_CYCLES) bash tests/idle/run.sh
@@ -185,3 +185,17 @@ idle-power:
 	POWER_ACTIVITY=$(IDLE_DIR)/idle.vcd POWER_SCOPE=$(IDLE_SCOPE) POWER_REPORT=$(IDLE_DIR)/idle_power.txt \
 	$(PNR) flow/idle_power.tcl 2>&1 | tee $(IDLE_DIR)/idle_power.log
 	@grep "^idle_power_mw " $(IDLE_DIR)/idle_power.txt
+
+# The bench must fail a KEY_CMD write with a partial WSTRB, and the script a
+# VCD read one level above the DUT, where no signal names a pin.
+idle-power-selftest:
+	BUILD=$(BUILD) WORK=$(IDLE_DIR) CYCLES=$(IDLE_CYCLES) bash tests/idle/run.sh --fault strobe
+	@test -s $(IDLE_DIR)/idle.vcd || { echo "idle power: no $(IDLE_DIR)/idle.vcd; run make idle-power first"; exit 1; }
+	@status=0; POWER_LAYOUT=$(FINAL)/$(DESIGN).odb POWER_PARASITICS=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	POWER_ACTIVITY=$(IDLE_DIR)/idle.vcd POWER_SCOPE=idle_tb POWER_REPORT=$(IDLE_DIR)/scope_fault.txt \
+	$(PNR) flow/idle_power.tcl > $(IDLE_DIR)/scope_fault.log 2>&1 || status=$$?; \
+	grep "^Activity:" $(IDLE_DIR)/scope_fault.log || true; \
+	if [ $$status -ne 0 ] && grep -q "idle power: the VCD annotates 0.0% of pins" $(IDLE_DIR)/scope_fault.log && \
+	   [ ! -e $(IDLE_DIR)/scope_fault.txt ]; then \
+	  echo "idle power script failed the VCD under scope idle_tb, as it should"; \
+	else echo "idle power script did not fail the VCD under scope idle_tb (status $$status); see $(IDLE_DIR)/scope_fault.log"; exit 1; fi
