@@ -300,3 +300,11 @@ record beside this file.
      - -
      - 0
      - 65,722 cells, 54.7%
+   * - power_01_idle (release 1.1's base, make idle-power)
+     - idle power 28.41 mW at the typical corner (sequential 15.35, clock 12.45, SRAMs 0.60)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

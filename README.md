@@ -64,7 +64,7 @@ change only run records and documents.
 | DRC, LVS | clean | pass | pass | pass, and the kit's extra rules pass | pass, and the extra rules pass | sign-off `drc`, `lvs`; `make decks`, `runs/decks_02_lock_revisions.rst` |
 | Density | the kit's rules | not run on this layout, which differs from its lock revision in 99 nets | not run, as for the base | not met without fill (13 minimums); the top fills | not met without fill (13 minimums) | `runs/decks_02_lock_revisions.rst` |
 | Static IR drop | 3% per rail | 0.12% (1.42 mV) | 0.12% | 0.12% | 0.12% | sign-off `ir` |
-| Power | (no target) | 66.26 mW on the workload run | 66.28 mW | 66.27 mW | 66.28 mW | sign-off `power` |
+| Power | (no target) | 66.26 mW on the workload run; 28.41 mW idle | 66.28 mW | 66.27 mW | 66.28 mW | sign-off `power`; idle: `make idle-power`, `runs/power_01_idle.rst` |
 | Coverage | 90% of lines and branches | 99.80%, 99.33% | the same | 99.80%, 99.33% | the same | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same | 29 of 30, 19 of 20 | the same | sign-off `mutants` |
 | Planted bench faults | caught | 2 of 2 | 2 of 2 | 3 of 3 (with the ignored lock) | 3 of 3 | sign-off `faults` |
@@ -179,7 +179,12 @@ abstract LEF, Liberty and SPEF at the slow, typical and fast corners, GDS, netli
 DEF and self-contained constraints for each mode and corner), `make port-margin`
 (the margin at the moved bus from the sign-offs), `make spare-map` (the map of the
 spare field in `doc/spare_map.png`), `make decks` (the kit's density rules and extra
-DRC rules on both lock revisions' GDS; fails while the block is not filled), `make keylock-source` (the lock revisions'
+DRC rules on both lock revisions' GDS; fails while the block is not filled), `make idle-power` (after `make signoff`: the
+idle power of the final layout at the typical corner, from a gate-level
+simulation that sets up one context, key and counter and then holds every input;
+`BUILD` names the layout and `SIGNOFF_OUT` its sign-off folder, and the results
+go to `build/<revision>/idle`; outside CI; `make idle-power-selftest` shows the
+bench and the script failing on planted faults), `make keylock-source` (the lock revisions'
 patched RTL and testbench with their design description and planted faults, in
 `build/secoc_cmac_keylock/src`), `make unit`, `make model` (the Murphi models,
 outside CI; needs Debian's `rumur`).
