@@ -245,7 +245,9 @@ module idle_tb;
     s_axil_araddr = '0;
     repeat (SETTLE_CYCLES) @(negedge clk);
 
-    // Dump the idle window alone, from a falling edge of clk
+    // Dump the idle window alone, from a falling edge of clk. Every level is
+    // dumped, because the power report matches the cells' pins, which only
+    // the cells' own scopes name.
     $display("idle: setup done, dumping %0d clk cycles from %0t to %s", cycles, $time, vcd);
     $dumpfile(vcd);
     $dumpvars(0, dut);

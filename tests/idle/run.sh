@@ -28,6 +28,8 @@ mkdir -p "$work"
 rm -f "$work/idle.vcd"
 
 # Cell models from the kit's Liberty, as for the scan test
+# The Liberty gives the clock gate as a state table, which these models leave
+# out, so the bench brings its own model of that cell.
 echo "idle: writing cell models"
 yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v"
 

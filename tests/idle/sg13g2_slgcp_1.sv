@@ -1,6 +1,4 @@
-// Clock gate cell for gate-level simulation
-// The Liberty gives this cell as a state table, which the cell models made
-// from it leave out.
+// Clock gate cell model
 module sg13g2_slgcp_1 (
   input  logic GATE,
   input  logic SCE,
@@ -10,6 +8,7 @@ module sg13g2_slgcp_1 (
 
   logic enable;
 
+  // Latch the enable while CLK is low
   always_latch begin
     if (!CLK) enable <= GATE | SCE;
   end
