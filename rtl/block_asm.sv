@@ -9,6 +9,7 @@ module block_asm #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // Records
   input  logic [ENTRIES-1:0]                  record_valid,
@@ -349,7 +350,17 @@ module block_asm #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Job fields; the gate opens on a new job and on the odd beat's carry
+  logic job_clk;
+
+  clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (select_next | select_install | select_first | (job_active & (job_step == 3'd4) & job_read_odd)),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (select_next) begin
       job_record     <= continue_record;
       job_thread     <= continue_thread;
@@ -493,7 +504,17 @@ module block_asm #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk       (clk),
+    .enable    (job_active & ((job_step == 3'd2) | ((job_step == 3'd3) & job_read_even)
+                              | ((job_step == 3'd4) & job_read_odd))),
+    .scan_en   (scan_en),
+    .gated_clk (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (job_active & (job_step == 3'd2)) begin
       block_value <= (job_kind == JOB_INSTALL) ? '0 : assembled;
     end else if (job_active & (job_step == 3'd3) & job_read_even) begin
@@ -536,16 +557,23 @@ module block_asm #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (thread_start[i]) begin
-        owner[i]        <= job_record;
-        block_number[i] <= job_block;
-        last_block[i]   <= job_last_block;
-        carry[i]        <= job_carry;
-        base[i]         <= job_base;
-        address[i]      <= job_address;
-        complete[i]     <= job_complete;
-      end
+    logic thread_clk;
+
+    clock_gate u_thread_gate (
+      .clk       (clk),
+      .enable    (thread_start[i]),
+      .scan_en   (scan_en),
+      .gated_clk (thread_clk)
+    );
+
+    always_ff @(posedge thread_clk) begin
+      owner[i]        <= job_record;
+      block_number[i] <= job_block;
+      last_block[i]   <= job_last_block;
+      carry[i]        <= job_carry;
+      base[i]         <= job_base;
+      address[i]      <= job_address;
+      complete[i]     <= job_complete;
     end
   end
 

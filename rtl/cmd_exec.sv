@@ -5,6 +5,7 @@ module cmd_exec #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Commands from the control unit
   input  logic                    cmd_valid,
@@ -201,7 +202,19 @@ module cmd_exec #(
   end
 
   // Installed flags: cleared when an install starts, set once K1 is written
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Installed slots
+  // The gate also opens in reset, so that the flags clear on a clock edge
+  // where the reset is held from the start and never falls.
+  logic installed_clk;
+
+  clock_gate u_installed_gate (
+    .clk       (clk),
+    .enable    (((state == IDLE) & cmd_valid & is_key) | ((state == INSTALL) & install_done) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (installed_clk)
+  );
+
+  always_ff @(posedge installed_clk or negedge rst_n) begin
     if (!rst_n) begin
       installed <= '0;
     end else if ((state == IDLE) & cmd_valid & is_key) begin

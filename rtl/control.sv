@@ -4,6 +4,7 @@ module control (
   input  logic         aresetn_sync,
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   input  logic [11:0]  awaddr,
   input  logic         awvalid,
@@ -157,11 +158,21 @@ module control (
   assign core_is_ready = core_ready_sync_q[1];
 
   // Acknowledge and response, clk side
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (cmd_done),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
   always_ff @(posedge clk) begin
     acknowledge_q <= cmd_done | (acknowledge_q & request_q);
-    if (cmd_done) begin
-      response_q <= cmd_rdata;
-    end
+  end
+
+  always_ff @(posedge response_clk) begin
+    response_q <= cmd_rdata;
   end
 
   assign cmd_valid = request_q & ~acknowledge_q;
@@ -342,11 +353,6 @@ module control (
       rdata_q      <= 32'd0;
       request_q    <= 1'b0;
       owner_read_q <= 1'b0;
-      ctx_index_q  <= 9'd0;
-      key_slot_q   <= 6'd0;
-      key_word_q   <= '0;
-      fresh_lo_q   <= 32'd0;
-      fresh_hi_q   <= 32'd0;
     end else begin
       awready_q    <= awready_next;
       wready_q     <= wready_next;
@@ -361,7 +367,29 @@ module control (
       rdata_q      <= rdata_next;
       request_q    <= request_next;
       owner_read_q <= owner_read_next;
+    end
+  end
 
+  // Local registers: context index, key slot, key words, counter halves
+  // The gate also opens in reset, so that they clear on a clock edge where
+  // the reset is held from the start and never falls.
+  logic local_clk;
+
+  clock_gate u_local_gate (
+    .clk       (aclk),
+    .enable    (local_write | capture_high | ~aresetn_sync),
+    .scan_en   (scan_en),
+    .gated_clk (local_clk)
+  );
+
+  always_ff @(posedge local_clk or negedge aresetn_sync) begin
+    if (!aresetn_sync) begin
+      ctx_index_q <= 9'd0;
+      key_slot_q  <= 6'd0;
+      key_word_q  <= '0;
+      fresh_lo_q  <= 32'd0;
+      fresh_hi_q  <= 32'd0;
+    end else begin
       if (local_write) begin
         case (aw_word_q)
           REG_CTX_INDEX: ctx_index_q   <= w_data_q[8:0];
@@ -386,18 +414,37 @@ module control (
     if (aw_fire) begin
       aw_word_q <= awaddr[11:2];
     end
-    if (w_fire) begin
-      w_data_q <= wdata;
-      w_strb_q <= wstrb;
-    end
     if (ar_fire) begin
       ar_word_q <= araddr[11:2];
     end
-    if (command_issue) begin
-      cmd_op_q    <= grant_read ? read_op : write_op;
-      cmd_index_q <= grant_read ? read_index : write_index;
-      cmd_wdata_q <= write_value;
-    end
+  end
+
+  logic write_data_clk;
+  logic command_clk;
+
+  clock_gate u_write_data_gate (
+    .clk       (aclk),
+    .enable    (w_fire),
+    .scan_en   (scan_en),
+    .gated_clk (write_data_clk)
+  );
+
+  clock_gate u_command_gate (
+    .clk       (aclk),
+    .enable    (command_issue),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    w_data_q <= wdata;
+    w_strb_q <= wstrb;
+  end
+
+  always_ff @(posedge command_clk) begin
+    cmd_op_q    <= grant_read ? read_op : write_op;
+    cmd_index_q <= grant_read ? read_index : write_index;
+    cmd_wdata_q <= write_value;
   end
 
   assign awready = awready_q;

@@ -6,6 +6,7 @@ module ctx_lookup #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // Descriptor from ingress
   input  logic                          desc_valid,
@@ -149,19 +150,27 @@ module ctx_lookup #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_new) begin
-      held_direction   <= desc_direction;
-      held_context     <= desc_context;
-      held_data_id     <= desc_data_id;
-      held_length      <= desc_length;
-      held_oversize    <= desc_oversize;
-      held_short_beats <= desc_short_beats;
-      held_tail        <= desc_tail;
-      held_start       <= desc_start;
-      held_staged      <= desc_staged;
-      held_window      <= desc_window;
-    end
+  // Held descriptor
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (take_new),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_direction   <= desc_direction;
+    held_context     <= desc_context;
+    held_data_id     <= desc_data_id;
+    held_length      <= desc_length;
+    held_oversize    <= desc_oversize;
+    held_short_beats <= desc_short_beats;
+    held_tail        <= desc_tail;
+    held_start       <= desc_start;
+    held_staged      <= desc_staged;
+    held_window      <= desc_window;
   end
 
   // Load the memory address registers; reset clears the enable
@@ -264,14 +273,21 @@ module ctx_lookup #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (resolving) begin
-      last_record      <= allocate_index;
-      last_direction   <= held_direction;
-      last_fv          <= word_fv;
-      last_received    <= received;
-      last_incremented <= incremented;
-    end
+  logic last_clk;
+
+  clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (resolving),
+    .scan_en   (scan_en),
+    .gated_clk (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_record      <= allocate_index;
+    last_direction   <= held_direction;
+    last_fv          <= word_fv;
+    last_received    <= received;
+    last_incremented <= incremented;
   end
 
   // Full freshness in 65 bits

@@ -8,6 +8,7 @@ module egress #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   output logic [63:0]                         m_axis_tdata,
   output logic [7:0]                          m_axis_tkeep,
@@ -130,9 +131,19 @@ module egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pipe[2]) begin
-      fifo_data[fifo_write_pointer] <= stage_data;
+  // One clock gate for each FIFO entry
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (read_pipe[2] & (fifo_write_pointer == 2'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data[e] <= stage_data;
     end
   end
 

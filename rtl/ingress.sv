@@ -2,6 +2,7 @@
 module ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         enable,
 
   input  logic [63:0]  s_axis_tdata,
@@ -133,14 +134,21 @@ module ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (incoming & (write_select == 1'(e))) begin
-        entry_data[e] <= s_axis_tdata;
-        entry_keep[e] <= s_axis_tkeep;
-        entry_last[e] <= s_axis_tlast;
-        entry_user[e] <= s_axis_tuser;
-      end
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (incoming & (write_select == 1'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[e] <= s_axis_tdata;
+      entry_keep[e] <= s_axis_tkeep;
+      entry_last[e] <= s_axis_tlast;
+      entry_user[e] <= s_axis_tuser;
     end
   end
 
@@ -167,27 +175,53 @@ module ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume & ~in_pdu) begin
-      first_user  <= head_user;
-      first_start <= write_pointer;
-    end
-    if (consume) begin
-      previous <= {previous[1:0], head_data};
-    end
+  logic first_clk;
+  logic previous_clk;
+
+  clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (consume & ~in_pdu),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (consume),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_user  <= head_user;
+    first_start <= write_pointer;
+  end
+
+  always_ff @(posedge previous_clk) begin
+    previous <= {previous[1:0], head_data};
   end
 
   // Load the staging write registers
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (consume & stage_this),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_write <= 1'b0;
     end else begin
       stage_write <= consume & stage_this;
     end
-    if (consume & stage_this) begin
-      stage_address <= write_pointer;
-      stage_data    <= head_data;
-    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    stage_address <= write_pointer;
+    stage_data    <= head_data;
   end
 
 endmodule

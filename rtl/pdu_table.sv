@@ -8,6 +8,7 @@ module pdu_table #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // Allocation once the context word is checked
   input  logic                                allocate,
@@ -282,33 +283,62 @@ module pdu_table #(
       end
     end
 
-    // Fields, each written by one step
+    // Clock gates of the record's fields
+    // Each field group loads only on its own step, so its clock runs only
+    // in that cycle. The thread and match bits are too few to earn a gate.
+    logic fields_clk;
+    logic tag_clk;
+    logic freshness_clk;
+
+    clock_gate u_fields_gate (
+      .clk       (clk),
+      .enable    (allocate_this),
+      .scan_en   (scan_en),
+      .gated_clk (fields_clk)
+    );
+
+    clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (allocate_this | (capture_this & capture_store)),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk)
+    );
+
+    clock_gate u_freshness_gate (
+      .clk       (clk),
+      .enable    (fresh_this),
+      .scan_en   (scan_en),
+      .gated_clk (freshness_clk)
+    );
+
+    // Fields written at allocation
+    always_ff @(posedge fields_clk) begin
+      record_direction[r]     <= allocate_direction;
+      record_context_index[r] <= allocate_context;
+      record_data_id[r]       <= allocate_data_id;
+      record_start[r]         <= allocate_start;
+      record_staged[r]        <= allocate_staged;
+      record_slot[r]          <= allocate_slot;
+      record_fv[r]            <= allocate_fv;
+      record_ml[r]            <= allocate_ml;
+      record_length[r]        <= allocate_length;
+      record_beat0_valid[r]   <= allocate_beat0_valid;
+      record_beat0[r]         <= allocate_beat0;
+    end
+
+    // Tag: the received one at allocation, the MAC once computed
+    always_ff @(posedge tag_clk) begin
+      record_tag[r] <= allocate_this ? allocate_tag : capture_mac;
+    end
+
+    // Full freshness from lookup
+    always_ff @(posedge freshness_clk) begin
+      record_freshness[r]  <= fresh_value;
+      record_pass_fresh[r] <= fresh_pass;
+    end
+
+    // Thread and match
     always_ff @(posedge clk) begin
-      if (allocate_this) begin
-        record_direction[r]     <= allocate_direction;
-        record_context_index[r] <= allocate_context;
-        record_data_id[r]       <= allocate_data_id;
-        record_start[r]         <= allocate_start;
-        record_staged[r]        <= allocate_staged;
-        record_slot[r]          <= allocate_slot;
-        record_fv[r]            <= allocate_fv;
-        record_ml[r]            <= allocate_ml;
-        record_length[r]        <= allocate_length;
-        record_beat0_valid[r]   <= allocate_beat0_valid;
-        record_beat0[r]         <= allocate_beat0;
-      end
-
-      if (allocate_this) begin
-        record_tag[r] <= allocate_tag;
-      end else if (capture_this & capture_store) begin
-        record_tag[r] <= capture_mac;
-      end
-
-      if (fresh_this) begin
-        record_freshness[r]  <= fresh_value;
-        record_pass_fresh[r] <= fresh_pass;
-      end
-
       if (launch_this) begin
         record_thread[r] <= launch_thread;
       end

@@ -107,6 +107,7 @@ module secoc_cmac #(
     .aresetn_sync  (aresetn_sync),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .awaddr        (s_axil_awaddr),
     .awvalid       (s_axil_awvalid),
     .awready       (s_axil_awready),
@@ -292,13 +293,89 @@ module secoc_cmac #(
   );
 
   // Capture every read data bit straight from the macro pins
-  // A macro's output holds between reads, so a capture keeps its value until
-  // the next read of that macro.
+  // A macro's output changes only on a clock edge that enables it, so each
+  // capture bank is clocked only in the cycle after its macro was enabled
+  // and holds the same value as a capture on every edge would.
+  logic ctx_accessed;
+  logic fresh_accessed;
+  logic key_accessed;
+  logic sub_accessed;
+  logic stage_accessed;
+
   always_ff @(posedge clk) begin
-    ctx_capture   <= ctx_read_data;
+    if (!core_rst_n) begin
+      ctx_accessed   <= 1'b0;
+      fresh_accessed <= 1'b0;
+      key_accessed   <= 1'b0;
+      sub_accessed   <= 1'b0;
+      stage_accessed <= 1'b0;
+    end else begin
+      ctx_accessed   <= lookup_read | command_ctx_enable;
+      fresh_accessed <= lookup_read | command_fresh_read;
+      key_accessed   <= key_enable;
+      sub_accessed   <= sub_enable;
+      stage_accessed <= assembler_read | egress_read;
+    end
+  end
+
+  logic ctx_capture_clk;
+  logic fresh_capture_clk;
+  logic key_capture_clk;
+  logic sub_capture_clk;
+  logic stage_capture_clk;
+
+  clock_gate u_ctx_capture_gate (
+    .clk       (clk),
+    .enable    (ctx_accessed),
+    .scan_en   (scan_en),
+    .gated_clk (ctx_capture_clk)
+  );
+
+  clock_gate u_fresh_capture_gate (
+    .clk       (clk),
+    .enable    (fresh_accessed),
+    .scan_en   (scan_en),
+    .gated_clk (fresh_capture_clk)
+  );
+
+  clock_gate u_key_capture_gate (
+    .clk       (clk),
+    .enable    (key_accessed),
+    .scan_en   (scan_en),
+    .gated_clk (key_capture_clk)
+  );
+
+  clock_gate u_sub_capture_gate (
+    .clk       (clk),
+    .enable    (sub_accessed),
+    .scan_en   (scan_en),
+    .gated_clk (sub_capture_clk)
+  );
+
+  clock_gate u_stage_capture_gate (
+    .clk       (clk),
+    .enable    (stage_accessed),
+    .scan_en   (scan_en),
+    .gated_clk (stage_capture_clk)
+  );
+
+  always_ff @(posedge ctx_capture_clk) begin
+    ctx_capture <= ctx_read_data;
+  end
+
+  always_ff @(posedge fresh_capture_clk) begin
     fresh_capture <= {fresh_hi_read_data, fresh_lo_read_data};
-    key_capture   <= {key_hi_read_data, key_lo_read_data};
-    sub_capture   <= {sub_hi_read_data, sub_lo_read_data};
+  end
+
+  always_ff @(posedge key_capture_clk) begin
+    key_capture <= {key_hi_read_data, key_lo_read_data};
+  end
+
+  always_ff @(posedge sub_capture_clk) begin
+    sub_capture <= {sub_hi_read_data, sub_lo_read_data};
+  end
+
+  always_ff @(posedge stage_capture_clk) begin
     stage_capture <= {stage_hi_read_data, stage_lo_read_data};
   end
 
@@ -374,6 +451,7 @@ module secoc_cmac #(
   ) u_pdu_table (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .allocate            (allocate),
     .allocate_direction  (allocate_direction),
     .allocate_context    (allocate_context),
@@ -456,6 +534,7 @@ module secoc_cmac #(
   ingress u_ingress (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .enable           (core_ready),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tkeep     (s_axis_tkeep),
@@ -495,6 +574,7 @@ module secoc_cmac #(
   ) u_ctx_lookup (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc_direction      (desc_direction),
@@ -565,6 +645,7 @@ module secoc_cmac #(
   ) u_block_asm (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .record_valid        (record_valid),
     .record_checked      (record_checked),
     .record_error        (record_error),
@@ -647,6 +728,7 @@ module secoc_cmac #(
   ) u_tag_unit (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .final_done         (final_done),
     .thread_record      (thread_record),
     .thread_mac         (thread_mac),
@@ -685,6 +767,7 @@ module secoc_cmac #(
   ) u_egress (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .m_axis_tdata       (m_axis_tdata),
     .m_axis_tkeep       (m_axis_tkeep),
     .m_axis_tlast       (m_axis_tlast),
@@ -728,6 +811,7 @@ module secoc_cmac #(
   ) u_cmd_exec (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .cmd_valid       (cmd_valid),
     .cmd_op          (cmd_op),
     .cmd_index       (cmd_index),

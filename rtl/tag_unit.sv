@@ -8,6 +8,7 @@ module tag_unit #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // Messages whose last block has finished
   input  logic [THREADS-1:0]                  final_done,
@@ -128,16 +129,26 @@ module tag_unit #(
     end
   end
 
+  logic writeback_clk;
+
+  clock_gate u_writeback_gate (
+    .clk       (clk),
+    .enable    (head_ready),
+    .scan_en   (scan_en),
+    .gated_clk (writeback_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback <= 1'b0;
     end else begin
       writeback <= head_ready & head_write;
     end
-    if (head_ready) begin
-      writeback_index <= record_context[head];
-      writeback_data  <= record_freshness[head];
-    end
+  end
+
+  always_ff @(posedge writeback_clk) begin
+    writeback_index <= record_context[head];
+    writeback_data  <= record_freshness[head];
   end
 
   // Statistics, saturating, counted one cycle after the retire
@@ -158,7 +169,19 @@ module tag_unit #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Statistics counters
+  // The gate also opens in reset, so that the counters clear on a clock
+  // edge where the reset is held from the start and never falls.
+  logic statistics_clk;
+
+  clock_gate u_statistics_gate (
+    .clk       (clk),
+    .enable    (count_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (statistics_clk)
+  );
+
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
     if (!rst_n) begin
       statistics <= '0;
     end else begin

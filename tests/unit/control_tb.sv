@@ -103,6 +103,7 @@ module control_tb;
     .aresetn_sync  (aresetn_sync),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (1'b0),
     .awaddr        (awaddr),
     .awvalid       (awvalid),
     .awready       (awready),

@@ -8,6 +8,8 @@ seed=${SEED:-1}
 top=control_tb
 sources=(
   "$repo/tb/models/sg13g2_mux2_1.sv"
+  "$repo/tb/models/sg13g2_slgcp_1.sv"
+  "$repo/rtl/clock_gate.sv"
   "$repo/rtl/reset_sync.sv"
   "$repo/rtl/control.sv"
   "$repo/rtl/pass_through.sv"
