@@ -86,11 +86,16 @@ proc time_extracted {label} {
   return 1
 }
 
+# The project's own margins on the extracted wires: sign-off read setup
+# within 25 ps of this stage and hold within 5 ps, and a round that only met
+# zero left 5 ps of hold at the fast corner.
+set setup_goal 0.22
+set hold_goal 0.04
 proc timing_met {} {
+  global setup_goal hold_goal
   foreach scene {slow fast} {
-    foreach side {max min} {
-      if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < 0} { return 0 }
-    }
+    if {[sta::worst_slack_scene [sta::find_scene $scene] max] < $setup_goal} { return 0 }
+    if {[sta::worst_slack_scene [sta::find_scene $scene] min] < $hold_goal} { return 0 }
   }
   return 1
 }
@@ -303,7 +308,7 @@ proc move_far_clock_sinks {} {
 # sign-off's slow corner adds 12% to the extracted capacitance, and read
 # 0.25 ns less setup slack than this stage, hence the setup margin.
 set round 0
-while {$extracted && ($round == 0 || ![timing_met] || ![loads_met]) && $round < 3} {
+while {$extracted && ($round == 0 || ![timing_met] || ![loads_met]) && $round < 4} {
   incr round
   global_route -start_incremental
   if {$round == 1} {
@@ -314,8 +319,11 @@ while {$extracted && ($round == 0 || ![timing_met] || ![loads_met]) && $round < 
   repair_timing -setup -setup_margin 0.30
   repair_timing -hold -hold_margin 0.10
   # Repair loads again: hold buffers hung on repair buffers left three of
-  # them over their capacitance limit at the sign-off's slow corner
+  # them over their capacitance limit at the sign-off's slow corner. Hold
+  # comes last, because those load buffers sped up paths into u_key_lo's
+  # data pins and left them 5 ps of hold.
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_timing -hold -hold_margin 0.10
   detailed_placement
   global_route -end_incremental
   file delete $reports/drc.rpt
