@@ -335,6 +335,7 @@ foreach group $pin_groups {
   lassign [edge_span $edge $low $high] begin end
   lappend pin_targets [format {{"edge": "%s", "begin": %.3f, "end": %.3f, "ports": [%s]}} $edge $begin $end [quoted $patterns]]
 }
+set box_targets [lmap {name pattern} $spare_boxes { format {{"name": "%s", "members": "%s"}} $name $pattern }]
 set channel [open $build/$stage/targets.json w]
 puts $channel "{
   \"lefs\": \[[quoted [concat $tech_lef $cell_lef $macro_lefs]]\],
@@ -362,7 +363,8 @@ puts $channel "{
            \"synchronizers\": \[[quoted $synchronizer_patterns]\]},
   \"layers\": {\"signal\": \[[quoted $signal_layers]\], \"track_pitch_x\": $track_pitch_x, \"track_pitch_y\": $track_pitch_y,
              \"supply_pins\": \"$strap_layer_vertical\", \"unused\": \[\"TopMetal2\"\],
-             \"south_strap_layer\": \"$strap_layer_horizontal\", \"south_strap_share_max\": $strap_share_max}
+             \"south_strap_layer\": \"$strap_layer_horizontal\", \"south_strap_share_max\": $strap_share_max},
+  \"spares\": {\"boxes\": \[[join $box_targets {, }]\], \"box_quantiles\": \[[join $spare_box_quantiles {, }]\]}
 }"
 close $channel
 

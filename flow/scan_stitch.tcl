@@ -28,9 +28,9 @@ proc center {inst} {
 
 # Spare field
 # Clusters go on a grid over the free standard-cell area, and at half the
-# pitch over the control, command and tag logic as this placement has put
-# it. Each cluster is placed legally and LOCKED, so that the placer works
-# around it and no later step moves it.
+# pitch over a box of each of the control, command and tag units, as this
+# placement has put their registers. Each cluster is placed legally and
+# LOCKED, so that the placer works around it and no later step moves it.
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 # Row segments by height; macros split a row into several
@@ -94,32 +94,43 @@ foreach entry [concat $spare_flops $spare_gates] {
   set cluster_area [expr {$cluster_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# Standard-cell area and the dense box, from the placed logic
+# Standard-cell area and each unit's registers, from the placed logic
 set cell_area 0.0
-set dense_x {}
-set dense_y {}
+set box_names [dict keys $spare_boxes]
+foreach name $box_names {
+  set box_x($name) {}
+  set box_y($name) {}
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  foreach pattern $spare_dense_patterns {
+  if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} continue
+  dict for {name pattern} $spare_boxes {
     if {[string match $pattern [$inst getName]]} {
       lassign [center $inst] x y
-      lappend dense_x $x
-      lappend dense_y $y
+      lappend box_x($name) $x
+      lappend box_y($name) $y
       break
     }
   }
 }
-proc share_of {values low high} {
+
+# Dense boxes from the quantiles of their units' registers
+proc quantiles {values low high} {
   set sorted [lsort -integer $values]
   set count [llength $sorted]
-  list [lindex $sorted [expr {int($low * $count)}]] [lindex $sorted [expr {int($high * $count) - 1}]]
+  list [lindex $sorted [expr {int($low * $count)}]] [lindex $sorted [expr {max(int($high * $count) - 1, 0)}]]
 }
-lassign [share_of $dense_x 0.1 0.9] dense_x0 dense_x1
-lassign [share_of $dense_y 0.1 0.9] dense_y0 dense_y1
-puts [format "Spares: dense box (%.0f %.0f) (%.0f %.0f) um from %d registers" \
-  [um $dense_x0] [um $dense_y0] [um $dense_x1] [um $dense_y1] [llength $dense_x]]
+set dense_boxes {}
+foreach name $box_names {
+  if {![llength $box_x($name)]} { error "no register matches [dict get $spare_boxes $name] for spare box $name" }
+  lassign [quantiles $box_x($name) {*}$spare_box_quantiles] x0 x1
+  lassign [quantiles $box_y($name) {*}$spare_box_quantiles] y0 y1
+  lappend dense_boxes [list $name $x0 $y0 $x1 $y1]
+  puts [format "Spares: box %s (%.0f %.0f) (%.0f %.0f) um from %d registers" \
+    $name [um $x0] [um $y0] [um $x1] [um $y1] [llength $box_x($name)]]
+}
 
 proc inside_core {x0 y0 x1 y1} {
   global core
@@ -177,39 +188,55 @@ proc cluster_spot {x y reach taken} {
 }
 
 # Grid points: the pitch gives the field its share of the cell area
+# Each box then takes a lattice at half the pitch, centred on the box, with
+# a point in every cell of the box, so a box narrower than the half pitch
+# still gets one. A lattice point is left out where a point already planned
+# lies in the same box within a quarter pitch on both axes.
+proc lattice {low high step} {
+  set count [expr {max(1, int(ceil(double($high - $low) / $step)))}]
+  set first [expr {($low + $high) / 2 - ($count - 1) * $step / 2}]
+  set values {}
+  for {set index 0} {$index < $count} {incr index} { lappend values [expr {$first + $index * $step}] }
+  return $values
+}
 proc grid_points {pitch} {
-  global core dense_x0 dense_y0 dense_x1 dense_y1
+  global core dense_boxes
   set points {}
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-      lappend points [list $x $y 0]
+      lappend points [list $x $y {}]
     }
   }
   set half [expr {$pitch / 2}]
-  for {set x [expr {[$core xMin] + $pitch / 4}]} {$x < [$core xMax]} {incr x $half} {
-    for {set y [expr {[$core yMin] + $pitch / 4}]} {$y < [$core yMax]} {incr y $half} {
-      if {$x < $dense_x0 || $x > $dense_x1 || $y < $dense_y0 || $y > $dense_y1} continue
-      set near 0
-      foreach point $points {
-        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) < $half} { set near 1; break }
+  set quarter [expr {$pitch / 4}]
+  foreach box $dense_boxes {
+    lassign $box name x0 y0 x1 y1
+    foreach x [lattice $x0 $x1 $half] {
+      foreach y [lattice $y0 $y1 $half] {
+        set near 0
+        foreach point $points {
+          lassign $point px py
+          if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1 &&
+              abs($px - $x) < $quarter && abs($py - $y) < $quarter} { set near 1; break }
+        }
+        if {!$near} { lappend points [list $x $y $name] }
       }
-      if {!$near} { lappend points [list $x $y 1] }
     }
   }
   return $points
 }
 proc place_clusters {pitch} {
+  global cluster_width cluster_height
   set spots {}
   set taken {}
   foreach point [grid_points $pitch] {
-    lassign $point x y dense
-    set reach [expr {$dense ? $pitch / 4 : $pitch / 2}]
+    lassign $point x y box
+    set reach [expr {$box ne {} ? $pitch / 4 : $pitch / 2}]
     set spot [cluster_spot $x $y $reach $taken]
     if {$spot eq {}} continue
     lassign $spot distance x0 y0
-    global cluster_width cluster_height
     lappend taken [list $x0 $y0 [expr {$x0 + $cluster_width}] [expr {$y0 + $cluster_height}]]
-    lappend spots [list $x0 $y0 $dense]
+    lappend spots [list $x0 $y0 $box]
   }
   return $spots
 }
@@ -246,14 +273,16 @@ set clk_flops [scan_flops clk]
 set aclk_flops [scan_flops aclk]
 
 # Make each cluster: flops on its lower row, the rest on the upper row,
-# every input tied, no output connected
+# every input tied, no output connected. The flops take the clock port's
+# own net, never the output of a clock gate, because the registers around
+# a cluster may be gated and a spare flop must keep a free-running clock.
 set clock_net(clk) [[$block findBTerm clk] getNet]
 set clock_net(aclk) [[$block findBTerm aclk] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set plan {}
 set number 0
 foreach spot $spots {
-  lassign $spot x0 y0 dense
+  lassign $spot x0 y0 box
   set cluster [format c%03d $number]
   incr number
   set cx [expr {$x0 + $cluster_width / 2}]
@@ -310,7 +339,7 @@ foreach spot $spots {
   if {$loads > $spare_tie_fanout * [llength $low_nets]} {
     error "cluster $cluster has $loads tied inputs for [llength $low_nets] tie cells"
   }
-  lappend plan [list $cluster [um $cx] [um $cy] $clock $dense]
+  lappend plan [list $cluster [um $cx] [um $cy] $clock $box]
 }
 global_connect
 
@@ -335,24 +364,32 @@ foreach entry [concat $spare_flops $spare_gates] {
   lassign $entry kind master count
   lappend kinds "\"$kind\": {\"master\": \"$master\", \"count\": $count}"
 }
+set boxes [lmap box $dense_boxes {
+  lassign $box name x0 y0 x1 y1
+  format {{"name": "%s", "members": "%s", "registers": %d, "region": [%.2f, %.2f, %.2f, %.2f]}} \
+    $name [dict get $spare_boxes $name] [llength $box_x($name)] [um $x0] [um $y0] [um $x1] [um $y1]
+}]
 set clusters [lmap item $plan {
-  lassign $item name x y clock dense
-  format {{"name": "%s", "x": %.2f, "y": %.2f, "clock": "%s", "dense": %s}} $name $x $y $clock [expr {$dense ? "true" : "false"}]
+  lassign $item name x y clock box
+  format {{"name": "%s", "x": %.2f, "y": %.2f, "clock": "%s", "dense": %s, "box": %s}} $name $x $y $clock \
+    [expr {$box ne {} ? "true" : "false"}] [expr {$box ne {} ? "\"$box\"" : "null"}]
 }]
 set channel [open $build/$stage/spares.json w]
 puts $channel "{"
 puts $channel "  \"prefix\": \"$spare_prefix\","
 puts $channel "  \"pitch_um\": [format %.1f [um $pitch]],"
 puts $channel "  \"kinds\": {[join $kinds {, }]},"
+puts $channel "  \"box_quantiles\": \[[join $spare_box_quantiles {, }]\],"
+puts $channel "  \"boxes\": \[\n    [join $boxes ",\n    "]\n  \],"
 puts $channel "  \"clusters\": \[\n    [join $clusters ",\n    "]\n  \],"
 puts $channel "  \"radius_um\": $spare_radius,"
 puts $channel "  \"macro_margin_um\": $spare_macro_margin,"
-puts $channel "  \"max_gap_um\": [format %.1f [expr {sqrt(2.0) * [um $pitch]}]],"
-puts $channel "  \"dense_region\": \[[format {%.2f, %.2f, %.2f, %.2f} [um $dense_x0] [um $dense_y0] [um $dense_x1] [um $dense_y1]]\]"
+puts $channel "  \"max_gap_um\": [format %.1f [expr {sqrt(2.0) * [um $pitch]}]]"
 puts $channel "}"
 close $channel
 set on_aclk [llength [lsearch -all -index 3 $plan aclk]]
-puts "Spares: [llength $plan] clusters, $on_aclk with flops on aclk, [llength [lsearch -all -index 4 $plan 1]] in the dense box"
+set counts [lmap name $box_names { string cat $name " " [llength [lsearch -all -exact -index 4 $plan $name]] }]
+puts "Spares: [llength $plan] clusters, $on_aclk with flops on aclk, added at the half pitch: [join $counts {, }]"
 
 # Count the scan flops again, spares included
 set clk_flops [scan_flops clk]

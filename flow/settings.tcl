@@ -135,8 +135,20 @@ set synchronizer_patterns {*reset_sync.stage* *sync*}
 # takes about this share of the standard-cell area. Each entry: kind,
 # master, count. Row 0 of a cluster holds the flops, row 1 the rest.
 set spare_area_share 0.015
-set spare_dense_patterns {u_control.* u_cmd_exec.* u_tag_unit.*}
 set spare_prefix spare_
+
+# Denser boxes: name and register pattern of each unit
+set spare_boxes {
+  control  u_control.*
+  cmd_exec u_cmd_exec.*
+  tag_unit u_tag_unit.*
+}
+# Each box spans these quantiles of its own unit's registers on each axis.
+# The tails are registers that the placer pulls toward far ports and
+# macros, such as the control unit's AXI4-Lite registers in the pin
+# corridor; taking them in would stretch a box over macros and spend the
+# field's clusters where few registers sit.
+set spare_box_quantiles {0.1 0.9}
 set spare_flops {
   {flop sg13g2_sdfrbpq_1 2}
 }
