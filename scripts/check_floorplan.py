@@ -15,6 +15,11 @@ FILLER = ("sg13g2_fill", "sg13g2_decap")
 PHYSICAL = FILLER + ("sg13g2_antenna",)
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 EPSILON = 0.02
+SAMPLE_PITCH = 20.0
+# A box's clusters per mm2 of free rows against the rest of the field's. The half
+# pitch gives four times the density; the edges of a small box and the keep-outs
+# inside it may cost up to half of that.
+BOX_DENSITY_MIN = 2.0
 
 
 class InputError(Exception):
@@ -75,7 +80,7 @@ def read_spares(path):
         plan = json.load(handle)
 
     # Shape of the plan
-    for key in ("prefix", "kinds", "clusters", "radius_um", "max_gap_um", "dense_region"):
+    for key in ("prefix", "kinds", "clusters", "radius_um", "max_gap_um", "boxes"):
         if key not in plan:
             raise InputError(f"{path}: no {key}")
     if not isinstance(plan["prefix"], str) or not plan["prefix"]:
@@ -98,10 +103,23 @@ def read_spares(path):
     for key in ("radius_um", "max_gap_um"):
         if not isinstance(plan[key], (int, float)) or plan[key] <= 0:
             raise InputError(f"{path}: {key} must be a positive number")
-    region = plan["dense_region"]
-    if not isinstance(region, list) or len(region) != 4 or not all(isinstance(value, (int, float)) for value in region) \
-            or region[0] >= region[2] or region[1] >= region[3]:
-        raise InputError(f"{path}: dense_region must be [x0, y0, x1, y1] with x0 < x1 and y0 < y1")
+    if not isinstance(plan["boxes"], list):
+        raise InputError(f"{path}: boxes must be a list")
+    box_names = set()
+    for box in plan["boxes"]:
+        if not isinstance(box, dict) or not isinstance(box.get("name"), str) or not isinstance(box.get("members"), str):
+            raise InputError(f"{path}: box {box} needs a name and a members pattern")
+        region = box.get("region")
+        if not isinstance(region, list) or len(region) != 4 or \
+                not all(isinstance(value, (int, float)) for value in region) or \
+                region[0] > region[2] or region[1] > region[3]:
+            raise InputError(f"{path}: box {box['name']} needs a region [x0, y0, x1, y1] with x0 <= x1 and y0 <= y1")
+        if box["name"] in box_names:
+            raise InputError(f"{path}: box {box['name']} is planned twice")
+        box_names.add(box["name"])
+    for cluster in plan["clusters"]:
+        if cluster.get("box") is not None and cluster["box"] not in box_names:
+            raise InputError(f"{path}: cluster {cluster['name']} names the unknown box {cluster['box']}")
     return plan
 
 
@@ -287,8 +305,10 @@ def intersection(first, second):
     return (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
 
 
-def density(count, region_area):
-    return f"{count / (region_area / 1e6):.1f}" if region_area > 0 else "n/a"
+def contains(region, point):
+    """A point, as a pair or as a cluster with x and y, inside a region [x0, y0, x1, y1]."""
+    x, y = (point["x"], point["y"]) if isinstance(point, dict) else point
+    return region[0] <= x <= region[2] and region[1] <= y <= region[3]
 
 
 def glob(pattern):
@@ -813,7 +833,12 @@ class Check:
 
     # Spare cells
 
-    def row_samples(self, pitch=20.0, margin=0.0):
+    def sample_area(self, pitch=SAMPLE_PITCH):
+        """Share of the core that each row sample of row_samples stands for."""
+        width, height = self.core[2] - self.core[0], self.core[3] - self.core[1]
+        return width / max(1, round(width / pitch)) * height / max(1, round(height / pitch))
+
+    def row_samples(self, pitch=SAMPLE_PITCH, margin=0.0):
         """Points on a grid of about the pitch that fall on a row, outside every macro with its halo and
         the given margin, and outside the register boxes, which hold their own groups' registers alone."""
         width, height = self.core[2] - self.core[0], self.core[3] - self.core[1]
@@ -848,6 +873,8 @@ class Check:
         return f"{name} is beyond the {count} {match.group(1)} cells planned for {cluster}"
 
     def check_spares(self, plan):
+        if not isinstance(self.targets.get("spares", {}).get("boxes"), list):
+            raise InputError("the targets list no spare boxes")
         problems = []
         prefix, kinds, radius = plan["prefix"], plan["kinds"], plan["radius_um"]
         components = self.layout["components"]
@@ -879,8 +906,11 @@ class Check:
                     else:
                         box = self.boxes[name]
                         distance = math.hypot((box[0] + box[2]) / 2 - cluster["x"], (box[1] + box[3]) / 2 - cluster["y"])
+                        clock_fault = self.spare_clock_fault(name, cluster.get("clock"))
                         if distance > radius + EPSILON:
                             faults.append(f"{name} is {distance:.1f} um from its cluster point, over {radius} um")
+                        elif clock_fault:
+                            faults.append(clock_fault)
                         else:
                             good += 1
                 if good == entry["count"]:
@@ -928,19 +958,103 @@ class Check:
                     f"{len(complete)} of {len(plan['clusters'])} clusters complete, {len(spares)} cells in "
                     f"{cell_area:.1f} um2, {gap_text}, limit {plan['max_gap_um']} um over {len(samples)} row samples")
 
-        # Count clusters in the dense region by their points. The plan's dense flag marks only the
-        # clusters added for density, not the grid clusters that fall inside the region.
-        region = plan["dense_region"]
-        dense_area = area(intersection(region, self.core))
-        other_area = area(self.core) - dense_area
+        # Count the clusters of each kind in the boxes by their points
+        regions = [box["region"] for box in plan["boxes"]]
         for kind, entry in kinds.items():
-            inside_count = sum(1 for cluster in kind_clusters[kind]
-                               if region[0] <= cluster["x"] <= region[2] and region[1] <= cluster["y"] <= region[3])
-            outside_count = len(kind_clusters[kind]) - inside_count
+            inside_count = sum(1 for cluster in kind_clusters[kind] if any(contains(region, cluster) for region in regions))
             print(f"    {kind} ({entry['master']}): {present[kind]} cells, {len(kind_clusters[kind])} of "
-                  f"{len(plan['clusters'])} clusters, {inside_count} in the dense region "
-                  f"({density(inside_count, dense_area)} per mm2), {outside_count} outside "
-                  f"({density(outside_count, other_area)} per mm2)")
+                  f"{len(plan['clusters'])} clusters, {inside_count} in the boxes, "
+                  f"{len(kind_clusters[kind]) - inside_count} outside")
+        self.check_spare_boxes(plan, complete, samples)
+
+    def spare_clock_fault(self, name, clock):
+        """Why a spare flop's clock pin is not on its cluster's clock port through buffers alone, or None."""
+        component = self.layout["components"][name]
+        if not self.has_pin(component, "CLK"):
+            return None
+        net = self.net_of.get((name, "CLK"))
+        for _ in range(64):
+            driver = self.drivers.get(net)
+            if driver is None:
+                return f"{name}/CLK reaches no clock port"
+            if driver[0] == "PIN":
+                return None if driver[1] == clock else f"{name}/CLK is on {driver[1]}, planned {clock}"
+            master = self.layout["components"][driver[0]]["master"]
+            if self.has_pin(self.layout["components"][driver[0]], "GCLK"):
+                return f"{name}/CLK is behind the clock gate {driver[0]}"
+            if not REPEATER.match(master):
+                return f"{name}/CLK is driven by {driver[0]} ({master}), not by a clock buffer"
+            net = self.net_of.get((driver[0], "A"))
+        return f"{name}/CLK passes over 64 buffers"
+
+    def check_spare_boxes(self, plan, complete, samples):
+        """Each unit's box at the half pitch, and how near each unit's registers lie to a cluster."""
+        problems = []
+        wanted = {box["name"]: box for box in self.targets["spares"]["boxes"]}
+        planned = {box["name"]: box for box in plan["boxes"]}
+        for name, box in wanted.items():
+            if name not in planned:
+                problems.append(f"box {name} ({box['members']}) is missing from the plan")
+            elif planned[name]["members"] != box["members"]:
+                problems.append(f"box {name} holds {planned[name]['members']}, planned {box['members']}")
+        for name in sorted(set(planned) - set(wanted)):
+            problems.append(f"box {name} is in the plan but not in the targets")
+
+        # Density from the row samples, each standing for an equal share of the core
+        sample_area = self.sample_area()
+        regions = [box["region"] for box in plan["boxes"]]
+        rest_clusters = [cluster for cluster in complete if not any(contains(region, cluster) for region in regions)]
+        rest_samples = [point for point in samples if not any(contains(region, point) for region in regions)]
+        rest_area = len(rest_samples) * sample_area / 1e6
+        rest_density = len(rest_clusters) / rest_area if rest_area else 0.0
+        lines = []
+        for box in plan["boxes"]:
+            region = box["region"]
+            clusters = [cluster for cluster in complete if contains(region, cluster)]
+            own = sum(1 for cluster in plan["clusters"] if cluster.get("box") == box["name"])
+            free = sum(1 for point in samples if contains(region, point)) * sample_area / 1e6
+            box_density = len(clusters) / free if free else 0.0
+            ratio = box_density / rest_density if rest_density else math.inf
+            if not clusters:
+                problems.append(f"box {box['name']} holds no complete cluster")
+            elif not free:
+                problems.append(f"box {box['name']} holds no row sample outside the keep-outs")
+            elif ratio < BOX_DENSITY_MIN:
+                problems.append(f"box {box['name']} holds {box_density:.1f} clusters per mm2, "
+                                f"{ratio:.1f} times the rest's {rest_density:.1f}, under {BOX_DENSITY_MIN:.0f} times")
+            lines.append(f"    box {box['name']} ({region[0]:.0f}, {region[1]:.0f}) to ({region[2]:.0f}, {region[3]:.0f}): "
+                         f"{len(clusters)} complete {'cluster' if len(clusters) == 1 else 'clusters'} "
+                         f"({own} planned for the box) in {free:.3f} mm2 of free rows, {box_density:.1f} per mm2")
+
+        # Each unit's registers against its box and the nearest complete cluster
+        for name, box in wanted.items():
+            pattern = glob(box["members"])
+            registers = [instance for instance, component in self.cells.items()
+                         if pattern.match(instance) and self.has_pin(component, "CLK")
+                         and not self.has_pin(component, "GCLK") and instance in self.boxes]
+            if not registers:
+                problems.append(f"no placed register matches {box['members']} of box {name}")
+                continue
+            region = planned[name]["region"] if name in planned else None
+            inside_count = 0
+            farthest, far_name = 0.0, None
+            for instance in registers:
+                cell = self.boxes[instance]
+                point = {"x": (cell[0] + cell[2]) / 2, "y": (cell[1] + cell[3]) / 2}
+                if region and contains(region, point):
+                    inside_count += 1
+                gap = min((math.hypot(point["x"] - cluster["x"], point["y"] - cluster["y"]) for cluster in complete),
+                          default=math.inf)
+                if gap > farthest:
+                    farthest, far_name = gap, instance
+            lines.append(f"    unit {name} ({box['members']}): {inside_count} of {len(registers)} registers in its box "
+                         f"({inside_count / len(registers):.0%}), the farthest {farthest:.1f} um from a complete "
+                         f"cluster ({far_name})")
+        self.report("spare boxes", problems,
+                    f"{len(planned)} boxes, the rest {len(rest_clusters)} complete clusters in {rest_area:.3f} mm2 "
+                    f"of free rows, {rest_density:.1f} per mm2")
+        for line in lines:
+            print(line)
 
 
 # Fault copy

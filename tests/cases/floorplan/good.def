@@ -15,7 +15,7 @@ TRACKS X 0 DO 4751 STEP 480 LAYER Metal4 ;
 TRACKS Y 0 DO 2772 STEP 420 LAYER Metal4 ;
 TRACKS X 0 DO 4751 STEP 480 LAYER Metal5 ;
 TRACKS Y 0 DO 2772 STEP 420 LAYER Metal5 ;
-COMPONENTS 46 ;
+COMPONENTS 51 ;
     - u_west.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 20160 1077200 ) N ;
     - u_east.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 954640 1077200 ) N ;
     - u_low.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 140160 22680 ) FS ;
@@ -25,6 +25,7 @@ COMPONENTS 46 ;
     - u_pass_through.stage2_q\[0\] sg13g2_sdfrbpq_1 + PLACED ( 2180160 30240 ) N ;
     - out_valid sg13g2_sdfrbpq_1 + PLACED ( 2100480 1099980 ) FS ;
     - u_control.state sg13g2_sdfrbpq_1 + PLACED ( 900000 597240 ) N ;
+    - u_tag_unit.count sg13g2_sdfrbpq_1 + PLACED ( 2100000 461160 ) N ;
     - scan_enable_buffer sg13g2_buf_1 + PLACED ( 930240 41580 ) FS ;
     - spare_c000_inv_0 sg13g2_inv_1 + PLACED ( 296640 298620 ) N ;
     - spare_c000_inv_1 sg13g2_inv_1 + PLACED ( 298080 298620 ) N ;
@@ -62,6 +63,10 @@ COMPONENTS 46 ;
     - spare_c008_inv_1 sg13g2_inv_1 + PLACED ( 2148000 498960 ) N ;
     - spare_c008_nand2_0 sg13g2_nand2_1 + PLACED ( 2149440 498960 ) N ;
     - spare_c008_tiehi_0 sg13g2_tiehi + PLACED ( 2151360 498960 ) N ;
+    - spare_c009_inv_0 sg13g2_inv_1 + PLACED ( 876800 646380 ) N ;
+    - spare_c009_inv_1 sg13g2_inv_1 + PLACED ( 878240 646380 ) N ;
+    - spare_c009_nand2_0 sg13g2_nand2_1 + PLACED ( 879680 646380 ) N ;
+    - spare_c009_tiehi_0 sg13g2_tiehi + PLACED ( 881600 646380 ) N ;
 END COMPONENTS
 PINS 13 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
@@ -132,18 +137,19 @@ SPECIALNETS 2 ;
     - VSS ( * VSS )
       + ROUTED TopMetal1 4000 + SHAPE STRIPE ( 550000 22680 ) ( 550000 1141560 ) + USE GROUND ;
 END SPECIALNETS
-NETS 12 ;
-    - aclk ( PIN aclk ) ( u_control.state CLK ) + USE SIGNAL ;
+NETS 13 ;
+    - aclk ( PIN aclk ) ( u_control.state CLK ) ( u_tag_unit.count CLK ) + USE SIGNAL ;
     - clk ( PIN clk ) ( u_pass_through.stage1_q\[0\] CLK ) ( u_pass_through.stage2_q\[0\] CLK ) ( out_valid CLK ) + USE SIGNAL ;
-    - rst_n ( PIN rst_n ) ( u_pass_through.stage1_q\[0\] RESET_B ) ( u_pass_through.stage2_q\[0\] RESET_B ) ( out_valid RESET_B ) ( u_control.state RESET_B ) + USE SIGNAL ;
+    - rst_n ( PIN rst_n ) ( u_pass_through.stage1_q\[0\] RESET_B ) ( u_pass_through.stage2_q\[0\] RESET_B ) ( out_valid RESET_B ) ( u_control.state RESET_B ) ( u_tag_unit.count RESET_B ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( scan_enable_buffer A ) + USE SIGNAL ;
-    - scan_enable ( scan_enable_buffer X ) ( u_pass_through.stage1_q\[0\] SCE ) ( u_pass_through.stage2_q\[0\] SCE ) ( out_valid SCE ) ( u_control.state SCE ) + USE SIGNAL ;
+    - scan_enable ( scan_enable_buffer X ) ( u_pass_through.stage1_q\[0\] SCE ) ( u_pass_through.stage2_q\[0\] SCE ) ( out_valid SCE ) ( u_control.state SCE ) ( u_tag_unit.count SCE ) + USE SIGNAL ;
     - pt_in_data[0] ( PIN pt_in_data[0] ) ( u_pass_through.stage1_q\[0\] D ) + USE SIGNAL ;
     - stage1 ( u_pass_through.stage1_q\[0\] Q ) ( u_pass_through.stage2_q\[0\] D ) ( u_pass_through.stage2_q\[0\] SCD ) + USE SIGNAL ;
     - pt_out_data[0] ( PIN pt_out_data[0] ) ( u_pass_through.stage2_q\[0\] Q ) ( out_valid SCD ) ( out_valid D ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_pass_through.stage1_q\[0\] SCD ) + USE SIGNAL ;
     - m_axis_tvalid ( PIN m_axis_tvalid ) ( PIN scan_out[0] ) ( out_valid Q ) + USE SIGNAL ;
-    - scan_in[1] ( PIN scan_in[1] ) ( u_control.state SCD ) ( u_control.state D ) + USE SIGNAL ;
+    - scan_in[1] ( PIN scan_in[1] ) ( u_tag_unit.count SCD ) ( u_tag_unit.count D ) + USE SIGNAL ;
+    - tag_count ( u_tag_unit.count Q ) ( u_control.state SCD ) ( u_control.state D ) + USE SIGNAL ;
     - scan_out[1] ( PIN scan_out[1] ) ( u_control.state Q ) + USE SIGNAL ;
 END NETS
 GROUPS 3 ;
