@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Map of the spare field: die, macros, register boxes and clusters, as SVG and PNG."""
+"""Map of the spare field: die, macros, register boxes, the units' denser boxes and clusters, as SVG and PNG."""
 
 import argparse
 import json
@@ -79,9 +79,13 @@ def main():
     for x0, y0, x1, y1 in regions:
         shapes.append(f'<rect x="{x(x0):.1f}" y="{y(y1):.1f}" width="{(x1 - x0) * SCALE:.1f}" height="{(y1 - y0) * SCALE:.1f}" '
                       'fill="#dde4f8" stroke="#4060c0" stroke-width="2"/>')
-    dx0, dy0, dx1, dy1 = plan["dense_region"]
-    shapes.append(f'<rect x="{x(dx0):.1f}" y="{y(dy1):.1f}" width="{(dx1 - dx0) * SCALE:.1f}" height="{(dy1 - dy0) * SCALE:.1f}" '
-                  'fill="#fff0c0" stroke="#c09000"/>')
+    # Boxes see-through, so that their overlaps show, each named above its upper left corner
+    for box in plan["boxes"]:
+        bx0, by0, bx1, by1 = box["region"]
+        shapes.append(f'<rect x="{x(bx0):.1f}" y="{y(by1):.1f}" width="{(bx1 - bx0) * SCALE:.1f}" '
+                      f'height="{(by1 - by0) * SCALE:.1f}" fill="#ffd860" fill-opacity="0.35" stroke="#c09000"/>')
+        shapes.append(f'<text x="{x(bx0) + 2:.1f}" y="{y(by1) - 3:.1f}" font-size="10" fill="#806000" '
+                      f'font-family="DejaVu Sans">{box["name"]}</text>')
 
     # Alternate labels above and below where clusters crowd one row
     crowded = {}
@@ -120,8 +124,8 @@ def main():
     if missing:
         sys.exit(f"spare_map: {missing} planned clusters have no cell in {args.def_path}")
 
-    legend = ("numbers: clusters; green: flops on clk; red: on aclk; yellow: the denser box; blue: register boxes; "
-              "grey: SRAMs" + ("; (n): spare cells used by the lock" if used else ""))
+    legend = ("numbers: clusters; green: flops on clk; red: on aclk; yellow: the units' denser boxes; "
+              "blue: register boxes; grey: SRAMs" + ("; (n): spare cells used by the lock" if used else ""))
     shapes.append(f'<text x="4" y="{height * SCALE + 16:.1f}" font-size="12" font-family="DejaVu Sans">{legend}</text>')
     svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * SCALE + 60:.0f}" height="{height * SCALE + 24:.0f}">\n'
            + "\n".join(shapes) + "\n</svg>\n")
