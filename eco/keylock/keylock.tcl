@@ -151,19 +151,22 @@ foreach {port kind objects} $cone_inputs {
 
 # Give each new register a spare flop on its clock
 # The flop nearest to the registers that feed its cone, among the spares
-# on that clock.
-set channel [open $start_build/scan_stitch/spares.json]
-set plan [read $channel]
-close $channel
-set cluster_clock [dict create]
-foreach {all cluster clock} [regexp -all -inline {"name": "(\w+)"[^\}]*"clock": "(\w+)"} $plan] {
-  dict set cluster_clock $cluster $clock
-}
-if {![dict size $cluster_clock]} { error "no cluster in $start_build/scan_stitch/spares.json" }
+# on that clock. A flop's clock is the input port that its clock pin
+# reaches through the tree's buffers; a flop behind a clock gate has none.
 proc flop_clock {inst} {
-  global cluster_clock spare_prefix
-  set cluster [lindex [split [string range [$inst getName] [string length $spare_prefix] end] _] 0]
-  dict get $cluster_clock $cluster
+  set net [pin_net $inst CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq {} || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} { return {} }
+    set net [pin_net $driver A]
+  }
+  return {}
 }
 set places [concat {*}[dict values $anchors]]
 set centre_x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
