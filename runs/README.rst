@@ -308,3 +308,11 @@ record beside this file.
      - -
      - -
      - -
+   * - spares_02_unit_boxes (build/secoc_cmac, a spare box for each unit, next base layers)
+     - global placement and setup repair; floorplan check passes; not routed
+     - +0.322 (ideal clocks)
+     - 0
+     - -
+     - -
+     - -
+     - 62,122 cells, 54.5%
