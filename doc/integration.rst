@@ -336,50 +336,80 @@ connect ``scan_in[i]`` and ``scan_out[i]`` to your scan controller.
 Spare cells
 -----------
 
-Every revision carries the same field of spare cells, for a late change that must be
-made in metal. There are 62 clusters on a 250 um grid, and at half that pitch over the
-control, command and tag logic. Each cluster holds two scan flops, two inverters, two
-NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2 and a buffer, with three low and
-one high tie cell. The field has 1,054 cells and 15,861.5 um\ :sup:`2`, about 1.6% of
-the placed standard-cell area. The plan and its rules are in the specification,
-Floorplan, Spare cells.
+Every revision carries a field of spare cells, for a late change that must be made
+in metal. Each cluster holds two scan flops, two inverters, two NAND2, two NOR2, an
+AOI21, an OAI21, a MUX2, an XOR2 and a buffer, with three low and one high tie cell.
+The plan and its rules are in the specification, Floorplan, Spare cells.
+
+The four revisions of release 1.1 share one field: 62 clusters on a 250 um grid, and
+at half that pitch over one box around the control, command and tag logic, with
+1,054 cells and 15,861.5 um\ :sup:`2`, about 1.6% of the placed standard-cell area.
+The next base layers give each of the three units a denser box of its own. In their
+placement run (run record *Spare boxes for each unit*; the final layout will renew
+the figures) the field has 56 clusters on a 270 um grid, 21 of them added at the half
+pitch in the boxes, with 952 cells and 14,326.5 um\ :sup:`2`, about 1.4% of the
+placed standard-cell area.
 
 .. figure:: spare_map.png
 
-   The clusters of the base's lock revision (``make spare-map``, from its final DEF):
-   green ones have their flops on ``clk``, red ones on ``aclk``. A number in brackets
-   gives the spare cells that the key-store lock took from that cluster.
+   The clusters of release 1.1's base lock revision (``make spare-map``, from its
+   final DEF): green ones have their flops on ``clk``, red ones on ``aclk``, and the
+   yellow box is the denser one. A number in brackets gives the spare cells that the
+   key-store lock took from that cluster.
 
 The spare flops are leaves of the clock trees and links of the scan chains, so the
 scan chains are longer than the registers of the RTL. The chains are the same in all
-four revisions:
+four revisions of release 1.1. The next base layers have 12 spare flops fewer:
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Registers in each
-   * - 0 to 4
+     - Registers, release 1.1
+     - Registers, next base layers (placement run)
+   * - 0
      - ``clk``
      - 1,087
+     - 1,085
+   * - 1
+     - ``clk``
+     - 1,087
+     - 1,086
+   * - 2
+     - ``clk``
+     - 1,087
+     - 1,085
+   * - 3
+     - ``clk``
+     - 1,087
+     - 1,086
+   * - 4
+     - ``clk``
+     - 1,087
+     - 1,085
    * - 5
      - ``clk``
      - 1,088
+     - 1,087
    * - 6
      - ``clk``
      - 1,086
+     - 1,085
    * - 7
      - ``aclk``
      - 473
+     - 471
 
 Each unused spare flop shifts like any other register; its D is tied low and its
 reset high.
 
-The key-store lock took 44 gates and 2 flops from eight clusters of the denser box
-(c019, c023 and c050 to c055), the same spares in both lock revisions. The table
-gives what is left for the next change (``reports/keylock.txt`` in each lock
-revision's ``final`` folder):
+In release 1.1 the key-store lock took 44 gates and 2 flops from eight clusters of
+the denser box (c019, c023 and c050 to c055), the same spares in both lock
+revisions. The table gives what is left for the next change (``reports/keylock.txt``
+in each lock revision's ``final`` folder). On the next base layers the lock script
+takes the nearest free spares of the new field, so the clusters, their names and the
+cells left will differ, and the lock revisions' records will give them.
 
 .. list-table::
    :header-rows: 1
@@ -428,11 +458,11 @@ revision's ``final`` folder):
 A later change follows the same steps as ``eco/keylock``: write the changed
 registers' cones in ``cones.sv``, bind their ports to register pins of the layout in
 ``settings.tcl``, and the script maps them onto the nearest free spares. Cells of the
-denser box run out first. The lock took cells from eight clusters: c050 to c055,
-six of the box's 18, and c019 and c023 of the square grid, which lie inside the box.
-Those eight clusters have 2 NAND2, 1 NOR2 and 6 inverters left, so the next change
-in the control logic takes its NAND2 and NOR2 from the box's other clusters (c044 to
-c049 and c056 to c061) and from c011, c015 and c027.
+denser boxes run out first. In release 1.1 the lock took cells from eight clusters:
+c050 to c055, six of the box's 18, and c019 and c023 of the square grid, which lie
+inside the box. Those eight clusters have 2 NAND2, 1 NOR2 and 6 inverters left, so a
+further change in the control logic on those layers takes its NAND2 and NOR2 from the
+box's other clusters (c044 to c049 and c056 to c061) and from c011, c015 and c027.
 
 Key-store lock revisions
 ------------------------

@@ -319,15 +319,14 @@ and from the changes that it should serve.
   two NOR2, an AOI21, an OAI21, a MUX2, an XOR2 and a buffer (``sg13g2_buf_2``), with
   three low and one high tie cells. It fills 34 um of two rows, 255.8 um\ :sup:`2`.
 * Clusters stand on a square grid over the standard-cell area, and at half the pitch
-  over the control, command and tag logic, where late changes land. That box is the
-  middle 80% of those units' registers after the first placement, taken over the
-  three units together. In release 1.1 it holds 301 of the 518 registers of
-  ``control``, 109 of the 157 of ``cmd_exec`` and 50 of the 224 of ``tag_unit``,
-  whose registers lie farther west. Every register of the tag unit and of the
-  command logic is within 155 um of a cluster. The registers of ``control`` that hold
-  the staged key and the command data beside the key stack are up to 403 um from
-  one, and its AXI4-Lite registers in the north pin corridor up to 261 um, because
-  they sit between macros, where the keep-outs leave no room for a cluster.
+  over a box of each of the control, command and tag units, where late changes land.
+  Each box spans the 10% to 90% quantiles of its own unit's registers on each axis
+  after the first placement, so a unit that the placer puts away from the others
+  keeps a box of its own. The boxes may overlap.
+* Each box takes a lattice at half the pitch, centred on the box, with a point in
+  every lattice cell that the box spans, so a box narrower than the half pitch still
+  gets one. A lattice point is left out where a point already planned lies in the
+  same box within a quarter pitch on both axes.
 * The pitch is the largest that gives the field at least 1.5% of the standard-cell
   area. A change the size of the key-store lock (44 gates and 2 flops, see Key-store
   lock) then finds its cells within the nearest eight clusters.
@@ -336,8 +335,10 @@ and from the changes that it should serve.
   channels, where they detoured the SRAMs' clock wires, and the pass-through and
   egress buses fan into the register boxes.
 * The flops take the clock of the logic around them: ``aclk`` where most flops within
-  60 um are on ``aclk``, ``clk`` elsewhere. They are leaves of the existing trees and
-  links of the scan chains, with D tied low and the reset tied high.
+  60 um are on ``aclk``, ``clk`` elsewhere, gated or not. Their clock pins join the
+  ``clk`` or ``aclk`` port net before the trees are built, never the output of a
+  clock gate, so every spare flop keeps a free-running clock. They are leaves of the
+  trees and links of the scan chains, with D tied low and the reset tied high.
 * Every other input is tied low, through tie cells of at most eight loads each, and
   no output is connected. Repair and sizing leave the spares alone (``dont_touch``),
   and the cells are placed legally and locked before the main placement.
@@ -346,7 +347,54 @@ The layout's floorplan check counts the spares of each kind in each cluster, che
 that each cell lies within 30 um of its cluster's point, and fails when any point of
 the rows outside the macros (with their halos and the 25 um margin) and the register
 boxes lies farther from a complete cluster than the diagonal of a grid square, so that
-a point may lose one grid neighbour to a keep-out but not two.
+a point may lose one grid neighbour to a keep-out but not two. It also fails when a
+spare flop's clock pin reaches anything but its cluster's clock port through
+buffers, and when a unit's box is missing from the plan, holds no complete cluster,
+or holds fewer than twice as many complete clusters per mm\ :sup:`2` of free rows as
+the rest of the field (the half pitch gives four times as many). It reports each
+unit's registers inside its box and the register farthest from a complete cluster.
+
+The boxes come from the first placement, which is not timing-driven, and the main
+placement moves the tag and command units about 100 um west of it. The table gives
+each unit's registers inside its box and its register farthest from a complete
+cluster at global placement, for release 1.1's single box over the three units and
+for a box of each unit (run record *Spare boxes for each unit*; the final layout will
+renew the figures). Every unit's farthest register is nearer to a cluster, but the
+tag and command boxes hold under half of their units' registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - In the single box
+     - Farthest
+     - In its own box
+     - Farthest
+   * - ``control``
+     - 518
+     - 296
+     - 402.9 um
+     - 342
+     - 115.4 um
+   * - ``cmd_exec``
+     - 157
+     - 110
+     - 146.7 um
+     - 67
+     - 86.9 um
+   * - ``tag_unit``
+     - 224
+     - 50
+     - 155.0 um
+     - 70
+     - 135.5 um
+
+The control unit's farthest register depends on where the placer puts its staged key
+and command data (``key_word_q`` and ``cmd_wdata_q``, 124 registers). The release 1.1
+flow puts them beside the key stack, where the keep-outs leave no room for a cluster.
+The placement run keeps them in the logic above, but two trial variants of the new
+field put them beside the key stack again, up to 390 um from a cluster.
 
 I/O revision
 ------------
