@@ -151,7 +151,11 @@ Open, with figures and causes:
   in functional mode only (`doc/interface.rst`, Key-store lock).
 - The spare field's denser box holds 50 of the tag unit's 224 registers, because it
   was taken over the control, command and tag logic together; every tag register is
-  within 155 um of a cluster (review case L9).
+  within 155 um of a cluster (review case L9). The next base layers give each unit a
+  box of its own. At global placement that box holds 70 of the 224, and every tag
+  register is within 135.5 um of a cluster (run record *Spare boxes for each unit*):
+  the boxes come from the first placement, and the main placement moves the tag and
+  command units about 100 um west of it.
 - The kit's extra DRC rules and density rules stay out of `make signoff` for their
   run time (over an hour a run); `make decks` runs them.
 - Other known weaknesses of the testbench are listed in `tb/README.rst`.
