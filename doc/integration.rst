@@ -345,8 +345,8 @@ The four revisions of release 1.1 share one field: 62 clusters on a 250 um grid,
 at half that pitch over one box around the control, command and tag logic, with
 1,054 cells and 15,861.5 um\ :sup:`2`, about 1.6% of the placed standard-cell area.
 The next base layers give each of the three units a denser box of its own. In their
-placement run (run record *Spare boxes for each unit*; the final layout will renew
-the figures) the field has 56 clusters on a 270 um grid, 21 of them added at the half
+placement run (run record *Spare boxes for each unit*, to be renewed from the final
+layout) the field has 56 clusters on a 270 um grid, 21 of them added at the half
 pitch in the boxes, with 952 cells and 14,326.5 um\ :sup:`2`, about 1.4% of the
 placed standard-cell area.
 

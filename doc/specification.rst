@@ -358,8 +358,8 @@ The boxes come from the first placement, which is not timing-driven, and the mai
 placement moves the tag and command units about 100 um west of it. The table gives
 each unit's registers inside its box and its register farthest from a complete
 cluster at global placement, for release 1.1's single box over the three units and
-for a box of each unit (run record *Spare boxes for each unit*; the final layout will
-renew the figures). Every unit's farthest register is nearer to a cluster, but the
+for a box of each unit (run record *Spare boxes for each unit*, to be renewed from the
+final layout). Every unit's farthest register is nearer to a cluster, but the
 tag and command boxes hold under half of their units' registers.
 
 .. list-table::
