@@ -181,9 +181,9 @@ idle-power:
 	@mkdir -p $(IDLE_DIR)
 	BUILD=$(BUILD) WORK=$(IDLE_DIR) CYCLES=$(IDLE_CYCLES) bash tests/idle/run.sh
 	@echo "== idle power of $(BUILD)"
-	POWER_LAYOUT=$(FINAL)/$(DESIGN).odb POWER_PARASITICS=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	POWER_LAYOUT=$(FINAL)/$(DESIGN).def POWER_PARASITICS=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	POWER_ACTIVITY=$(IDLE_DIR)/idle.vcd POWER_SCOPE=$(IDLE_SCOPE) POWER_REPORT=$(IDLE_DIR)/idle_power.txt \
-	$(PNR) flow/idle_power.tcl 2>&1 | tee $(IDLE_DIR)/idle_power.log
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/idle_power.tcl 2>&1 | tee $(IDLE_DIR)/idle_power.log
 	@grep "^idle_power_mw " $(IDLE_DIR)/idle_power.txt
 
 # The bench must fail a KEY_CMD write with a partial WSTRB, and the script a
@@ -191,9 +191,9 @@ idle-power:
 idle-power-selftest:
 	BUILD=$(BUILD) WORK=$(IDLE_DIR) CYCLES=$(IDLE_CYCLES) bash tests/idle/run.sh --fault strobe
 	@test -s $(IDLE_DIR)/idle.vcd || { echo "idle power: no $(IDLE_DIR)/idle.vcd; run make idle-power first"; exit 1; }
-	@status=0; POWER_LAYOUT=$(FINAL)/$(DESIGN).odb POWER_PARASITICS=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	@status=0; POWER_LAYOUT=$(FINAL)/$(DESIGN).def POWER_PARASITICS=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	POWER_ACTIVITY=$(IDLE_DIR)/idle.vcd POWER_SCOPE=idle_tb POWER_REPORT=$(IDLE_DIR)/scope_fault.txt \
-	$(PNR) flow/idle_power.tcl > $(IDLE_DIR)/scope_fault.log 2>&1 || status=$$?; \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/idle_power.tcl > $(IDLE_DIR)/scope_fault.log 2>&1 || status=$$?; \
 	grep "^Activity:" $(IDLE_DIR)/scope_fault.log || true; \
 	if [ $$status -ne 0 ] && grep -q "idle power: the VCD annotates 0.0% of pins" $(IDLE_DIR)/scope_fault.log && \
 	   [ ! -e $(IDLE_DIR)/scope_fault.txt ]; then \

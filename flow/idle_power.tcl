@@ -18,11 +18,15 @@ foreach master $macro_masters {
   read_liberty $kit/libs.ref/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 
-# Routed database
-# Read it with the router, not with OpenROAD from the DEF: OpenROAD's report
-# counted the flops' clock-pin power twice on this layout (Tools, Notes on
-# the tools).
-read_db $layout
+# Routed layout, as the sign-off reads it for the workload's power
+# OpenROAD reads the DEF, since it cannot read the router's database. Its
+# report gives a flop's clock pin the energy of the matching conditional
+# group and of the unconditional one, about twice what the router's report
+# gives; it is used here so that idle and workload figures compare.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_def $layout
 
 # Functional constraints and extracted parasitics on the built trees
 read_sdc $constraints
