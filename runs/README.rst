@@ -300,8 +300,8 @@ record beside this file.
      - -
      - 0
      - 65,722 cells, 54.7%
-   * - power_01_idle (release 1.1's base, make idle-power)
-     - idle power 28.41 mW at the typical corner (sequential 15.35, clock 12.45, SRAMs 0.60)
+   * - power_01_baseline (release 1.1's base: make power-table, bank-duty, idle-power)
+     - 66.26 mW on the workload run by unit and kind; bank duty; idle 43.80 mW at the typical corner (sequential 30.73, clock 12.45, SRAMs 0.60)
      - -
      - -
      - -

@@ -64,7 +64,7 @@ change only run records and documents.
 | DRC, LVS | clean | pass | pass | pass, and the kit's extra rules pass | pass, and the extra rules pass | sign-off `drc`, `lvs`; `make decks`, `runs/decks_02_lock_revisions.rst` |
 | Density | the kit's rules | not run on this layout, which differs from its lock revision in 99 nets | not run, as for the base | not met without fill (13 minimums); the top fills | not met without fill (13 minimums) | `runs/decks_02_lock_revisions.rst` |
 | Static IR drop | 3% per rail | 0.12% (1.42 mV) | 0.12% | 0.12% | 0.12% | sign-off `ir` |
-| Power | (no target) | 66.26 mW on the workload run; 28.41 mW idle | 66.28 mW | 66.27 mW | 66.28 mW | sign-off `power`; idle: `make idle-power`, `runs/power_01_idle.rst` |
+| Power | (no target) | 66.26 mW on the workload run; 43.80 mW idle | 66.28 mW | 66.27 mW | 66.28 mW | sign-off `power`; idle: `make idle-power`, `runs/power_01_baseline.rst` |
 | Coverage | 90% of lines and branches | 99.80%, 99.33% | the same | 99.80%, 99.33% | the same | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same | 29 of 30, 19 of 20 | the same | sign-off `mutants` |
 | Planted bench faults | caught | 2 of 2 | 2 of 2 | 3 of 3 (with the ignored lock) | 3 of 3 | sign-off `faults` |
