@@ -211,6 +211,182 @@ Every register is a scan register. There are eight chains, each in one clock dom
 chains 0 to 6 on ``clk`` and chain 7 on ``aclk``. Clock gates are ``sg13g2_slgcp_1``
 with their test enable on ``scan_en``. ``test_mode`` makes both reset pins act directly.
 
+Clock gating
+------------
+
+In release 1.1 only the two engines had a clock gate, and 6,004 of the 8,082
+registers took every edge of their clock. Their clock pins and the trees that
+drive them set the power: 35.8 mW of registers and 13.6 mW of clock tree in the
+66.3 mW of the workload run, and 43.8 mW when the block idles with its clocks
+running (``runs/power_01_baseline.rst``). Most banks load in one steady cycle in
+five or fewer, and in far fewer over a whole run, so each bank whose load enable
+is rare is clocked through a gate that its enable opens.
+
+Each gate is a ``clock_gate`` in the RTL, placed in the unit beside the bank it
+drives. Its enable is the bank's load condition as the RTL wrote it, so the
+registers behind it lose their hold multiplexer and load on every edge that
+reaches them. Where a bank has several load conditions the gate opens on any of
+them, and the register keeps its choice between the values. A gate in front of
+registers with an asynchronous reset also opens while that reset is asserted, so
+that they clear on a clock edge even in a simulation that starts in reset. In
+shift mode ``scan_en`` holds every gate open, so every chain shifts as it did.
+
+.. list-table:: Gated banks
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Gates
+     - Registers each
+     - Enable
+   * - ``pdu_table``
+     - fields written at allocation
+     - 6, one a record
+     - 136
+     - ``allocate_this``
+   * - ``pdu_table``
+     - tag
+     - 6
+     - 128
+     - ``allocate_this | capture_this & capture_store``
+   * - ``pdu_table``
+     - full freshness and its pass flag
+     - 6
+     - 65
+     - ``fresh_this``
+   * - ``ctx_lookup``
+     - held descriptor
+     - 1
+     - 320
+     - ``take_new``
+   * - ``ctx_lookup``
+     - freshness stage
+     - 1
+     - 137
+     - ``resolving``
+   * - ``block_asm``
+     - job fields
+     - 1
+     - 68
+     - a new job, or the odd beat's carry
+   * - ``block_asm``
+     - block value
+     - 1
+     - 128
+     - job steps 2 to 4
+   * - ``block_asm``
+     - thread registers
+     - 4, one a thread
+     - 59
+     - ``thread_start``
+   * - ``tag_unit``
+     - write-back index and data
+     - 1
+     - 73
+     - ``head_ready``
+   * - ``tag_unit``
+     - statistics counters
+     - 1
+     - 128
+     - ``count_valid``
+   * - ``egress``
+     - FIFO entries
+     - 4, one an entry
+     - 64
+     - ``read_pipe[2]`` and the entry's write pointer
+   * - ``ingress``
+     - port entries
+     - 2, one an entry
+     - 99
+     - ``incoming`` and the entry's select
+   * - ``ingress``
+     - first beat's user field and start
+     - 1
+     - 35
+     - ``consume & ~in_pdu``
+   * - ``ingress``
+     - previous beats
+     - 1
+     - 192
+     - ``consume``
+   * - ``ingress``
+     - staging write address and data
+     - 1
+     - 73
+     - ``consume & stage_this``
+   * - ``cmd_exec``
+     - installed flags
+     - 1
+     - 64
+     - a key command, or its install done
+   * - ``control``
+     - response (``clk``)
+     - 1
+     - 64
+     - ``cmd_done``
+   * - ``control``
+     - context index, key slot, key words, counter halves (``aclk``)
+     - 1
+     - 207
+     - ``local_write | capture_high``
+   * - ``control``
+     - write data and strobes (``aclk``)
+     - 1
+     - 36
+     - ``w_fire``
+   * - ``control``
+     - command fields (``aclk``)
+     - 1
+     - 140
+     - ``command_issue``
+   * - top
+     - SRAM capture registers
+     - 5, one a memory
+     - 32 to 128
+     - the memory was enabled in the cycle before
+   * - ``cmac_engine``
+     - whole engine
+     - 1 an engine
+     - 1,039
+     - a job in flight, or the wake-up one cycle ahead
+
+A capture bank loads only in the cycle after its memory was enabled. A memory's
+output changes only on an edge that enables it, so the gated capture holds the
+same value as a capture on every edge would. Five registers hold those enables.
+
+The smallest bank that earns a gate has 16 registers. A gate draws about 3 uW at
+the typical corner on the workload run, less than one idle register's clock pin
+(4.4 uW), so power alone would gate a bank of two. Every gate, however, adds a
+branch of the clock tree that must be balanced against the free-running leaves,
+and an enable that must settle before the gate's earlier clock edge. Below 16
+registers the saving, under 0.07 mW a bank, does not pay for these, and the
+gated share check (``make gated-share``) fails a gate with fewer registers.
+
+These stay on free-running clocks:
+
+- The pass-through's two stages (544 registers). They load the switch core's bus
+  on every cycle, so a gate would never close.
+- The reset synchronizers, which must see every edge to release on time, and
+  whose first stage the crossing check wants on a plain clock.
+- The spare flops, which must stay on free-running leaves, so that a metal change
+  can give them any enable. The gated share check fails a spare flop behind a gate.
+- The egress output register (102 registers). Its enable comes from
+  ``m_axis_tready`` at a port budget of 4.4 ns, which would not leave time for a
+  gate whose clock runs ahead of its registers, and it loads in most steady
+  cycles.
+- Registers whose enable is on in most cycles, such as egress's beat shaper, which
+  reloads while no record is loaded, and the executor's read data, which reloads
+  in every idle cycle.
+- Flags, state and counters with their own reset or of fewer than 16 bits, such as
+  the record flags, pointers, memory address registers and the thread and match
+  fields.
+
+The clock trees are built through the gates. A gate sits among the registers it
+drives, and the registers behind a gate are held to the same skew and insertion
+delay as those on free-running leaves, which the clock check measures over every
+register and SRAM. The sign-off's gating checks time each enable against its gate
+at every corner.
+
 Budgets
 -------
 
