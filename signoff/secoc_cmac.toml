@@ -60,3 +60,24 @@ extra_rules = false
 
 [power]
 workload = "test=workload,seed=1"
+
+# Power on the workload run, every revision, with the register banks gated
+# (the specification's Clock gating); the split is recorded beside it.
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
+[[goal]]
+figure = "internal_power_mw"
+
+[[goal]]
+figure = "switching_power_mw"
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power_mw"
+
+[[goal]]
+figure = "combinational_power_mw"
