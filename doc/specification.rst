@@ -171,7 +171,7 @@ Clocks, resets and modes
      - Domain
    * - ``clk``
      - 8 ns
-     - core, pass-through, SRAMs, engines (gated one gate per engine)
+     - core, pass-through, SRAMs; engines and most register banks behind gates (Clock gating)
    * - ``aclk``
      - 16 ns
      - AXI4-Lite slave and its staged registers
@@ -226,9 +226,11 @@ Each gate is a ``clock_gate`` in the RTL, placed in the unit beside the bank it
 drives. Its enable is the bank's load condition as the RTL wrote it, so the
 registers behind it lose their hold multiplexer and load on every edge that
 reaches them. Where a bank has several load conditions the gate opens on any of
-them, and the register keeps its choice between the values. A gate in front of
-registers with an asynchronous reset also opens while that reset is asserted, so
-that they clear on a clock edge even in a simulation that starts in reset. In
+them, and each register keeps its own condition, so it still holds while another
+register of the bank loads. A gate in front of registers with an asynchronous
+reset also opens while that reset is asserted, the unit's synchronized reset and
+never the pin, so that they clear on a clock edge even in a simulation that
+starts in reset. In
 shift mode ``scan_en`` holds every gate open, so every chain shifts as it did.
 
 .. list-table:: Gated banks
@@ -278,7 +280,7 @@ shift mode ``scan_en`` holds every gate open, so every chain shifts as it did.
      - thread registers
      - 4, one a thread
      - 59
-     - ``thread_start``
+     - the thread's own ``thread_start``
    * - ``tag_unit``
      - write-back index and data
      - 1
@@ -341,18 +343,22 @@ shift mode ``scan_en`` holds every gate open, so every chain shifts as it did.
      - ``command_issue``
    * - top
      - SRAM capture registers
-     - 5, one a memory
+     - 5, one for each memory or pair of halves
      - 32 to 128
-     - the memory was enabled in the cycle before
+     - the port that the capture reads was enabled in the cycle before
    * - ``cmac_engine``
      - whole engine
      - 1 an engine
      - 1,039
      - a job in flight, or the wake-up one cycle ahead
 
-A capture bank loads only in the cycle after its memory was enabled. A memory's
-output changes only on an edge that enables it, so the gated capture holds the
-same value as a capture on every edge would. Five registers hold those enables.
+A capture bank loads only in the cycle after the memory port that it reads was
+enabled: port A of ``u_fresh_*``, port B of ``u_stage_*`` and the single port of
+the others. A port's output changes only on an edge that enables that port, so
+the gated capture holds the same value as a capture on every edge would. Five
+registers hold those enables. The capture registers sit behind their gate, so the
+rule that each memory's clock arrives no later than its capture registers is
+checked against their gated clock pins (Memories).
 
 The smallest bank that earns a gate has 16 registers. A gate draws about 3 uW at
 the typical corner on the workload run, less than one idle register's clock pin
@@ -377,15 +383,15 @@ These stay on free-running clocks:
 - Registers whose enable is on in most cycles, such as egress's beat shaper, which
   reloads while no record is loaded, and the executor's read data, which reloads
   in every idle cycle.
-- Flags, state and counters with their own reset or of fewer than 16 bits, such as
-  the record flags, pointers, memory address registers and the thread and match
-  fields.
+- Flags, state, pointers and fields of fewer than 16 bits, such as the record
+  flags, the memory address registers and the thread and match fields.
 
 The clock trees are built through the gates. A gate sits among the registers it
 drives, and the registers behind a gate are held to the same skew and insertion
 delay as those on free-running leaves, which the clock check measures over every
 register and SRAM. The sign-off's gating checks time each enable against its gate
-at every corner.
+at every corner, the ingress port entries' enable from ``s_axis_tvalid`` among
+them. The power that the gates save is recorded in ``runs/power_02_gating.rst``.
 
 Budgets
 -------
