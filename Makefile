@@ -178,6 +178,20 @@ $(DUTY): $(RTL_FILES) tb/secoc_cmac_tb.sv tb/secoc_ref_pkg.sv tests/power/power_
 	$(PYTHON) scripts/bank_duty.py --vcd $(DUTY_DIR)/workload.vcd --banks tests/power/banks.tsv \
 	  --json $@ --text $(DUTY_DIR)/bank_duty.txt
 
+# Lockstep of the current RTL against the frozen RTL of release 1.1 on
+# every testbench run, and the same runs on planted faults, outside
+# continuous integration
+LOCKSTEP_FAULTS := entry_open capture_port no_start_copy
+.PHONY: lockstep lockstep-selftest
+lockstep:
+	BUILD_DIR=build/lockstep bash tests/lockstep/run.sh
+
+lockstep-selftest:
+	@for fault in $(LOCKSTEP_FAULTS); do \
+	  echo "== lockstep with the planted fault $$fault"; \
+	  BUILD_DIR=build/lockstep bash tests/lockstep/run.sh --fault $$fault || exit 1; \
+	done
+
 # Reduced layout picture for the README, from the latest layout that drew
 # one: the I/O revision with the key-store lock, which ships last, else the
 # I/O revision, else the base

@@ -191,7 +191,11 @@ go to `build/<revision>/idle`; outside CI; `make idle-power-selftest` shows the
 bench and the script failing on planted faults), `make keylock-source` (the lock revisions'
 patched RTL and testbench with their design description and planted faults, in
 `build/secoc_cmac_keylock/src`), `make unit`, `make model` (the Murphi models,
-outside CI; needs Debian's `rumur`).
+outside CI; needs Debian's `rumur`), `make lockstep` (the current RTL beside the
+frozen RTL of `e4f6d8f` under every testbench run, stopping at the first cycle in
+which their ports differ where the interface defines them; outside CI;
+`make lockstep-selftest` shows it failing on planted faults;
+`runs/lockstep_01_frozen_rtl.rst`).
 
 The project needs the sign-off command `signoff` (its configuration is
 `signoff/secoc_cmac.toml`, with `-D variant=eco`, `base_keylock` or `eco_keylock`
@@ -205,7 +209,7 @@ with their versions. `build/` holds all results and is never committed.
 | --- | --- |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the block testbench and its reference model |
-| `tests/` | unit benches, test cases, scan and reset checks |
+| `tests/` | unit benches, test cases, scan and reset checks, the lockstep against the frozen RTL |
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC by mode |
 | `flow/` | layout scripts, one per stage, and their settings |
