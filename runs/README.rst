@@ -316,3 +316,11 @@ record beside this file.
      - -
      - -
      - 62,122 cells, 54.5%
+   * - lockstep_01_frozen_rtl (gated RTL of 141b877 beside the frozen RTL of e4f6d8f, make lockstep)
+     - 12 of 12 testbench runs with no port difference, 328,004 clk and 164,002 aclk edges compared; three planted faults caught (make lockstep-selftest)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
