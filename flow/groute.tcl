@@ -91,6 +91,11 @@ report_slack routed $reports/slack.txt
 set balance_spread 0.25
 set balance_reach 400.0
 set balance_tries 6
+# A move may delay the other loads of its new net by this much at most.
+# Unbounded, three subtrees moved onto one net of a buf_2 in the first
+# gated layout, and its other branch, which held the pass-through's second
+# stage, came 0.2 ns later and set the skew.
+set balance_push 0.03
 set sram_lead_min 0.05
 set sram_lead_max 0.20
 set sram_reach 1000.0
@@ -159,6 +164,17 @@ proc window {pins} {
   list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
+# Largest delay that a move adds at a list of pins, against their arrivals
+# before it.
+proc push {pins before} {
+  set pushed 0.0
+  foreach pin $pins time $before {
+    set after [arrival $pin slow]
+    if {$time ne "" && $after ne ""} { set pushed [expr {max($pushed, $after - $time)}] }
+  }
+  return $pushed
+}
+
 proc move_input {iterm net} {
   global_route -start_incremental
   $iterm disconnect
@@ -196,10 +212,14 @@ proc retap {buffer sinks low high goal reach tries_limit} {
     if {$tries >= $tries_limit || [lindex $best 0] == 0.0} break
     incr tries
     set net [lindex $item 2]
+    set others [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { iterm_pin $iterm } else continue }]
+    set others_before [lmap pin $others { arrival $pin slow }]
     move_input $input $net
     lassign [window $sinks] early late
     set miss [expr {max(0.0, $late - $high) + max(0.0, $low - $early)}]
-    puts [format "  on %s: %.3f to %.3f ns" [$net getName] $early $late]
+    set pushed [push $others $others_before]
+    puts [format "  on %s: %.3f to %.3f ns, other loads %.3f ns later" [$net getName] $early $late $pushed]
+    if {$pushed > $::balance_push} continue
     if {$miss < [lindex $best 0]} { set best [list $miss $net] }
   }
   if {[$input getNet] ne [lindex $best 1]} { move_input $input [lindex $best 1] }
