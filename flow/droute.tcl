@@ -124,22 +124,36 @@ set extracted [time_extracted extracted]
 # the fast corner. The new net is timed without wires until the next
 # extraction, which makes the lead look a little longer than it is, hence
 # the floors. The skew counts SRAM clock pins, and an SRAM that led by
-# 0.244 ns was the earliest sink of 0.759 ns of skew, hence a bound of
-# 0.20 ns. An SRAM that leads by less than a floor, as the key stack's
+# 0.244 ns was the earliest sink of 0.759 ns of skew. The registers of the
+# gated base spread over 0.43 ns, so a skew of 0.55 ns leaves an SRAM
+# 0.12 ns of lead. An SRAM that leads by less than a floor, as the key stack's
 # did once the spare field took places near it, gets a stronger tap buffer
 # instead, where one raises its lesser lead.
 set sram_lead_min 0.08
 set sram_fast_lead_min 0.03
-set sram_lead_max 0.20
+set sram_lead_max 0.12
 set sram_tap_masters {sg13g2_buf_8 sg13g2_buf_16}
+set sram_trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 proc sram_leads {captures pins} {
   lmap scene {slow fast} {
     set earliest [tcl::mathfunc::min {*}[lsearch -all -inline -not [lmap pin $captures { arrival $pin $scene }] {}]]
     expr {$earliest - [tcl::mathfunc::max {*}[lmap pin $pins { arrival $pin $scene }]]}
   }
 }
+# Put a buffer of a master between an SRAM's clock pins and their driver;
+# the tool adds a number to the given name, so the new buffer's name comes
+# from the SRAM's clock net, which it now drives.
+proc trim_buffer {inst master net prefix} {
+  insert_buffer -buffer_cell $master -net $net -buffer_name $prefix -net_name $prefix
+  set name [lindex [lmap iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getInst] getName } else continue
+  }] 0]
+  if {![string match ${prefix}* $name]} { error "$prefix: no new buffer drives [$inst getName]'s clock" }
+  return $name
+}
+
 proc trim_sram_leads {} {
-  global sram_lead_min sram_fast_lead_min sram_lead_max sram_tap_masters
+  global sram_lead_min sram_fast_lead_min sram_lead_max sram_tap_masters sram_trim_masters
   set block [ord::get_db_block]
   set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
   foreach inst $srams {
@@ -152,33 +166,46 @@ proc trim_sram_leads {} {
     set before [sram_leads $captures $pins]
     set leads $before
     set added 0
-    if {[lindex $leads 0] > $sram_lead_max} {
-      set prefix "clock_trim_[string map {.u_macro {}} [$inst getName]]"
+    # Try each trim buffer behind the tap and keep the one that leaves the
+    # least lead above both floors; a second may follow. Their delays differ
+    # by tens of picoseconds, where one size left the lead at twice the bound.
+    while {[lindex $leads 0] > $sram_lead_max && $added < 2} {
+      set prefix "clock_trim_[string map {.u_macro {}} [$inst getName]]_$added"
       set net [[[$inst findITerm A_CLK] getNet] getName]
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
       unset_dont_touch $driver
       unset_dont_touch [get_nets $net]
-      # The tool adds a number to the given name: take the new buffer's
-      # name from the SRAM's clock net, which it now drives.
-      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name $prefix -net_name $prefix
-      set name [lindex [lmap iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { [$iterm getInst] getName } else continue
-      }] 0]
-      if {![string match ${prefix}* $name]} { error "$prefix: no new buffer drives [$inst getName]'s clock" }
-      set after [sram_leads $captures $pins]
-      if {[lindex $after 0] < $sram_lead_min || [lindex $after 1] < $sram_fast_lead_min} {
+      set best {}
+      foreach master $sram_trim_masters {
+        # Removing a trial buffer keeps its output net, so the SRAM's clock
+        # net is found again before each try
+        set net [[[$inst findITerm A_CLK] getNet] getName]
+        unset_dont_touch [get_nets $net]
+        set name [trim_buffer $inst $master $net $prefix]
+        set trial [sram_leads $captures $pins]
         remove_buffers [get_cells $name]
         if {[$block findInst $name] ne "NULL"} { error "$name: the trial buffer could not be removed" }
-      } else {
-        set_dont_touch [get_cells $name]
-        set leads $after
-        set added 1
+        if {[lindex $trial 0] >= $sram_lead_min && [lindex $trial 1] >= $sram_fast_lead_min
+            && ($best eq "" || [lindex $trial 0] < [lindex $best 1 0])} {
+          set best [list $master $trial]
+        }
       }
+      if {$best eq ""} {
+        set_dont_touch $driver
+        break
+      }
+      set net [[[$inst findITerm A_CLK] getNet] getName]
+      unset_dont_touch [get_nets $net]
+      set name [trim_buffer $inst [lindex $best 0] $net $prefix]
+      set_dont_touch [get_cells $name]
       set_dont_touch $driver
+      set leads [sram_leads $captures $pins]
+      incr added
     }
+
+    set sized ""
     # Give a tap whose SRAM trails or barely leads its captures a stronger
     # buffer, the strongest that raises the lesser lead
-    set sized ""
     if {[lindex $leads 0] < $sram_lead_min || [lindex $leads 1] < $sram_fast_lead_min} {
       set tap [get_cells "clock_tap_[string map {.u_macro {}} [$inst getName]]"]
       set original [get_property [get_lib_cells -of_objects $tap] name]
