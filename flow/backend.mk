@@ -137,8 +137,12 @@ gated-share-selftest: $(FINAL)/$(DESIGN).v scripts/gated_share.py
 	  echo "gated share check failed a spare flop behind a gate, as it should"; \
 	else echo "gated share check did not fail a spare flop behind a gate (status $$status); see $(FINAL)/gated_fault.log"; exit 1; fi
 
+# The skew limit is the project's goal of release 1.2, under the
+# specification's 0.6 ns.
+CLOCK_SKEW_GOAL := 0.55
+
 clock-check: $(FINAL_FILES) scripts/clock_check.py flow/clock_report.tcl
-	$(PYTHON) scripts/clock_check.py --build $(BUILD) --openroad "$(OPENROAD)" --out $(FINAL)/clock
+	$(PYTHON) scripts/clock_check.py --build $(BUILD) --openroad "$(OPENROAD)" --out $(FINAL)/clock --skew $(CLOCK_SKEW_GOAL)
 
 # The same tables against a skew limit that the tree cannot meet must fail.
 clock-check-selftest: clock-check

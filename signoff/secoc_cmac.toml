@@ -67,6 +67,16 @@ workload = "test=workload,seed=1"
 figure = "power_mw"
 max = 50.0
 
+# Margins of release 1.2, every revision: release 1.1 gave hold down to
+# 0.009 ns at the fast corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.20
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030
+
 [[goal]]
 figure = "internal_power_mw"
 
