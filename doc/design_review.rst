@@ -233,3 +233,88 @@ layouts; the fixes are to the documents, the map and the lock bench.
      - minor
      - Each revision's constraints come from its own sign-off run; the chain lengths are in the integration notes.
      - ``make views``
+
+Release 1.2: clock gating
+-------------------------
+
+The clock gating plan (the specification's Clock gating section) was reviewed after
+it was written and before the layouts of release 1.2 were judged, by a reviewer who
+had no part in it and saw only the requirements, the specification and the
+interface. The review gave the cases G1 to G8; it found no fault in the SRAM
+capture argument beyond G1 and G3, in resets of one domain, in scan, in the
+timing of enables from registers, in the I/O revision with its frozen tree, in the
+lock revisions' use of spares, or in the smallest bank. None of the cases needed a
+change to the RTL: the capture gates already follow the port that each capture
+reads, and each register behind a shared gate already keeps its own condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan held gated registers to the skew limit only, which allows a two-port
+       memory's capture registers to clock up to 0.6 ns ahead of the memory, against a
+       read that leaves about 0.5 ns.
+     - serious
+     - The plan now says that the memory clock rule is checked against the capture
+       registers' gated clock pins. The clock check measures each memory against its
+       own captures at both corners and fails a negative lead; the layouts' leads are
+       in the gating run record.
+     - ``make clock-check``; sign-off ``slack`` on the read paths
+   * - G2
+     - "The registers behind it lose their hold multiplexer" read as if every
+       register behind a shared gate loads when it opens, which would overwrite the
+       staged key words on a CTX_INDEX write, other slots' flags on an install and
+       the other statistics counters.
+     - minor
+     - Reworded: each register keeps its own condition and holds while another of
+       its bank loads; the thread gates name their own ``thread_start``.
+     - lockstep of the gated RTL against the frozen RTL (``make lockstep``), bench
+       runs ``registers`` and ``resets``
+   * - G3
+     - "The memory was enabled" named no port; for ``u_stage_*`` a port A enable
+       would leave egress with stale beats.
+     - minor
+     - The plan names the port that each capture reads: A of ``u_fresh_*``, B of
+       ``u_stage_*``, the single port of the others.
+     - ``make lockstep`` and its planted capture fault
+   * - G4
+     - The free-running list kept "flags, state and counters with their own
+       reset", yet the table gates banks with a reset, and the reset term that opens
+       such a gate had no named source.
+     - minor
+     - The list names small banks only, and the reset term is the unit's
+       synchronized reset, never the pin.
+     - bench run ``resets``; sign-off ``crossings``
+   * - G5
+     - The ingress port entries' gates take their enable from ``s_axis_tvalid`` at
+       the I/O revision's 4.0 ns, and the plan gave no figure for it, while it kept
+       the egress register ungated for the same kind of path.
+     - minor
+     - The sign-off's gating checks time these enables in the I/O revision; the
+       gating run record gives their slack.
+     - sign-off ``slack`` of the I/O revision
+   * - G6
+     - ``aclk`` now carries three gates, but the clock targets are stated for ``clk``.
+     - minor
+     - None in the design: the clock check holds ``aclk``'s mean latency within
+       0.3 ns of ``clk``'s, and the sign-off's clock check holds the AXI4-Lite port
+       registers near the mean and times every crossing for hold.
+     - ``make clock-check``; sign-off ``clocks`` and ``slack``
+   * - G7
+     - The specification's clock table still named the engines' gates only.
+     - minor
+     - The table names the gated banks. The requirements ask for clock gating per
+       engine; the other gates are added to it, and the engines keep theirs.
+     - ``make gated-share``
+   * - G8
+     - The plan named no run that measures the saving.
+     - minor
+     - The plan points to the gating run record, which gives the workload and idle
+       power of each step.
+     - ``runs/power_02_gating.rst``
