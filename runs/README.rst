@@ -324,3 +324,19 @@ record beside this file.
      - -
      - -
      - -
+   * - power_02_gating step 1 (build of cc1c9d9 in a clone: 47 clock gates in the RTL)
+     - GDS; sign-off power 37.77 mW (release 1.1: 66.26); idle 11.55 mW; 84.6% of registers behind a gate; clock check fails, skew 0.749 ns
+     - +0.319 (flow)
+     - 0
+     - +0.122 (flow)
+     - -
+     - 0
+     - -
+   * - power_02_gating step 2 (build/secoc_cmac at 7e84f97: spare boxes, clock balance bound, SRAM trims)
+     - GDS; sign-off power 38.05 mW; idle 12.28 mW; skew 0.516 ns; sign-off setup +0.240, hold +0.134 (--only slack,power,clocks,electrical)
+     - +0.240
+     - 0
+     - +0.134
+     - -
+     - 0
+     - -
