@@ -55,24 +55,27 @@ clock tree is the same in all four revisions:
      - Fast corner
      - Limit
    * - ``clk`` mean arrival at the registers
-     - 1.739 ns
-     - 0.720 ns
+     - 1.932 ns
+     - 0.778 ns
      -
    * - ``clk`` insertion delay (latest sink)
-     - 1.996 ns
-     - 0.808 ns
+     - 2.222 ns
+     - 0.870 ns
      - 2.7 ns
    * - ``clk`` skew over registers and SRAMs
-     - 0.579 ns
-     - 0.200 ns
-     - 0.6 ns
+     - 0.516 ns
+     - 0.172 ns
+     - 0.6 ns (the project's goal: 0.55 ns)
    * - ``aclk`` mean arrival less ``clk``'s
-     - -0.017 ns
-     - 0.000 ns
+     - -0.069 ns
+     - 0.009 ns
      - 0.3 ns
 
-The figures are from the project's clock check on the base's final layout of sign-off
-run 7 (``runs/signoff_07_release_1_1.rst``); the other three revisions gave the same.
+The figures are from the project's clock check on the base's final layout of
+release 1.2 (``runs/signoff_09_release_1_2.rst``); the I/O revision gave the same,
+and the lock revisions the same within 1 ps. Most registers sit behind clock gates (the specification's Clock gating),
+and the figures count them at their own clock pins, behind the gates. Release 1.1's
+tree was 0.19 ns earlier on average, because it had no gates.
 
 Pins
 ----
