@@ -355,10 +355,11 @@ placed standard-cell area.
 
 .. figure:: spare_map.png
 
-   The clusters of release 1.1's base lock revision (``make spare-map``, from its
-   final DEF): green ones have their flops on ``clk``, red ones on ``aclk``, and the
-   yellow box is the denser one. A number in brackets gives the spare cells that the
-   key-store lock took from that cluster.
+   The clusters of release 1.2's base lock revision (``make spare-map``, from its
+   final DEF and the base's spare plan): green ones have their flops on ``clk``, red
+   ones on ``aclk``. The yellow boxes are the units' denser boxes, the blue ones the
+   register boxes and the grey ones the SRAMs. A number in brackets gives the spare
+   cells, flops included, that the key-store lock took from that cluster.
 
 The spare flops are leaves of the clock trees and links of the scan chains, so the
 scan chains are longer than the registers of the RTL. The chains are the same in all
