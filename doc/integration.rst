@@ -344,14 +344,58 @@ in metal. Each cluster holds two scan flops, two inverters, two NAND2, two NOR2,
 AOI21, an OAI21, a MUX2, an XOR2 and a buffer, with three low and one high tie cell.
 The plan and its rules are in the specification, Floorplan, Spare cells.
 
-The four revisions of release 1.1 share one field: 62 clusters on a 250 um grid, and
-at half that pitch over one box around the control, command and tag logic, with
-1,054 cells and 15,861.5 um\ :sup:`2`, about 1.6% of the placed standard-cell area.
-The next base layers give each of the three units a denser box of its own. In their
-placement run (run record *Spare boxes for each unit*, to be renewed from the final
-layout) the field has 56 clusters on a 270 um grid, 21 of them added at the half
-pitch in the boxes, with 952 cells and 14,326.5 um\ :sup:`2`, about 1.4% of the
-placed standard-cell area.
+The four revisions of release 1.2 share the field that the base's scan stitch
+stage planned: 53 clusters on a 280 um grid, 17 of them added at half the pitch in
+the boxes of the control, command and tag units (10, 1 and 6). The field has 901
+cells in 13,559.0 um\ :sup:`2`, about 1.3% of the placed standard-cell area of
+1,016,147 um\ :sup:`2`. The plan's share of 1.5% is taken of the cells at the first
+placement, before the clock trees and repair buffers are added. No sampled point of
+the free rows lies farther than 308.5 um from a complete cluster, against the
+check's limit of 396.0 um. Release 1.1 had 62 clusters on a 250 um grid with one
+box over the three units together (1,054 cells).
+
+Each unit's box spans the middle 80% of that unit's registers on each axis after
+the first placement. The main placement is timing-driven and moves the units, so in
+the final layout the boxes hold under half of their registers (run record *Spare
+boxes for each unit*). The tag and command units moved west of their boxes, and part
+of the control unit's staged key and command data (``key_word_q`` and
+``cmd_wdata_q``) lies beside the key stack, where the macros' keep-outs leave no
+room for a cluster. A change in those registers' logic can therefore take its
+spares from up to 400 um away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Box (um)
+     - Complete clusters in the box
+     - Registers in the box
+     - Farthest register from a complete cluster
+   * - ``control``
+     - (998, 1014) to (1988, 1188)
+     - 10
+     - 226 of 518
+     - 400.9 um (``key_word_q[19]``)
+   * - ``cmd_exec``
+     - (747, 968) to (1012, 1079)
+     - 3
+     - 76 of 157
+     - 126.1 um (``clear_count[1]``)
+   * - ``tag_unit``
+     - (665, 910) to (1259, 1087)
+     - 11
+     - 75 of 224
+     - 164.4 um (``statistics[123]``)
+
+The boxes overlap, and a cluster counts in every box that contains it. In release
+1.1 the shared box held 50 of the tag unit's registers, and every tag register lay
+within 155.0 um of a cluster.
+
+The figures of this section are from the layouts of release 1.2's development build
+(commit ``7e84f97``): the field from the scan stitch stage's log and the floorplan
+check, the boxes from the floorplan check of the base's final DEF, and the lock's
+spares from each lock revision's record. The floorplan check gives the same field
+and boxes for all four revisions. The release run is to confirm the figures.
 
 .. figure:: spare_map.png
 
