@@ -406,48 +406,44 @@ and boxes for all four revisions. The release run is to confirm the figures.
    cells, flops included, that the key-store lock took from that cluster.
 
 The spare flops are leaves of the clock trees and links of the scan chains, so the
-scan chains are longer than the registers of the RTL. The chains are the same in all
-four revisions of release 1.1. The next base layers have 12 spare flops fewer:
+scan chains are longer than the registers of the RTL. They hold 8,069 flops, 106 of
+them spares, 18 of which are on ``aclk`` in chain 7. The chains are laid by the
+base's scan stitch stage and are the same in all four revisions, because the I/O
+revision and the lock revisions keep the base's cells and scan connections. The
+stage's chain report, the floorplan check of each revision's final DEF and each
+revision's scan shift test give the same lengths. Release 1.1's chains held 8,082
+flops, 124 of them spares.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Registers, release 1.1
-     - Registers, next base layers (placement run)
+     - Registers
    * - 0
      - ``clk``
-     - 1,087
      - 1,085
    * - 1
      - ``clk``
-     - 1,087
-     - 1,086
+     - 1,085
    * - 2
      - ``clk``
-     - 1,087
      - 1,085
    * - 3
      - ``clk``
-     - 1,087
-     - 1,086
+     - 1,085
    * - 4
      - ``clk``
-     - 1,087
      - 1,085
    * - 5
      - ``clk``
-     - 1,088
-     - 1,087
+     - 1,085
    * - 6
      - ``clk``
      - 1,086
-     - 1,085
    * - 7
      - ``aclk``
      - 473
-     - 471
 
 Each unused spare flop shifts like any other register; its D is tied low and its
 reset high.
