@@ -448,12 +448,10 @@ flops, 124 of them spares.
 Each unused spare flop shifts like any other register; its D is tied low and its
 reset high.
 
-In release 1.1 the key-store lock took 44 gates and 2 flops from eight clusters of
-the denser box (c019, c023 and c050 to c055), the same spares in both lock
-revisions. The table gives what is left for the next change (``reports/keylock.txt``
-in each lock revision's ``final`` folder). On the next base layers the lock script
-takes the nearest free spares of the new field, so the clusters, their names and the
-cells left will differ, and the lock revisions' records will give them.
+The key-store lock took 44 gates and 2 flops from nine clusters, the same spares in
+both lock revisions. The field's counts are from the lock script's log and the cells
+left from its record (``reports/keylock.txt`` in each lock revision's ``final``
+folder):
 
 .. list-table::
    :header-rows: 1
@@ -463,50 +461,109 @@ cells left will differ, and the lock revisions' records will give them.
      - Taken by the lock
      - Left
    * - scan flop (``sg13g2_sdfrbpq_1``)
-     - 124
+     - 106
      - 2
-     - 122
+     - 104
    * - inverter (``sg13g2_inv_1``)
-     - 124
+     - 106
      - 10
-     - 114
+     - 96
    * - NAND2 (``sg13g2_nand2_1``)
-     - 124
+     - 106
      - 14
-     - 110
+     - 92
    * - NOR2 (``sg13g2_nor2_1``)
-     - 124
+     - 106
      - 15
-     - 109
+     - 91
    * - AOI21 (``sg13g2_a21oi_1``)
-     - 62
+     - 53
      - 3
-     - 59
+     - 50
    * - OAI21 (``sg13g2_o21ai_1``)
-     - 62
+     - 53
      - 2
-     - 60
+     - 51
    * - MUX2 (``sg13g2_mux2_1``)
-     - 62
+     - 53
      - 0
-     - 62
+     - 53
    * - XOR2 (``sg13g2_xor2_1``)
-     - 62
+     - 53
      - 0
-     - 62
+     - 53
    * - buffer (``sg13g2_buf_2``)
-     - 62
+     - 53
      - 0
-     - 62
+     - 53
+
+The lock's cells came from four clusters of the control box's half-pitch lattice,
+three of the tag box's and two of the square grid, which lie just south and north of
+the control box. c037 and c052 stand where the control and tag boxes overlap. The
+new registers are on the two flops of c020. Tie cells are not counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Placed for
+     - Flops on
+     - Taken by the lock
+     - Left
+   * - c019
+     - grid
+     - ``clk``
+     - 2 NAND2, 2 NOR2
+     - 2 flops, 2 inverters, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c020
+     - grid
+     - ``aclk``
+     - 2 flops, 2 inverters, 2 NAND2, 2 NOR2
+     - AOI21, OAI21, MUX2, XOR2, buffer
+   * - c037
+     - control box
+     - ``aclk``
+     - 2 inverters, 1 NAND2, 2 NOR2, AOI21
+     - 2 flops, 1 NAND2, OAI21, MUX2, XOR2, buffer
+   * - c038
+     - control box
+     - ``aclk``
+     - 2 inverters, 2 NAND2, 2 NOR2
+     - 2 flops, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c039
+     - control box
+     - ``aclk``
+     - 2 inverters, 2 NAND2, 2 NOR2, AOI21, OAI21
+     - 2 flops, MUX2, XOR2, buffer
+   * - c040
+     - control box
+     - ``aclk``
+     - 1 NAND2
+     - 2 flops, 2 inverters, 1 NAND2, 2 NOR2, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c050
+     - tag box
+     - ``clk``
+     - 1 NOR2
+     - 2 flops, 2 inverters, 2 NAND2, 1 NOR2, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c051
+     - tag box
+     - ``clk``
+     - 2 NAND2, 2 NOR2
+     - 2 flops, 2 inverters, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c052
+     - tag box
+     - ``aclk``
+     - 2 inverters, 2 NAND2, 2 NOR2, AOI21, OAI21
+     - 2 flops, MUX2, XOR2, buffer
 
 A later change follows the same steps as ``eco/keylock``: write the changed
 registers' cones in ``cones.sv``, bind their ports to register pins of the layout in
 ``settings.tcl``, and the script maps them onto the nearest free spares. Cells of the
-denser boxes run out first. In release 1.1 the lock took cells from eight clusters:
-c050 to c055, six of the box's 18, and c019 and c023 of the square grid, which lie
-inside the box. Those eight clusters have 2 NAND2, 1 NOR2 and 6 inverters left, so a
-further change in the control logic on those layers takes its NAND2 and NOR2 from the
-box's other clusters (c044 to c049 and c056 to c061) and from c011, c015 and c027.
+denser boxes run out first. The nine clusters above have 4 NAND2, 3 NOR2 and 8
+inverters left, so a further change in the control logic on these layers finds its
+NAND2 and NOR2 in the control box's other clusters (c036 and c041 to c044), in
+c046 to c049 of the command and tag boxes, and in the grid clusters around them. In
+release 1.1 the lock took its cells from eight clusters of the one shared box.
 
 Key-store lock revisions
 ------------------------
