@@ -576,14 +576,15 @@ views of the revision that you integrate: the netlist, DEF, GDS, SPEF and Libert
 differ from the start revision's, the LEF does not.
 
 The change rewired 44 spare gates and 2 spare flops (``key_lock_q`` and
-``key_refused_q`` on ``spare_c053_flop_1`` and ``_0``, on ``aclk``) and routed 99
-nets again, in each lock revision. The two flops kept their clock and scan
-connections. Their D pins moved from the cluster's low tie to the new cones, and
-their RESET_B pins from the high tie to the nearest net of the ``aclk`` reset tree
-with a load to spare, so they are cleared by ``aresetn`` like the other control
-registers. The changed paths are all on ``aclk`` and keep
-their margin; the slack from the change's own timing (``reports/changed_paths.txt``),
-setup at the slow corner and hold at the fast one:
+``key_refused_q`` on ``spare_c020_flop_0`` and ``_1``, on ``aclk``) and routed 100
+nets again, in each lock revision, as the lock script's log and record give. The two
+flops kept their clock and scan connections. Their D pins moved from the cluster's
+low tie to the new cones, and their RESET_B pins from the high tie to the nearest net
+of the ``aclk`` reset tree with a load to spare, so they are cleared by ``aresetn``
+like the other control registers. The changed paths all end on ``aclk`` registers
+and keep their margin. The worst path into the STATUS bits starts at
+``acknowledge_q`` on ``clk``. The slack from the change's own timing
+(``reports/changed_paths.txt``), setup at the slow corner and hold at the fast one:
 
 .. list-table::
    :header-rows: 1
@@ -594,35 +595,41 @@ setup at the slow corner and hold at the fast one:
      - Hold before
      - Hold after
    * - into STATUS bits 2 and 3 of ``rdata_q``
-     - +4.195 ns
-     - +3.685 ns
-     - +0.318 ns
-     - +0.415 ns
+     - +3.391 ns
+     - +2.830 ns
+     - +0.322 ns
+     - +0.388 ns
    * - through ``w_strb_q[0]`` (the strobe check)
-     - +8.875 ns
-     - +7.452 ns
-     - +0.176 ns
-     - +0.281 ns
+     - +8.643 ns
+     - +7.398 ns
+     - +0.171 ns
+     - +0.237 ns
    * - into the two new registers
      - (tied)
-     - +11.164 ns
+     - +10.347 ns
      - (tied)
-     - +0.352 ns
+     - +0.455 ns
    * - from the two new registers
-     - +14.978 ns
-     - +7.151 ns
-     - +0.174 ns
-     - +0.242 ns
+     - +15.029 ns
+     - +6.753 ns
+     - +0.156 ns
+     - +0.275 ns
    * - reset of the two new registers (recovery, removal)
      - (tied)
-     - +14.466 ns
+     - +13.907 ns
      - (tied)
-     - +0.398 ns
+     - +0.450 ns
 
 The figures are the same in both lock revisions to the picosecond, because the
 change and its routes lie in the control logic, away from the moved egress pins.
-The reset row is from the sign-off's timing of each lock revision (sign-off run 7):
-recovery at the slow corner and removal at the fast one.
+They are from the lock revisions of release 1.2's development build (commit
+``7e84f97``). The reset row is not in the change's own report. It comes from a
+timing run in OpenROAD on each lock revision's final DEF and SPEF with the
+functional constraints, recovery at the slow corner and removal at the fast one.
+On the new registers' D pins that run matches the lock script's setup and gives 5 ps
+less hold (+0.450 ns). The release run's sign-off of the lock revisions is to
+confirm the reset row. Release 1.1's lock routed 99 nets and kept at least +3.685 ns
+of setup and +0.242 ns of hold on these paths.
 
 Power, layers and fill
 ----------------------
@@ -673,7 +680,7 @@ The figures are from the base's lock revision, whose GDS ships
 (``runs/decks_02_lock_revisions.rst``); the I/O revision's lock revision differs by
 at most 0.11 points (Metal4 18.9%, Metal5 18.9%), in the wires of the egress nets.
 The base and the I/O revision without the lock differ from them only in the wires
-of the lock's 99 nets. The block's timing is extracted
-without fill. Fill beside the block's wires adds coupling that the figures above do
+of the nets that the lock routes again (Key-store lock revisions). The block's
+timing is extracted without fill. Fill beside the block's wires adds coupling that the figures above do
 not contain, so time the filled die flat, or keep fill off the block's signal layers
 near ``m_axis_tready`` and the SRAM read paths, which have the least setup margin.
