@@ -387,9 +387,7 @@ spares from up to 400 um away.
      - 75 of 224
      - 164.4 um (``statistics[123]``)
 
-The boxes overlap, and a cluster counts in every box that contains it. In release
-1.1 the shared box held 50 of the tag unit's registers, and every tag register lay
-within 155.0 um of a cluster.
+The boxes overlap, and a cluster counts in every box that contains it.
 
 The figures of this section are from the layouts of release 1.2's development build
 (commit ``7e84f97``): the field from the scan stitch stage's log and the floorplan
@@ -562,8 +560,7 @@ registers' cones in ``cones.sv``, bind their ports to register pins of the layou
 denser boxes run out first. The nine clusters above have 4 NAND2, 3 NOR2 and 8
 inverters left, so a further change in the control logic on these layers finds its
 NAND2 and NOR2 in the control box's other clusters (c036 and c041 to c044), in
-c046 to c049 of the command and tag boxes, and in the grid clusters around them. In
-release 1.1 the lock took its cells from eight clusters of the one shared box.
+c046 to c049 of the command and tag boxes, and in the grid clusters around them.
 
 Key-store lock revisions
 ------------------------
@@ -628,8 +625,7 @@ timing run in OpenROAD on each lock revision's final DEF and SPEF with the
 functional constraints, recovery at the slow corner and removal at the fast one.
 On the new registers' D pins that run matches the lock script's setup and gives 5 ps
 less hold (+0.450 ns). The release run's sign-off of the lock revisions is to
-confirm the reset row. Release 1.1's lock routed 99 nets and kept at least +3.685 ns
-of setup and +0.242 ns of hold on these paths.
+confirm the reset row.
 
 Power, layers and fill
 ----------------------
