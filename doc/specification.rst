@@ -511,7 +511,8 @@ and from the changes that it should serve.
   same box within a quarter pitch on both axes.
 * The pitch is the largest that gives the field at least 1.5% of the standard-cell
   area. A change the size of the key-store lock (44 gates and 2 flops, see Key-store
-  lock) then finds its cells within the nearest eight clusters.
+  lock) then finds its cells in the clusters nearest to it. Its 15 NOR2 alone need
+  eight clusters, and in release 1.2 the lock took its cells from nine.
 * No cluster lies within 25 um of a macro's halo, in a placement blockage or within
   60 um of a register box. The margin keeps clusters out of the key stack's pin
   channels, where they detoured the SRAMs' clock wires, and the pass-through and
@@ -537,21 +538,22 @@ the rest of the field (the half pitch gives four times as many). It reports each
 unit's registers inside its box and the register farthest from a complete cluster.
 
 The boxes come from the first placement, which is not timing-driven, and the main
-placement moves the tag and command units about 100 um west of it. The table gives
-each unit's registers inside its box and its register farthest from a complete
-cluster at global placement, for release 1.1's single box over the three units and
-for a box of each unit (run record *Spare boxes for each unit*, to be renewed from the
-final layout). Every unit's farthest register is nearer to a cluster, but the
-tag and command boxes hold under half of their units' registers.
+placement moves the units. The table gives each unit's registers inside its box and
+its register farthest from a complete cluster: at global placement for release 1.1's
+single box over the three units and for a box of each unit (run record *Spare boxes
+for each unit*), and in the final layout of release 1.2's base with a box of each
+unit (floorplan check, development build at commit ``7e84f97``).
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Registers
-     - In the single box
+     - Single box, placement
      - Farthest
-     - In its own box
+     - Own box, placement
+     - Farthest
+     - Own box, release 1.2
      - Farthest
    * - ``control``
      - 518
@@ -559,24 +561,38 @@ tag and command boxes hold under half of their units' registers.
      - 402.9 um
      - 342
      - 115.4 um
+     - 226
+     - 400.9 um
    * - ``cmd_exec``
      - 157
      - 110
      - 146.7 um
      - 67
      - 86.9 um
+     - 76
+     - 126.1 um
    * - ``tag_unit``
      - 224
      - 50
      - 155.0 um
      - 70
      - 135.5 um
+     - 75
+     - 164.4 um
+
+At global placement every unit's farthest register is nearer to a cluster than with
+the single box. The main placement then moves the tag and command units west of
+their boxes. In release 1.2's final layout each box holds under half of its unit's
+registers, and the tag unit's farthest register is 164.4 um from a cluster, farther
+than the 155.0 um of release 1.1's final layout.
 
 The control unit's farthest register depends on where the placer puts its staged key
-and command data (``key_word_q`` and ``cmd_wdata_q``, 124 registers). The release 1.1
-flow puts them beside the key stack, where the keep-outs leave no room for a cluster.
-The placement run keeps them in the logic above, but two trial variants of the new
-field put them beside the key stack again, up to 390 um from a cluster.
+and command data (``key_word_q`` and ``cmd_wdata_q``). The release 1.1 flow puts them
+beside the key stack, where the keep-outs leave no room for a cluster. The placement
+run keeps them in the logic above, but two trial variants of the new field put them
+beside the key stack again, up to 390 um from a cluster. Release 1.2's final layout
+puts part of them there as well, and its farthest control register
+(``key_word_q[19]``) is 400.9 um from a complete cluster.
 
 I/O revision
 ------------
