@@ -149,13 +149,13 @@ Open, with figures and causes:
   the core has taken an install (`tb/README.rst`, Limits).
 - A scan shift can set or clear the lock, as it can every register; the lock holds
   in functional mode only (`doc/interface.rst`, Key-store lock).
-- The spare field's denser box holds 50 of the tag unit's 224 registers, because it
-  was taken over the control, command and tag logic together; every tag register is
-  within 155 um of a cluster (review case L9). The next base layers give each unit a
-  box of its own. At global placement that box holds 70 of the 224, and every tag
-  register is within 135.5 um of a cluster (run record *Spare boxes for each unit*):
-  the boxes come from the first placement, and the main placement moves the tag and
-  command units about 100 um west of it.
+- The tag unit's spare box of its own holds 75 of its 224 registers in release 1.2's
+  final layout, and the farthest tag register is 164.4 um from a complete cluster
+  (floorplan check of the base, development build at commit `7e84f97`). Release 1.1's
+  box over the control, command and tag logic together held 50 of them, with the
+  farthest at 155 um (review case L9). The boxes are taken from the first placement,
+  and the main placement, which is timing-driven, moves the tag and command units
+  west of them (run record *Spare boxes for each unit*).
 - The kit's extra DRC rules and density rules stay out of `make signoff` for their
   run time (over an hour a run); `make decks` runs them.
 - Other known weaknesses of the testbench are listed in `tb/README.rst`.
