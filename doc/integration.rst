@@ -623,9 +623,9 @@ They are from the lock revisions of release 1.2's development build (commit
 ``7e84f97``). The reset row is not in the change's own report. It comes from a
 timing run in OpenROAD on each lock revision's final DEF and SPEF with the
 functional constraints, recovery at the slow corner and removal at the fast one.
-On the new registers' D pins that run matches the lock script's setup and gives 5 ps
-less hold (+0.450 ns). The release run's sign-off of the lock revisions is to
-confirm the reset row.
+Into the new registers' D pins that run gives the lock script's setup slack and a
+hold slack of +0.450 ns, 5 ps under the script's. The release run's sign-off of the
+lock revisions is to confirm the reset row.
 
 Power, layers and fill
 ----------------------
