@@ -151,12 +151,13 @@ Hold at the ports
 -----------------
 
 The constraints time hold with no delay outside the block (``-min 0``). At the fast
-corner the worst port hold slack is +0.148 ns (``pt_in_data[5]``) in the base and
-the I/O revision,
-so a path at the top that arrives no earlier than the clock edge at the block's mean
-register arrival holds. Inside the block the worst hold slack is +0.010 ns (+0.009
-ns in the lock revisions), into ``u_key_lo`` from the control registers. Keep at least 50 ps of hold margin at the top on every path into
-the block, as the block does inside.
+corner the worst port hold slack is +0.140 ns (``pt_in_data[65]``) in the base and
+the I/O revision, so a path at the top that arrives no earlier than the clock edge
+at the block's mean register arrival holds. Inside the block the worst hold slack
+is +0.134 ns, on a scan link between two registers of the pass-through's first
+stage (release 1.1 had +0.010 ns, into ``u_key_lo`` from the control registers).
+Keep at least 50 ps of hold margin at the top on every path into the block, as the
+block does inside.
 
 Hand-off constraints
 --------------------
@@ -272,46 +273,43 @@ the slow corner (1.08 V, 125 C) and hold at the fast corner.
      - Hold, base
      - Hold, I/O revision
    * - ``m_axis_tdata``
-     - +2.405 ns
-     - +2.114 ns
-     - +0.206 ns
-     - +0.245 ns
+     - +2.125 ns
+     - +1.935 ns
+     - +0.273 ns
+     - +0.316 ns
    * - ``m_axis_tkeep``
-     - +2.424 ns
-     - +2.289 ns
-     - +0.213 ns
-     - +0.253 ns
+     - +2.143 ns
+     - +2.006 ns
+     - +0.285 ns
+     - +0.321 ns
    * - ``m_axis_tlast``
-     - +2.456 ns
-     - +2.197 ns
-     - +0.235 ns
-     - +0.301 ns
+     - +2.306 ns
+     - +2.143 ns
+     - +0.315 ns
+     - +0.357 ns
    * - ``m_axis_tuser``
-     - +2.410 ns
-     - +2.222 ns
-     - +0.207 ns
-     - +0.238 ns
+     - +2.118 ns
+     - +1.952 ns
+     - +0.270 ns
+     - +0.304 ns
    * - ``m_axis_tvalid``
-     - +2.454 ns
-     - +2.265 ns
-     - +0.236 ns
-     - +0.284 ns
+     - +2.247 ns
+     - +2.075 ns
+     - +0.320 ns
+     - +0.363 ns
    * - ``m_axis_tready``
-     - +0.299 ns
-     - +0.223 ns
-     - not listed
-     - not listed
+     - +0.767 ns
+     - +0.646 ns
+     - +0.253 ns
+     - +0.284 ns
 
-The figures are from sign-off run 7 of each revision (``make port-margin`` reads
-them from the sign-off's timing); the lock revisions do not touch these paths.
-``m_axis_tready`` is the block's worst setup path in both revisions: it enables
-about 105 registers of the egress output register through a buffer tree, and its
-input buffer stayed where the base placed it, about 240 um below the new pin. It
-keeps 0.223 ns in the I/O revision, so the switch core must deliver it within the
-4.4 ns budget with no allowance beyond it. The outputs keep over 2.1 ns. The
-sign-off's tables keep the worst path of each endpoint, and every register that
-``m_axis_tready`` enables has a worse hold path from elsewhere, so its own hold
-slack is not listed; it is at least the block's worst hold slack, +0.010 ns.
+The figures are from the release 1.2 sign-offs of the base and the I/O revision
+(``make port-margin`` reads them from the sign-off's timing); the lock revisions do
+not touch these paths. ``m_axis_tready`` enables about 105 registers of the egress
+output register through a buffer tree, and its input buffer stayed where the base
+placed it, below the new pin. It keeps 0.646 ns in the I/O revision (release 1.1:
+0.223 ns), so the switch core must deliver it within the 4.4 ns budget with that
+allowance beyond it. The outputs keep over 1.9 ns.
 
 Resets
 ------
