@@ -476,9 +476,9 @@ The core is a 2:1 rectangle, long side east-west.
   between macros hold rows for repeaters only.
 * Middle band, west to east: ingress and lookup, assembler, engines above the key
   stack, tag unit, egress. This is the data flow's order. The block is placed flat,
-  and the placer is free to move a unit's logic along the band: in release 1.1 the
-  middle 80% of the tag unit's registers lie between 0.42 and 1.16 mm from the die's
-  west edge, below ``u_fresh_lo``.
+  and the placer is free to move a unit's logic along the band: in release 1.2 the
+  middle 80% of the tag unit's registers lie between 0.52 and 1.16 mm from the die's
+  west edge, below ``u_fresh_lo`` (0.42 to 1.16 mm in release 1.1).
 * Pins: ingress on the west edge above the south row; egress on the east edge near the
   north-east corner; pass-through in and out at the south ends of the west and east
   edges; control, clocks, resets and scan in the north corridor.
