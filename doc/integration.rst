@@ -611,19 +611,16 @@ and keep their margin. The worst path into the STATUS bits starts at
      - +0.275 ns
    * - reset of the two new registers (recovery, removal)
      - (tied)
-     - +13.907 ns
+     - +13.895 ns
      - (tied)
-     - +0.450 ns
+     - +0.452 ns
 
 The figures are the same in both lock revisions to the picosecond, because the
 change and its routes lie in the control logic, away from the moved egress pins.
 They are from the lock revisions of release 1.2's development build (commit
-``7e84f97``). The reset row is not in the change's own report. It comes from a
-timing run in OpenROAD on each lock revision's final DEF and SPEF with the
-functional constraints, recovery at the slow corner and removal at the fast one.
-Into the new registers' D pins that run gives the lock script's setup slack and a
-hold slack of +0.450 ns, 5 ps under the script's. The release run's sign-off of the
-lock revisions is to confirm the reset row.
+``7e84f97``). The reset row is not in the change's own report; it is the sign-off's
+timing of the base lock revision (``runs/signoff_09_release_1_2.rst``), recovery at
+the slow corner and removal at the fast one.
 
 Power, layers and fill
 ----------------------
