@@ -5,76 +5,76 @@ secoc_cmac-base,bench_long_pdu_cycles_per_block,12.6
 secoc_cmac-base,bench_mixed_distinct_cycles_per_block,6.58
 secoc_cmac-base,bench_multi_block_cycles_per_block,5.99
 secoc_cmac-base,bench_uniform_768_cycles_per_block,4.99
-secoc_cmac-base,cell_area_um2,1.05086e+06
+secoc_cmac-base,cell_area_um2,1.01615e+06
 secoc_cmac-base,core_area_um2,3.53567e+06
 secoc_cmac-base,die_area_um2,3.71168e+06
-secoc_cmac-base,excepted_endpoints,1356
+secoc_cmac-base,excepted_endpoints,1372
 secoc_cmac-base,exceptions,10
-secoc_cmac-base,hold_slack_ns,0.009577
+secoc_cmac-base,hold_slack_ns,0.134452
 secoc_cmac-base,max_delays_ns,64
 secoc_cmac-base,period_ns,8
-secoc_cmac-base,power_mw,66.2593
-secoc_cmac-base,setup_slack_ns,0.299439
-secoc_cmac-base,synth_cells,50402
-secoc_cmac-base,timed_endpoints,34786
-secoc_cmac-base,wire_length_um,6.25953e+06
+secoc_cmac-base,power_mw,38.0524
+secoc_cmac-base,setup_slack_ns,0.239665
+secoc_cmac-base,synth_cells,41670
+secoc_cmac-base,timed_endpoints,34864
+secoc_cmac-base,wire_length_um,5.98501e+06
 secoc_cmac-base_keylock,bench_cycles_per_block,5
 secoc_cmac-base_keylock,bench_latency_cycles,30
 secoc_cmac-base_keylock,bench_long_pdu_cycles_per_block,12.6
 secoc_cmac-base_keylock,bench_mixed_distinct_cycles_per_block,6.58
 secoc_cmac-base_keylock,bench_multi_block_cycles_per_block,5.99
 secoc_cmac-base_keylock,bench_uniform_768_cycles_per_block,4.99
-secoc_cmac-base_keylock,cell_area_um2,1.05086e+06
+secoc_cmac-base_keylock,cell_area_um2,1.01615e+06
 secoc_cmac-base_keylock,core_area_um2,3.53567e+06
 secoc_cmac-base_keylock,die_area_um2,3.71168e+06
-secoc_cmac-base_keylock,excepted_endpoints,1360
+secoc_cmac-base_keylock,excepted_endpoints,1376
 secoc_cmac-base_keylock,exceptions,10
-secoc_cmac-base_keylock,hold_slack_ns,0.00916
+secoc_cmac-base_keylock,hold_slack_ns,0.134452
 secoc_cmac-base_keylock,keylock_cells_changed,0
 secoc_cmac-base_keylock,max_delays_ns,64
 secoc_cmac-base_keylock,period_ns,8
-secoc_cmac-base_keylock,power_mw,66.265
-secoc_cmac-base_keylock,setup_slack_ns,0.299201
-secoc_cmac-base_keylock,synth_cells,50393
-secoc_cmac-base_keylock,timed_endpoints,34794
-secoc_cmac-base_keylock,wire_length_um,6.27338e+06
+secoc_cmac-base_keylock,power_mw,38.057
+secoc_cmac-base_keylock,setup_slack_ns,0.239666
+secoc_cmac-base_keylock,synth_cells,41809
+secoc_cmac-base_keylock,timed_endpoints,34872
+secoc_cmac-base_keylock,wire_length_um,5.99771e+06
 secoc_cmac-eco,bench_cycles_per_block,5
 secoc_cmac-eco,bench_latency_cycles,30
 secoc_cmac-eco,bench_long_pdu_cycles_per_block,12.6
 secoc_cmac-eco,bench_mixed_distinct_cycles_per_block,6.58
 secoc_cmac-eco,bench_multi_block_cycles_per_block,5.99
 secoc_cmac-eco,bench_uniform_768_cycles_per_block,4.99
-secoc_cmac-eco,cell_area_um2,1.05086e+06
+secoc_cmac-eco,cell_area_um2,1.01615e+06
 secoc_cmac-eco,core_area_um2,3.53567e+06
 secoc_cmac-eco,die_area_um2,3.71168e+06
 secoc_cmac-eco,eco_cells_added_or_moved,0
-secoc_cmac-eco,excepted_endpoints,1356
+secoc_cmac-eco,excepted_endpoints,1372
 secoc_cmac-eco,exceptions,10
-secoc_cmac-eco,hold_slack_ns,0.009577
+secoc_cmac-eco,hold_slack_ns,0.134452
 secoc_cmac-eco,max_delays_ns,64
 secoc_cmac-eco,period_ns,8
-secoc_cmac-eco,power_mw,66.2772
-secoc_cmac-eco,setup_slack_ns,0.222652
-secoc_cmac-eco,synth_cells,50402
-secoc_cmac-eco,timed_endpoints,34786
-secoc_cmac-eco,wire_length_um,6.28826e+06
+secoc_cmac-eco,power_mw,38.0692
+secoc_cmac-eco,setup_slack_ns,0.239665
+secoc_cmac-eco,synth_cells,41670
+secoc_cmac-eco,timed_endpoints,34864
+secoc_cmac-eco,wire_length_um,6.01256e+06
 secoc_cmac-eco_keylock,bench_cycles_per_block,5
 secoc_cmac-eco_keylock,bench_latency_cycles,30
 secoc_cmac-eco_keylock,bench_long_pdu_cycles_per_block,12.6
 secoc_cmac-eco_keylock,bench_mixed_distinct_cycles_per_block,6.58
 secoc_cmac-eco_keylock,bench_multi_block_cycles_per_block,5.99
 secoc_cmac-eco_keylock,bench_uniform_768_cycles_per_block,4.99
-secoc_cmac-eco_keylock,cell_area_um2,1.05086e+06
+secoc_cmac-eco_keylock,cell_area_um2,1.01615e+06
 secoc_cmac-eco_keylock,core_area_um2,3.53567e+06
 secoc_cmac-eco_keylock,die_area_um2,3.71168e+06
-secoc_cmac-eco_keylock,excepted_endpoints,1360
+secoc_cmac-eco_keylock,excepted_endpoints,1376
 secoc_cmac-eco_keylock,exceptions,10
-secoc_cmac-eco_keylock,hold_slack_ns,0.00916
+secoc_cmac-eco_keylock,hold_slack_ns,0.134452
 secoc_cmac-eco_keylock,keylock_cells_changed,0
 secoc_cmac-eco_keylock,max_delays_ns,64
 secoc_cmac-eco_keylock,period_ns,8
-secoc_cmac-eco_keylock,power_mw,66.2829
-secoc_cmac-eco_keylock,setup_slack_ns,0.222395
-secoc_cmac-eco_keylock,synth_cells,50393
-secoc_cmac-eco_keylock,timed_endpoints,34794
-secoc_cmac-eco_keylock,wire_length_um,6.30211e+06
+secoc_cmac-eco_keylock,power_mw,38.0738
+secoc_cmac-eco_keylock,setup_slack_ns,0.239666
+secoc_cmac-eco_keylock,synth_cells,41809
+secoc_cmac-eco_keylock,timed_endpoints,34872
+secoc_cmac-eco_keylock,wire_length_um,6.02526e+06
