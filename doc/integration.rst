@@ -219,12 +219,12 @@ not handle. The title of each file names the script and the sign-off run folder,
 lists the registers and arrivals that went into it.
 
 For example, ``m_axis_tready`` has a 4.4 ns budget, and in the base at the slow corner
-``clk`` arrives at the reference register at 1.829172 ns. The functional slow file of
+``clk`` arrives at the reference register at 1.999285 ns. The functional slow file of
 the base therefore reads:
 
 .. code-block:: tcl
 
-   set_input_delay 6.229172 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
+   set_input_delay 6.399285 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
 
 The arrivals are the same in both modes:
 
@@ -235,26 +235,27 @@ The arrivals are the same in both modes:
      - ``clk``
      - ``aclk``
    * - slow
-     - 1.829 ns
-     - 1.768 ns
+     - 1.999 ns
+     - 1.902 ns
    * - typical
-     - 1.180 ns
-     - 1.124 ns
+     - 1.268 ns
+     - 1.219 ns
    * - fast
-     - 0.806 ns
-     - 0.770 ns
+     - 0.849 ns
+     - 0.831 ns
 
-The figures are from sign-off run 7 of the base. The I/O revision's differ by less
-than 0.1 ps, and the lock revisions' by up to 2 ps, because each sign-off chooses its
-own reference registers. They are the arrivals at the registers that the sign-off chose, from its
-own timing, and differ from the clock check's mean arrivals under *Clocks* by up to
-0.09 ns. The budgets in the files use the sign-off's.
+The figures are from the base's release 1.2 sign-off (``runs/signoff_09_release_1_2.rst``).
+The I/O revision's differ by less than 0.01 ps, and the lock revisions' by up to 3 ps,
+because each sign-off chooses its own reference registers. They are the arrivals at
+the registers that the sign-off chose, from its own timing, and differ from the
+clock check's mean arrivals under *Clocks* by up to 0.07 ns. The budgets in the files
+use the sign-off's.
 
 Each arrival is the mean of the early and late arrival at the reference register. The
 sign-off timed each budget against the derated arrival instead, the late one for the
 setup of an input and the early one for its hold. A port's slack timed with these
 files can therefore differ from the sign-off's by up to 5% of the arrival, which is
-0.09 ns at the slow corner.
+0.10 ns at the slow corner.
 
 Margin at the moved bus
 -----------------------
