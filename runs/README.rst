@@ -340,3 +340,11 @@ record beside this file.
      - -
      - 0
      - -
+   * - decks_03_release_1_2 (both lock revisions of 7e84f97, make decks)
+     - extra DRC rules pass on both (862 rules, 0 markers); density fails the same 13 minimums as release 1.1 (no fill)
+     - -
+     - -
+     - -
+     - -
+     - 0 (extra rules)
+     - -
