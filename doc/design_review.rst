@@ -263,8 +263,8 @@ reads, and each register behind a shared gate already keeps its own condition.
      - serious
      - The plan now says that the memory clock rule is checked against the capture
        registers' gated clock pins. The clock check measures each memory against its
-       own captures at both corners and fails a negative lead; the layouts' leads are
-       in the gating run record.
+       own captures at both corners and fails a negative lead; in release 1.2 the
+       least lead is 0.083 ns at the slow corner and 0.024 ns at the fast one.
      - ``make clock-check``; sign-off ``slack`` on the read paths
    * - G2
      - "The registers behind it lose their hold multiplexer" read as if every
@@ -296,9 +296,9 @@ reads, and each register behind a shared gate already keeps its own condition.
        the I/O revision's 4.0 ns, and the plan gave no figure for it, while it kept
        the egress register ungated for the same kind of path.
      - minor
-     - The sign-off's gating checks time these enables in the I/O revision; the
-       gating run record gives their slack.
-     - sign-off ``slack`` of the I/O revision
+     - The sign-off's gating checks time these enables in the I/O revision, where
+       they keep +1.60 ns of setup at the slow corner.
+     - sign-off ``slack`` of the I/O revision (``runs/signoff_09_release_1_2.rst``)
    * - G6
      - ``aclk`` now carries three gates, but the clock targets are stated for ``clk``.
      - minor
