@@ -348,3 +348,11 @@ record beside this file.
      - -
      - 0 (extra rules)
      - -
+   * - signoff_09_release_1_2, all four revisions (development build of 7e84f97 with --record; clean clone, make signoff --release at b16ac6c)
+     - SIGNOFF PASS on all four in both; records compared in the release run; own checks pass; GDS equal by strmcmp
+     - +0.240 / +0.240 / +0.240 / +0.240
+     - 0
+     - +0.134 / +0.134 / +0.134 / +0.134
+     - -
+     - 0
+     - 60,299 cells, 53.8%

@@ -17,12 +17,14 @@ staging memories and the key stack along the south edge, the logic between them,
 and the 103 egress pins at the east end of the north edge. The other revisions have
 the same cells; the base has its egress pins on the east edge.
 
-## Release 1.1
+## Release 1.2
 
 Four revisions ship, all signed off:
 
-- `base` (`build/secoc_cmac`): the egress stream on the east edge, now with 62
-  clusters of spare cells (1,054 cells) placed with the logic.
+- `base` (`build/secoc_cmac`): the egress stream on the east edge, on the new base
+  layers of release 1.2: 49 clock gates in front of 84.6% of the registers, and 53
+  clusters of spare cells (901 cells) with a denser box for each of the control,
+  command and tag units.
 - `eco` (`build/secoc_cmac_eco`): the I/O revision, the egress stream on the north
   edge's east half, made by a script on the base's routed database with no cell
   added, moved or resized.
@@ -33,99 +35,106 @@ Four revisions ship, all signed off:
   removed, resized or moved.
 
 `make signoff` builds all four from the RTL and runs the four sign-offs and every
-own check. Release 1.0 is commit `31f5617`, and it stays buildable from there.
+own check. Release 1.0 is commit `31f5617` and release 1.1 commit `7c07a26`; both
+stay buildable from there.
 
-Release 1.1 is commit `7c07a26`, and the figures below come from it. A clean clone
-of that commit with an empty build folder ran `make signoff THREADS=8
-SIGNOFF_FLAGS=--release`: it rebuilt all four revisions, passed every own check, and
-gave SIGNOFF PASS on each, with its figures compared with the records of run 7
-(`runs/signoff_08_release_1_1_clean.rst`). The four layouts are equal to those that
-run 7 recorded (commit `8cb096d`, `runs/signoff_07_release_1_1.rst`). Later commits
-change only run records and documents.
+Release 1.2 is commit `b16ac6c`, and the figures below come from it. A clean clone
+built the four revisions into an empty build folder with an empty home folder
+(`make gds eco keylock THREADS=8`, at `7be4eaa`, whose layout inputs `b16ac6c`
+keeps), and `make signoff THREADS=8 SIGNOFF_FLAGS=--release` at `b16ac6c` then
+passed every own check and gave SIGNOFF PASS on all four revisions, with their
+figures compared with the records that the development build's sign-offs wrote
+(`runs/signoff_09_release_1_2.rst`). The clean clone's four DEF files equal the
+development build's, byte for byte. Later commits change only run records and
+documents.
 
 | Target | Specification | Base | I/O revision | Base, lock | I/O revision, lock | From |
 | --- | --- | --- | --- | --- | --- | --- |
-| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty | +0.299 ns | +0.223 ns (`m_axis_tready`) | +0.299 ns | +0.222 ns | sign-off `slack` |
-| Hold | slow and fast, 50 ps uncertainty | +0.010 ns (fast) | +0.010 ns | +0.009 ns | +0.009 ns | sign-off `slack` |
-| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc`; `doc/integration.rst` |
+| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.240 ns | +0.240 ns | +0.240 ns | +0.240 ns | sign-off `slack`, `goals` |
+| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.134 ns (fast) | +0.134 ns | +0.134 ns | +0.134 ns | sign-off `slack`, `goals` |
+| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress | met at 4.0 / 4.4 ns; `m_axis_tready` +0.646 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc`; `doc/integration.rst` |
+| Clock gating checks | enables timed against their gates | setup +1.00 ns, hold +0.31 ns at least; the ingress gates' enables from `s_axis_tvalid` +1.60 ns | the same | the same | the same | sign-off `slack` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | no violation | no violation | sign-off `electrical` |
-| Clock skew, registers and SRAMs | 0.6 ns | 0.579 ns slow, 0.200 ns fast | the same | the same | the same | scripts/clock_check.py |
-| Insertion delay | 2.7 ns | 1.996 ns slow | 1.996 ns | 1.997 ns | 1.997 ns | scripts/clock_check.py |
-| SRAM clock no later than its captures | lead at least 0 | 0.094 ns slow, 0.035 ns fast at least | the same | the same | the same | scripts/clock_check.py |
+| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | 0.516 ns slow, 0.172 ns fast | the same | the same | the same | `scripts/clock_check.py` |
+| Insertion delay | 2.7 ns | 2.222 ns slow | 2.222 ns | 2.223 ns | 2.223 ns | `scripts/clock_check.py` |
+| SRAM clock no later than its captures | lead at least 0 | 0.083 ns slow, 0.024 ns fast at least | the same | the same | the same | `scripts/clock_check.py` |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | 5.00 | 5.00 | 5.00 | sign-off bench, run `test=workload` |
 | Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block | 4.99 at 768 bytes | 4.99 | 4.99 | 4.99 | sign-off bench, run `test=rates` |
 | Latency, one-block PDU | at most 30 cycles | 30 | 30 | 30 | 30 | sign-off bench, run `test=workload` |
-| Size | about 31,000 cells (ceiling 62,000) | 47,332 logic cells after synthesis; 65,722 placed, 1,054 of them spares | the same | 47,328 logic cells after synthesis; 65,722 placed | the same | sign-off `size`, `placement` |
-| Outline, utilization | 2:1, 50%; die at most 3,712,000 um2 | die 3,711,682 um2; 46.9% at the floorplan, 54.7% routed | the same | the same | the same | sign-off `goals`, `placement` |
-| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, 62 spare clusters | egress on the north edge | as the base | as the I/O revision | scripts/check_floorplan.py |
-| ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added, 0 moved, 122 nets rerouted | 0, 0, 0, 0; 101 nets rerouted | 0, 0, 0, 0; 101 nets rerouted | sign-off `frozen`, `goals` |
+| Power, workload run | the project's goal at most 50 mW | 38.05 mW (release 1.1: 66.26 mW) | 38.07 mW (66.28 mW) | 38.06 mW (66.27 mW) | 38.07 mW (66.28 mW) | sign-off `power`, `goals` |
+| Power split | recorded | internal 21.42, switching 16.62, clock 6.75, sequential 14.57, combinational 12.86 mW | internal 21.42, switching 16.64, clock 6.75, sequential 14.57, combinational 12.87 mW | internal 21.42, switching 16.63, clock 6.75, sequential 14.57, combinational 12.86 mW | internal 21.42, switching 16.64, clock 6.75, sequential 14.57, combinational 12.87 mW | sign-off `power` |
+| Power, idle | no target | 12.28 mW (release 1.1: 43.80 mW) | 12.28 mW | 12.28 mW | 12.28 mW | `make idle-power`, `runs/power_02_gating.rst`, `runs/signoff_09_release_1_2.rst` |
+| Registers behind a clock gate | the specification's gating plan, at least 70% | 6,823 of 8,069 (84.6%), 49 gates | the same | the same | the same | `make gated-share` |
+| Size | about 31,000 cells (ceiling 62,000) | 39,895 logic cells after synthesis; 60,299 placed, 901 of them spares | the same | 40,095 logic cells after synthesis; 60,299 placed | the same | sign-off `size`, `placement` |
+| Outline, utilization | 2:1, 50%; die at most 3,712,000 um2 | die 3,711,682 um2; 53.8% routed | the same | the same | the same | sign-off `goals`, `placement` |
+| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, 53 spare clusters with three unit boxes | egress on the north edge | as the base | as the I/O revision | `scripts/check_floorplan.py` |
+| ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added, 0 moved, 103 egress nets rerouted | 0, 0, 0, 0; 100 nets rerouted | 0, 0, 0, 0; 100 nets rerouted | sign-off `frozen`, `goals` |
 | Frozen against the start | I/O: logic, clock tree, ports, outline; lock: base layers, clock tree, ports, pins, outline, placement, TopMetal1 | - | unchanged, and placement and netlist too | unchanged, and pin order | unchanged, and pin order | sign-off `frozen`, `equiv` |
 | Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | pass | pass | pass, and the kit's extra rules pass | pass, and the extra rules pass | sign-off `drc`, `lvs`; `make decks`, `runs/decks_02_lock_revisions.rst` |
-| Density | the kit's rules | not run on this layout, which differs from its lock revision in 99 nets | not run, as for the base | not met without fill (13 minimums); the top fills | not met without fill (13 minimums) | `runs/decks_02_lock_revisions.rst` |
-| Static IR drop | 3% per rail | 0.12% (1.42 mV) | 0.12% | 0.12% | 0.12% | sign-off `ir` |
-| Power | (no target) | 66.26 mW on the workload run; 43.80 mW idle | 66.28 mW | 66.27 mW | 66.28 mW | sign-off `power`; idle: `make idle-power`, `runs/power_01_baseline.rst` |
-| Coverage | 90% of lines and branches | 99.80%, 99.33% | the same | 99.80%, 99.33% | the same | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same | 29 of 30, 19 of 20 | the same | sign-off `mutants` |
+| DRC, LVS | clean | pass | pass | pass, and the kit's extra rules pass | pass, and the extra rules pass | sign-off `drc`, `lvs`; `make decks`, `runs/decks_03_release_1_2.rst` |
+| Density | the kit's rules | not run on this layout | not run | not met without fill (13 minimums); the top fills | not met without fill (13 minimums) | `runs/decks_03_release_1_2.rst` |
+| Static IR drop | 3% per rail | 0.10% (1.20 mV) | 0.10% | 0.10% | 0.10% | sign-off `ir` |
+| Coverage | 90% of lines and branches | 99.80%, 98.57% | the same | 99.80%, 98.59% | the same | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | the same | 29 of 30, 18 of 20 | the same | sign-off `mutants` |
 | Planted bench faults | caught | 2 of 2 | 2 of 2 | 3 of 3 (with the ignored lock) | 3 of 3 | sign-off `faults` |
-| Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | pass | pass | pass | tests/scan, tests/xcheck |
+| Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | pass | pass | pass | `tests/scan`, `tests/xcheck` |
 
 ## Status
 
-The RTL is frozen at commit `e4f6d8f`, with `NUM_ENGINES = 2` and the outline
-(core 2,657.28 x 1,330.56 um). The outline stands in the specification's limits as a
-goal on the die area. The lock revisions build from that RTL and bench with one patch
-(`eco/keylock/keylock.patch`, applied by `make keylock-source` to a copy).
+The RTL was opened after its freeze for the clock gates of release 1.2, which change
+no function, and is frozen again at commit `141b877` (release 1.1's RTL was frozen
+at `e4f6d8f`), with `NUM_ENGINES = 2` and the outline (core 2,657.28 x 1,330.56 um).
+The outline stands in the specification's limits as a goal on the die area. The
+testbench is locked as released (`signoff lock` passes). The lock revisions build
+from that RTL and bench with one patch (`eco/keylock/keylock.patch`, applied by
+`make keylock-source` to a copy); its RTL hunks were made again on the gated
+control unit, and its testbench hunks are unchanged.
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- Spare field: 62 clusters of spare gates, tie cells and scan flops on a 250 um grid,
-  at half the pitch over the control, command and tag logic (the plan and map are in
-  the specification's floorplan section and `doc/integration.rst`). The spare flops
-  are leaves of the clock trees and links of the scan chains. The floorplan check
-  counts every cluster's kinds and their spread, and fails on the final layout with
-  one cluster taken out (`make spare-field-fault`). Both base revisions were rebuilt
-  with it and keep every target (`runs/spares_01_field.rst`).
-- Key-store lock: specified in the specification and `doc/interface.rst`, in the
-  reference models, and in the lock revisions' bench (run `test=keylock`, which takes
-  the place of `test=registers`), with a planted fault of an ignored lock
-  (`runs/keylock_01_function.rst`). It is made in metal on 44 spare gates and 2 spare
-  flops of each revision's final database by one script (`eco/keylock`,
-  `make keylock`; `runs/keylock_02_metal_change.rst`); the frozen check shows no cell
-  added, removed, resized or moved, and the equivalence checks compare both lock
-  layouts against the resynthesized netlist and the patched RTL.
-- Hand-off constraints: each revision's views carry one self-contained SDC for each
-  mode and corner, with the budgets' clock references resolved to numbers from the
-  sign-off's timing (`make views`; `doc/integration.rst`, Hand-off constraints).
-- Decks on the layouts that ship: the kit's extra DRC rules pass on both lock
-  revisions' GDS, and its density rules were run on them
-  (`make decks`, `runs/decks_02_lock_revisions.rst`); the density figures in
-  `doc/integration.rst` come from those runs.
-- Release runs: one `make signoff` with `--release` on a clean checkout of
-  `7c07a26` gave SIGNOFF PASS on all four revisions with their records compared,
-  and every own check passed (`runs/signoff_08_release_1_1_clean.rst`). Its first
-  attempt found that `make signoff` passed an empty build folder to the three later
-  revisions; that is fixed.
-- Review: the plan of the spare field and the lock was reviewed after they were
-  built (`doc/design_review.rst`, L1 to L12). No case needed a change to the RTL
-  or the layouts. The documents now state the lock's behaviour across a control
-  reset, in every core state and against STATUS reads, and the lock bench
-  (`test=keylock`) checks it, with a lock set while PDUs stream, resets swept over
-  lock writes and refused installs, the first access after each reset, and the
-  response time.
+- Power: release 1.1's base was measured by unit and kind, by register bank and
+  idle (`runs/power_01_baseline.rst`; `make power-table`, `make bank-duty`, `make
+  idle-power`). From those figures the specification's Clock gating section plans
+  47 gates on the banks whose loads are rare, each enabled by the bank's load
+  condition, with the pass-through, the reset synchronizers, the spare flops and the
+  egress output register left free. The gates took the base from 66.26 to 38.05 mW on
+  the workload run and from 43.80 to 12.28 mW idle (`runs/power_02_gating.rst`); the
+  sign-off's `power_mw` goal of 50 mW holds on all four revisions.
+- The gated RTL was compared with release 1.1's frozen RTL in lockstep on every
+  testbench run, with no port difference (`make lockstep`,
+  `runs/lockstep_01_frozen_rtl.rst`), besides the locked bench, the equivalence
+  checks and the sign-off's RTL check.
+- Margins that release 1.1 gave away: hold inside the block is +0.134 ns (release
+  1.1: +0.010 ns), since detailed routing now repairs hold last and repeats its
+  rounds until the project's margins hold; the clock skew over registers and SRAMs
+  is 0.516 ns (release 1.1: 0.579 ns), since the clock balance no longer loads a
+  net's other branches and each SRAM clock takes the trim buffer that leaves it the
+  least lead. Setup is at least +0.240 ns in every revision.
+- Spare field: each of the control, command and tag units has a denser box of its
+  own (review case L9), and the floorplan check judges each box; the lock script
+  finds a spare flop's clock through the tree, not through the plan's names.
+- The gated share (`make gated-share`) lists each gate with its registers and fails
+  a gate of fewer than 16, a share under 70% or a spare flop behind a gate.
+- Review: the gating plan was reviewed (`doc/design_review.rst`, G1 to G8); no
+  case needed an RTL change.
+- Release run: the clean clone of `b16ac6c` gave SIGNOFF PASS on all four revisions with
+  `--release`, after the development build of the same layout inputs had recorded
+  them (`runs/signoff_09_release_1_2.rst`), and `make views` rebuilt each revision's
+  views with their self-contained constraints.
+- Decks: the kit's extra DRC rules pass on both lock revisions' GDS again; its density
+  rules fail the same 13 minimums as before, as the block carries no fill
+  (`make decks`, `runs/decks_03_release_1_2.rst`).
 
 Open, with figures and causes:
 
-- The base's and the I/O revision's rows in `runs/signoff.csv` were written again
-  from their recording runs' `report.json` after a checkout lost the rows that
-  `--record` had written (`runs/signoff_07_release_1_1.rst`). The release runs
-  compared every figure with them and passed.
-- Thin margins: hold inside the block is +0.010 ns at the fast corner, +0.009 ns in
-  the lock revisions (into `u_key_lo` from the control registers; release 1.0 had
-  +0.039 ns), and the clock
-  skew over registers and SRAMs is 0.579 ns against 0.6 ns, set by `u_key_lo`'s clock,
-  which leads its captures by 0.266 ns because a delay buffer behind its tap would
-  leave under 0.03 ns of lead at the fast corner.
+- Mutant 101 of the gated RTL's draw survives; it reaches only lanes 0 and 1 of the
+  assembler's block register, which reload unchanged within a job, and is argued
+  equivalent in `tb/README.rst`, with 27 and 95 (release 1.1's 27 and 96). The bench
+  is locked, so no test was added for them.
+- The power figures come from OpenROAD, as the sign-off's do. laypnr reads release
+  1.1's idle block at 28.41 mW against OpenROAD's 43.80 mW, because OpenROAD adds a
+  flop clock pin's unconditional power group to its matching conditional one
+  (`tools/README.rst`).
 - Mixed-length multi-block PDUs do not keep one block every 5 cycles: 6.58 cycles
   per block for 9 to 744-byte PDUs on distinct contexts (run `test=rates`) and 5.99
   over six contexts (run `test=backpressure`). The specification holds PDUs of one
@@ -133,16 +142,11 @@ Open, with figures and causes:
   their records until it leaves, since egress is in order, and the one job register
   of the assembler adds to the wait (`doc/interface.rst`, Performance). The rate at
   768 bytes, 4.99, passes its bar of 5.0 by 0.01.
-- The block is about 1.5 times the planned 31,000 cells
-  (`runs/synth_01_engine_count.rst`); most of the excess is the core's per-PDU
-  state.
-- The block carries no fill and fails the kit's density rules alone (13 minimums:
-  Activ 32.6%, Metal1 to Metal5 16 to 26%, TopMetal1 16.7%, TopMetal2 0%); the top
-  fills the die, and the block's timing is extracted without fill.
-- Two mutants survive and are argued equivalent in `tb/README.rst` (27 and 96); the
-  sign-off could not prove either within its time. No mutant of the sign-off's draw
-  falls in the lock's logic; 20 hand-made mutants of it were all caught by
-  `test=keylock` (`tb/README.rst`).
+- The block is about 1.3 times the planned 31,000 cells (39,895 logic cells; release
+  1.1 had 47,332 before its hold multiplexers went behind gates;
+  `runs/synth_01_engine_count.rst`); most of the excess is the core's per-PDU state.
+- The block carries no fill and fails the kit's density rules alone; the top fills
+  the die, and the block's timing is extracted without fill.
 - The lock's bench runs one seed in the sign-off (seeds 1 to 30 passed once by
   hand), since the sign-off takes at most twelve runs. It cuts a carried install
   with a control reset at one point only, and does not run a reset that falls before
@@ -156,6 +160,10 @@ Open, with figures and causes:
   farthest at 155 um (review case L9). The boxes are taken from the first placement,
   and the main placement, which is timing-driven, moves the tag and command units
   west of them (run record *Spare boxes for each unit*).
+- The SRAMs lead their gated captures by as little as 0.024 ns at the fast corner
+  (`u_sub_hi`), where the project's rule asks for at least 0. The trims keep a floor
+  of 0.03 ns on the wires extracted before the last repair rounds; the final
+  extraction reads a little less.
 - The kit's extra DRC rules and density rules stay out of `make signoff` for their
   run time (over an hour a run); `make decks` runs them.
 - Other known weaknesses of the testbench are listed in `tb/README.rst`.
@@ -195,7 +203,11 @@ outside CI; needs Debian's `rumur`), `make lockstep` (the current RTL beside the
 frozen RTL of `e4f6d8f` under every testbench run, stopping at the first cycle in
 which their ports differ where the interface defines them; outside CI;
 `make lockstep-selftest` shows it failing on planted faults;
-`runs/lockstep_01_frozen_rtl.rst`).
+`runs/lockstep_01_frozen_rtl.rst`), `make power-table` (power by unit and kind and by
+register bank from a sign-off's power report, `SIGNOFF_OUT` and `BUILD` naming it;
+outside CI), `make bank-duty` (each register bank's share of cycles with a new value
+on the workload run), and `make gated-share` (each clock gate with its registers, and
+the share of registers behind a gate; one of the own checks).
 
 The project needs the sign-off command `signoff` (its configuration is
 `signoff/secoc_cmac.toml`, with `-D variant=eco`, `base_keylock` or `eco_keylock`
