@@ -356,3 +356,11 @@ record beside this file.
      - -
      - 0
      - 60,299 cells, 53.8%
+   * - signoff_10_release_1_2_one_command, all four revisions (clean checkout of a8ae382, one make signoff --release)
+     - SIGNOFF PASS on all four; records compared; own checks pass; DEF files equal the development build's
+     - +0.240 / +0.240 / +0.240 / +0.240
+     - 0
+     - +0.134 / +0.134 / +0.134 / +0.134
+     - -
+     - 0
+     - 60,299 cells, 53.8%

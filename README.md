@@ -38,15 +38,15 @@ Four revisions ship, all signed off:
 own check. Release 1.0 is commit `31f5617` and release 1.1 commit `7c07a26`; both
 stay buildable from there.
 
-Release 1.2 is commit `b16ac6c`, and the figures below come from it. A clean clone
-built the four revisions into an empty build folder with an empty home folder
-(`make gds eco keylock THREADS=8`, at `7be4eaa`, whose layout inputs `b16ac6c`
-keeps), and `make signoff THREADS=8 SIGNOFF_FLAGS=--release` at `b16ac6c` then
-passed every own check and gave SIGNOFF PASS on all four revisions, with their
-figures compared with the records that the development build's sign-offs wrote
-(`runs/signoff_09_release_1_2.rst`). The clean clone's four DEF files equal the
-development build's, byte for byte. Later commits change only run records and
-documents.
+Release 1.2 is commit `b16ac6c`, and the figures below come from it. One command
+on a clean checkout of `a8ae382`, which changes only documents against `b16ac6c`,
+rebuilt all four revisions into an empty build folder with an empty home folder,
+passed every own check and gave SIGNOFF PASS on all four with their figures compared
+with the records (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, 2 hours 24
+minutes; `runs/signoff_10_release_1_2_one_command.rst`). The records come from the
+development build's sign-offs (`runs/signoff_09_release_1_2.rst`), and the clean
+checkout's four DEF files equal the development build's, byte for byte. Later
+commits change only run records and documents.
 
 | Target | Specification | Base | I/O revision | Base, lock | I/O revision, lock | From |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -117,10 +117,11 @@ Closed in release 1.2:
   a gate of fewer than 16, a share under 70% or a spare flop behind a gate.
 - Review: the gating plan was reviewed (`doc/design_review.rst`, G1 to G8); no
   case needed an RTL change.
-- Release run: the clean clone of `b16ac6c` gave SIGNOFF PASS on all four revisions with
-  `--release`, after the development build of the same layout inputs had recorded
-  them (`runs/signoff_09_release_1_2.rst`), and `make views` rebuilt each revision's
-  views with their self-contained constraints.
+- Release run: one `make signoff` with `--release` on a clean checkout rebuilt and
+  signed off all four revisions (`runs/signoff_10_release_1_2_one_command.rst`),
+  after the development build of the same layout inputs had recorded them
+  (`runs/signoff_09_release_1_2.rst`). `make views` rebuilt each revision's views
+  with their self-contained constraints in the clean clone of sign-off run 9.
 - Decks: the kit's extra DRC rules pass on both lock revisions' GDS again; its density
   rules fail the same 13 minimums as before, as the block carries no fill
   (`make decks`, `runs/decks_03_release_1_2.rst`).
