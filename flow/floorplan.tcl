@@ -4,7 +4,7 @@ source flow/common.tcl
 set stage floorplan
 
 read_views
-read_verilog $build/synth/$design.v
+read_verilog $synth_dir/$design.v
 link_design $design
 read_timing_setup
 
@@ -67,18 +67,34 @@ set south_width [expr {[row_width $south_row $stack_width] + 2 * ($macro_halo + 
 
 # Size the core
 # Utilization sets the area at the given aspect unless a macro row needs a
-# wider core.
+# wider core. A derivative with a die limit takes instead the widest core at
+# the aspect whose die keeps to the limit, and a row that does not fit stops
+# the stage.
+set core_x [snap_up $die_margin $track_pitch_x]
+set core_y [snap_up $die_margin $row_height]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set utilization_width [expr {sqrt($core_area / $core_aspect)}]
-set core_width [snap_up [expr {max($utilization_width, $north_width, $south_width)}] $track_pitch_x]
-set core_height [snap_up [expr {$core_width * $core_aspect}] $row_height]
+if {$die_area_max eq ""} {
+  set core_width [snap_up [expr {max($utilization_width, $north_width, $south_width)}] $track_pitch_x]
+  set core_height [snap_up [expr {$core_width * $core_aspect}] $row_height]
+} else {
+  set core_width [expr {floor(sqrt($die_area_max / $core_aspect) / $track_pitch_x) * $track_pitch_x}]
+  while {1} {
+    set core_height [snap_up [expr {$core_width * $core_aspect}] $row_height]
+    if {($core_width + 2 * $core_x) * ($core_height + 2 * $core_y) <= $die_area_max} break
+    set core_width [expr {$core_width - $track_pitch_x}]
+  }
+  foreach {row width} [list north $north_width south $south_width] {
+    if {$width > $core_width + 1e-6} {
+      error [format "the %s row needs %.2f um, over the core's %.2f um" $row $width $core_width]
+    }
+  }
+}
 puts [format "Core %.2f x %.2f um (for utilization %.2f um wide, north row %.2f, south row %.2f)" \
   $core_width $core_height $utilization_width $north_width $south_width]
 
 # Make the die, rows and tracks
 # The core starts on the site and row grid, which is also the track grid.
-set core_x [snap_up $die_margin $track_pitch_x]
-set core_y [snap_up $die_margin $row_height]
 set core_right [expr {$core_x + $core_width}]
 set core_top [expr {$core_y + $core_height}]
 initialize_floorplan -site $site \
@@ -101,6 +117,37 @@ proc place_wrapper {wrapper x y orient} {
   return [list [expr {$x + [um [$master getWidth]]}] [expr {$y + [um [$master getHeight]]}]]
 }
 
+# The key stack is built upward from its lowest macro in pairs that face a
+# shared pin channel; in the north row its top meets the core's top.
+proc place_stack {x y} {
+  global key_stack pin_channel_width channel_width
+  set previous {}
+  foreach item $key_stack {
+    lassign $item wrapper orient
+    if {$previous ne ""} {
+      set y [expr {$y + ([lindex $previous 1] eq "MX" && $orient eq "R0" ? $pin_channel_width : $channel_width)}]
+    }
+    set y [lindex [place_wrapper $wrapper $x $y $orient] 1]
+    set previous $item
+  }
+  return $y
+}
+
+proc stack_height {} {
+  global key_stack pin_channel_width channel_width
+  set y 0.0
+  set previous {}
+  foreach item $key_stack {
+    lassign $item wrapper orient
+    if {$previous ne ""} {
+      set y [expr {$y + ([lindex $previous 1] eq "MX" && $orient eq "R0" ? $pin_channel_width : $channel_width)}]
+    }
+    set y [expr {$y + [lindex [macro_size $wrapper] 1]}]
+    set previous $item
+  }
+  return $y
+}
+
 set x $core_x
 set gap 0.0
 foreach entry $north_row {
@@ -111,11 +158,17 @@ foreach entry $north_row {
     set gap 0.0
     continue
   }
-  lassign $entry wrapper orient
   set x [expr {$x + $gap}]
+  set gap $channel_width
+  if {$entry eq "stack"} {
+    set x [snap_up $x $track_pitch_x]
+    place_stack $x [expr {$core_top - [stack_height]}]
+    set x [expr {$x + $stack_width}]
+    continue
+  }
+  lassign $entry wrapper orient
   set height [lindex [macro_size $wrapper] 1]
   set x [lindex [place_wrapper $wrapper $x [expr {$core_top - $height}] $orient] 0]
-  set gap $channel_width
 }
 set eco_left [expr {$core_right - $eco_zone_width}]
 if {$x + $macro_halo > $eco_left + 1e-6} {
@@ -125,16 +178,7 @@ if {$x + $macro_halo > $eco_left + 1e-6} {
 set x [expr {$core_x + [lindex $pass_region 0] + $macro_halo}]
 foreach entry $south_row {
   if {$entry eq "stack"} {
-    set y $core_y
-    set previous {}
-    foreach item $key_stack {
-      lassign $item wrapper orient
-      if {$previous ne ""} {
-        set y [expr {$y + ([lindex $previous 1] eq "MX" && $orient eq "R0" ? $pin_channel_width : $channel_width)}]
-      }
-      set y [lindex [place_wrapper $wrapper $x $y $orient] 1]
-      set previous $item
-    }
+    place_stack $x $core_y
     set x [expr {$x + $stack_width + $channel_width}]
     continue
   }
@@ -162,9 +206,14 @@ proc box_of {inst} {
   list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
+# A side strip that leaves less than a halo of rows to the core's edge takes
+# those rows too, because a cell there could reach the logic only through
+# the strip.
 proc clip {box} {
-  global core_x core_y core_right core_top
+  global core_x core_y core_right core_top macro_halo
   lassign $box x1 y1 x2 y2
+  if {$x1 > $core_x && $x1 - $core_x < $macro_halo} { set x1 $core_x }
+  if {$x2 < $core_right && $core_right - $x2 < $macro_halo} { set x2 $core_right }
   list [expr {max($x1, $core_x)}] [expr {max($y1, $core_y)}] [expr {min($x2, $core_right)}] [expr {min($y2, $core_top)}]
 }
 
@@ -295,8 +344,20 @@ foreach bterm [$block getBTerms] {
   lappend egress_registers $register
 }
 lassign $egress_region egress_width egress_height
-make_region egress_output [list [expr {$core_right - $egress_width}] [expr {$core_top - $egress_height}] $core_right $core_top] \
+make_region egress_output [list [expr {$core_right - $egress_width}] [expr {$core_top - $egress_region_drop - $egress_height}] \
+  $core_right [expr {$core_top - $egress_region_drop}]] \
   [lsort -unique $egress_registers]
+
+# Hold each listed clock gate in the west end of the pin channel that its
+# registers line, so that its tree starts inside the channel
+foreach {gate lower upper} $channel_gates {
+  lassign [box_of [find_macro $lower]] lx1 ly1 lx2 ly2
+  lassign [box_of [find_macro $upper]] ux1 uy1 ux2 uy2
+  set x1 [expr {max($lx1, $ux1)}]
+  set inst [[ord::get_db_block] findInst $gate]
+  if {$inst eq "NULL"} { error "no clock gate $gate" }
+  make_region [string map {. _} $gate] [list $x1 $ly2 [expr {$x1 + $channel_gate_width}] $uy1] [list $inst]
+}
 
 # Place the pins
 proc edge_span {edge low high} {
@@ -322,11 +383,20 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 proc quoted {items} { join [lmap item $items { string cat \" $item \" }] ", " }
 
 set macro_targets {}
-foreach {row entries} [list north $north_row south [concat $south_row $key_stack]] {
+foreach {row entries} [list north $north_row south $south_row] {
   foreach entry $entries {
+    if {$entry eq "stack"} {
+      foreach item $key_stack {
+        lassign $item wrapper orient
+        lappend macro_targets [format {{"instance": "%s.%s", "row": "%s", "orient": "%s", "stack": true}} \
+          $wrapper $macro_cell $row $orient]
+      }
+      continue
+    }
     if {[llength $entry] != 2} continue
     lassign $entry wrapper orient
-    lappend macro_targets [format {{"instance": "%s.%s", "row": "%s", "orient": "%s"}} $wrapper $macro_cell $row $orient]
+    lappend macro_targets [format {{"instance": "%s.%s", "row": "%s", "orient": "%s", "stack": false}} \
+      $wrapper $macro_cell $row $orient]
   }
 }
 set pin_targets {}
@@ -340,12 +410,14 @@ set channel [open $build/$stage/targets.json w]
 puts $channel "{
   \"lefs\": \[[quoted [concat $tech_lef $cell_lef $macro_lefs]]\],
   \"utilization\": {\"target\": $core_utilization, \"tolerance\": 0.01, \"placed_max\": $place_utilization_max},
+  \"die_max_um2\": [expr {$die_area_max eq "" ? "null" : $die_area_max}],
   \"aspect\": $core_aspect,
   \"die_margin\": $die_margin,
   \"macro_halo\": $macro_halo,
   \"channel_width\": $channel_width,
   \"pin_channel_width\": $pin_channel_width,
   \"corridor_width\": $corridor_width,
+  \"corridor_span\": \[[join $corridor_span {, }]\],
   \"eco_zone_width\": $eco_zone_width,
   \"macros\": \[
     [join $macro_targets ",\n    "]
@@ -353,7 +425,7 @@ puts $channel "{
   \"regions\": \[
     {\"name\": \"pass_stage1\", \"corner\": \"southwest\", \"members\": \"$pass_stage1_pattern\"},
     {\"name\": \"pass_stage2\", \"corner\": \"southeast\", \"members\": \"$pass_stage2_pattern\"},
-    {\"name\": \"egress_output\", \"corner\": \"northeast\", \"driving\": \[[quoted $egress_ports]\]}
+    {\"name\": \"egress_output\", \"corner\": \"$egress_region_corner\", \"driving\": \[[quoted $egress_ports]\]}
   \],
   \"pins\": \[
     [join $pin_targets ",\n    "]
@@ -364,7 +436,8 @@ puts $channel "{
   \"layers\": {\"signal\": \[[quoted $signal_layers]\], \"track_pitch_x\": $track_pitch_x, \"track_pitch_y\": $track_pitch_y,
              \"supply_pins\": \"$strap_layer_vertical\", \"unused\": \[\"TopMetal2\"\],
              \"south_strap_layer\": \"$strap_layer_horizontal\", \"south_strap_share_max\": $strap_share_max},
-  \"spares\": {\"boxes\": \[[join $box_targets {, }]\], \"box_quantiles\": \[[join $spare_box_quantiles {, }]\]}
+  \"spares\": {\"boxes\": \[[join $box_targets {, }]\], \"box_quantiles\": \[[join $spare_box_quantiles {, }]\],
+             \"box_share_min\": [expr {$spare_box_share_min eq "" ? "null" : $spare_box_share_min}]}
 }"
 close $channel
 

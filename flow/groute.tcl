@@ -195,10 +195,27 @@ proc retap {buffer sinks low high goal reach tries_limit} {
   set best [list $miss $old]
   set delay [expr {$late - [arrival [iterm_pin $input] slow]}]
   lassign [$buffer getLocation] x y
+
+  # Skip the nets below the buffer, which would close a loop
+  set below {}
+  set front [list [output_net $buffer]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      dict set below [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]] && [output_net [$iterm getInst]] ne "NULL"} {
+          lappend next [output_net [$iterm getInst]]
+        }
+      }
+    }
+    set front $next
+  }
+
   set ranked {}
   foreach item [tree_nets [branch_root $buffer]] {
     lassign $item net driver
-    if {$net eq $old || [load_count $net] >= 8} continue
+    if {$net eq $old || [dict exists $below [$net getId]] || [load_count $net] >= 8} continue
     if {[string match clock_tap_* [[$driver getInst] getName]] || [$driver getInst] eq $buffer} continue
     lassign [$driver getAvgXY] ok dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]

@@ -7,7 +7,7 @@ file mkdir $reports
 read_stage pdn
 
 # Place once to learn where the flops are
-global_placement -density $place_density
+global_placement {*}$stitch_place_options -density $place_density
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -260,6 +260,80 @@ while {[llength $spots] < $wanted && $pitch > 10 * $pitch_step} {
 puts [format "Spares: pitch %.0f um, %d clusters for %.0f wanted, %.1f um2 each" \
   [um $pitch] [llength $spots] $wanted $cluster_area]
 
+# Fill the gaps
+# A point of the rows that no cluster reaches within the diagonal of a grid
+# square, such as a strip between a macro's margin and a register box's
+# margin, where no grid point finds room, takes a cluster at the free spot
+# nearest to it.
+proc row_samples {} {
+  global core row_segments row_step keepouts macro_halo spare_macro_margin block
+  set step [dbu 20.0]
+  set columns [expr {max(1, round([$core dx] / $step))}]
+  set lines [expr {max(1, round([$core dy] / $step))}]
+  set margin [expr {int([dbu [expr {$macro_halo + $spare_macro_margin}]])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  }
+  set samples {}
+  for {set line 0} {$line < $lines} {incr line} {
+    set y [expr {[$core yMin] + ($line + 0.5) * [$core dy] / $lines}]
+    set spans {}
+    dict for {row_y segments} $row_segments {
+      if {$row_y <= $y && $y < $row_y + $row_step} { lappend spans {*}$segments }
+    }
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
+      set on_row 0
+      foreach span $spans {
+        if {[lindex $span 0] <= $x && $x < [lindex $span 1]} { set on_row 1; break }
+      }
+      if {!$on_row} continue
+      set kept 1
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} { set kept 0; break }
+      }
+      if {$kept} { lappend samples [list $x $y] }
+    }
+  }
+  return $samples
+}
+proc nearest_cluster {x y spots} {
+  global cluster_width row_step
+  set nearest Inf
+  foreach spot $spots {
+    lassign $spot x0 y0
+    set nearest [expr {min($nearest, hypot($x0 + $cluster_width / 2 - $x, $y0 + $row_step - $y))}]
+  }
+  return $nearest
+}
+set limit [expr {sqrt(2.0) * $pitch}]
+set taken [lmap spot $spots {
+  lassign $spot x0 y0
+  list $x0 $y0 [expr {$x0 + $cluster_width}] [expr {$y0 + $cluster_height}]
+}]
+set filled 0
+foreach sample [row_samples] {
+  lassign $sample x y
+  if {[nearest_cluster $x $y $spots] <= $limit} continue
+  set spot [cluster_spot [expr {int($x)}] [expr {int($y)}] [expr {int($limit)}] $taken]
+  if {$spot eq {}} continue
+  lassign $spot distance x0 y0
+  lappend taken [list $x0 $y0 [expr {$x0 + $cluster_width}] [expr {$y0 + $cluster_height}]]
+  lappend spots [list $x0 $y0 {}]
+  incr filled
+  puts [format "Spares: a cluster at (%.1f, %.1f) um fills the gap at (%.1f, %.1f) um" \
+    [um [expr {$x0 + $cluster_width / 2}]] [um [expr {$y0 + $row_step}]] [um [expr {int($x)}]] [um [expr {int($y)}]]]
+}
+puts "Spares: clusters added in gaps of the grid: $filled"
+
 # Clock of each cluster's flops: that of most flops around it
 proc nearby_count {insts x y radius} {
   set count 0
@@ -437,16 +511,24 @@ proc is_synchronizer {inst} {
   return 0
 }
 
-# A flop whose reset pin is driven by logic, not by a tie cell.
+# A flop whose reset pin is driven by logic, not by a tie cell. A timing-driven
+# first placement may buffer a tie net, so the search looks through buffers
+# and inverters.
 proc has_reset {inst} {
   set iterm [$inst findITerm RESET_B]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
   set net [$iterm getNet]
-  if {[llength [$net getBTerms]]} { return 1 }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return [expr {![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]}]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
     }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} { return [expr {![string match sg13g2_tie* $master]}] }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
   }
   return 0
 }

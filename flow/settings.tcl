@@ -2,6 +2,9 @@
 
 set design secoc_cmac
 set build $::env(FLOW_BUILD)
+# The synthesized netlist's folder: the build's own, or one that a
+# derivative shares with the base
+set synth_dir [expr {[info exists ::env(FLOW_SYNTH)] && $::env(FLOW_SYNTH) ne "" ? $::env(FLOW_SYNTH) : "$build/synth"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set constraints constraints/secoc_cmac_func.sdc
@@ -44,6 +47,9 @@ set core_utilization 0.50
 set place_utilization_max 0.62
 set core_aspect 0.5
 set die_margin 20.0
+# A derivative may fix its outline by a die limit instead, in um2; empty
+# here, where utilization sets it.
+set die_area_max ""
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -56,6 +62,8 @@ set macro_row_margin 4.32
 set channel_width 30.0
 set pin_channel_width 60.0
 set corridor_width 150.0
+# Share of the core's width within which the corridor's centre lies
+set corridor_span {0.25 0.5}
 set eco_zone_width 500.0
 set north_row {
   {u_ctx R0}
@@ -81,9 +89,17 @@ set macro_cell u_macro
 # egress output register.
 set pass_region {200.0 300.0}
 set egress_region {200.0 200.0}
+# The egress box's corner of the core, and how far its top lies below the
+# core's top
+set egress_region_corner northeast
+set egress_region_drop 0.0
 set pass_stage1_pattern u_pass_through.stage1*
 set pass_stage2_pattern u_pass_through.stage2*
 set egress_ports {m_axis_tdata m_axis_tkeep m_axis_tlast m_axis_tuser m_axis_tvalid}
+# Clock gates held in a box at the west end of a pin channel, each with the
+# lower and upper macro of the channel, and the box's width
+set channel_gates {}
+set channel_gate_width 40.0
 
 # Floorplan: pins
 # Each entry: edge, start and end in um along the edge from the core's
@@ -149,6 +165,9 @@ set spare_boxes {
 # corridor; taking them in would stretch a box over macros and spend the
 # field's clusters where few registers sit.
 set spare_box_quantiles {0.1 0.9}
+# Least share of a unit's registers that its box must hold at the check;
+# empty where the plan sets none
+set spare_box_share_min ""
 set spare_flops {
   {flop sg13g2_sdfrbpq_1 2}
 }
@@ -183,6 +202,9 @@ set spare_macro_margin 25.0
 set leaf_diameter 100.0
 
 # Placement
+# Options of the scan stitch stage's first placement, from which the spare
+# boxes are taken
+set stitch_place_options {}
 # The placer reads the global router's capacity, with the cut that the
 # router will use on each layer.
 set place_density 0.60
@@ -192,3 +214,8 @@ set layer_adjustment 0.30
 # unbuffered: repair keeps slews and loads to a share of the limits.
 set repair_slew_margin 60
 set repair_cap_margin 20
+
+# Settings of a derivative, over these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

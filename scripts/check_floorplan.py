@@ -405,7 +405,12 @@ class Check:
         aspect = height / width
         if abs(aspect - self.targets["aspect"]) > 0.01 * self.targets["aspect"] + 4.0 / width:
             problems.append(f"core aspect {aspect:.3f}, target {self.targets['aspect']}")
-        self.report("outline", problems, f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+        die_area = area(die)
+        limit = self.targets.get("die_max_um2")
+        if limit is not None and die_area > limit:
+            problems.append(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um is {die_area:.0f} um2, over {limit} um2")
+        self.report("outline", problems, f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, "
+                    f"die {die_area:.0f} um2" + (f" of at most {limit}" if limit is not None else ""))
 
     def cell_area(self, layout):
         total = macros = 0.0
@@ -478,10 +483,21 @@ class Check:
                 problems.append(f"{name} is {component['status']}, not FIXED")
             box = self.boxes[name]
             middle = (self.core[1] + self.core[3]) / 2
-            if macro["row"] == "north" and abs(box[3] - self.core[3]) > EPSILON:
+            if macro["row"] == "north" and not self.is_stacked(name) and abs(box[3] - self.core[3]) > EPSILON:
                 problems.append(f"{name} does not sit on the north edge of the core")
+            if macro["row"] == "north" and box[1] < middle:
+                problems.append(f"{name} reaches past the middle of the core")
+            if macro["row"] == "south" and not self.is_stacked(name) and abs(box[1] - self.core[1]) > EPSILON:
+                problems.append(f"{name} does not sit on the south edge of the core")
             if macro["row"] == "south" and box[3] > middle:
                 problems.append(f"{name} reaches past the middle of the core")
+
+        # A stack meets its row's edge with one end
+        for row, edge in (("north", 3), ("south", 1)):
+            stack = [name for name, macro in expected.items()
+                     if macro["row"] == row and self.is_stacked(name) and name in self.macros]
+            if stack and not any(abs(self.boxes[name][edge] - self.core[edge]) <= EPSILON for name in stack):
+                problems.append(f"the key stack of the {row} row does not meet the core's {row} edge")
         self.report("macro orientation and rows", problems, f"{len(self.macros)} macros")
 
     def check_macro_gaps(self):
@@ -490,7 +506,7 @@ class Check:
         halo = self.targets["macro_halo"]
         channel, pin_channel = self.targets["channel_width"], self.targets["pin_channel_width"]
         corridor_width, zone = self.targets["corridor_width"], self.targets["eco_zone_width"]
-        north = sorted((self.boxes[name], name) for name in self.macros if self.row_of(name) == "north")
+        north = self.columns([name for name in self.macros if self.row_of(name) == "north"])
         corridors = []
         for (left, left_name), (right, right_name) in zip(north, north[1:]):
             gap = right[0] - left[2]
@@ -503,15 +519,17 @@ class Check:
             self.corridor = None
         else:
             self.corridor = corridors[0]
-            middle = (self.core[0] + self.core[2]) / 2
+            low, high = self.targets.get("corridor_span", [0.25, 0.5])
+            width = self.core[2] - self.core[0]
             centre = sum(self.corridor) / 2
-            if not self.core[0] + (self.core[2] - self.core[0]) / 4 < centre < middle:
-                problems.append(f"corridor centre at {centre:.1f} um is not in the west half's east part")
+            if not self.core[0] + low * width < centre < self.core[0] + high * width:
+                problems.append(f"corridor centre at {centre:.1f} um lies outside {low:.0%} to {high:.0%} "
+                                "of the core's width")
         for box, name in north:
             if box[2] + halo > self.core[2] - zone + EPSILON:
                 problems.append(f"{name} ends at {box[2]:.1f} um, inside the free zone or its halo")
         for name, component in self.macros.items():
-            if self.row_of(name) == "south" and ORIENT.get(component["orient"]) == "R0":
+            if self.is_stacked(name) and ORIENT.get(component["orient"]) == "R0":
                 box = self.boxes[name]
                 below = [other for other in self.macros if other != name and
                          abs(box[1] - self.boxes[other][3] - pin_channel) < 0.5 and
@@ -525,6 +543,25 @@ class Check:
                     problems.append(f"{first} overlaps {second}")
         figures = f"corridor {self.corridor[0]:.1f} to {self.corridor[1]:.1f} um" if self.corridor else ""
         self.report("macro channels, corridor and free zone", problems, figures)
+
+    def is_stacked(self, name):
+        for macro in self.targets["macros"]:
+            if macro["instance"] == name:
+                return macro.get("stack", macro["row"] == "south")
+        return False
+
+    def columns(self, names):
+        """Macros of a row as columns west to east: a stack is one column, its box the stack's outline."""
+        columns = []
+        for name in sorted(names, key=lambda name: self.boxes[name][0]):
+            box = self.boxes[name]
+            if columns and box[0] < columns[-1][0][2] - EPSILON:
+                outline, label = columns[-1]
+                columns[-1] = ((min(outline[0], box[0]), min(outline[1], box[1]), max(outline[2], box[2]),
+                                max(outline[3], box[3])), f"{label}+{name}")
+            else:
+                columns.append((box, name))
+        return columns
 
     # Keep-outs
 
@@ -604,7 +641,8 @@ class Check:
     def check_groups(self):
         problems = []
         counts = []
-        corners = {"southwest": (0, 1), "southeast": (2, 1), "northeast": (2, 3), "northwest": (0, 3)}
+        corners = {"southwest": (0, 1), "southeast": (2, 1), "northeast": (2, 3), "northwest": (0, 3),
+                   "east": (2, None), "west": (0, None)}
         for region in self.targets["regions"]:
             name = region["name"]
             box = self.layout["regions"].get(name)
@@ -612,8 +650,10 @@ class Check:
                 problems.append(f"region {name} is missing")
                 continue
             x_side, y_side = corners[region["corner"]]
-            if abs(box[x_side] - self.core[x_side]) > EPSILON or abs(box[y_side] - self.core[y_side]) > EPSILON:
-                problems.append(f"region {name} is not in the {region['corner']} corner of the core")
+            if abs(box[x_side] - self.core[x_side]) > EPSILON or \
+                    (y_side is not None and abs(box[y_side] - self.core[y_side]) > EPSILON):
+                where = "corner" if y_side is not None else "edge"
+                problems.append(f"region {name} is not on the {region['corner']} {where} of the core")
             if "members" in region:
                 pattern = glob(region["members"])
                 members = [instance for instance, component in self.cells.items()
@@ -1047,6 +1087,10 @@ class Check:
                           default=math.inf)
                 if gap > farthest:
                     farthest, far_name = gap, instance
+            share_min = self.targets["spares"].get("box_share_min")
+            if share_min is not None and inside_count < share_min * len(registers):
+                problems.append(f"box {name} holds {inside_count} of its unit's {len(registers)} registers "
+                                f"({inside_count / len(registers):.0%}), under {share_min:.0%}")
             lines.append(f"    unit {name} ({box['members']}): {inside_count} of {len(registers)} registers in its box "
                          f"({inside_count / len(registers):.0%}), the farthest {farthest:.1f} um from a complete "
                          f"cluster ({far_name})")
@@ -1100,6 +1144,40 @@ def drop_cluster(placed, plan, cluster, out):
     print(f"check_floorplan: wrote {out}, {placed} less the {removed} cells of spare cluster {cluster}")
 
 
+def plant_outline(placed, width, height, out):
+    """Write a copy of a DEF whose rows and die make a core of the given size from the same corner."""
+    if not os.path.isfile(placed):
+        raise InputError(f"missing DEF {placed}")
+    with open(placed) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    rows = list(re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\s*;\n",
+                            text, re.M))
+    if not units or not rows:
+        raise InputError(f"{placed}: no UNITS or rows")
+    scale = int(units.group(1))
+    site = rows[0].group(1)
+    x0 = min(int(row.group(2)) for row in rows)
+    y0 = min(int(row.group(3)) for row in rows)
+    step = int(rows[0].group(6))
+    heights = sorted({int(row.group(3)) for row in rows})
+    pitch = heights[1] - heights[0]
+    orients = {int(row.group(3)): row.group(4) for row in rows}
+    sites = int(round(width * scale / step))
+    count = int(round(height * scale / pitch))
+    new_rows = "".join(f"ROW ROW_{index} {site} {x0} {y0 + index * pitch} "
+                       f"{orients.get(y0 + index * pitch, 'N' if index % 2 == 0 else 'FS')} "
+                       f"DO {sites} BY 1 STEP {step} 0 ;\n" for index in range(count))
+    first, last = rows[0].start(), rows[-1].end()
+    text = text[:first] + new_rows + re.sub(r"^ROW\s[^;]*;\n", "", text[first:last], flags=re.M) + text[last:]
+    right, top = 2 * x0 + sites * step, 2 * y0 + count * pitch
+    text = re.sub(r"DIEAREA\s+\([^)]*\)\s+\([^)]*\)", f"DIEAREA ( 0 0 ) ( {right} {top} )", text, count=1)
+    with open(out, "w") as handle:
+        handle.write(text)
+    print(f"check_floorplan: wrote {out}, {placed} with a core of {sites * step / scale:.2f} x {count * pitch / scale:.2f} um "
+          f"and a die of {right / scale:.2f} x {top / scale:.2f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
@@ -1112,13 +1190,20 @@ def main():
     parser.add_argument("--spares", help="spare plan (JSON); adds the spare check")
     parser.add_argument("--drop-cluster", metavar="NAME",
                         help="only write a copy of the placed DEF without this spare cluster, for a fault test")
-    parser.add_argument("--write", metavar="DEF", help="the copy that --drop-cluster writes")
+    parser.add_argument("--plant-outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="only write a copy of the DEF with a core of this size in um, for a fault test")
+    parser.add_argument("--write", metavar="DEF", help="the copy that --drop-cluster or --plant-outline writes")
     args = parser.parse_args()
     if args.drop_cluster and not (args.spares and args.write):
         parser.error("--drop-cluster needs --spares and --write")
-    if not args.drop_cluster and not (args.targets and args.floorplan):
+    if args.plant_outline and not args.write:
+        parser.error("--plant-outline needs --write")
+    if not (args.drop_cluster or args.plant_outline) and not (args.targets and args.floorplan):
         parser.error("the check needs --targets and --floorplan")
     try:
+        if args.plant_outline:
+            plant_outline(args.placed, *args.plant_outline, args.write)
+            return
         plan = read_spares(args.spares) if args.spares else None
         if args.drop_cluster:
             drop_cluster(args.placed, plan, args.drop_cluster, args.write)
