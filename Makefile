@@ -33,6 +33,10 @@ MACRO_LEFS  := $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/
 
 # Build folders
 SYNTH_DIR := $(BUILD)/synth
+# A derivative's layout reads the base's netlist, and its settings over the
+# base's
+export FLOW_SYNTH := $(SYNTH_DIR)
+export FLOW_SETTINGS ?=
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 PLACED    := $(BUILD)/place/$(DESIGN).odb
 CHECK_DIR := $(BUILD)/checks
@@ -43,7 +47,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: ci unit model power-table bank-duty picture signoff all synth floorplan place ci-flow flow-checks flow-checks-selftest check-floorplan \
-        check-floorplan-selftest equivalence clean FORCE
+        check-floorplan-selftest outline-fault equivalence clean FORCE
 
 all: place
 
@@ -126,6 +130,24 @@ check-floorplan-selftest:
 	@echo "== floorplan check on planted faults"
 	$(PYTHON) scripts/check_floorplan_selftest.py
 
+# The floorplan with a die of 2:1 instead of a core of 2:1, as an early plan
+# of the compact derivative had it (2,396.64 x 1,175.58 um core), must fail
+# the outline check.
+OUTLINE_FAULT := 2396.64 1175.58
+
+outline-fault: $(BUILD)/floorplan/$(DESIGN).odb scripts/check_floorplan.py
+	@echo "== floorplan check on a bad outline"
+	$(PYTHON) scripts/check_floorplan.py --placed $(BUILD)/floorplan/$(DESIGN).def \
+	  --plant-outline $(OUTLINE_FAULT) --write $(BUILD)/floorplan/outline_fault.def
+	@status=0; $(PYTHON) scripts/check_floorplan.py --targets $(BUILD)/floorplan/targets.json \
+	  --floorplan $(BUILD)/floorplan/outline_fault.def --placed $(BUILD)/floorplan/outline_fault.def \
+	  > $(BUILD)/floorplan/outline_fault.log 2>&1 || status=$$?; \
+	rm -f $(BUILD)/floorplan/outline_fault.def; \
+	grep -A3 "^FAIL outline" $(BUILD)/floorplan/outline_fault.log || true; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL outline" $(BUILD)/floorplan/outline_fault.log; then \
+	  echo "floorplan check failed the outline of $(OUTLINE_FAULT) um, as it should"; \
+	else echo "floorplan check did not fail the outline of $(OUTLINE_FAULT) um (status $$status); see $(BUILD)/floorplan/outline_fault.log"; exit 1; fi
+
 # Equivalence of the placed netlist to the RTL
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder behind build/ with its inputs one level down.
@@ -203,23 +225,35 @@ picture:
 	convert "$$source" -resize 1000x -colors 64 doc/layout.png
 
 # Whole sign-off from a clean checkout: the base and the I/O revision to GDS,
-# both again with the key-store lock in metal, the own checks on all four,
-# then the sign-off command on each revision in turn. Every step runs, and
-# any failing fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv from
-# this run.
+# both again with the key-store lock in metal, the compact derivative to GDS,
+# the own checks on all five, the four revisions' DEF files against release
+# 1.2's, then the sign-off command on each in turn. Every step runs, and any
+# failing fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this
+# run.
 SIGNOFF_FLAGS ?=
 # Expanded late, because the ECO rules included below define these folders
 SIGNOFF_REVISIONS = base:$(BUILD) eco:$(ECO_BUILD) base_keylock:$(KEYLOCK_BASE) eco_keylock:$(KEYLOCK_ECO)
-signoff: gds eco keylock
+signoff: gds eco keylock compact
 	@status=0; \
 	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) -k eco-own-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) -k keylock-own-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k compact-own-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) release-1-2-layouts || status=1; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  signoff run signoff/secoc_cmac.toml -j $(THREADS) -D variant=$${revision%%:*} -D build=$${revision#*:} \
 	    $(SIGNOFF_FLAGS) --out build/signoff/secoc_cmac-$${revision%%:*} || status=1; \
 	done; \
+	signoff run signoff/secoc_cmac_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/secoc_cmac_compact || status=1; \
 	exit $$status
+
+# The four revisions of release 1.2 keep their layouts: their final DEF files
+# must equal release 1.2's, whose checksums are recorded.
+.PHONY: release-1-2-layouts
+release-1-2-layouts:
+	@echo "== release 1.2 layouts against their recorded checksums"
+	sha256sum --check --strict runs/release_1_2_def.sha256
 
 # Kit decks on the layouts that ship
 # The density rules and the kit's extra DRC rules take about an hour a run on
@@ -229,8 +263,22 @@ signoff: gds eco keylock
 DECK_NAMES := density extra
 DECK_VARIANTS := base_keylock eco_keylock
 DECK_RUNS := $(foreach deck,$(DECK_NAMES),$(foreach variant,$(DECK_VARIANTS),deck-$(deck)-$(variant)))
-.PHONY: decks $(DECK_RUNS)
-decks: $(DECK_RUNS)
+COMPACT_DECK_RUNS := $(foreach deck,$(DECK_NAMES),deck-$(deck)-compact)
+.PHONY: decks $(DECK_RUNS) $(COMPACT_DECK_RUNS)
+decks: $(DECK_RUNS) $(COMPACT_DECK_RUNS)
+
+# The compact derivative's GDS, from a copy of its own configuration
+$(COMPACT_DECK_RUNS): deck-%-compact: compact
+	@mkdir -p build/decks
+	@case $* in \
+	  density) setting='extra_rules = false\ndensity = true' ;; \
+	  extra) setting='extra_rules = true' ;; \
+	esac; \
+	sed "s/^extra_rules = false$$/$$setting/" signoff/secoc_cmac_compact.toml > build/decks/$*-compact.toml; \
+	deck=$*; grep -q "^$${deck/extra/extra_rules} = true$$" build/decks/$*-compact.toml || \
+	  { echo "decks: no [decks] setting to switch in signoff/secoc_cmac_compact.toml"; exit 1; }; \
+	echo "== $* rules on the compact derivative"; \
+	signoff run build/decks/$*-compact.toml --only drc -j $(THREADS) --out build/signoff/deck-$*-compact
 
 $(DECK_RUNS): deck-%: keylock
 	@mkdir -p build/decks
@@ -244,6 +292,35 @@ $(DECK_RUNS): deck-%: keylock
 	echo "== $$deck rules on $$variant"; \
 	signoff run build/decks/$*.toml --only drc -j $(THREADS) -D variant=$$variant -D build=build/$(DESIGN)_$$variant \
 	  --out build/signoff/deck-$*
+
+# Compact derivative
+# The same netlist in an outline a fifth smaller, laid out by the same stage
+# scripts with the settings of flow/settings_compact.tcl over the base's, in
+# its own build folder. It has no I/O or lock revision.
+COMPACT_BUILD := build/$(DESIGN)_compact
+COMPACT_FLAGS  = BUILD=$(COMPACT_BUILD) SYNTH_DIR=$(SYNTH_DIR) FLOW_SETTINGS=flow/settings_compact.tcl \
+                 FLOW_TCL="$(FLOW_TCL) flow/settings_compact.tcl" THREADS=$(THREADS)
+.PHONY: compact compact-own-checks
+compact: synth
+	$(MAKE) gds $(COMPACT_FLAGS)
+
+compact-own-checks: compact
+	$(MAKE) -k own-checks compact-floorplan-fault-checks $(COMPACT_FLAGS)
+
+# The derivative's floorplan check on a bad outline, beside its own checks
+.PHONY: compact-floorplan-fault-checks
+compact-floorplan-fault-checks: outline-fault
+
+# Hand-off views of the derivative, in its own folder
+ifneq ($(BUILD),$(COMPACT_BUILD))
+$(eval $(call view_rules,$(COMPACT_BUILD),$(SDC_FILES),build/signoff/secoc_cmac_compact))
+
+views: $(COMPACT_BUILD)-views
+endif
+
+# Any other target of the flow on the derivative, such as compact-place
+compact-%: synth
+	$(MAKE) $* $(COMPACT_FLAGS)
 
 # Continuous integration
 ci:

@@ -1,6 +1,6 @@
 # secoc_cmac back end: clock trees, routing, fill, GDS and own checks
 
-.PHONY: cts groute route final gds views own-checks final-floorplan-check spare-field-fault gated-share gated-share-selftest clock-check clock-check-selftest \
+.PHONY: cts groute route final gds views congestion-picture own-checks final-floorplan-check spare-field-fault gated-share gated-share-selftest clock-check clock-check-selftest \
         scan-test scan-test-selftest xcheck xcheck-selftest
 
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -12,6 +12,14 @@ FINAL_FILES := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).
 $(eval $(call stage_rules,cts,$(BUILD)/place/$(DESIGN).odb $(SDC_FILES) tools/pnr_hooks.tcl))
 $(eval $(call stage_rules,groute,$(BUILD)/cts/$(DESIGN).odb $(SDC_FILES)))
 $(eval $(call stage_rules,droute,$(BUILD)/groute/$(DESIGN).odb $(SDC_FILES) tools/pnr_hooks.tcl))
+
+# Routing congestion over the die, from a global route of the stage's DEF
+$(BUILD)/groute/congestion.png: $(BUILD)/groute/$(DESIGN).odb flow/congestion_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/congestion_image.tcl \
+	  > $(BUILD)/groute/congestion_image.log 2>&1
+	@test -s $@
+
+congestion-picture: $(BUILD)/groute/congestion.png
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 groute: $(BUILD)/groute/$(DESIGN).odb

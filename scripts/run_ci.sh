@@ -46,6 +46,10 @@ step flow make ci-flow THREADS="$threads"
 step equivalence make equivalence THREADS="$threads"
 step early signoff_step build/ci/early.log run signoff/secoc_cmac.toml -j "$threads" \
   --early build/secoc_cmac/place/secoc_cmac.def --out build/signoff/ci-early
+step compact-flow make compact-place compact-check-floorplan compact-outline-fault THREADS="$threads"
+step compact-equivalence make compact-equivalence THREADS="$threads"
+step compact-early signoff_step build/ci/compact-early.log run signoff/secoc_cmac_compact.toml -j "$threads" \
+  --early build/secoc_cmac_compact/place/secoc_cmac.def --out build/signoff/ci-compact-early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,69 @@
+# Compact derivative settings
+
+# Outline
+# The widest core at 2:1 whose die keeps to the limit: 2,368.80 x
+# 1,186.92 um, die 2,409.12 x 1,232.28 um (2,968,730 um2).
+set die_area_max 2969000
+# The synthesized cells and macros fill 56.8% of that core; the check holds
+# the floorplan to 57% +- 1%. Repair, the clock trees, hold buffers and the
+# spare field add about 0.3 mm2 in the base, which gives about 67% after
+# routing; 70% leaves room for a denser repair without letting the layout
+# grow past what the router was seen to take.
+set core_utilization 0.57
+set place_utilization_max 0.70
+
+# Macros
+# North row, west to east: the two counter macros side by side, the pin
+# corridor, then the key stack, whose top meets the core's top. The K1
+# pair's pin channel then opens west into the corridor's rows, where a
+# repeater channel beside a counter macro would have boxed it in. South
+# row: the context macro next to the ingress pins, then the two staging
+# macros. No I/O revision is made of the derivative, so the north row keeps
+# no free zone.
+set eco_zone_width 0.0
+set north_row {
+  {u_fresh_lo R0}
+  {u_fresh_hi R0}
+  corridor
+  stack
+}
+set south_row {
+  {u_ctx MX}
+  {u_stage_lo MX}
+  {u_stage_hi MX}
+}
+set corridor_span {0.5 0.75}
+
+# Egress
+# The key stack takes the north-east corner, 407.44 um deep with its halo
+# 427.44 um, so the egress box and pins sit on the east edge just below it.
+set egress_region_corner east
+set egress_region_drop 430.0
+set pin_groups {
+  {left 0 300 {pt_in_data[*] pt_in_side[*]}}
+  {left 340 640 {s_axis_*}}
+  {right 0 300 {pt_out_data[*] pt_out_side[*]}}
+  {right -710 -430 {m_axis_*}}
+  {top corridor corridor {s_axil_* clk aclk rst_n aresetn scan_en test_mode scan_in[*] scan_out[*]}}
+}
+
+# Capture gates of the key stack
+# The placer put the key captures' gate under the stack, and their clock
+# then ran round a macro into the channel: the global routes brought those
+# 128 registers about 1 ns later than the tree builder planned. The gates sit
+# in their channels' west ends instead, next to the open band.
+set channel_gates {
+  u_key_capture_gate.u_cell u_key_lo u_key_hi
+  u_sub_capture_gate.u_cell u_sub_lo u_sub_hi
+}
+
+# Spares
+# The boxes come from a timing-driven first placement, as the main placement
+# is, so that each box holds at least half of its unit's registers there.
+set stitch_place_options {-timing_driven}
+set spare_box_share_min 0.5
+
+# Placement
+# The synthesized cells fill 40.6% of the free rows, and the base's routed
+# cells would fill 57.9% of them, against 41.0% in the base.
+set place_density 0.70
