@@ -135,12 +135,12 @@ check-floorplan-selftest:
 # the outline check.
 OUTLINE_FAULT := 2396.64 1175.58
 
-outline-fault: $(BUILD)/floorplan/$(DESIGN).odb scripts/check_floorplan.py
+outline-fault: $(PLACED) scripts/check_floorplan.py
 	@echo "== floorplan check on a bad outline"
-	$(PYTHON) scripts/check_floorplan.py --placed $(BUILD)/floorplan/$(DESIGN).def \
+	$(PYTHON) scripts/check_floorplan.py --placed $(BUILD)/place/$(DESIGN).def \
 	  --plant-outline $(OUTLINE_FAULT) --write $(BUILD)/floorplan/outline_fault.def
 	@status=0; $(PYTHON) scripts/check_floorplan.py --targets $(BUILD)/floorplan/targets.json \
-	  --floorplan $(BUILD)/floorplan/outline_fault.def --placed $(BUILD)/floorplan/outline_fault.def \
+	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/floorplan/outline_fault.def \
 	  > $(BUILD)/floorplan/outline_fault.log 2>&1 || status=$$?; \
 	rm -f $(BUILD)/floorplan/outline_fault.def; \
 	grep -A3 "^FAIL outline" $(BUILD)/floorplan/outline_fault.log || true; \

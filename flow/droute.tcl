@@ -153,7 +153,7 @@ proc trim_buffer {inst master net prefix} {
 }
 
 proc trim_sram_leads {} {
-  global sram_lead_min sram_fast_lead_min sram_lead_max sram_tap_masters sram_trim_masters
+  global sram_lead_min sram_fast_lead_min sram_lead_max sram_tap_masters sram_trim_masters sram_trims_max
   set block [ord::get_db_block]
   set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
   foreach inst $srams {
@@ -169,7 +169,7 @@ proc trim_sram_leads {} {
     # Try each trim buffer behind the tap and keep the one that leaves the
     # least lead above both floors; a second may follow. Their delays differ
     # by tens of picoseconds, where one size left the lead at twice the bound.
-    while {[lindex $leads 0] > $sram_lead_max && $added < 2} {
+    while {[lindex $leads 0] > $sram_lead_max && $added < $sram_trims_max} {
       set prefix "clock_trim_[string map {.u_macro {}} [$inst getName]]_$added"
       set net [[[$inst findITerm A_CLK] getNet] getName]
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]

@@ -200,6 +200,9 @@ set spare_macro_margin 25.0
 # Clock trees
 # Largest span of the registers on one leaf, in um
 set leaf_diameter 100.0
+# Most buffers that detailed routing puts behind an SRAM's clock tap to
+# bring its lead on its captures down
+set sram_trims_max 2
 
 # Placement
 # Options of the scan stitch stage's first placement, from which the spare

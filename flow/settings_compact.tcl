@@ -57,6 +57,12 @@ set channel_gates {
   u_sub_capture_gate.u_cell u_sub_lo u_sub_hi
 }
 
+# The tree stage found no tap for u_sub_lo within its lead: every net near
+# the K1 channel is early, since the clock enters at the corridor beside it,
+# and the SRAM led its captures by 0.73 ns once routed, which set a skew of
+# 0.67 ns. Detailed routing may put up to six buffers behind its tap.
+set sram_trims_max 6
+
 # Spares
 # The boxes come from a timing-driven first placement, as the main placement
 # is, so that each box holds at least half of its unit's registers there.
