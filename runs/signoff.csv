@@ -78,3 +78,22 @@ secoc_cmac-eco_keylock,setup_slack_ns,0.239666
 secoc_cmac-eco_keylock,synth_cells,41809
 secoc_cmac-eco_keylock,timed_endpoints,34872
 secoc_cmac-eco_keylock,wire_length_um,6.02526e+06
+secoc_cmac_compact,bench_cycles_per_block,5
+secoc_cmac_compact,bench_latency_cycles,30
+secoc_cmac_compact,bench_long_pdu_cycles_per_block,12.6
+secoc_cmac_compact,bench_mixed_distinct_cycles_per_block,6.58
+secoc_cmac_compact,bench_multi_block_cycles_per_block,5.99
+secoc_cmac_compact,bench_uniform_768_cycles_per_block,4.99
+secoc_cmac_compact,cell_area_um2,1.01869e+06
+secoc_cmac_compact,core_area_um2,2.81158e+06
+secoc_cmac_compact,die_area_um2,2.96871e+06
+secoc_cmac_compact,excepted_endpoints,1372
+secoc_cmac_compact,exceptions,10
+secoc_cmac_compact,hold_slack_ns,0.132803
+secoc_cmac_compact,max_delays_ns,64
+secoc_cmac_compact,period_ns,8
+secoc_cmac_compact,power_mw,35.9965
+secoc_cmac_compact,setup_slack_ns,0.28634
+secoc_cmac_compact,synth_cells,41670
+secoc_cmac_compact,timed_endpoints,34880
+secoc_cmac_compact,wire_length_um,5.39604e+06
