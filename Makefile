@@ -311,12 +311,6 @@ compact-own-checks: compact
 .PHONY: compact-floorplan-fault-checks
 compact-floorplan-fault-checks: outline-fault
 
-# Hand-off views of the derivative, in its own folder
-ifneq ($(BUILD),$(COMPACT_BUILD))
-$(eval $(call view_rules,$(COMPACT_BUILD),$(SDC_FILES),build/signoff/secoc_cmac_compact))
-
-views: $(COMPACT_BUILD)-views
-endif
 
 # Any other target of the flow on the derivative, such as compact-place
 compact-%: synth
@@ -332,3 +326,10 @@ include flow/backend.mk
 include eco/eco.mk
 include eco/keylock/source.mk
 include eco/keylock/keylock.mk
+
+# Hand-off views of the derivative, in its own folder
+ifneq ($(BUILD),$(COMPACT_BUILD))
+$(eval $(call view_rules,$(COMPACT_BUILD),$(SDC_FILES),build/signoff/secoc_cmac_compact))
+
+views: $(COMPACT_BUILD)-views
+endif
