@@ -214,15 +214,17 @@ lockstep-selftest:
 	  BUILD_DIR=build/lockstep bash tests/lockstep/run.sh --fault $$fault || exit 1; \
 	done
 
-# Reduced layout picture for the README, from the latest layout that drew
+# Reduced layout pictures for the README, from the latest layout that drew
 # one: the I/O revision with the key-store lock, which ships last, else the
-# I/O revision, else the base
+# I/O revision, else the base; and the compact derivative's
 picture:
 	@source=; for file in $(KEYLOCK_ECO)/final/layout.png $(BUILD)_eco/final/layout.png $(BUILD)/final/layout.png $(BUILD)/place/layout.png; do \
 	  if [ -z "$$source" ] && [ -s "$$file" ]; then source=$$file; fi; done; \
 	test -n "$$source" || { echo "picture: no layout picture under $(BUILD)"; exit 1; }; \
 	echo "picture: $$source"; \
 	convert "$$source" -resize 1000x -colors 64 doc/layout.png
+	@test -s $(COMPACT_BUILD)/final/layout.png || { echo "picture: no layout picture of the compact derivative"; exit 1; }
+	convert $(COMPACT_BUILD)/final/layout.png -resize 1000x -colors 64 doc/layout_compact.png
 
 # Whole sign-off from a clean checkout: the base and the I/O revision to GDS,
 # both again with the key-store lock in metal, the compact derivative to GDS,

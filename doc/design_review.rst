@@ -318,3 +318,126 @@ reads, and each register behind a shared gate already keeps its own condition.
      - The plan points to the gating run record, which gives the workload and idle
        power of each step.
      - ``runs/power_02_gating.rst``
+
+Release 1.3: compact derivative
+-------------------------------
+
+The derivative's plan was reviewed with the specification's limits before its outline
+was fixed, which gave the cases C1 to C4. Its floorplan (the specification's Compact
+derivative section, the settings and the floorplan stage's DEF, before any placement)
+was then reviewed by a reviewer who had no part in it and saw the requirements, the
+plan and the base's layout data. That review worked the cases D1 to D9: macro fit with
+halos, channels and boxes, Metal5 tracks at the crossing, the pass-through's paths, the
+SRAM capture wires and the pins per edge. The run named for each is the derivative's
+(``runs/compact_01_floorplan.rst``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The same cells in a core a fifth smaller fill about 57% after synthesis and
+       67% after routing, where the specification asks 50%.
+     - serious
+     - The derivative's specification differs in its outline and so in its
+       utilization, and the base keeps 50%. The floorplan check holds the
+       derivative to 57% +- 1% after synthesis and at most 70% placed and routed.
+     - floorplan check: 56.8% after synthesis, 67.7% routed
+   * - C2
+     - A plan made the die 2:1, but the project measures 2:1 on the core: a core of
+       2,396.8 x 1,178.4 um has an aspect of 0.492, outside the check's tolerance.
+     - serious
+     - The core is 2:1, 2,368.80 x 1,186.92 um, and the die 2,409.12 x 1,232.28 um
+       (2,968,710 um\ :sup:`2`). The check also fails a die over its limit.
+     - floorplan check; ``make compact-outline-fault`` fails that outline
+   * - C3
+     - The base's south row (2,657 um) includes the two 200 x 300 um pass-through
+       boxes; squeezed to 56 um they would hold 118% of their cells, and a 100 x 300
+       um box overflowed global routing in the base.
+     - serious
+     - The boxes and the 60 um pin channels are fixed inputs. The key stack goes
+       north with two two-port macros and the corridor; ``u_ctx``, two two-port
+       macros and both boxes go south.
+     - global route with no overflow, and its congestion picture
+   * - C4
+     - The I/O revision's 103 egress pins need 196 um of the north edge east of the
+       corridor, where a fitting arrangement leaves 12 to 111 um.
+     - moderate
+     - The derivative keeps the base's pin plan and ships no I/O revision; the README
+       says so and why.
+     - floorplan check of pin sides
+   * - D1
+     - The K1 pair's pin channel opened west onto a 30 um repeater channel beside
+       ``u_fresh_hi`` and east onto a 33 um strip: about 276 wires had about 260
+       vertical tracks to leave by, the shape of the base's hottest spot (146% at
+       global route), and the K1 captures feed the engines' first round.
+     - serious
+     - The north row puts both counter macros west of the corridor, so the K1
+       channel opens into the corridor's rows. Row width, stack and egress box stay.
+     - global route; setup of the K1 capture paths
+   * - D2
+     - In the base only 21 and 52 of the 272 pass-through wires ran over the two
+       staging macros; the rest ran in the band above. In the derivative that band
+       is the engines'. Over ``u_ctx`` and the staging macros, 304 and 344 Metal5
+       tracks are free of the SRAM grid's straps.
+     - serious
+     - No change to the grid or the boxes: the review proposed thinner straps over
+       the south row and a routing guide, and the derivative was judged at global
+       route first. The route has no overflow, 97 to 141 of the 272 wires cross over
+       each macro, and the pass-through paths keep +1.79 ns or more.
+     - global route and its congestion picture; sign-off ``slack`` of the
+       pass-through paths
+   * - D3
+     - By tracks, the SRAM grid's straps take 33 to 34% of Metal5 over the south row,
+       against the plan's 30%; by metal area they take 25%.
+     - minor
+     - None in the layout: the floorplan check measures the share by area, as the
+       plan states it, and the straps feed the macros' supply pins as in the base.
+     - floorplan check ``layers``; sign-off ``ir``
+   * - D4
+     - The context and counter captures, read in the same cycle by the lookup, sit
+       about 720 um apart, where the base had them in one row.
+     - moderate
+     - D1 brings ``u_fresh_hi`` next to ``u_fresh_lo``; the lookup stays in the west
+       of the band.
+     - sign-off ``slack``: the worst path starts at a key capture register, not at
+       the lookup
+   * - D5
+     - A 13 um strip of rows east of the key stack's halo could be reached only through
+       the strip itself.
+     - minor
+     - A halo strip that leaves less than a halo's width of rows to the core's edge
+       takes those rows too.
+     - floorplan check ``macro halos``
+   * - D6
+     - The settings called the standard cells' share of the free rows after synthesis
+       61%; by rows it is 40.6%, and the base's routed cells would fill 57.9%.
+     - minor
+     - The settings and the specification give the figures by rows.
+     - placed density
+   * - D7
+     - Pass-through paths: ports to stage 1 and stage 2 to ports at 4.0 ns, and the
+       stage-to-stage path over about 2,169 um in one cycle.
+     - none
+     - None: the boxes and pins are the base's. The derivative keeps +1.79 ns (in),
+       +2.10 ns (across) and +2.31 ns (out), against the base's +1.86, +2.21 and
+       +2.31 ns.
+     - sign-off ``slack``
+   * - D8
+     - SRAM capture wires: each macro's read-data pins face free rows; the staging
+       reads to egress are shorter than in the base.
+     - none
+     - None.
+     - clock check's SRAM leads; sign-off ``slack``
+   * - D9
+     - Pins per edge: 272 pass-through pins in 300 um on each side (76% of the Metal3
+       slots), ingress 28%, egress 31%; the 128 north pins fit in the corridor's
+       110 um only on Metal2 and Metal4 together.
+     - none
+     - None; the pin layers stay.
+     - floorplan check of pin sides

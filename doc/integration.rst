@@ -29,6 +29,10 @@ behaviour are in *Cepheus-CMAC interface*.
    * - I/O revision with the lock
      - ``build/secoc_cmac_eco_keylock/views``
      - the same as the I/O revision, with the lock's netlist and wires
+   * - compact derivative
+     - ``build/secoc_cmac_compact/views``
+     - the same kinds of view, for its own outline, pins and layout (see Compact
+       derivative)
 
 The SPEF of each corner is the parasitics that the sign-off extracted and timed
 the revision with, so ``make views`` needs a ``make signoff`` run first. Each
@@ -676,3 +680,88 @@ of the nets that the lock routes again (Key-store lock revisions). The block's
 timing is extracted without fill. Fill beside the block's wires adds coupling that the figures above do
 not contain, so time the filled die flat, or keep fill off the block's signal layers
 near ``m_axis_tready`` and the SRAM read paths, which have the least setup margin.
+
+Compact derivative
+------------------
+
+``secoc_cmac_compact`` is the same design in a smaller outline. Its ports, function,
+constraints and port budgets are the base's, and it is signed off at the base's
+budgets of 4.0 ns on ingress and 4.4 ns on egress. Use its own views: its outline,
+pins, netlist, parasitics and Liberty differ from the base's.
+
+**Outline.** The die is 2,409.12 x 1,232.28 um (2,968,710 um\ :sup:`2`), and the
+core 2,368.80 x 1,186.92 um from (20.16, 22.68) um.
+
+**Pins.** Positions are the pin centres in um along the edge, from the die's lower
+left corner. Every side is the base's, and the egress stream stays on the east edge,
+lower than in the base, beside the egress registers under the key stack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Edge and position
+     - Layers
+   * - ``pt_in_*``
+     - 272
+     - west, 53.34 to 320.46
+     - Metal3
+   * - ``s_axis_*``
+     - 101
+     - west, 363.30 to 662.34
+     - Metal3
+   * - ``pt_out_*``
+     - 272
+     - east, 54.18 to 321.30
+     - Metal3
+   * - ``m_axis_*``
+     - 103
+     - east, 574.98 to 751.38
+     - Metal3
+   * - ``s_axil_*``
+     - 106
+     - north, 1,441.44 to 1,548.96
+     - Metal2, Metal4
+   * - ``clk``, ``aclk``, resets, ``scan_*``, ``test_mode``
+     - 22
+     - north, 1,457.76 to 1,547.04
+     - Metal2, Metal4
+
+**Supply pins.** The TopMetal1 vertical straps are the supply pins, as in the base:
+4 um wide, ``VDD`` and ``VSS`` in turn every 24.5 um (a pitch of 49 um for each net),
+the first 17.5 um from the core's west edge, 52 ``VDD`` and 51 ``VSS`` shapes. The
+block's static IR drop is 0.12% (1.46 mV) with every strap fed.
+
+**Clock.** Budget the derivative's own clock latency. From the project's clock check
+on its final layout, ``clk`` arrives at its registers at 1.834 ns on average at the
+slow corner and 0.725 ns at the fast corner, the latest sink at 2.069 ns and 0.819 ns,
+with a skew of 0.449 ns and 0.176 ns; ``aclk``'s mean is 0.050 ns earlier than
+``clk``'s at the slow corner. The sign-off's reference arrivals, which the hand-off
+constraints add to the input budgets and take off the output budgets, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``aclk``
+   * - slow
+     - 1.886 ns
+     - 1.801 ns
+   * - typical
+     - 1.182 ns
+     - 1.130 ns
+   * - fast
+     - 0.780 ns
+     - 0.761 ns
+
+**Margins at the ports.** At 4.4 ns ``m_axis_tready`` keeps +0.292 ns of setup at the
+slow corner, against +0.767 ns in the base, so the switch core must deliver it
+within the 4.4 ns budget with that allowance beyond it. The egress outputs keep +1.316 ns, and the pass-through
+ports +1.790 ns (in) and +2.314 ns (out). The worst port hold slack at the fast
+corner is +0.168 ns (``s_axil_wvalid``).
+
+The figures are from the derivative's sign-off and own checks in the development
+build at commit ``e7249c6`` (``runs/compact_01_floorplan.rst``), whose layout the
+release run rebuilt.

@@ -642,3 +642,187 @@ The released RTL and testbench stay as they are, because the base and the I/O
 revision keep building from them. The lock revisions build from a copy of both with
 one patch applied (``eco/keylock/keylock.patch``), which ``make keylock-source``
 writes to ``build/secoc_cmac_keylock/src`` with its own design description.
+
+Compact derivative
+------------------
+
+``secoc_cmac_compact`` is the same netlist as the base, synthesized once from the
+RTL of release 1.2, in an outline a fifth smaller. Its function, bench, constraints
+by mode, clock gates, scan plan and spare plan are the base's. It is laid out by the
+same stage scripts, with the settings of ``flow/settings_compact.tcl`` over the
+base's, into ``build/secoc_cmac_compact`` (``make compact``). It has no I/O or lock
+revision: a fitting north row leaves too little of the north edge east of the corridor
+for the I/O revision's 103 egress pins (196 um in release 1.2) unless the die grows.
+
+**Outline.** The die is at most 2,969,000 um\ :sup:`2`, 80% of the base's 3,711,682
+um\ :sup:`2`. The core is 2:1, long side east-west, measured on the core as in the base,
+and its corner sits at the base's margins (20.16 um and 22.68 um, 20 um rounded up to
+the track and row pitches). The floorplan stage takes the widest core on the track
+pitch (0.48 um) whose height, half the width rounded up to whole rows of 3.78 um,
+keeps the die under the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Compact derivative
+   * - Core
+     - 2,657.28 x 1,330.56 um
+     - 2,368.80 x 1,186.92 um (314 rows)
+   * - Aspect (height / width)
+     - 0.501
+     - 0.501
+   * - Die
+     - 2,697.60 x 1,375.92 um, 3,711,682 um\ :sup:`2`
+     - 2,409.12 x 1,232.28 um, 2,968,710 um\ :sup:`2`
+   * - Cells and macros after synthesis / core
+     - 45.2%
+     - 56.8%
+   * - Check bounds, after synthesis
+     - 50% +- 1%, or less where a macro row sets the width
+     - 57% +- 1%
+   * - Check bound, placed and routed
+     - at most 62%
+     - at most 70%
+
+The synthesized cells (712,288 um\ :sup:`2`) and macros (884,277 um\ :sup:`2`) fill
+56.8% of the derivative's core, and they fill 40.6% of the rows that the macros, halos
+and channels leave free (41.0% in the base). Placement, the clock trees, repair, hold
+buffers and the spare field add about 0.30 mm\ :sup:`2` in the base, which gives about
+67% after routing. The placed bound of 70% keeps a denser repair within what the router
+was seen to take. The base keeps its 50%.
+
+**Floorplan.** The arrangement follows the data flow. The north row holds the two
+counter macros side by side at the west end, then the 150 um pin corridor, then the key
+stack, whose top meets the core's top. The south row holds the pass-through's stage-1
+box (200 x 300 um) in the south-west corner, ``u_ctx``, ``u_stage_lo`` and
+``u_stage_hi``, and the stage-2 box (200 x 300 um) in the south-east corner. Both rows
+keep the base's 20 um halos, 30 um repeater channels and 60 um pin channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east (x from the core's west edge)
+     - Room left
+   * - North (R0, pins face south)
+     - ``u_fresh_lo`` 0 to 685.5, channel, ``u_fresh_hi`` 715.7 to 1,401.2,
+       corridor 1,401.2 to 1,551.4, key stack 1,551.4 to 2,335.8
+     - 33.0 um, halo and a blocked strip
+   * - South (MX, pins face north)
+     - stage-1 box 0 to 200, ``u_ctx`` 220.3 to 637.0, channel, ``u_stage_lo`` 667.2
+       to 1,352.7, channel, ``u_stage_hi`` 1,382.9 to 2,068.4, stage-2 box 2,168.8 to
+       2,368.8
+     - 80.4 um beyond the halo
+
+The reasons, unit by unit:
+
+* ``u_ctx`` sits next to the ingress pins, under the ingress and context lookup logic.
+  The lookup reads it in the cycle after a PDU's last beat.
+* The counter macros are read by the lookup in the same cycle as ``u_ctx`` and written
+  back by the tag unit. Side by side in the north-west they keep the counter's halves
+  together, and the lookup and tag unit take the west part of the middle band.
+* The staging macros take the middle and east of the south row. Ingress writes port A
+  from the west, and the assembler and egress read port B toward the east.
+* The key stack takes the north-east corner, over the engines. Each engine folds 128
+  bits of key and 128 bits of K1 into its first round, the block's longest paths, so
+  the engines fill the band under the stack. The stack's pairs face their 60 um pin
+  channels, which hold the capture registers; the key channel opens west into the
+  band, and the K1 channel opens west into the corridor's rows. With the corridor
+  between the counter macros, the K1 channel faced a 30 um repeater channel beside
+  ``u_fresh_hi`` instead, and its 276 wires would have had to leave through about 260
+  vertical tracks.
+* The corridor lies between the counter macros and the stack, at 63% of the core's
+  width. Control sits under it and writes the context, counter and key memories.
+* The clock gates of the key and K1 capture registers are held at the west end of
+  their pin channels (40 x 60 um boxes). The placer put the key captures' gate under
+  the stack, and their clock then ran round a macro into the channel.
+* The egress output registers sit in a 200 x 200 um box on the east edge under the
+  key stack's halo, with the egress pins beside it.
+
+**Pass-through crossing.** The stage boxes are fixed inputs: a 100 x 300 um box
+overflowed global routing in the base. The 272 wires cross the south row, where the
+macros block Metal1 to Metal4 and Metal5 runs east-west. The SRAM grid's Metal5
+straps (2 um every 8 um) take about a third of Metal5's tracks over the macros, which
+leaves 304 free tracks over ``u_ctx`` and 344 over the staging macros. The straps stay
+as in the base, because they feed the macros' Metal4 supply pins, and the crossing
+does not need their tracks: the router takes what it does not carry over the macros in
+the band just above them, as it did in the base. In the derivative's final layout 97
+to 141 of the 272 wires cross over each macro, against 59 to 111 in the base, and the
+route has no overflow. The stage-1 to stage-2 path has a full cycle and the port
+paths 4.0 ns, and they keep +1.79 ns (in), +2.10 ns (across) and +2.31 ns (out) of
+setup slack (run record *Compact run 1*).
+
+**Pins.** The base's sides, and the port budgets of the specification. Pass-through
+and ingress pins stay where they are in the base. The egress pins take 499.6 to 779.6
+um of the east edge (from the core's south edge), beside the egress box. Control,
+clocks, resets and scan take the corridor's 110 um between halos, on Metal2 and Metal4.
+
+**Spares.** The plan is the base's: clusters on a grid worth 1.5% of the standard-cell
+area, at half the pitch over a box of each of the control, command and tag units. In
+the base the boxes came from a first placement that was not timing-driven, and the
+main placement moved the tag unit about 100 um west of its box. The derivative's first
+placement is timing-driven, as the main placement is, and the floorplan check holds
+each box to at least half of its unit's registers. Where no grid point finds room
+within the diagonal of a grid square of a point of the rows, the stage adds a cluster
+at the free spot nearest to that point; in the derivative one strip, between
+``u_stage_hi``'s margin and the stage-2 box's, needs one. In the final layout the
+boxes hold 64%, 65% and 52% of the control, command and tag units' registers, and
+the farthest of each lies 216.4, 110.3 and 104.1 um from a complete cluster.
+
+**Settings by stage.** Every other setting is the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Base
+     - Compact derivative
+   * - Floorplan
+     - outline
+     - 50% utilization, widened to the south row
+     - die at most 2,969,000 um\ :sup:`2`
+   * - Floorplan
+     - macro rows
+     - see Floorplan
+     - as above
+   * - Floorplan
+     - free zone for the I/O revision
+     - 500 um
+     - none
+   * - Floorplan
+     - egress box and pins
+     - north-east corner
+     - east edge, 430 um below the core's top
+   * - Floorplan
+     - capture gates of the key stack
+     - free
+     - in their pin channels
+   * - Grid
+     - straps
+     - TopMetal1 pitch found from the macro edges, 50 um or less
+     - the same search (49 um, offset 17.5 um)
+   * - Scan stitch
+     - first placement
+     - wirelength-driven
+     - timing-driven
+   * - Scan stitch
+     - spare boxes
+     - no share
+     - at least half of each unit's registers
+   * - Placement
+     - density
+     - 0.60
+     - 0.70
+   * - Detailed routing
+     - trim buffers behind an SRAM's clock tap
+     - at most 2
+     - at most 6: the tree stage found no tap within its lead for ``u_sub_lo``,
+       whose neighbouring nets are all early beside the corridor, and it led its
+       captures by 0.73 ns once routed
+   * - Repair, clock tree, routing
+     - other margins and limits
+     - as set
+     - the base's
