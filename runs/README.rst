@@ -364,3 +364,27 @@ record beside this file.
      - -
      - 0
      - 60,299 cells, 53.8%
+   * - compact_01_floorplan, attempt 2 (counter macros west of the corridor, key stack north-east)
+     - global route
+     - -0.810 (after global-route repair)
+     - -10.618
+     - +0.202 (slow)
+     - 0
+     - -
+     - 65.0% placed
+   * - compact_01_floorplan, attempt 3 (capture gates in their pin channels)
+     - detailed route
+     - +0.305
+     - 0
+     - +0.117 (fast)
+     - 0
+     - 0
+     - -
+   * - compact_01_floorplan, attempt 4 (chain ends through buffered ties, six SRAM trims; development build of e7249c6, sign-off with --record)
+     - SIGNOFF PASS; own checks pass
+     - +0.286
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 60,841 cells, 67.7%
