@@ -388,3 +388,19 @@ record beside this file.
      - 0
      - 0
      - 60,841 cells, 67.7%
+   * - compact_02_decks (the derivative's GDS, development build of e7249c6, make decks)
+     - extra DRC rules pass (862 rules, 0 markers); density fails 12 minimums (no fill)
+     - -
+     - -
+     - -
+     - -
+     - 0 (extra rules)
+     - -
+   * - signoff_11_release_1_3, all five layouts (clean checkout of d7bbf8f, one make signoff --release)
+     - SIGNOFF PASS on all five; records compared; own checks pass; release 1.2's DEF files equal their checksums, the derivative's the development build's
+     - +0.240 / +0.240 / +0.240 / +0.240 / +0.286
+     - 0
+     - +0.134 / +0.134 / +0.134 / +0.134 / +0.133
+     - -
+     - 0
+     - 60,299 cells, 53.8%; derivative 60,841 cells, 67.7%
