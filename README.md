@@ -190,8 +190,8 @@ Open, with figures and causes:
   assembler's block register, which reload unchanged within a job, and is argued
   equivalent in `tb/README.rst`, with 27 and 95 (release 1.1's 27 and 96). The bench
   is locked, so no test was added for them.
-- The power figures come from OpenROAD, as the sign-off's do. laypnr reads release
-  1.1's idle block at 28.41 mW against OpenROAD's 43.80 mW, because OpenROAD adds a
+- The power figures come from OpenROAD, as the sign-off's do. The layout tool reads
+  release 1.1's idle block at 28.41 mW against OpenROAD's 43.80 mW, because OpenROAD adds a
   flop clock pin's unconditional power group to its matching conditional one
   (`tools/README.rst`).
 - Mixed-length multi-block PDUs do not keep one block every 5 cycles: 6.58 cycles
