@@ -223,6 +223,9 @@ Open, with figures and causes:
   sink in a rerun of the derivative's second attempt (`runs/compact_01_floorplan.rst`);
   the released settings do not reach it, and the stage was not changed for it.
 - No I/O or lock revision is made of the derivative (review case C4).
+- The derivative's `m_axis_tready` keeps +0.292 ns of setup at its 4.4 ns budget,
+  against +0.767 ns in the base (`doc/integration.rst`, Compact derivative); the
+  cause was not traced.
 - The tag unit's spare box of its own holds 75 of its 224 registers in release 1.2's
   final layout, and the farthest tag register is 164.4 um from a complete cluster
   (floorplan check of the base, development build at commit `7e84f97`). Release 1.1's
