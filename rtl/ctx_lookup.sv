@@ -107,8 +107,13 @@ module ctx_lookup #(
   logic       issue;
 
   // The record is taken once the context word is in; a full table holds the
-  // captures, because no read is issued meanwhile
+  // captures, because no read is issued meanwhile. Records free only as PDUs
+  // leave the egress, so a lookup that waits for one gives its reads back
+  // while a core access needs the ports, and reads again afterwards.
+  logic yielding;
+
   assign resolving  = held_valid & held_issued & (stage == 2'd3) & ~table_full;
+  assign yielding   = held_issued & (stage == 2'd3) & table_full & port_block;
   assign desc_ready = ~held_valid | resolving;
   assign take_new   = desc_valid & desc_ready;
   assign from_held  = held_valid & ~held_issued;
@@ -141,7 +146,7 @@ module ctx_lookup #(
       stage       <= 2'd0;
     end else begin
       held_valid  <= take_new | (held_valid & ~resolving);
-      held_issued <= issue | (held_issued & ~resolving);
+      held_issued <= issue | (held_issued & ~resolving & ~yielding);
       if (issue) begin
         stage <= 2'd1;
       end else if (held_issued & (stage != 2'd3)) begin
