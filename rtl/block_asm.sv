@@ -136,6 +136,24 @@ module block_asm #(
   logic [15:0]            job_carry;
   logic [127:0]           block_value;
 
+  // Job selected in the cycle before, whose fields reach the job register
+  // once the job before it has started
+  logic                   selected;
+  logic [1:0]             selected_kind;
+  logic [RECORD_BITS-1:0] selected_record;
+  logic [THREAD_BITS-1:0] selected_thread;
+  logic [7:0]             selected_block;
+  logic [7:0]             selected_last_block;
+  logic [2:0]             selected_ready_step;
+  logic                   selected_read_even;
+  logic                   selected_read_odd;
+  logic                   selected_use_k1;
+  logic                   selected_use_k2;
+  logic                   selected_complete;
+  logic [13:0]            selected_base;
+  logic [8:0]             selected_address;
+  logic [15:0]            selected_carry;
+
   // Install job
   logic                   install_started;
   logic                   install_write_pending;
@@ -155,13 +173,23 @@ module block_asm #(
   logic                   continue_any;
   logic [THREAD_BITS-1:0] continue_thread;
 
+  // A thread's next block is selected its own lead ahead of the thread's
+  // finish, so that the job register is never held by a block that waits
+  logic [THREADS-1:0][4:0] next_lead;
+
+  for (genvar i = 0; i < THREADS; i++) begin : g_next_lead
+    assign next_lead[i] = ($signed(base[i]) < -14'sd26) ? NEXT_LEAD
+                        : (($signed(base[i]) < -14'sd18) ? 5'd4 : SHORT_LEAD);
+  end
+
   always_comb begin
     continue_any    = 1'b0;
     continue_thread = '0;
     for (int i = THREADS - 1; i >= 0; i--) begin
       continuing[i] = owned[i] & ~owned_install[i] & ~final_block[i]
-                    & ~(job_active & (job_kind == JOB_NEXT) & (job_thread == THREAD_BITS'(i)));
-      continue_now[i] = continuing[i] & (due[i] <= NEXT_LEAD);
+                    & ~(job_active & (job_kind == JOB_NEXT) & (job_thread == THREAD_BITS'(i)))
+                    & ~(selected & (selected_kind == JOB_NEXT) & (selected_thread == THREAD_BITS'(i)));
+      continue_now[i] = continuing[i] & (due[i] <= next_lead[i]);
       if (continue_now[i]) begin
         continue_any    = 1'b1;
         continue_thread = THREAD_BITS'(i);
@@ -207,20 +235,21 @@ module block_asm #(
 
   assign job_starting = |thread_start;
 
-  // Room for a job that does not continue a thread
-  // A thread counts if it is free, or finishes its last block within the
-  // shortest lead, a bound fixed so that the record's shape stays off this
-  // path. Such a job may hold back a due continuation by up to one lead.
-  // Keeping the job register for continuations would leave a fourth thread
-  // idle behind three long PDUs, whose jobs leave gaps of five cycles at most.
-  logic room;
+  // Room for a job that does not continue a thread, for each lead
+  // A thread counts if it is free, or finishes the last block of its PDU
+  // within the lead, so that the job starts as the thread finishes.
+  logic [THREADS-1:0] free_ready_next;
+  logic [THREADS-1:0] first_target;
+  logic [5:3]         room_within;
 
   always_comb begin
-    room = 1'b0;
-    for (int i = 0; i < THREADS; i++) begin
-      if (~thread_start[i] & (~owned[i] | (~owned_install[i] & final_block[i]
-                                           & (due[i] <= SHORT_LEAD)))) begin
-        room = 1'b1;
+    room_within = '0;
+    for (int lead = 3; lead <= 5; lead++) begin
+      for (int i = 0; i < THREADS; i++) begin
+        if (~thread_start[i] & ~first_target[i] & (~owned[i] | (~owned_install[i] & final_block[i]
+                                                                & (due[i] <= 5'(lead))))) begin
+          room_within[lead] = 1'b1;
+        end
       end
     end
   end
@@ -296,17 +325,42 @@ module block_asm #(
   assign continue_complete  = complete[continue_thread];
 
   // Choose the next job: continuations first, then an install, then a new PDU
+  // A job can be selected in the cycle before a continuation starts, because
+  // its fields wait a cycle in the selection registers. The continuation
+  // starts in the next cycle when its thread finishes then, or has finished
+  // and takes its turn then; an idle thread's turn comes every other cycle.
+  logic job_thread_ready_next;
+  logic job_starts_next;
   logic selectable;
   logic select_next;
   logic select_install;
   logic select_first;
 
-  assign selectable     = ~job_active | job_starting;
+  // A first block starts on the lowest-numbered thread that is free and can
+  // start then, so a job selected in the cycle before must not count that
+  // thread as room
+  logic               first_starts_next;
+
+  for (genvar i = 0; i < THREADS; i++) begin : g_free_next
+    assign free_ready_next[i] = (~owned[i] & ~thread_ready[i])
+                              | (owned[i] & ~owned_install[i] & final_block[i] & (due[i] == 5'd1));
+  end
+
+  assign job_thread_ready_next = (due[job_thread] == 5'd1)
+                               | ((due[job_thread] == 5'd0) & ~thread_ready[job_thread]);
+  assign job_starts_next   = job_active & (job_kind == JOB_NEXT) & (job_step >= job_ready_step - 3'd1)
+                           & job_thread_ready_next;
+  assign first_starts_next = job_active & (job_kind == JOB_FIRST) & (job_step >= job_ready_step - 3'd1)
+                           & (|free_ready_next);
+  assign first_target      = (job_active & (job_kind == JOB_FIRST) & ~job_starting)
+                           ? free_ready_next & ~(free_ready_next - 1'b1) : '0;
+
+  assign selectable     = ~selected & (~job_active | job_starting | job_starts_next | first_starts_next);
   assign select_next    = selectable & continue_any;
   assign select_install = selectable & ~continue_any & install_request & ~install_started
-                        & room;
+                        & room_within[INSTALL_LEAD];
   assign select_first   = selectable & ~continue_any & ~select_install & eligible
-                        & room;
+                        & room_within[first_lead];
 
   assign check          = skip | refuse | select_first;
   assign check_index    = next_record;
@@ -325,16 +379,76 @@ module block_asm #(
     end
   end
 
-  // Job registers
+  // Selection stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selected      <= 1'b0;
+      selected_kind <= JOB_FIRST;
+    end else begin
+      selected <= select_next | select_install | select_first;
+      if (select_next | select_install | select_first) begin
+        selected_kind <= select_next ? JOB_NEXT : (select_install ? JOB_INSTALL : JOB_FIRST);
+      end
+    end
+  end
+
+  logic selected_clk;
+
+  clock_gate u_selected_gate (
+    .clk       (clk),
+    .enable    (select_next | select_install | select_first),
+    .scan_en   (scan_en),
+    .gated_clk (selected_clk)
+  );
+
+  always_ff @(posedge selected_clk) begin
+    if (select_next) begin
+      selected_record     <= continue_record;
+      selected_thread     <= continue_thread;
+      selected_block      <= continue_block;
+      selected_last_block <= last_block[continue_thread];
+      selected_read_even  <= continue_read_even;
+      selected_read_odd   <= continue_read_odd;
+      selected_ready_step <= continue_read_odd ? 3'd5 : (continue_read_even ? 3'd4 : 3'd3);
+      selected_use_k1     <= continue_last & continue_complete;
+      selected_use_k2     <= continue_last & ~continue_complete;
+      selected_complete   <= continue_complete;
+      selected_base       <= continue_base;
+      selected_address    <= continue_address;
+      selected_carry      <= carry[continue_thread];
+    end else if (select_install) begin
+      selected_block      <= 8'd0;
+      selected_last_block <= 8'd0;
+      selected_read_even  <= 1'b0;
+      selected_read_odd   <= 1'b0;
+      selected_ready_step <= 3'(INSTALL_LEAD);
+      selected_use_k1     <= 1'b0;
+      selected_use_k2     <= 1'b0;
+    end else begin
+      selected_record     <= next_record;
+      selected_block      <= 8'd0;
+      selected_last_block <= first_last_block;
+      selected_read_even  <= first_read_even;
+      selected_read_odd   <= first_read_odd;
+      selected_ready_step <= first_lead;
+      selected_use_k1     <= (first_last_block == 8'd0) & first_complete;
+      selected_use_k2     <= (first_last_block == 8'd0) & ~first_complete;
+      selected_complete   <= first_complete;
+      selected_base       <= -(14'(candidate_length) + 14'd2);
+      selected_address    <= candidate_start;
+    end
+  end
+
+  // Job registers; a job enters at step 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_active <= 1'b0;
       job_kind   <= JOB_FIRST;
       job_step   <= 3'd0;
-    end else if (select_next | select_install | select_first) begin
+    end else if (selected) begin
       job_active <= 1'b1;
-      job_kind   <= select_next ? JOB_NEXT : (select_install ? JOB_INSTALL : JOB_FIRST);
-      job_step   <= 3'd1;
+      job_kind   <= selected_kind;
+      job_step   <= 3'd2;
     end else if (job_starting) begin
       job_active <= 1'b0;
     end else if (job_active & (job_step != 3'd5)) begin
@@ -345,8 +459,8 @@ module block_asm #(
   // Give each engine its own copy of the first-block flag, which fans out
   // to the key select of both its threads
   always_ff @(posedge clk) begin
-    if (select_next | select_install | select_first) begin
-      job_first <= {NUM_ENGINES{~select_next}};
+    if (selected) begin
+      job_first <= {NUM_ENGINES{selected_kind != JOB_NEXT}};
     end
   end
 
@@ -355,47 +469,27 @@ module block_asm #(
 
   clock_gate u_job_gate (
     .clk       (clk),
-    .enable    (select_next | select_install | select_first | (job_active & (job_step == 3'd4) & job_read_odd)),
+    .enable    (selected | (job_active & (job_step == 3'd4) & job_read_odd)),
     .scan_en   (scan_en),
     .gated_clk (job_clk)
   );
 
   always_ff @(posedge job_clk) begin
-    if (select_next) begin
-      job_record     <= continue_record;
-      job_thread     <= continue_thread;
-      job_block      <= continue_block;
-      job_last_block <= last_block[continue_thread];
-      job_read_even  <= continue_read_even;
-      job_read_odd   <= continue_read_odd;
-      job_ready_step <= continue_read_odd ? 3'd5 : (continue_read_even ? 3'd4 : 3'd3);
-      job_use_k1     <= continue_last & continue_complete;
-      job_use_k2     <= continue_last & ~continue_complete;
-      job_complete   <= continue_complete;
-      job_base       <= continue_base;
-      job_address    <= continue_address;
-      job_carry      <= carry[continue_thread];
-    end else if (select_install) begin
-      job_block      <= 8'd0;
-      job_last_block <= 8'd0;
-      job_read_even  <= 1'b0;
-      job_read_odd   <= 1'b0;
-      job_ready_step <= 3'(INSTALL_LEAD);
-      job_use_k1     <= 1'b0;
-      job_use_k2     <= 1'b0;
-    end else if (select_first) begin
-      job_record     <= next_record;
-      job_block      <= 8'd0;
-      job_last_block <= first_last_block;
-      job_read_even  <= first_read_even;
-      job_read_odd   <= first_read_odd;
-      job_ready_step <= first_lead;
-      job_use_k1     <= (first_last_block == 8'd0) & first_complete;
-      job_use_k2     <= (first_last_block == 8'd0) & ~first_complete;
-      job_complete   <= first_complete;
-      job_base       <= -(14'(candidate_length) + 14'd2);
-      job_address    <= candidate_start;
-    end else if (job_active & (job_step == 3'd4) & job_read_odd) begin
+    if (selected) begin
+      job_record     <= selected_record;
+      job_thread     <= selected_thread;
+      job_block      <= selected_block;
+      job_last_block <= selected_last_block;
+      job_read_even  <= selected_read_even;
+      job_read_odd   <= selected_read_odd;
+      job_ready_step <= selected_ready_step;
+      job_use_k1     <= selected_use_k1;
+      job_use_k2     <= selected_use_k2;
+      job_complete   <= selected_complete;
+      job_base       <= selected_base;
+      job_address    <= selected_address;
+      job_carry      <= selected_carry;
+    end else begin
       job_carry <= stage_data[63:48];
     end
   end
@@ -405,7 +499,7 @@ module block_asm #(
   logic sub_read_now;
   logic install_write_now;
 
-  assign install_key_read  = job_active & (job_kind == JOB_INSTALL) & (job_step == 3'd1);
+  assign install_key_read  = selected & (selected_kind == JOB_INSTALL);
   assign sub_read_now      = (select_first & (first_last_block == 8'd0)) | (select_next & continue_last);
   assign install_write_now = install_write_pending & ~sub_read_now;
 
@@ -444,7 +538,7 @@ module block_asm #(
   logic [8:0] even_address;
 
   assign even_now     = (select_first & first_read_even) | (select_next & continue_read_even);
-  assign odd_now      = job_active & (job_kind != JOB_INSTALL) & (job_step == 3'd1) & job_read_odd;
+  assign odd_now      = selected & (selected_kind != JOB_INSTALL) & selected_read_odd;
   assign even_address = select_first ? candidate_start : continue_address;
   assign stage_claim  = even_now | odd_now;
 
@@ -457,7 +551,7 @@ module block_asm #(
     if (even_now) begin
       stage_address <= even_address;
     end else if (odd_now) begin
-      stage_address <= job_address + 9'd1;
+      stage_address <= selected_address + 9'd1;
     end
   end
 
@@ -528,7 +622,7 @@ module block_asm #(
   assign block = block_value ^ ({128{job_use_k1}} & sub_data) ^ ({128{job_use_k2}} & double(sub_data));
   assign key   = key_data;
   assign first = job_first;
-  assign wake  = {NUM_ENGINES{job_active}};
+  assign wake  = {NUM_ENGINES{job_active | selected}};
 
   // Thread bookkeeping
   for (genvar i = 0; i < THREADS; i++) begin : g_thread
