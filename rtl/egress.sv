@@ -54,7 +54,8 @@ module egress #(
   input  logic [63:0]                         stage_data
 );
 
-  // Four beats cover the read latency, so that payload can leave one beat a cycle
+  // Four beats cover the read latency but one, so staged beats leave at most
+  // four in five cycles
   localparam int FIFO_DEPTH = 4;
 
   function automatic logic [RECORD_BITS-1:0] next_index(logic [RECORD_BITS-1:0] index);
@@ -100,6 +101,42 @@ module egress #(
     end
   end
 
+  // Read side, which runs up to one PDU ahead of the head, so that the next
+  // PDU's staged beats are in the FIFO when the head's last beat leaves
+  logic [RECORD_BITS-1:0] read_head;
+  logic                   read_loaded;
+  logic [8:0]             read_start;
+  logic                   read_ahead;
+  logic                   read_done;
+  logic                   read_ready;
+
+  assign read_ahead = read_head != head;
+  assign read_done  = read_loaded & (read_beat >= read_end);
+  assign read_ready = record_valid[read_head] & ~record_emitted[read_head] & record_looked_up[read_head]
+                    & record_checked[read_head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_head   <= '0;
+      read_loaded <= 1'b0;
+    end else if (read_done & ~read_ahead) begin
+      read_head   <= next_index(read_head);
+      read_loaded <= 1'b0;
+    end else if (~read_loaded & read_ready) begin
+      read_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~read_loaded) begin
+      read_start <= record_start[read_head];
+      read_beat  <= record_beat0_valid[read_head] ? 9'd1 : 9'd0;
+      read_end   <= record_error[read_head] ? 9'd0 : 9'((13'(record_length[read_head]) + 13'd7) >> 3);
+    end else if (issue) begin
+      read_beat <= read_beat + 9'd1;
+    end
+  end
+
   // Read payload beats ahead from staging
   logic [2:0]                  read_pipe;
   logic [FIFO_DEPTH-1:0][63:0] fifo_data;
@@ -111,7 +148,7 @@ module egress #(
   logic [2:0]                  outstanding;
 
   assign outstanding = fifo_count + 3'(read_pipe[0]) + 3'(read_pipe[1]) + 3'(read_pipe[2]);
-  assign issue       = loaded & (read_beat < read_end) & (outstanding < 3'(FIFO_DEPTH)) & ~stage_claim;
+  assign issue       = read_loaded & (read_beat < read_end) & (outstanding < 3'(FIFO_DEPTH)) & ~stage_claim;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +191,7 @@ module egress #(
       stage_read <= issue;
     end
     if (issue) begin
-      stage_address <= record_start[head] + read_beat;
+      stage_address <= read_start + read_beat;
     end
   end
 
@@ -296,16 +333,9 @@ module egress #(
       beat      <= '0;
       last_beat <= (head_bytes == 13'd0) ? 9'd0 : 9'((head_bytes - 13'd1) >> 3);
       position  <= -13'(head_length);
-      read_beat <= head_beat0_valid ? 9'd1 : 9'd0;
-      read_end  <= head_error ? 9'd0 : 9'((13'(head_length) + 13'd7) >> 3);
-    end else begin
-      if (advance) begin
-        beat     <= beat + 9'd1;
-        position <= position + 13'd8;
-      end
-      if (issue) begin
-        read_beat <= read_beat + 9'd1;
-      end
+    end else if (advance) begin
+      beat     <= beat + 9'd1;
+      position <= position + 13'd8;
     end
   end
 

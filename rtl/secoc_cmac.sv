@@ -57,7 +57,7 @@ module secoc_cmac #(
 );
 
   localparam int THREADS     = 2 * NUM_ENGINES;
-  localparam int RECORDS     = THREADS + 2;
+  localparam int RECORDS     = THREADS + 4;
   localparam int RECORD_BITS = $clog2(RECORDS);
   localparam int ENTRIES     = 1 << RECORD_BITS;
   localparam int THREAD_BITS = $clog2(THREADS);
@@ -895,8 +895,10 @@ module secoc_cmac #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     (|final_done) |-> ((final_done & u_tag_unit.pending) == '0));
 
-  // Every payload read is used by its own PDU
+  // Every payload read is used by its own PDU: reads still in flight at a
+  // PDU's last beat belong to the PDU after it
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
-    emit |-> ((u_egress.read_pipe == '0) && (u_egress.fifo_count == 3'(u_egress.pop))));
+    emit |-> (u_egress.read_ahead
+              || ((u_egress.read_pipe == '0) && (u_egress.fifo_count == 3'(u_egress.pop)))));
 
 endmodule
