@@ -1,7 +1,9 @@
 // SecOC CMAC testbench
 `timescale 1ns/1ps
 
-module secoc_cmac_tb;
+module secoc_cmac_tb #(
+  parameter int NUM_ENGINES = 2
+);
   import secoc_ref_pkg::*;
 
   // Register map
@@ -31,6 +33,7 @@ module secoc_cmac_tb;
   localparam int AXIL_LIMIT = 20000;
   localparam int INGRESS_LIMIT = 100000;
   localparam int EGRESS_SILENCE_LIMIT = 50000;
+  localparam real RATE_LIMIT = 5.0 * 2 / NUM_ENGINES;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
@@ -90,7 +93,9 @@ module secoc_cmac_tb;
   logic s_axil_rvalid;
   logic s_axil_rready = 1'b0;
 
-  secoc_cmac dut (
+  secoc_cmac #(
+    .NUM_ENGINES (NUM_ENGINES)
+  ) dut (
     .clk            (clk),
     .aclk           (aclk),
     .rst_n          (rst_n),
@@ -2096,12 +2101,13 @@ module secoc_cmac_tb;
       quiesce();
       gap_percent = 0;
       ready_mode = READY_ALWAYS;
+      note($sformatf("%0d engines, limit %0.1f cycles per block", NUM_ENGINES, RATE_LIMIT));
 
       note("768-byte PDUs on distinct contexts at full rate");
       stream_rate(contexts, 20, 768, 768, rate);
       $display("FIGURE uniform_768_cycles_per_block %0.2f", rate);
-      if (rate > 5.0)
-        fail($sformatf("uniform_768_cycles_per_block %0.2f misses the interface's 5.0", rate));
+      if (rate > RATE_LIMIT)
+        fail($sformatf("uniform_768_cycles_per_block %0.2f misses the interface's %0.1f", rate, RATE_LIMIT));
 
       note("PDUs of 9 to 744 bytes on distinct contexts at full rate");
       stream_rate(contexts, 40, 9, 744, rate);
