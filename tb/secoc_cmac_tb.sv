@@ -34,6 +34,8 @@ module secoc_cmac_tb #(
   localparam int INGRESS_LIMIT = 100000;
   localparam int EGRESS_SILENCE_LIMIT = 50000;
   localparam real RATE_LIMIT = 5.0 * 2 / NUM_ENGINES;
+  localparam int LENGTH_STREAM = 100;
+  localparam int UNIFORM_LONGEST = 768;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
@@ -2061,8 +2063,12 @@ module secoc_cmac_tb #(
     endtask
 
     // Stream PDUs at full rate over contexts in turn; cycles per block from the
-    // sixth PDU on, once the engines are full
-    static task stream_rate(int contexts[$], int count, int shortest, int longest, output real rate);
+    // sixth PDU on, once the engines are full. The length is that of the PDU, or
+    // with same_payload that of the payload, so that every PDU has the same
+    // number of blocks. A verify PDU then carries FV + ML bytes more, but is cut
+    // back to 768 bytes, the longest that the rate limit covers.
+    static task stream_rate(int contexts[$], int count, int shortest, int longest, output real rate,
+                            input bit same_payload = 1'b0);
       pdu_item pdu;
       int blocks;
       int length;
@@ -2073,8 +2079,10 @@ module secoc_cmac_tb #(
       for (int n = 0; n < count; n++) begin
         index = contexts[n % contexts.size()];
         length = $urandom_range(longest, shortest);
-        if (n % 2)
-          pdu = build_verify(index, length - word_fv(sender_word[index]) - word_ml(sender_word[index]), 1);
+        if (n % 2 && same_payload)
+          pdu = build_verify(index, length + fv_ml(index) > UNIFORM_LONGEST ? UNIFORM_LONGEST - fv_ml(index) : length, 1);
+        else if (n % 2)
+          pdu = build_verify(index, length - fv_ml(index), 1);
         else
           pdu = build_generate(index, length);
         if (n >= 6)
@@ -2083,14 +2091,50 @@ module secoc_cmac_tb #(
       end
       quiesce();
       log_egress = 1'b0;
+      if (egress_log.size() != count) begin
+        fail($sformatf("%0d egress PDUs logged in a rate stream of %0d", egress_log.size(), count));
+        rate = 1.0e9;
+        return;
+      end
       rate = real'(egress_log[count - 1] - egress_log[5]) / real'(blocks);
       note($sformatf("%0d blocks in %0d cycles", blocks, egress_log[count - 1] - egress_log[5]));
+    endtask
+
+    static function int fv_ml(int index);
+      return word_fv(sender_word[index]) + word_ml(sender_word[index]);
+    endfunction
+
+    // One stream for each payload length, failing each above the limit
+    static task length_rates(int contexts[$], int lengths[$], string context_set, inout real worst,
+                             inout int worst_length, inout string worst_set);
+      real rate;
+      int blocks;
+      foreach (lengths[i]) begin
+        blocks = (2 + lengths[i] + 8 + 15) / 16;
+        stream_rate(contexts, LENGTH_STREAM, lengths[i], lengths[i], rate, 1'b1);
+        note($sformatf("payload of %0d bytes (%0d blocks), %s: %0.2f cycles per block", lengths[i], blocks,
+                       context_set, rate));
+        if (rate > RATE_LIMIT)
+          fail($sformatf("PDUs with a payload of %0d bytes (%0d blocks) on %s run at %0.2f cycles per block, above the limit of %0.1f",
+                         lengths[i], blocks, context_set, rate, RATE_LIMIT));
+        if (rate > worst) begin
+          worst = rate;
+          worst_length = lengths[i];
+          worst_set = context_set;
+        end
+      end
     endtask
 
     // Multi-block rates on distinct contexts
     static task test_rates();
       int contexts[$];
+      int wide_contexts[$];
+      int lengths[$];
+      int wide_lengths[$];
       real rate;
+      real worst;
+      int worst_length;
+      string worst_set;
 
       bring_up();
       install_random_keys(0, 4);
@@ -2112,6 +2156,28 @@ module secoc_cmac_tb #(
       note("PDUs of 9 to 744 bytes on distinct contexts at full rate");
       stream_rate(contexts, 40, 9, 744, rate);
       $display("FIGURE mixed_distinct_cycles_per_block %0.2f", rate);
+
+      // Set up the FV 8, ML 16 contexts
+      for (int i = 0; i < 12; i++) begin
+        setup_context(212 + i, make_word(i % 4, 8, 16, 1'b1), {$urandom, $urandom} >> 2);
+        wide_contexts.push_back(212 + i);
+      end
+      quiesce();
+
+      // Measure every payload of two to four blocks, then longer ones
+      note("PDUs of one payload length on distinct contexts at full rate");
+      for (int length = 7; length <= 54; length++)
+        lengths.push_back(length);
+      lengths = {lengths, 100, 288, 300, 547, 750, 768};
+      for (int length = 17; length <= 22; length++)
+        wide_lengths.push_back(length);
+      worst = 0.0;
+      worst_length = -1;
+      worst_set = "";
+      length_rates(contexts, lengths, "contexts 200 to 211", worst, worst_length, worst_set);
+      length_rates(wide_contexts, wide_lengths, "contexts 212 to 223 (FV 8, ML 16)", worst, worst_length, worst_set);
+      $display("FIGURE uniform_worst_cycles_per_block %0.2f", worst);
+      note($sformatf("worst single length: payload of %0d bytes on %s", worst_length, worst_set));
       final_checks();
     endtask
 
