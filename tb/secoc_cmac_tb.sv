@@ -34,6 +34,7 @@ module secoc_cmac_tb #(
   localparam int INGRESS_LIMIT = 100000;
   localparam int EGRESS_SILENCE_LIMIT = 50000;
   localparam real RATE_LIMIT = 5.0 * 2 / NUM_ENGINES;
+  localparam int HELD_ACCESS_BOUND = 64;
   localparam int LENGTH_STREAM = 100;
   localparam int UNIFORM_LONGEST = 768;
   localparam int READY_ALWAYS = 0;
@@ -278,8 +279,10 @@ module secoc_cmac_tb #(
   bit ingress_junk = 1'b0;
 
   // Egress ready and monitor
+  localparam int READY_HELD = 3;
   int ready_mode = READY_ALWAYS;
   int ready_percent = 100;
+  longint held_egress_base = 0;
 
   // Command cut by a reset
   localparam int COMMAND_COUNTER_WRITE = 0;
@@ -2059,7 +2062,188 @@ module secoc_cmac_tb #(
       quiesce();
       ready_mode = READY_ALWAYS;
       gap_percent = 0;
+
+      held_egress_accesses();
       final_checks();
+    endtask
+
+    // Fill the block behind a held egress with eight one-beat generate PDUs on
+    // contexts 0 to 7, two more than the records hold
+    static task fill_held_block();
+      ready_mode = READY_HELD;
+      for (int n = 0; n < 8; n++)
+        queue_pdu(build_generate(n, 3));
+      wait_cycles(400);
+      if (sent_queue.size() != 8 || ingress_queue.size() != 0 || egress_count != held_egress_base)
+        fail($sformatf("stimulus: %0d PDUs taken and %0d left before the held accesses, expected 8 and 0",
+                       sent_queue.size(), egress_count - held_egress_base));
+    endtask
+
+    // Offer one access and wait at most HELD_ACCESS_BOUND cycles for its
+    // response. On a time-out the egress is let go so that the access can finish,
+    // and the block is filled again for the next access.
+    static task held_access(axil_request request, bit read, string what);
+      longint offered;
+      offered = cycle;
+      if (read)
+        read_requests.push_back(request);
+      else
+        write_requests.push_back(request);
+      while (!request.done && cycle - offered < HELD_ACCESS_BOUND)
+        @(negedge clk);
+      if (request.done) begin
+        note($sformatf("%s answered %0d cycles after it was offered", what, cycle - offered));
+        return;
+      end
+      fail($sformatf("%s not answered within %0d clk cycles while the egress is held with eight PDUs in the block",
+                     what, HELD_ACCESS_BOUND));
+      ready_mode = READY_ALWAYS;
+      offered = cycle;
+      while (!request.done)
+        @(negedge clk);
+      note($sformatf("%s answered %0d cycles after the egress was let go", what, cycle - offered));
+      quiesce();
+      held_egress_base = egress_count;
+      fill_held_block();
+    endtask
+
+    static function axil_request access_request(logic [11:0] address, logic [31:0] data = '0,
+                                                model_event tracked = null);
+      axil_request request;
+      request = new;
+      request.address = address;
+      request.data = data;
+      request.strobe = 4'hF;
+      request.tracked = tracked;
+      return request;
+    endfunction
+
+    static function void check_response(axil_request request, string what, bit read = 1'b0,
+                                        logic [31:0] expected = '0);
+      if (request.completed && request.response !== OKAY)
+        fail($sformatf("%s: response %b, expected OKAY", what, request.response));
+      else if (request.completed && read && request.data !== expected)
+        fail($sformatf("%s returned %h, expected %h", what, request.data, expected));
+    endfunction
+
+    // Core accesses of an idle context while PDUs of other contexts wait for a
+    // held egress. Each must be answered within the bound, and the PDUs must then
+    // leave as the model gives them.
+    static task held_egress_accesses();
+      axil_request request;
+      model_event tracked;
+      logic [31:0] word;
+      logic [63:0] counter;
+      block_t key;
+
+      note("core accesses of an idle context while eight PDUs wait for a held egress");
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_core_ready();
+      install_key(3, random_block());
+      for (int i = 0; i < 8; i++)
+        setup_context(i, make_word(3, 2, 8, 1'b1), 64'h100 * (i + 1));
+      setup_context(201, make_word(3, 2, 8, 1'b1), 64'h0000_0201_0000_0a00);
+      quiesce();
+      start_statistics_log();
+      held_egress_base = egress_count;
+      fill_held_block();
+
+      request = access_request(REG_CTX_INDEX, 201);
+      held_access(request, 1'b0, "CTX_INDEX write of 201");
+      check_response(request, "CTX_INDEX write of 201");
+
+      request = access_request(REG_CTX_WORD);
+      held_access(request, 1'b1, "CTX_WORD read of context 201");
+      check_response(request, "CTX_WORD read of context 201", 1'b1, model_word[201]);
+
+      // Write a new word on slot 9, installed below, and read it back
+      word = make_word(9, 5, 12, 1'b1, 16'h0201);
+      tracked = new;
+      tracked.kind = EVENT_WORD;
+      tracked.index = 201;
+      tracked.value = {32'h0, word};
+      pending.push_back(tracked);
+      request = access_request(REG_CTX_WORD, word, tracked);
+      held_access(request, 1'b0, "CTX_WORD write of context 201");
+      check_response(request, "CTX_WORD write of context 201");
+      sender_word[201] = word;
+      settle_events();
+      request = access_request(REG_CTX_WORD);
+      held_access(request, 1'b1, "CTX_WORD read of context 201 after its write");
+      check_response(request, "CTX_WORD read of context 201 after its write", 1'b1, word);
+
+      // Read the counter and its captured high word
+      request = access_request(REG_FRESH_LO);
+      held_access(request, 1'b1, "FRESH_LO read of context 201");
+      check_response(request, "FRESH_LO read of context 201", 1'b1, model_counter[201][31:0]);
+      request = access_request(REG_FRESH_HI);
+      held_access(request, 1'b1, "FRESH_HI read after the FRESH_LO read of context 201");
+      check_response(request, "FRESH_HI read after the FRESH_LO read of context 201", 1'b1, model_counter[201][63:32]);
+
+      // Write the counter
+      counter = 64'h0000_0202_0000_7ff0;
+      request = access_request(REG_FRESH_LO, counter[31:0]);
+      held_access(request, 1'b0, "FRESH_LO write");
+      check_response(request, "FRESH_LO write");
+      tracked = new;
+      tracked.kind = EVENT_COUNTER;
+      tracked.index = 201;
+      tracked.value = counter;
+      pending.push_back(tracked);
+      request = access_request(REG_FRESH_HI, counter[63:32], tracked);
+      held_access(request, 1'b0, "FRESH_HI write of context 201");
+      check_response(request, "FRESH_HI write of context 201");
+      sender_counter[201] = counter;
+      settle_events();
+
+      // Install a key on a slot that no PDU in flight uses
+      key = random_block();
+      stage_key(9, key);
+      tracked = new;
+      tracked.kind = EVENT_KEY;
+      tracked.index = 9;
+      tracked.slot = new;
+      tracked.slot.install(key);
+      pending.push_back(tracked);
+      request = access_request(REG_KEY_CMD, 32'h1, tracked);
+      held_access(request, 1'b0, "key install of slot 9");
+      check_response(request, "key install of slot 9");
+      sender_slot[9] = tracked.slot;
+      settle_events();
+
+      // Read statistics and slots. The statistics read is judged once the PDUs have left.
+      request = access_request(REG_CNT_GENERATED);
+      held_access(request, 1'b1, "CNT_GENERATED read");
+      check_response(request, "CNT_GENERATED read");
+      read_kind.push_back(0);
+      read_value.push_back(request.data);
+      read_accept.push_back(last_read_accept);
+      read_response.push_back(last_read_response);
+      request = access_request(REG_SLOT_LO);
+      held_access(request, 1'b1, "SLOT_LO read");
+      check_response(request, "SLOT_LO read", 1'b1, 32'h0000_0208);
+
+      // Let the egress go and judge every PDU
+      ready_mode = READY_ALWAYS;
+      quiesce();
+      check_statistics_reads();
+      check_statistics();
+      for (int i = 0; i < 8; i++)
+        check_counter(i);
+      check_counter(201);
+
+      // Later PDUs of context 201 use the written word, counter and key
+      queue_expect(build_generate(201, 9), 0, 1);
+      queue_expect(build_verify(201, 20, 1), 0, 1);
+      queue_expect(build_generate(201, 30), 0, 1);
+      quiesce();
+      if (last_egress.data.size() != 30 + 5 + 12)
+        fail($sformatf("generate PDU of context 201 left with %0d bytes; the written word (FV 5, ML 12) gives 47",
+                       last_egress.data.size()));
+      check_counter(201);
+      if (model_counter[201] !== counter + 64'd3)
+        fail($sformatf("counter of context 201 is %016x after three PDUs, expected %016x from the written %016x",
+                       model_counter[201], counter + 64'd3, counter));
     endtask
 
     // Stream PDUs at full rate over contexts in turn; cycles per block from the
@@ -3424,7 +3608,7 @@ module secoc_cmac_tb #(
     end
   end
 
-  // Egress TREADY: always, random, or random with long stalls
+  // Egress TREADY: always, random, random with long stalls, or held low
   initial begin : egress_ready
     int stall_left;
     stall_left = 0;
@@ -3433,6 +3617,7 @@ module secoc_cmac_tb #(
       case (ready_mode)
         READY_ALWAYS: m_axis_tready = 1'b1;
         READY_RANDOM: m_axis_tready = ($urandom_range(99) < ready_percent);
+        READY_HELD: m_axis_tready = 1'b0;
         default: begin
           if (stall_left > 0) begin
             stall_left--;
