@@ -214,6 +214,28 @@ lockstep-selftest:
 	  BUILD_DIR=build/lockstep bash tests/lockstep/run.sh --fault $$fault || exit 1; \
 	done
 
+# The rates run with one engine, whose limit is 10 cycles per block, in its
+# own build folder, outside continuous integration
+ONE_ENGINE_BUILD := build/bench_one_engine
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(MACROS)))
+.PHONY: rates-one-engine
+rates-one-engine:
+	@test -n "$(RTL_FILES)" || { echo "rates-one-engine: no RTL files (design.json is missing, or give RTL_FILES)"; exit 1; }
+	@mkdir -p $(ONE_ENGINE_BUILD)
+	@echo "== rates with one engine: building in $(ONE_ENGINE_BUILD)"
+	@verilator --binary --timing -Wno-fatal -j $(THREADS) +define+FUNCTIONAL --top-module secoc_cmac_tb -GNUM_ENGINES=1 \
+	  -Mdir $(ONE_ENGINE_BUILD)/obj -o secoc_cmac_tb $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_mux2_1.sv \
+	  tb/secoc_ref_pkg.sv $(RTL_FILES) tb/secoc_cmac_tb.sv > $(ONE_ENGINE_BUILD)/build.log 2>&1 || \
+	  { grep -E '^%Error' $(ONE_ENGINE_BUILD)/build.log | head -20; echo "rates-one-engine: build failed, see $(ONE_ENGINE_BUILD)/build.log"; exit 1; }
+	@echo "== rates with one engine: +test=rates +seed=12"
+	@log=$(ONE_ENGINE_BUILD)/rates.log; status=0; \
+	$(ONE_ENGINE_BUILD)/obj/secoc_cmac_tb +test=rates +seed=12 +period_ns=8 > $$log 2>&1 || status=$$?; \
+	grep '^FIGURE' $$log || true; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|^%Error' $$log; then \
+	  echo "rates with one engine passed"; \
+	else grep -m 10 -E 'BENCH FAIL|^%Error' $$log || true; echo "rates with one engine failed (status $$status), see $$log"; exit 1; fi
+
 # Reduced layout pictures for the README, from the latest layout that drew
 # one: the I/O revision with the key-store lock, which ships last, else the
 # I/O revision, else the base; and the compact derivative's
