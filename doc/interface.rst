@@ -79,7 +79,8 @@ same cycle.
      - out
      - 1
      - clk
-     - Ingress ready, driven by a register
+     - Ingress ready, driven by a register. It is high whenever the ingress can
+       take a beat, whatever TVALID
    * - ``m_axis_tdata``
      - out
      - 64
