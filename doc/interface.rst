@@ -406,10 +406,11 @@ its context table after reset, the access waits (see Resets).
    * - 0x01C
      - KEY_CMD
      - WO
-     - yes
+     - yes (install)
      - writing 1 to bit 0 installs the key staged in KEY_W0 to KEY_W3 into
-       KEY_SLOT; the response is given once K1 is written. Writing 0 does nothing.
-       The lock revisions add bit 1 (see Key-store lock)
+       KEY_SLOT, and the response is given once K1 is written. A write with bit 0
+       clear does not use the core. Other bits are ignored. The lock revisions add
+       bit 1 (see Key-store lock)
    * - 0x020 to 0x02C
      - KEY_W0 to KEY_W3
      - WO
