@@ -395,8 +395,9 @@ its context table after reset, the access waits (see Resets).
      - RW
      - yes (write)
      - write: writes {written value, staged bits 31:0} as the counter of
-       CTX_INDEX. Read: returns the high word captured by the last FRESH_LO read,
-       without touching the core
+       CTX_INDEX. Read: returns the high word captured by the last FRESH_LO read
+       that completed with OKAY (0 after a control reset), without touching the
+       core
    * - 0x018
      - KEY_SLOT
      - RW
