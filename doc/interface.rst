@@ -477,10 +477,11 @@ directly.
      - Clears the core: every PDU in flight is lost, ``s_axis_tready`` and
        ``m_axis_tvalid`` fall within 3 ``clk`` cycles of the assertion, the
        statistics counters and every slot's installed flag are cleared. After the
-       release the core writes 0 to all 512 context words, one a cycle;
-       ``s_axis_tready`` stays low and STATUS.core ready stays 0 until this
-       ends, at least 512 and at most 530 ``clk`` cycles after the release. The
-       counters and the key memories keep their contents. A
+       release the core writes 0 to all 512 context words, one a cycle, while
+       ``s_axis_tready`` stays low and STATUS bit 0 reads 0. ``s_axis_tready``
+       rises, and STATUS bit 0 reads 1, at most 530 ``clk`` cycles after the
+       release (and no earlier than 512). The counters and the key memories keep
+       their contents. A
        counter or key write that is being clocked into memory when the reset
        acts either completes or does not happen; no other address is written.
    * - ``aresetn``
