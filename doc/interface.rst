@@ -295,7 +295,9 @@ resource.
      - PDUs that reached context lookup before the write was taken by the core
        finish first, with the old counter; the write then lands; later PDUs see
        the written value. When a PDU reaches lookup in the same cycle in which the
-       write is taken, the order is free.
+       write is taken, the order is free. Every PDU whose last ingress beat is
+       taken after the write's OKAY response comes after the write, so the first
+       of them sees the written value.
    * - Counter read (FRESH_LO) and PDUs of its context
      - The read waits until every PDU of that context that has passed context
        lookup has retired, and returns a complete 64-bit value, never a mix of
@@ -309,15 +311,17 @@ resource.
      - Both land whole. Port B of the counter memory takes one writer a cycle,
        so the write-back waits one cycle when the two meet.
    * - Context word write (CTX_WORD) and PDUs of that context
-     - A PDU uses the word that it read at lookup. A write and a lookup of the
-       same context in one cycle: the order is free; the PDU sees either the old
-       or the new word, never a mix.
+     - A PDU uses the word that it read at lookup. When a write and a lookup of
+       the same context meet in one cycle, the order is free, and the PDU sees
+       either the old or the new word, never a mix. A PDU whose last ingress beat
+       is taken after the write's OKAY response uses the new word.
    * - Key install and PDUs of its slot
      - PDUs that already read the slot's key finish with the old key and K1; the
        install waits for them. PDUs of the slot that reach the key read during
        the install wait for it and then use the new key and its K1. A key and a K1
        of different installs are never used together. Where a PDU and an install
-       meet in one cycle, the order is free.
+       meet in one cycle, the order is free. A PDU whose last ingress beat is
+       taken after the install's OKAY response uses the new key and its K1.
    * - Two key installs
      - They are taken one after the other in the order of their AXI4-Lite writes.
    * - Lock write (KEY_CMD = 2) and a STATUS read, lock revisions
