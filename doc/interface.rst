@@ -322,6 +322,11 @@ resource.
        of different installs are never used together. Where a PDU and an install
        meet in one cycle, the order is free. A PDU whose last ingress beat is
        taken after the install's OKAY response uses the new key and its K1.
+   * - Two core accesses
+     - The core carries them out one at a time, in either order when both channels
+       wait. A read returns the value before or after the write, never a mix. An
+       access waits while the one before it waits, for example an install for its
+       slot's PDUs.
    * - Two key installs
      - They are taken one after the other in the order of their AXI4-Lite writes.
    * - Lock write (KEY_CMD = 2) and a STATUS read, lock revisions
