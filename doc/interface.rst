@@ -307,6 +307,10 @@ resource.
        whose first ingress beat is taken after the read's response. For a PDU
        between these two points the read returns the counter before or after
        it.
+   * - Counter read or write and a PDU of its context that waits in lookup for a
+       record
+     - The access waits until that PDU takes its record, which happens only as
+       PDUs leave the egress.
    * - Counter write (FRESH_HI) and the write-back of another context
      - Both land whole. Port B of the counter memory takes one writer a cycle,
        so the write-back waits one cycle when the two meet.
@@ -359,6 +363,13 @@ Registers marked *core* need the core: the access is carried out in the ``clk``
 domain, and its response is given only when the core has finished it. While
 ``rst_n`` is asserted such an access completes with SLVERR; while the core clears
 its context table after reset, the access waits (see Resets).
+
+A PDU that has read its context word and counter in context lookup and waits there
+for a free record gives these reads back while a core access needs the context table
+or port A of the counter memory, and reads again once the access has used the port.
+A CTX_WORD access, and a FRESH_LO read of a context with no PDU in flight, is
+therefore answered within a few tens of cycles even while ``m_axis_tready`` is held
+low.
 
 .. list-table::
    :header-rows: 1
