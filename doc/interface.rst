@@ -630,9 +630,15 @@ high.
 
 The blocks of one PDU are chained, so each PDU runs on one engine thread at 20
 cycles a block, and the rate holds only while four PDUs have blocks left. PDUs leave
-in ingress order and at most six are in the block. The table gives the rate that you
-can expect for each kind of stream, with ``m_axis_tready`` held high, measured from
-the sixth PDU's last egress beat to the last PDU's.
+in ingress order, and at most six hold a record, from context lookup until they have
+retired and their last beat is loaded for egress. With ``m_axis_tready`` held low the
+block takes up to ten one-beat PDUs that have not left: six with a record, one in
+context lookup, two in the ingress port registers and one in the egress output
+register.
+
+The table gives the rate that you can expect for each kind of stream, with
+``m_axis_tready`` held high, measured from the sixth PDU's last egress beat to the
+last PDU's.
 
 .. list-table::
    :header-rows: 1
