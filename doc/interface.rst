@@ -664,6 +664,9 @@ last PDU's.
      - no limit
      - 12.60, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``
 
+These figures are for ``NUM_ENGINES`` = 2. With one engine the block has two threads
+and four records, and each limit is 10.0 cycles per block.
+
 PDUs longer than 768 bytes get less, because only four PDUs fit in staging at once.
 
 Mixed lengths are slower because of the in-order egress, not because of the contexts
