@@ -710,6 +710,12 @@ cycle in which the previous one starts. It chooses in this order:
    within 3 cycles. The block goes to the lowest-numbered free thread that can start
    in its start cycle.
 
+Block *k* of a PDU, counted from 0, reads payload beat 2\ *k* from staging when the
+payload has more than 16\ *k* bytes, and beat 2\ *k* + 1 when it has more than
+16\ *k* + 8 bytes. Block 0 of a PDU of at most four ingress beats does not read beat
+0, which the PDU's record keeps. A block's lead is 5 cycles if it reads beat
+2\ *k* + 1, else 4 if it reads beat 2\ *k*, else 3.
+
 The two threads of an engine take turns to start, one cycle each, while the engine's
 clock runs. That clock runs from the cycle after the register selects any block to
 the cycle in which that block starts, while a thread of the engine computes, and in
