@@ -730,12 +730,42 @@ that holds the turn can start in cycles *s* + 1, *s* + 3, *s* + 5 and so on, and
 other thread in the cycles between.
 
 The beats of a generate PDU that carry MAC bytes leave one a cycle, from the cycle
-after its last block finishes. PDUs leave in order, with one idle cycle between two
-PDUs. The last beat of a generate PDU therefore leaves in cycle *f* + *m*, where *f*
-is the cycle in which its last block finishes and *m* the number of its beats that
-carry MAC bytes. A generate PDU of up to three beats that the PDU before it holds
-back leaves its last beat *b* + 1 cycles after that PDU's last beat instead, where
-*b* is its number of beats.
+after its last block finishes.
+
+PDUs leave in order, at least one idle cycle apart. The egress takes up a PDU only
+once the last beat of the PDU before it is in the output register, and only then
+starts to read its payload from staging. Its first beat can leave 2 cycles after that
+last beat if it needs no read: payload beat 0 kept in the record, a beat that carries
+only TF and TM bytes and the one beat of a refused PDU need none. A beat read from
+staging leaves no earlier than 6 cycles after the last beat of the PDU before, and
+beats read from staging leave at most four in any five cycles. The assembler's reads
+of staging go first and can delay those of the egress.
+
+A PDU therefore leaves its last beat no earlier than the number of cycles below after
+the last beat of the PDU before it, where *b* is its number of egress beats and *s*
+the number of payload beats that it reads from staging. When its MAC or its refusal
+is known before that beat, the PDU before it holds it back, and it leaves its last
+beat exactly then, provided that the assembler reads no staged beat meanwhile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - PDU
+     - Cycles after the last beat of the PDU before
+   * - Payload of at most 8 bytes, or refused (*s* = 0)
+     - *b* + 1
+   * - Payload beat 0 kept in the record (*s* of 1 to 3)
+     - *b* + 4
+   * - Payload beat 0 read from staging
+     - *b* + 5 + floor((*s* - 1) / 4)
+
+The last beat of a generate PDU leaves in cycle *f* + *m*, where *f* is the cycle in
+which its last block finishes and *m* the number of its beats that carry MAC bytes,
+or at the time from the table if that is later. A held-back generate PDU whose
+payload takes two to four ingress beats, for example, leaves its last beat *b* + 4
+cycles after the PDU before it, and one of five to eight ingress beats *b* + 6 cycles
+after it.
 
 For a one-block PDU into an idle block, with its last ingress beat in cycle 0, the
 block is selected in cycle 4 and runs from cycle 7 to 27, and the last beat of a
