@@ -64,11 +64,12 @@ Replay rule
 The freshness pipeline (counter read, freshness formed, MAC, compare, write-back) is a
 fixed loop: a context can have only one PDU in flight. The scoreboard enforces it for
 PDUs and for control accesses to a counter alike. A control read or write of a counter
-waits until its context drains and holds the context's new lookups until it is done,
-so a control read never meets a write-back of the same address on the other port of
-the macro, and a control write is never overwritten by a write-back that started from
-the old value. An entry is released when the tag unit retires its PDU, with or without
-a write-back, so a failed or refused PDU cannot block its context.
+waits until its context drains and holds the context's new lookups until the core has
+finished it, whether or not its response has been taken. A control read therefore
+never meets a write-back of the same address on the other port of the macro, and a
+control write is never overwritten by a write-back that started from the old value.
+An entry is released when the tag unit retires its PDU, with or without a write-back,
+so a failed or refused PDU cannot block its context.
 
 Two further rules came out of the pipeline model. A control access to a counter
 raises its hold on the context before it looks at the scoreboard, so a PDU and a
