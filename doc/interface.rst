@@ -79,7 +79,8 @@ same cycle.
      - out
      - 1
      - clk
-     - Ingress ready, driven by a register
+     - Ingress ready, driven by a register. It is high whenever the ingress can
+       take a beat, whatever TVALID
    * - ``m_axis_tdata``
      - out
      - 64
@@ -294,7 +295,9 @@ resource.
      - PDUs that reached context lookup before the write was taken by the core
        finish first, with the old counter; the write then lands; later PDUs see
        the written value. When a PDU reaches lookup in the same cycle in which the
-       write is taken, the order is free.
+       write is taken, the order is free. Every PDU whose last ingress beat is
+       taken after the write's OKAY response comes after the write, so the first
+       of them sees the written value.
    * - Counter read (FRESH_LO) and PDUs of its context
      - The read waits until every PDU of that context that has passed context
        lookup has retired, and returns a complete 64-bit value, never a mix of
@@ -304,19 +307,30 @@ resource.
        whose first ingress beat is taken after the read's response. For a PDU
        between these two points the read returns the counter before or after
        it.
+   * - Counter read or write and a PDU of its context that waits in lookup for a
+       record
+     - The access waits until that PDU takes its record, which happens only as
+       PDUs leave the egress.
    * - Counter write (FRESH_HI) and the write-back of another context
      - Both land whole. Port B of the counter memory takes one writer a cycle,
        so the write-back waits one cycle when the two meet.
    * - Context word write (CTX_WORD) and PDUs of that context
-     - A PDU uses the word that it read at lookup. A write and a lookup of the
-       same context in one cycle: the order is free; the PDU sees either the old
-       or the new word, never a mix.
+     - A PDU uses the word that it read at lookup. When a write and a lookup of
+       the same context meet in one cycle, the order is free, and the PDU sees
+       either the old or the new word, never a mix. A PDU whose last ingress beat
+       is taken after the write's OKAY response uses the new word.
    * - Key install and PDUs of its slot
      - PDUs that already read the slot's key finish with the old key and K1; the
        install waits for them. PDUs of the slot that reach the key read during
        the install wait for it and then use the new key and its K1. A key and a K1
        of different installs are never used together. Where a PDU and an install
-       meet in one cycle, the order is free.
+       meet in one cycle, the order is free. A PDU whose last ingress beat is
+       taken after the install's OKAY response uses the new key and its K1.
+   * - Two core accesses
+     - The core carries them out one at a time, in either order when both channels
+       wait. A read returns the value before or after the write, never a mix. An
+       access waits while the one before it waits, for example an install for its
+       slot's PDUs.
    * - Two key installs
      - They are taken one after the other in the order of their AXI4-Lite writes.
    * - Lock write (KEY_CMD = 2) and a STATUS read, lock revisions
@@ -349,6 +363,13 @@ Registers marked *core* need the core: the access is carried out in the ``clk``
 domain, and its response is given only when the core has finished it. While
 ``rst_n`` is asserted such an access completes with SLVERR; while the core clears
 its context table after reset, the access waits (see Resets).
+
+A PDU that has read its context word and counter in context lookup and waits there
+for a free record gives these reads back while a core access needs the context table
+or port A of the counter memory, and reads again once the access has used the port.
+A CTX_WORD access, and a FRESH_LO read of a context with no PDU in flight, is
+therefore answered within a few tens of cycles even while ``m_axis_tready`` is held
+low.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +415,9 @@ its context table after reset, the access waits (see Resets).
      - RW
      - yes (write)
      - write: writes {written value, staged bits 31:0} as the counter of
-       CTX_INDEX. Read: returns the high word captured by the last FRESH_LO read,
-       without touching the core
+       CTX_INDEX. Read: returns the high word captured by the last FRESH_LO read
+       that completed with OKAY (0 after a control reset), without touching the
+       core
    * - 0x018
      - KEY_SLOT
      - RW
@@ -405,10 +427,11 @@ its context table after reset, the access waits (see Resets).
    * - 0x01C
      - KEY_CMD
      - WO
-     - yes
+     - yes (install)
      - writing 1 to bit 0 installs the key staged in KEY_W0 to KEY_W3 into
-       KEY_SLOT; the response is given once K1 is written. Writing 0 does nothing.
-       The lock revisions add bit 1 (see Key-store lock)
+       KEY_SLOT, and the response is given once K1 is written. A write with bit 0
+       clear does not use the core. Other bits are ignored. The lock revisions add
+       bit 1 (see Key-store lock)
    * - 0x020 to 0x02C
      - KEY_W0 to KEY_W3
      - WO
@@ -474,10 +497,11 @@ directly.
      - Clears the core: every PDU in flight is lost, ``s_axis_tready`` and
        ``m_axis_tvalid`` fall within 3 ``clk`` cycles of the assertion, the
        statistics counters and every slot's installed flag are cleared. After the
-       release the core writes 0 to all 512 context words, one a cycle;
-       ``s_axis_tready`` stays low and STATUS.core ready stays 0 until this
-       ends, at least 512 and at most 530 ``clk`` cycles after the release. The
-       counters and the key memories keep their contents. A
+       release the core writes 0 to all 512 context words, one a cycle, while
+       ``s_axis_tready`` stays low and STATUS bit 0 reads 0. ``s_axis_tready``
+       rises, and STATUS bit 0 reads 1, at most 530 ``clk`` cycles after the
+       release (and no earlier than 512). The counters and the key memories keep
+       their contents. A
        counter or key write that is being clocked into memory when the reset
        acts either completes or does not happen; no other address is written.
    * - ``aresetn``
@@ -606,9 +630,15 @@ high.
 
 The blocks of one PDU are chained, so each PDU runs on one engine thread at 20
 cycles a block, and the rate holds only while four PDUs have blocks left. PDUs leave
-in ingress order and at most six are in the block. The table gives the rate that you
-can expect for each kind of stream, with ``m_axis_tready`` held high, measured from
-the sixth PDU's last egress beat to the last PDU's.
+in ingress order, and at most six hold a record, from context lookup until they have
+retired and their last beat is loaded for egress. With ``m_axis_tready`` held low the
+block takes up to ten one-beat PDUs that have not left: six with a record, one in
+context lookup, two in the ingress port registers and one in the egress output
+register.
+
+The table gives the rate that you can expect for each kind of stream, with
+``m_axis_tready`` held high, measured from the sixth PDU's last egress beat to the
+last PDU's.
 
 .. list-table::
    :header-rows: 1
@@ -633,6 +663,9 @@ the sixth PDU's last egress beat to the last PDU's.
    * - PDUs of 1,000 to 2,048 bytes over six contexts
      - no limit
      - 12.60, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``
+
+These figures are for ``NUM_ENGINES`` = 2. With one engine the block has two threads
+and four records, and each limit is 10.0 cycles per block.
 
 PDUs longer than 768 bytes get less, because only four PDUs fit in staging at once.
 
@@ -677,6 +710,12 @@ cycle in which the previous one starts. It chooses in this order:
    within 3 cycles. The block goes to the lowest-numbered free thread that can start
    in its start cycle.
 
+Block *k* of a PDU, counted from 0, reads payload beat 2\ *k* from staging when the
+payload has more than 16\ *k* bytes, and beat 2\ *k* + 1 when it has more than
+16\ *k* + 8 bytes. Block 0 of a PDU of at most four ingress beats does not read beat
+0, which the PDU's record keeps. A block's lead is 5 cycles if it reads beat
+2\ *k* + 1, else 4 if it reads beat 2\ *k*, else 3.
+
 The two threads of an engine take turns to start, one cycle each, while the engine's
 clock runs. That clock runs from the cycle after the register selects any block to
 the cycle in which that block starts, while a thread of the engine computes, and in
@@ -691,12 +730,42 @@ that holds the turn can start in cycles *s* + 1, *s* + 3, *s* + 5 and so on, and
 other thread in the cycles between.
 
 The beats of a generate PDU that carry MAC bytes leave one a cycle, from the cycle
-after its last block finishes. PDUs leave in order, with one idle cycle between two
-PDUs. The last beat of a generate PDU therefore leaves in cycle *f* + *m*, where *f*
-is the cycle in which its last block finishes and *m* the number of its beats that
-carry MAC bytes. A generate PDU of up to three beats that the PDU before it holds
-back leaves its last beat *b* + 1 cycles after that PDU's last beat instead, where
-*b* is its number of beats.
+after its last block finishes.
+
+PDUs leave in order, at least one idle cycle apart. The egress takes up a PDU only
+once the last beat of the PDU before it is in the output register, and only then
+starts to read its payload from staging. Its first beat can leave 2 cycles after that
+last beat if it needs no read: payload beat 0 kept in the record, a beat that carries
+only TF and TM bytes and the one beat of a refused PDU need none. A beat read from
+staging leaves no earlier than 6 cycles after the last beat of the PDU before, and
+beats read from staging leave at most four in any five cycles. The assembler's reads
+of staging go first and can delay those of the egress.
+
+A PDU therefore leaves its last beat no earlier than the number of cycles below after
+the last beat of the PDU before it, where *b* is its number of egress beats and *s*
+the number of payload beats that it reads from staging. When its MAC or its refusal
+is known before that beat, the PDU before it holds it back, and it leaves its last
+beat exactly then, provided that the assembler reads no staged beat meanwhile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - PDU
+     - Cycles after the last beat of the PDU before
+   * - Payload of at most 8 bytes, or refused (*s* = 0)
+     - *b* + 1
+   * - Payload beat 0 kept in the record (*s* of 1 to 3)
+     - *b* + 4
+   * - Payload beat 0 read from staging
+     - *b* + 5 + floor((*s* - 1) / 4)
+
+The last beat of a generate PDU leaves in cycle *f* + *m*, where *f* is the cycle in
+which its last block finishes and *m* the number of its beats that carry MAC bytes,
+or at the time from the table if that is later. A held-back generate PDU whose
+payload takes two to four ingress beats, for example, leaves its last beat *b* + 4
+cycles after the PDU before it, and one of five to eight ingress beats *b* + 6 cycles
+after it.
 
 For a one-block PDU into an idle block, with its last ingress beat in cycle 0, the
 block is selected in cycle 4 and runs from cycle 7 to 27, and the last beat of a
