@@ -686,89 +686,127 @@ lead of each next block (about 5%) and the drain after the last ingress beat (ab
 Block timing
 ~~~~~~~~~~~~
 
-The cycle in which each block starts, and with it each egress beat that waits for a
-MAC, follows from the rules in this section. Cycles are counted in rising ``clk``
-edges, a beat belongs to the cycle of the edge that takes it, and ``m_axis_tready``
-is held high.
+You can work out the cycle in which each block starts, and with it each egress beat,
+from the rules in this section. Cycles are counted in rising ``clk`` edges, an event
+belongs to the cycle of the edge that registers it, and ``m_axis_tready`` is held
+high.
 
-The block has four engine threads: threads 0 and 1 in engine 0, threads 2 and 3 in
-engine 1. A thread that starts a block in cycle *s* finishes it in cycle *s* + 20 and
-can start its next block in that same cycle.
+**Threads.** The block has four engine threads: threads 0 and 1 in engine 0, threads
+2 and 3 in engine 1. A thread that starts a block in cycle *s* finishes it in cycle
+*s* + 20 and can start its next block in that same cycle.
 
-One job register prepares one block at a time. It selects the block in one cycle, and
-the block can start 3 cycles later if it reads no staged beat, 4 cycles later if it
-reads one and 5 cycles later if it reads two. The block starts in the first cycle from
-then on in which its thread can start. The register can select the next block in the
-cycle in which the previous one starts. It chooses in this order:
+**Context lookup.** Lookup takes the record of a PDU in the fourth cycle after the
+PDU's last ingress beat, and no sooner than 3 cycles after it took the record of the
+PDU before. It waits while the PDU's context has a PDU in flight, while every record
+is taken and while a core access holds the context table or port A of the counter
+memory.
 
-1. The next block of a PDU in flight, from 5 cycles before its thread finishes the
-   current block. If several are waiting, the one on the lowest-numbered thread goes
-   first, whatever the order of their PDUs.
-2. A key install, which starts 4 cycles after its selection on a free thread.
-3. The first block of the oldest PDU not yet started, from the fourth cycle after its
-   last ingress beat, if a thread is free or finishes the last block of its PDU
-   within 3 cycles. The block goes to the lowest-numbered free thread that can start
-   in its start cycle.
+**Staged beats and lead.** Block *k* of a PDU, counted from 0, reads payload beat
+2\ *k* from staging when the payload has more than 16\ *k* bytes, and beat
+2\ *k* + 1 when it has more than 16\ *k* + 8 bytes. Block 0 of a PDU of at most four
+ingress beats does not read beat 0, which the PDU's record keeps. A block's lead is
+5 cycles if it reads beat 2\ *k* + 1, else 4 if it reads beat 2\ *k*, else 3. A key
+install has a lead of 4 cycles.
 
-Block *k* of a PDU, counted from 0, reads payload beat 2\ *k* from staging when the
-payload has more than 16\ *k* bytes, and beat 2\ *k* + 1 when it has more than
-16\ *k* + 8 bytes. Block 0 of a PDU of at most four ingress beats does not read beat
-0, which the PDU's record keeps. A block's lead is 5 cycles if it reads beat
-2\ *k* + 1, else 4 if it reads beat 2\ *k*, else 3.
+**Selection.** The assembler prepares one block at a time. It selects the block in
+one cycle, holds it in the selection register in the next cycle and then assembles it
+in the job register. A block selected in cycle *c* can start in cycle *c* plus its
+lead, and it starts in the first cycle from then on in which its thread can start.
+The assembler reads beat 2\ *k* from staging in the cycle of the selection and beat
+2\ *k* + 1 in the cycle after it.
 
-The two threads of an engine take turns to start, one cycle each, while the engine's
-clock runs. That clock runs from the cycle after the register selects any block to
-the cycle in which that block starts, while a thread of the engine computes, and in
-the cycle in which one of its threads finishes. While the clock is stopped, the turn
-stays with one thread:
+The assembler never selects in the cycle after a selection. Apart from that cycle it
+can select while the job register is empty, in the cycle in which the block in the
+job register starts, and in the cycle before that start when the start is certain.
+From the cycle before its earliest start on, a block is certain to start in the next
+cycle in these cases:
+
+* a next block whose thread finishes in the next cycle, or has finished and takes its
+  turn in the next cycle;
+* a first block, when a thread is free and takes its turn in the next cycle, or
+  finishes the last block of its PDU in the next cycle. The first block will take the
+  lowest-numbered such thread, so that thread does not count as room for the block
+  selected in this cycle.
+
+A key install keeps the job register until it starts.
+
+In a cycle in which it can select, the assembler takes the first of these that waits:
+
+1. The next block of a PDU in flight, from as many cycles before its thread finishes
+   the current block as the next block's own lead. If several are waiting, the one on the lowest-numbered thread
+   goes first, whatever the order of their PDUs.
+2. A key install, when a thread is free or finishes the last block of its PDU within
+   4 cycles.
+3. The first block of the oldest PDU not yet started, from the cycle in which lookup
+   takes its record, when a thread is free or finishes the last block of its PDU
+   within the first block's lead.
+
+A thread on which a block starts in the same cycle does not count as room. A first
+block or an install goes to the lowest-numbered thread that is free in its start
+cycle and has its turn then, and a thread is free in the cycle in which it finishes
+the last block of its PDU. A refused PDU takes no block and passes the assembler
+without a selection.
+
+**Engine turns.** The two threads of an engine take turns to start, one cycle each,
+while the engine's clock runs. That clock runs from the cycle after the assembler
+selects any block to the cycle in which that block starts, while a thread of the
+engine computes, and in the cycle in which one of its threads finishes. While the
+clock is stopped, the turn stays with one thread:
 
 * after a core reset, thread 0 of each engine (threads 0 and 2);
 * after an engine falls idle, the thread other than the one that finished last.
 
-If the register selects a block in cycle *s* while an engine is stopped, the thread
+If the assembler selects a block in cycle *s* while an engine is stopped, the thread
 that holds the turn can start in cycles *s* + 1, *s* + 3, *s* + 5 and so on, and the
 other thread in the cycles between.
 
-The beats of a generate PDU that carry MAC bytes leave one a cycle, from the cycle
-after its last block finishes.
+**Egress.** PDUs leave in order, at least one idle cycle apart. The head, the PDU
+that leaves next, moves on in the cycle in which the last beat of its PDU enters the
+output register, one cycle before that beat leaves. It loads the next PDU in the
+cycle after it moves to it, and the PDU's first beat can leave 2 cycles after that,
+which is 2 cycles after the last beat of the PDU before. Beats leave at most one a
+cycle. The head, and the read side below, load a PDU no sooner than 2 cycles after
+lookup takes its record and no sooner than the cycle after the assembler selects its
+first block or passes it as refused.
 
-PDUs leave in order, at least one idle cycle apart. The egress takes up a PDU only
-once the last beat of the PDU before it is in the output register, and only then
-starts to read its payload from staging. Its first beat can leave 2 cycles after that
-last beat if it needs no read: payload beat 0 kept in the record, a beat that carries
-only TF and TM bytes and the one beat of a refused PDU need none. A beat read from
-staging leaves no earlier than 6 cycles after the last beat of the PDU before, and
-beats read from staging leave at most four in any five cycles. The assembler's reads
-of staging go first and can delay those of the egress.
+A beat needs no staging read when it carries payload beat 0 kept in the record, only
+TF and TM bytes, or the one beat of a refused PDU. The beats of a generate PDU that
+carry MAC bytes can leave from the cycle after its last block finishes. A verify PDU
+leaves only after its compare.
 
-A PDU therefore leaves its last beat no earlier than the number of cycles below after
-the last beat of the PDU before it, where *b* is its number of egress beats and *s*
-the number of payload beats that it reads from staging. When its MAC or its refusal
-is known before that beat, the PDU before it holds it back, and it leaves its last
-beat exactly then, provided that the assembler reads no staged beat meanwhile.
+The egress reads payload beats from staging into a FIFO of four beats. Its read side
+runs up to one PDU ahead of the head and follows these rules:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+* It moves to the next PDU in the first cycle in which it is done with its present
+  PDU and the head has already moved to that PDU.
+* It loads a PDU in the cycle after it moves to it.
+* From the cycle after it loads a PDU, it issues one read a cycle while fewer than
+  four of its beats wait in the FIFO or are on their way there, and not in a cycle in
+  which the assembler reads staging. A place in the FIFO is free again in the cycle
+  in which its beat leaves.
+* It is done with a PDU in the cycle after the PDU's last read, or, for a PDU that
+  reads no staged beat, in the cycle after it loads the PDU.
+* A beat read in cycle *t* can leave in cycle *t* + 5.
 
-   * - PDU
-     - Cycles after the last beat of the PDU before
-   * - Payload of at most 8 bytes, or refused (*s* = 0)
-     - *b* + 1
-   * - Payload beat 0 kept in the record (*s* of 1 to 3)
-     - *b* + 4
-   * - Payload beat 0 read from staging
-     - *b* + 5 + floor((*s* - 1) / 4)
+Staged beats therefore leave at most four in any five cycles, and the first staged
+beats of the next PDU can already wait in the FIFO when the last beat of the head
+leaves.
 
-The last beat of a generate PDU leaves in cycle *f* + *m*, where *f* is the cycle in
-which its last block finishes and *m* the number of its beats that carry MAC bytes,
-or at the time from the table if that is later. A held-back generate PDU whose
-payload takes two to four ingress beats, for example, leaves its last beat *b* + 4
-cycles after the PDU before it, and one of five to eight ingress beats *b* + 6 cycles
-after it.
+Let *b* be a PDU's number of egress beats and *s* the number of payload beats that it
+reads from staging. The PDU leaves its last beat no earlier than *b* + 1 cycles after
+the last beat of the PDU before it, and no earlier than
+*b* + 1 + floor((*s* - 1) / 4) cycles after it when *s* is 1 or more. A generate PDU
+also leaves its last beat no earlier than cycle *f* + *m*, where *f* is the cycle in
+which its last block finishes and *m* the number of its beats that carry MAC bytes.
+When the head can load the PDU in the cycle after it moves to it, a refused PDU and a
+generate PDU with *s* = 0 leave their last beat exactly at the later of these bounds.
+When *s* is 1 or more, the read side's rules decide whether each staged beat waits in
+the FIFO when it is due, and the PDU reaches the bound only if it does.
 
-For a one-block PDU into an idle block, with its last ingress beat in cycle 0, the
-block is selected in cycle 4 and runs from cycle 7 to 27, and the last beat of a
-30-byte secured PDU leaves in cycle 30. These rules give the exact cycles that the
-``resets`` run checks after two PDUs on engine 1 wait for their next block in the
-same cycle.
+For a one-block PDU into an idle block, with its last ingress beat in cycle 0, lookup
+takes its record and the assembler selects the block in cycle 4, the block runs from
+cycle 7 to 27, and the last beat of a 30-byte secured PDU leaves in cycle 30. In the
+tie case of ``test=resets,seed=8``, five generate PDUs of 8, 2, 8, 8 and 104 bytes
+follow each other after engine 1 has fallen idle with the turn on thread 3. These
+rules give their last egress beats 48, 52, 57, 60 and 194 cycles after the first
+PDU's last ingress beat, the cycles that the RTL shows in that run.
