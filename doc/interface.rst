@@ -630,11 +630,11 @@ high.
 
 The blocks of one PDU are chained, so each PDU runs on one engine thread at 20
 cycles a block, and the rate holds only while four PDUs have blocks left. PDUs leave
-in ingress order, and at most six hold a record, from context lookup until they have
+in ingress order, and at most eight hold a record, from context lookup until they have
 retired and their last beat is loaded for egress. With ``m_axis_tready`` held low the
-block takes up to ten one-beat PDUs that have not left: six with a record, one in
-context lookup, two in the ingress port registers and one in the egress output
-register.
+block therefore takes up to twelve one-beat PDUs that have not left: eight with a
+record, one in context lookup, two in the ingress port registers and one in the
+egress output register.
 
 The table gives the rate that you can expect for each kind of stream, with
 ``m_axis_tready`` held high, measured from the sixth PDU's last egress beat to the
@@ -652,36 +652,38 @@ last PDU's.
      - 5.00, ``cycles_per_block``, run ``test=workload,seed=1``
    * - PDUs of one length up to 768 bytes, different contexts
      - 5.0 (limit)
-     - 4.99 at 768 bytes, ``uniform_768_cycles_per_block``, run
+     - 4.99 at worst (768 bytes), ``uniform_worst_cycles_per_block``, run
        ``test=rates,seed=12``
    * - PDUs of 9 to 744 bytes, different contexts
      - no limit
-     - 6.58, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``
+     - 5.05, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``
    * - PDUs of 9 to 744 bytes over six contexts
      - no limit
-     - 5.99, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``
+     - 5.33, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``
    * - PDUs of 1,000 to 2,048 bytes over six contexts
      - no limit
      - 12.60, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``
 
+The rates run sends a stream of 100 PDUs on different contexts for every payload
+length of 7 to 54 bytes, for 100, 288, 300, 547, 750 and 768 bytes, and for 17 to 22
+bytes at FV 8 and ML 16, and it fails any length above 5.0. The same run prints
+``uniform_768_cycles_per_block``, 4.83, from a stream of only 20 PDUs of 768 bytes. A
+stream that short reads low, so the single-length figure in the table is the one to
+use.
+
 These figures are for ``NUM_ENGINES`` = 2. With one engine the block has two threads
-and four records, and each limit is 10.0 cycles per block.
+and six records, each limit is 10.0 cycles per block, and up to ten one-beat PDUs are
+taken while ``m_axis_tready`` is held low. The rates run with one engine
+(``make rates-one-engine``) gives 10.00 cycles per block at worst, for a payload of
+7 bytes.
 
 PDUs longer than 768 bytes get less, because only four PDUs fit in staging at once.
 
-Mixed lengths are slower because of the in-order egress, not because of the contexts
-or the assembler alone. While a long PDU runs on its thread, the short PDUs behind it
-finish and keep their records until the long one has left, so all six records are
-taken and a free thread has no PDU to start. A probe of the engine threads during
-the mixed run of ``test=rates,seed=12`` (5,375 cycles) found the threads computing
-70.5% of the time, against 81.6% in the 768-byte run of the same test. The
-difference is made up of free threads that wait while all six records are taken
-(7.3% of thread time, against 0.0%; 2.05 of the six records then hold a finished PDU
-on average) and free threads that wait while the assembler's one job register
-prepares a block for another thread (7.6%, against 3.2%). No thread waited for a
-context, for lookup or for staging space. The remaining loss in both runs is the
-lead of each next block (about 5%) and the drain after the last ingress beat (about
-8%).
+Mixed lengths can run slower than a single length because PDUs leave in order. While
+a long PDU runs on its thread, the short PDUs behind it finish and keep their records
+until it has left, and a free thread has no PDU to start once every record is taken.
+Over six contexts a PDU also waits for the PDU before it on its own context (see
+Ordering and shared resources).
 
 Block timing
 ~~~~~~~~~~~~
