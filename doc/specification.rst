@@ -34,8 +34,12 @@ core through a command crossing.
    * - ``block_asm``
      - Reads the key and K1 of the slot (``u_key_*``, ``u_sub_*``), builds
        data ID || payload || F in 16-byte blocks, pads the last and folds K1 or K2
-       into it, and hands blocks to a free engine thread. It also runs the key
-       install job: L = AES\ :sub:`K`\ (0), K1 = dbl(L), written to ``u_sub_*``.
+       into it, and hands blocks to a free engine thread. Each block waits one cycle
+       in a selection register and is then assembled in the job register. It can be
+       selected before its thread comes free, so that it starts in the cycle in
+       which the thread does.
+       It also runs the key install job: L = AES\ :sub:`K`\ (0), K1 = dbl(L),
+       written to ``u_sub_*``.
    * - ``cmac_engine``
      - ``NUM_ENGINES`` engines of two threads each. A thread runs one AES-128 round
        every two cycles through a two-stage round (AddRoundKey and SubBytes; then
@@ -46,9 +50,11 @@ core through a command crossing.
        freshness rule, writes the counter back (port B of ``u_fresh_*``) and retires
        the PDU in the scoreboard whether or not it wrote.
    * - ``egress``
-     - Reads the payload back from staging (port B), inserts TF and TM, and drives
-       the egress output register. Beats that carry no MAC byte may leave before the
-       MAC is known; a verify PDU leaves only after its compare.
+     - Reads the payload back from staging (port B) into a four-beat FIFO, inserts
+       TF and TM, and drives the egress output register. The reads run up to one PDU
+       ahead of the PDU that is leaving, so the next PDU's first staged beats wait
+       in the FIFO when its turn comes. Beats that carry no MAC byte may leave before
+       the MAC is known, and a verify PDU leaves only after its compare.
    * - ``control``
      - The AXI4-Lite slave on ``aclk``, its staged registers, and a four-phase
        request and acknowledge to the core that executes each command exactly once.
@@ -244,17 +250,17 @@ shift mode ``scan_en`` holds every gate open, so every chain shifts as it did.
      - Enable
    * - ``pdu_table``
      - fields written at allocation
-     - 6, one a record
+     - 8, one a record
      - 136
      - ``allocate_this``
    * - ``pdu_table``
      - tag
-     - 6
+     - 8
      - 128
      - ``allocate_this | capture_this & capture_store``
    * - ``pdu_table``
      - full freshness and its pass flag
-     - 6
+     - 8
      - 65
      - ``fresh_this``
    * - ``ctx_lookup``
@@ -267,6 +273,11 @@ shift mode ``scan_en`` holds every gate open, so every chain shifts as it did.
      - 1
      - 137
      - ``resolving``
+   * - ``block_asm``
+     - selection register
+     - 1
+     - 68
+     - a selection
    * - ``block_asm``
      - job fields
      - 1
@@ -410,8 +421,9 @@ its last egress beat, with the last ingress beat taken in cycle 0:
    * - edge 2, 3
      - context and counter addresses clocked into the memories, data captured
    * - 4 to 6
-     - freshness formed; the job register selects the block, reads the key and K1
-       and assembles the block
+     - freshness formed; the block is selected in cycle 4 and waits in the
+       selection register in cycle 5, the key and K1 are read, and the job
+       register assembles the block
    * - 7 to 27
      - ten rounds on one thread; the K1 or K2 fold and the first AddRoundKey happen in
        stage 1 of round 1
@@ -420,15 +432,18 @@ its last egress beat, with the last ingress beat taken in cycle 0:
        secured PDU (6-byte payload, 8-byte TF, 16-byte TM) leaves in cycle 30
 
 The target is 30 cycles, and the block meets it with no cycle to spare. The plan's
-budget had the rounds start in cycle 5 and the last beat leave in cycle 28; the job
-register's lead of 3 cycles from selection to start (see *Cepheus-CMAC interface*,
+budget had the rounds start in cycle 5 and the last beat leave in cycle 28; the
+assembler's lead of 3 cycles from selection to start (see *Cepheus-CMAC interface*,
 Block timing) took the two spare cycles. The bench run ``test=workload`` measures 30.
 
 **Throughput.** Two engines of two threads give 4 blocks every 20 cycles, one block
 every 5 cycles, when dispatch refills a thread with no idle cycle. The lookup, the key
 read, the staging read and the write-back each serve one PDU every 5 cycles. Four PDUs
 must be in flight, so the rate holds for PDUs of up to 768 bytes (four fit in the
-512-beat staging ring); longer PDUs get less.
+512-beat staging ring); longer PDUs get less. The PDU table has eight records, four
+more than the threads (six with one engine). A PDU keeps its record until its last
+beat is loaded for egress, so the four more hold PDUs that have finished and wait to
+leave in order while new PDUs start on the threads.
 
 **Timing.** 8 ns less 0.24 ns of uncertainty and 5% derate leaves about 7.3 ns. Stage
 1 of the round (the S-box after up to three XOR levels) is the longest logic; the memory
