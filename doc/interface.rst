@@ -630,9 +630,9 @@ high.
 
 The blocks of one PDU are chained, so each PDU runs on one engine thread at 20
 cycles a block, and the rate holds only while four PDUs have blocks left. PDUs leave
-in ingress order, and at most eight hold a record, from context lookup until they have
+in ingress order, and at most seven hold a record, from context lookup until they have
 retired and their last beat is loaded for egress. With ``m_axis_tready`` held low the
-block therefore takes up to twelve one-beat PDUs that have not left: eight with a
+block therefore takes up to eleven one-beat PDUs that have not left: seven with a
 record, one in context lookup, two in the ingress port registers and one in the
 egress output register.
 
@@ -656,10 +656,10 @@ last PDU's.
        ``test=rates,seed=12``
    * - PDUs of 9 to 744 bytes, different contexts
      - no limit
-     - 5.05, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``
+     - 5.25, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``
    * - PDUs of 9 to 744 bytes over six contexts
      - no limit
-     - 5.33, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``
+     - 5.41, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``
    * - PDUs of 1,000 to 2,048 bytes over six contexts
      - no limit
      - 12.60, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``
@@ -672,7 +672,7 @@ stream that short reads low, so the single-length figure in the table is the one
 use.
 
 These figures are for ``NUM_ENGINES`` = 2. With one engine the block has two threads
-and six records, each limit is 10.0 cycles per block, and up to ten one-beat PDUs are
+and five records, each limit is 10.0 cycles per block, and up to nine one-beat PDUs are
 taken while ``m_axis_tready`` is held low. The rates run with one engine
 (``make rates-one-engine``) gives 10.00 cycles per block at worst, for a payload of
 7 bytes.

@@ -250,17 +250,17 @@ shift mode ``scan_en`` holds every gate open, so every chain shifts as it did.
      - Enable
    * - ``pdu_table``
      - fields written at allocation
-     - 8, one a record
+     - 7, one a record
      - 136
      - ``allocate_this``
    * - ``pdu_table``
      - tag
-     - 8
+     - 7
      - 128
      - ``allocate_this | capture_this & capture_store``
    * - ``pdu_table``
      - full freshness and its pass flag
-     - 8
+     - 7
      - 65
      - ``fresh_this``
    * - ``ctx_lookup``
@@ -440,10 +440,10 @@ Block timing) took the two spare cycles. The bench run ``test=workload`` measure
 every 5 cycles, when dispatch refills a thread with no idle cycle. The lookup, the key
 read, the staging read and the write-back each serve one PDU every 5 cycles. Four PDUs
 must be in flight, so the rate holds for PDUs of up to 768 bytes (four fit in the
-512-beat staging ring); longer PDUs get less. The PDU table has eight records, four
-more than the threads (six with one engine). A PDU keeps its record until its last
-beat is loaded for egress, so the four more hold PDUs that have finished and wait to
-leave in order while new PDUs start on the threads.
+512-beat staging ring); longer PDUs get less. The PDU table has seven records, three
+more than the threads (five with one engine). A PDU keeps its record until its last
+beat is loaded for egress, so the three more hold the next PDU to start and PDUs
+that have finished and wait to leave in order.
 
 **Timing.** 8 ns less 0.24 ns of uncertainty and 5% derate leaves about 7.3 ns. Stage
 1 of the round (the S-box after up to three XOR levels) is the longest logic; the memory
