@@ -2731,7 +2731,7 @@ module secoc_cmac_tb #(
       int fv [5] = '{3, 6, 0, 3, 6};
       int ml [5] = '{5, 10, 15, 4, 9};
       longint ingress_offsets [5] = '{0, 1, 2, 5, 22};
-      longint egress_offsets [5] = '{48, 52, 61, 64, 194};
+      longint egress_offsets [5] = '{48, 52, 57, 60, 194};
       pdu_item warm [3];
       pdu_item pdus [5];
       longint start;
