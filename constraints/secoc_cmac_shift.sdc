@@ -6,9 +6,11 @@ set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir secoc_cmac_common.sdc]
 
 # Test controls
-# Hold scan_en and test_mode high while the chains shift. test_mode passes
-# the reset pins straight to the registers, past the synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode high while the chains shift. It passes the reset pins
+# straight to the registers, past the synchronizers. scan_en switches
+# between shift and capture at this mode's clocks, so it has no case
+# analysis and is timed from its budget below, into the scan flops, the
+# clock gates' test enables and the SRAM enable gating.
 set_case_analysis 1 [get_ports test_mode]
 
 # Port budgets count from the mean clock arrival at the registers.

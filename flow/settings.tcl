@@ -29,7 +29,11 @@ set slow_libs [concat $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V
 
 # Timing
 # The layout times with the test controls free, so that shift paths are
-# timed too and scan_en gets a buffer tree. The sign-off modes hold them.
+# timed too and scan_en gets a buffer tree. Its functional budget (2 ns of
+# 8 ns) is tighter than its shift budget (10 ns of 40 ns), and its hold does
+# not depend on the period, so this repairs scan_en for shift mode, where
+# the sign-off times it as data. The functional mode holds both controls
+# low, and the shift mode holds test_mode high.
 set free_test_ports {scan_en test_mode}
 
 # Cells kept out of repair: latches, three-state and set-reset cells have
