@@ -177,6 +177,24 @@ xcheck: $(NETLIST) $(FINAL)/$(DESIGN).v tests/xcheck/run.sh tests/xcheck/xcheck_
 xcheck-selftest: $(NETLIST) tests/xcheck/run.sh tests/xcheck/xcheck_tb.sv
 	BUILD=$(BUILD) NETLIST=$(NETLIST) WORK=$(BUILD)/xcheck/synth bash tests/xcheck/run.sh --fault reset
 
+# scan_en in shift mode
+# Outside CI, after make final and the sign-off: the worst setup and hold
+# path from scan_en into the scan flops, the clock gates and the SRAM
+# enables at the slow and fast corners, on the sign-off's parasitics, and the
+# window in which a test program may change scan_en.
+.PHONY: scan-enable-timing
+scan-enable-timing: $(FINAL)/$(DESIGN).def flow/scan_enable_report.tcl
+	@test -d $(SIGNOFF_OUT)/parasitics || { echo "scan-enable-timing: no sign-off parasitics in $(SIGNOFF_OUT); run make signoff first"; exit 1; }
+	@mkdir -p $(FINAL)/scan_enable
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C ;; fast) spef=fast_1p32V_m40C ;; esac; \
+	  echo "== scan_en in shift mode, $$corner corner"; \
+	  SCAN_CORNER=$$corner SCAN_DEF=$(FINAL)/$(DESIGN).def SCAN_SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef \
+	  SCAN_REPORT=$(FINAL)/scan_enable/$$corner.txt $(PNR) flow/scan_enable_report.tcl > $(FINAL)/scan_enable/$$corner.log 2>&1 || \
+	    { echo "scan-enable-timing: the $$corner run stopped; see $(FINAL)/scan_enable/$$corner.log"; exit 1; }; \
+	  grep "^scan_en may change" $(FINAL)/scan_enable/$$corner.log; \
+	done
+
 # Idle power
 # Outside CI, after make final and the sign-off: a gate-level simulation of
 # the final netlist sets up one context, key and counter and then idles,
