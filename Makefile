@@ -130,10 +130,10 @@ check-floorplan-selftest:
 	@echo "== floorplan check on planted faults"
 	$(PYTHON) scripts/check_floorplan_selftest.py
 
-# The floorplan with a die of 2:1 instead of a core of 2:1, as an early plan
-# of the compact derivative had it (2,396.64 x 1,175.58 um core), must fail
-# the outline check.
-OUTLINE_FAULT := 2396.64 1175.58
+# A 2:1 core inside even margins, whose die is not 2:1, must fail the outline
+# check: the base's outline of release 1.2 (die 1.961:1), or the compact
+# derivative's of release 1.3 (die 1.955:1), which it sets in its flags.
+OUTLINE_FAULT ?= 2657.28 1330.56
 
 outline-fault: $(PLACED) scripts/check_floorplan.py
 	@echo "== floorplan check on a bad outline"
@@ -144,9 +144,10 @@ outline-fault: $(PLACED) scripts/check_floorplan.py
 	  > $(BUILD)/floorplan/outline_fault.log 2>&1 || status=$$?; \
 	rm -f $(BUILD)/floorplan/outline_fault.def; \
 	grep -A3 "^FAIL outline" $(BUILD)/floorplan/outline_fault.log || true; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL outline" $(BUILD)/floorplan/outline_fault.log; then \
-	  echo "floorplan check failed the outline of $(OUTLINE_FAULT) um, as it should"; \
-	else echo "floorplan check did not fail the outline of $(OUTLINE_FAULT) um (status $$status); see $(BUILD)/floorplan/outline_fault.log"; exit 1; fi
+	if [ $$status -eq 1 ] && grep -q "^FAIL outline" $(BUILD)/floorplan/outline_fault.log && \
+	   grep -q "^    die aspect " $(BUILD)/floorplan/outline_fault.log; then \
+	  echo "floorplan check failed the die around a core of $(OUTLINE_FAULT) um, as it should"; \
+	else echo "floorplan check did not fail the die around a core of $(OUTLINE_FAULT) um (status $$status); see $(BUILD)/floorplan/outline_fault.log"; exit 1; fi
 
 # Equivalence of the placed netlist to the RTL
 # The checker refuses paths through links and inputs in its own folder, so
@@ -301,7 +302,7 @@ $(DECK_RUNS): deck-%: keylock
 # its own build folder. It has no I/O or lock revision.
 COMPACT_BUILD := build/$(DESIGN)_compact
 COMPACT_FLAGS  = BUILD=$(COMPACT_BUILD) SYNTH_DIR=$(SYNTH_DIR) FLOW_SETTINGS=flow/settings_compact.tcl \
-                 FLOW_TCL="$(FLOW_TCL) flow/settings_compact.tcl" THREADS=$(THREADS)
+                 FLOW_TCL="$(FLOW_TCL) flow/settings_compact.tcl" THREADS=$(THREADS) OUTLINE_FAULT="2368.80 1186.92"
 .PHONY: compact compact-own-checks
 compact: synth
 	$(MAKE) gds $(COMPACT_FLAGS)

@@ -334,6 +334,7 @@ class Check:
         if not rows:
             raise InputError("the placed DEF has no rows")
         self.rows = rows
+        self.row_height = masters[placed["rows"][0][0]]["size"][1]
         self.core = (min(row[0] for row in rows), min(row[1] for row in rows),
                      max(row[2] for row in rows), max(row[3] for row in rows))
         self.macros = {name: component for name, component in placed["components"].items()
@@ -401,16 +402,22 @@ class Check:
                           ("east", die[2] - self.core[2]), ("north", die[3] - self.core[3])):
             if gap < margin - EPSILON:
                 problems.append(f"{side} margin {gap:.2f} um is under {margin} um")
-        width, height = self.core[2] - self.core[0], self.core[3] - self.core[1]
+
+        # The aspect is the die's. Its height may miss the aspect by up to one row, the step of a core
+        # of whole rows inside fixed margins.
+        width, height = die[2] - die[0], die[3] - die[1]
         aspect = height / width
-        if abs(aspect - self.targets["aspect"]) > 0.01 * self.targets["aspect"] + 4.0 / width:
-            problems.append(f"core aspect {aspect:.3f}, target {self.targets['aspect']}")
+        miss = height - self.targets["aspect"] * width
+        if abs(miss) > self.row_height + EPSILON:
+            problems.append(f"die aspect {aspect:.4f}, target {self.targets['aspect']}: {height:.2f} um high, "
+                            f"{miss:+.2f} um from {self.targets['aspect'] * width:.2f} um, over a row of {self.row_height} um")
         die_area = area(die)
         limit = self.targets.get("die_max_um2")
         if limit is not None and die_area > limit:
-            problems.append(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um is {die_area:.0f} um2, over {limit} um2")
-        self.report("outline", problems, f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, "
-                    f"die {die_area:.0f} um2" + (f" of at most {limit}" if limit is not None else ""))
+            problems.append(f"die {width:.2f} x {height:.2f} um is {die_area:.0f} um2, over {limit} um2")
+        self.report("outline", problems, f"die {width:.2f} x {height:.2f} um, aspect {aspect:.4f}, {die_area:.0f} um2" +
+                    (f" of at most {limit}" if limit is not None else "") +
+                    f"; core {self.core[2] - self.core[0]:.2f} x {self.core[3] - self.core[1]:.2f} um")
 
     def cell_area(self, layout):
         total = macros = 0.0
@@ -1191,7 +1198,8 @@ def main():
     parser.add_argument("--drop-cluster", metavar="NAME",
                         help="only write a copy of the placed DEF without this spare cluster, for a fault test")
     parser.add_argument("--plant-outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
-                        help="only write a copy of the DEF with a core of this size in um, for a fault test")
+                        help="only write a copy of the DEF with a core of this size in um and the die that the core's "
+                             "corner margins give on every side, for a fault test")
     parser.add_argument("--write", metavar="DEF", help="the copy that --drop-cluster or --plant-outline writes")
     args = parser.parse_args()
     if args.drop_cluster and not (args.spares and args.write):

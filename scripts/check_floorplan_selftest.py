@@ -100,6 +100,13 @@ SPARE_FAULTS = [
      {"spare boxes"}, "box extra is in the plan but not in the targets"),
 ]
 
+# A 2:1 core inside even margins, with the die and the east pins where they stood before the aspect
+# moved to the die: the die is then 1.959:1, which only the outline check must fail
+OUTLINE_FAULT = ("a 2:1 core whose die is 1.959:1",
+                 lambda text: text.replace("DIEAREA ( 0 0 ) ( 2328480 1164240 )", "DIEAREA ( 0 0 ) ( 2280480 1164240 )")
+                 .replace("FIXED ( 2327980 ", "FIXED ( 2279980 "),
+                 {"outline"}, "die aspect 0.5105, target 0.5")
+
 # Faults in the targets: the fault, the edit, the checks that must fail and a phrase of the report
 TARGET_FAULTS = [
     ("a box whose unit has no register", set_members("tag_unit", "u_nothing.*"),
@@ -172,6 +179,17 @@ def main():
             good_text = handle.read()
         with open(SPARES) as handle:
             plan_text = handle.read()
+
+        # Plant the outline fault
+        fault, edit_def, expected, phrase = OUTLINE_FAULT
+        placed = os.path.join(work, "outline.def")
+        with open(placed, "w") as handle:
+            handle.write(edit_def(good_text))
+        code, failed, output = run(placed)
+        caught = code == 1 and failed == expected and phrase in output
+        print(f"{'caught' if caught else 'MISSED'}: {fault} (exit {code}, failed: {', '.join(sorted(failed)) or 'none'})")
+        if not caught:
+            problems.append(f"{fault}: expected exit 1, failures {sorted(expected)} and '{phrase}':\n{output}")
 
         # Plant each spare fault in its own copy
         print("spare faults on copies of good.def:")
@@ -265,7 +283,7 @@ def main():
         print(f"check_floorplan selftest: {len(problems)} problems")
         sys.exit(1)
     print("check_floorplan selftest: the check passes good.def and catches all "
-          f"{len(EXPECTED_FAILURES)} faults of bad.def, all {len(SPARE_FAULTS) + len(TARGET_FAULTS) + 1} spare "
+          f"{len(EXPECTED_FAILURES)} faults of bad.def, the bad outline, all {len(SPARE_FAULTS) + len(TARGET_FAULTS) + 1} spare "
           "faults and both faults of the spare flops' clocks")
 
 

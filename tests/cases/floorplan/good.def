@@ -3,17 +3,17 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN small ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 2280480 1164240 ) ;
+DIEAREA ( 0 0 ) ( 2328480 1164240 ) ;
 ROW CORE_ROWS CoreSite 20160 22680 N DO 4667 BY 296 STEP 480 3780 ;
-TRACKS X 0 DO 4751 STEP 480 LAYER Metal1 ;
+TRACKS X 0 DO 4851 STEP 480 LAYER Metal1 ;
 TRACKS Y 0 DO 2772 STEP 420 LAYER Metal1 ;
-TRACKS X 0 DO 4751 STEP 480 LAYER Metal2 ;
+TRACKS X 0 DO 4851 STEP 480 LAYER Metal2 ;
 TRACKS Y 0 DO 2772 STEP 420 LAYER Metal2 ;
-TRACKS X 0 DO 4751 STEP 480 LAYER Metal3 ;
+TRACKS X 0 DO 4851 STEP 480 LAYER Metal3 ;
 TRACKS Y 0 DO 2772 STEP 420 LAYER Metal3 ;
-TRACKS X 0 DO 4751 STEP 480 LAYER Metal4 ;
+TRACKS X 0 DO 4851 STEP 480 LAYER Metal4 ;
 TRACKS Y 0 DO 2772 STEP 420 LAYER Metal4 ;
-TRACKS X 0 DO 4751 STEP 480 LAYER Metal5 ;
+TRACKS X 0 DO 4851 STEP 480 LAYER Metal5 ;
 TRACKS Y 0 DO 2772 STEP 420 LAYER Metal5 ;
 COMPONENTS 51 ;
     - u_west.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 20160 1077200 ) N ;
@@ -88,7 +88,7 @@ PINS 13 ;
     - m_axis_tvalid + NET m_axis_tvalid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 2279980 1100100 ) W ;
+        + FIXED ( 2327980 1100100 ) W ;
     - pt_in_data[0] + NET pt_in_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
@@ -96,7 +96,7 @@ PINS 13 ;
     - pt_out_data[0] + NET pt_out_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 2279980 100380 ) W ;
+        + FIXED ( 2327980 100380 ) W ;
     - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
