@@ -65,40 +65,44 @@ proc row_width {row stack_width} {
 set north_width [expr {[row_width $north_row $stack_width] + $macro_halo + $eco_zone_width}]
 set south_width [expr {[row_width $south_row $stack_width] + 2 * ($macro_halo + [lindex $pass_region 0])}]
 
-# Size the core
-# Utilization sets the area at the given aspect unless a macro row needs a
-# wider core. A derivative with a die limit takes instead the widest core at
-# the aspect whose die keeps to the limit, and a row that does not fit stops
-# the stage.
+# Size the die and core
+# The die has the aspect, and the core is the die less its margins, on the
+# track and row grid. Utilization sets the area unless a macro row needs a
+# wider core. A derivative with a die limit takes instead the widest die at
+# the aspect that keeps to the limit, and a row that does not fit stops the
+# stage.
 set core_x [snap_up $die_margin $track_pitch_x]
 set core_y [snap_up $die_margin $row_height]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set utilization_width [expr {sqrt($core_area / $core_aspect)}]
+
+# A core w wide is die_aspect * w + offset high, so utilization asks for the
+# root of die_aspect * w^2 + offset * w = core_area.
+set offset [expr {2 * ($die_aspect * $core_x - $core_y)}]
+set utilization_width [expr {(sqrt($offset ** 2 + 4 * $die_aspect * $core_area) - $offset) / (2 * $die_aspect)}]
 if {$die_area_max eq ""} {
   set core_width [snap_up [expr {max($utilization_width, $north_width, $south_width)}] $track_pitch_x]
-  set core_height [snap_up [expr {$core_width * $core_aspect}] $row_height]
 } else {
-  set core_width [expr {floor(sqrt($die_area_max / $core_aspect) / $track_pitch_x) * $track_pitch_x}]
-  while {1} {
-    set core_height [snap_up [expr {$core_width * $core_aspect}] $row_height]
-    if {($core_width + 2 * $core_x) * ($core_height + 2 * $core_y) <= $die_area_max} break
-    set core_width [expr {$core_width - $track_pitch_x}]
-  }
+  set core_width [expr {floor((sqrt($die_area_max / $die_aspect) - 2 * $core_x) / $track_pitch_x) * $track_pitch_x}]
   foreach {row width} [list north $north_width south $south_width] {
     if {$width > $core_width + 1e-6} {
       error [format "the %s row needs %.2f um, over the core's %.2f um" $row $width $core_width]
     }
   }
 }
-puts [format "Core %.2f x %.2f um (for utilization %.2f um wide, north row %.2f, south row %.2f)" \
-  $core_width $core_height $utilization_width $north_width $south_width]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$die_width * $die_aspect}]
+set core_height [expr {floor(($die_height - 2 * $core_y) / $row_height + 1e-9) * $row_height}]
+puts [format "Die %.2f x %.2f um, core %.2f x %.2f um (for utilization %.2f um wide, north row %.2f, south row %.2f)" \
+  $die_width $die_height $core_width $core_height $utilization_width $north_width $south_width]
 
 # Make the die, rows and tracks
 # The core starts on the site and row grid, which is also the track grid.
+# The north margin takes what whole rows leave of the die's height, so it is
+# up to a row wider than the south margin.
 set core_right [expr {$core_x + $core_width}]
 set core_top [expr {$core_y + $core_height}]
 initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_right + $core_x}] [expr {$core_top + $core_y}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y $core_right $core_top]
 
 make_tracks
@@ -411,7 +415,7 @@ puts $channel "{
   \"lefs\": \[[quoted [concat $tech_lef $cell_lef $macro_lefs]]\],
   \"utilization\": {\"target\": $core_utilization, \"tolerance\": 0.01, \"placed_max\": $place_utilization_max},
   \"die_max_um2\": [expr {$die_area_max eq "" ? "null" : $die_area_max}],
-  \"aspect\": $core_aspect,
+  \"aspect\": $die_aspect,
   \"die_margin\": $die_margin,
   \"macro_halo\": $macro_halo,
   \"channel_width\": $channel_width,

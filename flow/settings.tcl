@@ -49,7 +49,7 @@ set site CoreSite
 set row_height 3.78
 set core_utilization 0.50
 set place_utilization_max 0.62
-set core_aspect 0.5
+set die_aspect 0.5
 set die_margin 20.0
 # A derivative may fix its outline by a die limit instead, in um2; empty
 # here, where utilization sets it.

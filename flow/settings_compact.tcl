@@ -1,12 +1,12 @@
 # Compact derivative settings
 
 # Outline
-# The widest core at 2:1 whose die keeps to the limit: 2,368.80 x
-# 1,186.92 um, die 2,409.12 x 1,232.28 um (2,968,730 um2).
+# The widest 2:1 die within the limit: 2,436.48 x 1,218.24 um (2,968,217
+# um2), with a core of 2,396.16 x 1,171.80 um.
 set die_area_max 2969000
-# The synthesized cells and macros fill 56.8% of that core; the check holds
+# The synthesized cells and macros fill 56.9% of that core; the check holds
 # the floorplan to 57% +- 1%. Repair, the clock trees, hold buffers and the
-# spare field add about 0.3 mm2 in the base, which gives about 67% after
+# spare field add about 0.3 mm2 in the base, which gives about 68% after
 # routing; 70% leaves room for a denser repair without letting the layout
 # grow past what the router was seen to take.
 set core_utilization 0.57
