@@ -166,6 +166,12 @@ foreach entry $north_row {
   set gap $channel_width
   if {$entry eq "stack"} {
     set x [snap_up $x $track_pitch_x]
+    # A stack that ends the row moves east to a halo from the free zone or
+    # the core's edge, because rows left beside it are too narrow for a
+    # spare cluster and too far from any other.
+    if {$entry eq [lindex $north_row end]} {
+      set x [expr {max($x, floor(($core_right - $eco_zone_width - $macro_halo - $stack_width) / $track_pitch_x) * $track_pitch_x)}]
+    }
     place_stack $x [expr {$core_top - [stack_height]}]
     set x [expr {$x + $stack_width}]
     continue

@@ -14,7 +14,8 @@ set place_utilization_max 0.70
 
 # Macros
 # North row, west to east: the two counter macros side by side, the pin
-# corridor, then the key stack, whose top meets the core's top. The K1
+# corridor, then the key stack, whose top meets the core's top and which
+# ends a halo from the core's east edge. The K1
 # pair's pin channel then opens west into the corridor's rows, where a
 # repeater channel beside a counter macro would have boxed it in. South
 # row: the context macro next to the ingress pins, then the two staging
@@ -70,6 +71,6 @@ set stitch_place_options {-timing_driven}
 set spare_box_share_min 0.5
 
 # Placement
-# The synthesized cells fill 40.6% of the free rows, and the base's routed
-# cells would fill 57.9% of them, against 41.0% in the base.
+# The synthesized cells fill 40.9% of the free rows, and the base's routed
+# cells would fill 58.1% of them, against 42.3% in the base.
 set place_density 0.70
