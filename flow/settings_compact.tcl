@@ -1,12 +1,12 @@
 # Compact derivative settings
 
 # Outline
-# The widest core at 2:1 whose die keeps to the limit: 2,368.80 x
-# 1,186.92 um, die 2,409.12 x 1,232.28 um (2,968,730 um2).
+# The widest 2:1 die within the limit: 2,436.48 x 1,218.24 um (2,968,217
+# um2), with a core of 2,396.16 x 1,171.80 um.
 set die_area_max 2969000
-# The synthesized cells and macros fill 56.8% of that core; the check holds
+# The synthesized cells and macros fill 56.9% of that core; the check holds
 # the floorplan to 57% +- 1%. Repair, the clock trees, hold buffers and the
-# spare field add about 0.3 mm2 in the base, which gives about 67% after
+# spare field add about 0.3 mm2 in the base, which gives about 68% after
 # routing; 70% leaves room for a denser repair without letting the layout
 # grow past what the router was seen to take.
 set core_utilization 0.57
@@ -14,7 +14,8 @@ set place_utilization_max 0.70
 
 # Macros
 # North row, west to east: the two counter macros side by side, the pin
-# corridor, then the key stack, whose top meets the core's top. The K1
+# corridor, then the key stack, whose top meets the core's top and which
+# ends a halo from the core's east edge. The K1
 # pair's pin channel then opens west into the corridor's rows, where a
 # repeater channel beside a counter macro would have boxed it in. South
 # row: the context macro next to the ingress pins, then the two staging
@@ -70,6 +71,6 @@ set stitch_place_options {-timing_driven}
 set spare_box_share_min 0.5
 
 # Placement
-# The synthesized cells fill 40.6% of the free rows, and the base's routed
-# cells would fill 57.9% of them, against 41.0% in the base.
+# The synthesized cells fill 40.9% of the free rows, and the base's routed
+# cells would fill 58.1% of them, against 42.3% in the base.
 set place_density 0.70
