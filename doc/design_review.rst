@@ -349,12 +349,15 @@ SRAM capture wires and the pins per edge. The run named for each is the derivati
        derivative to 57% +- 1% after synthesis and at most 70% placed and routed.
      - floorplan check: 56.8% after synthesis, 67.7% routed
    * - C2
-     - A plan made the die 2:1, but the project measures 2:1 on the core: a core of
+     - A plan made the die 2:1, but the project measured 2:1 on the core: a core of
        2,396.8 x 1,178.4 um has an aspect of 0.492, outside the check's tolerance.
      - serious
-     - The core is 2:1, 2,368.80 x 1,186.92 um, and the die 2,409.12 x 1,232.28 um
-       (2,968,710 um\ :sup:`2`). The check also fails a die over its limit.
-     - floorplan check; ``make compact-outline-fault`` fails that outline
+     - The die is 2:1, because the top places the die: 2,436.48 x 1,218.24 um
+       (2,968,217 um\ :sup:`2`) around a core of 2,396.16 x 1,171.80 um (run record
+       *Trial layout 1*). The check measures the aspect on the die, within one row,
+       and also fails a die over its limit.
+     - floorplan check; ``make compact-outline-fault`` fails release 1.3's outline, a
+       2:1 core in a die of 1.955:1
    * - C3
      - The base's south row (2,657 um) includes the two 200 x 300 um pass-through
        boxes; squeezed to 56 um they would hold 118% of their cells, and a 100 x 300

@@ -85,8 +85,9 @@ Pins
 ----
 
 Positions are the pin centres in um along the edge, from the die's lower left
-corner (die 2,697.60 x 1,375.92 um). Only the egress stream differs between the
-revisions.
+corner (die 2,697.60 x 1,348.80 um). Only the egress stream differs between the
+revisions. The die and the base's positions are from the base's trial layout of run
+record *Trial layout 1*, and the I/O revision's from release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +98,7 @@ revisions.
      - I/O revision
    * - ``pt_in_*``
      - 272
-     - west, 55.86 to 321.30
+     - west, 56.70 to 321.30
      - west, 55.86 to 321.30
    * - ``s_axis_*``
      - 101
@@ -109,7 +110,7 @@ revisions.
      - east, 57.54 to 321.30
    * - ``m_axis_*``
      - 103
-     - east, 1,119.30 to 1,204.98
+     - east, 1,089.06 to 1,174.74
      - north, 2,471.52 to 2,667.36, in bus order west to east (TDATA, TKEEP, TLAST,
        TUSER, TVALID, TREADY), 1.92 um apart, on Metal2 and Metal4 in turn
    * - ``s_axil_*``
@@ -118,7 +119,7 @@ revisions.
      - north, 1,172.64 to 1,282.08
    * - ``clk``, ``aclk``, resets, ``scan_*``, ``test_mode``
      - 22
-     - north, 1,188.00 to 1,272.48
+     - north, 1,192.80 to 1,269.60
      - north, 1,188.00 to 1,272.48
 
 Port budgets
@@ -200,7 +201,8 @@ from the block's clock ports. There is one file for each mode and corner:
 
 Each mode and corner file holds what the sign-off timed there: both clocks with their
 periods and uncertainty, the port budgets, the limits on the reset inputs, the mode's
-levels on ``scan_en``, ``test_mode`` and the SRAM test pins, the input driver, the
+levels on ``test_mode``, on ``scan_en`` in functional mode and on the SRAM test pins,
+the input driver, the
 output load, the 5% derates and the fanout limit. Read the file of the mode and
 corner that you time. The files name pins inside the block (the SRAM test pins), so
 they read against the block's netlist with ``secoc_cmac`` as the current design. When
@@ -335,9 +337,32 @@ install that the core took before the reset still lands after it.
 Test
 ----
 
-Tie ``scan_en`` and ``test_mode`` low in functional mode. In shift mode both are high
-and both clocks run at 25 MHz. Chains 0 to 6 are on ``clk`` and chain 7 on ``aclk``;
-connect ``scan_in[i]`` and ``scan_out[i]`` to your scan controller.
+Tie ``scan_en`` and ``test_mode`` low in functional mode. In test, hold ``test_mode``
+high and run both clocks at 25 MHz. Drive ``scan_en`` high while the chains shift and
+low for a capture. Chains 0 to 6 are on ``clk`` and chain 7 on ``aclk``; connect
+``scan_in[i]`` and ``scan_out[i]`` to your scan controller.
+
+``scan_en`` must be stable at its pin from a settling time before each rising clock
+edge until a hold time after it, counted from the edge at the ``clk`` and ``aclk``
+pins. The figures below are from the base's trial layout of run record *Trial layout
+1*, and the release's layout will replace them (``make scan-enable-timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Time
+     - Worst path, slow corner
+   * - Stable before the edge
+     - 2.25 ns
+     - setup into ``u_stage_hi``'s port B enable, +25.521 ns of slack
+   * - Held after the edge
+     - 1.12 ns
+     - hold into ``u_control.w_data_q[20]``, +0.853 ns of slack
+
+At the fast corner the hold slack is least (+0.263 ns, into
+``u_control.cmd_wdata_q[37]``), but the earlier clock lets ``scan_en`` change 0.56 ns
+after the edge.
 
 Spare cells
 -----------
@@ -689,8 +714,9 @@ constraints and port budgets are the base's, and it is signed off at the base's
 budgets of 4.0 ns on ingress and 4.4 ns on egress. Use its own views: its outline,
 pins, netlist, parasitics and Liberty differ from the base's.
 
-**Outline.** The die is 2,409.12 x 1,232.28 um (2,968,710 um\ :sup:`2`), and the
-core 2,368.80 x 1,186.92 um from (20.16, 22.68) um.
+**Outline.** The die is 2,436.48 x 1,218.24 um (2,968,217 um\ :sup:`2`), and the
+core 2,396.16 x 1,171.80 um from (20.16, 22.68) um. The outline, pin and supply pin
+figures are from the derivative's trial layout of run record *Trial layout 1*.
 
 **Pins.** Positions are the pin centres in um along the edge, from the die's lower
 left corner. Every side is the base's, and the egress stream stays on the east edge,
@@ -705,7 +731,7 @@ lower than in the base, beside the egress registers under the key stack.
      - Layers
    * - ``pt_in_*``
      - 272
-     - west, 53.34 to 320.46
+     - west, 54.18 to 321.30
      - Metal3
    * - ``s_axis_*``
      - 101
@@ -713,25 +739,25 @@ lower than in the base, beside the egress registers under the key stack.
      - Metal3
    * - ``pt_out_*``
      - 272
-     - east, 54.18 to 321.30
+     - east, 55.02 to 321.30
      - Metal3
    * - ``m_axis_*``
      - 103
-     - east, 574.98 to 751.38
+     - east, 559.02 to 746.34
      - Metal3
    * - ``s_axil_*``
      - 106
-     - north, 1,441.44 to 1,548.96
+     - north, 1,441.44 to 1,539.36
      - Metal2, Metal4
    * - ``clk``, ``aclk``, resets, ``scan_*``, ``test_mode``
      - 22
-     - north, 1,457.76 to 1,547.04
+     - north, 1,457.76 to 1,550.88
      - Metal2, Metal4
 
 **Supply pins.** The TopMetal1 vertical straps are the supply pins, as in the base:
 4 um wide, ``VDD`` and ``VSS`` in turn every 24.5 um (a pitch of 49 um for each net),
-the first 17.5 um from the core's west edge, 52 ``VDD`` and 51 ``VSS`` shapes. The
-block's static IR drop is 0.12% (1.46 mV) with every strap fed.
+the first 17.0 um from the core's west edge, 53 ``VDD`` and 52 ``VSS`` shapes. The
+block's static IR drop was 0.12% (1.46 mV) with every strap fed in release 1.3.
 
 **Clock.** Budget the derivative's own clock latency. From the project's clock check
 on its final layout, ``clk`` arrives at its registers at 1.834 ns on average at the

@@ -203,11 +203,12 @@ half-cleared command to the core.
      - 0
      - ``clk`` 8 ns, ``aclk`` 16 ns
    * - ``shift``
-     - 1
+     - 1 while the chains shift, 0 for a capture
      - 1
      - both 40 ns
 
-Every register is a scan register. There are eight chains, each in one clock domain:
+In shift mode ``scan_en`` is timed as data against its port budget, so it can switch
+between shift and capture cycles. Every register is a scan register. There are eight chains, each in one clock domain:
 chains 0 to 6 on ``clk`` and chain 7 on ``aclk``. Clock gates are ``sg13g2_slgcp_1``
 with their test enable on ``scan_en``. ``test_mode`` makes both reset pins act directly.
 
@@ -443,12 +444,13 @@ The first full pass measured more. Synthesis gives 0.80 mm\ :sup:`2` of standard
 cells (47,332 logic cells, 7,958 registers), so cells and macros take 1.68
 mm\ :sup:`2` and 50% utilization asks for 3.36 mm\ :sup:`2`, 2,593 x 1,296 um at 2:1.
 The south macro row is wider than that: two two-port macros, the key stack, the
-channels and halos need 2,657 um. The core is therefore 2,657 x 1,331 um (3.54
-mm\ :sup:`2`), the synthesized cells and macros fill 46.9% of it, and the routed
-design, with its clock tree and repair buffers, 54.0%.
+channels and halos need 2,657 um. The core is therefore 2,657 um wide, and the 2:1
+die around it (see Floorplan) makes it 1,300 um high (3.46 mm\ :sup:`2`). The
+synthesized cells and macros fill 46.2% of it, and the routed design of run record
+*Trial layout 1* 54.9%.
 
 **RTL freeze.** The RTL is frozen at commit ``e4f6d8f`` with ``NUM_ENGINES`` = 2, and
-the outline above (core 2,657 x 1,331 um) is fixed with it. From the freeze on, a change
+the core's width above (2,657 um) is fixed with it. From the freeze on, a change
 to the RTL needs a reason from a report, a review or a failing test, given in its
 commit message.
 
@@ -462,7 +464,14 @@ at 1.08 V), shared with the top level, whose own drop adds to it.
 Floorplan
 ---------
 
-The core is a 2:1 rectangle, long side east-west.
+The die is a 2:1 rectangle, long side east-west, because the top level places the
+die. The south row sets the core's width: 2,656.90 um, or 2,657.28 um on the track
+pitch of 0.48 um. The die adds 20.16 um on the west and east (20 um on the track
+pitch), which makes it 2,697.60 um wide, and it is half as high, 1,348.80 um. The
+core starts 22.68 um above the die's south edge (20 um on the row height of 3.78
+um) and holds as many whole rows as fit, 344 rows or 1,300.32 um, which leaves
+25.80 um at the north edge. The floorplan check holds the die's height to half its
+width within one row.
 
 * North row, macros in R0 with their pins facing south into the logic: ``u_ctx`` at
   the west end, then ``u_fresh_lo``; a 150 um corridor without macros, west of the
@@ -654,12 +663,11 @@ base's, into ``build/secoc_cmac_compact`` (``make compact``). It has no I/O or l
 revision: a fitting north row leaves too little of the north edge east of the corridor
 for the I/O revision's 103 egress pins (196 um in release 1.2) unless the die grows.
 
-**Outline.** The die is at most 2,969,000 um\ :sup:`2`, 80% of the base's 3,711,682
-um\ :sup:`2`. The core is 2:1, long side east-west, measured on the core as in the base,
-and its corner sits at the base's margins (20.16 um and 22.68 um, 20 um rounded up to
-the track and row pitches). The floorplan stage takes the widest core on the track
-pitch (0.48 um) whose height, half the width rounded up to whole rows of 3.78 um,
-keeps the die under the limit:
+**Outline.** The die is at most 2,969,000 um\ :sup:`2`, 80% of release 1.2's base
+die of 3,711,682 um\ :sup:`2`. The die is 2:1, long side east-west, as in the base, and
+the core keeps the base's margins (20.16 um on the west and east, 22.68 um on the
+south). The floorplan stage takes the widest 2:1 die within the limit whose core is on
+the track pitch (0.48 um), and the core holds as many whole rows of 3.78 um as fit:
 
 .. list-table::
    :header-rows: 1
@@ -667,18 +675,21 @@ keeps the die under the limit:
    * - Item
      - Base
      - Compact derivative
-   * - Core
-     - 2,657.28 x 1,330.56 um
-     - 2,368.80 x 1,186.92 um (314 rows)
-   * - Aspect (height / width)
-     - 0.501
-     - 0.501
    * - Die
-     - 2,697.60 x 1,375.92 um, 3,711,682 um\ :sup:`2`
-     - 2,409.12 x 1,232.28 um, 2,968,710 um\ :sup:`2`
+     - 2,697.60 x 1,348.80 um, 3,638,523 um\ :sup:`2`
+     - 2,436.48 x 1,218.24 um, 2,968,217 um\ :sup:`2`
+   * - Aspect of the die (height / width)
+     - 0.500
+     - 0.500
+   * - Core
+     - 2,657.28 x 1,300.32 um (344 rows)
+     - 2,396.16 x 1,171.80 um (310 rows)
+   * - North margin
+     - 25.80 um
+     - 23.76 um
    * - Cells and macros after synthesis / core
-     - 45.2%
-     - 56.8%
+     - 46.2%
+     - 56.9%
    * - Check bounds, after synthesis
      - 50% +- 1%, or less where a macro row sets the width
      - 57% +- 1%
@@ -687,18 +698,21 @@ keeps the die under the limit:
      - at most 70%
 
 The synthesized cells (712,288 um\ :sup:`2`) and macros (884,277 um\ :sup:`2`) fill
-56.8% of the derivative's core, and they fill 40.6% of the rows that the macros, halos
-and channels leave free (41.0% in the base). Placement, the clock trees, repair, hold
-buffers and the spare field add about 0.30 mm\ :sup:`2` in the base, which gives about
-67% after routing. The placed bound of 70% keeps a denser repair within what the router
-was seen to take. The base keeps its 50%.
+56.9% of the derivative's core, and they fill 40.9% of the rows that the macros, halos
+and channels leave free. Placement, the clock trees, repair, hold buffers and the spare
+field add about 0.30 mm\ :sup:`2` in the base, which gives about 68% after routing.
+The placed bound of 70% keeps a denser repair within what the router was seen to take.
+The base keeps its 50%. The outline figures are from the trial layouts of run record
+*Trial layout 1*.
 
 **Floorplan.** The arrangement follows the data flow. The north row holds the two
-counter macros side by side at the west end, then the 150 um pin corridor, then the key
-stack, whose top meets the core's top. The south row holds the pass-through's stage-1
-box (200 x 300 um) in the south-west corner, ``u_ctx``, ``u_stage_lo`` and
-``u_stage_hi``, and the stage-2 box (200 x 300 um) in the south-east corner. Both rows
-keep the base's 20 um halos, 30 um repeater channels and 60 um pin channels.
+counter macros side by side at the west end, then the pin corridor, then the key
+stack, whose top meets the core's top and whose east side keeps a halo to the core's
+east edge. The corridor is 190 um wide between the macros, and its pins take the 150
+um at its west end. The south row holds the pass-through's stage-1 box (200 x 300 um)
+in the south-west corner, ``u_ctx``, ``u_stage_lo`` and ``u_stage_hi``, and the
+stage-2 box (200 x 300 um) in the south-east corner. Both rows keep the base's 20 um
+halos, 30 um repeater channels and 60 um pin channels.
 
 .. list-table::
    :header-rows: 1
@@ -708,13 +722,13 @@ keep the base's 20 um halos, 30 um repeater channels and 60 um pin channels.
      - Room left
    * - North (R0, pins face south)
      - ``u_fresh_lo`` 0 to 685.5, channel, ``u_fresh_hi`` 715.7 to 1,401.2,
-       corridor 1,401.2 to 1,551.4, key stack 1,551.4 to 2,335.8
-     - 33.0 um, halo and a blocked strip
+       corridor 1,401.2 to 1,591.2, key stack 1,591.2 to 2,375.7
+     - 20.5 um, the halo
    * - South (MX, pins face north)
      - stage-1 box 0 to 200, ``u_ctx`` 220.3 to 637.0, channel, ``u_stage_lo`` 667.2
-       to 1,352.7, channel, ``u_stage_hi`` 1,382.9 to 2,068.4, stage-2 box 2,168.8 to
-       2,368.8
-     - 80.4 um beyond the halo
+       to 1,352.7, channel, ``u_stage_hi`` 1,382.9 to 2,068.4, stage-2 box 2,196.2 to
+       2,396.2
+     - 107.8 um beyond the halo
 
 The reasons, unit by unit:
 
@@ -733,7 +747,7 @@ The reasons, unit by unit:
   between the counter macros, the K1 channel faced a 30 um repeater channel beside
   ``u_fresh_hi`` instead, and its 276 wires would have had to leave through about 260
   vertical tracks.
-* The corridor lies between the counter macros and the stack, at 63% of the core's
+* The corridor lies between the counter macros and the stack, at 62% of the core's
   width. Control sits under it and writes the context, counter and key memories.
 * The clock gates of the key and K1 capture registers are held at the west end of
   their pin channels (40 x 60 um boxes). The placer put the key captures' gate under
@@ -755,9 +769,10 @@ paths 4.0 ns, and they keep +1.79 ns (in), +2.10 ns (across) and +2.31 ns (out) 
 setup slack (run record *Compact run 1*).
 
 **Pins.** The base's sides, and the port budgets of the specification. Pass-through
-and ingress pins stay where they are in the base. The egress pins take 499.6 to 779.6
-um of the east edge (from the core's south edge), beside the egress box. Control,
-clocks, resets and scan take the corridor's 110 um between halos, on Metal2 and Metal4.
+and ingress pins stay where they are in the base. The egress pins take 484.5 to 764.5
+um of the east edge (from the die's south edge), beside the egress box. Control,
+clocks, resets and scan take 110 um between halos at the corridor's west end, on Metal2
+and Metal4.
 
 **Spares.** The plan is the base's: clusters on a grid worth 1.5% of the standard-cell
 area, at half the pitch over a box of each of the control, command and tag units. In
@@ -803,7 +818,7 @@ the farthest of each lies 216.4, 110.3 and 104.1 um from a complete cluster.
    * - Grid
      - straps
      - TopMetal1 pitch found from the macro edges, 50 um or less
-     - the same search (49 um, offset 17.5 um)
+     - the same search (49 um, offset 17.0 um)
    * - Scan stitch
      - first placement
      - wirelength-driven
