@@ -176,8 +176,10 @@ Not run or failed
   list but not in the repository. The layout changes do not cause it.
 - Release 1.2's four final DEF files no longer rebuild, because the base's outline
   changed, so the checksum step of ``make signoff`` fails until a release records
-  new layouts. The I/O revision, both lock revisions and all hand-off views were not
-  rebuilt.
+  new layouts. ``make eco`` and ``make keylock`` rebuilt the I/O revision and both
+  lock revisions on the new base, each routed with no router marker (the I/O
+  revision's own timing: setup +0.267 ns, hold +0.111 ns). Their own checks,
+  sign-offs and hand-off views were not run.
 - The compact derivative's global route left 143 tracks of overflow, where release
   1.3's had none, and its slow setup read -1.414 ns after the global-route repair.
   Detailed routing ended with no marker and the sign-off reads +0.339 ns, but the
