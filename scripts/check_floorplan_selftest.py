@@ -183,10 +183,11 @@ def main():
         # Plant the outline fault
         fault, edit_def, expected, phrase = OUTLINE_FAULT
         placed = os.path.join(work, "outline.def")
+        text = edit_def(good_text)
         with open(placed, "w") as handle:
-            handle.write(edit_def(good_text))
+            handle.write(text)
         code, failed, output = run(placed)
-        caught = code == 1 and failed == expected and phrase in output
+        caught = text != good_text and code == 1 and failed == expected and phrase in output
         print(f"{'caught' if caught else 'MISSED'}: {fault} (exit {code}, failed: {', '.join(sorted(failed)) or 'none'})")
         if not caught:
             problems.append(f"{fault}: expected exit 1, failures {sorted(expected)} and '{phrase}':\n{output}")
