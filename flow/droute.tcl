@@ -86,11 +86,14 @@ proc time_extracted {label} {
   return 1
 }
 
-# The project's own margins on the extracted wires: sign-off read setup
-# within 25 ps of this stage and hold within 5 ps, and a round that only met
-# zero left 5 ps of hold at the fast corner.
-set setup_goal 0.22
+# The project's own margins on the extracted wires: sign-off read hold
+# within 5 ps of this stage, and a round that only met zero left 5 ps of
+# hold at the fast corner. Sign-off read setup within 25 ps in release 1.2,
+# but 85 ps below this stage's +0.238 ns on a trial base with the 2:1 die,
+# so setup must reach the sign-off goal of 0.20 ns with 0.12 ns to spare.
+set setup_goal 0.32
 set hold_goal 0.04
+set repair_rounds_max 6
 proc timing_met {} {
   global setup_goal hold_goal
   foreach scene {slow fast} {
@@ -240,6 +243,15 @@ proc trim_sram_leads {} {
 # captures (64 fF allowed).
 set clock_sink_slew_max 0.20
 set clock_sink_reach 150.0
+# A clock gate's tap sets the clock of every register behind it, so its
+# clock pin moves only to a leaf whose buffer is no later than its own: a
+# K1 capture gate moved 150 um to a leaf 1.1 ns later made its 128 capture
+# registers launch that much later into round 1.
+set clock_gate_later_max 0.02
+proc leaf_arrival {driver} {
+  set value [arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slow]
+  expr {$value eq {} ? 1e9 : $value}
+}
 proc pin_slew {pin} {
   tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
 }
@@ -263,7 +275,7 @@ proc leaf_nets {} {
   return $leaves
 }
 proc move_far_clock_sinks {} {
-  global clock_sink_slew_max clock_sink_reach
+  global clock_sink_slew_max clock_sink_reach clock_gate_later_max
   set leaves [leaf_nets]
   set moved 0
   foreach leaf $leaves {
@@ -271,14 +283,19 @@ proc move_far_clock_sinks {} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
       set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} continue
       set pin [get_pins "[$inst getName]/CLK"]
       set before [pin_slew $pin]
       if {$before <= $clock_sink_slew_max} continue
+      set gate [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+      set latest {}
+      if {$gate} { set latest [expr {[leaf_arrival $driver] + $clock_gate_later_max}] }
       lassign [$inst getLocation] x y
       set ranked {}
       foreach other $leaves {
         lassign $other other_net other_driver other_root
         if {$other_net eq $net || $other_root ne $root || [load_count $other_net] >= 8} continue
+        if {$gate && [leaf_arrival $other_driver] > $latest} continue
         lassign [$other_driver getAvgXY] ok dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance <= [dbu $clock_sink_reach]} { lappend ranked [list $distance $other_net] }
@@ -299,6 +316,7 @@ proc move_far_clock_sinks {} {
       foreach item [lsort -integer -index 0 [lmap other $leaves {
         lassign $other other_net other_driver other_root
         if {$other_net eq $net || $other_root ne $root} continue
+        if {$gate && [leaf_arrival $other_driver] > $latest} continue
         lassign [$other_driver getAvgXY] ok dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance > [dbu $clock_sink_reach]} continue
@@ -307,6 +325,8 @@ proc move_far_clock_sinks {} {
         set other_net [lindex $item 1]
         foreach other_iterm [$other_net getITerms] {
           if {![$other_iterm isInputSignal] || [[$other_iterm getMTerm] getName] ne "CLK"} continue
+          # Spare flops are dont_touch, so their clock pins stay where they are
+          if {[[$other_iterm getInst] isDoNotTouch]} continue
           lassign [[$other_iterm getInst] getLocation] sx sy
           set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
           if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $other_iterm $other_net] }
@@ -335,7 +355,7 @@ proc move_far_clock_sinks {} {
 # sign-off's slow corner adds 12% to the extracted capacitance, and read
 # 0.25 ns less setup slack than this stage, hence the setup margin.
 set round 0
-while {$extracted && ($round == 0 || ![timing_met] || ![loads_met]) && $round < 4} {
+while {$extracted && ($round == 0 || ![timing_met] || ![loads_met]) && $round < $repair_rounds_max} {
   incr round
   global_route -start_incremental
   if {$round == 1} {
