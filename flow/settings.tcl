@@ -101,8 +101,14 @@ set pass_stage1_pattern u_pass_through.stage1*
 set pass_stage2_pattern u_pass_through.stage2*
 set egress_ports {m_axis_tdata m_axis_tkeep m_axis_tlast m_axis_tuser m_axis_tvalid}
 # Clock gates held in a box at the west end of a pin channel, each with the
-# lower and upper macro of the channel, and the box's width
-set channel_gates {}
+# lower and upper macro of the channel, and the box's width. Placed freely,
+# the key capture gate sat above the key stack, and its 128 registers in the
+# channel below two macros were clocked 0.6 ns after the median, late into
+# round 1 of both engines.
+set channel_gates {
+  u_key_capture_gate.u_cell u_key_lo u_key_hi
+  u_sub_capture_gate.u_cell u_sub_lo u_sub_hi
+}
 set channel_gate_width 40.0
 
 # Floorplan: pins
