@@ -4,12 +4,11 @@
 # The widest 2:1 die within the limit: 2,436.48 x 1,218.24 um (2,968,217
 # um2), with a core of 2,396.16 x 1,171.80 um.
 set die_area_max 2969000
-# The synthesized cells and macros fill 56.9% of that core; the check holds
-# the floorplan to 57% +- 1%. Repair, the clock trees, hold buffers and the
-# spare field add about 0.3 mm2 in the base, which gives about 68% after
-# routing; 70% leaves room for a denser repair without letting the layout
-# grow past what the router was seen to take.
-set core_utilization 0.57
+# The synthesized cells and macros fill 58.1% of that core; the check holds
+# the floorplan to 58% +- 1%. Repair, the clock trees, hold buffers and the
+# spare field add about 0.3 mm2 in the base, which gives about 70% after
+# routing, the most that the router was seen to take on this outline.
+set core_utilization 0.58
 set place_utilization_max 0.70
 
 # Macros
