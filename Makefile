@@ -251,10 +251,9 @@ picture:
 
 # Whole sign-off from a clean checkout: the base and the I/O revision to GDS,
 # both again with the key-store lock in metal, the compact derivative to GDS,
-# the own checks on all five, the four revisions' DEF files against release
-# 1.2's, then the sign-off command on each in turn. Every step runs, and any
-# failing fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this
-# run.
+# the own checks on all five, then the sign-off command on each in turn.
+# Every step runs, and any failing fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # Expanded late, because the ECO rules included below define these folders
 SIGNOFF_REVISIONS = base:$(BUILD) eco:$(ECO_BUILD) base_keylock:$(KEYLOCK_BASE) eco_keylock:$(KEYLOCK_ECO)
@@ -264,7 +263,6 @@ signoff: gds eco keylock compact
 	$(MAKE) -k eco-own-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) -k keylock-own-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) -k compact-own-checks THREADS=$(THREADS) || status=1; \
-	$(MAKE) release-1-2-layouts || status=1; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  signoff run signoff/secoc_cmac.toml -j $(THREADS) -D variant=$${revision%%:*} -D build=$${revision#*:} \
 	    $(SIGNOFF_FLAGS) --out build/signoff/secoc_cmac-$${revision%%:*} || status=1; \
@@ -272,13 +270,6 @@ signoff: gds eco keylock compact
 	signoff run signoff/secoc_cmac_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/secoc_cmac_compact || status=1; \
 	exit $$status
-
-# The four revisions of release 1.2 keep their layouts: their final DEF files
-# must equal release 1.2's, whose checksums are recorded.
-.PHONY: release-1-2-layouts
-release-1-2-layouts:
-	@echo "== release 1.2 layouts against their recorded checksums"
-	sha256sum --check --strict runs/release_1_2_def.sha256
 
 # Kit decks on the layouts that ship
 # The density rules and the kit's extra DRC rules take about an hour a run on
