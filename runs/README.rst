@@ -404,3 +404,11 @@ record beside this file.
      - -
      - 0
      - 60,299 cells, 53.8%; derivative 60,841 cells, 67.7%
+   * - rate_02_single_lengths (bench ``rates`` and ``backpressure`` on copies of the RTL from ``fa1825f`` to the release)
+     - single lengths: 58 of 60 above 5.0 (worst 5.62), then none (worst 4.99 at 768 bytes); one engine 10.51, then 10.00; held-egress accesses answered within 64 cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 41,670 cells after synthesis, then 43,928
