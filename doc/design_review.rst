@@ -444,3 +444,74 @@ SRAM capture wires and the pins per edge. The run named for each is the derivati
      - none
      - None; the pin layers stay.
      - floorplan check of pin sides
+
+Release 1.4: rate and core-access repairs, 2:1 die
+--------------------------------------------------
+
+The repairs of this release were reviewed after their RTL was written and before the
+layouts, by a reviewer who had no part in them and saw the specification, the
+interface and the changes: the assembler's selection register and selection by lead,
+the egress read side, the record count, the lookup that gives its reads back, the
+2:1 die and the timing of ``scan_en`` in shift mode. The review ran the bench with
+one, two and three engines on seven and eight records, 320 further runs on other
+seeds, 120 random core resets in mid-traffic and a sweep of every payload length from
+0 to 768 bytes, with a probe bound into the block that flags a job overwritten before
+it starts and a key or K1 capture that lands between a job's own capture and its
+start. It flagged none and found no RTL fault. It found two faults in the area and
+floorplan budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The repaired netlist's cells and macros fill 58.1% of the compact derivative's
+       core, where its floorplan check held 57% +- 1%; the check failed.
+     - serious
+     - The derivative's own utilization target is 58% +- 1%, its netlist's, and the
+       routed bound of 70% is confirmed on its full layout.
+     - floorplan check ``utilization``, ``runs/signoff_12_release_1_4.rst``
+   * - E2
+     - A 2:1 die of the same area as release 1.3's (2,724.48 x 1,362.24 um) leaves the
+       base at 46.2% with no macro row setting the core's width; the check failed.
+     - serious if taken
+     - The base's die is sized from the core width that its south row needs, 2,697.60
+       x 1,348.80 um.
+     - floorplan check ``utilization`` and ``outline``
+   * - E3
+     - A selected block that starts in the cycle after the next selection: key and K1
+       captures, staging reads, the room for the next first block, the install's K1
+       write, the engine clock.
+     - none
+     - None. The next selection comes at least 2 cycles after the last, its capture 2
+       cycles after that, and the earlier block starts at the latest in the cycle
+       after it; the thread the earlier first block takes is not counted as room.
+     - review probe; bench ``resets``, ``rates``
+   * - E4
+     - A lookup that gives its reads back while the table is full: lost or doubled
+       PDUs, counters out of order, the one-PDU-per-context rule.
+     - none
+     - None. A CTX_WORD write to the waiting PDU's context made it read and use the
+       new word; a FRESH_LO read of that context waited until the PDU took its
+       record, as the interface states.
+     - bench ``backpressure``
+   * - E5
+     - The egress read side: a record's beats read before they are staged, from a
+       freed record, or mixed with the head's.
+     - none
+     - None. It reads only looked-up, checked and unemitted records, at most one ahead
+       of the head, after the head's reads are all issued.
+     - assertion at the end of ``rtl/secoc_cmac.sv``; every bench run
+   * - E6
+     - Seven records: the held-egress case of ``backpressure`` reaches the lookup that
+       gives its reads back (four times) only while the PDUs sent outnumber the
+       records; with eight records it never did.
+     - minor
+     - None for seven records. A later change of the record count must keep more PDUs
+       in that case than records (``tb/README.rst``).
+     - bench ``backpressure``
