@@ -216,17 +216,25 @@ lockstep-selftest:
 
 # The rates run with one engine, whose limit is 10 cycles per block, in its
 # own build folder, outside continuous integration
+# The bench instantiates the block without overrides, so this build reads a
+# copy of the top whose default is one engine, and gives the bench the same
+# count for its limit.
 ONE_ENGINE_BUILD := build/bench_one_engine
+ONE_ENGINE_TOP   := $(ONE_ENGINE_BUILD)/rtl/secoc_cmac.sv
 SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(MACROS)))
 .PHONY: rates-one-engine
 rates-one-engine:
 	@test -n "$(RTL_FILES)" || { echo "rates-one-engine: no RTL files (design.json is missing, or give RTL_FILES)"; exit 1; }
-	@mkdir -p $(ONE_ENGINE_BUILD)
-	@echo "== rates with one engine: building in $(ONE_ENGINE_BUILD)"
+	@mkdir -p $(dir $(ONE_ENGINE_TOP))
+	@test "$$(grep -c 'parameter int NUM_ENGINES = 2' rtl/secoc_cmac.sv)" = 1 || \
+	  { echo "rates-one-engine: rtl/secoc_cmac.sv has no single default of two engines to change"; exit 1; }
+	@sed 's/parameter int NUM_ENGINES = 2/parameter int NUM_ENGINES = 1/' rtl/secoc_cmac.sv > $(ONE_ENGINE_TOP)
+	@echo "== rates with one engine: building in $(ONE_ENGINE_BUILD) with $(ONE_ENGINE_TOP)"
 	@verilator --binary --timing -Wno-fatal -j $(THREADS) +define+FUNCTIONAL --top-module secoc_cmac_tb -GNUM_ENGINES=1 \
 	  -Mdir $(ONE_ENGINE_BUILD)/obj -o secoc_cmac_tb $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_mux2_1.sv \
-	  tb/secoc_ref_pkg.sv $(RTL_FILES) tb/secoc_cmac_tb.sv > $(ONE_ENGINE_BUILD)/build.log 2>&1 || \
+	  tb/secoc_ref_pkg.sv $(patsubst rtl/secoc_cmac.sv,$(ONE_ENGINE_TOP),$(RTL_FILES)) tb/secoc_cmac_tb.sv \
+	  > $(ONE_ENGINE_BUILD)/build.log 2>&1 || \
 	  { grep -E '^%Error' $(ONE_ENGINE_BUILD)/build.log | head -20; echo "rates-one-engine: build failed, see $(ONE_ENGINE_BUILD)/build.log"; exit 1; }
 	@echo "== rates with one engine: +test=rates +seed=12"
 	@log=$(ONE_ENGINE_BUILD)/rates.log; status=0; \

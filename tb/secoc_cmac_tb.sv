@@ -1,6 +1,9 @@
 // SecOC CMAC testbench
 `timescale 1ns/1ps
 
+// NUM_ENGINES sets the rate limit only and must match the block's own
+// default. The block is instantiated without overrides, because the sign-off
+// builds and mutates it as it stands.
 module secoc_cmac_tb #(
   parameter int NUM_ENGINES = 2
 );
@@ -96,9 +99,7 @@ module secoc_cmac_tb #(
   logic s_axil_rvalid;
   logic s_axil_rready = 1'b0;
 
-  secoc_cmac #(
-    .NUM_ENGINES (NUM_ENGINES)
-  ) dut (
+  secoc_cmac dut (
     .clk            (clk),
     .aclk           (aclk),
     .rst_n          (rst_n),
