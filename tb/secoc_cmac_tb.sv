@@ -2788,6 +2788,109 @@ module secoc_cmac_tb #(
       note($sformatf("%0d of 5 last egress beats in the tie case at their cycle", matched));
     endtask
 
+    // Seven PDUs whose next blocks on engine 1 wait in the same cycle, sent
+    // with fixed gaps after a core reset and after one-block PDUs on threads 0
+    // to warm_count - 1. Returns the last ingress and last egress beat of each,
+    // counted from the last ingress beat of the first.
+    static task turn_stimulus(int warm_count, output longint offsets[$]);
+      int lengths [7] = '{14, 96, 89, 18, 73, 3, 1};
+      int gaps [7] = '{0, 5, 0, 0, 7, 77, 6};
+      int fv [7] = '{5, 4, 0, 0, 3, 1, 0};
+      int ml [7] = '{1, 9, 7, 11, 7, 1, 2};
+      longint warm_offsets [4] = '{0, 1, 2, 5};
+      pdu_item warm [4];
+      pdu_item pdus [7];
+      longint start;
+
+      core_reset_pulse(CORE_RESET_CYCLES);
+      recover_core();
+      for (int i = 0; i < 4; i++)
+        setup_context(340 + i, make_word(i, 2, 4, 1'b1), 64'h100 * (i + 1));
+      for (int i = 0; i < 7; i++)
+        setup_context(344 + i, make_word(i % 4, fv[i], ml[i], 1'b1), 64'h1000 * (i + 1));
+      quiesce();
+
+      // Let the engines fall idle after the one-block PDUs
+      // Ingress takes the fourth of them 5 cycles after the first. The case
+      // assumes these cycles, which place the PDUs on threads 0 to 3 in turn.
+      if (warm_count > 0) begin
+        for (int n = 0; n < warm_count; n++) begin
+          warm[n] = build_generate(340 + n, n + 1);
+          queue_pdu(warm[n]);
+        end
+        quiesce();
+        wait_cycles(20);
+        for (int n = 1; n < warm_count; n++)
+          if (warm[n].ingress_last_cycle - warm[0].ingress_last_cycle != warm_offsets[n])
+            fail($sformatf("one-block PDU %0d of %0d taken %0d cycles after the first; the turn case assumes %0d",
+                           n, warm_count, warm[n].ingress_last_cycle - warm[0].ingress_last_cycle, warm_offsets[n]));
+      end
+
+      // Send the seven PDUs with their gaps
+      egress_log.delete();
+      log_egress = 1'b1;
+      for (int n = 0; n < 7; n++) begin
+        if (n > 0) begin
+          while (!pdus[n - 1].ingress_complete)
+            @(posedge clk);
+          wait_cycles(gaps[n]);
+        end
+        pdus[n] = build_generate(344 + n, lengths[n]);
+        queue_pdu(pdus[n]);
+      end
+      quiesce();
+      log_egress = 1'b0;
+
+      // Collect the offsets
+      offsets.delete();
+      if (egress_log.size() != 7) begin
+        fail($sformatf("%0d egress PDUs logged in the turn case, expected 7", egress_log.size()));
+        return;
+      end
+      start = pdus[0].ingress_last_cycle;
+      for (int n = 0; n < 7; n++)
+        offsets.push_back(pdus[n].ingress_last_cycle - start);
+      for (int n = 0; n < 7; n++)
+        offsets.push_back(egress_log[n] - start);
+    endtask
+
+    static function string describe_offsets(longint offsets[$]);
+      string text;
+      if (offsets.size() != 14)
+        return "incomplete";
+      text = "ingress";
+      for (int n = 0; n < 7; n++)
+        text = {text, $sformatf(" +%0d", offsets[n])};
+      text = {text, ", egress"};
+      for (int n = 7; n < 14; n++)
+        text = {text, $sformatf(" +%0d", offsets[n])};
+      return text;
+    endfunction
+
+    // A core reset gives the turn of engine 1 to thread 2, and so does an idle
+    // engine 1 whose thread 3 finished last. The recovery's key installs run
+    // on engine 0, so the same PDUs must leave in the same cycles from both
+    // starts. From an idle engine 1 whose thread 2 finished last, the turn is
+    // with thread 3 and the tie goes the other way, so the cycles must differ.
+    static task turn_after_reset_and_idle();
+      longint after_reset[$];
+      longint after_thread_3[$];
+      longint after_thread_2[$];
+
+      note("seven PDUs tied on engine 1, after a core reset and after engine 1 fell idle");
+      turn_stimulus(0, after_reset);
+      turn_stimulus(4, after_thread_3);
+      turn_stimulus(3, after_thread_2);
+      note($sformatf("after the core reset: %s", describe_offsets(after_reset)));
+      note($sformatf("after thread 3 finished last: %s", describe_offsets(after_thread_3)));
+      note($sformatf("after thread 2 finished last: %s", describe_offsets(after_thread_2)));
+      if (describe_offsets(after_thread_3) != describe_offsets(after_reset))
+        fail($sformatf("turn case after thread 3 finished last on idle engine 1 (%s) differs from the one after a core reset (%s), though both leave the turn with thread 2",
+                       describe_offsets(after_thread_3), describe_offsets(after_reset)));
+      if (describe_offsets(after_thread_2) == describe_offsets(after_reset))
+        fail("turn case after thread 2 finished last on idle engine 1 matches the one after a core reset, though the turn is then with thread 3; the PDUs no longer tie on engine 1 (stimulus fault)");
+    endtask
+
     static task test_resets();
       int contexts[$];
       int length;
@@ -2842,6 +2945,7 @@ module secoc_cmac_tb #(
       note($sformatf("%0d commands cut by resets", sweeps));
 
       turn_after_idle();
+      turn_after_reset_and_idle();
 
       note("traffic after the resets");
       install_key(30, recovery_key[30]);
