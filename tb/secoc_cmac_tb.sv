@@ -2065,7 +2065,70 @@ module secoc_cmac_tb #(
       gap_percent = 0;
 
       held_egress_accesses();
+
+      note("key installs beside three long PDUs, with one thread free");
+      for (int shorter_index = 0; shorter_index < 4; shorter_index++)
+        install_beside_long_pdus(shorter_index);
       final_checks();
+    endtask
+
+    // Key installs while three PDUs of 800 bytes compute and one thread is
+    // free. A 400-byte PDU at position shorter_index takes the fourth thread
+    // and finishes first, which leaves threads 0, 3, 1 and 2 free in the four
+    // runs. The install uses slot 9, which no PDU in flight uses, so it waits
+    // for none of them.
+    static task install_beside_long_pdus(int shorter_index);
+      pdu_item pdus [4];
+      model_event tracked;
+      block_t key;
+      longint offered;
+      int answered;
+      int left_before;
+
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_core_ready();
+      install_key(3, random_block());
+      for (int i = 0; i < 4; i++)
+        setup_context(352 + i, make_word(3, 2, 4, 1'b1), 64'h100 * (i + 1));
+      quiesce();
+      left_before = egress_count;
+
+      // Send the four PDUs back to back
+      for (int n = 0; n < 4; n++) begin
+        pdus[n] = build_generate(352 + n, n == shorter_index ? 400 : 800);
+        queue_pdu(pdus[n]);
+      end
+      while (!pdus[3].ingress_complete)
+        @(posedge clk);
+
+      // Offer the install once the 400-byte PDU has finished its 26 blocks
+      wait_cycles(int'(pdus[shorter_index].ingress_last_cycle + 560 - cycle));
+      if (egress_count - left_before > (shorter_index == 0 ? 1 : 0))
+        fail($sformatf("stimulus: %0d PDUs left before the install beside the 800-byte PDUs was offered",
+                       egress_count - left_before));
+      key = random_block();
+      stage_key(9, key);
+      tracked = new;
+      tracked.kind = EVENT_KEY;
+      tracked.index = 9;
+      tracked.slot = new;
+      tracked.slot.install(key);
+      pending.push_back(tracked);
+      offered = cycle;
+      reg_write(REG_KEY_CMD, 32'h1, tracked);
+      answered = int'(cycle - offered);
+      sender_slot[9] = tracked.slot;
+      note($sformatf("install beside three 800-byte PDUs, 400-byte PDU %0d: answered %0d cycles after it was offered",
+                     shorter_index, answered));
+      if (answered > HELD_ACCESS_BOUND)
+        fail($sformatf("install of slot 9 beside three 800-byte PDUs (400-byte PDU %0d) answered after %0d cycles, bound %0d",
+                       shorter_index, answered, HELD_ACCESS_BOUND));
+      quiesce();
+
+      // Later PDUs of slot 9 use the new key
+      setup_context(356, make_word(9, 2, 4, 1'b1), 64'h900);
+      queue_expect(build_generate(356, 20), 0, 1);
+      quiesce();
     endtask
 
     // Fill the block behind a held egress with eight one-beat generate PDUs on
