@@ -38,6 +38,7 @@ module secoc_cmac_tb #(
   localparam int EGRESS_SILENCE_LIMIT = 50000;
   localparam real RATE_LIMIT = 5.0 * 2 / NUM_ENGINES;
   localparam int HELD_ACCESS_BOUND = 64;
+  localparam int HELD_PDUS = 10;
   localparam int LENGTH_STREAM = 100;
   localparam int UNIFORM_LONGEST = 768;
   localparam int READY_ALWAYS = 0;
@@ -2131,16 +2132,17 @@ module secoc_cmac_tb #(
       quiesce();
     endtask
 
-    // Fill the block behind a held egress with eight one-beat generate PDUs on
-    // contexts 0 to 7, two more than the records hold
+    // Fill the block behind a held egress with one-beat generate PDUs on
+    // contexts 0 to HELD_PDUS - 1, two more than the eight records hold, so
+    // that a lookup waits for a record
     static task fill_held_block();
       ready_mode = READY_HELD;
-      for (int n = 0; n < 8; n++)
+      for (int n = 0; n < HELD_PDUS; n++)
         queue_pdu(build_generate(n, 3));
       wait_cycles(400);
-      if (sent_queue.size() != 8 || ingress_queue.size() != 0 || egress_count != held_egress_base)
-        fail($sformatf("stimulus: %0d PDUs taken and %0d left before the held accesses, expected 8 and 0",
-                       sent_queue.size(), egress_count - held_egress_base));
+      if (sent_queue.size() != HELD_PDUS || ingress_queue.size() != 0 || egress_count != held_egress_base)
+        fail($sformatf("stimulus: %0d PDUs taken and %0d left before the held accesses, expected %0d and 0",
+                       sent_queue.size(), egress_count - held_egress_base, HELD_PDUS));
     endtask
 
     // Offer one access and wait at most HELD_ACCESS_BOUND cycles for its
@@ -2159,8 +2161,8 @@ module secoc_cmac_tb #(
         note($sformatf("%s answered %0d cycles after it was offered", what, cycle - offered));
         return;
       end
-      fail($sformatf("%s not answered within %0d clk cycles while the egress is held with eight PDUs in the block",
-                     what, HELD_ACCESS_BOUND));
+      fail($sformatf("%s not answered within %0d clk cycles while the egress is held with %0d PDUs in the block",
+                     what, HELD_ACCESS_BOUND, HELD_PDUS));
       ready_mode = READY_ALWAYS;
       offered = cycle;
       while (!request.done)
@@ -2200,11 +2202,11 @@ module secoc_cmac_tb #(
       logic [63:0] counter;
       block_t key;
 
-      note("core accesses of an idle context while eight PDUs wait for a held egress");
+      note($sformatf("core accesses of an idle context while %0d PDUs wait for a held egress", HELD_PDUS));
       core_reset_pulse(CORE_RESET_CYCLES);
       wait_core_ready();
       install_key(3, random_block());
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < HELD_PDUS; i++)
         setup_context(i, make_word(3, 2, 8, 1'b1), 64'h100 * (i + 1));
       setup_context(201, make_word(3, 2, 8, 1'b1), 64'h0000_0201_0000_0a00);
       quiesce();
@@ -2292,7 +2294,7 @@ module secoc_cmac_tb #(
       quiesce();
       check_statistics_reads();
       check_statistics();
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < HELD_PDUS; i++)
         check_counter(i);
       check_counter(201);
 
