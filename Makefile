@@ -200,9 +200,11 @@ $(DUTY): $(RTL_FILES) tb/secoc_cmac_tb.sv tb/secoc_ref_pkg.sv tests/power/power_
 	$(PYTHON) scripts/bank_duty.py --vcd $(DUTY_DIR)/workload.vcd --banks tests/power/banks.tsv \
 	  --json $@ --text $(DUTY_DIR)/bank_duty.txt
 
-# Lockstep of the current RTL against the frozen RTL of release 1.1 on
-# every testbench run, and the same runs on planted faults, outside
-# continuous integration
+# Lockstep of release 1.3's RTL (d7bbf8f) against the frozen RTL of release
+# 1.1 on every run of release 1.3's testbench, and the same runs on planted
+# faults, outside continuous integration. The repaired RTL is not compared,
+# because its block starts and egress gaps differ from release 1.1's by
+# design; LOCKSTEP_COMMIT names another commit to compare.
 LOCKSTEP_FAULTS := entry_open capture_port no_start_copy
 .PHONY: lockstep lockstep-selftest
 lockstep:

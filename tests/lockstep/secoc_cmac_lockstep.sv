@@ -1,4 +1,4 @@
-// Lockstep of the current and the frozen RTL
+// Lockstep of the compared and the frozen RTL
 `timescale 1ns/1ps
 
 module secoc_cmac #(
@@ -47,7 +47,7 @@ module secoc_cmac #(
   input  logic         s_axil_rready
 );
 
-  // Current design, which drives the testbench
+  // Compared design, which drives the testbench
   current_secoc_cmac #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_current (
@@ -159,7 +159,7 @@ module secoc_cmac #(
     .s_axil_rready  (s_axil_rready)
   );
 
-  // Frozen state from the current design at time 0
+  // Frozen state from the compared design at time 0
   lockstep_start u_start ();
 
   // Edges and comparisons

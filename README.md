@@ -280,12 +280,14 @@ go to `build/<revision>/idle`; outside CI; `make idle-power-selftest` shows the
 bench and the script failing on planted faults), `make keylock-source` (the lock revisions'
 patched RTL and testbench with their design description and planted faults, in
 `build/secoc_cmac_keylock/src`), `make unit`, `make model` (the Murphi models,
-outside CI; needs Debian's `rumur`), `make lockstep` (the current RTL beside the
-frozen RTL of `e4f6d8f` under every testbench run, stopping at the first cycle in
-which their ports differ where the interface defines them; outside CI;
-`make lockstep-selftest` shows it failing on planted faults;
-`runs/lockstep_01_frozen_rtl.rst`), `make power-table` (power by unit and kind and by
-register bank from a sign-off's power report, `SIGNOFF_OUT` and `BUILD` naming it;
+outside CI; needs Debian's `rumur`), `make lockstep` (release 1.3's RTL of `d7bbf8f`
+beside the frozen RTL of `e4f6d8f` under every run of release 1.3's testbench,
+stopping at the first cycle in which their ports differ where the interface defines
+them; outside CI; `make lockstep-selftest` shows it failing on planted faults;
+`runs/lockstep_01_frozen_rtl.rst`; it does not apply to the repaired RTL, whose
+block starts and egress gaps differ from release 1.1's by design), `make power-table`
+(power by unit and kind and by register bank from a sign-off's power report,
+`SIGNOFF_OUT` and `BUILD` naming it;
 outside CI), `make bank-duty` (each register bank's share of cycles with a new value
 on the workload run), and `make gated-share` (each clock gate with its registers, and
 the share of registers behind a gate; one of the own checks).
@@ -304,7 +306,7 @@ with their versions. `build/` holds all results and is never committed.
 | --- | --- |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the block testbench and its reference model |
-| `tests/` | unit benches, test cases, scan and reset checks, the lockstep against the frozen RTL |
+| `tests/` | unit benches, test cases, scan and reset checks, the lockstep of release 1.3 against the frozen RTL |
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC by mode |
 | `flow/` | layout scripts, one per stage, and their settings |
