@@ -1,6 +1,9 @@
 // SecOC CMAC testbench
 `timescale 1ns/1ps
 
+// NUM_ENGINES sets the rate limit only and must match the block's own
+// default. The block is instantiated without overrides, because the sign-off
+// builds and mutates it as it stands.
 module secoc_cmac_tb #(
   parameter int NUM_ENGINES = 2
 );
@@ -35,6 +38,7 @@ module secoc_cmac_tb #(
   localparam int EGRESS_SILENCE_LIMIT = 50000;
   localparam real RATE_LIMIT = 5.0 * 2 / NUM_ENGINES;
   localparam int HELD_ACCESS_BOUND = 64;
+  localparam int HELD_PDUS = 10;
   localparam int LENGTH_STREAM = 100;
   localparam int UNIFORM_LONGEST = 768;
   localparam int READY_ALWAYS = 0;
@@ -96,9 +100,7 @@ module secoc_cmac_tb #(
   logic s_axil_rvalid;
   logic s_axil_rready = 1'b0;
 
-  secoc_cmac #(
-    .NUM_ENGINES (NUM_ENGINES)
-  ) dut (
+  secoc_cmac dut (
     .clk            (clk),
     .aclk           (aclk),
     .rst_n          (rst_n),
@@ -2064,19 +2066,83 @@ module secoc_cmac_tb #(
       gap_percent = 0;
 
       held_egress_accesses();
+
+      note("key installs beside three long PDUs, with one thread free");
+      for (int shorter_index = 0; shorter_index < 4; shorter_index++)
+        install_beside_long_pdus(shorter_index);
       final_checks();
     endtask
 
-    // Fill the block behind a held egress with eight one-beat generate PDUs on
-    // contexts 0 to 7, two more than the records hold
+    // Key installs while three PDUs of 800 bytes compute and one thread is
+    // free. A 400-byte PDU at position shorter_index takes the fourth thread
+    // and finishes first, which leaves threads 0, 3, 1 and 2 free in the four
+    // runs. The install uses slot 9, which no PDU in flight uses, so it waits
+    // for none of them.
+    static task install_beside_long_pdus(int shorter_index);
+      pdu_item pdus [4];
+      model_event tracked;
+      block_t key;
+      longint offered;
+      int answered;
+      int left_before;
+
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_core_ready();
+      install_key(3, random_block());
+      for (int i = 0; i < 4; i++)
+        setup_context(352 + i, make_word(3, 2, 4, 1'b1), 64'h100 * (i + 1));
+      quiesce();
+      left_before = egress_count;
+
+      // Send the four PDUs back to back
+      for (int n = 0; n < 4; n++) begin
+        pdus[n] = build_generate(352 + n, n == shorter_index ? 400 : 800);
+        queue_pdu(pdus[n]);
+      end
+      while (!pdus[3].ingress_complete)
+        @(posedge clk);
+
+      // Offer the install once the 400-byte PDU has finished its 26 blocks
+      wait_cycles(int'(pdus[shorter_index].ingress_last_cycle + 560 - cycle));
+      if (egress_count - left_before > (shorter_index == 0 ? 1 : 0))
+        fail($sformatf("stimulus: %0d PDUs left before the install beside the 800-byte PDUs was offered",
+                       egress_count - left_before));
+      key = random_block();
+      stage_key(9, key);
+      tracked = new;
+      tracked.kind = EVENT_KEY;
+      tracked.index = 9;
+      tracked.slot = new;
+      tracked.slot.install(key);
+      pending.push_back(tracked);
+      offered = cycle;
+      reg_write(REG_KEY_CMD, 32'h1, tracked);
+      answered = int'(cycle - offered);
+      sender_slot[9] = tracked.slot;
+      note($sformatf("install beside three 800-byte PDUs, 400-byte PDU %0d: answered %0d cycles after it was offered",
+                     shorter_index, answered));
+      if (answered > HELD_ACCESS_BOUND)
+        fail($sformatf("install of slot 9 beside three 800-byte PDUs (400-byte PDU %0d) answered after %0d cycles, bound %0d",
+                       shorter_index, answered, HELD_ACCESS_BOUND));
+      quiesce();
+
+      // Later PDUs of slot 9 use the new key
+      setup_context(356, make_word(9, 2, 4, 1'b1), 64'h900);
+      queue_expect(build_generate(356, 20), 0, 1);
+      quiesce();
+    endtask
+
+    // Fill the block behind a held egress with one-beat generate PDUs on
+    // contexts 0 to HELD_PDUS - 1, two more than the eight records hold, so
+    // that a lookup waits for a record
     static task fill_held_block();
       ready_mode = READY_HELD;
-      for (int n = 0; n < 8; n++)
+      for (int n = 0; n < HELD_PDUS; n++)
         queue_pdu(build_generate(n, 3));
       wait_cycles(400);
-      if (sent_queue.size() != 8 || ingress_queue.size() != 0 || egress_count != held_egress_base)
-        fail($sformatf("stimulus: %0d PDUs taken and %0d left before the held accesses, expected 8 and 0",
-                       sent_queue.size(), egress_count - held_egress_base));
+      if (sent_queue.size() != HELD_PDUS || ingress_queue.size() != 0 || egress_count != held_egress_base)
+        fail($sformatf("stimulus: %0d PDUs taken and %0d left before the held accesses, expected %0d and 0",
+                       sent_queue.size(), egress_count - held_egress_base, HELD_PDUS));
     endtask
 
     // Offer one access and wait at most HELD_ACCESS_BOUND cycles for its
@@ -2095,8 +2161,8 @@ module secoc_cmac_tb #(
         note($sformatf("%s answered %0d cycles after it was offered", what, cycle - offered));
         return;
       end
-      fail($sformatf("%s not answered within %0d clk cycles while the egress is held with eight PDUs in the block",
-                     what, HELD_ACCESS_BOUND));
+      fail($sformatf("%s not answered within %0d clk cycles while the egress is held with %0d PDUs in the block",
+                     what, HELD_ACCESS_BOUND, HELD_PDUS));
       ready_mode = READY_ALWAYS;
       offered = cycle;
       while (!request.done)
@@ -2136,11 +2202,11 @@ module secoc_cmac_tb #(
       logic [63:0] counter;
       block_t key;
 
-      note("core accesses of an idle context while eight PDUs wait for a held egress");
+      note($sformatf("core accesses of an idle context while %0d PDUs wait for a held egress", HELD_PDUS));
       core_reset_pulse(CORE_RESET_CYCLES);
       wait_core_ready();
       install_key(3, random_block());
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < HELD_PDUS; i++)
         setup_context(i, make_word(3, 2, 8, 1'b1), 64'h100 * (i + 1));
       setup_context(201, make_word(3, 2, 8, 1'b1), 64'h0000_0201_0000_0a00);
       quiesce();
@@ -2228,7 +2294,7 @@ module secoc_cmac_tb #(
       quiesce();
       check_statistics_reads();
       check_statistics();
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < HELD_PDUS; i++)
         check_counter(i);
       check_counter(201);
 
@@ -2787,6 +2853,109 @@ module secoc_cmac_tb #(
       note($sformatf("%0d of 5 last egress beats in the tie case at their cycle", matched));
     endtask
 
+    // Seven PDUs whose next blocks on engine 1 wait in the same cycle, sent
+    // with fixed gaps after a core reset and after one-block PDUs on threads 0
+    // to warm_count - 1. Returns the last ingress and last egress beat of each,
+    // counted from the last ingress beat of the first.
+    static task turn_stimulus(int warm_count, output longint offsets[$]);
+      int lengths [7] = '{14, 96, 89, 18, 73, 3, 1};
+      int gaps [7] = '{0, 5, 0, 0, 7, 77, 6};
+      int fv [7] = '{5, 4, 0, 0, 3, 1, 0};
+      int ml [7] = '{1, 9, 7, 11, 7, 1, 2};
+      longint warm_offsets [4] = '{0, 1, 2, 5};
+      pdu_item warm [4];
+      pdu_item pdus [7];
+      longint start;
+
+      core_reset_pulse(CORE_RESET_CYCLES);
+      recover_core();
+      for (int i = 0; i < 4; i++)
+        setup_context(340 + i, make_word(i, 2, 4, 1'b1), 64'h100 * (i + 1));
+      for (int i = 0; i < 7; i++)
+        setup_context(344 + i, make_word(i % 4, fv[i], ml[i], 1'b1), 64'h1000 * (i + 1));
+      quiesce();
+
+      // Let the engines fall idle after the one-block PDUs
+      // Ingress takes the fourth of them 5 cycles after the first. The case
+      // assumes these cycles, which place the PDUs on threads 0 to 3 in turn.
+      if (warm_count > 0) begin
+        for (int n = 0; n < warm_count; n++) begin
+          warm[n] = build_generate(340 + n, n + 1);
+          queue_pdu(warm[n]);
+        end
+        quiesce();
+        wait_cycles(20);
+        for (int n = 1; n < warm_count; n++)
+          if (warm[n].ingress_last_cycle - warm[0].ingress_last_cycle != warm_offsets[n])
+            fail($sformatf("one-block PDU %0d of %0d taken %0d cycles after the first; the turn case assumes %0d",
+                           n, warm_count, warm[n].ingress_last_cycle - warm[0].ingress_last_cycle, warm_offsets[n]));
+      end
+
+      // Send the seven PDUs with their gaps
+      egress_log.delete();
+      log_egress = 1'b1;
+      for (int n = 0; n < 7; n++) begin
+        if (n > 0) begin
+          while (!pdus[n - 1].ingress_complete)
+            @(posedge clk);
+          wait_cycles(gaps[n]);
+        end
+        pdus[n] = build_generate(344 + n, lengths[n]);
+        queue_pdu(pdus[n]);
+      end
+      quiesce();
+      log_egress = 1'b0;
+
+      // Collect the offsets
+      offsets.delete();
+      if (egress_log.size() != 7) begin
+        fail($sformatf("%0d egress PDUs logged in the turn case, expected 7", egress_log.size()));
+        return;
+      end
+      start = pdus[0].ingress_last_cycle;
+      for (int n = 0; n < 7; n++)
+        offsets.push_back(pdus[n].ingress_last_cycle - start);
+      for (int n = 0; n < 7; n++)
+        offsets.push_back(egress_log[n] - start);
+    endtask
+
+    static function string describe_offsets(longint offsets[$]);
+      string text;
+      if (offsets.size() != 14)
+        return "incomplete";
+      text = "ingress";
+      for (int n = 0; n < 7; n++)
+        text = {text, $sformatf(" +%0d", offsets[n])};
+      text = {text, ", egress"};
+      for (int n = 7; n < 14; n++)
+        text = {text, $sformatf(" +%0d", offsets[n])};
+      return text;
+    endfunction
+
+    // A core reset gives the turn of engine 1 to thread 2, and so does an idle
+    // engine 1 whose thread 3 finished last. The recovery's key installs run
+    // on engine 0, so the same PDUs must leave in the same cycles from both
+    // starts. From an idle engine 1 whose thread 2 finished last, the turn is
+    // with thread 3 and the tie goes the other way, so the cycles must differ.
+    static task turn_after_reset_and_idle();
+      longint after_reset[$];
+      longint after_thread_3[$];
+      longint after_thread_2[$];
+
+      note("seven PDUs tied on engine 1, after a core reset and after engine 1 fell idle");
+      turn_stimulus(0, after_reset);
+      turn_stimulus(4, after_thread_3);
+      turn_stimulus(3, after_thread_2);
+      note($sformatf("after the core reset: %s", describe_offsets(after_reset)));
+      note($sformatf("after thread 3 finished last: %s", describe_offsets(after_thread_3)));
+      note($sformatf("after thread 2 finished last: %s", describe_offsets(after_thread_2)));
+      if (describe_offsets(after_thread_3) != describe_offsets(after_reset))
+        fail($sformatf("turn case after thread 3 finished last on idle engine 1 (%s) differs from the one after a core reset (%s), though both leave the turn with thread 2",
+                       describe_offsets(after_thread_3), describe_offsets(after_reset)));
+      if (describe_offsets(after_thread_2) == describe_offsets(after_reset))
+        fail("turn case after thread 2 finished last on idle engine 1 matches the one after a core reset, though the turn is then with thread 3; the PDUs no longer tie on engine 1 (stimulus fault)");
+    endtask
+
     static task test_resets();
       int contexts[$];
       int length;
@@ -2841,6 +3010,7 @@ module secoc_cmac_tb #(
       note($sformatf("%0d commands cut by resets", sweeps));
 
       turn_after_idle();
+      turn_after_reset_and_idle();
 
       note("traffic after the resets");
       install_key(30, recovery_key[30]);
