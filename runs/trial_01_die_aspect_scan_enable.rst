@@ -2,8 +2,8 @@ Trial layout 1: a 2:1 die, and scan_en timed in shift mode
 ==========================================================
 
 This record covers two trial layouts of the present RTL (``main`` at ``fa1825f``),
-the base and the compact derivative, built from one synthesis in the development
-build of branch ``wip-flow``. It was made with ``make synth``, ``make final`` and
+the base and the compact derivative, built from one synthesis in a development
+build with the floorplan and constraint changes below. It was made with ``make synth``, ``make final`` and
 ``make compact-gds``, each at ``THREADS=6``, followed by the floorplan checks, both
 bad outlines, the flow checks, both equivalence checks, the sign-off's early run on
 each placed layout and its slack check (``--only slack``) on each final layout, and
