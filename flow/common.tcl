@@ -35,6 +35,15 @@ proc write_stage {stage} {
   write_def $build/$stage/$design.def
 }
 
+# Extract the routed wires, with the cut resistances of the settings
+proc extract_routed {} {
+  global platform extraction_cut_ohms
+  foreach {layer ohms} $extraction_cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
 

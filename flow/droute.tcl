@@ -76,7 +76,7 @@ write_stage $stage
 # The extraction refuses a layout with shorts; the markers then tell why.
 proc time_extracted {label} {
   global build stage design platform reports
-  if {[catch { extract_parasitics -ext_model_file $platform/rcx_patterns.rules } message]} {
+  if {[catch { extract_routed } message]} {
     puts "No timing on extracted wires: $message"
     return 0
   }

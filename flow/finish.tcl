@@ -95,7 +95,7 @@ write_stage $stage
 write_verilog -remove_cells {sg13g2_fill_*} $build/$stage/$design.v
 
 # Extract and time
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 write_spef $build/$stage/$design.spef
 read_spef $build/$stage/$design.spef
 set channel [open $reports/slack.txt w]

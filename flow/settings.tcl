@@ -228,6 +228,11 @@ set layer_adjustment 0.30
 set repair_slew_margin 60
 set repair_cap_margin 20
 
+# Extraction
+# Resistance in ohms of each cut layer for the extraction of the routed
+# wires, where it differs from the technology LEF's; empty keeps the LEF's.
+set extraction_cut_ohms {}
+
 # Settings of a derivative, over these
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)

@@ -73,3 +73,11 @@ set spare_box_share_min 0.5
 # The synthesized cells fill 40.9% of the free rows, and the base's routed
 # cells would fill 58.1% of them, against 42.3% in the base.
 set place_density 0.70
+
+# Extraction
+# The kit's cut resistances, which the sign-off's extraction takes. On the
+# technology LEF's, the routed stage read the K1 captures into round 1 of
+# both engines 0.2 ns better than the sign-off, whose long nets carried
+# about twice the resistance, so repair stopped short of them (+0.058 ns at
+# the sign-off).
+set extraction_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
