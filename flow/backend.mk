@@ -195,6 +195,23 @@ scan-enable-timing: $(FINAL)/$(DESIGN).def flow/scan_enable_report.tcl
 	  grep "^scan_en may change" $(FINAL)/scan_enable/$$corner.log; \
 	done
 
+# Phase between clk and aclk at the pins
+# After make final and the sign-off: the worst setup and hold path between
+# the two clocks at the slow and fast corners, on the sign-off's parasitics,
+# and the phase at the pins that they leave room for.
+.PHONY: clock-phase
+clock-phase: $(FINAL)/$(DESIGN).def flow/clock_phase_report.tcl
+	@test -d $(SIGNOFF_OUT)/parasitics || { echo "clock-phase: no sign-off parasitics in $(SIGNOFF_OUT); run make signoff first"; exit 1; }
+	@mkdir -p $(FINAL)/clock_phase
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C ;; fast) spef=fast_1p32V_m40C ;; esac; \
+	  echo "== clk and aclk, $$corner corner"; \
+	  PHASE_CORNER=$$corner PHASE_DEF=$(FINAL)/$(DESIGN).def PHASE_SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef \
+	  PHASE_REPORT=$(FINAL)/clock_phase/$$corner.txt $(PNR) flow/clock_phase_report.tcl > $(FINAL)/clock_phase/$$corner.log 2>&1 || \
+	    { echo "clock-phase: the $$corner run stopped; see $(FINAL)/clock_phase/$$corner.log"; exit 1; }; \
+	  grep -E "^(clk|aclk) to|^aclk may" $(FINAL)/clock_phase/$$corner.log; \
+	done
+
 # Idle power
 # Outside CI, after make final and the sign-off: a gate-level simulation of
 # the final netlist sets up one context, key and counter and then idles,
