@@ -383,6 +383,27 @@ while {$extracted && ($round == 0 || ![timing_met] || ![loads_met]) && $round < 
   set extracted [time_extracted "round $round"]
 }
 
+# Size the worst paths once more on the wires extracted with the cut
+# resistances of sizing_cut_ohms. Only cells change size, so routes change
+# little where the layout is crowded: with those resistances in every round,
+# the first round's buffers left the derivative 40 router markers.
+if {$extracted && $markers == 0 && $antennas == 0 && [llength $sizing_cut_ohms]} {
+  set extraction_cut_ohms $sizing_cut_ohms
+  time_extracted "cut ohms"
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.30 -skip_buffering -skip_gate_cloning
+  detailed_placement
+  global_route -end_incremental
+  file delete $reports/drc.rpt
+  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    {*}[route_limit_options $route_limit] -verbose 1
+  set markers [marker_count $reports/drc.rpt]
+  set antennas [check_antennas -report_file $reports/antenna.rpt]
+  puts "After sizing: $markers router markers, $antennas antenna violations"
+  write_stage $stage
+  set extracted [time_extracted "sized"]
+}
+
 if {$extracted} {
   report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/setup_paths.rpt
   report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/hold_paths.rpt

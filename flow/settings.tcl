@@ -232,6 +232,9 @@ set repair_cap_margin 20
 # Resistance in ohms of each cut layer for the extraction of the routed
 # wires, where it differs from the technology LEF's; empty keeps the LEF's.
 set extraction_cut_ohms {}
+# The same for a last round of detailed routing that only sizes cells;
+# empty runs no such round.
+set sizing_cut_ohms {}
 
 # Settings of a derivative, over these
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

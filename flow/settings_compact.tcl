@@ -75,9 +75,11 @@ set spare_box_share_min 0.5
 set place_density 0.70
 
 # Extraction
-# The kit's cut resistances, which the sign-off's extraction takes. On the
-# technology LEF's, the routed stage read the K1 captures into round 1 of
-# both engines 0.2 ns better than the sign-off, whose long nets carried
-# about twice the resistance, so repair stopped short of them (+0.058 ns at
-# the sign-off).
-set extraction_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# The kit's cut resistances, which the sign-off's extraction takes, for a
+# last round that only sizes cells. On the technology LEF's, the routed
+# stage read the K1 captures into round 1 of both engines 0.2 ns better than
+# the sign-off, whose long nets carried about twice the resistance, so
+# repair stopped short of them (+0.058 ns at the sign-off). With those
+# resistances in every round, the first round's buffers left 40 router
+# markers in the crowded rows beside the key stack.
+set sizing_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
