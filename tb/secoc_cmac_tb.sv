@@ -2133,7 +2133,7 @@ module secoc_cmac_tb #(
     endtask
 
     // Fill the block behind a held egress with one-beat generate PDUs on
-    // contexts 0 to HELD_PDUS - 1, two more than the eight records hold, so
+    // contexts 0 to HELD_PDUS - 1, three more than the seven records hold, so
     // that a lookup waits for a record
     static task fill_held_block();
       ready_mode = READY_HELD;
@@ -2789,10 +2789,11 @@ module secoc_cmac_tb #(
       note($sformatf("%s takes %0d cycles from acceptance to response", command_name(command), length));
     endtask
 
-    // Two PDUs on engine 1 whose next blocks wait in the same cycle, after the
-    // engine has fallen idle. Start from a core reset, because the thread that
-    // holds an engine's turn depends on everything the engine ran before.
-    static task turn_after_idle();
+    // Five PDUs sent after engine 1 has fallen idle, whose last egress beats
+    // must leave in the cycles that the block timing rules give. Start from a
+    // core reset, because the thread that holds an engine's turn depends on
+    // everything the engine ran before.
+    static task timing_after_idle();
       int lengths [5] = '{8, 2, 8, 8, 104};
       int fv [5] = '{3, 6, 0, 3, 6};
       int ml [5] = '{5, 10, 15, 4, 9};
@@ -2803,7 +2804,7 @@ module secoc_cmac_tb #(
       longint start;
       int matched;
 
-      note("two PDUs tied for their next block on engine 1 after it fell idle");
+      note("five PDUs timed to the cycle after engine 1 fell idle");
       core_reset_pulse(CORE_RESET_CYCLES);
       recover_core();
       for (int i = 0; i < 3; i++)
@@ -2836,21 +2837,21 @@ module secoc_cmac_tb #(
       start = pdus[0].ingress_last_cycle;
       for (int n = 1; n < 5; n++)
         if (pdus[n].ingress_last_cycle - start != ingress_offsets[n])
-          fail($sformatf("PDU %0d of the tie case: last ingress beat at +%0d, the timeline assumes +%0d", n,
+          fail($sformatf("PDU %0d of the timing case: last ingress beat at +%0d, the timeline assumes +%0d", n,
                          pdus[n].ingress_last_cycle - start, ingress_offsets[n]));
       if (egress_log.size() != 5) begin
-        fail($sformatf("%0d egress PDUs logged in the tie case, expected 5", egress_log.size()));
+        fail($sformatf("%0d egress PDUs logged in the timing case, expected 5", egress_log.size()));
         return;
       end
       matched = 0;
       for (int n = 0; n < 5; n++) begin
         if (egress_log[n] - start != egress_offsets[n])
-          fail($sformatf("PDU %0d of the tie case (%0d bytes): last egress beat at +%0d, the block timing gives +%0d",
+          fail($sformatf("PDU %0d of the timing case (%0d bytes): last egress beat at +%0d, the block timing gives +%0d",
                          n, lengths[n], egress_log[n] - start, egress_offsets[n]));
         else
           matched++;
       end
-      note($sformatf("%0d of 5 last egress beats in the tie case at their cycle", matched));
+      note($sformatf("%0d of 5 last egress beats in the timing case at their cycle", matched));
     endtask
 
     // Seven PDUs whose next blocks on engine 1 wait in the same cycle, sent
@@ -3009,7 +3010,7 @@ module secoc_cmac_tb #(
       end
       note($sformatf("%0d commands cut by resets", sweeps));
 
-      turn_after_idle();
+      timing_after_idle();
       turn_after_reset_and_idle();
 
       note("traffic after the resets");
