@@ -39,6 +39,7 @@ module secoc_cmac_tb #(
   localparam real RATE_LIMIT = 5.0 * 2 / NUM_ENGINES;
   localparam int HELD_ACCESS_BOUND = 64;
   localparam int HELD_PDUS = 10;
+  localparam int RECORDS = 2 * NUM_ENGINES + 3;
   localparam int LENGTH_STREAM = 100;
   localparam int UNIFORM_LONGEST = 768;
   localparam int READY_ALWAYS = 0;
@@ -2070,7 +2071,70 @@ module secoc_cmac_tb #(
       note("key installs beside three long PDUs, with one thread free");
       for (int shorter_index = 0; shorter_index < 4; shorter_index++)
         install_beside_long_pdus(shorter_index);
+
+      note("key installs while a long PDU of their own slot computes");
+      for (int position = 0; position < RECORDS; position++)
+        install_behind_own_pdu(position);
       final_checks();
+    endtask
+
+    // A key install of slot 10 while an 800-byte PDU of that slot computes its
+    // 51 blocks. The install must wait for the PDU, and the PDU must keep the
+    // old key and K1 in every block. After a core reset the records are taken
+    // in turn from the first, so the one-block PDUs sent ahead put the long
+    // PDU into another record in each round.
+    static task install_behind_own_pdu(int position);
+      pdu_item long_pdu;
+      model_event tracked;
+      block_t key;
+      int blocks;
+      longint finish_bound;
+
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_core_ready();
+      install_key(3, random_block());
+      install_key(10, random_block());
+      for (int i = 0; i < position; i++)
+        setup_context(360 + i, make_word(3, 2, 4, 1'b1), 64'h100 * (i + 1));
+      setup_context(368, make_word(10, 2, 4, 1'b1), 64'hA00);
+      quiesce();
+
+      // Send the one-block PDUs and the long PDU back to back
+      for (int n = 0; n < position; n++)
+        queue_pdu(build_generate(360 + n, 4));
+      long_pdu = build_generate(368, 800);
+      blocks = message_blocks(long_pdu);
+      queue_pdu(long_pdu);
+      while (!long_pdu.ingress_complete)
+        @(posedge clk);
+      finish_bound = long_pdu.ingress_last_cycle + 20 * blocks;
+
+      // Offer the install a few blocks into the long PDU
+      wait_cycles(100);
+      key = random_block();
+      stage_key(10, key);
+      tracked = new;
+      tracked.kind = EVENT_KEY;
+      tracked.index = 10;
+      tracked.slot = new;
+      tracked.slot.install(key);
+      pending.push_back(tracked);
+      reg_write(REG_KEY_CMD, 32'h1, tracked);
+      sender_slot[10] = tracked.slot;
+      note($sformatf("install of slot 10 behind its 800-byte PDU, after %0d one-block PDUs: answered %0d cycles after the PDU's last ingress beat",
+                     position, last_write_response - long_pdu.ingress_last_cycle));
+      if (last_write_accept >= finish_bound)
+        fail($sformatf("stimulus: install of slot 10 taken %0d cycles after the last ingress beat of its 800-byte PDU, which may have finished by then",
+                       last_write_accept - long_pdu.ingress_last_cycle));
+      else if (last_write_response < finish_bound)
+        fail($sformatf("install of slot 10 answered %0d cycles after the last ingress beat of an 800-byte PDU of its slot, which needs at least %0d to finish (%0d one-block PDUs ahead)",
+                       last_write_response - long_pdu.ingress_last_cycle, 20 * blocks, position));
+      quiesce();
+
+      // Later PDUs of slot 10 use the new key
+      queue_expect(build_generate(368, 20), 0, 1);
+      queue_expect(build_verify(368, 20, 1), 0, 1);
+      quiesce();
     endtask
 
     // Key installs while three PDUs of 800 bytes compute and one thread is
