@@ -39,6 +39,7 @@ module secoc_cmac_tb #(
   localparam real RATE_LIMIT = 5.0 * 2 / NUM_ENGINES;
   localparam int HELD_ACCESS_BOUND = 64;
   localparam int HELD_PDUS = 10;
+  localparam int RECORDS = 2 * NUM_ENGINES + 3;
   localparam int LENGTH_STREAM = 100;
   localparam int UNIFORM_LONGEST = 768;
   localparam int READY_ALWAYS = 0;
@@ -2070,7 +2071,70 @@ module secoc_cmac_tb #(
       note("key installs beside three long PDUs, with one thread free");
       for (int shorter_index = 0; shorter_index < 4; shorter_index++)
         install_beside_long_pdus(shorter_index);
+
+      note("key installs while a long PDU of their own slot computes");
+      for (int position = 0; position < RECORDS; position++)
+        install_behind_own_pdu(position);
       final_checks();
+    endtask
+
+    // A key install of slot 10 while an 800-byte PDU of that slot computes its
+    // 51 blocks. The install must wait for the PDU, and the PDU must keep the
+    // old key and K1 in every block. After a core reset the records are taken
+    // in turn from the first, so the one-block PDUs sent ahead put the long
+    // PDU into another record in each round.
+    static task install_behind_own_pdu(int position);
+      pdu_item long_pdu;
+      model_event tracked;
+      block_t key;
+      int blocks;
+      longint finish_bound;
+
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_core_ready();
+      install_key(3, random_block());
+      install_key(10, random_block());
+      for (int i = 0; i < position; i++)
+        setup_context(360 + i, make_word(3, 2, 4, 1'b1), 64'h100 * (i + 1));
+      setup_context(368, make_word(10, 2, 4, 1'b1), 64'hA00);
+      quiesce();
+
+      // Send the one-block PDUs and the long PDU back to back
+      for (int n = 0; n < position; n++)
+        queue_pdu(build_generate(360 + n, 4));
+      long_pdu = build_generate(368, 800);
+      blocks = message_blocks(long_pdu);
+      queue_pdu(long_pdu);
+      while (!long_pdu.ingress_complete)
+        @(posedge clk);
+      finish_bound = long_pdu.ingress_last_cycle + 20 * blocks;
+
+      // Offer the install a few blocks into the long PDU
+      wait_cycles(100);
+      key = random_block();
+      stage_key(10, key);
+      tracked = new;
+      tracked.kind = EVENT_KEY;
+      tracked.index = 10;
+      tracked.slot = new;
+      tracked.slot.install(key);
+      pending.push_back(tracked);
+      reg_write(REG_KEY_CMD, 32'h1, tracked);
+      sender_slot[10] = tracked.slot;
+      note($sformatf("install of slot 10 behind its 800-byte PDU, after %0d one-block PDUs: answered %0d cycles after the PDU's last ingress beat",
+                     position, last_write_response - long_pdu.ingress_last_cycle));
+      if (last_write_accept >= finish_bound)
+        fail($sformatf("stimulus: install of slot 10 taken %0d cycles after the last ingress beat of its 800-byte PDU, which may have finished by then",
+                       last_write_accept - long_pdu.ingress_last_cycle));
+      else if (last_write_response < finish_bound)
+        fail($sformatf("install of slot 10 answered %0d cycles after the last ingress beat of an 800-byte PDU of its slot, which needs at least %0d to finish (%0d one-block PDUs ahead)",
+                       last_write_response - long_pdu.ingress_last_cycle, 20 * blocks, position));
+      quiesce();
+
+      // Later PDUs of slot 10 use the new key
+      queue_expect(build_generate(368, 20), 0, 1);
+      queue_expect(build_verify(368, 20, 1), 0, 1);
+      quiesce();
     endtask
 
     // Key installs while three PDUs of 800 bytes compute and one thread is
@@ -2133,7 +2197,7 @@ module secoc_cmac_tb #(
     endtask
 
     // Fill the block behind a held egress with one-beat generate PDUs on
-    // contexts 0 to HELD_PDUS - 1, two more than the eight records hold, so
+    // contexts 0 to HELD_PDUS - 1, three more than the seven records hold, so
     // that a lookup waits for a record
     static task fill_held_block();
       ready_mode = READY_HELD;
@@ -2789,10 +2853,11 @@ module secoc_cmac_tb #(
       note($sformatf("%s takes %0d cycles from acceptance to response", command_name(command), length));
     endtask
 
-    // Two PDUs on engine 1 whose next blocks wait in the same cycle, after the
-    // engine has fallen idle. Start from a core reset, because the thread that
-    // holds an engine's turn depends on everything the engine ran before.
-    static task turn_after_idle();
+    // Five PDUs sent after engine 1 has fallen idle, whose last egress beats
+    // must leave in the cycles that the block timing rules give. Start from a
+    // core reset, because the thread that holds an engine's turn depends on
+    // everything the engine ran before.
+    static task timing_after_idle();
       int lengths [5] = '{8, 2, 8, 8, 104};
       int fv [5] = '{3, 6, 0, 3, 6};
       int ml [5] = '{5, 10, 15, 4, 9};
@@ -2803,7 +2868,7 @@ module secoc_cmac_tb #(
       longint start;
       int matched;
 
-      note("two PDUs tied for their next block on engine 1 after it fell idle");
+      note("five PDUs timed to the cycle after engine 1 fell idle");
       core_reset_pulse(CORE_RESET_CYCLES);
       recover_core();
       for (int i = 0; i < 3; i++)
@@ -2836,21 +2901,21 @@ module secoc_cmac_tb #(
       start = pdus[0].ingress_last_cycle;
       for (int n = 1; n < 5; n++)
         if (pdus[n].ingress_last_cycle - start != ingress_offsets[n])
-          fail($sformatf("PDU %0d of the tie case: last ingress beat at +%0d, the timeline assumes +%0d", n,
+          fail($sformatf("PDU %0d of the timing case: last ingress beat at +%0d, the timeline assumes +%0d", n,
                          pdus[n].ingress_last_cycle - start, ingress_offsets[n]));
       if (egress_log.size() != 5) begin
-        fail($sformatf("%0d egress PDUs logged in the tie case, expected 5", egress_log.size()));
+        fail($sformatf("%0d egress PDUs logged in the timing case, expected 5", egress_log.size()));
         return;
       end
       matched = 0;
       for (int n = 0; n < 5; n++) begin
         if (egress_log[n] - start != egress_offsets[n])
-          fail($sformatf("PDU %0d of the tie case (%0d bytes): last egress beat at +%0d, the block timing gives +%0d",
+          fail($sformatf("PDU %0d of the timing case (%0d bytes): last egress beat at +%0d, the block timing gives +%0d",
                          n, lengths[n], egress_log[n] - start, egress_offsets[n]));
         else
           matched++;
       end
-      note($sformatf("%0d of 5 last egress beats in the tie case at their cycle", matched));
+      note($sformatf("%0d of 5 last egress beats in the timing case at their cycle", matched));
     endtask
 
     // Seven PDUs whose next blocks on engine 1 wait in the same cycle, sent
@@ -3009,7 +3074,7 @@ module secoc_cmac_tb #(
       end
       note($sformatf("%0d commands cut by resets", sweeps));
 
-      turn_after_idle();
+      timing_after_idle();
       turn_after_reset_and_idle();
 
       note("traffic after the resets");
