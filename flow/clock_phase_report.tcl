@@ -38,7 +38,7 @@ foreach {from to} {clk aclk aclk clk} {
     }
     set end [lindex $ends 0]
     set slack [get_property $end slack]
-    set start [get_full_name [get_property [get_property $end startpoint] pin]]
+    set start [get_full_name [get_property $end startpoint]]
     set finish [get_full_name [get_property $end endpoint]]
     puts $channel [format "%s\t%s\t%s\t%.3f\t%s\t%s" $from $to $check $slack $start $finish]
     puts [format "%s to %s, %s: %.3f ns (%s -> %s)" $from $to $check $slack $start $finish]
