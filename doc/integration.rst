@@ -47,6 +47,32 @@ edge of ``aclk`` on a rising edge of ``clk``. The block times every path between
 two clocks as synchronous, so a phase shift between them at the top eats directly into
 those paths. There are no asynchronous clocks.
 
+The paths between the clocks leave room for this phase between the two clock pins,
+from their worst setup and hold slack with the specification's uncertainty (base,
+sign-off parasitics, ``make clock-phase``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``aclk`` later than ``clk`` by at most
+     - ``aclk`` earlier than ``clk`` by at most
+     - Paths that set it
+   * - slow
+     - 0.575 ns
+     - 0.511 ns
+     - hold from ``clk`` into ``u_control.rdata_q``; hold from ``aclk`` into
+       ``u_key_hi``'s data pins
+   * - fast
+     - 0.195 ns
+     - 0.172 ns
+     - hold from ``clk`` into ``u_control.fresh_hi_q``; hold from ``aclk`` into
+       ``u_fresh_hi``'s port B data pins
+
+Keep the phase between the pins within 0.17 ns either way. These paths are timed
+only on the block's netlist and parasitics: the Liberty views carry no arc between
+the two clocks, so timing the block from its views at the top does not check them.
+
 Budget the block's clock latency in your own tree. Every port budget below counts
 from the mean clock arrival at the block's registers, not from the clock pin. The
 clock tree is the same in all four revisions:
@@ -344,8 +370,8 @@ low for a capture. Chains 0 to 6 are on ``clk`` and chain 7 on ``aclk``; connect
 
 ``scan_en`` must be stable at its pin from a settling time before each rising clock
 edge until a hold time after it, counted from the edge at the ``clk`` and ``aclk``
-pins. The figures below are from the base's trial layout of run record *Trial layout
-1*, and the release's layout will replace them (``make scan-enable-timing``).
+pins. The figures below are the base's, on the sign-off's parasitics
+(``make scan-enable-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -354,15 +380,14 @@ pins. The figures below are from the base's trial layout of run record *Trial la
      - Time
      - Worst path, slow corner
    * - Stable before the edge
-     - 2.25 ns
-     - setup into ``u_stage_hi``'s port B enable, +25.521 ns of slack
+     - 2.73 ns
+     - setup into ``u_stage_hi``'s port B enable, +25.172 ns of slack
    * - Held after the edge
      - 1.12 ns
-     - hold into ``u_control.w_data_q[20]``, +0.853 ns of slack
+     - hold into the scan enable of ``u_control.w_data_q[1]``, +0.740 ns of slack
 
-At the fast corner the hold slack is least (+0.263 ns, into
-``u_control.cmd_wdata_q[37]``), but the earlier clock lets ``scan_en`` change 0.56 ns
-after the edge.
+At the fast corner the hold slack is least (+0.264 ns, into the same register), but
+the earlier clock lets ``scan_en`` change 0.51 ns after the edge.
 
 Spare cells
 -----------
