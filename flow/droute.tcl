@@ -224,30 +224,6 @@ proc trim_sram_leads {} {
       set leads [lindex $best 2]
       if {[lindex $best 1] ne $original} { set sized ", tap now [lindex $best 1]" }
     }
-
-    # Hang a tap that still trails its captures one buffer earlier in the
-    # tree: with the key capture gate held in its pin channel, the key
-    # macros' clocks came 0.02 to 0.04 ns after their captures, and a
-    # stronger tap won back only half of it. A 64 x 64 read takes 5.2 ns of
-    # the 8 ns, so the earlier clock costs its inputs nothing that they lack.
-    if {[lindex $leads 0] < 0 || [lindex $leads 1] < 0} {
-      set tap [[ord::get_db_block] findInst "clock_tap_[string map {.u_macro {}} [$inst getName]]"]
-      set input [$tap findITerm A]
-      set parent_driver [[$input getNet] getFirstOutput]
-      set parent_input {}
-      if {$parent_driver ne "NULL"} { set parent_input [[$parent_driver getInst] findITerm A] }
-      if {$parent_input ne "" && $parent_input ne "NULL" && [$parent_input getNet] ne "NULL"} {
-        set earlier [$parent_input getNet]
-        unset_dont_touch [get_cells [$tap getName]]
-        unset_dont_touch [get_nets [[$input getNet] getName]]
-        unset_dont_touch [get_nets [$earlier getName]]
-        $input disconnect
-        $input connect $earlier
-        set_dont_touch [get_cells [$tap getName]]
-        set leads [sram_leads $captures $pins]
-        append sized ", tap moved up to [$earlier getName]"
-      }
-    }
     puts [format "SRAM %s: lead %.3f -> %.3f ns slow, %.3f -> %.3f ns fast, on %d captures, %d buffer behind its tap%s" \
       [$inst getName] [lindex $before 0] [lindex $leads 0] [lindex $before 1] [lindex $leads 1] [llength $captures] $added $sized]
   }
