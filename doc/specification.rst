@@ -704,22 +704,22 @@ the track pitch (0.48 um), and the core holds as many whole rows of 3.78 um as f
      - 25.80 um
      - 23.76 um
    * - Cells and macros after synthesis / core
-     - 46.2%
-     - 56.9%
+     - 47.3%
+     - 58.1%
    * - Check bounds, after synthesis
      - 50% +- 1%, or less where a macro row sets the width
-     - 57% +- 1%
+     - 58% +- 1%
    * - Check bound, placed and routed
      - at most 62%
      - at most 70%
 
-The synthesized cells (712,288 um\ :sup:`2`) and macros (884,277 um\ :sup:`2`) fill
-56.9% of the derivative's core, and they fill 40.9% of the rows that the macros, halos
-and channels leave free. Placement, the clock trees, repair, hold buffers and the spare
-field add about 0.30 mm\ :sup:`2` in the base, which gives about 68% after routing.
-The placed bound of 70% keeps a denser repair within what the router was seen to take.
-The base keeps its 50%. The outline figures are from the trial layouts of run record
-*Trial layout 1*.
+The synthesized cells (748,100 um\ :sup:`2` without buffers) and macros (884,277
+um\ :sup:`2`) fill 58.1% of the derivative's core. Placement, the clock trees,
+repair, hold buffers and the spare field add about 0.32 mm\ :sup:`2`, which gives
+69.4% after routing, within the placed bound of 70%, the most that the router was
+seen to take on this outline. The base keeps its 50%. The utilization figures are
+those of release 1.4's layouts (run record *Sign-off run 12*), the outline the
+floorplan stage's.
 
 **Floorplan.** The arrangement follows the data flow. The north row holds the two
 counter macros side by side at the west end, then the pin corridor, then the key
