@@ -39,6 +39,11 @@ the revision with, so ``make views`` needs a ``make signoff`` run first. Each
 Liberty view is written in a session with that corner alone and carries the block's
 own arcs, without port budgets or input drivers.
 
+The views have not been built for release 1.4. Run ``make views`` after ``make
+signoff`` to write them from the release's layouts and sign-off runs. Where these
+notes give a figure of the hand-off constraints, it is worked out from the release 1.4
+sign-off in the same way as the script that writes them (Hand-off constraints).
+
 Clocks
 ------
 
@@ -48,8 +53,8 @@ two clocks as synchronous, so a phase shift between them at the top eats directl
 those paths. There are no asynchronous clocks.
 
 The paths between the clocks leave room for this phase between the two clock pins,
-from their worst setup and hold slack with the specification's uncertainty (base,
-sign-off parasitics, ``make clock-phase``):
+from their worst setup and hold slack with the specification's uncertainty (release
+1.4's base on its sign-off's parasitics, ``make clock-phase``):
 
 .. list-table::
    :header-rows: 1
@@ -85,35 +90,63 @@ clock tree is the same in all four revisions:
      - Fast corner
      - Limit
    * - ``clk`` mean arrival at the registers
-     - 1.932 ns
-     - 0.778 ns
+     - 1.897 ns
+     - 0.757 ns
      -
    * - ``clk`` insertion delay (latest sink)
-     - 2.222 ns
-     - 0.870 ns
+     - 2.133 ns
+     - 0.853 ns
      - 2.7 ns
    * - ``clk`` skew over registers and SRAMs
-     - 0.516 ns
-     - 0.172 ns
+     - 0.540 ns
+     - 0.214 ns
      - 0.6 ns (the project's goal: 0.55 ns)
    * - ``aclk`` mean arrival less ``clk``'s
-     - -0.069 ns
-     - 0.009 ns
+     - -0.044 ns
+     - +0.002 ns
      - 0.3 ns
 
-The figures are from the project's clock check on the base's final layout of
-release 1.2 (``runs/signoff_09_release_1_2.rst``); the I/O revision gave the same,
-and the lock revisions the same within 1 ps. Most registers sit behind clock gates (the specification's Clock gating),
+The figures are from the project's clock check (``make clock-check``) on the base's
+final layout of release 1.4. The check was not run on the other three revisions. The
+I/O revision and the base lock revision add, move and resize no cell, and their
+sign-offs give the base's clock skew figure and mean arrivals within 4 ps of the
+base's. Most registers sit behind clock gates (the specification's Clock gating),
 and the figures count them at their own clock pins, behind the gates. Release 1.1's
 tree was 0.19 ns earlier on average, because it had no gates.
+
+The clock check also requires the clock of each SRAM to arrive no later than the
+earliest register that captures its read data. In release 1.4 it fails on the two
+key macros, whose clocks arrive after their captures. This is a listed miss of the
+release. It was found on the base, and it applies to all four revisions, because
+they share the base's clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock
+     - Lead on its captures, slow corner
+     - Lead on its captures, fast corner
+   * - ``u_key_hi`` port A
+     - -0.021 ns (fails)
+     - -0.016 ns (fails)
+   * - ``u_key_lo`` port A
+     - -0.034 ns (fails)
+     - -0.022 ns (fails)
+   * - every other SRAM port, least
+     - +0.010 ns (``u_sub_hi``)
+     - +0.007 ns (``u_sub_hi``)
+
+The sign-off times the key reads with their clocks as routed and passes them. Its
+worst setup slack from ``u_key_hi`` and ``u_key_lo`` into their captures is +0.411 ns
+and +0.659 ns at the slow corner.
 
 Pins
 ----
 
 Positions are the pin centres in um along the edge, from the die's lower left
 corner (die 2,697.60 x 1,348.80 um). Only the egress stream differs between the
-revisions. The die and the base's positions are from the base's trial layout of run
-record *Trial layout 1*, and the I/O revision's from release 1.2.
+revisions. The die and the positions are from the final DEF files of release 1.4's
+base and I/O revision.
 
 .. list-table::
    :header-rows: 1
@@ -124,16 +157,16 @@ record *Trial layout 1*, and the I/O revision's from release 1.2.
      - I/O revision
    * - ``pt_in_*``
      - 272
-     - west, 56.70 to 321.30
-     - west, 55.86 to 321.30
+     - west, 53.34 to 320.46
+     - west, 53.34 to 320.46
    * - ``s_axis_*``
      - 101
      - west, 363.30 to 662.34
      - west, 363.30 to 662.34
    * - ``pt_out_*``
      - 272
-     - east, 57.54 to 321.30
-     - east, 57.54 to 321.30
+     - east, 55.02 to 320.46
+     - east, 55.02 to 320.46
    * - ``m_axis_*``
      - 103
      - east, 1,089.06 to 1,174.74
@@ -145,8 +178,8 @@ record *Trial layout 1*, and the I/O revision's from release 1.2.
      - north, 1,172.64 to 1,282.08
    * - ``clk``, ``aclk``, resets, ``scan_*``, ``test_mode``
      - 22
-     - north, 1,192.80 to 1,269.60
-     - north, 1,188.00 to 1,272.48
+     - north, 1,190.88 to 1,271.52
+     - north, 1,190.88 to 1,271.52
 
 Port budgets
 ------------
@@ -182,13 +215,15 @@ Hold at the ports
 -----------------
 
 The constraints time hold with no delay outside the block (``-min 0``). At the fast
-corner the worst port hold slack is +0.140 ns (``pt_in_data[65]``) in the base and
+corner the worst port hold slack is +0.159 ns (``s_axil_araddr[9]``) in the base and
 the I/O revision, so a path at the top that arrives no earlier than the clock edge
 at the block's mean register arrival holds. Inside the block the worst hold slack
-is +0.134 ns, on a scan link between two registers of the pass-through's first
-stage (release 1.1 had +0.010 ns, into ``u_key_lo`` from the control registers).
-Keep at least 50 ps of hold margin at the top on every path into the block, as the
-block does inside.
+is +0.142 ns, on a scan link between two registers of engine 0's state (release 1.1
+had +0.010 ns, into ``u_key_lo`` from the control registers). The figures are from
+the sign-offs of release 1.4. Their timing tables keep only the worst path into each
+register pin, and ``s_axil_arvalid`` has no hold path of its own there, so its hold
+slack is known only to be at least the block's worst, +0.142 ns. Keep at least 50 ps
+of hold margin at the top on every path into the block, as the block does inside.
 
 Hand-off constraints
 --------------------
@@ -250,13 +285,14 @@ run, when a register has no recorded arrival, or when a line is in a form that i
 not handle. The title of each file names the script and the sign-off run folder, and
 lists the registers and arrivals that went into it.
 
-For example, ``m_axis_tready`` has a 4.4 ns budget, and in the base at the slow corner
-``clk`` arrives at the reference register at 1.999285 ns. The functional slow file of
-the base therefore reads:
+For example, ``m_axis_tready`` has a 4.4 ns budget, and in the base's release 1.4
+sign-off ``clk`` arrives at the slow corner's reference register at 1.956585 ns.
+Once ``make views`` has been run on that sign-off, the functional slow file of the
+base will read:
 
 .. code-block:: tcl
 
-   set_input_delay 6.399285 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
+   set_input_delay 6.356585 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
 
 The arrivals are the same in both modes:
 
@@ -267,21 +303,23 @@ The arrivals are the same in both modes:
      - ``clk``
      - ``aclk``
    * - slow
-     - 1.999 ns
-     - 1.902 ns
+     - 1.957 ns
+     - 1.896 ns
    * - typical
-     - 1.268 ns
-     - 1.219 ns
+     - 1.232 ns
+     - 1.197 ns
    * - fast
-     - 0.849 ns
-     - 0.831 ns
+     - 0.818 ns
+     - 0.801 ns
 
-The figures are from the base's release 1.2 sign-off (``runs/signoff_09_release_1_2.rst``).
-The I/O revision's differ by less than 0.01 ps, and the lock revisions' by up to 3 ps,
-because each sign-off chooses its own reference registers. They are the arrivals at
-the registers that the sign-off chose, from its own timing, and differ from the
-clock check's mean arrivals under *Clocks* by up to 0.07 ns. The budgets in the files
-use the sign-off's.
+The figures are from the base's release 1.4 sign-off, read from the arrivals that
+it records at its reference registers, which are what the script adds to the
+budgets. The I/O revision's differ by less than 0.05 ps, and the base lock
+revision's by up to 3.5 ps, because each sign-off chooses its own reference
+registers. The I/O lock revision's sign-off was not read for these notes. The
+arrivals come from the sign-off's own timing and differ from the clock check's mean
+arrivals under *Clocks* by up to 0.06 ns. The budgets in the files use the
+sign-off's.
 
 Each arrival is the mean of the early and late arrival at the reference register. The
 sign-off timed each budget against the derated arrival instead, the late one for the
@@ -292,8 +330,9 @@ files can therefore differ from the sign-off's by up to 5% of the arrival, which
 Margin at the moved bus
 -----------------------
 
-The I/O revision moves the 103 egress ports and reroutes only their nets, adding,
-moving and resizing no cell. The table gives the worst slack of each moved group at
+The I/O revision moves the 103 egress ports and adds, moves and resizes no cell. It
+reroutes their nets, and with them the nets around the congestion that the new
+routes met, 149 nets in all. The table gives the worst slack of each moved group at
 4.4 ns of outside delay, from the sign-off's own timing of each revision: setup at
 the slow corner (1.08 V, 125 C) and hold at the fast corner.
 
@@ -306,43 +345,44 @@ the slow corner (1.08 V, 125 C) and hold at the fast corner.
      - Hold, base
      - Hold, I/O revision
    * - ``m_axis_tdata``
-     - +2.125 ns
-     - +1.935 ns
-     - +0.273 ns
-     - +0.316 ns
+     - +2.174 ns
+     - +1.977 ns
+     - +0.227 ns
+     - +0.276 ns
    * - ``m_axis_tkeep``
-     - +2.143 ns
-     - +2.006 ns
-     - +0.285 ns
-     - +0.321 ns
-   * - ``m_axis_tlast``
-     - +2.306 ns
-     - +2.143 ns
+     - +2.236 ns
+     - +2.149 ns
+     - +0.297 ns
      - +0.315 ns
-     - +0.357 ns
-   * - ``m_axis_tuser``
-     - +2.118 ns
-     - +1.952 ns
-     - +0.270 ns
+   * - ``m_axis_tlast``
+     - +2.212 ns
+     - +1.993 ns
      - +0.304 ns
+     - +0.360 ns
+   * - ``m_axis_tuser``
+     - +2.250 ns
+     - +1.957 ns
+     - +0.263 ns
+     - +0.280 ns
    * - ``m_axis_tvalid``
-     - +2.247 ns
-     - +2.075 ns
-     - +0.320 ns
-     - +0.363 ns
+     - +2.393 ns
+     - +2.163 ns
+     - +0.275 ns
+     - +0.333 ns
    * - ``m_axis_tready``
-     - +0.767 ns
-     - +0.646 ns
-     - +0.253 ns
-     - +0.284 ns
+     - +0.823 ns
+     - +0.660 ns
+     - +0.219 ns
+     - +0.262 ns
 
-The figures are from the release 1.2 sign-offs of the base and the I/O revision
-(``make port-margin`` reads them from the sign-off's timing); the lock revisions do
-not touch these paths. ``m_axis_tready`` enables about 105 registers of the egress
-output register through a buffer tree, and its input buffer stayed where the base
-placed it, below the new pin. It keeps 0.646 ns in the I/O revision (release 1.1:
-0.223 ns), so the switch core must deliver it within the 4.4 ns budget with that
-allowance beyond it. The outputs keep over 1.9 ns.
+The figures are from the release 1.4 sign-offs of the base and the I/O revision
+(``make port-margin`` reads them from the sign-off's timing). The lock revisions do
+not touch these paths. ``m_axis_tready`` reaches the egress output register and
+the control registers of the egress read side through a buffer tree, and its
+input buffer stayed where the base placed it, below the new pin. It keeps 0.660 ns
+in the I/O revision (release 1.1: 0.223 ns), so the switch core must deliver it
+within the 4.4 ns budget with that allowance beyond it. The outputs keep over
+1.9 ns.
 
 Resets
 ------
@@ -370,8 +410,8 @@ low for a capture. Chains 0 to 6 are on ``clk`` and chain 7 on ``aclk``; connect
 
 ``scan_en`` must be stable at its pin from a settling time before each rising clock
 edge until a hold time after it, counted from the edge at the ``clk`` and ``aclk``
-pins. The figures below are the base's, on the sign-off's parasitics
-(``make scan-enable-timing``).
+pins. The figures below are those of release 1.4's base, on its sign-off's
+parasitics (``make scan-enable-timing``).
 
 .. list-table::
    :header-rows: 1
