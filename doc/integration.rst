@@ -437,24 +437,24 @@ in metal. Each cluster holds two scan flops, two inverters, two NAND2, two NOR2,
 AOI21, an OAI21, a MUX2, an XOR2 and a buffer, with three low and one high tie cell.
 The plan and its rules are in the specification, Floorplan, Spare cells.
 
-The four revisions of release 1.2 share the field that the base's scan stitch
-stage planned: 53 clusters on a 280 um grid, 17 of them added at half the pitch in
-the boxes of the control, command and tag units (10, 1 and 6). The field has 901
-cells in 13,559.0 um\ :sup:`2`, about 1.3% of the placed standard-cell area of
-1,016,147 um\ :sup:`2`. The plan's share of 1.5% is taken of the cells at the first
+The four revisions of release 1.4 share the field that the base's scan stitch
+stage planned: 53 clusters, 23 of them on a 370 um grid and 30 added at half the
+pitch in the boxes of the control, command and tag units (23, 2 and 5). The field
+has 901 cells in 13,559 um\ :sup:`2`, about 1.3% of the placed standard-cell area of
+1,072,534 um\ :sup:`2`. The plan's share of 1.5% is taken of the cells at the first
 placement, before the clock trees and repair buffers are added. No sampled point of
-the free rows lies farther than 308.5 um from a complete cluster, against the
-check's limit of 396.0 um. Release 1.1 had 62 clusters on a 250 um grid with one
-box over the three units together (1,054 cells).
+the free rows lies farther than 305.1 um from a complete cluster, against the
+check's limit of 523.3 um, the diagonal of a grid square. Release 1.2 had 53
+clusters on a 280 um grid, 17 of them at half the pitch, and release 1.1 had 62
+clusters on a 250 um grid with one box over the three units together (1,054 cells).
 
 Each unit's box spans the middle 80% of that unit's registers on each axis after
 the first placement. The main placement is timing-driven and moves the units, so in
-the final layout the boxes hold under half of their registers (run record *Spare
+the final layout the boxes hold about half of their registers (run record *Spare
 boxes for each unit*). The tag and command units moved west of their boxes, and part
-of the control unit's staged key and command data (``key_word_q`` and
-``cmd_wdata_q``) lies beside the key stack, where the macros' keep-outs leave no
-room for a cluster. A change in those registers' logic can therefore take its
-spares from up to 400 um away.
+of the control unit's staged key data (``key_word_q``) lies beside the key stack,
+where the macros' keep-outs leave no room for a cluster. A change in those
+registers' logic can therefore take its spares from up to 470 um away.
 
 .. list-table::
    :header-rows: 1
@@ -465,28 +465,32 @@ spares from up to 400 um away.
      - Registers in the box
      - Farthest register from a complete cluster
    * - ``control``
-     - (998, 1014) to (1988, 1188)
-     - 10
-     - 226 of 518
-     - 400.9 um (``key_word_q[19]``)
+     - (863, 125) to (1945, 1069)
+     - 35
+     - 276 of 518
+     - 465.9 um (``key_word_q[25]``)
    * - ``cmd_exec``
-     - (747, 968) to (1012, 1079)
-     - 3
-     - 76 of 157
-     - 126.1 um (``clear_count[1]``)
+     - (589, 936) to (866, 1041)
+     - 2
+     - 89 of 157
+     - 201.6 um (``ctx_write``)
    * - ``tag_unit``
-     - (665, 910) to (1259, 1087)
-     - 11
-     - 75 of 224
-     - 164.4 um (``statistics[123]``)
+     - (532, 794) to (1343, 1057)
+     - 14
+     - 101 of 224
+     - 191.3 um (``statistics[123]``)
 
 The boxes overlap, and a cluster counts in every box that contains it.
 
-The figures of this section are from the layouts of release 1.2's development build
-(commit ``7e84f97``): the field from the scan stitch stage's log and the floorplan
-check, the boxes from the floorplan check of the base's final DEF, and the lock's
-spares from each lock revision's record. The floorplan check gives the same field
-and boxes for all four revisions. The release run is to confirm the figures.
+The field's plan is from the scan stitch stage's log of release 1.4's base, and the
+placed area from its sign-off. The largest gap and the boxes are from the floorplan
+check that the spare-field fault test (``make spare-field-fault``) runs on the
+base's final DEF with cluster c000 taken out. c000 stands in the south-west, over
+700 um from the point of the largest gap and from the registers in the table, so
+these figures are those of the whole field. The check's run on the unchanged final
+DEF (``make final-floorplan-check``) keeps no log and was not read. The I/O revision
+and the lock revisions keep the base's cells, so they carry the same field and
+boxes, but the floorplan check's figures for them were not read.
 
 .. figure:: spare_map.png
 
@@ -494,16 +498,19 @@ and boxes for all four revisions. The release run is to confirm the figures.
    final DEF and the base's spare plan): green ones have their flops on ``clk``, red
    ones on ``aclk``. The yellow boxes are the units' denser boxes, the blue ones the
    register boxes and the grey ones the SRAMs. A number in brackets gives the spare
-   cells, flops included, that the key-store lock took from that cluster.
+   cells, flops included, that the key-store lock took from that cluster. The map
+   has not been drawn again for release 1.4, whose field has a coarser grid and
+   other clusters under the same names. ``make spare-map`` on release 1.4's base
+   lock revision draws it.
 
 The spare flops are leaves of the clock trees and links of the scan chains, so the
-scan chains are longer than the registers of the RTL. They hold 8,069 flops, 106 of
-them spares, 18 of which are on ``aclk`` in chain 7. The chains are laid by the
+scan chains are longer than the registers of the RTL. They hold 8,494 flops, 106 of
+them spares, 8 of which are on ``aclk`` in chain 7. The chains are laid by the
 base's scan stitch stage and are the same in all four revisions, because the I/O
 revision and the lock revisions keep the base's cells and scan connections. The
-stage's chain report, the floorplan check of each revision's final DEF and each
-revision's scan shift test give the same lengths. Release 1.1's chains held 8,082
-flops, 124 of them spares.
+lengths are from the stage's chain report of release 1.4's base, and the base's scan
+shift test gives the same. Release 1.2's chains held 8,069 flops and release 1.1's
+8,082, with 106 and 124 spares.
 
 .. list-table::
    :header-rows: 1
@@ -513,36 +520,36 @@ flops, 124 of them spares.
      - Registers
    * - 0
      - ``clk``
-     - 1,085
+     - 1,147
    * - 1
      - ``clk``
-     - 1,085
+     - 1,147
    * - 2
      - ``clk``
-     - 1,085
+     - 1,147
    * - 3
      - ``clk``
-     - 1,085
+     - 1,148
    * - 4
      - ``clk``
-     - 1,085
+     - 1,147
    * - 5
      - ``clk``
-     - 1,085
+     - 1,147
    * - 6
      - ``clk``
-     - 1,086
+     - 1,148
    * - 7
      - ``aclk``
-     - 473
+     - 463
 
 Each unused spare flop shifts like any other register; its D is tied low and its
 reset high.
 
 The key-store lock took 44 gates and 2 flops from nine clusters, the same spares in
-both lock revisions. The field's counts are from the lock script's log and the cells
-left from its record (``reports/keylock.txt`` in each lock revision's ``final``
-folder):
+both lock revisions of release 1.4. The field's counts are from the lock script's
+log and the cells left from its record (``reports/keylock.txt`` in each lock
+revision's ``final`` folder):
 
 .. list-table::
    :header-rows: 1
@@ -588,10 +595,11 @@ folder):
      - 0
      - 53
 
-The lock's cells came from four clusters of the control box's half-pitch lattice,
-three of the tag box's and two of the square grid, which lie just south and north of
-the control box. c037 and c052 stand where the control and tag boxes overlap. The
-new registers are on the two flops of c020. Tie cells are not counted:
+The lock's cells came from five clusters of the control box's half-pitch lattice,
+two of the tag box's and two of the square grid. Six of them (c011, c029, c030,
+c033, c051 and c052) stand where the control and tag boxes overlap, and c012 stands
+north of the boxes, in the pin corridor by the north edge. The new registers are on
+the two flops of c012. Tie cells are not counted:
 
 .. list-table::
    :header-rows: 1
@@ -601,59 +609,59 @@ new registers are on the two flops of c020. Tie cells are not counted:
      - Flops on
      - Taken by the lock
      - Left
-   * - c019
+   * - c011
      - grid
      - ``clk``
-     - 2 NAND2, 2 NOR2
-     - 2 flops, 2 inverters, AOI21, OAI21, MUX2, XOR2, buffer
-   * - c020
+     - 1 inverter, 2 NAND2, 2 NOR2
+     - 2 flops, 1 inverter, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c012
      - grid
      - ``aclk``
      - 2 flops, 2 inverters, 2 NAND2, 2 NOR2
      - AOI21, OAI21, MUX2, XOR2, buffer
-   * - c037
+   * - c029
      - control box
-     - ``aclk``
-     - 2 inverters, 1 NAND2, 2 NOR2, AOI21
-     - 2 flops, 1 NAND2, OAI21, MUX2, XOR2, buffer
-   * - c038
-     - control box
-     - ``aclk``
-     - 2 inverters, 2 NAND2, 2 NOR2
-     - 2 flops, AOI21, OAI21, MUX2, XOR2, buffer
-   * - c039
-     - control box
-     - ``aclk``
-     - 2 inverters, 2 NAND2, 2 NOR2, AOI21, OAI21
-     - 2 flops, MUX2, XOR2, buffer
-   * - c040
-     - control box
-     - ``aclk``
+     - ``clk``
      - 1 NAND2
      - 2 flops, 2 inverters, 1 NAND2, 2 NOR2, AOI21, OAI21, MUX2, XOR2, buffer
-   * - c050
-     - tag box
+   * - c030
+     - control box
      - ``clk``
-     - 1 NOR2
-     - 2 flops, 2 inverters, 2 NAND2, 1 NOR2, AOI21, OAI21, MUX2, XOR2, buffer
+     - 2 inverters, 2 NAND2, 2 NOR2, AOI21, OAI21
+     - 2 flops, MUX2, XOR2, buffer
+   * - c033
+     - control box
+     - ``aclk``
+     - 2 inverters, 2 NAND2, 2 NOR2, OAI21
+     - 2 flops, AOI21, MUX2, XOR2, buffer
+   * - c037
+     - control box
+     - ``clk``
+     - 2 NAND2, 1 NOR2
+     - 2 flops, 2 inverters, 1 NOR2, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c038
+     - control box
+     - ``clk``
+     - 2 inverters, 1 NAND2, 2 NOR2, AOI21
+     - 2 flops, 1 NAND2, OAI21, MUX2, XOR2, buffer
    * - c051
      - tag box
      - ``clk``
-     - 2 NAND2, 2 NOR2
-     - 2 flops, 2 inverters, AOI21, OAI21, MUX2, XOR2, buffer
+     - 1 inverter, 2 NAND2, 2 NOR2, AOI21
+     - 2 flops, 1 inverter, OAI21, MUX2, XOR2, buffer
    * - c052
      - tag box
-     - ``aclk``
-     - 2 inverters, 2 NAND2, 2 NOR2, AOI21, OAI21
-     - 2 flops, MUX2, XOR2, buffer
+     - ``clk``
+     - 2 NOR2
+     - 2 flops, 2 inverters, 2 NAND2, AOI21, OAI21, MUX2, XOR2, buffer
 
 A later change follows the same steps as ``eco/keylock``: write the changed
 registers' cones in ``cones.sv``, bind their ports to register pins of the layout in
 ``settings.tcl``, and the script maps them onto the nearest free spares. Cells of the
 denser boxes run out first. The nine clusters above have 4 NAND2, 3 NOR2 and 8
 inverters left, so a further change in the control logic on these layers finds its
-NAND2 and NOR2 in the control box's other clusters (c036 and c041 to c044), in
-c046 to c049 of the command and tag boxes, and in the grid clusters around them.
+NAND2 and NOR2 in the control box's other 18 clusters of the half-pitch lattice, in
+c046 to c050 of the command and tag boxes, and in the grid clusters around them.
 
 Key-store lock revisions
 ------------------------
@@ -666,7 +674,7 @@ views of the revision that you integrate: the netlist, DEF, GDS, SPEF and Libert
 differ from the start revision's, the LEF does not.
 
 The change rewired 44 spare gates and 2 spare flops (``key_lock_q`` and
-``key_refused_q`` on ``spare_c020_flop_0`` and ``_1``, on ``aclk``) and routed 100
+``key_refused_q`` on ``spare_c012_flop_0`` and ``_1``, on ``aclk``) and routed 99
 nets again, in each lock revision, as the lock script's log and record give. The two
 flops kept their clock and scan connections. Their D pins moved from the cluster's
 low tie to the new cones, and their RESET_B pins from the high tie to the nearest net
@@ -685,37 +693,37 @@ and keep their margin. The worst path into the STATUS bits starts at
      - Hold before
      - Hold after
    * - into STATUS bits 2 and 3 of ``rdata_q``
-     - +3.391 ns
-     - +2.830 ns
-     - +0.322 ns
-     - +0.388 ns
+     - +3.836 ns
+     - +3.244 ns
+     - +0.233 ns
+     - +0.408 ns
    * - through ``w_strb_q[0]`` (the strobe check)
-     - +8.643 ns
-     - +7.398 ns
-     - +0.171 ns
-     - +0.237 ns
+     - +9.305 ns
+     - +8.120 ns
+     - +0.182 ns
+     - +0.255 ns
    * - into the two new registers
      - (tied)
-     - +10.347 ns
+     - +8.635 ns
      - (tied)
-     - +0.455 ns
+     - +0.529 ns
    * - from the two new registers
-     - +15.029 ns
-     - +6.753 ns
-     - +0.156 ns
-     - +0.275 ns
+     - +15.057 ns
+     - +7.158 ns
+     - +0.159 ns
+     - +0.302 ns
    * - reset of the two new registers (recovery, removal)
      - (tied)
-     - +13.895 ns
+     - +14.896 ns
      - (tied)
-     - +0.452 ns
+     - +0.242 ns
 
 The figures are the same in both lock revisions to the picosecond, because the
 change and its routes lie in the control logic, away from the moved egress pins.
-They are from the lock revisions of release 1.2's development build (commit
-``7e84f97``). The reset row is not in the change's own report; it is the sign-off's
-timing of the base lock revision (``runs/signoff_09_release_1_2.rst``), recovery at
-the slow corner and removal at the fast one.
+They are from the lock revisions of release 1.4. The reset row is not in the
+change's own report. It is the timing of the base lock revision in its release 1.4
+sign-off, recovery at the slow corner and removal at the fast one. The I/O lock
+revision's sign-off was not read for it.
 
 Power, layers and fill
 ----------------------
