@@ -730,8 +730,10 @@ Power, layers and fill
 
 Signals use Metal1 to Metal5. The supply pins are the TopMetal1 vertical straps of the
 block's grid; TopMetal2 above the block is yours. The block's static IR drop is
-0.12% (1.42 mV) of the supply with every TopMetal1 strap fed, against a limit of 3%
-for block and top together, so your grid down to the straps may drop up to 2.8%.
+0.09% (1.09 mV) of the supply with every TopMetal1 strap fed, against a limit of 3%
+for block and top together, so your grid down to the straps may drop up to 2.9%.
+The drop is from the release 1.4 sign-offs, and it is the same in the base, the I/O
+revision and the base lock revision.
 
 The block is not filled. The kit's density rules fail on it alone, and the top fills
 the whole die inside its seal ring, the block's area included:
@@ -770,12 +772,13 @@ the whole die inside its seal ring, the block's area included:
      - 0%
      - 25 to 70%
 
-The figures are from the base's lock revision, whose GDS ships
-(``runs/decks_02_lock_revisions.rst``); the I/O revision's lock revision differs by
-at most 0.11 points (Metal4 18.9%, Metal5 18.9%), in the wires of the egress nets.
-The base and the I/O revision without the lock differ from them only in the wires
-of the nets that the lock routes again (Key-store lock revisions). The block's
-timing is extracted without fill. Fill beside the block's wires adds coupling that the figures above do
+The figures are from the kit's density rules on release 1.1's base lock revision
+(run record *Density and extra DRC rules on the lock revisions*). In that release
+the I/O revision's lock revision differed by at most 0.11 points (Metal4 18.9%,
+Metal5 18.9%), in the wires of the egress nets. The density rules have not been run
+on the layouts of release 1.4, whose 2:1 die, placement and routes are new. The
+table shows the size of the shortfall only, and the rules are to be run again on
+release 1.4's GDS with ``make decks``. The block's timing is extracted without fill. Fill beside the block's wires adds coupling that the figures above do
 not contain, so time the filled die flat, or keep fill off the block's signal layers
 near ``m_axis_tready`` and the SRAM read paths, which have the least setup margin.
 
@@ -789,7 +792,7 @@ pins, netlist, parasitics and Liberty differ from the base's.
 
 **Outline.** The die is 2,436.48 x 1,218.24 um (2,968,217 um\ :sup:`2`), and the
 core 2,396.16 x 1,171.80 um from (20.16, 22.68) um. The outline, pin and supply pin
-figures are from the derivative's trial layout of run record *Trial layout 1*.
+figures are from the derivative's final DEF of release 1.4.
 
 **Pins.** Positions are the pin centres in um along the edge, from the die's lower
 left corner. Every side is the base's, and the egress stream stays on the east edge,
@@ -804,11 +807,11 @@ lower than in the base, beside the egress registers under the key stack.
      - Layers
    * - ``pt_in_*``
      - 272
-     - west, 54.18 to 321.30
+     - west, 54.18 to 320.46
      - Metal3
    * - ``s_axis_*``
      - 101
-     - west, 363.30 to 662.34
+     - west, 363.30 to 643.86
      - Metal3
    * - ``pt_out_*``
      - 272
@@ -816,28 +819,33 @@ lower than in the base, beside the egress registers under the key stack.
      - Metal3
    * - ``m_axis_*``
      - 103
-     - east, 559.02 to 746.34
+     - east, 562.38 to 703.50
      - Metal3
    * - ``s_axil_*``
      - 106
-     - north, 1,441.44 to 1,539.36
+     - north, 1,441.44 to 1,548.96
      - Metal2, Metal4
    * - ``clk``, ``aclk``, resets, ``scan_*``, ``test_mode``
      - 22
-     - north, 1,457.76 to 1,550.88
+     - north, 1,459.68 to 1,548.96
      - Metal2, Metal4
 
 **Supply pins.** The TopMetal1 vertical straps are the supply pins, as in the base:
 4 um wide, ``VDD`` and ``VSS`` in turn every 24.5 um (a pitch of 49 um for each net),
 the first 17.0 um from the core's west edge, 53 ``VDD`` and 52 ``VSS`` shapes. The
-block's static IR drop was 0.12% (1.46 mV) with every strap fed in release 1.3.
+block's static IR drop is 0.11% (1.33 mV) with every strap fed (sign-off of release
+1.4).
 
 **Clock.** Budget the derivative's own clock latency. From the project's clock check
-on its final layout, ``clk`` arrives at its registers at 1.834 ns on average at the
-slow corner and 0.725 ns at the fast corner, the latest sink at 2.069 ns and 0.819 ns,
-with a skew of 0.449 ns and 0.176 ns; ``aclk``'s mean is 0.050 ns earlier than
-``clk``'s at the slow corner. The sign-off's reference arrivals, which the hand-off
-constraints add to the input budgets and take off the output budgets, are:
+on its final layout of release 1.4, ``clk`` arrives at its registers at 1.763 ns on
+average at the slow corner and 0.715 ns at the fast corner, the latest sink at
+2.002 ns and 0.838 ns, with a skew of 0.513 ns and 0.233 ns. ``aclk``'s mean is
+0.015 ns earlier than ``clk``'s at the slow corner and 0.012 ns later at the fast.
+Every SRAM clock arrives before its captures, by at least 0.091 ns at the slow
+corner (``u_fresh_lo``) and 0.029 ns at the fast (``u_sub_hi``), so the check has no
+miss on the derivative. The reference arrivals of its release 1.4 sign-off, which
+the hand-off constraints will add to the input budgets and take off the output
+budgets once ``make views`` has been run, are:
 
 .. list-table::
    :header-rows: 1
@@ -846,21 +854,23 @@ constraints add to the input budgets and take off the output budgets, are:
      - ``clk``
      - ``aclk``
    * - slow
-     - 1.886 ns
-     - 1.801 ns
+     - 1.850 ns
+     - 1.769 ns
    * - typical
-     - 1.182 ns
-     - 1.130 ns
+     - 1.183 ns
+     - 1.116 ns
    * - fast
-     - 0.780 ns
-     - 0.761 ns
+     - 0.800 ns
+     - 0.755 ns
 
-**Margins at the ports.** At 4.4 ns ``m_axis_tready`` keeps +0.292 ns of setup at the
-slow corner, against +0.767 ns in the base, so the switch core must deliver it
-within the 4.4 ns budget with that allowance beyond it. The egress outputs keep +1.316 ns, and the pass-through
-ports +1.790 ns (in) and +2.314 ns (out). The worst port hold slack at the fast
-corner is +0.168 ns (``s_axil_wvalid``).
+**Margins at the ports.** At 4.4 ns ``m_axis_tready`` keeps +0.508 ns of setup at the
+slow corner, against +0.823 ns in the base, so the switch core must deliver it
+within the 4.4 ns budget with that allowance beyond it. The egress outputs keep
++1.810 ns (``m_axis_tuser``), and the pass-through ports +1.867 ns (in) and
++2.427 ns (out). The worst port hold slack at the fast corner is +0.140 ns
+(``s_axis_tdata[33]``).
 
-The figures are from the derivative's sign-off and own checks in the development
-build at commit ``e7249c6`` (``runs/compact_01_floorplan.rst``), whose layout the
-release run rebuilt.
+The margins are from the derivative's release 1.4 sign-off. Those of the egress
+ports are from the script behind ``make port-margin`` (``scripts/port_margin.py``)
+run on the derivative's sign-off folder, and the others from the same timing tables.
+The clock figures are from the derivative's own clock check on the same layout.
