@@ -107,10 +107,10 @@ clock tree is the same in all four revisions:
      - 0.3 ns
 
 The figures are from the project's clock check (``make clock-check``) on the base's
-final layout of release 1.4. The check was not run on the other three revisions. The
-I/O revision and the base lock revision add, move and resize no cell, and their
-sign-offs give the base's clock skew figure and mean arrivals within 4 ps of the
-base's. Most registers sit behind clock gates (the specification's Clock gating),
+final layout of release 1.4. The release build holds no results of the check for
+the other three revisions. The I/O revision and the base lock revision add, move
+and resize no cell, and their sign-offs give the base's clock skew figure and mean
+arrivals within 4 ps of the base's. Most registers sit behind clock gates (the specification's Clock gating),
 and the figures count them at their own clock pins, behind the gates. Release 1.1's
 tree was 0.19 ns earlier on average, because it had no gates.
 
@@ -332,7 +332,7 @@ Margin at the moved bus
 
 The I/O revision moves the 103 egress ports and adds, moves and resizes no cell. It
 reroutes their nets, and with them the nets around the congestion that the new
-routes met, 149 nets in all. The table gives the worst slack of each moved group at
+routes met, 149 nets in all by its sign-off's count. The table gives the worst slack of each moved group at
 4.4 ns of outside delay, from the sign-off's own timing of each revision: setup at
 the slow corner (1.08 V, 125 C) and hold at the fast corner.
 
