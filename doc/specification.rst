@@ -798,9 +798,11 @@ placement is timing-driven, as the main placement is, and the floorplan check ho
 each box to at least half of its unit's registers. Where no grid point finds room
 within the diagonal of a grid square of a point of the rows, the stage adds a cluster
 at the free spot nearest to that point; in the derivative one strip, between
-``u_stage_hi``'s margin and the stage-2 box's, needs one. In the final layout the
-boxes hold 64%, 65% and 52% of the control, command and tag units' registers, and
-the farthest of each lies 216.4, 110.3 and 104.1 um from a complete cluster.
+``u_stage_hi``'s margin and the stage-2 box's, needs one. In the final layout of
+release 1.4 the boxes hold 65%, 66% and 57% of the control, command and tag units'
+registers, and the farthest of each lies 286.5, 73.4 and 117.5 um from a complete
+cluster. These figures are from the floorplan check of the spare-field fault test,
+which takes out cluster c000 in the west, over 400 um from each of those registers.
 
 **Settings by stage.** Every other setting is the base's.
 
