@@ -108,11 +108,11 @@ clock tree is the same in all four revisions:
 
 The figures are from the project's clock check (``make clock-check``) on the base's
 final layout of release 1.4. The release build holds no results of the check for
-the other three revisions. The I/O revision and the base lock revision add, move
-and resize no cell, and their sign-offs give the base's clock skew figure and mean
-arrivals within 4 ps of the base's. Most registers sit behind clock gates (the specification's Clock gating),
-and the figures count them at their own clock pins, behind the gates. Release 1.1's
-tree was 0.19 ns earlier on average, because it had no gates.
+the other three revisions. They add, move and resize no cell, and their sign-offs
+give the base's clock skew figure and mean arrivals within 4 ps of the base's. Most
+registers sit behind clock gates (the specification's Clock gating), and the
+figures count them at their own clock pins, behind the gates. Release 1.1's tree
+was 0.19 ns earlier on average, because it had no gates.
 
 The clock check also requires the clock of each SRAM to arrive no later than the
 earliest register that captures its read data. In release 1.4 it fails on the two
@@ -314,9 +314,8 @@ The arrivals are the same in both modes:
 
 The figures are from the base's release 1.4 sign-off, read from the arrivals that
 it records at its reference registers, which are what the script adds to the
-budgets. The I/O revision's differ by less than 0.05 ps, and the base lock
-revision's by up to 3.5 ps, because each sign-off chooses its own reference
-registers. The I/O lock revision's sign-off was not read for these notes. The
+budgets. The I/O revision's differ by less than 0.05 ps, and the lock revisions'
+by up to 3.6 ps, because each sign-off chooses its own reference registers. The
 arrivals come from the sign-off's own timing and differ from the clock check's mean
 arrivals under *Clocks* by up to 0.06 ns. The budgets in the files use the
 sign-off's.
@@ -721,9 +720,9 @@ and keep their margin. The worst path into the STATUS bits starts at
 The figures are the same in both lock revisions to the picosecond, because the
 change and its routes lie in the control logic, away from the moved egress pins.
 They are from the lock revisions of release 1.4. The reset row is not in the
-change's own report. It is the timing of the base lock revision in its release 1.4
-sign-off, recovery at the slow corner and removal at the fast one. The I/O lock
-revision's sign-off was not read for it.
+change's own report. It is the timing of the two registers in the release 1.4
+sign-offs of both lock revisions, recovery at the slow corner and removal at the
+fast one.
 
 Power, layers and fill
 ----------------------
@@ -732,8 +731,8 @@ Signals use Metal1 to Metal5. The supply pins are the TopMetal1 vertical straps 
 block's grid; TopMetal2 above the block is yours. The block's static IR drop is
 0.09% (1.09 mV) of the supply with every TopMetal1 strap fed, against a limit of 3%
 for block and top together, so your grid down to the straps may drop up to 2.9%.
-The drop is from the release 1.4 sign-offs, and it is the same in the base, the I/O
-revision and the base lock revision.
+The drop is from the release 1.4 sign-offs, and it is the same in all four
+revisions.
 
 The block is not filled. The kit's density rules fail on it alone, and the top fills
 the whole die inside its seal ring, the block's area included:
