@@ -484,9 +484,9 @@ The boxes overlap, and a cluster counts in every box that contains it.
 The field's plan is from the scan stitch stage's log of release 1.4's base, and the
 placed area from its sign-off. The largest gap and the boxes are from the floorplan
 check that the spare-field fault test (``make spare-field-fault``) runs on the
-base's final DEF with cluster c000 taken out. c000 stands in the south-west, over
-700 um from the point of the largest gap and from the registers in the table, so
-these figures are those of the whole field. The check's run on the unchanged final
+base's final DEF with cluster c000 taken out. c000 stands in the south-west, about
+2,400 um from the point of the largest gap and over 700 um from the registers in the
+table, so these figures are those of the whole field. The check's run on the unchanged final
 DEF (``make final-floorplan-check``) keeps no log and was not read. The I/O revision
 and the lock revisions keep the base's cells, so they carry the same field and
 boxes, but the floorplan check's figures for them were not read.
