@@ -39,6 +39,11 @@ the revision with, so ``make views`` needs a ``make signoff`` run first. Each
 Liberty view is written in a session with that corner alone and carries the block's
 own arcs, without port budgets or input drivers.
 
+The views have not been built for release 1.4. Run ``make views`` after ``make
+signoff`` to write them from the release's layouts and sign-off runs. Where these
+notes give a figure of the hand-off constraints, it is worked out from the release 1.4
+sign-off in the same way as the script that writes them (Hand-off constraints).
+
 Clocks
 ------
 
@@ -48,8 +53,8 @@ two clocks as synchronous, so a phase shift between them at the top eats directl
 those paths. There are no asynchronous clocks.
 
 The paths between the clocks leave room for this phase between the two clock pins,
-from their worst setup and hold slack with the specification's uncertainty (base,
-sign-off parasitics, ``make clock-phase``):
+from their worst setup and hold slack with the specification's uncertainty (release
+1.4's base on its sign-off's parasitics, ``make clock-phase``):
 
 .. list-table::
    :header-rows: 1
@@ -85,35 +90,63 @@ clock tree is the same in all four revisions:
      - Fast corner
      - Limit
    * - ``clk`` mean arrival at the registers
-     - 1.932 ns
-     - 0.778 ns
+     - 1.897 ns
+     - 0.757 ns
      -
    * - ``clk`` insertion delay (latest sink)
-     - 2.222 ns
-     - 0.870 ns
+     - 2.133 ns
+     - 0.853 ns
      - 2.7 ns
    * - ``clk`` skew over registers and SRAMs
-     - 0.516 ns
-     - 0.172 ns
+     - 0.540 ns
+     - 0.214 ns
      - 0.6 ns (the project's goal: 0.55 ns)
    * - ``aclk`` mean arrival less ``clk``'s
-     - -0.069 ns
-     - 0.009 ns
+     - -0.044 ns
+     - +0.002 ns
      - 0.3 ns
 
-The figures are from the project's clock check on the base's final layout of
-release 1.2 (``runs/signoff_09_release_1_2.rst``); the I/O revision gave the same,
-and the lock revisions the same within 1 ps. Most registers sit behind clock gates (the specification's Clock gating),
-and the figures count them at their own clock pins, behind the gates. Release 1.1's
-tree was 0.19 ns earlier on average, because it had no gates.
+The figures are from the project's clock check (``make clock-check``) on the base's
+final layout of release 1.4. The release build holds no results of the check for
+the other three revisions. They add, move and resize no cell, and their sign-offs
+give the base's clock skew figure and mean arrivals within 4 ps of the base's. Most
+registers sit behind clock gates (the specification's Clock gating), and the
+figures count them at their own clock pins, behind the gates. Release 1.1's tree
+was 0.19 ns earlier on average, because it had no gates.
+
+The clock check also requires the clock of each SRAM to arrive no later than the
+earliest register that captures its read data. In release 1.4 it fails on the two
+key macros, whose clocks arrive after their captures. This is a listed miss of the
+release. It was found on the base, and it applies to all four revisions, because
+they share the base's clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock
+     - Lead on its captures, slow corner
+     - Lead on its captures, fast corner
+   * - ``u_key_hi`` port A
+     - -0.021 ns (fails)
+     - -0.016 ns (fails)
+   * - ``u_key_lo`` port A
+     - -0.034 ns (fails)
+     - -0.022 ns (fails)
+   * - every other SRAM port, least
+     - +0.010 ns (``u_sub_hi``)
+     - +0.007 ns (``u_sub_hi``)
+
+The sign-off times the key reads with their clocks as routed and passes them. Its
+worst setup slack from ``u_key_hi`` and ``u_key_lo`` into their captures is +0.411 ns
+and +0.659 ns at the slow corner.
 
 Pins
 ----
 
 Positions are the pin centres in um along the edge, from the die's lower left
 corner (die 2,697.60 x 1,348.80 um). Only the egress stream differs between the
-revisions. The die and the base's positions are from the base's trial layout of run
-record *Trial layout 1*, and the I/O revision's from release 1.2.
+revisions. The die and the positions are from the final DEF files of release 1.4's
+base and I/O revision.
 
 .. list-table::
    :header-rows: 1
@@ -124,16 +157,16 @@ record *Trial layout 1*, and the I/O revision's from release 1.2.
      - I/O revision
    * - ``pt_in_*``
      - 272
-     - west, 56.70 to 321.30
-     - west, 55.86 to 321.30
+     - west, 53.34 to 320.46
+     - west, 53.34 to 320.46
    * - ``s_axis_*``
      - 101
      - west, 363.30 to 662.34
      - west, 363.30 to 662.34
    * - ``pt_out_*``
      - 272
-     - east, 57.54 to 321.30
-     - east, 57.54 to 321.30
+     - east, 55.02 to 320.46
+     - east, 55.02 to 320.46
    * - ``m_axis_*``
      - 103
      - east, 1,089.06 to 1,174.74
@@ -145,8 +178,8 @@ record *Trial layout 1*, and the I/O revision's from release 1.2.
      - north, 1,172.64 to 1,282.08
    * - ``clk``, ``aclk``, resets, ``scan_*``, ``test_mode``
      - 22
-     - north, 1,192.80 to 1,269.60
-     - north, 1,188.00 to 1,272.48
+     - north, 1,190.88 to 1,271.52
+     - north, 1,190.88 to 1,271.52
 
 Port budgets
 ------------
@@ -182,13 +215,15 @@ Hold at the ports
 -----------------
 
 The constraints time hold with no delay outside the block (``-min 0``). At the fast
-corner the worst port hold slack is +0.140 ns (``pt_in_data[65]``) in the base and
+corner the worst port hold slack is +0.159 ns (``s_axil_araddr[9]``) in the base and
 the I/O revision, so a path at the top that arrives no earlier than the clock edge
 at the block's mean register arrival holds. Inside the block the worst hold slack
-is +0.134 ns, on a scan link between two registers of the pass-through's first
-stage (release 1.1 had +0.010 ns, into ``u_key_lo`` from the control registers).
-Keep at least 50 ps of hold margin at the top on every path into the block, as the
-block does inside.
+is +0.142 ns, on a scan link between two registers of engine 0's state (release 1.1
+had +0.010 ns, into ``u_key_lo`` from the control registers). The figures are from
+the sign-offs of release 1.4. Their timing tables keep only the worst path into each
+register pin, and ``s_axil_arvalid`` has no hold path of its own there, so its hold
+slack is known only to be at least the block's worst, +0.142 ns. Keep at least 50 ps
+of hold margin at the top on every path into the block, as the block does inside.
 
 Hand-off constraints
 --------------------
@@ -250,13 +285,14 @@ run, when a register has no recorded arrival, or when a line is in a form that i
 not handle. The title of each file names the script and the sign-off run folder, and
 lists the registers and arrivals that went into it.
 
-For example, ``m_axis_tready`` has a 4.4 ns budget, and in the base at the slow corner
-``clk`` arrives at the reference register at 1.999285 ns. The functional slow file of
-the base therefore reads:
+For example, ``m_axis_tready`` has a 4.4 ns budget, and in the base's release 1.4
+sign-off ``clk`` arrives at the slow corner's reference register at 1.956585 ns.
+Once ``make views`` has been run on that sign-off, the functional slow file of the
+base will read:
 
 .. code-block:: tcl
 
-   set_input_delay 6.399285 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
+   set_input_delay 6.356585 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
 
 The arrivals are the same in both modes:
 
@@ -267,21 +303,22 @@ The arrivals are the same in both modes:
      - ``clk``
      - ``aclk``
    * - slow
-     - 1.999 ns
-     - 1.902 ns
+     - 1.957 ns
+     - 1.896 ns
    * - typical
-     - 1.268 ns
-     - 1.219 ns
+     - 1.232 ns
+     - 1.197 ns
    * - fast
-     - 0.849 ns
-     - 0.831 ns
+     - 0.818 ns
+     - 0.801 ns
 
-The figures are from the base's release 1.2 sign-off (``runs/signoff_09_release_1_2.rst``).
-The I/O revision's differ by less than 0.01 ps, and the lock revisions' by up to 3 ps,
-because each sign-off chooses its own reference registers. They are the arrivals at
-the registers that the sign-off chose, from its own timing, and differ from the
-clock check's mean arrivals under *Clocks* by up to 0.07 ns. The budgets in the files
-use the sign-off's.
+The figures are from the base's release 1.4 sign-off, read from the arrivals that
+it records at its reference registers, which are what the script adds to the
+budgets. The I/O revision's differ by less than 0.05 ps, and the lock revisions'
+by up to 3.6 ps, because each sign-off chooses its own reference registers. The
+arrivals come from the sign-off's own timing and differ from the clock check's mean
+arrivals under *Clocks* by up to 0.06 ns. The budgets in the files use the
+sign-off's.
 
 Each arrival is the mean of the early and late arrival at the reference register. The
 sign-off timed each budget against the derated arrival instead, the late one for the
@@ -292,8 +329,9 @@ files can therefore differ from the sign-off's by up to 5% of the arrival, which
 Margin at the moved bus
 -----------------------
 
-The I/O revision moves the 103 egress ports and reroutes only their nets, adding,
-moving and resizing no cell. The table gives the worst slack of each moved group at
+The I/O revision moves the 103 egress ports and adds, moves and resizes no cell. It
+reroutes their nets, and with them the nets around the congestion that the new
+routes met, 149 nets in all by its sign-off's count. The table gives the worst slack of each moved group at
 4.4 ns of outside delay, from the sign-off's own timing of each revision: setup at
 the slow corner (1.08 V, 125 C) and hold at the fast corner.
 
@@ -306,43 +344,44 @@ the slow corner (1.08 V, 125 C) and hold at the fast corner.
      - Hold, base
      - Hold, I/O revision
    * - ``m_axis_tdata``
-     - +2.125 ns
-     - +1.935 ns
-     - +0.273 ns
-     - +0.316 ns
+     - +2.174 ns
+     - +1.977 ns
+     - +0.227 ns
+     - +0.276 ns
    * - ``m_axis_tkeep``
-     - +2.143 ns
-     - +2.006 ns
-     - +0.285 ns
-     - +0.321 ns
-   * - ``m_axis_tlast``
-     - +2.306 ns
-     - +2.143 ns
+     - +2.236 ns
+     - +2.149 ns
+     - +0.297 ns
      - +0.315 ns
-     - +0.357 ns
-   * - ``m_axis_tuser``
-     - +2.118 ns
-     - +1.952 ns
-     - +0.270 ns
+   * - ``m_axis_tlast``
+     - +2.212 ns
+     - +1.993 ns
      - +0.304 ns
+     - +0.360 ns
+   * - ``m_axis_tuser``
+     - +2.250 ns
+     - +1.957 ns
+     - +0.263 ns
+     - +0.280 ns
    * - ``m_axis_tvalid``
-     - +2.247 ns
-     - +2.075 ns
-     - +0.320 ns
-     - +0.363 ns
+     - +2.393 ns
+     - +2.163 ns
+     - +0.275 ns
+     - +0.333 ns
    * - ``m_axis_tready``
-     - +0.767 ns
-     - +0.646 ns
-     - +0.253 ns
-     - +0.284 ns
+     - +0.823 ns
+     - +0.660 ns
+     - +0.219 ns
+     - +0.262 ns
 
-The figures are from the release 1.2 sign-offs of the base and the I/O revision
-(``make port-margin`` reads them from the sign-off's timing); the lock revisions do
-not touch these paths. ``m_axis_tready`` enables about 105 registers of the egress
-output register through a buffer tree, and its input buffer stayed where the base
-placed it, below the new pin. It keeps 0.646 ns in the I/O revision (release 1.1:
-0.223 ns), so the switch core must deliver it within the 4.4 ns budget with that
-allowance beyond it. The outputs keep over 1.9 ns.
+The figures are from the release 1.4 sign-offs of the base and the I/O revision
+(``make port-margin`` reads them from the sign-off's timing). The lock revisions do
+not touch these paths. ``m_axis_tready`` reaches the egress output register and
+the control registers of the egress read side through a buffer tree, and its
+input buffer stayed where the base placed it, below the new pin. It keeps 0.660 ns
+in the I/O revision (release 1.1: 0.223 ns), so the switch core must deliver it
+within the 4.4 ns budget with that allowance beyond it. The outputs keep over
+1.9 ns.
 
 Resets
 ------
@@ -370,8 +409,8 @@ low for a capture. Chains 0 to 6 are on ``clk`` and chain 7 on ``aclk``; connect
 
 ``scan_en`` must be stable at its pin from a settling time before each rising clock
 edge until a hold time after it, counted from the edge at the ``clk`` and ``aclk``
-pins. The figures below are the base's, on the sign-off's parasitics
-(``make scan-enable-timing``).
+pins. The figures below are those of release 1.4's base, on its sign-off's
+parasitics (``make scan-enable-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -397,24 +436,24 @@ in metal. Each cluster holds two scan flops, two inverters, two NAND2, two NOR2,
 AOI21, an OAI21, a MUX2, an XOR2 and a buffer, with three low and one high tie cell.
 The plan and its rules are in the specification, Floorplan, Spare cells.
 
-The four revisions of release 1.2 share the field that the base's scan stitch
-stage planned: 53 clusters on a 280 um grid, 17 of them added at half the pitch in
-the boxes of the control, command and tag units (10, 1 and 6). The field has 901
-cells in 13,559.0 um\ :sup:`2`, about 1.3% of the placed standard-cell area of
-1,016,147 um\ :sup:`2`. The plan's share of 1.5% is taken of the cells at the first
+The four revisions of release 1.4 share the field that the base's scan stitch
+stage planned: 53 clusters, 23 of them on a 370 um grid and 30 added at half the
+pitch in the boxes of the control, command and tag units (23, 2 and 5). The field
+has 901 cells in 13,559 um\ :sup:`2`, about 1.3% of the placed standard-cell area of
+1,072,534 um\ :sup:`2`. The plan's share of 1.5% is taken of the cells at the first
 placement, before the clock trees and repair buffers are added. No sampled point of
-the free rows lies farther than 308.5 um from a complete cluster, against the
-check's limit of 396.0 um. Release 1.1 had 62 clusters on a 250 um grid with one
-box over the three units together (1,054 cells).
+the free rows lies farther than 305.1 um from a complete cluster, against the
+check's limit of 523.3 um, the diagonal of a grid square. Release 1.2 had 53
+clusters on a 280 um grid, 17 of them at half the pitch, and release 1.1 had 62
+clusters on a 250 um grid with one box over the three units together (1,054 cells).
 
 Each unit's box spans the middle 80% of that unit's registers on each axis after
 the first placement. The main placement is timing-driven and moves the units, so in
-the final layout the boxes hold under half of their registers (run record *Spare
+the final layout the boxes hold about half of their registers (run record *Spare
 boxes for each unit*). The tag and command units moved west of their boxes, and part
-of the control unit's staged key and command data (``key_word_q`` and
-``cmd_wdata_q``) lies beside the key stack, where the macros' keep-outs leave no
-room for a cluster. A change in those registers' logic can therefore take its
-spares from up to 400 um away.
+of the control unit's staged key data (``key_word_q``) lies beside the key stack,
+where the macros' keep-outs leave no room for a cluster. A change in those
+registers' logic can therefore take its spares from up to 470 um away.
 
 .. list-table::
    :header-rows: 1
@@ -425,28 +464,32 @@ spares from up to 400 um away.
      - Registers in the box
      - Farthest register from a complete cluster
    * - ``control``
-     - (998, 1014) to (1988, 1188)
-     - 10
-     - 226 of 518
-     - 400.9 um (``key_word_q[19]``)
+     - (863, 125) to (1945, 1069)
+     - 35
+     - 276 of 518
+     - 465.9 um (``key_word_q[25]``)
    * - ``cmd_exec``
-     - (747, 968) to (1012, 1079)
-     - 3
-     - 76 of 157
-     - 126.1 um (``clear_count[1]``)
+     - (589, 936) to (866, 1041)
+     - 2
+     - 89 of 157
+     - 201.6 um (``ctx_write``)
    * - ``tag_unit``
-     - (665, 910) to (1259, 1087)
-     - 11
-     - 75 of 224
-     - 164.4 um (``statistics[123]``)
+     - (532, 794) to (1343, 1057)
+     - 14
+     - 101 of 224
+     - 191.3 um (``statistics[123]``)
 
 The boxes overlap, and a cluster counts in every box that contains it.
 
-The figures of this section are from the layouts of release 1.2's development build
-(commit ``7e84f97``): the field from the scan stitch stage's log and the floorplan
-check, the boxes from the floorplan check of the base's final DEF, and the lock's
-spares from each lock revision's record. The floorplan check gives the same field
-and boxes for all four revisions. The release run is to confirm the figures.
+The field's plan is from the scan stitch stage's log of release 1.4's base, and the
+placed area from its sign-off. The largest gap and the boxes are from the floorplan
+check that the spare-field fault test (``make spare-field-fault``) runs on the
+base's final DEF with cluster c000 taken out. c000 stands in the south-west, about
+2,400 um from the point of the largest gap and over 700 um from the registers in the
+table, so these figures are those of the whole field. The check's run on the unchanged final
+DEF (``make final-floorplan-check``) keeps no log and was not read. The I/O revision
+and the lock revisions keep the base's cells, so they carry the same field and
+boxes, but the floorplan check's figures for them were not read.
 
 .. figure:: spare_map.png
 
@@ -454,16 +497,19 @@ and boxes for all four revisions. The release run is to confirm the figures.
    final DEF and the base's spare plan): green ones have their flops on ``clk``, red
    ones on ``aclk``. The yellow boxes are the units' denser boxes, the blue ones the
    register boxes and the grey ones the SRAMs. A number in brackets gives the spare
-   cells, flops included, that the key-store lock took from that cluster.
+   cells, flops included, that the key-store lock took from that cluster. The map
+   has not been drawn again for release 1.4, whose field has a coarser grid and
+   other clusters under the same names. ``make spare-map`` on release 1.4's base
+   lock revision draws it.
 
 The spare flops are leaves of the clock trees and links of the scan chains, so the
-scan chains are longer than the registers of the RTL. They hold 8,069 flops, 106 of
-them spares, 18 of which are on ``aclk`` in chain 7. The chains are laid by the
+scan chains are longer than the registers of the RTL. They hold 8,494 flops, 106 of
+them spares, 8 of which are on ``aclk`` in chain 7. The chains are laid by the
 base's scan stitch stage and are the same in all four revisions, because the I/O
 revision and the lock revisions keep the base's cells and scan connections. The
-stage's chain report, the floorplan check of each revision's final DEF and each
-revision's scan shift test give the same lengths. Release 1.1's chains held 8,082
-flops, 124 of them spares.
+lengths are from the stage's chain report of release 1.4's base, and the base's scan
+shift test gives the same. Release 1.2's chains held 8,069 flops and release 1.1's
+8,082, with 106 and 124 spares.
 
 .. list-table::
    :header-rows: 1
@@ -473,36 +519,36 @@ flops, 124 of them spares.
      - Registers
    * - 0
      - ``clk``
-     - 1,085
+     - 1,147
    * - 1
      - ``clk``
-     - 1,085
+     - 1,147
    * - 2
      - ``clk``
-     - 1,085
+     - 1,147
    * - 3
      - ``clk``
-     - 1,085
+     - 1,148
    * - 4
      - ``clk``
-     - 1,085
+     - 1,147
    * - 5
      - ``clk``
-     - 1,085
+     - 1,147
    * - 6
      - ``clk``
-     - 1,086
+     - 1,148
    * - 7
      - ``aclk``
-     - 473
+     - 463
 
 Each unused spare flop shifts like any other register; its D is tied low and its
 reset high.
 
 The key-store lock took 44 gates and 2 flops from nine clusters, the same spares in
-both lock revisions. The field's counts are from the lock script's log and the cells
-left from its record (``reports/keylock.txt`` in each lock revision's ``final``
-folder):
+both lock revisions of release 1.4. The field's counts are from the lock script's
+log and the cells left from its record (``reports/keylock.txt`` in each lock
+revision's ``final`` folder):
 
 .. list-table::
    :header-rows: 1
@@ -548,10 +594,11 @@ folder):
      - 0
      - 53
 
-The lock's cells came from four clusters of the control box's half-pitch lattice,
-three of the tag box's and two of the square grid, which lie just south and north of
-the control box. c037 and c052 stand where the control and tag boxes overlap. The
-new registers are on the two flops of c020. Tie cells are not counted:
+The lock's cells came from five clusters of the control box's half-pitch lattice,
+two of the tag box's and two of the square grid. Six of them (c011, c029, c030,
+c033, c051 and c052) stand where the control and tag boxes overlap, and c012 stands
+north of the boxes, in the pin corridor by the north edge. The new registers are on
+the two flops of c012. Tie cells are not counted:
 
 .. list-table::
    :header-rows: 1
@@ -561,59 +608,59 @@ new registers are on the two flops of c020. Tie cells are not counted:
      - Flops on
      - Taken by the lock
      - Left
-   * - c019
+   * - c011
      - grid
      - ``clk``
-     - 2 NAND2, 2 NOR2
-     - 2 flops, 2 inverters, AOI21, OAI21, MUX2, XOR2, buffer
-   * - c020
+     - 1 inverter, 2 NAND2, 2 NOR2
+     - 2 flops, 1 inverter, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c012
      - grid
      - ``aclk``
      - 2 flops, 2 inverters, 2 NAND2, 2 NOR2
      - AOI21, OAI21, MUX2, XOR2, buffer
-   * - c037
+   * - c029
      - control box
-     - ``aclk``
-     - 2 inverters, 1 NAND2, 2 NOR2, AOI21
-     - 2 flops, 1 NAND2, OAI21, MUX2, XOR2, buffer
-   * - c038
-     - control box
-     - ``aclk``
-     - 2 inverters, 2 NAND2, 2 NOR2
-     - 2 flops, AOI21, OAI21, MUX2, XOR2, buffer
-   * - c039
-     - control box
-     - ``aclk``
-     - 2 inverters, 2 NAND2, 2 NOR2, AOI21, OAI21
-     - 2 flops, MUX2, XOR2, buffer
-   * - c040
-     - control box
-     - ``aclk``
+     - ``clk``
      - 1 NAND2
      - 2 flops, 2 inverters, 1 NAND2, 2 NOR2, AOI21, OAI21, MUX2, XOR2, buffer
-   * - c050
-     - tag box
+   * - c030
+     - control box
      - ``clk``
-     - 1 NOR2
-     - 2 flops, 2 inverters, 2 NAND2, 1 NOR2, AOI21, OAI21, MUX2, XOR2, buffer
+     - 2 inverters, 2 NAND2, 2 NOR2, AOI21, OAI21
+     - 2 flops, MUX2, XOR2, buffer
+   * - c033
+     - control box
+     - ``aclk``
+     - 2 inverters, 2 NAND2, 2 NOR2, OAI21
+     - 2 flops, AOI21, MUX2, XOR2, buffer
+   * - c037
+     - control box
+     - ``clk``
+     - 2 NAND2, 1 NOR2
+     - 2 flops, 2 inverters, 1 NOR2, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c038
+     - control box
+     - ``clk``
+     - 2 inverters, 1 NAND2, 2 NOR2, AOI21
+     - 2 flops, 1 NAND2, OAI21, MUX2, XOR2, buffer
    * - c051
      - tag box
      - ``clk``
-     - 2 NAND2, 2 NOR2
-     - 2 flops, 2 inverters, AOI21, OAI21, MUX2, XOR2, buffer
+     - 1 inverter, 2 NAND2, 2 NOR2, AOI21
+     - 2 flops, 1 inverter, OAI21, MUX2, XOR2, buffer
    * - c052
      - tag box
-     - ``aclk``
-     - 2 inverters, 2 NAND2, 2 NOR2, AOI21, OAI21
-     - 2 flops, MUX2, XOR2, buffer
+     - ``clk``
+     - 2 NOR2
+     - 2 flops, 2 inverters, 2 NAND2, AOI21, OAI21, MUX2, XOR2, buffer
 
 A later change follows the same steps as ``eco/keylock``: write the changed
 registers' cones in ``cones.sv``, bind their ports to register pins of the layout in
 ``settings.tcl``, and the script maps them onto the nearest free spares. Cells of the
 denser boxes run out first. The nine clusters above have 4 NAND2, 3 NOR2 and 8
 inverters left, so a further change in the control logic on these layers finds its
-NAND2 and NOR2 in the control box's other clusters (c036 and c041 to c044), in
-c046 to c049 of the command and tag boxes, and in the grid clusters around them.
+NAND2 and NOR2 in the control box's other 18 clusters of the half-pitch lattice, in
+c046 to c050 of the command and tag boxes, and in the grid clusters around them.
 
 Key-store lock revisions
 ------------------------
@@ -626,7 +673,7 @@ views of the revision that you integrate: the netlist, DEF, GDS, SPEF and Libert
 differ from the start revision's, the LEF does not.
 
 The change rewired 44 spare gates and 2 spare flops (``key_lock_q`` and
-``key_refused_q`` on ``spare_c020_flop_0`` and ``_1``, on ``aclk``) and routed 100
+``key_refused_q`` on ``spare_c012_flop_0`` and ``_1``, on ``aclk``) and routed 99
 nets again, in each lock revision, as the lock script's log and record give. The two
 flops kept their clock and scan connections. Their D pins moved from the cluster's
 low tie to the new cones, and their RESET_B pins from the high tie to the nearest net
@@ -645,45 +692,47 @@ and keep their margin. The worst path into the STATUS bits starts at
      - Hold before
      - Hold after
    * - into STATUS bits 2 and 3 of ``rdata_q``
-     - +3.391 ns
-     - +2.830 ns
-     - +0.322 ns
-     - +0.388 ns
+     - +3.836 ns
+     - +3.244 ns
+     - +0.233 ns
+     - +0.408 ns
    * - through ``w_strb_q[0]`` (the strobe check)
-     - +8.643 ns
-     - +7.398 ns
-     - +0.171 ns
-     - +0.237 ns
+     - +9.305 ns
+     - +8.120 ns
+     - +0.182 ns
+     - +0.255 ns
    * - into the two new registers
      - (tied)
-     - +10.347 ns
+     - +8.635 ns
      - (tied)
-     - +0.455 ns
+     - +0.529 ns
    * - from the two new registers
-     - +15.029 ns
-     - +6.753 ns
-     - +0.156 ns
-     - +0.275 ns
+     - +15.057 ns
+     - +7.158 ns
+     - +0.159 ns
+     - +0.302 ns
    * - reset of the two new registers (recovery, removal)
      - (tied)
-     - +13.895 ns
+     - +14.896 ns
      - (tied)
-     - +0.452 ns
+     - +0.242 ns
 
 The figures are the same in both lock revisions to the picosecond, because the
 change and its routes lie in the control logic, away from the moved egress pins.
-They are from the lock revisions of release 1.2's development build (commit
-``7e84f97``). The reset row is not in the change's own report; it is the sign-off's
-timing of the base lock revision (``runs/signoff_09_release_1_2.rst``), recovery at
-the slow corner and removal at the fast one.
+They are from the lock revisions of release 1.4. The reset row is not in the
+change's own report. It is the timing of the two registers in the release 1.4
+sign-offs of both lock revisions, recovery at the slow corner and removal at the
+fast one.
 
 Power, layers and fill
 ----------------------
 
 Signals use Metal1 to Metal5. The supply pins are the TopMetal1 vertical straps of the
 block's grid; TopMetal2 above the block is yours. The block's static IR drop is
-0.12% (1.42 mV) of the supply with every TopMetal1 strap fed, against a limit of 3%
-for block and top together, so your grid down to the straps may drop up to 2.8%.
+0.09% (1.09 mV) of the supply with every TopMetal1 strap fed, against a limit of 3%
+for block and top together, so your grid down to the straps may drop up to 2.9%.
+The drop is from the release 1.4 sign-offs, and it is the same in all four
+revisions.
 
 The block is not filled. The kit's density rules fail on it alone, and the top fills
 the whole die inside its seal ring, the block's area included:
@@ -722,12 +771,13 @@ the whole die inside its seal ring, the block's area included:
      - 0%
      - 25 to 70%
 
-The figures are from the base's lock revision, whose GDS ships
-(``runs/decks_02_lock_revisions.rst``); the I/O revision's lock revision differs by
-at most 0.11 points (Metal4 18.9%, Metal5 18.9%), in the wires of the egress nets.
-The base and the I/O revision without the lock differ from them only in the wires
-of the nets that the lock routes again (Key-store lock revisions). The block's
-timing is extracted without fill. Fill beside the block's wires adds coupling that the figures above do
+The figures are from the kit's density rules on release 1.1's base lock revision
+(run record *Density and extra DRC rules on the lock revisions*). In that release
+the I/O revision's lock revision differed by at most 0.11 points (Metal4 18.9%,
+Metal5 18.9%), in the wires of the egress nets. The density rules have not been run
+on the layouts of release 1.4, whose 2:1 die, placement and routes are new. The
+table shows the size of the shortfall only, and the rules are to be run again on
+release 1.4's GDS with ``make decks``. The block's timing is extracted without fill. Fill beside the block's wires adds coupling that the figures above do
 not contain, so time the filled die flat, or keep fill off the block's signal layers
 near ``m_axis_tready`` and the SRAM read paths, which have the least setup margin.
 
@@ -741,7 +791,7 @@ pins, netlist, parasitics and Liberty differ from the base's.
 
 **Outline.** The die is 2,436.48 x 1,218.24 um (2,968,217 um\ :sup:`2`), and the
 core 2,396.16 x 1,171.80 um from (20.16, 22.68) um. The outline, pin and supply pin
-figures are from the derivative's trial layout of run record *Trial layout 1*.
+figures are from the derivative's final DEF of release 1.4.
 
 **Pins.** Positions are the pin centres in um along the edge, from the die's lower
 left corner. Every side is the base's, and the egress stream stays on the east edge,
@@ -756,11 +806,11 @@ lower than in the base, beside the egress registers under the key stack.
      - Layers
    * - ``pt_in_*``
      - 272
-     - west, 54.18 to 321.30
+     - west, 54.18 to 320.46
      - Metal3
    * - ``s_axis_*``
      - 101
-     - west, 363.30 to 662.34
+     - west, 363.30 to 643.86
      - Metal3
    * - ``pt_out_*``
      - 272
@@ -768,28 +818,33 @@ lower than in the base, beside the egress registers under the key stack.
      - Metal3
    * - ``m_axis_*``
      - 103
-     - east, 559.02 to 746.34
+     - east, 562.38 to 703.50
      - Metal3
    * - ``s_axil_*``
      - 106
-     - north, 1,441.44 to 1,539.36
+     - north, 1,441.44 to 1,548.96
      - Metal2, Metal4
    * - ``clk``, ``aclk``, resets, ``scan_*``, ``test_mode``
      - 22
-     - north, 1,457.76 to 1,550.88
+     - north, 1,459.68 to 1,548.96
      - Metal2, Metal4
 
 **Supply pins.** The TopMetal1 vertical straps are the supply pins, as in the base:
 4 um wide, ``VDD`` and ``VSS`` in turn every 24.5 um (a pitch of 49 um for each net),
 the first 17.0 um from the core's west edge, 53 ``VDD`` and 52 ``VSS`` shapes. The
-block's static IR drop was 0.12% (1.46 mV) with every strap fed in release 1.3.
+block's static IR drop is 0.11% (1.33 mV) with every strap fed (sign-off of release
+1.4).
 
 **Clock.** Budget the derivative's own clock latency. From the project's clock check
-on its final layout, ``clk`` arrives at its registers at 1.834 ns on average at the
-slow corner and 0.725 ns at the fast corner, the latest sink at 2.069 ns and 0.819 ns,
-with a skew of 0.449 ns and 0.176 ns; ``aclk``'s mean is 0.050 ns earlier than
-``clk``'s at the slow corner. The sign-off's reference arrivals, which the hand-off
-constraints add to the input budgets and take off the output budgets, are:
+on its final layout of release 1.4, ``clk`` arrives at its registers at 1.763 ns on
+average at the slow corner and 0.715 ns at the fast corner, the latest sink at
+2.002 ns and 0.838 ns, with a skew of 0.513 ns and 0.233 ns. ``aclk``'s mean is
+0.015 ns earlier than ``clk``'s at the slow corner and 0.012 ns later at the fast.
+Every SRAM clock arrives before its captures, by at least 0.091 ns at the slow
+corner (``u_fresh_lo``) and 0.029 ns at the fast (``u_sub_hi``), so the check has no
+miss on the derivative. The reference arrivals of its release 1.4 sign-off, which
+the hand-off constraints will add to the input budgets and take off the output
+budgets once ``make views`` has been run, are:
 
 .. list-table::
    :header-rows: 1
@@ -798,21 +853,23 @@ constraints add to the input budgets and take off the output budgets, are:
      - ``clk``
      - ``aclk``
    * - slow
-     - 1.886 ns
-     - 1.801 ns
+     - 1.850 ns
+     - 1.769 ns
    * - typical
-     - 1.182 ns
-     - 1.130 ns
+     - 1.183 ns
+     - 1.116 ns
    * - fast
-     - 0.780 ns
-     - 0.761 ns
+     - 0.800 ns
+     - 0.755 ns
 
-**Margins at the ports.** At 4.4 ns ``m_axis_tready`` keeps +0.292 ns of setup at the
-slow corner, against +0.767 ns in the base, so the switch core must deliver it
-within the 4.4 ns budget with that allowance beyond it. The egress outputs keep +1.316 ns, and the pass-through
-ports +1.790 ns (in) and +2.314 ns (out). The worst port hold slack at the fast
-corner is +0.168 ns (``s_axil_wvalid``).
+**Margins at the ports.** At 4.4 ns ``m_axis_tready`` keeps +0.508 ns of setup at the
+slow corner, against +0.823 ns in the base, so the switch core must deliver it
+within the 4.4 ns budget with that allowance beyond it. The egress outputs keep
++1.810 ns (``m_axis_tuser``), and the pass-through ports +1.867 ns (in) and
++2.427 ns (out). The worst port hold slack at the fast corner is +0.140 ns
+(``s_axis_tdata[33]``).
 
-The figures are from the derivative's sign-off and own checks in the development
-build at commit ``e7249c6`` (``runs/compact_01_floorplan.rst``), whose layout the
-release run rebuilt.
+The margins are from the derivative's release 1.4 sign-off. Those of the egress
+ports are from the script behind ``make port-margin`` (``scripts/port_margin.py``)
+run on the derivative's sign-off folder, and the others from the same timing tables.
+The clock figures are from the derivative's own clock check on the same layout.
