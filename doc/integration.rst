@@ -493,14 +493,11 @@ boxes, but the floorplan check's figures for them were not read.
 
 .. figure:: spare_map.png
 
-   The clusters of release 1.2's base lock revision (``make spare-map``, from its
+   The clusters of release 1.4's base lock revision (``make spare-map``, from its
    final DEF and the base's spare plan): green ones have their flops on ``clk``, red
    ones on ``aclk``. The yellow boxes are the units' denser boxes, the blue ones the
    register boxes and the grey ones the SRAMs. A number in brackets gives the spare
-   cells, flops included, that the key-store lock took from that cluster. The map
-   has not been drawn again for release 1.4, whose field has a coarser grid and
-   other clusters under the same names. ``make spare-map`` on release 1.4's base
-   lock revision draws it.
+   cells, flops included, that the key-store lock took from that cluster.
 
 The spare flops are leaves of the clock trees and links of the scan chains, so the
 scan chains are longer than the registers of the RTL. They hold 8,494 flops, 106 of
