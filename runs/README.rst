@@ -412,3 +412,35 @@ record beside this file.
      - -
      - -
      - 41,670 cells after synthesis, then 43,928
+   * - trial_01_die_aspect_scan_enable, base and compact derivative on release 1.3's RTL with the 2:1 die
+     - sign-off slack checks pass; floorplan checks and both bad outlines as planned
+     - +0.280 / +0.339
+     - 0
+     - +0.110 / +0.125
+     - 52 / 143
+     - 0
+     - 54.9% / 67.8% routed
+   * - signoff_12_release_1_4, base trial (development build)
+     - sign-off slack +0.153 ns (key captures into round 1), clock skew 0.659 ns; the detailed-routing stop on a spare flop mended before
+     - +0.153
+     - 0
+     - +0.132
+     - -
+     - 0
+     - 64,538 cells, 56.6%
+   * - signoff_12_release_1_4, compact derivative attempts (development build)
+     - -0.50 ns in the stage (K1 gate on a late leaf); then +0.058 ns at sign-off (LEF cut resistances); 40 router markers (kit's in every round); then +0.221 ns (kit's in a last sizing round)
+     - -0.500, +0.058, -, +0.221
+     - 0
+     - +0.137
+     - -
+     - 0, 40, 0
+     - 62,793 cells, 69.4%
+   * - signoff_12_release_1_4, all five layouts (development build of 40ce1df, rebuilt byte-equal in a clean clone)
+     - SIGNOFF PASS on all five with --record; own checks pass but the clock check's SRAM rule on the key macros of the base and its three revisions
+     - +0.272 / +0.272 / +0.272 / +0.272 / +0.221
+     - 0
+     - +0.142 / +0.142 / +0.142 / +0.142 / +0.137
+     - -
+     - 0
+     - 64,538 cells, 56.6%; derivative 62,793 cells, 69.4%
