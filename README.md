@@ -14,231 +14,186 @@ macros and a field of spare cells for changes in metal.
 The picture (`make picture`) shows the routed I/O revision with the key-store lock:
 context and counter memories along the north edge, staging memories and the key
 stack along the south edge, the logic between them, and the 103 egress pins at the
-east end of the north edge. The other revisions of release 1.2 have the same cells;
-the base has its egress pins on the east edge.
+east end of the north edge. The other revisions have the same cells; the base has
+its egress pins on the east edge.
 
 ![Routed layout of the compact derivative](doc/layout_compact.png)
 
-The compact derivative of release 1.3 lays out the same netlist in a die a fifth
-smaller: counter memories, the pin corridor and the key stack along the north edge,
-context and staging memories along the south edge, and the egress pins on the east
-edge under the key stack.
+The compact derivative lays out the same netlist in a die a fifth smaller: counter
+memories, the pin corridor and the key stack along the north edge, context and
+staging memories along the south edge, and the egress pins on the east edge under
+the key stack.
 
-## Release 1.3
+## Release 1.4
 
-Five layouts ship, all signed off: the four revisions of release 1.2, unchanged, and
-a compact derivative.
+Five layouts ship, all laid out again from one RTL freeze and signed off:
 
-- `base` (`build/secoc_cmac`): the egress stream on the east edge, with 49 clock
-  gates in front of 84.6% of the registers and 53 clusters of spare cells (901 cells)
-  with a denser box for each of the control, command and tag units.
+- `base` (`build/secoc_cmac`): the egress stream on the east edge.
 - `eco` (`build/secoc_cmac_eco`): the I/O revision, the egress stream on the north
-  edge's east half, made by a script on the base's routed database with no cell
-  added, moved or resized.
+  edge's east half, made by a script on the base's routed database with no
+  cells added or moved.
 - `base_keylock` and `eco_keylock` (`build/secoc_cmac_base_keylock`,
   `build/secoc_cmac_eco_keylock`): each of those with the key-store lock (KEY_CMD bit
   1 locks key installation until the control reset; STATUS bits 2 and 3 read it back),
-  made in metal alone on 44 spare gates and 2 spare flops, with no cell added,
-  removed, resized or moved.
+  made in metal alone on spare gates and flops, with no cell added, removed, resized
+  or moved.
 - `compact` (`build/secoc_cmac_compact`, `make compact`, sign-off configuration
   `signoff/secoc_cmac_compact.toml`): the base's synthesized netlist in a die of
-  2,968,710 um2, 80% of the base's, with its own floorplan (the specification's
-  Compact derivative section), its own spare field (57 clusters, 969 cells) and the
-  base's constraints, clock gates and scan plan. No I/O or lock revision is made of
-  it: its north edge east of the corridor is taken by the key stack, which leaves no
-  room for the I/O revision's 103 egress pins (196 um in release 1.2) unless the die
-  grows (review case C4).
+  2,968,217 um2, 80% of release 1.3's base, with its own floorplan (the
+  specification's Compact derivative section). No I/O or lock revision is made of it
+  (review case C4).
 
-`make signoff` builds all five from the RTL, checks the four revisions' DEF files
-against release 1.2's checksums (`runs/release_1_2_def.sha256`), and runs the own
-checks and five sign-offs. Release 1.2 is commit `b16ac6c`, release 1.1 commit
-`7c07a26` and release 1.0 commit `31f5617`; each stays buildable from there.
+The release repairs the block at its ports and in its constraints and outline:
 
-Release 1.3 is commit `d7bbf8f`, and the figures below come from it. One command on
-a clean checkout of it, with an empty build folder and an empty home folder, rebuilt
-all five layouts from the RTL, found the four revisions' DEF files equal to release
-1.2's, passed every own check and gave SIGNOFF PASS on all five with `--release`,
-their figures compared with the records (`make signoff THREADS=8
-SIGNOFF_FLAGS=--release`, 3 hours 9 minutes; `runs/signoff_11_release_1_3.rst`). The
-derivative's records come from its development build's sign-off with `--record`
-(`runs/compact_01_floorplan.rst`), whose DEF file the clean checkout's equals, byte
-for byte. Later commits change only the derivative's view rule, the picture rule, run
-records and documents.
+- Core accesses no longer wait for the egress. A context lookup that waits for a
+  free record gives its context and counter reads back while a core access needs
+  those ports, so CTX_WORD accesses and counter reads of a context with no PDU in
+  flight are answered in 16 cycles or less while `m_axis_tready` is held low (the
+  interface's Control registers and Ordering and shared resources sections).
+- PDUs of every single length up to 768 bytes keep one AES block every 5 cycles
+  (10 with one engine). The assembler selects each block its own lead ahead of its
+  thread, through a selection register that lets it select the next block in the
+  cycle before the previous one starts; the egress reads the next PDU's staged
+  beats while the one before it leaves; and the block keeps seven records
+  (`runs/rate_02_single_lengths.rst`).
+- `scan_en` is timed as data in shift mode, against its 25% budget, into the scan
+  flops, the clock gates' test enables and the SRAM enable gating; its settling
+  window is in the integration notes' Test section.
+- The die is 2:1, as the top places it: the base's 2,697.60 x 1,348.80 um, the
+  derivative's 2,436.48 x 1,218.24 um. The floorplan check measures the aspect on
+  the die.
+- The interface and integration notes state the block timing of the repaired block,
+  the egress gaps, the records, the core's ready time after `rst_n`, the core
+  accesses that meet, and the phase between the clock pins that the block allows.
+
+Release 1.4 is commit `40ce1df`, and the figures below come from its layouts: each
+was built in the development build by `make gds`, `make eco`, `make keylock` and
+`make compact`, and a clean clone of `40ce1df` rebuilt all five final DEF files byte
+for byte. Each level was signed off once with `--record`, and its own checks ran; they pass
+but for the clock check's SRAM rule on the key macros of the four revisions that
+share the base's clock tree (`runs/signoff_12_release_1_4.rst`). Later commits add the open item of the clock
+check (`signoff/pending`), run records and documents. Release 1.3 is commit
+`d7bbf8f`, release 1.2 `b16ac6c`, release 1.1 `7c07a26` and release 1.0 `31f5617`;
+each stays buildable from there, and the comparison of layouts with release 1.2's
+DEF checksums ends with this release, whose layouts all change.
 
 | Target | Specification | Base | I/O revision | Base, lock | I/O revision, lock | Compact derivative | From |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.240 ns | +0.240 ns | +0.240 ns | +0.240 ns | +0.286 ns | sign-off `slack`, `goals` |
-| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.134 ns (fast) | +0.134 ns | +0.134 ns | +0.134 ns | +0.133 ns | sign-off `slack`, `goals` |
-| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress | met at 4.0 / 4.4 ns; `m_axis_tready` +0.646 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns; pass-through +1.790 ns in, +2.314 ns out | sign-off `slack`, `sdc`; `doc/integration.rst` |
-| Clock gating checks | enables timed against their gates | setup +1.00 ns, hold +0.31 ns at least; the ingress gates' enables from `s_axis_tvalid` +1.60 ns | the same | the same | the same | setup +0.85 ns, hold +0.26 ns at least; the ingress gates' enables from `s_axis_tvalid` +1.70 ns | sign-off `slack` |
+| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.272 ns | +0.272 ns | +0.272 ns | +0.272 ns | +0.221 ns | sign-off `slack`, `goals` |
+| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.142 ns (fast) | +0.142 ns | +0.142 ns | +0.142 ns | +0.137 ns | sign-off `slack`, `goals` |
+| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress; `m_axis_tready` +0.823 ns | met at 4.0 / 4.4 ns; `m_axis_tready` +0.660 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc`; `make port-margin` |
+| `scan_en` in shift mode | 25% input budget of 40 ns | setup +25.17 ns, hold +0.26 ns (fast); stable 2.73 ns before an edge, held 1.12 ns after | the same tree | the same tree | the same tree | met | sign-off `slack`; `make scan-enable-timing` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | no violation | no violation | no violation | sign-off `electrical` |
-| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | 0.516 ns slow, 0.172 ns fast | the same | the same | the same | 0.449 ns slow, 0.176 ns fast | `scripts/clock_check.py` |
-| Insertion delay | 2.7 ns | 2.222 ns slow | 2.222 ns | 2.223 ns | 2.223 ns | 2.069 ns slow | `scripts/clock_check.py` |
-| SRAM clock no later than its captures | lead at least 0 | 0.083 ns slow, 0.024 ns fast at least | the same | the same | the same | 0.071 ns slow, 0.033 ns fast at least | `scripts/clock_check.py` |
+| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | 0.540 ns slow, 0.214 ns fast | the same tree | the same tree | the same tree | 0.513 ns slow, 0.233 ns fast | `scripts/clock_check.py` |
+| Insertion delay | 2.7 ns | 2.133 ns slow | the same | the same | the same | 2.002 ns slow | `scripts/clock_check.py` |
+| SRAM clock no later than its captures | lead at least 0 | **missed on `u_key_hi` and `u_key_lo`: -0.021 and -0.034 ns slow, -0.016 and -0.022 ns fast**; the others 0.010 ns slow and 0.007 ns fast at least | the same tree | the same tree | the same tree | 0.091 ns slow, 0.029 ns fast at least | `scripts/clock_check.py`; `signoff/pending` |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | 5.00 | 5.00 | 5.00 | 5.00 | sign-off bench, run `test=workload` |
-| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block | 4.99 at 768 bytes | 4.99 | 4.99 | 4.99 | 4.99 | sign-off bench, run `test=rates` |
+| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block (10.0 with one engine) | 4.99 at worst (768 bytes) over every length of 7 to 54 bytes and seven longer; one engine 10.00 | 4.99 | 4.99 | 4.99 | 4.99 | sign-off bench, run `test=rates`; `make rates-one-engine` |
 | Latency, one-block PDU | at most 30 cycles | 30 | 30 | 30 | 30 | 30 | sign-off bench, run `test=workload` |
-| Power, workload run | the project's goal at most 50 mW | 38.05 mW (release 1.1: 66.26 mW) | 38.07 mW (66.28 mW) | 38.06 mW (66.27 mW) | 38.07 mW (66.28 mW) | 36.00 mW | sign-off `power`, `goals` |
-| Power split | recorded | internal 21.42, switching 16.62, clock 6.75, sequential 14.57, combinational 12.86 mW | internal 21.42, switching 16.64, clock 6.75, sequential 14.57, combinational 12.87 mW | internal 21.42, switching 16.63, clock 6.75, sequential 14.57, combinational 12.86 mW | internal 21.42, switching 16.64, clock 6.75, sequential 14.57, combinational 12.87 mW | internal 21.15, switching 14.83, clock 6.06, sequential 14.48, combinational 11.58 mW | sign-off `power` |
-| Power, idle | no target | 12.28 mW (release 1.1: 43.80 mW) | 12.28 mW | 12.28 mW | 12.28 mW | not measured | `make idle-power`, `runs/power_02_gating.rst`, `runs/signoff_09_release_1_2.rst` |
-| Registers behind a clock gate | the specification's gating plan, at least 70% | 6,823 of 8,069 (84.6%), 49 gates | the same | the same | the same | 6,823 of 8,077 (84.5%), 49 gates | `make gated-share` |
-| Size | about 31,000 cells (ceiling 62,000) | 39,895 logic cells after synthesis; 60,299 placed, 901 of them spares | the same | 40,095 logic cells after synthesis; 60,299 placed | the same | 39,895 logic cells after synthesis (the base's netlist); 60,841 placed, 969 of them spares | sign-off `size`, `placement` |
-| Outline, utilization | 2:1, 50%; die at most 3,712,000 um2 | die 3,711,682 um2; 53.8% routed | the same | the same | the same | its own: 2:1, die at most 2,969,000 um2; die 2,968,710 um2, 56.8% after synthesis, 67.7% routed | sign-off `goals`, `placement` |
-| Area | - | die 2,697.60 x 1,375.92 um (3,711,682 um2), core 2,657.28 x 1,330.56 um, 45.2% after synthesis, 53.8% routed, standard cells 1,016,147 um2 | the same | the same | the same | die 2,409.12 x 1,232.28 um (2,968,710 um2), core 2,368.80 x 1,186.92 um, 56.8% after synthesis, 67.7% routed, standard cells 1,018,686 um2 | sign-off `placement`; `scripts/check_floorplan.py` |
-| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, 53 spare clusters with three unit boxes | egress on the north edge | as the base | as the I/O revision | 876 pins on the base's edges, egress on the east edge under the key stack; 20 um halos, 8 chains, 57 spare clusters, boxes holding 64%, 65% and 52% of their units' registers | `scripts/check_floorplan.py` |
-| ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added, 0 moved, 103 egress nets rerouted | 0, 0, 0, 0; 100 nets rerouted | 0, 0, 0, 0; 100 nets rerouted | - | sign-off `frozen`, `goals` |
-| Frozen against the start | I/O: logic, clock tree, ports, outline; lock: base layers, clock tree, ports, pins, outline, placement, TopMetal1 | - | unchanged, and placement and netlist too | unchanged, and pin order | unchanged, and pin order | - | sign-off `frozen`, `equiv` |
+| Core accesses behind a held egress | answered; the interface's waits only | every access of an idle context within 64 cycles (6 to 38) | the same RTL | the same | the same | the same | sign-off bench, run `test=backpressure` |
+| Power, workload run | the project's goal at most 50 mW | 38.47 mW | 38.48 mW | 38.47 mW | 38.49 mW | 36.36 mW | sign-off `power`, `goals` |
+| Power split | recorded | internal 21.40, switching 17.05, clock 6.23, sequential 14.70, combinational 13.66 mW | internal 21.40, switching 17.06, clock 6.23, sequential 14.70, combinational 13.68 mW | internal 21.40, switching 17.05, clock 6.23, sequential 14.70, combinational 13.67 mW | internal 21.40, switching 17.07, clock 6.23, sequential 14.70, combinational 13.68 mW | internal 21.32, switching 15.03, clock 6.15, sequential 14.72, combinational 11.61 mW | sign-off `power` |
+| Registers behind a clock gate | the specification's gating plan, at least 70% | 7,220 of 8,494 (85.0%), 53 gates | the same | the same | the same | 7,220 of 8,506 (84.9%), 53 gates | `make gated-share` |
+| Size | about 31,000 cells (ceiling 62,000) | 42,072 logic cells after synthesis (43,928 with buffers); 64,538 placed, 901 of them spares | the same | 41,895 logic cells after synthesis; 64,538 placed | the same | 42,072 logic cells after synthesis (the base's netlist); 62,793 placed, 1,003 of them spares | sign-off `size`, `placement` |
+| Outline, utilization | 2:1 die, 50%; die at most 3,712,000 um2 | die 2,697.60 x 1,348.80 um (3,638,523 um2, 2:1); 47.3% after synthesis, 56.6% routed | the same | the same | the same | its own: 2:1 die of at most 2,969,000 um2; 2,436.48 x 1,218.24 um (2,968,217 um2), 58.1% after synthesis, 69.4% routed | sign-off `goals`, `placement`; `scripts/check_floorplan.py` |
+| Area | - | core 2,657.28 x 1,300.32 um, standard cells 1,072,534 um2 | the same | the same | the same | core 2,396.16 x 1,171.80 um, standard cells 1,064,704 um2 | sign-off `placement` |
+| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, 53 spare clusters with three unit boxes | egress on the north edge | as the base | as the I/O revision | 876 pins on the base's edges, egress on the east edge; 20 um halos, 8 chains, 59 spare clusters | `scripts/check_floorplan.py` |
+| ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added or moved | 0 changed | 0 changed | - | sign-off `frozen`, `goals` |
 | Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | pass | pass | pass, and the kit's extra rules pass | pass, and the extra rules pass | pass, and the kit's extra rules pass | sign-off `drc`, `lvs`; `make decks`, `runs/decks_03_release_1_2.rst`, `runs/compact_02_decks.rst` |
-| Density | the kit's rules | not run on this layout | not run | not met without fill (13 minimums); the top fills | not met without fill (13 minimums) | not met without fill (12 minimums) | `runs/decks_03_release_1_2.rst`, `runs/compact_02_decks.rst` |
-| Static IR drop | 3% per rail | 0.10% (1.20 mV) | 0.10% | 0.10% | 0.10% | 0.12% (1.46 mV) | sign-off `ir` |
-| Coverage | 90% of lines and branches | 99.80%, 98.57% | the same | 99.80%, 98.59% | the same | 99.80%, 98.57% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | the same | 29 of 30, 18 of 20 | the same | 29 of 30, 18 of 20 | sign-off `mutants` |
+| DRC, LVS | clean | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
+| Density and the kit's extra DRC rules | the kit's rules | not run on release 1.4's layouts | not run | not run | not run | not run | `make decks` |
+| Static IR drop | 3% per rail | 0.09% (1.09 mV) | 0.09% | 0.09% | 0.09% | 0.11% (1.33 mV) | sign-off `ir` |
+| Coverage | 90% of lines and branches | 99.81%, 98.85% | the same | 99.81%, 98.86% | the same | 99.81%, 98.85% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | the same | 28 of 30, 17 of 20 | the same | 28 of 30, 17 of 20 | sign-off `mutants` |
 | Planted bench faults | caught | 2 of 2 | 2 of 2 | 3 of 3 (with the ignored lock) | 3 of 3 | 2 of 2 | sign-off `faults` |
 | Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | pass | pass | pass | pass | `tests/scan`, `tests/xcheck` |
 
+
 ## Status
 
-The RTL was opened after its freeze for the clock gates of release 1.2, which change
-no function, and is frozen again at commit `141b877` (release 1.1's RTL was frozen
-at `e4f6d8f`), with `NUM_ENGINES = 2` and the outline (core 2,657.28 x 1,330.56 um).
+The RTL is frozen at commit `e69aa8d`, with `NUM_ENGINES = 2` and seven records.
 The outline stands in the specification's limits as a goal on the die area, and the
 compact derivative's outline in its own limits (`signoff/secoc_cmac_compact.limits.toml`).
-The testbench is locked as released (`signoff lock` passes). The lock revisions build
-from that RTL and bench with one patch (`eco/keylock/keylock.patch`, applied by
-`make keylock-source` to a copy); its RTL hunks were made again on the gated
-control unit, and its testbench hunks are unchanged.
+The testbench is no longer locked; its run list, reference model, probe, cell models
+and vectors are, and `signoff lock` passes. The lock revisions build from that RTL
+and bench with one patch (`eco/keylock/keylock.patch`, applied by `make
+keylock-source` to a copy).
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- The compact derivative: the same netlist in a die of 2,968,710 um2 (limit
-  2,969,000 um2), with the core at 2:1. Its outline, utilization bounds, floorplan,
-  pin plan and settings by stage are in the specification's Compact derivative
-  section. Its floorplan was reviewed before the first placement (review cases D1 to
-  D9, with the plan's C1 to C4, in `doc/design_review.rst`); D1 moved both counter
-  memories west of the corridor, so that the K1 pin channel opens into the
-  corridor's rows.
-- The derivative was judged at placement and global route over three placed
-  attempts (`runs/compact_01_floorplan.rst`, with its congestion pictures): the key
-  and K1 capture gates now sit in their pin channels, where the placer had put the
-  key gate under the stack and its clock came 1 ns late; a spare cluster fills a
-  gap of the grid; the chain ends are found through buffered tie nets; and detailed
-  routing may put up to six trim buffers behind an SRAM's clock tap. The final global
-  route has no overflow (the base had 346 tracks).
-- Its own checks pass: clock (skew 0.449 ns, insertion 2.069 ns, every SRAM ahead of
-  its captures), scan shift, reset state, the floorplan with spares, whose three unit
-  boxes hold 64%, 65% and 52% of their registers (the tag unit's farthest register
-  104.1 um from a cluster, against 164.4 um in the base), the gated share, and a bad
-  outline (a die of 2:1 instead of a core of 2:1) that the floorplan check fails.
-- The derivative's sign-off passes with its figures recorded, setup +0.286 ns, hold
-  +0.133 ns, power 36.00 mW and IR drop 0.12%.
-- Release 1.2's four layouts: the shared stage scripts changed, and the four final
-  DEF files stay byte-equal to release 1.2's. `make signoff` compares their
-  checksums.
-- CI covers the derivative: its placement, floorplan check and bad outline, the
-  equivalence of its placed netlist with the RTL, and the sign-off's early check of
-  its placed DEF.
-- Decks on the derivative's GDS: the kit's extra DRC rules pass (862 rules, no
-  marker); its density rules fail 12 minimums without fill, as the base's lock
-  revision fails 13 (`make decks`, `runs/compact_02_decks.rst`).
-- The derivative's hand-off views (`make views`, in `build/secoc_cmac_compact/views`)
-  and its section in the integration notes: outline, pin positions, supply pins,
-  clock arrivals and port margins.
-- Release run: one `make signoff` with `--release` on a clean checkout of
-  `d7bbf8f` built and signed off all five layouts in 3 hours 9 minutes
-  (`runs/signoff_11_release_1_3.rst`).
-
-Closed in release 1.2:
-
-- Power: release 1.1's base was measured by unit and kind, by register bank and
-  idle (`runs/power_01_baseline.rst`; `make power-table`, `make bank-duty`, `make
-  idle-power`). From those figures the specification's Clock gating section plans
-  47 gates on the banks whose loads are rare, each enabled by the bank's load
-  condition, with the pass-through, the reset synchronizers, the spare flops and the
-  egress output register left free. The gates took the base from 66.26 to 38.05 mW on
-  the workload run and from 43.80 to 12.28 mW idle (`runs/power_02_gating.rst`); the
-  sign-off's `power_mw` goal of 50 mW holds on all four revisions.
-- The gated RTL was compared with release 1.1's frozen RTL in lockstep on every
-  testbench run, with no port difference (`make lockstep`,
-  `runs/lockstep_01_frozen_rtl.rst`), besides the locked bench, the equivalence
-  checks and the sign-off's RTL check.
-- Margins that release 1.1 gave away: hold inside the block is +0.134 ns (release
-  1.1: +0.010 ns), since detailed routing now repairs hold last and repeats its
-  rounds until the project's margins hold; the clock skew over registers and SRAMs
-  is 0.516 ns (release 1.1: 0.579 ns), since the clock balance no longer loads a
-  net's other branches and each SRAM clock takes the trim buffer that leaves it the
-  least lead. Setup is at least +0.240 ns in every revision.
-- Spare field: each of the control, command and tag units has a denser box of its
-  own (review case L9), and the floorplan check judges each box; the lock script
-  finds a spare flop's clock through the tree, not through the plan's names.
-- The gated share (`make gated-share`) lists each gate with its registers and fails
-  a gate of fewer than 16, a share under 70% or a spare flop behind a gate.
-- Review: the gating plan was reviewed (`doc/design_review.rst`, G1 to G8); no
-  case needed an RTL change.
-- Release run: one `make signoff` with `--release` on a clean checkout rebuilt and
-  signed off all four revisions (`runs/signoff_10_release_1_2_one_command.rst`),
-  after the development build of the same layout inputs had recorded them
-  (`runs/signoff_09_release_1_2.rst`). `make views` rebuilt each revision's views
-  with their self-contained constraints in the clean clone of sign-off run 9.
-- Decks: the kit's extra DRC rules pass on both lock revisions' GDS again; its density
-  rules fail the same 13 minimums as before, as the block carries no fill
-  (`make decks`, `runs/decks_03_release_1_2.rst`).
+- Core accesses behind a held egress: the lookup that waits for a record gives its
+  reads back to a core access. The testbench's `backpressure` run holds the egress
+  with ten PDUs in the block and answers every access of an idle context within its
+  bound of 64 cycles; on release 1.3's RTL four of them waited until the egress was
+  let go (`tb/README.rst`, `runs/rate_02_single_lengths.rst`).
+- The single-length rate: the `rates` run measures every payload length of 7 to 54
+  bytes, 100, 288, 300, 547, 750 and 768 bytes, and 17 to 22 bytes at FV 8 and ML
+  16, with 100 PDUs each, and fails any above 5.0. Release 1.3's RTL failed 58 of
+  the 60 lengths (worst 5.62); the repaired block gives 4.99 at worst, and 10.00 with
+  one engine (`make rates-one-engine`). Mixed lengths, which have no limit, run at
+  5.25 and 5.41 (release 1.3: 6.58 and 5.99).
+- `scan_en` is timed as data in shift mode (`constraints/secoc_cmac_shift.sdc`), and
+  the integration notes give its settling window and the phase between the `clk`
+  and `aclk` pins that the block allows (0.17 ns either way at the fast corner).
+- The 2:1 die, measured on the die by the floorplan check, which fails a planted 2:1
+  core in a die that is not 2:1 (`make outline-fault`, on both levels).
+- The interface's Block timing, Performance, Control registers and Ordering and shared
+  resources sections, and the specification's Replay rule, state the repaired block.
+  The bench's timing case on engine 1 checks five PDUs' last egress beats to the
+  cycle against them (+48, +52, +57, +60, +194), worked by hand through the rules.
+- Review: the repairs and the die were reviewed before the layouts (review cases E1
+  to E6 in `doc/design_review.rst`); no RTL fault was found, and the derivative's
+  utilization target and the base's die sizing were fixed.
+- Layout fixes found on the way (`runs/signoff_12_release_1_4.rst`): detailed routing
+  leaves spare flops and keeps a clock gate's pin on a leaf no later than its own;
+  the base holds its key and K1 capture gates in their pin channels (sign-off setup
+  from +0.153 to +0.272 ns); the derivative sizes its last paths on the kit's cut
+  resistances (from +0.058 to +0.221 ns).
+- Reproducible layouts: `make gds`, `make eco`, `make keylock` and `make compact` on
+  a clean clone of `40ce1df`, at the thread counts of the development build, gave
+  all five final DEF files byte-equal to the development build's.
+- Sign-off: SIGNOFF PASS on all five layouts, each recorded with `--record`.
 
 Open, with figures and causes:
 
-- Mutant 101 of the gated RTL's draw survives; it reaches only lanes 0 and 1 of the
-  assembler's block register, which reload unchanged within a job, and is argued
-  equivalent in `tb/README.rst`, with 27 and 95 (release 1.1's 27 and 96). The bench
-  is locked, so no test was added for them.
+- The own clock check finds the key macros' clocks after their captures in the base
+  and the three revisions that share its tree: `u_key_hi` by 0.021 ns and `u_key_lo`
+  by 0.034 ns at the slow corner (0.016 and 0.022 ns at the fast), against the
+  project's rule that an SRAM's clock arrives no later than its captures
+  (`signoff/pending`). The key capture gate now sits in its pin channel, which clocks
+  the captures earlier; the trim's stronger taps won back half of the lag, and a tap
+  one buffer earlier in the tree made it worse and was taken out. The 64 x 64 read
+  takes 5.2 ns of the 8 ns, and the sign-off passes these read paths with their real
+  clocks. The compact derivative meets the rule.
+- The kit's density rules and extra DRC rules were not run on release 1.4's layouts
+  (`make decks`, over an hour a run); the block carries no fill, and release 1.3's
+  layouts failed 12 and 13 density minimums without it.
+- `make views` and `make idle-power` were not run on release 1.4's layouts; the
+  integration notes say which of their figures are to be rebuilt.
+- Mutants 10, 28, 95, 102 and 107 of the draw survive and are argued equivalent or
+  not observable at the ports in `tb/README.rst`.
 - The power figures come from OpenROAD, as the sign-off's do. The layout tool reads
-  release 1.1's idle block at 28.41 mW against OpenROAD's 43.80 mW, because OpenROAD adds a
-  flop clock pin's unconditional power group to its matching conditional one
+  release 1.1's idle block at 28.41 mW against OpenROAD's 43.80 mW, because OpenROAD
+  adds a flop clock pin's unconditional power group to its matching conditional one
   (`tools/README.rst`).
-- Mixed-length multi-block PDUs do not keep one block every 5 cycles: 6.58 cycles
-  per block for 9 to 744-byte PDUs on distinct contexts (run `test=rates`) and 5.99
-  over six contexts (run `test=backpressure`). The specification holds PDUs of one
-  length to the rate, not mixed ones. Short PDUs that finish behind a long one keep
-  their records until it leaves, since egress is in order, and the one job register
-  of the assembler adds to the wait (`doc/interface.rst`, Performance). The rate at
-  768 bytes, 4.99, passes its bar of 5.0 by 0.01.
-- The block is about 1.3 times the planned 31,000 cells (39,895 logic cells; release
-  1.1 had 47,332 before its hold multiplexers went behind gates;
-  `runs/synth_01_engine_count.rst`); most of the excess is the core's per-PDU state.
-- The block carries no fill and fails the kit's density rules alone, the compact
-  derivative too (12 minimums, `runs/compact_02_decks.rst`); the top fills the die,
-  and the block's timing is extracted without fill.
-- The lock's bench runs one seed in the sign-off (seeds 1 to 30 passed once by
-  hand), since the sign-off takes at most twelve runs. It cuts a carried install
-  with a control reset at one point only, and does not run a reset that falls before
-  the core has taken an install (`tb/README.rst`, Limits).
-- A scan shift can set or clear the lock, as it can every register; the lock holds
-  in functional mode only (`doc/interface.rst`, Key-store lock).
-- The compact derivative's tag unit box holds 117 of its 224 registers (52%), two
-  points over its bound of half; the boxes come from a timing-driven first placement,
-  and the main placement still moves the units a little.
-- The derivative's tree stage finds no clock tap within its lead for `u_sub_lo`,
-  whose neighbouring nets are all early beside the corridor; detailed routing then
-  trims its lead from 0.733 to 0.117 ns with five buffers behind the tap.
-- The clock balance of the global-route stage stopped on a subtree with no timed
-  sink in a rerun of the derivative's second attempt (`runs/compact_01_floorplan.rst`);
-  the released settings do not reach it, and the stage was not changed for it.
-- No I/O or lock revision is made of the derivative (review case C4).
-- The derivative's `m_axis_tready` keeps +0.292 ns of setup at its 4.4 ns budget,
-  against +0.767 ns in the base (`doc/integration.rst`, Compact derivative); the
-  cause was not traced.
-- The tag unit's spare box of its own holds 75 of its 224 registers in release 1.2's
-  final layout, and the farthest tag register is 164.4 um from a complete cluster
-  (floorplan check of the base, development build at commit `7e84f97`). Release 1.1's
-  box over the control, command and tag logic together held 50 of them, with the
-  farthest at 155 um (review case L9). The boxes are taken from the first placement,
-  and the main placement, which is timing-driven, moves the tag and command units
-  west of them (run record *Spare boxes for each unit*).
-- The SRAMs lead their gated captures by as little as 0.024 ns at the fast corner
-  (`u_sub_hi`), where the project's rule asks for at least 0. The trims keep a floor
-  of 0.03 ns on the wires extracted before the last repair rounds; the final
-  extraction reads a little less.
-- The kit's extra DRC rules and density rules stay out of `make signoff` for their
-  run time (over an hour a run); `make decks` runs them.
+- Mixed-length multi-block PDUs run at 5.25 cycles per block on distinct contexts and
+  5.41 over six contexts; the specification holds PDUs of one length to the rate, not
+  mixed ones (`doc/interface.rst`, Performance).
+- The block is about 1.4 times the planned 31,000 cells (42,072 logic cells); most of
+  the excess is the core's per-PDU state (`runs/synth_01_engine_count.rst`).
+- The spare boxes hold 53%, 57% and 45% of the control, command and tag units'
+  registers in the base (the farthest tag register 191.3 um from a cluster) and 65%
+  and 57% of the control and tag units' in the derivative, whose box check asks for
+  half.
+- The lock's bench runs one seed in the sign-off; it cuts a carried install with a
+  control reset at one point only (`tb/README.rst`, Limits). A scan shift can set or
+  clear the lock, as it can every register.
+- The thread probe (`tb/probes/thread_probe.sv`) still labels six records and counts
+  records 0 to 5 only; it is locked. The rule that the lowest-numbered thread goes
+  first when two wait together is compared with the ports nowhere (`tb/README.rst`).
+- `make lockstep` compares release 1.3's RTL with release 1.1's; it does not apply
+  to the repaired RTL, whose block starts and egress gaps differ by design.
+- No I/O or lock revision is made of the compact derivative (review case C4).
 - Other known weaknesses of the testbench are listed in `tb/README.rst`.
 
 ## Using the repository
@@ -259,8 +214,11 @@ Other targets: `make compact` (the compact derivative to GDS in
 `build/secoc_cmac_compact`; `make compact-TARGET` runs any other target on it, such as
 `make compact-place` or `make compact-own-checks`), `make congestion-picture` (the
 congestion at global route, in the build's `groute/congestion.png`),
-`make release-1-2-layouts` (the four revisions' DEF files against release 1.2's
-checksums), `make outline-fault` (the floorplan check on a bad outline), `make synth`,
+`make rates-one-engine` (the testbench's rates run on a one-engine copy of the block,
+against 10.0 cycles per block; outside CI), `make scan-enable-timing` and `make
+clock-phase` (after `make signoff`: the shift-mode window of `scan_en`, and the phase
+between the `clk` and `aclk` pins that the paths between them allow, from the
+sign-off's parasitics), `make outline-fault` (the floorplan check on a bad outline), `make synth`,
 `make place`, `make gds`, `make eco` (the I/O
 revision from the base's final database), `make keylock` (both lock revisions from
 the base's and the I/O revision's final databases), `make own-checks`, `make
