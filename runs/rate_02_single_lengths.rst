@@ -86,7 +86,7 @@ the idle context are now answered within the 64-cycle bound with the egress held
 
 The block timing that the bench checks to the cycle in ``resets`` moved: in the tie
 case on engine 1, PDUs 2 and 3 leave at +57 and +60 instead of +61 and +64, which
-the interface's rewritten Block timing rules give when worked by hand for all five
+the interface's rewritten Block timing rules give, worked through cycle by cycle for all five
 PDUs. One-block PDUs keep 5.00 cycles per block and a latency of 30 cycles
 (``workload``).
 

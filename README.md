@@ -140,7 +140,7 @@ Closed in release 1.4:
 - The interface's Block timing, Performance, Control registers and Ordering and shared
   resources sections, and the specification's Replay rule, state the repaired block.
   The bench's timing case on engine 1 checks five PDUs' last egress beats to the
-  cycle against them (+48, +52, +57, +60, +194), worked by hand through the rules.
+  cycle against them (+48, +52, +57, +60, +194), as the rules give them cycle by cycle.
 - Review: the repairs and the die were reviewed before the layouts (review cases E1
   to E6 in `doc/design_review.rst`); no RTL fault was found, and the derivative's
   utilization target and the base's die sizing were fixed.
