@@ -241,11 +241,29 @@ rates-one-engine:
 	  { grep -E '^%Error' $(ONE_ENGINE_BUILD)/build.log | head -20; echo "rates-one-engine: build failed, see $(ONE_ENGINE_BUILD)/build.log"; exit 1; }
 	@echo "== rates with one engine: +test=rates +seed=12"
 	@log=$(ONE_ENGINE_BUILD)/rates.log; status=0; \
-	$(ONE_ENGINE_BUILD)/obj/secoc_cmac_tb +test=rates +seed=12 +period_ns=8 > $$log 2>&1 || status=$$?; \
+	$(ONE_ENGINE_BUILD)/obj/secoc_cmac_tb +test=rates +seed=12 +period_ns=8 +max_cycles=2000000 > $$log 2>&1 || status=$$?; \
 	grep '^FIGURE' $$log || true; \
 	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|^%Error' $$log; then \
 	  echo "rates with one engine passed"; \
 	else grep -m 10 -E 'BENCH FAIL|^%Error' $$log || true; echo "rates with one engine failed (status $$status), see $$log"; exit 1; fi
+
+# Every single length of 0 to 768 bytes in each stream kind on both context
+# sets, with ENGINES engines (1 or 2), outside continuous integration
+ENGINES ?= 2
+.PHONY: rate-sweep
+rate-sweep:
+	BUILD_DIR=build/rate_sweep ENGINES=$(ENGINES) THREADS=$(THREADS) bash tests/rates/sweep.sh
+
+# Idle cycles of the engine threads between blocks in one stream of the rates
+# run (KIND 0 to 3 as the sweep's, SET narrow or wide, LENGTH in bytes), with a
+# probe bound into the block, outside continuous integration
+KIND   ?= 2
+SET    ?= narrow
+LENGTH ?= 748
+.PHONY: rate-gaps
+rate-gaps:
+	BUILD_DIR=build/rate_gaps ENGINES=2 THREADS=$(THREADS) PROBE=tests/rates/thread_gaps.sv \
+	  KIND=$(KIND) SET=$(SET) LENGTH=$(LENGTH) bash tests/rates/sweep.sh
 
 # Reduced layout pictures for the README, from the latest layout that drew
 # one: the I/O revision with the key-store lock, which ships last, else the

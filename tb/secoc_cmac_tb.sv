@@ -41,6 +41,12 @@ module secoc_cmac_tb #(
   localparam int HELD_PDUS = 10;
   localparam int RECORDS = 2 * NUM_ENGINES + 3;
   localparam int LENGTH_STREAM = 100;
+  localparam int SETTLED_FIRST = 39;
+  localparam int SETTLED_LAST = 87;
+  localparam int STREAM_ALTERNATE = 0;
+  localparam int STREAM_ALTERNATE_LENGTH = 1;
+  localparam int STREAM_GENERATE = 2;
+  localparam int STREAM_VERIFY = 3;
   localparam int UNIFORM_LONGEST = 768;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -2376,30 +2382,34 @@ module secoc_cmac_tb #(
                        model_counter[201], counter + 64'd3, counter));
     endtask
 
-    // Stream PDUs at full rate over contexts in turn; cycles per block from the
-    // sixth PDU on, once the engines are full. The length is that of the PDU, or
-    // with same_payload that of the payload, so that every PDU has the same
-    // number of blocks. A verify PDU then carries FV + ML bytes more, but is cut
-    // back to 768 bytes, the longest that the rate limit covers.
-    static task stream_rate(int contexts[$], int count, int shortest, int longest, output real rate,
-                            input bit same_payload = 1'b0);
+    // Stream PDUs at full rate over contexts in turn; cycles per block between the
+    // last egress beats of PDUs first and last (counted from 0, -1 for the
+    // stream's last), over the blocks of the PDUs after first up to last. A verify
+    // PDU carries FV + ML bytes more than its payload, and a payload that would
+    // take it past 768 bytes, the longest that the rate limit covers, is cut back.
+    static task stream_rate(int contexts[$], int count, int shortest, int longest, int kind, output real rate,
+                            input int first = 5, input int last = -1);
       pdu_item pdu;
       int blocks;
       int length;
       int index;
+      bit verify;
+      if (last < 0)
+        last = count - 1;
       egress_log.delete();
       log_egress = 1'b1;
       blocks = 0;
       for (int n = 0; n < count; n++) begin
         index = contexts[n % contexts.size()];
         length = $urandom_range(longest, shortest);
-        if (n % 2 && same_payload)
-          pdu = build_verify(index, length + fv_ml(index) > UNIFORM_LONGEST ? UNIFORM_LONGEST - fv_ml(index) : length, 1);
-        else if (n % 2)
+        verify = kind == STREAM_VERIFY || (kind != STREAM_GENERATE && n % 2 == 1);
+        if (verify && kind == STREAM_ALTERNATE_LENGTH)
           pdu = build_verify(index, length - fv_ml(index), 1);
+        else if (verify)
+          pdu = build_verify(index, verify_payload(index, length), 1);
         else
           pdu = build_generate(index, length);
-        if (n >= 6)
+        if (n > first && n <= last)
           blocks += message_blocks(pdu);
         queue_pdu(pdu);
       end
@@ -2410,31 +2420,70 @@ module secoc_cmac_tb #(
         rate = 1.0e9;
         return;
       end
-      rate = real'(egress_log[count - 1] - egress_log[5]) / real'(blocks);
-      note($sformatf("%0d blocks in %0d cycles", blocks, egress_log[count - 1] - egress_log[5]));
+      rate = real'(egress_log[last] - egress_log[first]) / real'(blocks);
+      note($sformatf("%0d blocks in %0d cycles, PDUs %0d to %0d", blocks, egress_log[last] - egress_log[first],
+                     first + 1, last + 1));
     endtask
 
     static function int fv_ml(int index);
       return word_fv(sender_word[index]) + word_ml(sender_word[index]);
     endfunction
 
-    // One stream for each payload length, failing each above the limit
-    static task length_rates(int contexts[$], int lengths[$], string context_set, inout real worst,
-                             inout int worst_length, inout string worst_set);
+    static function int verify_payload(int index, int payload);
+      return payload + fv_ml(index) > UNIFORM_LONGEST ? UNIFORM_LONGEST - fv_ml(index) : payload;
+    endfunction
+
+    static function string stream_name(int kind);
+      case (kind)
+        STREAM_GENERATE: return "generate";
+        STREAM_VERIFY: return "verify";
+        STREAM_ALTERNATE_LENGTH: return "alternating, one PDU length";
+        default: return "alternating, one payload";
+      endcase
+    endfunction
+
+    // One settled stream for each length, failing each above the limit. The
+    // window spans a multiple of the thread count, because the threads take
+    // their first PDUs together and then finish them in groups.
+    static task length_rates(int contexts[$], int lengths[$], string context_set, int kind, inout real worst,
+                             inout string worst_stream, inout int over, inout int streams);
       real rate;
-      int blocks;
+      int generate_blocks;
+      int verify_blocks;
+      string blocks;
+      string unit;
+      string stream;
+      unit = "payload";
+      if (kind == STREAM_ALTERNATE_LENGTH)
+        unit = "PDUs";
+      if ((SETTLED_LAST - SETTLED_FIRST) % (2 * NUM_ENGINES) != 0 || SETTLED_LAST >= LENGTH_STREAM)
+        fail($sformatf("rate window of PDUs %0d to %0d is not a multiple of %0d threads inside a stream of %0d",
+                       SETTLED_FIRST + 1, SETTLED_LAST + 1, 2 * NUM_ENGINES, LENGTH_STREAM));
       foreach (lengths[i]) begin
-        blocks = (2 + lengths[i] + 8 + 15) / 16;
-        stream_rate(contexts, LENGTH_STREAM, lengths[i], lengths[i], rate, 1'b1);
-        note($sformatf("payload of %0d bytes (%0d blocks), %s: %0.2f cycles per block", lengths[i], blocks,
-                       context_set, rate));
-        if (rate > RATE_LIMIT)
-          fail($sformatf("PDUs with a payload of %0d bytes (%0d blocks) on %s run at %0.2f cycles per block, above the limit of %0.1f",
-                         lengths[i], blocks, context_set, rate, RATE_LIMIT));
+        generate_blocks = (2 + lengths[i] + 8 + 15) / 16;
+        if (kind == STREAM_ALTERNATE_LENGTH)
+          verify_blocks = (2 + lengths[i] - fv_ml(contexts[0]) + 8 + 15) / 16;
+        else
+          verify_blocks = (2 + verify_payload(contexts[0], lengths[i]) + 8 + 15) / 16;
+        if (kind == STREAM_VERIFY)
+          generate_blocks = verify_blocks;
+        if (generate_blocks == 1 && verify_blocks == 1)
+          blocks = "1 block";
+        else if (kind == STREAM_GENERATE || kind == STREAM_VERIFY || verify_blocks == generate_blocks)
+          blocks = $sformatf("%0d blocks", generate_blocks);
+        else
+          blocks = $sformatf("%0d and %0d blocks", generate_blocks, verify_blocks);
+        stream = $sformatf("%s, %s of %0d bytes (%s), %s", stream_name(kind), unit, lengths[i], blocks, context_set);
+        stream_rate(contexts, LENGTH_STREAM, lengths[i], lengths[i], kind, rate, SETTLED_FIRST, SETTLED_LAST);
+        note($sformatf("%s: %0.3f cycles per block", stream, rate));
+        streams++;
+        if (rate > RATE_LIMIT) begin
+          over++;
+          fail($sformatf("%s runs at %0.3f cycles per block, above the limit of %0.1f", stream, rate, RATE_LIMIT));
+        end
         if (rate > worst) begin
           worst = rate;
-          worst_length = lengths[i];
-          worst_set = context_set;
+          worst_stream = stream;
         end
       end
     endtask
@@ -2442,13 +2491,19 @@ module secoc_cmac_tb #(
     // Multi-block rates on distinct contexts
     static task test_rates();
       int contexts[$];
+      int narrow_contexts[$];
       int wide_contexts[$];
       int lengths[$];
       int wide_lengths[$];
+      int sweep_kind;
+      int sweep_first;
+      int sweep_last;
+      string sweep_set;
       real rate;
       real worst;
-      int worst_length;
-      string worst_set;
+      string worst_stream;
+      int over;
+      int streams;
 
       bring_up();
       install_random_keys(0, 4);
@@ -2461,37 +2516,72 @@ module secoc_cmac_tb #(
       ready_mode = READY_ALWAYS;
       note($sformatf("%0d engines, limit %0.1f cycles per block", NUM_ENGINES, RATE_LIMIT));
 
-      note("768-byte PDUs on distinct contexts at full rate");
-      stream_rate(contexts, 20, 768, 768, rate);
-      $display("FIGURE uniform_768_cycles_per_block %0.2f", rate);
-      if (rate > RATE_LIMIT)
-        fail($sformatf("uniform_768_cycles_per_block %0.2f misses the interface's %0.1f", rate, RATE_LIMIT));
-
       note("PDUs of 9 to 744 bytes on distinct contexts at full rate");
-      stream_rate(contexts, 40, 9, 744, rate);
+      stream_rate(contexts, 40, 9, 744, STREAM_ALTERNATE_LENGTH, rate);
       $display("FIGURE mixed_distinct_cycles_per_block %0.2f", rate);
 
-      // Set up the FV 8, ML 16 contexts
+      // Set up contexts of one FV and ML each
       for (int i = 0; i < 12; i++) begin
         setup_context(212 + i, make_word(i % 4, 8, 16, 1'b1), {$urandom, $urandom} >> 2);
         wide_contexts.push_back(212 + i);
+        setup_context(224 + i, make_word(i % 4, 4, 8, 1'b1), {$urandom, $urandom} >> 2);
+        narrow_contexts.push_back(224 + i);
       end
       quiesce();
+      worst = 0.0;
+      worst_stream = "";
+      over = 0;
+      streams = 0;
+
+      // Measure only the lengths that the plusargs give, for a sweep
+      if ($value$plusargs("rate_first=%d", sweep_first)) begin
+        if (!$value$plusargs("rate_last=%d", sweep_last))
+          sweep_last = sweep_first;
+        if (!$value$plusargs("rate_kind=%d", sweep_kind))
+          sweep_kind = STREAM_ALTERNATE;
+        if (!$value$plusargs("rate_set=%s", sweep_set))
+          sweep_set = "narrow";
+        for (int length = sweep_first; length <= sweep_last; length++)
+          lengths.push_back(length);
+        if (sweep_set == "wide")
+          length_rates(wide_contexts, lengths, "contexts 212 to 223 (FV 8, ML 16)", sweep_kind, worst, worst_stream,
+                       over, streams);
+        else
+          length_rates(narrow_contexts, lengths, "contexts 224 to 235 (FV 4, ML 8)", sweep_kind, worst, worst_stream,
+                       over, streams);
+        $display("FIGURE uniform_worst_cycles_per_block %0.3f", worst);
+        final_checks();
+        return;
+      end
 
       // Measure every payload of two to four blocks, then longer ones
-      note("PDUs of one payload length on distinct contexts at full rate");
+      note("PDUs of one length on distinct contexts at full rate");
       for (int length = 7; length <= 54; length++)
         lengths.push_back(length);
       lengths = {lengths, 100, 288, 300, 547, 750, 768};
       for (int length = 17; length <= 22; length++)
         wide_lengths.push_back(length);
-      worst = 0.0;
-      worst_length = -1;
-      worst_set = "";
-      length_rates(contexts, lengths, "contexts 200 to 211", worst, worst_length, worst_set);
-      length_rates(wide_contexts, wide_lengths, "contexts 212 to 223 (FV 8, ML 16)", worst, worst_length, worst_set);
-      $display("FIGURE uniform_worst_cycles_per_block %0.2f", worst);
-      note($sformatf("worst single length: payload of %0d bytes on %s", worst_length, worst_set));
+      wide_lengths.push_back(768);
+      length_rates(narrow_contexts, lengths, "contexts 224 to 235 (FV 4, ML 8)", STREAM_ALTERNATE, worst,
+                   worst_stream, over, streams);
+      length_rates(wide_contexts, wide_lengths, "contexts 212 to 223 (FV 8, ML 16)", STREAM_ALTERNATE, worst,
+                   worst_stream, over, streams);
+
+      // Measure streams of one kind, and of one PDU length
+      length_rates(narrow_contexts, '{6, 23, 100, 392, 748}, "contexts 224 to 235 (FV 4, ML 8)", STREAM_GENERATE,
+                   worst, worst_stream, over, streams);
+      length_rates(wide_contexts, '{752}, "contexts 212 to 223 (FV 8, ML 16)", STREAM_GENERATE, worst, worst_stream,
+                   over, streams);
+      length_rates(narrow_contexts, '{684, 748}, "contexts 224 to 235 (FV 4, ML 8)", STREAM_VERIFY, worst,
+                   worst_stream, over, streams);
+      length_rates(wide_contexts, '{680, 706}, "contexts 212 to 223 (FV 8, ML 16)", STREAM_VERIFY, worst,
+                   worst_stream, over, streams);
+      length_rates(narrow_contexts, '{738}, "contexts 224 to 235 (FV 4, ML 8)", STREAM_ALTERNATE_LENGTH, worst,
+                   worst_stream, over, streams);
+      length_rates(wide_contexts, '{743}, "contexts 212 to 223 (FV 8, ML 16)", STREAM_ALTERNATE_LENGTH, worst,
+                   worst_stream, over, streams);
+      $display("FIGURE uniform_worst_cycles_per_block %0.3f", worst);
+      note($sformatf("worst single length: %s; %0d of %0d streams above the limit", worst_stream, over, streams));
       final_checks();
     endtask
 
