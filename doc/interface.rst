@@ -636,46 +636,90 @@ block therefore takes up to eleven one-beat PDUs that have not left: seven with 
 record, one in context lookup, two in the ingress port registers and one in the
 egress output register.
 
-The table gives the rate that you can expect for each kind of stream, with
-``m_axis_tready`` held high, measured from the sixth PDU's last egress beat to the
-last PDU's.
+Each limit in the table is the rate of a long stream once it has settled, with
+``m_axis_tready`` held high and every PDU on a context of one FV and ML: the cycles
+between the last egress beats of two of its PDUs whose places in the stream differ
+by a multiple of four (of two with one engine), divided by the blocks of the PDUs
+after the first of the two. PDUs that arrive back to back on free threads start
+together and so finish in groups of four, and a window that ends part-way through a
+group reads high or low by up to that group's spread. In a stream of long PDUs the
+groups also differ from each other for about the first 20 PDUs. The testbench
+therefore measures each stream of one length over 100 PDUs, from the 40th PDU's last
+egress beat to the 88th's. Measured from the sixth PDU of a short stream to its
+last, the figure can read above the limit where the settled stream meets it. The
+rows without a limit give the figures of single runs, measured as the last column
+says.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 42
+   :widths: 30 14 56
 
    * - Stream
      - Cycles per block
      - Measured by
    * - One-block PDUs, different contexts
      - 5.0 (limit)
-     - 5.00, ``cycles_per_block``, run ``test=workload,seed=1``
+     - 5.00, ``cycles_per_block``, run ``test=workload,seed=1``: 320 PDUs on 32
+       contexts of mixed FV and ML, from the 80th PDU's last egress beat to the
+       320th's
    * - PDUs of one length up to 768 bytes, different contexts
      - 5.0 (limit)
-     - 4.99 at worst (768 bytes), ``uniform_worst_cycles_per_block``, run
-       ``test=rates,seed=12``
+     - **Missed** at some lengths of 569 to 768 bytes: 5.128 at worst, from
+       ``uniform_worst_cycles_per_block`` of run ``test=rates,seed=12``, in which
+       8 of 73 streams are above the limit. Every length of 0 to 568 bytes meets
+       it (``make rate-sweep``).
    * - PDUs of 9 to 744 bytes, different contexts
      - no limit
-     - 5.25, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``
+     - 5.39, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``: 40
+       PDUs on 12 contexts of mixed FV and ML, from the sixth PDU's last egress beat
+       to the last PDU's
    * - PDUs of 9 to 744 bytes over six contexts
      - no limit
-     - 5.41, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``
+     - 5.41, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``: 40
+       PDUs, from the sixth PDU's last egress beat to the last PDU's
    * - PDUs of 1,000 to 2,048 bytes over six contexts
      - no limit
-     - 12.60, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``
+     - 12.60, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``: 10
+       PDUs, from the first PDU's first ingress beat to the last PDU's last egress
+       beat
 
-The rates run sends a stream of 100 PDUs on different contexts for every payload
-length of 7 to 54 bytes, for 100, 288, 300, 547, 750 and 768 bytes, and for 17 to 22
-bytes at FV 8 and ML 16, and it fails any length above 5.0. The same run prints
-``uniform_768_cycles_per_block``, 4.83, from a stream of only 20 PDUs of 768 bytes. A
-stream that short reads low, so the single-length figure in the table is the one to
-use.
+A stream of one length is one of four kinds, each on different contexts in turn:
+generate PDUs with one payload length, verify PDUs with one payload length,
+generate and verify PDUs alternating with one payload length, and generate and
+verify PDUs alternating with one PDU length. A verify PDU carries FV + ML bytes
+after its payload, so with one payload length it is longer on ingress (at most 768
+bytes, with the payload cut back to fit), and with one PDU length its payload is
+shorter and can take a block fewer.
+
+With two engines the block misses the limit at some lengths of 569 to 768 bytes in
+each kind of stream. ``make rate-sweep`` measures every length of 0 to 768 bytes
+(24 to 768 for one PDU length) in each kind, on twelve contexts of FV 4 and ML 8 and
+on twelve of FV 8 and ML 16, and finds 385 of 6,104 streams above the limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Stream
+     - FV 4, ML 8
+     - FV 8, ML 16
+   * - Generate, one payload length
+     - 26 lengths from 711 bytes, at worst 5.031 (748 bytes)
+     - 21 lengths from 695 bytes, at worst 5.042 (752 bytes)
+   * - Verify, one payload length
+     - 38 lengths from 679 bytes, at worst 5.023 (681 to 684 bytes)
+     - 70 lengths from 569 bytes, at worst 5.045 (679 and 680 bytes)
+   * - Alternating, one payload length
+     - 30 lengths from 597 bytes, at worst 5.055 (761 to 768 bytes)
+     - 18 lengths from 705 bytes, at worst 5.052 (759 to 768 bytes)
+   * - Alternating, one PDU length
+     - 84 lengths from 625 bytes, at worst 5.086 (737 and 738 bytes)
+     - 98 lengths from 616 bytes, at worst 5.128 (743 bytes)
 
 These figures are for ``NUM_ENGINES`` = 2. With one engine the block has two threads
 and five records, each limit is 10.0 cycles per block, and up to nine one-beat PDUs are
-taken while ``m_axis_tready`` is held low. The rates run with one engine
-(``make rates-one-engine``) gives 10.00 cycles per block at worst, for a payload of
-7 bytes.
+taken while ``m_axis_tready`` is held low. With one engine every stream of the rates
+run (``make rates-one-engine``) and of ``make rate-sweep ENGINES=1`` meets 10.0.
 
 PDUs longer than 768 bytes get less, because only four PDUs fit in staging at once.
 

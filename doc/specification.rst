@@ -441,7 +441,8 @@ Block timing) took the two spare cycles. The bench run ``test=workload`` measure
 every 5 cycles, when dispatch refills a thread with no idle cycle. The lookup, the key
 read, the staging read and the write-back each serve one PDU every 5 cycles. Four PDUs
 must be in flight, so the rate holds for PDUs of up to 768 bytes (four fit in the
-512-beat staging ring); longer PDUs get less. The PDU table has seven records, three
+512-beat staging ring); longer PDUs get less. The block misses it at some lengths of
+569 to 768 bytes (*Cepheus-CMAC interface*, Performance). The PDU table has seven records, three
 more than the threads (five with one engine). A PDU keeps its record until its last
 beat is loaded for egress, so the three more hold the next PDU to start and PDUs
 that have finished and wait to leave in order.
@@ -465,10 +466,10 @@ die around it (see Floorplan) makes it 1,300 um high (3.46 mm\ :sup:`2`). The
 synthesized cells and macros fill 46.2% of it, and the routed design of run record
 *Trial layout 1* 54.9%.
 
-**RTL freeze.** The RTL is frozen at commit ``e4f6d8f`` with ``NUM_ENGINES`` = 2, and
-the core's width above (2,657 um) is fixed with it. From the freeze on, a change
-to the RTL needs a reason from a report, a review or a failing test, given in its
-commit message.
+**RTL freeze.** The RTL is frozen at commit ``e69aa8d`` with ``NUM_ENGINES`` = 2 and
+seven records, and the core's width above (2,657 um) is fixed with it. From the
+freeze on, a change to the RTL needs a reason from a report, a review or a failing
+test, given in its commit message.
 
 **Clock tree.** Skew 0.6 ns and insertion delay 2.7 ns, measured over the clock pins
 of every register and SRAM on ``clk``. Clock-gate pins are not sinks, because they lead

@@ -412,6 +412,14 @@ record beside this file.
      - -
      - -
      - 41,670 cells after synthesis, then 43,928
+   * - rate_03_settled_window (bench ``rates`` and ``make rate-sweep`` on the RTL of ``e69aa8d``)
+     - single lengths measured settled: 8 of 73 streams above 5.0 (worst 5.128); sweep 385 of 6,104 above, all of 569 to 768 bytes; one engine none above 10.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - trial_01_die_aspect_scan_enable, base and compact derivative on release 1.3's RTL with the 2:1 die
      - sign-off slack checks pass; floorplan checks and both bad outlines as planned
      - +0.280 / +0.339
