@@ -420,6 +420,14 @@ record beside this file.
      - -
      - -
      - -
+   * - rate_03_settled_window, whole sign-offs of release 1.4's five layouts with that bench (--record)
+     - SIGNOFF OPEN on all five: bench, coverage, mutants and gate-level simulation open on ``rates``; every other check passes
+     - +0.272 / +0.272 / +0.272 / +0.272 / +0.221
+     - 0
+     - +0.142 / +0.142 / +0.142 / +0.142 / +0.137
+     - -
+     - 0
+     - as release 1.4
    * - trial_01_die_aspect_scan_enable, base and compact derivative on release 1.3's RTL with the 2:1 die
      - sign-off slack checks pass; floorplan checks and both bad outlines as planned
      - +0.280 / +0.339

@@ -223,4 +223,18 @@ gave the figures below, for what the rest of the bench covers.
 
 The copy leaves the same survivors as release 1.4's bench (10, 28, 95, 102, 107).
 
-SIGNOFF_SECTION
+Whole sign-offs of release 1.4's five layouts with this bench, run on the files of
+``88c8146`` with ``--record``, each took 20 to 26 minutes at ``-j 12``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN secoc_cmac-base (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF OPEN secoc_cmac-eco (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, record
+   SIGNOFF OPEN secoc_cmac-base_keylock (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, record
+   SIGNOFF OPEN secoc_cmac-eco_keylock (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, record
+   SIGNOFF OPEN secoc_cmac_compact (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, record
+
+Setup (+0.272 ns, +0.221 ns for the derivative), hold (+0.142, +0.137 ns) and power
+(38.47 to 38.49 mW, 36.36 mW) are those of release 1.4's sign-offs. The records in
+``runs/signoff.csv`` lose the three figures of ``rates``, which a failing run does
+not give. The own checks were not run again, since no layout changed.

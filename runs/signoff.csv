@@ -2,10 +2,7 @@ name,figure,value
 secoc_cmac-base,bench_cycles_per_block,5
 secoc_cmac-base,bench_latency_cycles,30
 secoc_cmac-base,bench_long_pdu_cycles_per_block,12.6
-secoc_cmac-base,bench_mixed_distinct_cycles_per_block,5.25
 secoc_cmac-base,bench_multi_block_cycles_per_block,5.41
-secoc_cmac-base,bench_uniform_768_cycles_per_block,4.83
-secoc_cmac-base,bench_uniform_worst_cycles_per_block,4.99
 secoc_cmac-base,cell_area_um2,1.07253e+06
 secoc_cmac-base,core_area_um2,3.45531e+06
 secoc_cmac-base,die_area_um2,3.63852e+06
@@ -22,10 +19,7 @@ secoc_cmac-base,wire_length_um,6.17767e+06
 secoc_cmac-base_keylock,bench_cycles_per_block,5
 secoc_cmac-base_keylock,bench_latency_cycles,30
 secoc_cmac-base_keylock,bench_long_pdu_cycles_per_block,12.6
-secoc_cmac-base_keylock,bench_mixed_distinct_cycles_per_block,5.25
 secoc_cmac-base_keylock,bench_multi_block_cycles_per_block,5.41
-secoc_cmac-base_keylock,bench_uniform_768_cycles_per_block,4.83
-secoc_cmac-base_keylock,bench_uniform_worst_cycles_per_block,4.99
 secoc_cmac-base_keylock,cell_area_um2,1.07253e+06
 secoc_cmac-base_keylock,core_area_um2,3.45531e+06
 secoc_cmac-base_keylock,die_area_um2,3.63852e+06
@@ -43,10 +37,7 @@ secoc_cmac-base_keylock,wire_length_um,6.19337e+06
 secoc_cmac-eco,bench_cycles_per_block,5
 secoc_cmac-eco,bench_latency_cycles,30
 secoc_cmac-eco,bench_long_pdu_cycles_per_block,12.6
-secoc_cmac-eco,bench_mixed_distinct_cycles_per_block,5.25
 secoc_cmac-eco,bench_multi_block_cycles_per_block,5.41
-secoc_cmac-eco,bench_uniform_768_cycles_per_block,4.83
-secoc_cmac-eco,bench_uniform_worst_cycles_per_block,4.99
 secoc_cmac-eco,cell_area_um2,1.07253e+06
 secoc_cmac-eco,core_area_um2,3.45531e+06
 secoc_cmac-eco,die_area_um2,3.63852e+06
@@ -64,10 +55,7 @@ secoc_cmac-eco,wire_length_um,6.20434e+06
 secoc_cmac-eco_keylock,bench_cycles_per_block,5
 secoc_cmac-eco_keylock,bench_latency_cycles,30
 secoc_cmac-eco_keylock,bench_long_pdu_cycles_per_block,12.6
-secoc_cmac-eco_keylock,bench_mixed_distinct_cycles_per_block,5.25
 secoc_cmac-eco_keylock,bench_multi_block_cycles_per_block,5.41
-secoc_cmac-eco_keylock,bench_uniform_768_cycles_per_block,4.83
-secoc_cmac-eco_keylock,bench_uniform_worst_cycles_per_block,4.99
 secoc_cmac-eco_keylock,cell_area_um2,1.07253e+06
 secoc_cmac-eco_keylock,core_area_um2,3.45531e+06
 secoc_cmac-eco_keylock,die_area_um2,3.63852e+06
@@ -85,10 +73,7 @@ secoc_cmac-eco_keylock,wire_length_um,6.22005e+06
 secoc_cmac_compact,bench_cycles_per_block,5
 secoc_cmac_compact,bench_latency_cycles,30
 secoc_cmac_compact,bench_long_pdu_cycles_per_block,12.6
-secoc_cmac_compact,bench_mixed_distinct_cycles_per_block,5.25
 secoc_cmac_compact,bench_multi_block_cycles_per_block,5.41
-secoc_cmac_compact,bench_uniform_768_cycles_per_block,4.83
-secoc_cmac_compact,bench_uniform_worst_cycles_per_block,4.99
 secoc_cmac_compact,cell_area_um2,1.0647e+06
 secoc_cmac_compact,core_area_um2,2.80782e+06
 secoc_cmac_compact,die_area_um2,2.96822e+06

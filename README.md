@@ -26,7 +26,8 @@ the key stack.
 
 ## Release 1.4
 
-Five layouts ship, all laid out again from one RTL freeze and signed off:
+Five layouts ship, all laid out again from one RTL freeze and signed off at `40ce1df`
+(the testbench's settled rate measure, added since, finds the misses under Open):
 
 - `base` (`build/secoc_cmac`): the egress stream on the east edge.
 - `eco` (`build/secoc_cmac_eco`): the I/O revision, the egress stream on the north
@@ -50,12 +51,13 @@ The release repairs the block at its ports and in its constraints and outline:
   those ports, so CTX_WORD accesses and counter reads of a context with no PDU in
   flight are answered in 16 cycles or less while `m_axis_tready` is held low (the
   interface's Control registers and Ordering and shared resources sections).
-- PDUs of every single length up to 768 bytes keep one AES block every 5 cycles
-  (10 with one engine). The assembler selects each block its own lead ahead of its
-  thread, through a selection register that lets it select the next block in the
-  cycle before the previous one starts; the egress reads the next PDU's staged
-  beats while the one before it leaves; and the block keeps seven records
-  (`runs/rate_02_single_lengths.rst`).
+- Multi-block PDUs of one length keep one AES block every 5 cycles up to 568 bytes
+  (10 with one engine, up to 768 bytes). The assembler selects each block its own
+  lead ahead of its thread, through a selection register that lets it select the
+  next block in the cycle before the previous one starts; the egress reads the next
+  PDU's staged beats while the one before it leaves; and the block keeps seven
+  records (`runs/rate_02_single_lengths.rst`). Some lengths of 569 to 768 bytes
+  still miss the rate with two engines (Open, below).
 - `scan_en` is timed as data in shift mode, against its 25% budget, into the scan
   flops, the clock gates' test enables and the SRAM enable gating; its settling
   window is in the integration notes' Test section.
@@ -72,7 +74,13 @@ was built in the development build by `make gds`, `make eco`, `make keylock` and
 for byte. Each level was signed off once with `--record`, and its own checks ran; they pass
 but for the clock check's SRAM rule on the key macros of the four revisions that
 share the base's clock tree (`runs/signoff_12_release_1_4.rst`). Later commits add the open item of the clock
-check (`signoff/pending`), run records and documents. Release 1.3 is commit
+check (`signoff/pending`), run records and documents. The testbench of `88c8146` measures
+the single-length rate once a stream has settled, and its `rates` run fails eight
+streams (Open, below). Whole sign-offs of the same five layouts with it, run on
+`88c8146` and recorded with `--record` (`runs/signoff.csv`), give SIGNOFF OPEN:
+bench, coverage, mutants and gate-level simulation are open on that run
+(`signoff/pending`), and every other check passes with the figures below. The rate,
+coverage and mutant rows come from that testbench. Release 1.3 is commit
 `d7bbf8f`, release 1.2 `b16ac6c`, release 1.1 `7c07a26` and release 1.0 `31f5617`;
 each stays buildable from there, and the comparison of layouts with release 1.2's
 DEF checksums ends with this release, whose layouts all change.
@@ -88,7 +96,7 @@ DEF checksums ends with this release, whose layouts all change.
 | Insertion delay | 2.7 ns | 2.133 ns slow | the same | the same | the same | 2.002 ns slow | `scripts/clock_check.py` |
 | SRAM clock no later than its captures | lead at least 0 | **missed on `u_key_hi` and `u_key_lo`: -0.021 and -0.034 ns slow, -0.016 and -0.022 ns fast**; the others 0.010 ns slow and 0.007 ns fast at least | the same tree | the same tree | the same tree | 0.091 ns slow, 0.029 ns fast at least | `scripts/clock_check.py`; `signoff/pending` |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | 5.00 | 5.00 | 5.00 | 5.00 | sign-off bench, run `test=workload` |
-| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block (10.0 with one engine) | 4.99 at worst (768 bytes) over every length of 7 to 54 bytes and seven longer; one engine 10.00 | 4.99 | 4.99 | 4.99 | 4.99 | sign-off bench, run `test=rates`; `make rates-one-engine` |
+| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block once a stream has settled (10.0 with one engine) | **missed: 5.128 at worst; 8 of the 73 streams of the rates run and 385 of 6,104 in the sweep above 5.0, all of 569 to 768 bytes**; one engine 10.000 in every stream | the same RTL | the same | the same | the same | sign-off bench, run `test=rates` (fails, `signoff/pending`); `make rate-sweep`; `make rates-one-engine` |
 | Latency, one-block PDU | at most 30 cycles | 30 | 30 | 30 | 30 | 30 | sign-off bench, run `test=workload` |
 | Core accesses behind a held egress | answered; the interface's waits only | every access of an idle context within 64 cycles (6 to 38) | the same RTL | the same | the same | the same | sign-off bench, run `test=backpressure` |
 | Power, workload run | the project's goal at most 50 mW | 38.47 mW | 38.48 mW | 38.47 mW | 38.49 mW | 36.36 mW | sign-off `power`, `goals` |
@@ -103,15 +111,15 @@ DEF checksums ends with this release, whose layouts all change.
 | DRC, LVS | clean | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
 | Density and the kit's extra DRC rules | the kit's rules | not run on release 1.4's layouts | not run | not run | not run | not run | `make decks` |
 | Static IR drop | 3% per rail | 0.09% (1.09 mV) | 0.09% | 0.09% | 0.09% | 0.11% (1.33 mV) | sign-off `ir` |
-| Coverage | 90% of lines and branches | 99.81%, 98.85% | the same | 99.81%, 98.86% | the same | 99.81%, 98.85% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | the same | 28 of 30, 17 of 20 | the same | 28 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | **not judged while `rates` fails**; 99.81%, 98.85% at `40ce1df` and on a copy of the current bench without the rate failures | the same | not judged; 99.81%, 98.86% at `40ce1df` | the same | not judged; 99.81%, 98.85% at `40ce1df` | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | **not judged while `rates` fails**; 28 of 30, 17 of 20 at `40ce1df` and on a copy of the current bench without the rate failures | the same | not judged; 28 of 30, 17 of 20 at `40ce1df` | the same | not judged; 28 of 30, 17 of 20 at `40ce1df` | sign-off `mutants` |
 | Planted bench faults | caught | 2 of 2 | 2 of 2 | 3 of 3 (with the ignored lock) | 3 of 3 | 2 of 2 | sign-off `faults` |
 | Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | pass | pass | pass | pass | `tests/scan`, `tests/xcheck` |
 
 
 ## Status
 
-The RTL is frozen at commit `e69aa8d`, with `NUM_ENGINES = 2` and seven records.
+The RTL freeze is the one that the specification's Budgets section gives.
 The outline stands in the specification's limits as a goal on the die area, and the
 compact derivative's outline in its own limits (`signoff/secoc_cmac_compact.limits.toml`).
 The testbench is no longer locked; its run list, reference model, probe, cell models
@@ -126,12 +134,10 @@ Closed in release 1.4:
   with ten PDUs in the block and answers every access of an idle context within its
   bound of 64 cycles; on release 1.3's RTL four of them waited until the egress was
   let go (`tb/README.rst`, `runs/rate_02_single_lengths.rst`).
-- The single-length rate: the `rates` run measures every payload length of 7 to 54
-  bytes, 100, 288, 300, 547, 750 and 768 bytes, and 17 to 22 bytes at FV 8 and ML
-  16, with 100 PDUs each, and fails any above 5.0. Release 1.3's RTL failed 58 of
-  the 60 lengths (worst 5.62); the repaired block gives 4.99 at worst, and 10.00 with
-  one engine (`make rates-one-engine`). Mixed lengths, which have no limit, run at
-  5.25 and 5.41 (release 1.3: 6.58 and 5.99).
+- The single-length rate of short multi-block PDUs: every length of 0 to 568 bytes
+  meets 5.0 cycles per block, and one engine meets 10.0 at every length
+  (`runs/rate_02_single_lengths.rst`, `runs/rate_03_settled_window.rst`). Longer
+  lengths are open (below).
 - `scan_en` is timed as data in shift mode (`constraints/secoc_cmac_shift.sdc`), and
   the integration notes give its settling window and the phase between the `clk`
   and `aclk` pins that the block allows (0.17 ns either way at the fast corner).
@@ -152,10 +158,25 @@ Closed in release 1.4:
 - Reproducible layouts: `make gds`, `make eco`, `make keylock` and `make compact` on
   a clean clone of `40ce1df`, at the thread counts of the development build, gave
   all five final DEF files byte-equal to the development build's.
-- Sign-off: SIGNOFF PASS on all five layouts, each recorded with `--record`.
+- Sign-off: SIGNOFF PASS on all five layouts at `40ce1df`, each recorded with
+  `--record`. With the settled rate measure of `88c8146` the same layouts give
+  SIGNOFF OPEN (Open, below).
 
 Open, with figures and causes:
 
+- The single-length rate with two engines: measured once a stream has settled
+  (PDUs 40 to 88 of 100, as the interface's Performance section now defines the
+  limit), some streams of 569 to 768 bytes run above 5.0 cycles per block, up to
+  5.128 for generate and verify PDUs of 743 bytes alternating on FV 8, ML 16
+  contexts. The `rates` run fails 8 of its 73 streams, and `make rate-sweep` finds
+  385 of 6,104 above the limit; the interface lists them by kind. In those streams
+  some block starts come 2 to 8 cycles late, and where generate and verify PDUs of
+  different block counts alternate some come 18 to 44 cycles late (`make
+  rate-gaps`). The repair needs an RTL change and new layouts of every level. The
+  failing run stays in the sign-off's bench as a listed miss (`signoff/pending`), so
+  the sign-off's coverage and mutant checks, which need every run to pass, judge
+  nothing until then, and its gate-level runs of `rates` fail as the RTL's do
+  (`runs/rate_03_settled_window.rst`).
 - The own clock check finds the key macros' clocks after their captures in the base
   and the three revisions that share its tree: `u_key_hi` by 0.021 ns and `u_key_lo`
   by 0.034 ns at the slow corner (0.016 and 0.022 ns at the fast), against the
@@ -176,7 +197,7 @@ Open, with figures and causes:
   release 1.1's idle block at 28.41 mW against OpenROAD's 43.80 mW, because OpenROAD
   adds a flop clock pin's unconditional power group to its matching conditional one
   (`tools/README.rst`).
-- Mixed-length multi-block PDUs run at 5.25 cycles per block on distinct contexts and
+- Mixed-length multi-block PDUs run at 5.39 cycles per block on distinct contexts and
   5.41 over six contexts; the specification holds PDUs of one length to the rate, not
   mixed ones (`doc/interface.rst`, Performance).
 - The block is about 1.4 times the planned 31,000 cells (42,072 logic cells); most of
@@ -215,7 +236,11 @@ Other targets: `make compact` (the compact derivative to GDS in
 `make compact-place` or `make compact-own-checks`), `make congestion-picture` (the
 congestion at global route, in the build's `groute/congestion.png`),
 `make rates-one-engine` (the testbench's rates run on a one-engine copy of the block,
-against 10.0 cycles per block; outside CI), `make scan-enable-timing` and `make
+against 10.0 cycles per block; outside CI), `make rate-sweep` (every single length
+of 0 to 768 bytes in each kind of stream on two context sets, `ENGINES=1` or 2; fails
+while a stream is above the limit; outside CI), `make rate-gaps` (one stream of
+the rates run, `KIND`, `SET` and `LENGTH`, with a probe that counts the engine
+threads' late block starts; outside CI), `make scan-enable-timing` and `make
 clock-phase` (after `make signoff`: the shift-mode window of `scan_en`, and the phase
 between the `clk` and `aclk` pins that the paths between them allow, from the
 sign-off's parasitics), `make outline-fault` (the floorplan check on a bad outline), `make synth`,
