@@ -32,6 +32,9 @@ module block_asm #(
   input  logic [8:0]                          allocate_start,
   input  logic                                allocate_beat0_valid,
 
+  // Staging has no room for another PDU of 768 bytes
+  input  logic                                low_room,
+
   // Record writes
   output logic                                check,
   output logic [RECORD_BITS-1:0]              check_index,
@@ -77,7 +80,9 @@ module block_asm #(
 
   // Messages whose last block has finished
   output logic [THREADS-1:0]                  final_done,
-  output logic [THREADS-1:0][RECORD_BITS-1:0] thread_record
+  output logic [THREADS-1:0][RECORD_BITS-1:0] thread_record,
+  output logic [THREADS-1:0]                  thread_message,
+  output logic [THREADS-1:0][8:0]             thread_address
 );
 
   localparam logic [1:0] JOB_FIRST   = 2'd0;
@@ -165,7 +170,9 @@ module block_asm #(
     assign final_block[i] = block_number[i] == last_block[i];
   end
 
-  assign thread_record = owner;
+  assign thread_record  = owner;
+  assign thread_message = owned & ~owned_install;
+  assign thread_address = address;
 
   // Threads waiting for their next block
   logic [THREADS-1:0]     continuing;
@@ -355,12 +362,23 @@ module block_asm #(
   assign first_target      = (job_active & (job_kind == JOB_FIRST) & ~job_starting)
                            ? free_ready_next & ~(free_ready_next - 1'b1) : '0;
 
+  // While staging is short of room, a first block waits as long as it would
+  // hold the job register past the cycle in which a running thread's next
+  // block must be selected. A PDU that comes late for want of staging room
+  // then delays its own thread only, which moves that thread's finish away
+  // from the others' instead of delaying all four.
+  logic [THREADS-1:0] imminent;
+
+  for (genvar i = 0; i < THREADS; i++) begin : g_imminent
+    assign imminent[i] = continuing[i] & (due[i] < 5'(first_lead) + next_lead[i] - 5'd1);
+  end
+
   assign selectable     = ~selected & (~job_active | job_starting | job_starts_next | first_starts_next);
   assign select_next    = selectable & continue_any;
   assign select_install = selectable & ~continue_any & install_request & ~install_started
                         & room_within[INSTALL_LEAD];
   assign select_first   = selectable & ~continue_any & ~select_install & eligible
-                        & room_within[first_lead];
+                        & room_within[first_lead] & ~(low_room & (|imminent));
 
   assign check          = skip | refuse | select_first;
   assign check_index    = next_record;

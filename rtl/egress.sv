@@ -47,6 +47,10 @@ module egress #(
   output logic                                emit,
   output logic [RECORD_BITS-1:0]              emit_index,
 
+  // Staged beats of the head PDU passed to the output register
+  output logic [8:0]                          drained,
+  output logic [RECORD_BITS-1:0]              drain_index,
+
   // Staging, port B, after the assembler
   input  logic                                stage_claim,
   output logic                                stage_read,
@@ -306,8 +310,19 @@ module egress #(
   end
 
   // Step to the next PDU after its last beat
-  assign emit       = advance & next_last;
-  assign emit_index = head;
+  assign emit        = advance & next_last;
+  assign emit_index  = head;
+  assign drain_index = head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained <= '0;
+    end else if (emit) begin
+      drained <= '0;
+    end else if (pop) begin
+      drained <= drained + 9'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

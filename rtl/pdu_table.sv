@@ -4,7 +4,8 @@ module pdu_table #(
   parameter int THREADS = 4,
   localparam int RECORD_BITS = $clog2(RECORDS),
   localparam int THREAD_BITS = $clog2(THREADS),
-  localparam int ENTRIES = 1 << RECORD_BITS
+  localparam int ENTRIES = 1 << RECORD_BITS,
+  localparam int MAX_BEATS = 256
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -59,6 +60,15 @@ module pdu_table #(
   // Last beat left egress
   input  logic                                emit,
   input  logic [RECORD_BITS-1:0]              emit_index,
+
+  // Staged beats that the egress head has passed on
+  input  logic [8:0]                          drained,
+  input  logic [RECORD_BITS-1:0]              drain_index,
+
+  // Engine threads and the staging address of their current block
+  input  logic [THREADS-1:0]                  thread_message,
+  input  logic [THREADS-1:0][RECORD_BITS-1:0] thread_record,
+  input  logic [THREADS-1:0][8:0]             thread_address,
 
   // Staging beats given back
   output logic                                release_valid,
@@ -186,10 +196,56 @@ module pdu_table #(
   assign table_full     = valid[allocate_pointer];
   assign free_now       = valid[free_pointer] & emitted[free_pointer] & retired[free_pointer];
 
+  // Give staging beats back in ring order. The oldest record gives back the
+  // beats that both the egress and the assembler are done with, and the rest
+  // when it is freed. The assembler is done with the beats of the block that
+  // its thread runs and of those before it, and with every beat once the MAC
+  // is taken or when the record was never dispatched. Either count can fall
+  // back as a thread moves on, so only the part above the beats given back
+  // so far is released.
+  logic [8:0]  egress_done;
+  logic [8:0]  assembler_done;
+  logic [8:0]  done_beats;
+  logic [8:0]  released;
+  logic [8:0]  release_next;
+
+  always_comb begin
+    egress_done = '0;
+    if (emitted[free_pointer]) begin
+      egress_done = staged[free_pointer];
+    end else if (drain_index == free_pointer) begin
+      egress_done = drained;
+    end
+
+    assembler_done = '0;
+    if (mac_done[free_pointer] | error[free_pointer]) begin
+      assembler_done = 9'(MAX_BEATS);
+    end else begin
+      for (int i = 0; i < THREADS; i++) begin
+        if (thread_message[i] & (thread_record[i] == free_pointer)) begin
+          assembler_done = thread_address[i] + 9'd2 - start[free_pointer];
+        end
+      end
+    end
+
+    if (~valid[free_pointer]) begin
+      done_beats = '0;
+    end else if (free_now) begin
+      done_beats = staged[free_pointer];
+    end else if (egress_done < assembler_done) begin
+      done_beats = egress_done;
+    end else begin
+      done_beats = assembler_done;
+    end
+
+    release_next = (done_beats > released) ? done_beats - released : '0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       allocate_pointer <= '0;
       free_pointer     <= '0;
+      released         <= '0;
       release_valid    <= 1'b0;
     end else begin
       if (allocate) begin
@@ -197,14 +253,17 @@ module pdu_table #(
       end
       if (free_now) begin
         free_pointer <= next_index(free_pointer);
+        released     <= '0;
+      end else begin
+        released <= released + release_next;
       end
-      release_valid <= free_now;
+      release_valid <= release_next != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (free_now) begin
-      release_beats <= staged[free_pointer];
+    if (release_next != '0) begin
+      release_beats <= release_next;
     end
   end
 

@@ -416,6 +416,12 @@ module secoc_cmac #(
   logic [RECORD_BITS-1:0] retire_index;
   logic                   emit;
   logic [RECORD_BITS-1:0] emit_index;
+  logic [8:0]             drained;
+  logic                   low_room;
+  logic [RECORD_BITS-1:0] drain_index;
+  logic [THREADS-1:0]                  thread_message;
+  logic [THREADS-1:0][RECORD_BITS-1:0] thread_record;
+  logic [THREADS-1:0][8:0]             thread_address;
   logic                   release_valid;
   logic [8:0]             release_beats;
 
@@ -488,6 +494,11 @@ module secoc_cmac #(
     .retire_index        (retire_index),
     .emit                (emit),
     .emit_index          (emit_index),
+    .drained             (drained),
+    .drain_index         (drain_index),
+    .thread_message      (thread_message),
+    .thread_record       (thread_record),
+    .thread_address      (thread_address),
     .release_valid       (release_valid),
     .release_beats       (release_beats),
     .valid               (record_valid),
@@ -547,6 +558,7 @@ module secoc_cmac #(
     .stage_data       (stage_write_data),
     .release_valid    (release_valid),
     .release_beats    (release_beats),
+    .low_room         (low_room),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_direction   (desc_direction),
@@ -637,7 +649,6 @@ module secoc_cmac #(
   logic [127:0]                        block_data;
   logic [127:0]                        block_key;
   logic [THREADS-1:0]                  final_done;
-  logic [THREADS-1:0][RECORD_BITS-1:0] thread_record;
 
   block_asm #(
     .NUM_ENGINES (NUM_ENGINES),
@@ -663,6 +674,7 @@ module secoc_cmac #(
     .allocate_length     (allocate_length),
     .allocate_start      (allocate_start),
     .allocate_beat0_valid (allocate_beat0_valid),
+    .low_room             (low_room),
     .check               (check),
     .check_index         (check_index),
     .check_error         (check_error),
@@ -697,7 +709,9 @@ module secoc_cmac #(
     .thread_done         (thread_done),
     .thread_mac          (thread_mac),
     .final_done          (final_done),
-    .thread_record       (thread_record)
+    .thread_record       (thread_record),
+    .thread_message      (thread_message),
+    .thread_address      (thread_address)
   );
 
   for (genvar i = 0; i < NUM_ENGINES; i++) begin : g_engine
@@ -799,6 +813,8 @@ module secoc_cmac #(
     .thread_mac         (thread_mac),
     .emit               (emit),
     .emit_index         (emit_index),
+    .drained            (drained),
+    .drain_index        (drain_index),
     .stage_claim        (stage_claim),
     .stage_read         (egress_read),
     .stage_address      (egress_address),
@@ -866,6 +882,14 @@ module secoc_cmac #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1 || core_ready !== 1'b1)
     (stage_write & (assembler_read | egress_read))
     |-> (stage_write_address != (assembler_read ? assembler_address : egress_address)));
+
+  // Staging reads stay within the beats that the ingress still holds
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1 || core_ready !== 1'b1)
+    assembler_read |-> (10'(9'(assembler_address - u_ingress.write_pointer + u_ingress.used[8:0]))
+                        < u_ingress.used));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1 || core_ready !== 1'b1)
+    egress_read |-> (10'(9'(egress_address - u_ingress.write_pointer + u_ingress.used[8:0]))
+                     < u_ingress.used));
 
   // Each context has at most one PDU between lookup and retire
   for (genvar a = 0; a < RECORDS; a++) begin : g_unique
