@@ -366,11 +366,29 @@ module block_asm #(
   // hold the job register past the cycle in which a running thread's next
   // block must be selected. A PDU that comes late for want of staging room
   // then delays its own thread only, which moves that thread's finish away
-  // from the others' instead of delaying all four.
+  // from the others' instead of delaying all four. The running threads'
+  // schedule repeats every block time, so the wait ends after one block time
+  // even where three threads leave no such cycle.
   logic [THREADS-1:0] imminent;
+  logic               first_held;
+  logic               first_defer;
+  logic [4:0]         first_wait;
 
   for (genvar i = 0; i < THREADS; i++) begin : g_imminent
     assign imminent[i] = continuing[i] & (due[i] < 5'(first_lead) + next_lead[i] - 5'd1);
+  end
+
+  assign first_held  = selectable & ~continue_any & eligible & room_within[first_lead] & low_room & (|imminent);
+  assign first_defer = first_held & (first_wait != BLOCK_CYCLES + 5'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_wait <= '0;
+    end else if (check) begin
+      first_wait <= '0;
+    end else if (first_defer) begin
+      first_wait <= first_wait + 5'd1;
+    end
   end
 
   assign selectable     = ~selected & (~job_active | job_starting | job_starts_next | first_starts_next);
@@ -378,7 +396,7 @@ module block_asm #(
   assign select_install = selectable & ~continue_any & install_request & ~install_started
                         & room_within[INSTALL_LEAD];
   assign select_first   = selectable & ~continue_any & ~select_install & eligible
-                        & room_within[first_lead] & ~(low_room & (|imminent));
+                        & room_within[first_lead] & ~first_defer;
 
   assign check          = skip | refuse | select_first;
   assign check_index    = next_record;
