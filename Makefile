@@ -241,7 +241,7 @@ rates-one-engine:
 	  { grep -E '^%Error' $(ONE_ENGINE_BUILD)/build.log | head -20; echo "rates-one-engine: build failed, see $(ONE_ENGINE_BUILD)/build.log"; exit 1; }
 	@echo "== rates with one engine: +test=rates +seed=12"
 	@log=$(ONE_ENGINE_BUILD)/rates.log; status=0; \
-	$(ONE_ENGINE_BUILD)/obj/secoc_cmac_tb +test=rates +seed=12 +period_ns=8 +max_cycles=2000000 > $$log 2>&1 || status=$$?; \
+	$(ONE_ENGINE_BUILD)/obj/secoc_cmac_tb +test=rates +seed=12 +period_ns=8 +max_cycles=6000000 > $$log 2>&1 || status=$$?; \
 	grep '^FIGURE' $$log || true; \
 	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|^%Error' $$log; then \
 	  echo "rates with one engine passed"; \

@@ -40,13 +40,18 @@ module secoc_cmac_tb #(
   localparam int HELD_ACCESS_BOUND = 64;
   localparam int HELD_PDUS = 10;
   localparam int RECORDS = 2 * NUM_ENGINES + 3;
-  localparam int LENGTH_STREAM = 100;
-  localparam int SETTLED_FIRST = 39;
-  localparam int SETTLED_LAST = 87;
+  localparam int LENGTH_STREAM = 300;
+  localparam int SETTLED_FIRST = 199;
+  localparam int SETTLED_LAST = 279;
+  int length_stream = LENGTH_STREAM;
+  int settled_first = SETTLED_FIRST;
+  int settled_last = SETTLED_LAST;
   localparam int STREAM_ALTERNATE = 0;
   localparam int STREAM_ALTERNATE_LENGTH = 1;
   localparam int STREAM_GENERATE = 2;
   localparam int STREAM_VERIFY = 3;
+  localparam int STREAM_ALTERNATE_VERIFY_FIRST = 4;
+  localparam int STREAM_ALTERNATE_LENGTH_VERIFY_FIRST = 5;
   localparam int UNIFORM_LONGEST = 768;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -2030,9 +2035,11 @@ module secoc_cmac_tb #(
       egress_log.delete();
       log_egress = 1'b1;
       blocks = 0;
+      // Step the lengths by a fixed stride rather than drawing them, so that
+      // the stream is the same whatever the earlier parts of the run took
       for (int n = 0; n < 40; n++) begin
         index = contexts[n % 6];
-        length = $urandom_range(744, 9);
+        length = 9 + (389 * n + 157) % 736;
         if (n % 2)
           pdu = build_verify(index, length, 1);
         else
@@ -2402,8 +2409,11 @@ module secoc_cmac_tb #(
       for (int n = 0; n < count; n++) begin
         index = contexts[n % contexts.size()];
         length = $urandom_range(longest, shortest);
-        verify = kind == STREAM_VERIFY || (kind != STREAM_GENERATE && n % 2 == 1);
-        if (verify && kind == STREAM_ALTERNATE_LENGTH)
+        if (kind == STREAM_ALTERNATE_VERIFY_FIRST || kind == STREAM_ALTERNATE_LENGTH_VERIFY_FIRST)
+          verify = n % 2 == 0;
+        else
+          verify = kind == STREAM_VERIFY || (kind != STREAM_GENERATE && n % 2 == 1);
+        if (verify && (kind == STREAM_ALTERNATE_LENGTH || kind == STREAM_ALTERNATE_LENGTH_VERIFY_FIRST))
           pdu = build_verify(index, length - fv_ml(index), 1);
         else if (verify)
           pdu = build_verify(index, verify_payload(index, length), 1);
@@ -2423,6 +2433,23 @@ module secoc_cmac_tb #(
       rate = real'(egress_log[last] - egress_log[first]) / real'(blocks);
       note($sformatf("%0d blocks in %0d cycles, PDUs %0d to %0d", blocks, egress_log[last] - egress_log[first],
                      first + 1, last + 1));
+
+      // Report whether the groups of one PDU per thread repeat in the window
+      if (last - first >= 4 * NUM_ENGINES) begin
+        longint shortest_group;
+        longint longest_group;
+        shortest_group = egress_log[first + 2 * NUM_ENGINES] - egress_log[first];
+        longest_group = shortest_group;
+        for (int n = first + 1; n + 2 * NUM_ENGINES <= last; n++) begin
+          longint group;
+          group = egress_log[n + 2 * NUM_ENGINES] - egress_log[n];
+          if (group < shortest_group)
+            shortest_group = group;
+          if (group > longest_group)
+            longest_group = group;
+        end
+        note($sformatf("groups of %0d PDUs take %0d to %0d cycles", 2 * NUM_ENGINES, shortest_group, longest_group));
+      end
     endtask
 
     static function int fv_ml(int index);
@@ -2438,6 +2465,8 @@ module secoc_cmac_tb #(
         STREAM_GENERATE: return "generate";
         STREAM_VERIFY: return "verify";
         STREAM_ALTERNATE_LENGTH: return "alternating, one PDU length";
+        STREAM_ALTERNATE_VERIFY_FIRST: return "alternating, one payload, verify first";
+        STREAM_ALTERNATE_LENGTH_VERIFY_FIRST: return "alternating, one PDU length, verify first";
         default: return "alternating, one payload";
       endcase
     endfunction
@@ -2454,14 +2483,14 @@ module secoc_cmac_tb #(
       string unit;
       string stream;
       unit = "payload";
-      if (kind == STREAM_ALTERNATE_LENGTH)
+      if (kind == STREAM_ALTERNATE_LENGTH || kind == STREAM_ALTERNATE_LENGTH_VERIFY_FIRST)
         unit = "PDUs";
-      if ((SETTLED_LAST - SETTLED_FIRST) % (2 * NUM_ENGINES) != 0 || SETTLED_LAST >= LENGTH_STREAM)
+      if ((settled_last - settled_first) % (2 * NUM_ENGINES) != 0 || settled_last >= length_stream)
         fail($sformatf("rate window of PDUs %0d to %0d is not a multiple of %0d threads inside a stream of %0d",
-                       SETTLED_FIRST + 1, SETTLED_LAST + 1, 2 * NUM_ENGINES, LENGTH_STREAM));
+                       settled_first + 1, settled_last + 1, 2 * NUM_ENGINES, length_stream));
       foreach (lengths[i]) begin
         generate_blocks = (2 + lengths[i] + 8 + 15) / 16;
-        if (kind == STREAM_ALTERNATE_LENGTH)
+        if (kind == STREAM_ALTERNATE_LENGTH || kind == STREAM_ALTERNATE_LENGTH_VERIFY_FIRST)
           verify_blocks = (2 + lengths[i] - fv_ml(contexts[0]) + 8 + 15) / 16;
         else
           verify_blocks = (2 + verify_payload(contexts[0], lengths[i]) + 8 + 15) / 16;
@@ -2474,7 +2503,7 @@ module secoc_cmac_tb #(
         else
           blocks = $sformatf("%0d and %0d blocks", generate_blocks, verify_blocks);
         stream = $sformatf("%s, %s of %0d bytes (%s), %s", stream_name(kind), unit, lengths[i], blocks, context_set);
-        stream_rate(contexts, LENGTH_STREAM, lengths[i], lengths[i], kind, rate, SETTLED_FIRST, SETTLED_LAST);
+        stream_rate(contexts, length_stream, lengths[i], lengths[i], kind, rate, settled_first, settled_last);
         note($sformatf("%s: %0.3f cycles per block", stream, rate));
         streams++;
         if (rate > RATE_LIMIT) begin
@@ -2541,6 +2570,9 @@ module secoc_cmac_tb #(
           sweep_kind = STREAM_ALTERNATE;
         if (!$value$plusargs("rate_set=%s", sweep_set))
           sweep_set = "narrow";
+        void'($value$plusargs("rate_stream=%d", length_stream));
+        void'($value$plusargs("rate_window_first=%d", settled_first));
+        void'($value$plusargs("rate_window_last=%d", settled_last));
         for (int length = sweep_first; length <= sweep_last; length++)
           lengths.push_back(length);
         if (sweep_set == "wide")
@@ -2580,6 +2612,16 @@ module secoc_cmac_tb #(
                    worst_stream, over, streams);
       length_rates(wide_contexts, '{743}, "contexts 212 to 223 (FV 8, ML 16)", STREAM_ALTERNATE_LENGTH, worst,
                    worst_stream, over, streams);
+
+      // Measure alternating streams that start with a verify PDU
+      length_rates(narrow_contexts, '{689, 768}, "contexts 224 to 235 (FV 4, ML 8)", STREAM_ALTERNATE_VERIFY_FIRST,
+                   worst, worst_stream, over, streams);
+      length_rates(wide_contexts, '{768}, "contexts 212 to 223 (FV 8, ML 16)", STREAM_ALTERNATE_VERIFY_FIRST, worst,
+                   worst_stream, over, streams);
+      length_rates(narrow_contexts, '{426, 738}, "contexts 224 to 235 (FV 4, ML 8)",
+                   STREAM_ALTERNATE_LENGTH_VERIFY_FIRST, worst, worst_stream, over, streams);
+      length_rates(wide_contexts, '{25, 743}, "contexts 212 to 223 (FV 8, ML 16)", STREAM_ALTERNATE_LENGTH_VERIFY_FIRST,
+                   worst, worst_stream, over, streams);
       $display("FIGURE uniform_worst_cycles_per_block %0.3f", worst);
       note($sformatf("worst single length: %s; %0d of %0d streams above the limit", worst_stream, over, streams));
       final_checks();
@@ -3985,8 +4027,13 @@ module secoc_cmac_tb #(
   // End a hung run
   initial begin : watchdog
     longint limit;
-    if (!$value$plusargs("max_cycles=%d", limit))
+    string name;
+    // Give the rates run's 300-PDU streams their time
+    if (!$value$plusargs("max_cycles=%d", limit)) begin
       limit = 600000;
+      if ($value$plusargs("test=%s", name) && name == "rates")
+        limit = 4000000;
+    end
     while (cycle < limit)
       @(posedge clk);
     bench::fail($sformatf("watchdog: run still going after %0d cycles", limit));

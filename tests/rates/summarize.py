@@ -5,10 +5,13 @@ import pathlib
 import re
 import sys
 
-KINDS = {0: "alternating, one payload", 1: "alternating, one PDU length", 2: "generate", 3: "verify"}
-STREAM = re.compile(r"^\[\d+\] rates: (?P<kind>alternating, one payload|alternating, one PDU length|generate|verify), "
+KINDS = {0: "alternating, one payload", 1: "alternating, one PDU length", 2: "generate", 3: "verify",
+         4: "alternating, one payload, verify first", 5: "alternating, one PDU length, verify first"}
+STREAM = re.compile(r"^\[\d+\] rates: (?P<kind>alternating, one (?:payload|PDU length)(?:, verify first)?"
+                    r"|generate|verify), "
                     r"(?:payload|PDUs) of (?P<length>\d+) bytes \((?P<blocks>[^)]*)\), (?P<contexts>[^:]*): "
                     r"(?P<rate>\d+\.\d+) cycles per block$")
+GROUPS = re.compile(r"^\[\d+\] rates: groups of \d+ PDUs take (?P<shortest>\d+) to (?P<longest>\d+) cycles$")
 RATE_FAIL = re.compile(r"^BENCH FAIL: \[cycle \d+\] .* runs at \d+\.\d+ cycles per block, above the limit of")
 
 
@@ -22,6 +25,7 @@ def main():
     limit = 10.0 / args.engines
     problems = []
     rows = []
+    unsettled = {(kind, context_set): 0 for kind in KINDS for context_set in ("narrow", "wide")}
 
     # Read each run's log against the lengths that it was given
     for line in pathlib.Path(args.jobs).read_text().splitlines():
@@ -33,9 +37,19 @@ def main():
             continue
         text = log.read_text().splitlines()
         found = {}
+        spread = None
         for entry in text:
+            groups = GROUPS.match(entry)
+            if groups:
+                spread = int(groups["longest"]) - int(groups["shortest"])
+                continue
             match = STREAM.match(entry)
             if match:
+                if spread is None:
+                    problems.append(f"{log}: no group times before the stream of {match['length']} bytes")
+                    spread = -1
+                unsettled[(kind, context_set)] += spread != 0
+                spread = None
                 if match["kind"] != KINDS[kind]:
                     problems.append(f"{log}: stream of kind '{match['kind']}', expected '{KINDS[kind]}'")
                 found[int(match["length"])] = (match["blocks"], float(match["rate"]))
@@ -57,7 +71,7 @@ def main():
         for kind, context_set, length, blocks, rate in rows:
             table.write(f"{KINDS[kind]}\t{context_set}\t{length}\t{blocks}\t{rate:.3f}\n")
     print(f"rate sweep with {args.engines} engine(s), limit {limit:.1f} cycles per block")
-    print(f"{'stream':30} {'contexts':8} {'streams':>8} {'above':>6} {'first above':>12} {'worst':>7}  at (bytes)")
+    print(f"{'stream':42} {'contexts':8} {'streams':>8} {'above':>6} {'first above':>12} {'worst':>7} {'groups vary':>12}  at (bytes)")
     for kind in KINDS:
         for context_set in ("narrow", "wide"):
             group = [row for row in rows if row[0] == kind and row[1] == context_set]
@@ -68,7 +82,7 @@ def main():
             above = [row for row in group if row[4] > limit]
             at = ", ".join(str(row[2]) for row in group if row[4] == worst)
             first_above = str(min(row[2] for row in above)) if above else "-"
-            print(f"{KINDS[kind]:30} {context_set:8} {len(group):8} {len(above):6} {first_above:>12} {worst:7.3f}  {at[:60]}")
+            print(f"{KINDS[kind]:42} {context_set:8} {len(group):8} {len(above):6} {first_above:>12} {worst:7.3f} {unsettled[(kind, context_set)]:12}  {at[:60]}")
     above = [row for row in rows if row[4] > limit]
     for problem in problems:
         print(f"rate sweep: {problem}")

@@ -38,7 +38,7 @@ if [ -n "$probe" ]; then
   log=$out/stream.log
   echo "== rate sweep: stream kind ${KIND:?} on the ${SET:?} contexts, ${LENGTH:?} bytes, with $probe"
   "$out/obj/secoc_cmac_tb" +test=rates +seed=12 +period_ns=8 +rate_kind="$KIND" +rate_set="$SET" \
-    +rate_first="$LENGTH" > "$log" 2>&1 || true
+    +rate_first="$LENGTH" $WINDOW > "$log" 2>&1 || true
   grep -E '^- gaps:|rates: .* cycles per block$' "$log" | tail -n 2
   grep -q -E '^- gaps:' "$log" || { echo "rate sweep: the probe printed nothing, see $log"; exit 1; }
   exit 0
@@ -48,10 +48,10 @@ fi
 rm -f "$out"/logs/*.log
 jobs=$out/jobs.txt
 : > "$jobs"
-for kind in 0 1 2 3; do
+for kind in ${KINDS:-0 1 2 3 4 5}; do
   for set in narrow wide; do
     first=0
-    [ "$kind" = 1 ] && first=24
+    [ "$kind" = 1 ] || [ "$kind" = 5 ] && first=24
     for ((length = first; length <= 768; length += chunk)); do
       last=$((length + chunk - 1))
       [ "$last" -gt 768 ] && last=768
@@ -65,9 +65,10 @@ echo "== rate sweep: $(wc -l < "$jobs") runs on $threads threads"
 run_one() {
   local binary=$1 logs=$2 kind=$3 set=$4 first=$5 last=$6
   "$binary" +test=rates +seed=12 +period_ns=8 +max_cycles=20000000 +rate_kind="$kind" +rate_set="$set" \
-    +rate_first="$first" +rate_last="$last" > "$logs/${kind}_${set}_${first}.log" 2>&1 || true
+    +rate_first="$first" +rate_last="$last" $WINDOW > "$logs/${kind}_${set}_${first}.log" 2>&1 || true
 }
 export -f run_one
+export WINDOW=${WINDOW:-}
 xargs -P "$threads" -L 1 bash -c 'run_one "$0" "$1" "$2" "$3" "$4" "$5"' "$out/obj/secoc_cmac_tb" "$out/logs" < "$jobs"
 
 python3 tests/rates/summarize.py --jobs "$jobs" --logs "$out/logs" --engines "$engines" --table "$out/rates.tsv"

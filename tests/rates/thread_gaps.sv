@@ -28,9 +28,9 @@ module thread_gaps;
     bit window;
     busy = {secoc_cmac.g_engine[1].u_engine.busy, secoc_cmac.g_engine[0].u_engine.busy};
 
-    // Window: from the 40th PDU's last egress beat to the 88th's
-    window = secoc_cmac_tb.log_egress && secoc_cmac_tb.egress_log.size() >= 40
-             && secoc_cmac_tb.egress_log.size() < 88;
+    // Window: the bench's settled window of each stream
+    window = secoc_cmac_tb.log_egress && secoc_cmac_tb.egress_log.size() > secoc_cmac_tb.settled_first
+             && secoc_cmac_tb.egress_log.size() <= secoc_cmac_tb.settled_last;
     if (was_window && !window)
       report();
     was_window = window;
