@@ -191,9 +191,14 @@ proc retap {buffer sinks low high goal reach tries_limit} {
   set input [$buffer findITerm A]
   set old [$input getNet]
   lassign [window $sinks] early late
+  set input_arrival [arrival [iterm_pin $input] slow]
+  if {$late eq "" || $input_arrival eq ""} {
+    puts "  [$buffer getName]: no arrival at its input or its sinks, left in place"
+    return [list $old 0 $early $late]
+  }
   set miss [expr {max(0.0, $late - $high) + max(0.0, $low - $early)}]
   set best [list $miss $old]
-  set delay [expr {$late - [arrival [iterm_pin $input] slow]}]
+  set delay [expr {$late - $input_arrival}]
   lassign [$buffer getLocation] x y
 
   # Skip the nets below the buffer, which would close a loop
@@ -284,7 +289,7 @@ foreach name [lsort -command {apply {{a b} {
   set sinks [dict get $subtrees $name]
   if {[dict exists $latest $name]} continue
   lassign [window $sinks] early late
-  if {$late <= $high || $early < $median} continue
+  if {$late eq "" || $late <= $high || $early < $median} continue
   lassign [retap [$block findInst $name] $sinks $low $high $goal $balance_reach $balance_tries] net tries after_early after_late
   if {$after_late < $late} { incr moved }
   puts [format "subtree %s (%d sinks): %.3f to %.3f -> %.3f to %.3f ns on %s after %d tries" \
@@ -296,7 +301,7 @@ foreach {name value} [lsort -real -decreasing -stride 2 -index 1 $latest] {
   if {$value <= $high} break
   set sinks [dict get $subtrees $name]
   lassign [window $sinks] early late
-  if {$late <= $high} continue
+  if {$late eq "" || $late <= $high} continue
   lassign [retap [$block findInst $name] $sinks $low $high $goal $balance_reach $balance_tries] net tries after_early after_late
   if {$after_late < $late} { incr moved }
   puts [format "leaf %s: latest %.3f -> %.3f ns on %s after %d tries" $name $late $after_late [$net getName] $tries]
