@@ -2434,21 +2434,28 @@ module secoc_cmac_tb #(
       note($sformatf("%0d blocks in %0d cycles, PDUs %0d to %0d", blocks, egress_log[last] - egress_log[first],
                      first + 1, last + 1));
 
-      // Report whether the groups of one PDU per thread repeat in the window
+      // Report the spread of the window's groups of one PDU per thread, and of
+      // its pairs of groups: a settled stream's last egress beats repeat with a
+      // period of one or two groups, so its pairs of groups all take the same
       if (last - first >= 4 * NUM_ENGINES) begin
-        longint shortest_group;
-        longint longest_group;
-        shortest_group = egress_log[first + 2 * NUM_ENGINES] - egress_log[first];
-        longest_group = shortest_group;
-        for (int n = first + 1; n + 2 * NUM_ENGINES <= last; n++) begin
-          longint group;
-          group = egress_log[n + 2 * NUM_ENGINES] - egress_log[n];
-          if (group < shortest_group)
-            shortest_group = group;
-          if (group > longest_group)
-            longest_group = group;
+        longint shortest[2];
+        longint longest[2];
+        for (int span = 0; span < 2; span++) begin
+          int pdus;
+          pdus = 2 * NUM_ENGINES * (span + 1);
+          shortest[span] = egress_log[first + pdus] - egress_log[first];
+          longest[span] = shortest[span];
+          for (int n = first + 1; n + pdus <= last; n++) begin
+            longint taken;
+            taken = egress_log[n + pdus] - egress_log[n];
+            if (taken < shortest[span])
+              shortest[span] = taken;
+            if (taken > longest[span])
+              longest[span] = taken;
+          end
         end
-        note($sformatf("groups of %0d PDUs take %0d to %0d cycles", 2 * NUM_ENGINES, shortest_group, longest_group));
+        note($sformatf("groups of %0d PDUs take %0d to %0d cycles, pairs of groups %0d to %0d", 2 * NUM_ENGINES,
+                       shortest[0], longest[0], shortest[1], longest[1]));
       end
     endtask
 

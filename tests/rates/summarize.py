@@ -11,7 +11,8 @@ STREAM = re.compile(r"^\[\d+\] rates: (?P<kind>alternating, one (?:payload|PDU l
                     r"|generate|verify), "
                     r"(?:payload|PDUs) of (?P<length>\d+) bytes \((?P<blocks>[^)]*)\), (?P<contexts>[^:]*): "
                     r"(?P<rate>\d+\.\d+) cycles per block$")
-GROUPS = re.compile(r"^\[\d+\] rates: groups of \d+ PDUs take (?P<shortest>\d+) to (?P<longest>\d+) cycles$")
+GROUPS = re.compile(r"^\[\d+\] rates: groups of \d+ PDUs take (?P<shortest>\d+) to (?P<longest>\d+) cycles, "
+                    r"pairs of groups (?P<pair_shortest>\d+) to (?P<pair_longest>\d+)$")
 RATE_FAIL = re.compile(r"^BENCH FAIL: \[cycle \d+\] .* runs at \d+\.\d+ cycles per block, above the limit of")
 
 
@@ -37,11 +38,11 @@ def main():
             continue
         text = log.read_text().splitlines()
         found = {}
-        spread = None
+        spread = None  # spread of the pairs of groups of the next stream: 0 once settled
         for entry in text:
             groups = GROUPS.match(entry)
             if groups:
-                spread = int(groups["longest"]) - int(groups["shortest"])
+                spread = int(groups["pair_longest"]) - int(groups["pair_shortest"])
                 continue
             match = STREAM.match(entry)
             if match:
@@ -71,7 +72,7 @@ def main():
         for kind, context_set, length, blocks, rate in rows:
             table.write(f"{KINDS[kind]}\t{context_set}\t{length}\t{blocks}\t{rate:.3f}\n")
     print(f"rate sweep with {args.engines} engine(s), limit {limit:.1f} cycles per block")
-    print(f"{'stream':42} {'contexts':8} {'streams':>8} {'above':>6} {'first above':>12} {'worst':>7} {'groups vary':>12}  at (bytes)")
+    print(f"{'stream':42} {'contexts':8} {'streams':>8} {'above':>6} {'first above':>12} {'worst':>7} {'unsettled':>12}  at (bytes)")
     for kind in KINDS:
         for context_set in ("narrow", "wide"):
             group = [row for row in rows if row[0] == kind and row[1] == context_set]

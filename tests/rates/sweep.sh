@@ -38,7 +38,7 @@ if [ -n "$probe" ]; then
   log=$out/stream.log
   echo "== rate sweep: stream kind ${KIND:?} on the ${SET:?} contexts, ${LENGTH:?} bytes, with $probe"
   "$out/obj/secoc_cmac_tb" +test=rates +seed=12 +period_ns=8 +rate_kind="$KIND" +rate_set="$SET" \
-    +rate_first="$LENGTH" $WINDOW > "$log" 2>&1 || true
+    +rate_first="$LENGTH" ${WINDOW:-} > "$log" 2>&1 || true
   grep -E '^- gaps:|rates: .* cycles per block$' "$log" | tail -n 2
   grep -q -E '^- gaps:' "$log" || { echo "rate sweep: the probe printed nothing, see $log"; exit 1; }
   exit 0
