@@ -515,3 +515,60 @@ floorplan budgets.
      - None for seven records. A later change of the record count must keep more PDUs
        in that case than records (``tb/README.rst``).
      - bench ``backpressure``
+
+Staging give-back and late first blocks
+---------------------------------------
+
+The staging repair (the oldest PDU gives its beats back as the egress and the
+assembler finish with them, and a late first block waits for a cycle in which it
+delays no other thread) was reviewed after its RTL was written and before the
+layouts, by a reviewer who had no part in it and saw the specification, the
+interface and the change. The review ran the bench's runs with a probe bound into
+the block that checks that no staged beat is overwritten while a reader still owns
+it, that no more than 512 beats are held and that no PDU gives back more beats than
+it staged, and ran further streams of its own. The probe flagged nothing. Case F4
+was found afterwards, by tracing the remaining rate miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Three threads on long PDUs leave the fourth thread's first block no cycle in
+       which it delays no next block, so the rule held it with its thread idle, for
+       up to 496 cycles in a row, and ten PDUs of 1,000 bytes took 4,114 cycles against 3,699
+       before the repair.
+     - serious
+     - The hold ends after one block time (20 cycles) in all, since the running
+       threads' schedule repeats each block time (``176da04``). The same ten PDUs
+       take 3,681 cycles.
+     - review stimulus only; the bench's ``long_pdu_cycles_per_block`` (9.89) is
+       not failed on a limit
+   * - F2
+     - A beat given back while the assembler or the egress still has to read it;
+       ``used`` above 512; a PDU that gives back more than it staged.
+     - none
+     - None. The give-back is bounded by both readers' progress and by the PDU's own
+       staged beats.
+     - assertions at the end of ``rtl/secoc_cmac.sv``; every bench run
+   * - F3
+     - The interface's Block timing did not state the give-back or the hold rule,
+       so the rates could not be worked out from it.
+     - minor
+     - *Cepheus-CMAC interface*, Block timing: Staging, and Selection item 3.
+     - documents
+   * - F4
+     - Verify-first alternating streams of one payload of 689 to 728 bytes: one
+       PDU in each group reaches lookup too late for its lead, starts two cycles
+       after its thread is free and delays the other three threads' next blocks
+       (5.011 cycles per block). The hold rule counts the first block's lead from
+       its selection, not from its thread's turn.
+     - serious
+     - Open. A trial copy that counts from the thread's turn held the block back
+       and ran the 689-byte stream at 5.108, worse; no fix is in the RTL.
+     - bench ``rates`` (fails), ``make rate-sweep``

@@ -642,13 +642,19 @@ between the last egress beats of two of its PDUs whose places in the stream diff
 by a multiple of four (of two with one engine), divided by the blocks of the PDUs
 after the first of the two. PDUs that arrive back to back on free threads start
 together and so finish in groups of four, and a window that ends part-way through a
-group reads high or low by up to that group's spread. In a stream of long PDUs the
-groups also differ from each other for about the first 20 PDUs. The testbench
-therefore measures each stream of one length over 100 PDUs, from the 40th PDU's last
-egress beat to the 88th's. Measured from the sixth PDU of a short stream to its
-last, the figure can read above the limit where the settled stream meets it. The
-rows without a limit give the figures of single runs, measured as the last column
-says.
+group reads high or low by up to that group's spread. A stream has settled once its
+last egress beats repeat with a period of one or two groups, so that every eight PDUs
+in a row (four with one engine) take the same number of cycles. A stream of long
+PDUs, and an alternating stream that starts with a verify PDU, can take well over 100
+PDUs to settle, because a thread whose PDU comes late moves its finish away from the
+others' only a few cycles at a time. The testbench therefore measures each stream of
+one length over 300 PDUs, from the 200th PDU's last egress beat to the 280th's, and
+reports the shortest and longest group and pair of groups in that window. Every
+stream that it and ``make rate-sweep`` measure has settled in that window, except
+the alternating streams of 24 to 30 bytes below.
+Measured from the sixth PDU of a short stream to its last, the figure can read
+above the limit where the settled stream meets it. The rows without a limit give
+the figures of single runs, measured as the last column says.
 
 .. list-table::
    :header-rows: 1
@@ -664,57 +670,77 @@ says.
        320th's
    * - PDUs of one length up to 768 bytes, different contexts
      - 5.0 (limit)
-     - **Missed** at some lengths of 569 to 768 bytes: 5.128 at worst, from
-       ``uniform_worst_cycles_per_block`` of run ``test=rates,seed=12``, in which
-       8 of 73 streams are above the limit. Every length of 0 to 568 bytes meets
-       it (``make rate-sweep``).
+     - **Missed** in two kinds of stream that start with a verify PDU: 5.056 at
+       worst, from ``uniform_worst_cycles_per_block`` of run ``test=rates,seed=12``,
+       in which 2 of 80 streams are above the limit. ``make rate-sweep`` finds 12 of
+       9,132 streams above it (below).
    * - PDUs of 9 to 744 bytes, different contexts
      - no limit
-     - 5.39, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``: 40
+     - 5.38, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``: 40
        PDUs on 12 contexts of mixed FV and ML, from the sixth PDU's last egress beat
        to the last PDU's
    * - PDUs of 9 to 744 bytes over six contexts
      - no limit
-     - 5.41, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``: 40
-       PDUs, from the sixth PDU's last egress beat to the last PDU's
+     - 5.34, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``: 40
+       PDUs whose lengths step by 389 bytes modulo 736, from the sixth PDU's last
+       egress beat to the last PDU's
    * - PDUs of 1,000 to 2,048 bytes over six contexts
      - no limit
-     - 12.60, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``: 10
+     - 9.89, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``: 10
        PDUs, from the first PDU's first ingress beat to the last PDU's last egress
        beat
 
-A stream of one length is one of four kinds, each on different contexts in turn:
-generate PDUs with one payload length, verify PDUs with one payload length,
-generate and verify PDUs alternating with one payload length, and generate and
-verify PDUs alternating with one PDU length. A verify PDU carries FV + ML bytes
-after its payload, so with one payload length it is longer on ingress (at most 768
-bytes, with the payload cut back to fit), and with one PDU length its payload is
-shorter and can take a block fewer.
+A stream of one length is one of six kinds, each on different contexts in turn:
+generate PDUs with one payload length, verify PDUs with one payload length, and
+generate and verify PDUs alternating with one payload length or with one PDU
+length, starting with either direction. A verify PDU carries FV + ML bytes after
+its payload, so with one payload length it is longer on ingress (at most 768 bytes,
+with the payload cut back to fit), and with one PDU length its payload is shorter
+and can take a block fewer.
 
-With two engines the block misses the limit at some lengths of 569 to 768 bytes in
-each kind of stream. ``make rate-sweep`` measures every length of 0 to 768 bytes
-(24 to 768 for one PDU length) in each kind, on twelve contexts of FV 4 and ML 8 and
-on twelve of FV 8 and ML 16, and finds 385 of 6,104 streams above the limit:
+With two engines the block meets the limit at every length of 0 to 768 bytes in
+four of these kinds, and misses it at a few lengths in the two alternating kinds
+that start with a verify PDU. ``make rate-sweep`` measures every length of 0 to 768
+bytes (24 to 768 for one PDU length) in each kind, on twelve contexts of FV 4 and ML
+8 and on twelve of FV 8 and ML 16, and finds 12 of 9,132 streams above the limit:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 40 30 30
 
    * - Stream
      - FV 4, ML 8
      - FV 8, ML 16
-   * - Generate, one payload length
-     - 26 lengths from 711 bytes, at worst 5.031 (748 bytes)
-     - 21 lengths from 695 bytes, at worst 5.042 (752 bytes)
-   * - Verify, one payload length
-     - 38 lengths from 679 bytes, at worst 5.023 (681 to 684 bytes)
-     - 70 lengths from 569 bytes, at worst 5.045 (679 and 680 bytes)
-   * - Alternating, one payload length
-     - 30 lengths from 597 bytes, at worst 5.055 (761 to 768 bytes)
-     - 18 lengths from 705 bytes, at worst 5.052 (759 to 768 bytes)
-   * - Alternating, one PDU length
-     - 84 lengths from 625 bytes, at worst 5.086 (737 and 738 bytes)
-     - 98 lengths from 616 bytes, at worst 5.128 (743 bytes)
+   * - Alternating, one payload length, verify first
+     - 5.011 at 689 to 692 and 727 to 728 bytes
+     - met
+   * - Alternating, one PDU length, verify first
+     - met
+     - 5.056 at 25 to 30 bytes
+   * - Every other kind
+     - met
+     - met
+
+PDUs of 24 to 30 bytes on FV 8, ML 16 contexts, alternating with one PDU length,
+take 3 blocks (generate) and 1 block (verify), and their groups do not repeat within
+the window, whichever direction comes first. The stream waits for records: a verify PDU that
+finishes while the generate PDU before it still runs keeps its record until that
+PDU has left, and a trial copy of the block with an eighth record reads 4.969 cycles
+per block. Measured over PDUs 100 to 980 of a 1,000-PDU stream, the verify-first
+stream of 25 bytes runs at 5.086 and the generate-first one at 5.002 cycles per
+block, so the generate-first stream of these lengths misses the limit too over that
+longer window.
+
+The streams of 689 to 728 bytes settle with one PDU in each group late for its
+thread. Its ingress waits for staging room, so its first block is selected with less
+than its lead left before the thread finishes. The block then starts two cycles after
+the thread is free, because a thread starts only on its turn, every other cycle, and
+holds the job register into the cycle in which another thread's next block is due.
+Each of the four threads thus loses 2 cycles in each group: 882 cycles for the 176
+blocks of four 689-byte PDUs, 5.011 cycles per block. The hold rule of Block timing
+does not hold such a first block back, because it counts the lead from the block's
+selection and not from its thread's turn. A trial copy of the block that counts from
+the turn held it back and ran the 689-byte stream at 5.108 cycles per block.
 
 These figures are for ``NUM_ENGINES`` = 2. With one engine the block has two threads
 and five records, each limit is 10.0 cycles per block, and up to nine one-beat PDUs are
@@ -746,6 +772,22 @@ PDU's last ingress beat, and no sooner than 3 cycles after it took the record of
 PDU before. It waits while the PDU's context has a PDU in flight, while every record
 is taken and while a core access holds the context table or port A of the counter
 memory.
+
+**Staging.** Every ingress beat of a PDU of at most 2,048 bytes is written into the
+512-beat staging ring in order. The ingress takes such a beat only in a cycle in
+which fewer than 512 beats are held, and a beat is held from the cycle after it is
+taken. Beats are given back in ring order by the oldest PDU that holds a record. In
+cycle *c* that PDU gives back, beyond what it has given back already, as many of its
+first beats as both of these counts allow:
+
+* the egress: the staged beats of the PDU that have entered the egress output
+  register before cycle *c*, or all its beats once its last beat has;
+* the assembler: every beat when the PDU's MAC has been taken before cycle *c*, or
+  when the PDU is refused, else 2\ *k* + 2 beats while its thread runs block *k*
+  of the PDU, started before cycle *c*, and else none.
+
+In the cycle in which its record is freed, the PDU gives back the rest of its beats.
+Beats given back in cycle *c* are no longer held from cycle *c* + 2.
 
 **Staged beats and lead.** Block *k* of a PDU, counted from 0, reads payload beat
 2\ *k* from staging when the payload has more than 16\ *k* bytes, and beat
@@ -785,7 +827,13 @@ In a cycle in which it can select, the assembler takes the first of these that w
    4 cycles.
 3. The first block of the oldest PDU not yet started, from the cycle in which lookup
    takes its record, when a thread is free or finishes the last block of its PDU
-   within the first block's lead.
+   within the first block's lead. While more than 416 staging beats are held, it
+   also waits while a running thread whose next block is not yet selected finishes
+   its current block within *L* + *M* - 2 cycles, where *L* is the first block's
+   lead and *M* that next block's lead, so that a PDU that comes late for want of
+   staging room delays only its own thread. It waits so in at most 20 cycles in all
+   (one block time), and is then taken in the next cycle in which rule 3 would take
+   it.
 
 A thread on which a block starts in the same cycle does not count as room. A first
 block or an install goes to the lowest-numbered thread that is free in its start

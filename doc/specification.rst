@@ -441,8 +441,17 @@ Block timing) took the two spare cycles. The bench run ``test=workload`` measure
 every 5 cycles, when dispatch refills a thread with no idle cycle. The lookup, the key
 read, the staging read and the write-back each serve one PDU every 5 cycles. Four PDUs
 must be in flight, so the rate holds for PDUs of up to 768 bytes (four fit in the
-512-beat staging ring); longer PDUs get less. The block misses it at some lengths of
-569 to 768 bytes (*Cepheus-CMAC interface*, Performance). The PDU table has seven records, three
+512-beat staging ring); longer PDUs get less. Four PDUs of 768 bytes and the next
+one take 480 of the 512 beats, so the ring also holds the next PDU in time for its
+thread only if a PDU that leaves gives its beats back as it goes. The oldest PDU
+therefore gives back each staged beat that the egress has loaded and the assembler
+has read, as soon as both are done with it (*Cepheus-CMAC interface*, Block timing).
+While the ring is that full, a PDU can still reach its thread late, and its first
+block then waits, for one block time at most, for a cycle in which it delays no
+other thread's next block, so that the late thread's finish moves away from the
+others'. The block still misses the rate at a few lengths in the two
+alternating streams that start with a verify PDU (*Cepheus-CMAC interface*,
+Performance). The PDU table has seven records, three
 more than the threads (five with one engine). A PDU keeps its record until its last
 beat is loaded for egress, so the three more hold the next PDU to start and PDUs
 that have finished and wait to leave in order.
@@ -466,7 +475,7 @@ die around it (see Floorplan) makes it 1,300 um high (3.46 mm\ :sup:`2`). The
 synthesized cells and macros fill 46.2% of it, and the routed design of run record
 *Trial layout 1* 54.9%.
 
-**RTL freeze.** The RTL is frozen at commit ``e69aa8d`` with ``NUM_ENGINES`` = 2 and
+**RTL freeze.** The RTL is frozen at commit ``176da04`` with ``NUM_ENGINES`` = 2 and
 seven records, and the core's width above (2,657 um) is fixed with it. From the
 freeze on, a change to the RTL needs a reason from a report, a review or a failing
 test, given in its commit message.

@@ -428,6 +428,14 @@ record beside this file.
      - -
      - 0
      - as release 1.4
+   * - rate_04_staging_give_back (bench ``rates``, ``make rate-sweep`` and a review stimulus on the RTL of ``62eeae8``, ``be633d9`` and ``176da04``)
+     - single lengths on 300-PDU streams: 14 of 80 streams above 5.0, then 2 (verify first: 5.011 at 689 bytes, 5.056 at 25 bytes); sweep 12 of 9,132 above; one engine none above 10.0; long PDUs 12.60, then 9.89
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 44,476 cells after synthesis
    * - trial_01_die_aspect_scan_enable, base and compact derivative on release 1.3's RTL with the 2:1 die
      - sign-off slack checks pass; floorplan checks and both bad outlines as planned
      - +0.280 / +0.339
