@@ -130,8 +130,8 @@ contexts (5.056). The only unsettled streams are the 14 of 24 to 30 bytes of one
 length on FV 8, ML 16 contexts, in either direction first. On the RTL of ``62eeae8``,
 with the 100-PDU streams and the window of PDUs 40 to 88, the sweep of the four kinds
 then measured found 385 of 6,104 streams above the limit, all of 569 to 768 bytes.
-The two engines' sweep is in ``build/rate_sweep/engines_2/rates.tsv``. One engine
-meets 10.000 in every stream of the rates run (``make rates-one-engine``).
+With one engine (``make rate-sweep ENGINES=1``) all 9,132 streams read 10.000 and
+have settled, and so do the streams of the rates run (``make rates-one-engine``).
 
 The other figures that the documents state, on ``176da04``:
 
