@@ -364,13 +364,16 @@ while {$extracted && ($round == 0 || ![timing_met] || ![loads_met]) && $round < 
   }
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin 0.30
-  repair_timing -hold -hold_margin 0.10
+  repair_timing -hold -hold_margin 0.10 -skip_size_down
   # Repair loads again: hold buffers hung on repair buffers left three of
   # them over their capacitance limit at the sign-off's slow corner. Hold
   # comes last, because those load buffers sped up paths into u_key_lo's
-  # data pins and left them 5 ps of hold.
+  # data pins and left them 5 ps of hold. Hold repair pads with buffers and
+  # makes no cell smaller: it took back the load repair's sizes on 31 cells
+  # in every round, and left a buf_1 of the path into u_sub_lo's data pins
+  # with 960 um of wire, 4% over its limit at the sign-off's slow corner.
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-  repair_timing -hold -hold_margin 0.10
+  repair_timing -hold -hold_margin 0.10 -skip_size_down
   detailed_placement
   global_route -end_incremental
   file delete $reports/drc.rpt

@@ -198,6 +198,7 @@ proc retap {buffer sinks low high goal reach tries_limit} {
   }
   set miss [expr {max(0.0, $late - $high) + max(0.0, $low - $early)}]
   set best [list $miss $old]
+  set original_late $late
   set delay [expr {$late - $input_arrival}]
   lassign [$buffer getLocation] x y
 
@@ -227,6 +228,15 @@ proc retap {buffer sinks low high goal reach tries_limit} {
     if {$distance > [dbu $reach]} continue
     set start [arrival [iterm_pin $driver] slow]
     if {$start eq ""} continue
+    # Try only a net that the buffer's own delay says can bring the sinks
+    # nearer the window: each try reroutes the nets it touches, and the
+    # old net, rerouted when the buffer comes back, need not take its old
+    # route. Tries on later nets of its gated tree once left the key
+    # capture registers 0.23 ns later than before.
+    set predicted_late [expr {$start + $delay}]
+    set predicted_early [expr {$predicted_late - ($late - $early)}]
+    set predicted_miss [expr {max(0.0, $predicted_late - $high) + max(0.0, $low - $predicted_early)}]
+    if {$predicted_miss >= $miss} continue
     lappend ranked [list [expr {abs($start + $delay - $goal)}] $distance $net]
   }
   set tries 0
@@ -246,15 +256,28 @@ proc retap {buffer sinks low high goal reach tries_limit} {
   }
   if {[$input getNet] ne [lindex $best 1]} { move_input $input [lindex $best 1] }
   lassign [window $sinks] early late
+  if {[lindex $best 1] eq $old && $tries > 0 && $late > $original_late + 0.01} {
+    puts [format "  %s: back on its old net, its latest sink %.3f ns later than before the tries" \
+      [$buffer getName] [expr {$late - $original_late}]]
+  }
   list [lindex $best 1] $tries $early $late
 }
 
 # Sinks of clk below each buffer of its trees
 set subtrees {}
+# The trees of the capture gates held in pin channels are left as built:
+# their registers take the read data of the SRAMs beside them, whose taps,
+# checked below, are set against those registers. Moved 0.36 ns earlier, the
+# key capture registers left the key stack's clocks 0.21 ns after them, and
+# no net of the tree within reach came early enough for its taps.
+set held_gates [lmap {gate lower upper} $channel_gates { set gate }]
 set roots [list [[$block findBTerm clk] getNet]]
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { lappend roots [output_net $inst] }
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [$inst getName] ni $held_gates} {
+    lappend roots [output_net $inst]
+  }
 }
+puts "clk: trees of [join $held_gates {, }] left as built"
 foreach root $roots {
   foreach item [tree_nets $root] {
     set inst [[lindex $item 1] getInst]
