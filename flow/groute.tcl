@@ -96,14 +96,8 @@ set balance_tries 6
 # gated layout, and its other branch, which held the pass-through's second
 # stage, came 0.2 ns later and set the skew.
 set balance_push 0.03
-# Try only the nets that the buffer's delay predicts nearer the window (see
-# retap), unless a setting says otherwise
-if {![info exists balance_predicted_only]} { set balance_predicted_only 1 }
 set sram_lead_min 0.05
 set sram_lead_max 0.20
-# A setting may give some SRAMs a lead window of their own: a dict of
-# instance and {least most} lead in ns
-if {![info exists groute_sram_leads]} { set groute_sram_leads {} }
 set sram_reach 1000.0
 set sram_tries 40
 set block [ord::get_db_block]
@@ -242,7 +236,7 @@ proc retap {buffer sinks low high goal reach tries_limit} {
     set predicted_late [expr {$start + $delay}]
     set predicted_early [expr {$predicted_late - ($late - $early)}]
     set predicted_miss [expr {max(0.0, $predicted_late - $high) + max(0.0, $low - $predicted_early)}]
-    if {$::balance_predicted_only && $predicted_miss >= $miss} continue
+    if {$predicted_miss >= $miss} continue
     lappend ranked [list [expr {abs($start + $delay - $goal)}] $distance $net]
   }
   set tries 0
@@ -271,23 +265,19 @@ proc retap {buffer sinks low high goal reach tries_limit} {
 
 # Sinks of clk below each buffer of its trees
 set subtrees {}
-# The trees of the clock gates in balance_held_gates are left as built, by
-# default those of the capture gates held in pin channels. Their registers
-# take the read data of the SRAMs beside them, whose taps are set against
-# those registers. Moved 0.36 ns earlier, the base's key capture registers
-# left the key stack's clocks 0.21 ns after them, and no net of the tree
-# within reach came early enough for its taps. A setting may name others.
-if {![info exists balance_held_gates]} {
-  set balance_held_gates [lmap {gate lower upper} $channel_gates { set gate }]
-}
-set held_gates $balance_held_gates
+# The trees of the capture gates held in pin channels are left as built:
+# their registers take the read data of the SRAMs beside them, whose taps,
+# checked below, are set against those registers. Moved 0.36 ns earlier, the
+# key capture registers left the key stack's clocks 0.21 ns after them, and
+# no net of the tree within reach came early enough for its taps.
+set held_gates [lmap {gate lower upper} $channel_gates { set gate }]
 set roots [list [[$block findBTerm clk] getNet]]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [$inst getName] ni $held_gates} {
     lappend roots [output_net $inst]
   }
 }
-if {[llength $held_gates]} { puts "clk: trees of [join $held_gates {, }] left as built" }
+puts "clk: trees of [join $held_gates {, }] left as built"
 foreach root $roots {
   foreach item [tree_nets $root] {
     set inst [[lindex $item 1] getInst]
@@ -364,13 +354,7 @@ proc sram_lead {inst pins} {
 # An SRAM whose captures moved ahead of it first loses the delay buffers
 # behind its tap, then its tap moves to an earlier net.
 set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
-set default_sram_lead [list $sram_lead_min $sram_lead_max]
 foreach inst $srams {
-  if {[dict exists $groute_sram_leads [$inst getName]]} {
-    lassign [dict get $groute_sram_leads [$inst getName]] sram_lead_min sram_lead_max
-  } else {
-    lassign $default_sram_lead sram_lead_min sram_lead_max
-  }
   set pins [lmap name {A_CLK B_CLK} {
     set iterm [$inst findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue

@@ -83,15 +83,3 @@ set place_density 0.70
 # resistances in every round, the first round's buffers left 40 router
 # markers in the crowded rows beside the key stack.
 set sizing_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-
-# The key stack's taps are aimed to lead their capture registers by 0.15
-# to 0.40 ns on the global routes, since routed they came about 0.1 ns later
-# than those routes foretold. Aimed at 0.05 to 0.20 ns, with the capture
-# gates' trees left as built, the taps led by 0.016 ns there and trailed by
-# up to 0.09 ns once routed. With those trees balanced instead, 36 key
-# capture registers moved to the bottom of the window, the key taps to a
-# net 0.4 ns earlier, and the skew to 0.83 ns.
-set groute_sram_leads {
-  u_key_hi.u_macro {0.15 0.40}
-  u_key_lo.u_macro {0.15 0.40}
-}
