@@ -39,9 +39,9 @@ the revision with, so ``make views`` needs a ``make signoff`` run first. Each
 Liberty view is written in a session with that corner alone and carries the block's
 own arcs, without port budgets or input drivers.
 
-The views have not been built for release 1.4. Run ``make views`` after ``make
+The views have not been built for release 1.5. Run ``make views`` after ``make
 signoff`` to write them from the release's layouts and sign-off runs. Where these
-notes give a figure of the hand-off constraints, it is worked out from the release 1.4
+notes give a figure of the hand-off constraints, it is worked out from the release 1.5
 sign-off in the same way as the script that writes them (Hand-off constraints).
 
 Clocks
@@ -54,7 +54,7 @@ those paths. There are no asynchronous clocks.
 
 The paths between the clocks leave room for this phase between the two clock pins,
 from their worst setup and hold slack with the specification's uncertainty (release
-1.4's base on its sign-off's parasitics, ``make clock-phase``):
+1.5's base on its sign-off's parasitics, ``make clock-phase``):
 
 .. list-table::
    :header-rows: 1
@@ -64,15 +64,15 @@ from their worst setup and hold slack with the specification's uncertainty (rele
      - ``aclk`` earlier than ``clk`` by at most
      - Paths that set it
    * - slow
-     - 0.575 ns
-     - 0.511 ns
+     - 0.707 ns
+     - 0.476 ns
      - hold from ``clk`` into ``u_control.rdata_q``; hold from ``aclk`` into
-       ``u_key_hi``'s data pins
-   * - fast
-     - 0.195 ns
-     - 0.172 ns
-     - hold from ``clk`` into ``u_control.fresh_hi_q``; hold from ``aclk`` into
        ``u_fresh_hi``'s port B data pins
+   * - fast
+     - 0.208 ns
+     - 0.177 ns
+     - hold from ``clk`` into ``u_control.fresh_hi_q``; hold from ``aclk`` into
+       ``u_fresh_lo``'s port B data pins
 
 Keep the phase between the pins within 0.17 ns either way. These paths are timed
 only on the block's netlist and parasitics: the Liberty views carry no arc between
@@ -90,35 +90,36 @@ clock tree is the same in all four revisions:
      - Fast corner
      - Limit
    * - ``clk`` mean arrival at the registers
-     - 1.897 ns
-     - 0.757 ns
+     - 2.064 ns
+     - 0.807 ns
      -
    * - ``clk`` insertion delay (latest sink)
-     - 2.133 ns
-     - 0.853 ns
+     - 2.279 ns
+     - 0.881 ns
      - 2.7 ns
    * - ``clk`` skew over registers and SRAMs
-     - 0.540 ns
-     - 0.214 ns
+     - 0.442 ns
+     - 0.168 ns
      - 0.6 ns (the project's goal: 0.55 ns)
    * - ``aclk`` mean arrival less ``clk``'s
-     - -0.044 ns
-     - +0.002 ns
+     - -0.019 ns
+     - +0.039 ns
      - 0.3 ns
 
 The figures are from the project's clock check (``make clock-check``) on the base's
-final layout of release 1.4. The release build holds no results of the check for
-the other three revisions. They add, move and resize no cell, and their sign-offs
-give the base's clock skew figure and mean arrivals within 4 ps of the base's. Most
-registers sit behind clock gates (the specification's Clock gating), and the
-figures count them at their own clock pins, behind the gates. Release 1.1's tree
-was 0.19 ns earlier on average, because it had no gates.
+final layout of release 1.5. The check gives the same figures on the I/O revision.
+On the two lock revisions it gives the same skew and SRAM leads, with the arrivals a
+few picoseconds later: at the slow and fast corners, ``clk``'s mean arrival is
+2.068 ns and 0.809 ns, its latest sink 2.282 ns and 0.882 ns, and ``aclk``'s mean
+less ``clk``'s -0.018 ns and +0.039 ns. The three revisions add, move and resize no
+cell. Most registers sit behind clock gates (the specification's Clock gating), and
+the figures count them at their own clock pins, behind the gates. Release 1.1's
+tree, which had no gates, had a mean arrival of 1.739 ns at the slow corner.
 
 The clock check also requires the clock of each SRAM to arrive no later than the
-earliest register that captures its read data. In release 1.4 it fails on the two
-key macros, whose clocks arrive after their captures. This is a listed miss of the
-release. It was found on the base, and it applies to all four revisions, because
-they share the base's clock tree:
+earliest register that captures its read data. In release 1.5 every SRAM port meets
+it in all four revisions, with the same leads in each; release 1.4 missed it on the
+two key macros, whose clocks arrived after their captures:
 
 .. list-table::
    :header-rows: 1
@@ -127,25 +128,25 @@ they share the base's clock tree:
      - Lead on its captures, slow corner
      - Lead on its captures, fast corner
    * - ``u_key_hi`` port A
-     - -0.021 ns (fails)
-     - -0.016 ns (fails)
+     - +0.037 ns
+     - +0.019 ns
    * - ``u_key_lo`` port A
-     - -0.034 ns (fails)
-     - -0.022 ns (fails)
+     - +0.180 ns
+     - +0.073 ns
    * - every other SRAM port, least
-     - +0.010 ns (``u_sub_hi``)
-     - +0.007 ns (``u_sub_hi``)
+     - +0.092 ns (``u_sub_hi``)
+     - +0.025 ns (``u_fresh_hi``, ports A and B)
 
 The sign-off times the key reads with their clocks as routed and passes them. Its
-worst setup slack from ``u_key_hi`` and ``u_key_lo`` into their captures is +0.411 ns
-and +0.659 ns at the slow corner.
+worst setup slack from ``u_key_hi`` and ``u_key_lo`` into their captures is +0.352 ns
+and +0.650 ns at the slow corner (release 1.5's base).
 
 Pins
 ----
 
 Positions are the pin centres in um along the edge, from the die's lower left
 corner (die 2,697.60 x 1,348.80 um). Only the egress stream differs between the
-revisions. The die and the positions are from the final DEF files of release 1.4's
+revisions. The die and the positions are from the final DEF files of release 1.5's
 base and I/O revision.
 
 .. list-table::
@@ -157,19 +158,19 @@ base and I/O revision.
      - I/O revision
    * - ``pt_in_*``
      - 272
-     - west, 53.34 to 320.46
-     - west, 53.34 to 320.46
+     - west, 55.02 to 321.30
+     - west, 55.02 to 321.30
    * - ``s_axis_*``
      - 101
      - west, 363.30 to 662.34
      - west, 363.30 to 662.34
    * - ``pt_out_*``
      - 272
-     - east, 55.02 to 320.46
-     - east, 55.02 to 320.46
+     - east, 55.86 to 321.30
+     - east, 55.86 to 321.30
    * - ``m_axis_*``
      - 103
-     - east, 1,089.06 to 1,174.74
+     - east, 1,089.90 to 1,175.58
      - north, 2,471.52 to 2,667.36, in bus order west to east (TDATA, TKEEP, TLAST,
        TUSER, TVALID, TREADY), 1.92 um apart, on Metal2 and Metal4 in turn
    * - ``s_axil_*``
@@ -178,8 +179,8 @@ base and I/O revision.
      - north, 1,172.64 to 1,282.08
    * - ``clk``, ``aclk``, resets, ``scan_*``, ``test_mode``
      - 22
-     - north, 1,190.88 to 1,271.52
-     - north, 1,190.88 to 1,271.52
+     - north, 1,192.80 to 1,267.68
+     - north, 1,192.80 to 1,267.68
 
 Port budgets
 ------------
@@ -215,15 +216,17 @@ Hold at the ports
 -----------------
 
 The constraints time hold with no delay outside the block (``-min 0``). At the fast
-corner the worst port hold slack is +0.159 ns (``s_axil_araddr[9]``) in the base and
+corner the worst port hold slack is +0.166 ns (``pt_in_data[95]``) in the base and
 the I/O revision, so a path at the top that arrives no earlier than the clock edge
 at the block's mean register arrival holds. Inside the block the worst hold slack
-is +0.142 ns, on a scan link between two registers of engine 0's state (release 1.1
-had +0.010 ns, into ``u_key_lo`` from the control registers). The figures are from
-the sign-offs of release 1.4. Their timing tables keep only the worst path into each
-register pin, and ``s_axil_arvalid`` has no hold path of its own there, so its hold
-slack is known only to be at least the block's worst, +0.142 ns. Keep at least 50 ps
-of hold margin at the top on every path into the block, as the block does inside.
+is +0.074 ns, on a scan link between two registers of the pass-through bus's second
+stage (release 1.4 had +0.142 ns; release 1.1 had +0.010 ns, into ``u_key_lo`` from
+the control registers). The figures are from the sign-offs of release 1.5. Their
+timing tables keep only the worst path into each register pin, and
+``s_axil_arvalid`` and ``s_axil_awvalid`` have no hold path of their own there (nor
+has ``m_axis_tready`` in the I/O revision), so their hold slack is known only to be
+at least the block's worst, +0.074 ns. Keep at least 50 ps of hold margin at the
+top on every path into the block, as the block does inside.
 
 Hand-off constraints
 --------------------
@@ -285,14 +288,14 @@ run, when a register has no recorded arrival, or when a line is in a form that i
 not handle. The title of each file names the script and the sign-off run folder, and
 lists the registers and arrivals that went into it.
 
-For example, ``m_axis_tready`` has a 4.4 ns budget, and in the base's release 1.4
-sign-off ``clk`` arrives at the slow corner's reference register at 1.956585 ns.
+For example, ``m_axis_tready`` has a 4.4 ns budget, and in the base's release 1.5
+sign-off ``clk`` arrives at the slow corner's reference register at 2.133902 ns.
 Once ``make views`` has been run on that sign-off, the functional slow file of the
 base will read:
 
 .. code-block:: tcl
 
-   set_input_delay 6.356585 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
+   set_input_delay 6.533902 -clock [get_clocks {clk}] -max -add_delay [get_ports {m_axis_tready}]
 
 The arrivals are the same in both modes:
 
@@ -303,37 +306,38 @@ The arrivals are the same in both modes:
      - ``clk``
      - ``aclk``
    * - slow
-     - 1.957 ns
-     - 1.896 ns
+     - 2.134 ns
+     - 2.079 ns
    * - typical
-     - 1.232 ns
-     - 1.197 ns
+     - 1.331 ns
+     - 1.311 ns
    * - fast
-     - 0.818 ns
-     - 0.801 ns
+     - 0.872 ns
+     - 0.885 ns
 
-The figures are from the base's release 1.4 sign-off, read from the arrivals that
+The figures are from the base's release 1.5 sign-off, read from the arrivals that
 it records at its reference registers, which are what the script adds to the
-budgets. The I/O revision's differ by less than 0.05 ps, and the lock revisions'
-by up to 3.6 ps, because each sign-off chooses its own reference registers. The
-arrivals come from the sign-off's own timing and differ from the clock check's mean
-arrivals under *Clocks* by up to 0.06 ns. The budgets in the files use the
-sign-off's.
+budgets. The I/O revision's differ by less than 0.06 ps, because each sign-off
+chooses its own reference registers, and the lock revisions' are up to 6 ps later,
+as are their clock check's arrivals under *Clocks*. The arrivals come from the
+sign-off's own timing and differ from the clock check's mean arrivals under
+*Clocks* by up to 0.07 ns. The budgets in the files use the sign-off's.
 
 Each arrival is the mean of the early and late arrival at the reference register. The
 sign-off timed each budget against the derated arrival instead, the late one for the
 setup of an input and the early one for its hold. A port's slack timed with these
 files can therefore differ from the sign-off's by up to 5% of the arrival, which is
-0.10 ns at the slow corner.
+0.11 ns at the slow corner.
 
 Margin at the moved bus
 -----------------------
 
 The I/O revision moves the 103 egress ports and adds, moves and resizes no cell. It
 reroutes their nets, and with them the nets around the congestion that the new
-routes met, 149 nets in all by its sign-off's count. The table gives the worst slack of each moved group at
-4.4 ns of outside delay, from the sign-off's own timing of each revision: setup at
-the slow corner (1.08 V, 125 C) and hold at the fast corner.
+routes met, 103 nets in all by its sign-off's count. The table gives the worst
+slack of each moved group at 4.4 ns of outside delay, from the sign-off's own timing
+of each revision: setup at the slow corner (1.08 V, 125 C) and hold at the fast
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -344,44 +348,51 @@ the slow corner (1.08 V, 125 C) and hold at the fast corner.
      - Hold, base
      - Hold, I/O revision
    * - ``m_axis_tdata``
-     - +2.174 ns
-     - +1.977 ns
-     - +0.227 ns
-     - +0.276 ns
+     - +2.348 ns
+     - +2.030 ns
+     - +0.220 ns
+     - +0.269 ns
    * - ``m_axis_tkeep``
-     - +2.236 ns
-     - +2.149 ns
-     - +0.297 ns
-     - +0.315 ns
-   * - ``m_axis_tlast``
-     - +2.212 ns
-     - +1.993 ns
-     - +0.304 ns
-     - +0.360 ns
-   * - ``m_axis_tuser``
-     - +2.250 ns
-     - +1.957 ns
-     - +0.263 ns
-     - +0.280 ns
-   * - ``m_axis_tvalid``
-     - +2.393 ns
-     - +2.163 ns
-     - +0.275 ns
-     - +0.333 ns
-   * - ``m_axis_tready``
-     - +0.823 ns
-     - +0.660 ns
+     - +2.531 ns
+     - +2.294 ns
      - +0.219 ns
-     - +0.262 ns
+     - +0.258 ns
+   * - ``m_axis_tlast``
+     - +1.825 ns
+     - +1.640 ns
+     - +0.420 ns
+     - +0.468 ns
+   * - ``m_axis_tuser``
+     - +2.401 ns
+     - +2.219 ns
+     - +0.218 ns
+     - +0.258 ns
+   * - ``m_axis_tvalid``
+     - +2.531 ns
+     - +2.419 ns
+     - +0.240 ns
+     - +0.270 ns
+   * - ``m_axis_tready``
+     - +0.335 ns
+     - +0.183 ns
+     - +0.628 ns
+     - not listed
 
-The figures are from the release 1.4 sign-offs of the base and the I/O revision
-(``make port-margin`` reads them from the sign-off's timing). The lock revisions do
-not touch these paths. ``m_axis_tready`` reaches the egress output register and
-the control registers of the egress read side through a buffer tree, and its
-input buffer stayed where the base placed it, below the new pin. It keeps 0.660 ns
-in the I/O revision (release 1.1: 0.223 ns), so the switch core must deliver it
-within the 4.4 ns budget with that allowance beyond it. The outputs keep over
-1.9 ns.
+The figures are from the release 1.5 sign-offs of the base and the I/O revision
+(``make port-margin`` reads them from the sign-off's timing). The I/O revision's
+timing table has no hold path of ``m_axis_tready``'s own (Hold at the ports), so
+its hold slack there is known only to be at least the block's worst, +0.074 ns.
+The lock revisions change no cell on these paths, and their sign-offs give the
+same slacks within 3 ps (``m_axis_tready``: +0.332 ns of setup in the base's lock
+revision, +0.180 ns in the I/O revision's). ``m_axis_tready`` reaches the egress
+output register and the control registers of the egress read side through a buffer
+tree. Its input delay cell, which the base's hold repair put behind the input,
+stayed where the base placed it, below the new pin. It keeps 0.183 ns in the I/O
+revision (release 1.4: 0.660 ns; release 1.1: 0.223 ns), so the switch core must
+deliver it within the 4.4 ns budget with that allowance beyond it. This is the I/O
+revision's worst setup slack. It is under the project's goal of +0.20 ns, though
+the specification's clock is met, and the release 1.5 sign-offs of the I/O revision
+and its lock revision do not meet that goal. The outputs keep over 1.6 ns.
 
 Resets
 ------
@@ -409,7 +420,7 @@ low for a capture. Chains 0 to 6 are on ``clk`` and chain 7 on ``aclk``; connect
 
 ``scan_en`` must be stable at its pin from a settling time before each rising clock
 edge until a hold time after it, counted from the edge at the ``clk`` and ``aclk``
-pins. The figures below are those of release 1.4's base, on its sign-off's
+pins. The figures below are those of release 1.5's base, on its sign-off's
 parasitics (``make scan-enable-timing``).
 
 .. list-table::
@@ -419,14 +430,15 @@ parasitics (``make scan-enable-timing``).
      - Time
      - Worst path, slow corner
    * - Stable before the edge
-     - 2.73 ns
-     - setup into ``u_stage_hi``'s port B enable, +25.172 ns of slack
+     - 2.662 ns
+     - setup into ``u_sub_lo``'s port A enable, +25.057 ns of slack
    * - Held after the edge
-     - 1.12 ns
-     - hold into the scan enable of ``u_control.w_data_q[1]``, +0.740 ns of slack
+     - 0.905 ns
+     - hold into ``u_fresh_lo``'s port B enable, +1.106 ns of slack
 
-At the fast corner the hold slack is least (+0.264 ns, into the same register), but
-the earlier clock lets ``scan_en`` change 0.51 ns after the edge.
+At the fast corner the hold slack is least (+0.388 ns, into the scan enable of
+``u_control.cmd_op_q[1]``), but the earlier clock lets ``scan_en`` change 0.426 ns
+after the edge.
 
 Spare cells
 -----------
@@ -436,24 +448,26 @@ in metal. Each cluster holds two scan flops, two inverters, two NAND2, two NOR2,
 AOI21, an OAI21, a MUX2, an XOR2 and a buffer, with three low and one high tie cell.
 The plan and its rules are in the specification, Floorplan, Spare cells.
 
-The four revisions of release 1.4 share the field that the base's scan stitch
-stage planned: 53 clusters, 23 of them on a 370 um grid and 30 added at half the
-pitch in the boxes of the control, command and tag units (23, 2 and 5). The field
-has 901 cells in 13,559 um\ :sup:`2`, about 1.3% of the placed standard-cell area of
-1,072,534 um\ :sup:`2`. The plan's share of 1.5% is taken of the cells at the first
+The four revisions of release 1.5 share the field that the base's scan stitch
+stage planned: 57 clusters, 36 of them on a 260 um grid and 21 added at half the
+pitch in the boxes of the control, command and tag units (16, 1 and 4). The field
+has 969 cells in 14,582 um\ :sup:`2`, about 1.4% of the placed standard-cell area of
+1,056,743 um\ :sup:`2`. The plan's share of 1.5% is taken of the cells at the first
 placement, before the clock trees and repair buffers are added. No sampled point of
-the free rows lies farther than 305.1 um from a complete cluster, against the
-check's limit of 523.3 um, the diagonal of a grid square. Release 1.2 had 53
-clusters on a 280 um grid, 17 of them at half the pitch, and release 1.1 had 62
+the free rows lies farther than 252.3 um from a complete cluster, against the
+check's limit of 367.7 um, the diagonal of a grid square. Release 1.4 had 53
+clusters on a 370 um grid, 30 of them at half the pitch (901 cells), release 1.2 had
+53 clusters on a 280 um grid, 17 of them at half the pitch, and release 1.1 had 62
 clusters on a 250 um grid with one box over the three units together (1,054 cells).
 
 Each unit's box spans the middle 80% of that unit's registers on each axis after
 the first placement. The main placement is timing-driven and moves the units, so in
-the final layout the boxes hold about half of their registers (run record *Spare
-boxes for each unit*). The tag and command units moved west of their boxes, and part
-of the control unit's staged key data (``key_word_q``) lies beside the key stack,
-where the macros' keep-outs leave no room for a cluster. A change in those
-registers' logic can therefore take its spares from up to 470 um away.
+the final layout the boxes hold a third to a half of their registers (run record
+*Spare boxes for each unit*). Most of the tag and command units' registers lie west
+of their boxes, and part of the control unit's staged key data (``key_word_q``)
+lies beside the key stack, where the macros' keep-outs leave no room for a cluster.
+A change in those registers' logic can therefore take its spares from up to
+401.4 um away.
 
 .. list-table::
    :header-rows: 1
@@ -464,49 +478,49 @@ registers' logic can therefore take its spares from up to 470 um away.
      - Registers in the box
      - Farthest register from a complete cluster
    * - ``control``
-     - (863, 125) to (1945, 1069)
-     - 35
-     - 276 of 518
-     - 465.9 um (``key_word_q[25]``)
+     - (734, 969) to (1704, 1104)
+     - 8
+     - 246 of 518
+     - 401.4 um (``key_word_q[57]``)
    * - ``cmd_exec``
-     - (589, 936) to (866, 1041)
-     - 2
-     - 89 of 157
-     - 201.6 um (``ctx_write``)
+     - (586, 934) to (787, 1034)
+     - 3
+     - 64 of 157
+     - 120.0 um (``cmd_rdata[30]``)
    * - ``tag_unit``
-     - (532, 794) to (1343, 1057)
-     - 14
-     - 101 of 224
-     - 191.3 um (``statistics[123]``)
+     - (496, 867) to (1272, 1031)
+     - 12
+     - 75 of 224
+     - 116.1 um (``head[0]``)
 
-The boxes overlap, and a cluster counts in every box that contains it.
+The boxes overlap, and a cluster counts in every box that contains it. Of the 16
+clusters added at half the pitch for the control box, the eight of its southern row
+stand just below the box's south edge, so the check counts them outside it.
 
-The field's plan is from the scan stitch stage's log of release 1.4's base, and the
+The field's plan is from the scan stitch stage's log of release 1.5's base, and the
 placed area from its sign-off. The largest gap and the boxes are from the floorplan
-check that the spare-field fault test (``make spare-field-fault``) runs on the
-base's final DEF with cluster c000 taken out. c000 stands in the south-west, about
-2,400 um from the point of the largest gap and over 700 um from the registers in the
-table, so these figures are those of the whole field. The check's run on the unchanged final
-DEF (``make final-floorplan-check``) keeps no log and was not read. The I/O revision
-and the lock revisions keep the base's cells, so they carry the same field and
-boxes, but the floorplan check's figures for them were not read.
+check on the base's final DEF (``make final-floorplan-check``), which gives the same
+figures on the I/O revision and the lock revisions, since they keep the base's
+cells. The spare-field fault test (``make spare-field-fault``) runs the same check
+with cluster c000 taken out; it gives the same boxes, and a largest gap of
+360.6 um, beside c000 in the south-west.
 
 .. figure:: spare_map.png
 
-   The clusters of release 1.4's base lock revision (``make spare-map``, from its
+   The clusters of release 1.5's base lock revision (``make spare-map``, from its
    final DEF and the base's spare plan): green ones have their flops on ``clk``, red
    ones on ``aclk``. The yellow boxes are the units' denser boxes, the blue ones the
    register boxes and the grey ones the SRAMs. A number in brackets gives the spare
    cells, flops included, that the key-store lock took from that cluster.
 
 The spare flops are leaves of the clock trees and links of the scan chains, so the
-scan chains are longer than the registers of the RTL. They hold 8,494 flops, 106 of
-them spares, 8 of which are on ``aclk`` in chain 7. The chains are laid by the
+scan chains are longer than the registers of the RTL. They hold 8,525 flops, 114 of
+them spares, 20 of which are on ``aclk`` in chain 7. The chains are laid by the
 base's scan stitch stage and are the same in all four revisions, because the I/O
 revision and the lock revisions keep the base's cells and scan connections. The
-lengths are from the stage's chain report of release 1.4's base, and the base's scan
-shift test gives the same. Release 1.2's chains held 8,069 flops and release 1.1's
-8,082, with 106 and 124 spares.
+lengths are from the stage's chain report of release 1.5's base, and the scan shift
+test of each of the four revisions gives the same. Release 1.4's chains held 8,494
+flops, release 1.2's 8,069 and release 1.1's 8,082, with 106, 106 and 124 spares.
 
 .. list-table::
    :header-rows: 1
@@ -516,34 +530,34 @@ shift test gives the same. Release 1.2's chains held 8,069 flops and release 1.1
      - Registers
    * - 0
      - ``clk``
-     - 1,147
+     - 1,150
    * - 1
      - ``clk``
-     - 1,147
+     - 1,150
    * - 2
      - ``clk``
-     - 1,147
+     - 1,150
    * - 3
      - ``clk``
-     - 1,148
+     - 1,150
    * - 4
      - ``clk``
-     - 1,147
+     - 1,150
    * - 5
      - ``clk``
-     - 1,147
+     - 1,150
    * - 6
      - ``clk``
-     - 1,148
+     - 1,150
    * - 7
      - ``aclk``
-     - 463
+     - 475
 
 Each unused spare flop shifts like any other register; its D is tied low and its
 reset high.
 
 The key-store lock took 44 gates and 2 flops from nine clusters, the same spares in
-both lock revisions of release 1.4. The field's counts are from the lock script's
+both lock revisions of release 1.5. The field's counts are from the lock script's
 log and the cells left from its record (``reports/keylock.txt`` in each lock
 revision's ``final`` folder):
 
@@ -555,47 +569,47 @@ revision's ``final`` folder):
      - Taken by the lock
      - Left
    * - scan flop (``sg13g2_sdfrbpq_1``)
-     - 106
+     - 114
      - 2
-     - 104
+     - 112
    * - inverter (``sg13g2_inv_1``)
-     - 106
+     - 114
      - 10
-     - 96
+     - 104
    * - NAND2 (``sg13g2_nand2_1``)
-     - 106
+     - 114
      - 14
-     - 92
+     - 100
    * - NOR2 (``sg13g2_nor2_1``)
-     - 106
+     - 114
      - 15
-     - 91
+     - 99
    * - AOI21 (``sg13g2_a21oi_1``)
-     - 53
+     - 57
      - 3
-     - 50
+     - 54
    * - OAI21 (``sg13g2_o21ai_1``)
-     - 53
+     - 57
      - 2
-     - 51
+     - 55
    * - MUX2 (``sg13g2_mux2_1``)
-     - 53
+     - 57
      - 0
-     - 53
+     - 57
    * - XOR2 (``sg13g2_xor2_1``)
-     - 53
+     - 57
      - 0
-     - 53
+     - 57
    * - buffer (``sg13g2_buf_2``)
-     - 53
+     - 57
      - 0
-     - 53
+     - 57
 
-The lock's cells came from five clusters of the control box's half-pitch lattice,
-two of the tag box's and two of the square grid. Six of them (c011, c029, c030,
-c033, c051 and c052) stand where the control and tag boxes overlap, and c012 stands
-north of the boxes, in the pin corridor by the north edge. The new registers are on
-the two flops of c012. Tie cells are not counted:
+The lock's cells came from seven clusters of the control box's half-pitch lattice
+(c040, c041 and c043 to c047) and two of the square grid: c016, which stands inside
+the tag box, and c017, which stands north of the boxes, in the pin corridor by the
+north edge. The new registers are on the two flops of c017. Tie cells are not
+counted:
 
 .. list-table::
    :header-rows: 1
@@ -605,59 +619,60 @@ the two flops of c012. Tie cells are not counted:
      - Flops on
      - Taken by the lock
      - Left
-   * - c011
+   * - c016
      - grid
      - ``clk``
      - 1 inverter, 2 NAND2, 2 NOR2
      - 2 flops, 1 inverter, AOI21, OAI21, MUX2, XOR2, buffer
-   * - c012
+   * - c017
      - grid
      - ``aclk``
-     - 2 flops, 2 inverters, 2 NAND2, 2 NOR2
-     - AOI21, OAI21, MUX2, XOR2, buffer
-   * - c029
+     - 2 flops, 2 inverters, 2 NAND2, 2 NOR2, OAI21
+     - AOI21, MUX2, XOR2, buffer
+   * - c040
      - control box
      - ``clk``
-     - 1 NAND2
-     - 2 flops, 2 inverters, 1 NAND2, 2 NOR2, AOI21, OAI21, MUX2, XOR2, buffer
-   * - c030
+     - 1 inverter, AOI21
+     - 2 flops, 1 inverter, 2 NAND2, 2 NOR2, OAI21, MUX2, XOR2, buffer
+   * - c041
      - control box
      - ``clk``
-     - 2 inverters, 2 NAND2, 2 NOR2, AOI21, OAI21
-     - 2 flops, MUX2, XOR2, buffer
-   * - c033
+     - 1 inverter, 1 NOR2, AOI21
+     - 2 flops, 1 inverter, 2 NAND2, 1 NOR2, OAI21, MUX2, XOR2, buffer
+   * - c043
+     - control box
+     - ``clk``
+     - 2 inverters, 2 NAND2, 2 NOR2
+     - 2 flops, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c044
+     - control box
+     - ``aclk``
+     - 1 inverter, 2 NAND2, 2 NOR2, AOI21
+     - 2 flops, 1 inverter, OAI21, MUX2, XOR2, buffer
+   * - c045
      - control box
      - ``aclk``
      - 2 inverters, 2 NAND2, 2 NOR2, OAI21
      - 2 flops, AOI21, MUX2, XOR2, buffer
-   * - c037
+   * - c046
      - control box
-     - ``clk``
-     - 2 NAND2, 1 NOR2
-     - 2 flops, 2 inverters, 1 NOR2, AOI21, OAI21, MUX2, XOR2, buffer
-   * - c038
+     - ``aclk``
+     - 2 NAND2, 2 NOR2
+     - 2 flops, 2 inverters, AOI21, OAI21, MUX2, XOR2, buffer
+   * - c047
      - control box
-     - ``clk``
-     - 2 inverters, 1 NAND2, 2 NOR2, AOI21
-     - 2 flops, 1 NAND2, OAI21, MUX2, XOR2, buffer
-   * - c051
-     - tag box
-     - ``clk``
-     - 1 inverter, 2 NAND2, 2 NOR2, AOI21
-     - 2 flops, 1 inverter, OAI21, MUX2, XOR2, buffer
-   * - c052
-     - tag box
-     - ``clk``
-     - 2 NOR2
-     - 2 flops, 2 inverters, 2 NAND2, AOI21, OAI21, MUX2, XOR2, buffer
+     - ``aclk``
+     - 2 NAND2, 2 NOR2
+     - 2 flops, 2 inverters, AOI21, OAI21, MUX2, XOR2, buffer
 
 A later change follows the same steps as ``eco/keylock``: write the changed
 registers' cones in ``cones.sv``, bind their ports to register pins of the layout in
 ``settings.tcl``, and the script maps them onto the nearest free spares. Cells of the
 denser boxes run out first. The nine clusters above have 4 NAND2, 3 NOR2 and 8
 inverters left, so a further change in the control logic on these layers finds its
-NAND2 and NOR2 in the control box's other 18 clusters of the half-pitch lattice, in
-c046 to c050 of the command and tag boxes, and in the grid clusters around them.
+NAND2 and NOR2 in the control box's other nine clusters of the half-pitch lattice
+(c036 to c039, c042 and c048 to c051), in c052 to c056 of the command and tag boxes,
+and in the grid clusters around them.
 
 Key-store lock revisions
 ------------------------
@@ -670,7 +685,7 @@ views of the revision that you integrate: the netlist, DEF, GDS, SPEF and Libert
 differ from the start revision's, the LEF does not.
 
 The change rewired 44 spare gates and 2 spare flops (``key_lock_q`` and
-``key_refused_q`` on ``spare_c012_flop_0`` and ``_1``, on ``aclk``) and routed 99
+``key_refused_q`` on ``spare_c017_flop_0`` and ``_1``, on ``aclk``) and routed 101
 nets again, in each lock revision, as the lock script's log and record give. The two
 flops kept their clock and scan connections. Their D pins moved from the cluster's
 low tie to the new cones, and their RESET_B pins from the high tie to the nearest net
@@ -689,47 +704,48 @@ and keep their margin. The worst path into the STATUS bits starts at
      - Hold before
      - Hold after
    * - into STATUS bits 2 and 3 of ``rdata_q``
-     - +3.836 ns
-     - +3.244 ns
-     - +0.233 ns
-     - +0.408 ns
+     - +3.954 ns
+     - +3.347 ns
+     - +0.225 ns
+     - +0.400 ns
    * - through ``w_strb_q[0]`` (the strobe check)
-     - +9.305 ns
-     - +8.120 ns
-     - +0.182 ns
-     - +0.255 ns
+     - +8.402 ns
+     - +7.300 ns
+     - +0.181 ns
+     - +0.223 ns
    * - into the two new registers
      - (tied)
-     - +8.635 ns
+     - +11.424 ns
      - (tied)
-     - +0.529 ns
+     - +0.333 ns
    * - from the two new registers
-     - +15.057 ns
-     - +7.158 ns
-     - +0.159 ns
-     - +0.302 ns
+     - +15.010 ns
+     - +6.553 ns
+     - +0.143 ns
+     - +0.273 ns
    * - reset of the two new registers (recovery, removal)
      - (tied)
-     - +14.896 ns
+     - +14.500 ns
      - (tied)
-     - +0.242 ns
+     - +0.382 ns
 
-The figures are the same in both lock revisions to the picosecond, because the
-change and its routes lie in the control logic, away from the moved egress pins.
-They are from the lock revisions of release 1.4. The reset row is not in the
-change's own report. It is the timing of the two registers in the release 1.4
-sign-offs of both lock revisions, recovery at the slow corner and removal at the
-fast one.
+The figures are from the base's lock revision of release 1.5. The I/O revision's
+lock revision gives the same to the picosecond, because the change and its routes
+lie in the control logic, away from the moved egress pins, except on the paths into
+the two new registers: +11.436 ns of setup and +0.335 ns of hold. The reset row is
+not in the change's own report. It is the timing of the two registers in the
+release 1.5 sign-offs of both lock revisions, recovery at the slow corner and
+removal at the fast one.
 
 Power, layers and fill
 ----------------------
 
 Signals use Metal1 to Metal5. The supply pins are the TopMetal1 vertical straps of the
 block's grid; TopMetal2 above the block is yours. The block's static IR drop is
-0.09% (1.09 mV) of the supply with every TopMetal1 strap fed, against a limit of 3%
-for block and top together, so your grid down to the straps may drop up to 2.9%.
-The drop is from the release 1.4 sign-offs, and it is the same in all four
-revisions.
+0.14% (1.70 mV) of the supply with every TopMetal1 strap fed, against a limit of 3%
+for block and top together, so your grid down to the straps may drop up to 2.85%.
+The drop is from the release 1.5 sign-offs, and it is the same in all four
+revisions (release 1.4: 0.09%, 1.09 mV).
 
 The block is not filled. The kit's density rules fail on it alone, and the top fills
 the whole die inside its seal ring, the block's area included:
@@ -772,9 +788,9 @@ The figures are from the kit's density rules on release 1.1's base lock revision
 (run record *Density and extra DRC rules on the lock revisions*). In that release
 the I/O revision's lock revision differed by at most 0.11 points (Metal4 18.9%,
 Metal5 18.9%), in the wires of the egress nets. The density rules have not been run
-on the layouts of release 1.4, whose 2:1 die, placement and routes are new. The
-table shows the size of the shortfall only, and the rules are to be run again on
-release 1.4's GDS with ``make decks``. The block's timing is extracted without fill. Fill beside the block's wires adds coupling that the figures above do
+on the layouts of release 1.4 or release 1.5, whose 2:1 die, placement and routes
+are new. The table shows the size of the shortfall only, and the rules are to be
+run again on release 1.5's GDS with ``make decks``. The block's timing is extracted without fill. Fill beside the block's wires adds coupling that the figures above do
 not contain, so time the filled die flat, or keep fill off the block's signal layers
 near ``m_axis_tready`` and the SRAM read paths, which have the least setup margin.
 
@@ -788,7 +804,7 @@ pins, netlist, parasitics and Liberty differ from the base's.
 
 **Outline.** The die is 2,436.48 x 1,218.24 um (2,968,217 um\ :sup:`2`), and the
 core 2,396.16 x 1,171.80 um from (20.16, 22.68) um. The outline, pin and supply pin
-figures are from the derivative's final DEF of release 1.4.
+figures are from the derivative's final DEF of release 1.5.
 
 **Pins.** Positions are the pin centres in um along the edge, from the die's lower
 left corner. Every side is the base's, and the egress stream stays on the east edge,
@@ -803,45 +819,50 @@ lower than in the base, beside the egress registers under the key stack.
      - Layers
    * - ``pt_in_*``
      - 272
-     - west, 54.18 to 320.46
+     - west, 53.34 to 320.46
      - Metal3
    * - ``s_axis_*``
      - 101
-     - west, 363.30 to 643.86
+     - west, 363.30 to 641.34
      - Metal3
    * - ``pt_out_*``
      - 272
-     - east, 55.02 to 321.30
+     - east, 54.18 to 321.30
      - Metal3
    * - ``m_axis_*``
      - 103
-     - east, 562.38 to 703.50
+     - east, 583.38 to 752.22
      - Metal3
    * - ``s_axil_*``
      - 106
-     - north, 1,441.44 to 1,548.96
+     - north, 1,441.44 to 1,543.20
      - Metal2, Metal4
    * - ``clk``, ``aclk``, resets, ``scan_*``, ``test_mode``
      - 22
-     - north, 1,459.68 to 1,548.96
+     - north, 1,456.80 to 1,548.00
      - Metal2, Metal4
 
 **Supply pins.** The TopMetal1 vertical straps are the supply pins, as in the base:
 4 um wide, ``VDD`` and ``VSS`` in turn every 24.5 um (a pitch of 49 um for each net),
 the first 17.0 um from the core's west edge, 53 ``VDD`` and 52 ``VSS`` shapes. The
-block's static IR drop is 0.11% (1.33 mV) with every strap fed (sign-off of release
-1.4).
+block's static IR drop is 0.10% (1.18 mV) with every strap fed (sign-off of release
+1.5).
 
 **Clock.** Budget the derivative's own clock latency. From the project's clock check
-on its final layout of release 1.4, ``clk`` arrives at its registers at 1.763 ns on
-average at the slow corner and 0.715 ns at the fast corner, the latest sink at
-2.002 ns and 0.838 ns, with a skew of 0.513 ns and 0.233 ns. ``aclk``'s mean is
-0.015 ns earlier than ``clk``'s at the slow corner and 0.012 ns later at the fast.
-Every SRAM clock arrives before its captures, by at least 0.091 ns at the slow
-corner (``u_fresh_lo``) and 0.029 ns at the fast (``u_sub_hi``), so the check has no
-miss on the derivative. The reference arrivals of its release 1.4 sign-off, which
-the hand-off constraints will add to the input budgets and take off the output
-budgets once ``make views`` has been run, are:
+(``make compact-clock-check``) on its final layout of release 1.5, ``clk`` arrives
+at its registers at 1.916 ns on average at the slow corner and 0.759 ns at the fast
+corner, the latest sink at 2.208 ns and 0.855 ns, with a skew of 0.504 ns and
+0.197 ns. ``aclk``'s mean is 0.052 ns earlier than ``clk``'s at the slow corner and
+0.017 ns later at the fast. The check fails on the derivative of release 1.5, where
+release 1.4's passed: the clocks of the two key macros arrive after their captures,
+``u_key_hi``'s by 0.093 ns at the slow corner and 0.034 ns at the fast,
+``u_key_lo``'s by 0.089 ns and 0.031 ns. Every other SRAM clock arrives before its
+captures, by at least 0.075 ns at the slow corner (``u_sub_lo``) and 0.032 ns at the
+fast (``u_fresh_hi``). The sign-off times the key reads with their clocks as
+routed and passes them: its worst setup slack from ``u_key_hi`` and ``u_key_lo``
+into their captures is +0.648 ns and +0.564 ns at the slow corner. The reference
+arrivals of its release 1.5 sign-off, which the hand-off constraints will add to the
+input budgets and take off the output budgets once ``make views`` has been run, are:
 
 .. list-table::
    :header-rows: 1
@@ -850,23 +871,23 @@ budgets once ``make views`` has been run, are:
      - ``clk``
      - ``aclk``
    * - slow
-     - 1.850 ns
-     - 1.769 ns
+     - 1.975 ns
+     - 1.883 ns
    * - typical
-     - 1.183 ns
-     - 1.116 ns
+     - 1.238 ns
+     - 1.188 ns
    * - fast
-     - 0.800 ns
-     - 0.755 ns
+     - 0.817 ns
+     - 0.805 ns
 
-**Margins at the ports.** At 4.4 ns ``m_axis_tready`` keeps +0.508 ns of setup at the
-slow corner, against +0.823 ns in the base, so the switch core must deliver it
+**Margins at the ports.** At 4.4 ns ``m_axis_tready`` keeps +0.440 ns of setup at the
+slow corner, against +0.335 ns in the base, so the switch core must deliver it
 within the 4.4 ns budget with that allowance beyond it. The egress outputs keep
-+1.810 ns (``m_axis_tuser``), and the pass-through ports +1.867 ns (in) and
-+2.427 ns (out). The worst port hold slack at the fast corner is +0.140 ns
-(``s_axis_tdata[33]``).
++1.242 ns (``m_axis_tdata``), and the pass-through ports +1.833 ns (in) and
++2.520 ns (out). The worst port hold slack at the fast corner is +0.145 ns
+(``pt_in_data[27]``).
 
-The margins are from the derivative's release 1.4 sign-off. Those of the egress
+The margins are from the derivative's release 1.5 sign-off. Those of the egress
 ports are from the script behind ``make port-margin`` (``scripts/port_margin.py``)
 run on the derivative's sign-off folder, and the others from the same timing tables.
 The clock figures are from the derivative's own clock check on the same layout.
