@@ -468,3 +468,27 @@ record beside this file.
      - -
      - 0
      - 64,538 cells, 56.6%; derivative 62,793 cells, 69.4%
+   * - signoff_13_release_1_5, base trials (development build)
+     - own clock skew 0.611 ns and a capacitance miss at sign-off (312.4 fF of 300); then skew 0.446 ns with the key stack's clocks 0.130 ns after their captures; then 0.442 ns with every SRAM ahead
+     - +0.197, +0.204, +0.237 (stage)
+     - 0
+     - +0.113 (stage, fast)
+     - -
+     - 0
+     - 62,447 cells, 56.2%
+   * - signoff_13_release_1_5, compact derivative trials (development build)
+     - skew 0.826 and 0.854 ns with the capture gates' trees balanced; key taps aimed earlier left them 0.08 ns late; released with skew 0.504 ns and the key stack 0.093 ns after its captures
+     - +0.376, +0.319, -, +0.365 (stage)
+     - 0
+     - +0.134, +0.122, -, +0.135 (stage, fast)
+     - -
+     - 0
+     - 64,060 cells, 69.9%
+   * - signoff_13_release_1_5, all five layouts (development build of 305ce53)
+     - SIGNOFF OPEN on all five with --record: bench, coverage, mutants and gatesim open on ``rates``, and the project's setup goal on the I/O revision and its lock revision (+0.183, +0.180); own checks pass but the compact derivative's SRAM rule on the key stack
+     - +0.258 / +0.183 / +0.258 / +0.180 / +0.366
+     - 0
+     - +0.074 / +0.074 / +0.074 / +0.074 / +0.141
+     - -
+     - 0
+     - 62,447 cells, 56.2%; derivative 64,060 cells, 69.9%
