@@ -24,10 +24,14 @@ memories, the pin corridor and the key stack along the north edge, context and
 staging memories along the south edge, and the egress pins on the east edge under
 the key stack.
 
-## Release 1.4
+## Release 1.5
 
-Five layouts ship, all laid out again from one RTL freeze and signed off at `40ce1df`
-(the testbench's settled rate measure, added since, finds the misses under Open):
+Release 1.5 repairs the staging of multi-block PDUs and lays out all five levels
+again from the RTL of `176da04`. It is not signed off: the testbench's `rates` run
+still fails two streams (Open, below), so the sign-off gives SIGNOFF OPEN on every
+level, with bench, coverage, mutants and gate-level simulation open on that run. On
+the I/O revision and its lock revision the project's setup goal of +0.20 ns is open
+too (+0.183 and +0.180 ns). Every other check passes.
 
 - `base` (`build/secoc_cmac`): the egress stream on the east edge.
 - `eco` (`build/secoc_cmac_eco`): the I/O revision, the egress stream on the north
@@ -44,78 +48,68 @@ Five layouts ship, all laid out again from one RTL freeze and signed off at `40c
   specification's Compact derivative section). No I/O or lock revision is made of it
   (review case C4).
 
-The release repairs the block at its ports and in its constraints and outline:
+The release changes the block and its layout scripts:
 
-- Core accesses no longer wait for the egress. A context lookup that waits for a
-  free record gives its context and counter reads back while a core access needs
-  those ports, so CTX_WORD accesses and counter reads of a context with no PDU in
-  flight are answered in 16 cycles or less while `m_axis_tready` is held low (the
-  interface's Control registers and Ordering and shared resources sections).
-- Multi-block PDUs of one length keep one AES block every 5 cycles up to 568 bytes
-  (10 with one engine, up to 768 bytes). The assembler selects each block its own
-  lead ahead of its thread, through a selection register that lets it select the
-  next block in the cycle before the previous one starts; the egress reads the next
-  PDU's staged beats while the one before it leaves; and the block keeps seven
-  records (`runs/rate_02_single_lengths.rst`). Some lengths of 569 to 768 bytes
-  still miss the rate with two engines (Open, below).
-- `scan_en` is timed as data in shift mode, against its 25% budget, into the scan
-  flops, the clock gates' test enables and the SRAM enable gating; its settling
-  window is in the integration notes' Test section.
-- The die is 2:1, as the top places it: the base's 2,697.60 x 1,348.80 um, the
-  derivative's 2,436.48 x 1,218.24 um. The floorplan check measures the aspect on
-  the die.
-- The interface and integration notes state the block timing of the repaired block,
-  the egress gaps, the records, the core's ready time after `rst_n`, the core
-  accesses that meet, and the phase between the clock pins that the block allows.
+- Staging. The oldest PDU gives each staged beat back as soon as the egress has
+  loaded it and the assembler has read it, instead of all its beats once its record
+  is freed, and a first block that comes late for want of staging room waits, for
+  one block time at most, for a cycle in which it delays no other thread. Settled
+  streams of one length now meet 5.0 cycles per block at every length of 0 to 768
+  bytes in four of the six kinds of stream that the interface lists, and in all
+  but a few lengths of the two alternating kinds that start with a verify PDU
+  (`runs/rate_04_staging_give_back.rst`). One engine meets 10.0 at every length.
+  PDUs of 1,000 to 2,048 bytes run at 9.89 cycles per block (12.60 before).
+- The testbench measures each stream of one length over PDUs 200 to 280 of 300,
+  since streams that start with a verify PDU settle later, and runs 80 streams,
+  among them those verify-first ones.
+- Clock tree. Clock balancing on the global routes tries only nets that its delay
+  predicts nearer the window, and leaves the trees of the capture gates in the pin
+  channels as built; hold repair pads with buffers and makes no cell smaller. This
+  brought the base's clock skew from 0.611 to 0.442 ns and its key stack's clocks
+  ahead of their captures, and cleared a capacitance miss of the sign-off
+  (`flow/groute.tcl`, `flow/droute.tcl`, commit messages of `08ae16c` to `305ce53`).
 
-Release 1.4 is commit `40ce1df`, and the figures below come from its layouts: each
-was built in the development build by `make gds`, `make eco`, `make keylock` and
-`make compact`, and a clean clone of `40ce1df` rebuilt all five final DEF files byte
-for byte. Each level was signed off once with `--record`, and its own checks ran; they pass
-but for the clock check's SRAM rule on the key macros of the four revisions that
-share the base's clock tree (`runs/signoff_12_release_1_4.rst`). Later commits add the open item of the clock
-check (`signoff/pending`), run records and documents. The testbench of `88c8146` measures
-the single-length rate once a stream has settled, and its `rates` run fails eight
-streams (Open, below). Whole sign-offs of the same five layouts with it, run on
-`88c8146` and recorded with `--record` (`runs/signoff.csv`), give SIGNOFF OPEN:
-bench, coverage, mutants and gate-level simulation are open on that run
-(`signoff/pending`), and every other check passes with the figures below. The rate,
-coverage and mutant rows come from that testbench. Release 1.3 is commit
-`d7bbf8f`, release 1.2 `b16ac6c`, release 1.1 `7c07a26` and release 1.0 `31f5617`;
-each stays buildable from there, and the comparison of layouts with release 1.2's
-DEF checksums ends with this release, whose layouts all change.
+The layouts were built from commit `305ce53` by `make gds`, `make eco`, `make
+keylock` and `make compact` at the thread counts of `make signoff` (8 for the base
+and its I/O revision, 4 for the lock revisions, 6 for the compact derivative), and
+each level was signed off once with `--record` (`runs/signoff.csv`,
+`runs/signoff_13_release_1_5.rst`); the figures below come from those runs. The
+base's final DEF was rebuilt byte for byte after the last two changes of the clock
+balancing, which leave it as it was. A clean clone was not rebuilt. Every ECO
+script and patch of the earlier releases is still used by these layouts. Release
+1.4 is commit `40ce1df`, release 1.3 `d7bbf8f`, release 1.2 `b16ac6c`, release 1.1
+`7c07a26` and release 1.0 `31f5617`; each stays buildable from there.
 
 | Target | Specification | Base | I/O revision | Base, lock | I/O revision, lock | Compact derivative | From |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.272 ns | +0.272 ns | +0.272 ns | +0.272 ns | +0.221 ns | sign-off `slack`, `goals` |
-| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.142 ns (fast) | +0.142 ns | +0.142 ns | +0.142 ns | +0.137 ns | sign-off `slack`, `goals` |
-| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress; `m_axis_tready` +0.823 ns | met at 4.0 / 4.4 ns; `m_axis_tready` +0.660 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc`; `make port-margin` |
-| `scan_en` in shift mode | 25% input budget of 40 ns | setup +25.17 ns, hold +0.26 ns (fast); stable 2.73 ns before an edge, held 1.12 ns after | the same tree | the same tree | the same tree | met | sign-off `slack`; `make scan-enable-timing` |
+| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.258 ns | **+0.183 ns: the project's goal missed** (`signoff/pending`) | +0.258 ns | **+0.180 ns: the project's goal missed** | +0.366 ns | sign-off `slack`, `goals` |
+| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.074 ns (fast) | +0.074 ns | +0.074 ns | +0.074 ns | +0.141 ns | sign-off `slack`, `goals` |
+| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress; `m_axis_tready` +0.335 ns | met at 4.0 / 4.4 ns; `m_axis_tready` +0.183 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc`; `make port-margin` |
+| `scan_en` in shift mode | 25% input budget of 40 ns | setup +25.06 ns, hold +0.39 ns (fast); stable 2.66 ns before an edge, held 0.91 ns after | the same tree | the same tree | the same tree | met | sign-off `slack`; `make scan-enable-timing` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | no violation | no violation | no violation | sign-off `electrical` |
-| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | 0.540 ns slow, 0.214 ns fast | the same tree | the same tree | the same tree | 0.513 ns slow, 0.233 ns fast | `scripts/clock_check.py` |
-| Insertion delay | 2.7 ns | 2.133 ns slow | the same | the same | the same | 2.002 ns slow | `scripts/clock_check.py` |
-| SRAM clock no later than its captures | lead at least 0 | **missed on `u_key_hi` and `u_key_lo`: -0.021 and -0.034 ns slow, -0.016 and -0.022 ns fast**; the others 0.010 ns slow and 0.007 ns fast at least | the same tree | the same tree | the same tree | 0.091 ns slow, 0.029 ns fast at least | `scripts/clock_check.py`; `signoff/pending` |
+| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | 0.442 ns slow, 0.168 ns fast | the same tree | the same tree | the same tree | 0.504 ns slow, 0.197 ns fast | `scripts/clock_check.py` |
+| Insertion delay | 2.7 ns | 2.279 ns slow | the same | the same | the same | 2.208 ns slow | `scripts/clock_check.py` |
+| SRAM clock no later than its captures | lead at least 0 | met: 0.037 ns slow and 0.019 ns fast at least (`u_key_hi`) | the same tree | the same tree | the same tree | **missed on `u_key_hi` and `u_key_lo`: -0.093 and -0.089 ns slow, -0.034 and -0.031 ns fast** | `scripts/clock_check.py`; `signoff/pending` |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | 5.00 | 5.00 | 5.00 | 5.00 | sign-off bench, run `test=workload` |
-| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block once a stream has settled (10.0 with one engine) | **missed: 5.128 at worst; 8 of the 73 streams of the rates run and 385 of 6,104 in the sweep above 5.0, all of 569 to 768 bytes**; one engine 10.000 in every stream | the same RTL | the same | the same | the same | sign-off bench, run `test=rates` (fails, `signoff/pending`); `make rate-sweep`; `make rates-one-engine` |
+| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block once a stream has settled (10.0 with one engine) | **missed in two verify-first kinds: 5.056 at worst; 2 of the 80 streams of the rates run and 12 of 9,132 in the sweep above 5.0**; one engine 10.000 in every stream | the same RTL | the same | the same | the same | sign-off bench, run `test=rates` (fails, `signoff/pending`); `make rate-sweep`; `make rates-one-engine` |
 | Latency, one-block PDU | at most 30 cycles | 30 | 30 | 30 | 30 | 30 | sign-off bench, run `test=workload` |
 | Core accesses behind a held egress | answered; the interface's waits only | every access of an idle context within 64 cycles (6 to 38) | the same RTL | the same | the same | the same | sign-off bench, run `test=backpressure` |
-| Power, workload run | the project's goal at most 50 mW | 38.47 mW | 38.48 mW | 38.47 mW | 38.49 mW | 36.36 mW | sign-off `power`, `goals` |
-| Power split | recorded | internal 21.40, switching 17.05, clock 6.23, sequential 14.70, combinational 13.66 mW | internal 21.40, switching 17.06, clock 6.23, sequential 14.70, combinational 13.68 mW | internal 21.40, switching 17.05, clock 6.23, sequential 14.70, combinational 13.67 mW | internal 21.40, switching 17.07, clock 6.23, sequential 14.70, combinational 13.68 mW | internal 21.32, switching 15.03, clock 6.15, sequential 14.72, combinational 11.61 mW | sign-off `power` |
-| Registers behind a clock gate | the specification's gating plan, at least 70% | 7,220 of 8,494 (85.0%), 53 gates | the same | the same | the same | 7,220 of 8,506 (84.9%), 53 gates | `make gated-share` |
-| Size | about 31,000 cells (ceiling 62,000) | 42,072 logic cells after synthesis (43,928 with buffers); 64,538 placed, 901 of them spares | the same | 41,895 logic cells after synthesis; 64,538 placed | the same | 42,072 logic cells after synthesis (the base's netlist); 62,793 placed, 1,003 of them spares | sign-off `size`, `placement` |
-| Outline, utilization | 2:1 die, 50%; die at most 3,712,000 um2 | die 2,697.60 x 1,348.80 um (3,638,523 um2, 2:1); 47.3% after synthesis, 56.6% routed | the same | the same | the same | its own: 2:1 die of at most 2,969,000 um2; 2,436.48 x 1,218.24 um (2,968,217 um2), 58.1% after synthesis, 69.4% routed | sign-off `goals`, `placement`; `scripts/check_floorplan.py` |
-| Area | - | core 2,657.28 x 1,300.32 um, standard cells 1,072,534 um2 | the same | the same | the same | core 2,396.16 x 1,171.80 um, standard cells 1,064,704 um2 | sign-off `placement` |
-| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, 53 spare clusters with three unit boxes | egress on the north edge | as the base | as the I/O revision | 876 pins on the base's edges, egress on the east edge; 20 um halos, 8 chains, 59 spare clusters | `scripts/check_floorplan.py` |
+| Power, workload run | the project's goal at most 50 mW | 37.49 mW | 37.50 mW | 37.49 mW | 37.51 mW | 36.78 mW | sign-off `power`, `goals` |
+| Power split | recorded | internal 20.86, switching 16.62, clock 5.93, sequential 15.00, combinational 12.68 mW | internal 20.86, switching 16.63, clock 5.93, sequential 15.00, combinational 12.69 mW | internal 20.86, switching 16.62, clock 5.93, sequential 15.01, combinational 12.68 mW | internal 20.86, switching 16.64, clock 5.93, sequential 15.01, combinational 12.70 mW | internal 21.87, switching 14.89, clock 6.43, sequential 14.86, combinational 11.61 mW | sign-off `power` |
+| Registers behind a clock gate | the specification's gating plan, at least 70% | 7,220 of 8,525 (84.7%), 53 gates | the same | the same | the same | 7,220 of 8,529 (84.7%), 53 gates | `make gated-share` |
+| Size | about 31,000 cells (ceiling 62,000) | 42,690 logic cells after synthesis (44,476 with buffers); 62,447 placed, 969 of them spares | the same | 42,630 logic cells after synthesis; 62,447 placed | the same | 42,690 logic cells after synthesis (the base's netlist); 64,060 placed, 1,003 of them spares | sign-off `size`, `placement` |
+| Outline, utilization | 2:1 die, 50%; die at most 3,712,000 um2 | die 2,697.60 x 1,348.80 um (3,638,523 um2, 2:1); 47.5% after synthesis, 56.2% routed | the same | the same | the same | its own: 2:1 die of at most 2,969,000 um2; 2,436.48 x 1,218.24 um (2,968,217 um2), 58.4% after synthesis, 69.9% routed | sign-off `goals`, `placement`; `scripts/check_floorplan.py` |
+| Area | - | core 2,657.28 x 1,300.32 um, standard cells 1,056,743 um2 | the same | the same | the same | core 2,396.16 x 1,171.80 um, standard cells 1,078,666 um2 | sign-off `placement` |
+| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, 57 spare clusters with three unit boxes | egress on the north edge | as the base | as the I/O revision | 876 pins on the base's edges, egress on the east edge; 20 um halos, 8 chains, 59 spare clusters | `scripts/check_floorplan.py` |
 | ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added or moved | 0 changed | 0 changed | - | sign-off `frozen`, `goals` |
 | Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
-| Density and the kit's extra DRC rules | the kit's rules | not run on release 1.4's layouts | not run | not run | not run | not run | `make decks` |
-| Static IR drop | 3% per rail | 0.09% (1.09 mV) | 0.09% | 0.09% | 0.09% | 0.11% (1.33 mV) | sign-off `ir` |
-| Coverage | 90% of lines and branches | **not judged while `rates` fails**; 99.81%, 98.85% at `40ce1df` and on a copy of the current bench without the rate failures | the same | not judged; 99.81%, 98.86% at `40ce1df` | the same | not judged; 99.81%, 98.85% at `40ce1df` | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | **not judged while `rates` fails**; 28 of 30, 17 of 20 at `40ce1df` and on a copy of the current bench without the rate failures | the same | not judged; 28 of 30, 17 of 20 at `40ce1df` | the same | not judged; 28 of 30, 17 of 20 at `40ce1df` | sign-off `mutants` |
+| Density and the kit's extra DRC rules | the kit's rules | not run on release 1.5's layouts | not run | not run | not run | not run | `make decks` |
+| Static IR drop | 3% per rail | 0.14% (1.70 mV) | 0.14% | 0.14% | 0.14% | 0.10% (1.18 mV) | sign-off `ir` |
+| Coverage | 90% of lines and branches | **not judged while `rates` fails**; 99.82%, 98.68% on a copy of the bench without the rate failures | the same | not judged | the same | not judged | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | **not judged while `rates` fails**; 28 of 30, 17 of 20 on a copy of the bench without the rate failures | the same | not judged | the same | not judged | sign-off `mutants` |
 | Planted bench faults | caught | 2 of 2 | 2 of 2 | 3 of 3 (with the ignored lock) | 3 of 3 | 2 of 2 | sign-off `faults` |
 | Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | pass | pass | pass | pass | `tests/scan`, `tests/xcheck` |
-
 
 ## Status
 
@@ -127,85 +121,72 @@ and vectors are, and `signoff lock` passes. The lock revisions build from that R
 and bench with one patch (`eco/keylock/keylock.patch`, applied by `make
 keylock-source` to a copy).
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-- Core accesses behind a held egress: the lookup that waits for a record gives its
-  reads back to a core access. The testbench's `backpressure` run holds the egress
-  with ten PDUs in the block and answers every access of an idle context within its
-  bound of 64 cycles; on release 1.3's RTL four of them waited until the egress was
-  let go (`tb/README.rst`, `runs/rate_02_single_lengths.rst`).
-- The single-length rate of short multi-block PDUs: every length of 0 to 568 bytes
-  meets 5.0 cycles per block, and one engine meets 10.0 at every length
-  (`runs/rate_02_single_lengths.rst`, `runs/rate_03_settled_window.rst`). Longer
-  lengths are open (below).
-- `scan_en` is timed as data in shift mode (`constraints/secoc_cmac_shift.sdc`), and
-  the integration notes give its settling window and the phase between the `clk`
-  and `aclk` pins that the block allows (0.17 ns either way at the fast corner).
-- The 2:1 die, measured on the die by the floorplan check, which fails a planted 2:1
-  core in a die that is not 2:1 (`make outline-fault`, on both levels).
-- The interface's Block timing, Performance, Control registers and Ordering and shared
-  resources sections, and the specification's Replay rule, state the repaired block.
-  The bench's timing case on engine 1 checks five PDUs' last egress beats to the
-  cycle against them (+48, +52, +57, +60, +194), as the rules give them cycle by cycle.
-- Review: the repairs and the die were reviewed before the layouts (review cases E1
-  to E6 in `doc/design_review.rst`); no RTL fault was found, and the derivative's
-  utilization target and the base's die sizing were fixed.
-- Layout fixes found on the way (`runs/signoff_12_release_1_4.rst`): detailed routing
-  leaves spare flops and keeps a clock gate's pin on a leaf no later than its own;
-  the base holds its key and K1 capture gates in their pin channels (sign-off setup
-  from +0.153 to +0.272 ns); the derivative sizes its last paths on the kit's cut
-  resistances (from +0.058 to +0.221 ns).
-- Reproducible layouts: `make gds`, `make eco`, `make keylock` and `make compact` on
-  a clean clone of `40ce1df`, at the thread counts of the development build, gave
-  all five final DEF files byte-equal to the development build's.
-- Sign-off: SIGNOFF PASS on all five layouts at `40ce1df`, each recorded with
-  `--record`. With the settled rate measure of `88c8146` the same layouts give
-  SIGNOFF OPEN (Open, below).
+- The single-length rate of long PDUs: generate, verify and alternating streams of
+  one length that start with a generate PDU meet 5.0 cycles per block at every length
+  of 0 to 768 bytes, once settled; release 1.4 missed 385 of 6,104 such streams
+  (`runs/rate_04_staging_give_back.rst`).
+- The interface states when a stream has settled (its last egress beats repeat with
+  a period of one or two groups) and how the testbench measures it (Performance),
+  and its Block timing gives the staging rule and the late first block's hold, so
+  that each cycle can still be worked out from the rules.
+- The own clock check's SRAM rule on the base and its three revisions: every SRAM
+  clock now arrives ahead of its capture registers (least lead 0.037 ns slow,
+  0.019 ns fast, on `u_key_hi`).
+- Review: the staging repair was reviewed before the layouts (review cases F1 to F4
+  in `doc/design_review.rst`); the unbounded hold that it found is bounded.
 
 Open, with figures and causes:
 
-- The single-length rate with two engines: measured once a stream has settled
-  (PDUs 40 to 88 of 100, as the interface's Performance section now defines the
-  limit), some streams of 569 to 768 bytes run above 5.0 cycles per block, up to
-  5.128 for generate and verify PDUs of 743 bytes alternating on FV 8, ML 16
-  contexts. The `rates` run fails 8 of its 73 streams, and `make rate-sweep` finds
-  385 of 6,104 above the limit; the interface lists them by kind. In those streams
-  some block starts come 2 to 8 cycles late, and where generate and verify PDUs of
-  different block counts alternate some come 18 to 44 cycles late (`make
-  rate-gaps`). The repair needs an RTL change and new layouts of every level. The
-  failing run stays in the sign-off's bench as a listed miss (`signoff/pending`), so
+- The single-length rate with two engines in alternating streams that start with a
+  verify PDU: one payload of 689 to 692 and 727 to 728 bytes on FV 4, ML 8 contexts
+  runs at 5.011 cycles per block, and one PDU length of 25 to 30 bytes on FV 8, ML 16
+  contexts at 5.056 (12 of 9,132 streams of `make rate-sweep`). In the first, one PDU
+  of each group waits for staging room and its first block then delays the other
+  threads by two cycles; a trial that held that block back read 5.108. The second is
+  bound by the seven PDU records; a trial with an eighth read 4.969. Both misses were
+  there before the repair, with the same figures. The `rates` run fails on these two
+  streams and stays in the sign-off's bench as a listed miss (`signoff/pending`), so
   the sign-off's coverage and mutant checks, which need every run to pass, judge
-  nothing until then, and its gate-level runs of `rates` fail as the RTL's do
-  (`runs/rate_03_settled_window.rst`).
-- The own clock check finds the key macros' clocks after their captures in the base
-  and the three revisions that share its tree: `u_key_hi` by 0.021 ns and `u_key_lo`
-  by 0.034 ns at the slow corner (0.016 and 0.022 ns at the fast), against the
-  project's rule that an SRAM's clock arrives no later than its captures
-  (`signoff/pending`). The key capture gate now sits in its pin channel, which clocks
-  the captures earlier; the trim's stronger taps won back half of the lag, and a tap
-  one buffer earlier in the tree made it worse and was taken out. The 64 x 64 read
-  takes 5.2 ns of the 8 ns, and the sign-off passes these read paths with their real
-  clocks. The compact derivative meets the rule.
-- The kit's density rules and extra DRC rules were not run on release 1.4's layouts
+  nothing, and its gate-level runs of `rates` fail as the RTL's do. On a copy of the
+  bench whose `rates` prints the two misses without failing, the same sign-off
+  checks give 99.82% of lines, 98.68% of branches, and 28 of 30 and 17 of 20 mutants
+  caught, with the same five survivors (`tb/README.rst`).
+- The I/O revision's worst setup slack is +0.183 ns (+0.180 ns with the lock),
+  under the project's goal of +0.20 ns; the specification's clock is met. The path
+  runs from `m_axis_tready`, 264 um from its new pin on the north edge, through the
+  delay cell that the base's hold repair put behind that input, into the egress
+  drain count (+0.335 ns on the base). The revision may change no cell of the base's
+  netlist, and a buffer next to the pin made the path slower (`signoff/pending`).
+- The own clock check finds the compact derivative's key macros' clocks after their
+  captures: `u_key_hi` by 0.093 ns and `u_key_lo` by 0.089 ns at the slow corner
+  (0.034 and 0.031 ns at the fast), against the project's rule that an SRAM's clock
+  arrives no later than its captures (`signoff/pending`). With the capture gates'
+  trees balanced it met the rule but its skew rose to 0.83 ns, over the limit of
+  0.6 ns, and aiming its key taps at more lead found no earlier net. The sign-off
+  times these reads with their real clocks and passes them.
+- The kit's density rules and extra DRC rules were not run on release 1.5's layouts
   (`make decks`, over an hour a run); the block carries no fill, and release 1.3's
   layouts failed 12 and 13 density minimums without it.
-- `make views` and `make idle-power` were not run on release 1.4's layouts; the
-  integration notes say which of their figures are to be rebuilt.
+- `make views` and `make idle-power` were not run on release 1.5's layouts; the
+  integration notes say which of their figures are from release 1.4.
+- The layouts were not rebuilt in a clean clone.
 - Mutants 10, 28, 95, 102 and 107 of the draw survive and are argued equivalent or
-  not observable at the ports in `tb/README.rst`.
+  not observable at the ports in `tb/README.rst`. The stimulus that found review case
+  F1 is not a testbench run.
 - The power figures come from OpenROAD, as the sign-off's do. The layout tool reads
   release 1.1's idle block at 28.41 mW against OpenROAD's 43.80 mW, because OpenROAD
   adds a flop clock pin's unconditional power group to its matching conditional one
   (`tools/README.rst`).
-- Mixed-length multi-block PDUs run at 5.39 cycles per block on distinct contexts and
-  5.41 over six contexts; the specification holds PDUs of one length to the rate, not
+- Mixed-length multi-block PDUs run at 5.38 cycles per block on distinct contexts and
+  5.34 over six contexts; the specification holds PDUs of one length to the rate, not
   mixed ones (`doc/interface.rst`, Performance).
-- The block is about 1.4 times the planned 31,000 cells (42,072 logic cells); most of
+- The block is about 1.4 times the planned 31,000 cells (42,690 logic cells); most of
   the excess is the core's per-PDU state (`runs/synth_01_engine_count.rst`).
-- The spare boxes hold 53%, 57% and 45% of the control, command and tag units'
-  registers in the base (the farthest tag register 191.3 um from a cluster) and 65%
-  and 57% of the control and tag units' in the derivative, whose box check asks for
-  half.
+- The spare boxes hold 47%, 41% and 33% of the control, command and tag units'
+  registers in the base (the farthest, a control register, 401.4 um from a complete
+  cluster) and 64%, 57% and 55% in the derivative, whose box check asks for half.
 - The lock's bench runs one seed in the sign-off; it cuts a carried install with a
   control reset at one point only (`tb/README.rst`, Limits). A scan shift can set or
   clear the lock, as it can every register.
