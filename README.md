@@ -69,13 +69,12 @@ The release changes the block and its layout scripts:
   ahead of their captures, and cleared a capacitance miss of the sign-off
   (`flow/groute.tcl`, `flow/droute.tcl`, commit messages of `08ae16c` to `305ce53`).
 
-The layouts were built from commit `305ce53` by `make gds`, `make eco`, `make
-keylock` and `make compact` at the thread counts of `make signoff` (8 for the base
-and its I/O revision, 4 for the lock revisions, 6 for the compact derivative), and
-each level was signed off once with `--record` (`runs/signoff.csv`,
+The layouts were built from commit `305ce53` by `make gds` (`THREADS=8`), `make eco`
+and `make keylock` (`THREADS=4`) and `make compact` (`THREADS=6`), and each level was signed off once with `--record` (`runs/signoff.csv`,
 `runs/signoff_13_release_1_5.rst`); the figures below come from those runs. The
 base's final DEF was rebuilt byte for byte after the last two changes of the clock
-balancing, which leave it as it was. A clean clone was not rebuilt. Every ECO
+balancing, which leave it as it was. A clean clone was not rebuilt, and `make signoff`, which
+runs every step at one thread count, was not run whole. Every ECO
 script and patch of the earlier releases is still used by these layouts. Release
 1.4 is commit `40ce1df`, release 1.3 `d7bbf8f`, release 1.2 `b16ac6c`, release 1.1
 `7c07a26` and release 1.0 `31f5617`; each stays buildable from there.
