@@ -57,7 +57,7 @@ module secoc_cmac #(
 );
 
   localparam int THREADS     = 2 * NUM_ENGINES;
-  localparam int RECORDS     = THREADS + 3;
+  localparam int RECORDS     = THREADS + 4;
   localparam int RECORD_BITS = $clog2(RECORDS);
   localparam int ENTRIES     = 1 << RECORD_BITS;
   localparam int THREAD_BITS = $clog2(THREADS);

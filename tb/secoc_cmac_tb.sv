@@ -38,8 +38,8 @@ module secoc_cmac_tb #(
   localparam int EGRESS_SILENCE_LIMIT = 50000;
   localparam real RATE_LIMIT = 5.0 * 2 / NUM_ENGINES;
   localparam int HELD_ACCESS_BOUND = 64;
-  localparam int HELD_PDUS = 10;
-  localparam int RECORDS = 2 * NUM_ENGINES + 3;
+  localparam int HELD_PDUS = 11;
+  localparam int RECORDS = 2 * NUM_ENGINES + 4;
   localparam int LENGTH_STREAM = 300;
   localparam int SETTLED_FIRST = 199;
   localparam int SETTLED_LAST = 279;
@@ -2210,7 +2210,7 @@ module secoc_cmac_tb #(
     endtask
 
     // Fill the block behind a held egress with one-beat generate PDUs on
-    // contexts 0 to HELD_PDUS - 1, three more than the seven records hold, so
+    // contexts 0 to HELD_PDUS - 1, three more than the eight records hold, so
     // that a lookup waits for a record
     static task fill_held_block();
       ready_mode = READY_HELD;
