@@ -4,12 +4,12 @@
 # The widest 2:1 die within the limit: 2,436.48 x 1,218.24 um (2,968,217
 # um2), with a core of 2,396.16 x 1,171.80 um.
 set die_area_max 2969000
-# The synthesized cells and macros fill 58.1% of that core; the check holds
-# the floorplan to 58% +- 1%. Repair, the clock trees, hold buffers and the
-# spare field add about 0.3 mm2 in the base, which gives about 70% after
-# routing, the most that the router was seen to take on this outline.
-set core_utilization 0.58
-set place_utilization_max 0.70
+# The synthesized cells and macros fill 59.9% of that core; the check holds
+# the floorplan to 60% +- 1%. Repair, the clock trees, hold buffers and the
+# spare field add about 0.3 mm2 in the base, which gives about 71% after
+# routing.
+set core_utilization 0.60
+set place_utilization_max 0.72
 
 # Macros
 # North row, west to east: the two counter macros side by side, the pin
@@ -70,9 +70,11 @@ set stitch_place_options {-timing_driven}
 set spare_box_share_min 0.5
 
 # Placement
-# The synthesized cells fill 40.9% of the free rows, and the base's routed
-# cells would fill 58.1% of them, against 42.3% in the base.
-set place_density 0.70
+# At a density of 0.70 the placer spread logic into the key stack's pin
+# channel, whose wires then had no way out but across the macros (1,375
+# tracks of global route overflow); at 0.75 the logic stays out of it (65
+# tracks), and at 0.65 and 0.62 it spread further (1,262 and 1,962).
+set place_density 0.75
 
 # Extraction
 # The kit's cut resistances, which the sign-off's extraction takes, for a
