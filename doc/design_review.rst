@@ -570,5 +570,67 @@ was found afterwards, by tracing the remaining rate miss.
        its selection, not from its thread's turn.
      - serious
      - Open. A trial copy that counts from the thread's turn held the block back
-       and ran the 689-byte stream at 5.108, worse; no fix is in the RTL.
+       and ran the 689-byte stream at 5.108, worse. Four further changes to the
+       selection rules and to staging started that block on time and made other
+       streams miss (run record *Rate run 5*); no fix is in the RTL.
      - bench ``rates`` (fails), ``make rate-sweep``
+
+Eighth record
+-------------
+
+The eighth PDU record (``fe59304``) was reviewed after its RTL was written and
+before the layouts, by a reviewer who had no part in it and saw the specification,
+the interface and the change. The review bound a probe into the block that checks,
+in every cycle, that the valid records form one run between the table's pointers,
+that every record index stays below the record count, that no record is freed
+while a reader still holds it, that no two records in the scoreboard share a
+context and that no key is written while a thread runs a PDU of its slot. It ran
+756 runs with the probe on six, eight and ten records (one, two and three engines),
+among them 250 seeds of ten bench tests, workload seeds 1 to 100, and five core
+resets in each of six seeds with every record taken and ``m_axis_tready`` held low.
+The probe flagged nothing, and the review found no RTL fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With ``m_axis_tready`` held low and twelve one-beat PDUs offered, the block takes
+       eleven, where the interface said twelve; with seven records it took ten where
+       the interface said eleven. The PDU whose beat waits in the egress output
+       register still holds its record.
+     - minor
+     - *Cepheus-CMAC interface*, Performance, gives eleven (nine with one engine).
+     - review stimulus
+   * - G2
+     - Streams of 24 to 30-byte PDUs alternating with one PDU length do not settle, so
+       their figure depends on the window: 4.963 to 4.969 over PDUs 200 to 280, 5.003
+       over 100 to 980, 4.998 over 1,000 to 1,980.
+     - minor
+     - None in the RTL; no engine thread waits between blocks in such a stream. The
+       interface states the figures and why they differ.
+     - bench ``rates``, ``make rate-sweep``
+   * - G3
+     - ``make bank-duty`` fails: ``tests/power/banks.tsv``, read from the RTL of
+       ``e4f6d8f``, splits the record banks into six slices. It failed the same way on
+       seven records.
+     - minor
+     - Open (README).
+     - ``make bank-duty``
+   * - G4
+     - ``test=workload`` fails on seeds 3 and 27 of 1 to 100 with either record count:
+       1,201 cycles for 240 PDUs, 5.004 cycles per block, against the limit of 5.0.
+     - minor
+     - Open (``tb/README.rst``, Limits). The sign-off runs seed 1.
+     - review runs
+   * - G5
+     - The held-egress case sends ``HELD_PDUS`` = 11 PDUs whatever the engine count, so a
+       one-engine build of the bench fails it as a stimulus fault (nine taken).
+     - minor
+     - None; the bench takes one engine for the ``rates`` run only.
+     - review runs

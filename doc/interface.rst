@@ -630,11 +630,11 @@ high.
 
 The blocks of one PDU are chained, so each PDU runs on one engine thread at 20
 cycles a block, and the rate holds only while four PDUs have blocks left. PDUs leave
-in ingress order, and at most seven hold a record, from context lookup until they have
+in ingress order, and at most eight hold a record, from context lookup until they have
 retired and their last beat is loaded for egress. With ``m_axis_tready`` held low the
-block therefore takes up to eleven one-beat PDUs that have not left: seven with a
-record, one in context lookup, two in the ingress port registers and one in the
-egress output register.
+block therefore takes up to eleven one-beat PDUs that have not left: eight with a
+record, among them the one whose beat waits in the egress output register, one in
+context lookup and two in the ingress port registers.
 
 Each limit in the table is the rate of a long stream once it has settled, with
 ``m_axis_tready`` held high and every PDU on a context of one FV and ML: the cycles
@@ -670,18 +670,18 @@ the figures of single runs, measured as the last column says.
        320th's
    * - PDUs of one length up to 768 bytes, different contexts
      - 5.0 (limit)
-     - **Missed** in two kinds of stream that start with a verify PDU: 5.056 at
+     - **Missed** in one kind of stream that starts with a verify PDU: 5.011 at
        worst, from ``uniform_worst_cycles_per_block`` of run ``test=rates,seed=12``,
-       in which 2 of 80 streams are above the limit. ``make rate-sweep`` finds 12 of
+       in which 1 of 80 streams is above the limit. ``make rate-sweep`` finds 6 of
        9,132 streams above it (below).
    * - PDUs of 9 to 744 bytes, different contexts
      - no limit
-     - 5.38, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``: 40
+     - 5.20, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``: 40
        PDUs on 12 contexts of mixed FV and ML, from the sixth PDU's last egress beat
        to the last PDU's
    * - PDUs of 9 to 744 bytes over six contexts
      - no limit
-     - 5.34, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``: 40
+     - 5.35, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``: 40
        PDUs whose lengths step by 389 bytes modulo 736, from the sixth PDU's last
        egress beat to the last PDU's
    * - PDUs of 1,000 to 2,048 bytes over six contexts
@@ -699,10 +699,11 @@ with the payload cut back to fit), and with one PDU length its payload is shorte
 and can take a block fewer.
 
 With two engines the block meets the limit at every length of 0 to 768 bytes in
-four of these kinds, and misses it at a few lengths in the two alternating kinds
-that start with a verify PDU. ``make rate-sweep`` measures every length of 0 to 768
-bytes (24 to 768 for one PDU length) in each kind, on twelve contexts of FV 4 and ML
-8 and on twelve of FV 8 and ML 16, and finds 12 of 9,132 streams above the limit:
+five of these kinds, and misses it at six lengths in the alternating kind with one
+payload length that starts with a verify PDU. ``make rate-sweep`` measures every
+length of 0 to 768 bytes (24 to 768 for one PDU length) in each kind, on twelve
+contexts of FV 4 and ML 8 and on twelve of FV 8 and ML 16, and finds 6 of 9,132
+streams above the limit:
 
 .. list-table::
    :header-rows: 1
@@ -714,22 +715,19 @@ bytes (24 to 768 for one PDU length) in each kind, on twelve contexts of FV 4 an
    * - Alternating, one payload length, verify first
      - 5.011 at 689 to 692 and 727 to 728 bytes
      - met
-   * - Alternating, one PDU length, verify first
-     - met
-     - 5.056 at 25 to 30 bytes
    * - Every other kind
      - met
      - met
 
 PDUs of 24 to 30 bytes on FV 8, ML 16 contexts, alternating with one PDU length,
 take 3 blocks (generate) and 1 block (verify), and their groups do not repeat within
-the window, whichever direction comes first. The stream waits for records: a verify PDU that
-finishes while the generate PDU before it still runs keeps its record until that
-PDU has left, and a trial copy of the block with an eighth record reads 4.969 cycles
-per block. Measured over PDUs 100 to 980 of a 1,000-PDU stream, the verify-first
-stream of 25 bytes runs at 5.086 and the generate-first one at 5.002 cycles per
-block, so the generate-first stream of these lengths misses the limit too over that
-longer window.
+the window, whichever direction comes first. They read 4.963 to 4.975 cycles per
+block there. Such a stream needs the eighth record: a verify PDU that finishes while
+the generate PDU before it still runs keeps its record until that PDU has left. Over
+PDUs 100 to 980 of a 1,000-PDU stream of 25 bytes, in either direction, no engine
+thread waits between blocks from the 8,500th cycle to the 18,000th, and the last
+egress beats read 5.003 cycles per block, because the window's two ends fall at
+different places in their groups.
 
 The streams of 689 to 728 bytes settle with one PDU in each group late for its
 thread. Its ingress waits for staging room, so its first block is selected with less
@@ -739,11 +737,14 @@ holds the job register into the cycle in which another thread's next block is du
 Each of the four threads thus loses 2 cycles in each group: 882 cycles for the 176
 blocks of four 689-byte PDUs, 5.011 cycles per block. The hold rule of Block timing
 does not hold such a first block back, because it counts the lead from the block's
-selection and not from its thread's turn. A trial copy of the block that counts from
-the turn held it back and ran the 689-byte stream at 5.108 cycles per block.
+selection and not from its thread's turn. With all four threads busy, the job
+register is taken in 16 or more of every 20 cycles, so a first block that comes late
+delays either the other threads or its own by a whole block time. Changes to the
+selection rules and to staging that start such a block on time were tried, and each
+made streams of other lengths miss (run record *Rate run 5*).
 
 These figures are for ``NUM_ENGINES`` = 2. With one engine the block has two threads
-and five records, each limit is 10.0 cycles per block, and up to nine one-beat PDUs are
+and six records, each limit is 10.0 cycles per block, and up to nine one-beat PDUs are
 taken while ``m_axis_tready`` is held low. With one engine every stream of the rates
 run (``make rates-one-engine``) and of ``make rate-sweep ENGINES=1`` meets 10.0.
 

@@ -251,17 +251,17 @@ shift mode ``scan_en`` holds every gate open, so every chain shifts as it did.
      - Enable
    * - ``pdu_table``
      - fields written at allocation
-     - 7, one a record
+     - 8, one a record
      - 136
      - ``allocate_this``
    * - ``pdu_table``
      - tag
-     - 7
+     - 8
      - 128
      - ``allocate_this | capture_this & capture_store``
    * - ``pdu_table``
      - full freshness and its pass flag
-     - 7
+     - 8
      - 65
      - ``fresh_this``
    * - ``ctx_lookup``
@@ -449,12 +449,15 @@ has read, as soon as both are done with it (*Cepheus-CMAC interface*, Block timi
 While the ring is that full, a PDU can still reach its thread late, and its first
 block then waits, for one block time at most, for a cycle in which it delays no
 other thread's next block, so that the late thread's finish moves away from the
-others'. The block still misses the rate at a few lengths in the two
-alternating streams that start with a verify PDU (*Cepheus-CMAC interface*,
-Performance). The PDU table has seven records, three
-more than the threads (five with one engine). A PDU keeps its record until its last
-beat is loaded for egress, so the three more hold the next PDU to start and PDUs
-that have finished and wait to leave in order.
+others'. The block still misses the rate at six lengths of 689 to 728 bytes in the
+alternating stream with one payload length that starts with a verify PDU
+(*Cepheus-CMAC interface*, Performance). The PDU table has eight records, four
+more than the threads (six with one engine). A PDU keeps its record until its last
+beat is loaded for egress, so the four more hold the next PDU to start and PDUs
+that have finished and wait to leave in order. Streams that alternate 3-block
+generate PDUs with 1-block verify PDUs need the fourth, because a verify PDU that
+finishes while the generate PDU before it still runs keeps its record until that
+PDU has left.
 
 **Timing.** 8 ns less 0.24 ns of uncertainty and 5% derate leaves about 7.3 ns. Stage
 1 of the round (the S-box after up to three XOR levels) is the longest logic; the memory
@@ -475,8 +478,8 @@ die around it (see Floorplan) makes it 1,300 um high (3.46 mm\ :sup:`2`). The
 synthesized cells and macros fill 46.2% of it, and the routed design of run record
 *Trial layout 1* 54.9%.
 
-**RTL freeze.** The RTL is frozen at commit ``176da04`` with ``NUM_ENGINES`` = 2 and
-seven records, and the core's width above (2,657 um) is fixed with it. From the
+**RTL freeze.** The RTL is frozen at commit ``fe59304`` with ``NUM_ENGINES`` = 2 and
+eight records, and the core's width above (2,657 um) is fixed with it. From the
 freeze on, a change to the RTL needs a reason from a report, a review or a failing
 test, given in its commit message.
 
@@ -714,22 +717,22 @@ the track pitch (0.48 um), and the core holds as many whole rows of 3.78 um as f
      - 25.80 um
      - 23.76 um
    * - Cells and macros after synthesis / core
-     - 47.3%
-     - 58.1%
+     - 48.2%
+     - 59.3%
    * - Check bounds, after synthesis
      - 50% +- 1%, or less where a macro row sets the width
-     - 58% +- 1%
+     - 60% +- 1%
    * - Check bound, placed and routed
      - at most 62%
-     - at most 70%
+     - at most 72%
 
-The synthesized cells (748,100 um\ :sup:`2` without buffers) and macros (884,277
-um\ :sup:`2`) fill 58.1% of the derivative's core. Placement, the clock trees,
+The synthesized cells (779,843 um\ :sup:`2` without buffers) and macros (884,277
+um\ :sup:`2`) fill 59.3% of the derivative's core. Placement, the clock trees,
 repair, hold buffers and the spare field add about 0.32 mm\ :sup:`2`, which gives
-69.4% after routing, within the placed bound of 70%, the most that the router was
-seen to take on this outline. The base keeps its 50%. The utilization figures are
-those of release 1.4's layouts (run record *Sign-off run 12*), the outline the
-floorplan stage's.
+70.8% after routing, within the placed bound of 72%. The router takes it when the
+placer keeps the logic out of the key stack's pin channel, at a density of 0.75. The
+base keeps its 50%. The utilization figures are those of release 1.6's layouts (run
+record *Sign-off run 14*), the outline the floorplan stage's.
 
 **Floorplan.** The arrangement follows the data flow. The north row holds the two
 counter macros side by side at the west end, then the pin corridor, then the key
