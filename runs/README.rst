@@ -436,6 +436,14 @@ record beside this file.
      - -
      - -
      - 44,476 cells after synthesis
+   * - rate_05_eighth_record (bench ``rates`` and ``backpressure``, ``make rate-sweep`` and a quick sweep of five copies of the RTL, on the RTL of ``176da04`` and ``fe59304``)
+     - single lengths: 2 of 80 streams above 5.0, then 1 (verify first, 689 bytes, 5.011); sweep 12 of 9,132 above, then 6; one engine none above 10.0; the five copies fixed the 689-byte stream and left 24 to 101 of 2,604 quick-sweep streams above 5.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 45,637 cells after synthesis
    * - trial_01_die_aspect_scan_enable, base and compact derivative on release 1.3's RTL with the 2:1 die
      - sign-off slack checks pass; floorplan checks and both bad outlines as planned
      - +0.280 / +0.339
