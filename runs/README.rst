@@ -500,3 +500,19 @@ record beside this file.
      - -
      - 0
      - 62,447 cells, 56.2%; derivative 64,060 cells, 69.9%
+   * - signoff_14_release_1_6, compact derivative trials (development build)
+     - global route overflow 1,375 tracks at density 0.70, 1,262 at 0.65, 1,962 at 0.62, 1,638 with layer adjustment 0.45, 2,206 with 70 um pin channels, 2,645 with a 50% blockage in the key pin channel, 48 at 0.72 (repair stopped at -0.336 ns), 64 at 0.80, 65 at 0.75 (released)
+     - -
+     - -
+     - -
+     - 1,375 to 48
+     - -
+     - -
+   * - signoff_14_release_1_6, all five layouts (development build of 64b4d68)
+     - SIGNOFF OPEN on all five with --record: bench, coverage, mutants and gatesim open on ``rates``, and the project's setup goal on the compact derivative (+0.029 ns, after a first SIGNOFF FAIL with the goal not yet listed); own checks pass on every level
+     - +0.319 / +0.319 / +0.319 / +0.319 / +0.029
+     - 0
+     - +0.137 / +0.137 / +0.137 / +0.137 / +0.131
+     - 397 / - / - / - / 65
+     - 0
+     - 65,699 cells, 57.8%; derivative 64,880 cells, 70.8%

@@ -2,88 +2,88 @@ name,figure,value
 secoc_cmac-base,bench_cycles_per_block,5
 secoc_cmac-base,bench_latency_cycles,30
 secoc_cmac-base,bench_long_pdu_cycles_per_block,9.89
-secoc_cmac-base,bench_multi_block_cycles_per_block,5.34
-secoc_cmac-base,cell_area_um2,1.05674e+06
+secoc_cmac-base,bench_multi_block_cycles_per_block,5.35
+secoc_cmac-base,cell_area_um2,1.11219e+06
 secoc_cmac-base,core_area_um2,3.45531e+06
 secoc_cmac-base,die_area_um2,3.63852e+06
-secoc_cmac-base,excepted_endpoints,1450
+secoc_cmac-base,excepted_endpoints,1468
 secoc_cmac-base,exceptions,9
-secoc_cmac-base,hold_slack_ns,0.074448
+secoc_cmac-base,hold_slack_ns,0.137413
 secoc_cmac-base,max_delays_ns,64
 secoc_cmac-base,period_ns,8
-secoc_cmac-base,power_mw,37.4863
-secoc_cmac-base,setup_slack_ns,0.258349
-secoc_cmac-base,synth_cells,44476
-secoc_cmac-base,timed_endpoints,45880
-secoc_cmac-base,wire_length_um,6.25425e+06
+secoc_cmac-base,power_mw,38.2182
+secoc_cmac-base,setup_slack_ns,0.318544
+secoc_cmac-base,synth_cells,45637
+secoc_cmac-base,timed_endpoints,47630
+secoc_cmac-base,wire_length_um,6.37084e+06
 secoc_cmac-base_keylock,bench_cycles_per_block,5
 secoc_cmac-base_keylock,bench_latency_cycles,30
 secoc_cmac-base_keylock,bench_long_pdu_cycles_per_block,9.89
-secoc_cmac-base_keylock,bench_multi_block_cycles_per_block,5.34
-secoc_cmac-base_keylock,cell_area_um2,1.05674e+06
+secoc_cmac-base_keylock,bench_multi_block_cycles_per_block,5.35
+secoc_cmac-base_keylock,cell_area_um2,1.11219e+06
 secoc_cmac-base_keylock,core_area_um2,3.45531e+06
 secoc_cmac-base_keylock,die_area_um2,3.63852e+06
-secoc_cmac-base_keylock,excepted_endpoints,1454
+secoc_cmac-base_keylock,excepted_endpoints,1472
 secoc_cmac-base_keylock,exceptions,9
-secoc_cmac-base_keylock,hold_slack_ns,0.074448
+secoc_cmac-base_keylock,hold_slack_ns,0.137413
 secoc_cmac-base_keylock,keylock_cells_changed,0
 secoc_cmac-base_keylock,max_delays_ns,64
 secoc_cmac-base_keylock,period_ns,8
-secoc_cmac-base_keylock,power_mw,37.4914
-secoc_cmac-base_keylock,setup_slack_ns,0.258349
-secoc_cmac-base_keylock,synth_cells,44606
-secoc_cmac-base_keylock,timed_endpoints,45888
-secoc_cmac-base_keylock,wire_length_um,6.26852e+06
+secoc_cmac-base_keylock,power_mw,38.223
+secoc_cmac-base_keylock,setup_slack_ns,0.318544
+secoc_cmac-base_keylock,synth_cells,45697
+secoc_cmac-base_keylock,timed_endpoints,47638
+secoc_cmac-base_keylock,wire_length_um,6.38412e+06
 secoc_cmac-eco,bench_cycles_per_block,5
 secoc_cmac-eco,bench_latency_cycles,30
 secoc_cmac-eco,bench_long_pdu_cycles_per_block,9.89
-secoc_cmac-eco,bench_multi_block_cycles_per_block,5.34
-secoc_cmac-eco,cell_area_um2,1.05674e+06
+secoc_cmac-eco,bench_multi_block_cycles_per_block,5.35
+secoc_cmac-eco,cell_area_um2,1.11219e+06
 secoc_cmac-eco,core_area_um2,3.45531e+06
 secoc_cmac-eco,die_area_um2,3.63852e+06
 secoc_cmac-eco,eco_cells_added_or_moved,0
-secoc_cmac-eco,excepted_endpoints,1450
+secoc_cmac-eco,excepted_endpoints,1468
 secoc_cmac-eco,exceptions,9
-secoc_cmac-eco,hold_slack_ns,0.074448
+secoc_cmac-eco,hold_slack_ns,0.137413
 secoc_cmac-eco,max_delays_ns,64
 secoc_cmac-eco,period_ns,8
-secoc_cmac-eco,power_mw,37.5032
-secoc_cmac-eco,setup_slack_ns,0.182822
-secoc_cmac-eco,synth_cells,44476
-secoc_cmac-eco,timed_endpoints,45880
-secoc_cmac-eco,wire_length_um,6.28337e+06
+secoc_cmac-eco,power_mw,38.2362
+secoc_cmac-eco,setup_slack_ns,0.318544
+secoc_cmac-eco,synth_cells,45637
+secoc_cmac-eco,timed_endpoints,47630
+secoc_cmac-eco,wire_length_um,6.39955e+06
 secoc_cmac-eco_keylock,bench_cycles_per_block,5
 secoc_cmac-eco_keylock,bench_latency_cycles,30
 secoc_cmac-eco_keylock,bench_long_pdu_cycles_per_block,9.89
-secoc_cmac-eco_keylock,bench_multi_block_cycles_per_block,5.34
-secoc_cmac-eco_keylock,cell_area_um2,1.05674e+06
+secoc_cmac-eco_keylock,bench_multi_block_cycles_per_block,5.35
+secoc_cmac-eco_keylock,cell_area_um2,1.11219e+06
 secoc_cmac-eco_keylock,core_area_um2,3.45531e+06
 secoc_cmac-eco_keylock,die_area_um2,3.63852e+06
-secoc_cmac-eco_keylock,excepted_endpoints,1454
+secoc_cmac-eco_keylock,excepted_endpoints,1472
 secoc_cmac-eco_keylock,exceptions,9
-secoc_cmac-eco_keylock,hold_slack_ns,0.074448
+secoc_cmac-eco_keylock,hold_slack_ns,0.137413
 secoc_cmac-eco_keylock,keylock_cells_changed,0
 secoc_cmac-eco_keylock,max_delays_ns,64
 secoc_cmac-eco_keylock,period_ns,8
-secoc_cmac-eco_keylock,power_mw,37.5083
-secoc_cmac-eco_keylock,setup_slack_ns,0.180068
-secoc_cmac-eco_keylock,synth_cells,44606
-secoc_cmac-eco_keylock,timed_endpoints,45888
-secoc_cmac-eco_keylock,wire_length_um,6.29765e+06
+secoc_cmac-eco_keylock,power_mw,38.2409
+secoc_cmac-eco_keylock,setup_slack_ns,0.318544
+secoc_cmac-eco_keylock,synth_cells,45697
+secoc_cmac-eco_keylock,timed_endpoints,47638
+secoc_cmac-eco_keylock,wire_length_um,6.41283e+06
 secoc_cmac_compact,bench_cycles_per_block,5
 secoc_cmac_compact,bench_latency_cycles,30
 secoc_cmac_compact,bench_long_pdu_cycles_per_block,9.89
-secoc_cmac_compact,bench_multi_block_cycles_per_block,5.34
-secoc_cmac_compact,cell_area_um2,1.07867e+06
+secoc_cmac_compact,bench_multi_block_cycles_per_block,5.35
+secoc_cmac_compact,cell_area_um2,1.10357e+06
 secoc_cmac_compact,core_area_um2,2.80782e+06
 secoc_cmac_compact,die_area_um2,2.96822e+06
-secoc_cmac_compact,excepted_endpoints,1450
+secoc_cmac_compact,excepted_endpoints,1468
 secoc_cmac_compact,exceptions,9
-secoc_cmac_compact,hold_slack_ns,0.140533
+secoc_cmac_compact,hold_slack_ns,0.131211
 secoc_cmac_compact,max_delays_ns,64
 secoc_cmac_compact,period_ns,8
-secoc_cmac_compact,power_mw,36.7772
-secoc_cmac_compact,setup_slack_ns,0.365865
-secoc_cmac_compact,synth_cells,44476
-secoc_cmac_compact,timed_endpoints,45892
-secoc_cmac_compact,wire_length_um,5.66643e+06
+secoc_cmac_compact,power_mw,36.3996
+secoc_cmac_compact,setup_slack_ns,0.02948
+secoc_cmac_compact,synth_cells,45637
+secoc_cmac_compact,timed_endpoints,47672
+secoc_cmac_compact,wire_length_um,5.78787e+06
