@@ -24,14 +24,14 @@ memories, the pin corridor and the key stack along the north edge, context and
 staging memories along the south edge, and the egress pins on the east edge under
 the key stack.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 repairs the staging of multi-block PDUs and lays out all five levels
-again from the RTL of `176da04`. It is not signed off: the testbench's `rates` run
-still fails two streams (Open, below), so the sign-off gives SIGNOFF OPEN on every
-level, with bench, coverage, mutants and gate-level simulation open on that run. On
-the I/O revision and its lock revision the project's setup goal of +0.20 ns is open
-too (+0.183 and +0.180 ns). Every other check passes.
+Release 1.6 gives the PDU table an eighth record and lays out all five levels again
+from the RTL of `fe59304`. It is not signed off: the testbench's `rates` run still
+fails one stream (Open, below), so the sign-off gives SIGNOFF OPEN on every level,
+with bench, coverage, mutants and gate-level simulation open on that run. On the
+compact derivative the project's setup goal of +0.20 ns is open too (+0.029 ns).
+Every other check passes.
 
 - `base` (`build/secoc_cmac`): the egress stream on the east edge.
 - `eco` (`build/secoc_cmac_eco`): the I/O revision, the egress stream on the north
@@ -48,65 +48,60 @@ too (+0.183 and +0.180 ns). Every other check passes.
   specification's Compact derivative section). No I/O or lock revision is made of it
   (review case C4).
 
-The release changes the block and its layout scripts:
+The release changes the block and its layout settings:
 
-- Staging. The oldest PDU gives each staged beat back as soon as the egress has
-  loaded it and the assembler has read it, instead of all its beats once its record
-  is freed, and a first block that comes late for want of staging room waits, for
-  one block time at most, for a cycle in which it delays no other thread. Settled
-  streams of one length now meet 5.0 cycles per block at every length of 0 to 768
-  bytes in four of the six kinds of stream that the interface lists, and in all
-  but a few lengths of the two alternating kinds that start with a verify PDU
-  (`runs/rate_04_staging_give_back.rst`). One engine meets 10.0 at every length.
-  PDUs of 1,000 to 2,048 bytes run at 9.89 cycles per block (12.60 before).
-- The testbench measures each stream of one length over PDUs 200 to 280 of 300,
-  since streams that start with a verify PDU settle later, and runs 80 streams,
-  among them those verify-first ones.
-- Clock tree. Clock balancing on the global routes tries only nets that its delay
-  predicts nearer the window, and leaves the trees of the capture gates in the pin
-  channels as built; hold repair pads with buffers and makes no cell smaller. This
-  brought the base's clock skew from 0.611 to 0.442 ns and its key stack's clocks
-  ahead of their captures, and cleared a capacitance miss of the sign-off
-  (`flow/groute.tcl`, `flow/droute.tcl`, commit messages of `08ae16c` to `305ce53`).
+- Records. The PDU table has eight records (six with one engine) instead of seven, so
+  that streams of 24 to 30-byte PDUs that alternate 3-block generate and 1-block
+  verify PDUs no longer wait for records. The rates run fails 1 of its 80 streams
+  instead of 2, and `make rate-sweep` finds 6 of 9,132 streams above 5.0 instead of 12
+  (`runs/rate_05_eighth_record.rst`). The block has 45,637 cells after synthesis
+  (44,476). The change was reviewed before the layouts (review cases G1 to G5 in
+  `doc/design_review.rst`); the held-egress count of the interface was one too high
+  and is corrected.
+- Compact derivative. The larger netlist fills 59.3% of the derivative's fixed core.
+  At the placement density of 0.70 the placer spread logic into the key stack's pin
+  channel and the global route overflowed by 1,375 tracks; the derivative now places
+  at 0.75 (65 tracks), and its floorplan check holds 60% +- 1%
+  (`runs/signoff_14_release_1_6.rst`).
 
-The layouts were built from commit `305ce53` by `make gds` (`THREADS=8`), `make eco`
-and `make keylock` (`THREADS=4`) and `make compact` (`THREADS=6`), and each level was signed off once with `--record` (`runs/signoff.csv`,
-`runs/signoff_13_release_1_5.rst`); the figures below come from those runs. The
-base's final DEF was rebuilt byte for byte after the last two changes of the clock
-balancing, which leave it as it was. A clean clone was not rebuilt, and `make signoff`, which
-runs every step at one thread count, was not run whole. Every ECO
-script and patch of the earlier releases is still used by these layouts. Release
-1.4 is commit `40ce1df`, release 1.3 `d7bbf8f`, release 1.2 `b16ac6c`, release 1.1
-`7c07a26` and release 1.0 `31f5617`; each stays buildable from there.
+The layouts were built from commit `64b4d68` by `make synth` (`THREADS=2`), `make gds`
+(`THREADS=8`), `make eco` and `make keylock` (`THREADS=4`) and `make compact`
+(`THREADS=6`), and each level was signed off once with `--record` (`runs/signoff.csv`,
+`runs/signoff_14_release_1_6.rst`); the figures below come from those runs. A clean
+clone was not rebuilt, and `make signoff`, which runs every step at one thread count,
+was not run whole. Every ECO script and patch of the earlier releases is still used
+by these layouts. Release 1.5 is commit `9f32cee`, release 1.4 `40ce1df`, release 1.3
+`d7bbf8f`, release 1.2 `b16ac6c`, release 1.1 `7c07a26` and release 1.0 `31f5617`;
+each stays buildable from there.
 
 | Target | Specification | Base | I/O revision | Base, lock | I/O revision, lock | Compact derivative | From |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.258 ns | **+0.183 ns: the project's goal missed** (`signoff/pending`) | +0.258 ns | **+0.180 ns: the project's goal missed** | +0.366 ns | sign-off `slack`, `goals` |
-| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.074 ns (fast) | +0.074 ns | +0.074 ns | +0.074 ns | +0.141 ns | sign-off `slack`, `goals` |
-| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress; `m_axis_tready` +0.335 ns | met at 4.0 / 4.4 ns; `m_axis_tready` +0.183 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc`; `make port-margin` |
-| `scan_en` in shift mode | 25% input budget of 40 ns | setup +25.06 ns, hold +0.39 ns (fast); stable 2.66 ns before an edge, held 0.91 ns after | the same tree | the same tree | the same tree | met | sign-off `slack`; `make scan-enable-timing` |
+| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.319 ns | +0.319 ns | +0.319 ns | +0.319 ns | **+0.029 ns: the project's goal missed** (`signoff/pending`) | sign-off `slack`, `goals` |
+| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.137 ns (fast) | +0.137 ns | +0.137 ns | +0.137 ns | +0.131 ns | sign-off `slack`, `goals` |
+| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress; `m_axis_tready` +0.458 ns | met at 4.0 / 4.4 ns; `m_axis_tready` +0.332 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc`; `make port-margin` |
+| `scan_en` in shift mode | 25% input budget of 40 ns | setup +25.14 ns, hold +0.34 ns (fast); stable 2.63 ns before an edge, held 1.07 ns after | the same tree | the same tree | the same tree | met | sign-off `slack`; `make scan-enable-timing` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | no violation | no violation | no violation | sign-off `electrical` |
-| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | 0.442 ns slow, 0.168 ns fast | the same tree | the same tree | the same tree | 0.504 ns slow, 0.197 ns fast | `scripts/clock_check.py` |
-| Insertion delay | 2.7 ns | 2.279 ns slow | the same | the same | the same | 2.208 ns slow | `scripts/clock_check.py` |
-| SRAM clock no later than its captures | lead at least 0 | met: 0.037 ns slow and 0.019 ns fast at least (`u_key_hi`) | the same tree | the same tree | the same tree | **missed on `u_key_hi` and `u_key_lo`: -0.093 and -0.089 ns slow, -0.034 and -0.031 ns fast** | `scripts/clock_check.py`; `signoff/pending` |
+| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | 0.547 ns slow, 0.229 ns fast | the same tree | the same tree | the same tree | 0.396 ns slow, 0.151 ns fast | `scripts/clock_check.py` |
+| Insertion delay | 2.7 ns | 2.195 ns slow | the same | the same | the same | 2.136 ns slow | `scripts/clock_check.py` |
+| SRAM clock no later than its captures | lead at least 0 | met: 0.102 ns slow (`u_fresh_hi`) and 0.029 ns fast (`u_fresh_lo`) at least | the same tree | the same tree | the same tree | met: 0.100 ns slow and 0.029 ns fast at least (`u_fresh_lo`); the key stack 0.196 and 0.212 ns | `scripts/clock_check.py` |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | 5.00 | 5.00 | 5.00 | 5.00 | sign-off bench, run `test=workload` |
-| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block once a stream has settled (10.0 with one engine) | **missed in two verify-first kinds: 5.056 at worst; 2 of the 80 streams of the rates run and 12 of 9,132 in the sweep above 5.0**; one engine 10.000 in every stream | the same RTL | the same | the same | the same | sign-off bench, run `test=rates` (fails, `signoff/pending`); `make rate-sweep`; `make rates-one-engine` |
+| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block once a stream has settled (10.0 with one engine) | **missed in one verify-first kind: 5.011; 1 of the 80 streams of the rates run and 6 of 9,132 in the sweep above 5.0**; one engine 10.000 in every stream | the same RTL | the same | the same | the same | sign-off bench, run `test=rates` (fails, `signoff/pending`); `make rate-sweep`; `make rates-one-engine` |
 | Latency, one-block PDU | at most 30 cycles | 30 | 30 | 30 | 30 | 30 | sign-off bench, run `test=workload` |
 | Core accesses behind a held egress | answered; the interface's waits only | every access of an idle context within 64 cycles (6 to 38) | the same RTL | the same | the same | the same | sign-off bench, run `test=backpressure` |
-| Power, workload run | the project's goal at most 50 mW | 37.49 mW | 37.50 mW | 37.49 mW | 37.51 mW | 36.78 mW | sign-off `power`, `goals` |
-| Power split | recorded | internal 20.86, switching 16.62, clock 5.93, sequential 15.00, combinational 12.68 mW | internal 20.86, switching 16.63, clock 5.93, sequential 15.00, combinational 12.69 mW | internal 20.86, switching 16.62, clock 5.93, sequential 15.01, combinational 12.68 mW | internal 20.86, switching 16.64, clock 5.93, sequential 15.01, combinational 12.70 mW | internal 21.87, switching 14.89, clock 6.43, sequential 14.86, combinational 11.61 mW | sign-off `power` |
-| Registers behind a clock gate | the specification's gating plan, at least 70% | 7,220 of 8,525 (84.7%), 53 gates | the same | the same | the same | 7,220 of 8,529 (84.7%), 53 gates | `make gated-share` |
-| Size | about 31,000 cells (ceiling 62,000) | 42,690 logic cells after synthesis (44,476 with buffers); 62,447 placed, 969 of them spares | the same | 42,630 logic cells after synthesis; 62,447 placed | the same | 42,690 logic cells after synthesis (the base's netlist); 64,060 placed, 1,003 of them spares | sign-off `size`, `placement` |
-| Outline, utilization | 2:1 die, 50%; die at most 3,712,000 um2 | die 2,697.60 x 1,348.80 um (3,638,523 um2, 2:1); 47.5% after synthesis, 56.2% routed | the same | the same | the same | its own: 2:1 die of at most 2,969,000 um2; 2,436.48 x 1,218.24 um (2,968,217 um2), 58.4% after synthesis, 69.9% routed | sign-off `goals`, `placement`; `scripts/check_floorplan.py` |
-| Area | - | core 2,657.28 x 1,300.32 um, standard cells 1,056,743 um2 | the same | the same | the same | core 2,396.16 x 1,171.80 um, standard cells 1,078,666 um2 | sign-off `placement` |
-| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, 57 spare clusters with three unit boxes | egress on the north edge | as the base | as the I/O revision | 876 pins on the base's edges, egress on the east edge; 20 um halos, 8 chains, 59 spare clusters | `scripts/check_floorplan.py` |
+| Power, workload run | the project's goal at most 50 mW | 38.22 mW | 38.24 mW | 38.22 mW | 38.24 mW | 36.40 mW | sign-off `power`, `goals` |
+| Power split | recorded | internal 21.66, switching 16.54, clock 6.55, sequential 15.05, combinational 12.75 mW | internal 21.66, switching 16.56, clock 6.55, sequential 15.05, combinational 12.76 mW | internal 21.66, switching 16.55, clock 6.55, sequential 15.05, combinational 12.75 mW | internal 21.66, switching 16.57, clock 6.55, sequential 15.05, combinational 12.77 mW | internal 21.41, switching 14.98, clock 5.95, sequential 15.06, combinational 11.51 mW | sign-off `power` |
+| Registers behind a clock gate | the specification's gating plan, at least 70% | 7,549 of 8,872 (85.1%), 56 gates | the same | the same | the same | 7,549 of 8,886 (85.0%), 56 gates | `make gated-share` |
+| Size | about 31,000 cells (ceiling 62,000) | 43,740 logic cells after synthesis (45,637 with buffers); 65,699 placed, 1,020 of them spares | the same | 43,878 logic cells after synthesis; 65,699 placed | the same | 43,740 logic cells after synthesis (the base's netlist); 64,880 placed, 1,139 of them spares | sign-off `size`, `placement` |
+| Outline, utilization | 2:1 die, 50%; die at most 3,712,000 um2 | die 2,697.60 x 1,348.80 um (3,638,523 um2, 2:1); 48.2% after synthesis, 57.8% routed | the same | the same | the same | its own: 2:1 die of at most 2,969,000 um2; 2,436.48 x 1,218.24 um (2,968,217 um2), 59.3% after synthesis, 70.8% routed | sign-off `goals`, `placement`; `scripts/check_floorplan.py` |
+| Area | - | core 2,657.28 x 1,300.32 um, standard cells 1,112,191 um2 | the same | the same | the same | core 2,396.16 x 1,171.80 um, standard cells 1,103,565 um2 | sign-off `placement` |
+| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, 60 spare clusters with three unit boxes | egress on the north edge | as the base | as the I/O revision | 876 pins on the base's edges, egress on the east edge; 20 um halos, 8 chains, 67 spare clusters | `scripts/check_floorplan.py` |
 | ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added or moved | 0 changed | 0 changed | - | sign-off `frozen`, `goals` |
 | Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
-| Density and the kit's extra DRC rules | the kit's rules | not run on release 1.5's layouts | not run | not run | not run | not run | `make decks` |
-| Static IR drop | 3% per rail | 0.14% (1.70 mV) | 0.14% | 0.14% | 0.14% | 0.10% (1.18 mV) | sign-off `ir` |
-| Coverage | 90% of lines and branches | **not judged while `rates` fails**; 99.82%, 98.68% on a copy of the bench without the rate failures | the same | not judged | the same | not judged | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | **not judged while `rates` fails**; 28 of 30, 17 of 20 on a copy of the bench without the rate failures | the same | not judged | the same | not judged | sign-off `mutants` |
+| Density and the kit's extra DRC rules | the kit's rules | not run on release 1.6's layouts | not run | not run | not run | not run | `make decks` |
+| Static IR drop | 3% per rail | 0.09% (1.12 mV) | 0.09% | 0.09% | 0.09% | 0.12% (1.47 mV) | sign-off `ir` |
+| Coverage | 90% of lines and branches | **not judged while `rates` fails**; 99.82%, 98.68% on a copy of the bench without the rate failure | the same | not judged | the same | not judged | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | **not judged while `rates` fails**; 28 of 30, 17 of 20 on a copy of the bench without the rate failure | the same | not judged | the same | not judged | sign-off `mutants` |
 | Planted bench faults | caught | 2 of 2 | 2 of 2 | 3 of 3 (with the ignored lock) | 3 of 3 | 2 of 2 | sign-off `faults` |
 | Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | pass | pass | pass | pass | `tests/scan`, `tests/xcheck` |
 
@@ -120,81 +115,79 @@ and vectors are, and `signoff lock` passes. The lock revisions build from that R
 and bench with one patch (`eco/keylock/keylock.patch`, applied by `make
 keylock-source` to a copy).
 
-Closed in release 1.5:
+Closed in release 1.6:
 
-- The single-length rate of long PDUs: generate, verify and alternating streams of
-  one length that start with a generate PDU meet 5.0 cycles per block at every length
-  of 0 to 768 bytes, once settled; release 1.4 missed 385 of 6,104 such streams
-  (`runs/rate_04_staging_give_back.rst`).
-- The interface states when a stream has settled (its last egress beats repeat with
-  a period of one or two groups) and how the testbench measures it (Performance),
-  and its Block timing gives the staging rule and the late first block's hold, so
-  that each cycle can still be worked out from the rules.
-- The own clock check's SRAM rule on the base and its three revisions: every SRAM
-  clock now arrives ahead of its capture registers (least lead 0.037 ns slow,
-  0.019 ns fast, on `u_key_hi`).
-- Review: the staging repair was reviewed before the layouts (review cases F1 to F4
-  in `doc/design_review.rst`); the unbounded hold that it found is bounded.
+- The single-length rate of verify-first streams of 24 to 30-byte PDUs alternating
+  with one PDU length: with the eighth record no engine thread waits between blocks
+  in such a stream (`runs/rate_05_eighth_record.rst`).
+- The I/O revision's setup margin: +0.319 ns (+0.332 ns at `m_axis_tready`), over the
+  project's goal of +0.20 ns; the base's hold repair put no delay cell behind that
+  input this time.
+- The own clock check's SRAM rule on the compact derivative: every SRAM clock arrives
+  ahead of its captures (the key stack by 0.196 and 0.212 ns at the slow corner), with
+  a skew of 0.396 ns.
+- Review: the eighth record was reviewed before the layouts (review cases G1 to G5 in
+  `doc/design_review.rst`); the interface's held-egress count is corrected.
 
 Open, with figures and causes:
 
-- The single-length rate with two engines in alternating streams that start with a
-  verify PDU: one payload of 689 to 692 and 727 to 728 bytes on FV 4, ML 8 contexts
-  runs at 5.011 cycles per block, and one PDU length of 25 to 30 bytes on FV 8, ML 16
-  contexts at 5.056 (12 of 9,132 streams of `make rate-sweep`). In the first, one PDU
-  of each group waits for staging room and its first block then delays the other
-  threads by two cycles; a trial that held that block back read 5.108. The second is
-  bound by the seven PDU records; a trial with an eighth read 4.969. Both misses were
-  there before the repair, with the same figures. The `rates` run fails on these two
-  streams and stays in the sign-off's bench as a listed miss (`signoff/pending`), so
-  the sign-off's coverage and mutant checks, which need every run to pass, judge
-  nothing, and its gate-level runs of `rates` fail as the RTL's do. On a copy of the
-  bench whose `rates` prints the two misses without failing, the same sign-off
-  checks give 99.82% of lines, 98.68% of branches, and 28 of 30 and 17 of 20 mutants
-  caught, with the same five survivors (`tb/README.rst`).
-- The I/O revision's worst setup slack is +0.183 ns (+0.180 ns with the lock),
-  under the project's goal of +0.20 ns; the specification's clock is met. The path
-  runs from `m_axis_tready`, 264 um from its new pin on the north edge, through the
-  delay cell that the base's hold repair put behind that input, into the egress
-  drain count (+0.335 ns on the base). The revision may change no cell of the base's
-  netlist, and a buffer next to the pin made the path slower (`signoff/pending`).
-- The own clock check finds the compact derivative's key macros' clocks after their
-  captures: `u_key_hi` by 0.093 ns and `u_key_lo` by 0.089 ns at the slow corner
-  (0.034 and 0.031 ns at the fast), against the project's rule that an SRAM's clock
-  arrives no later than its captures (`signoff/pending`). With the capture gates'
-  trees balanced it met the rule but its skew rose to 0.83 ns, over the limit of
-  0.6 ns, and aiming its key taps at more lead found no earlier net. The sign-off
-  times these reads with their real clocks and passes them.
-- The kit's density rules and extra DRC rules were not run on release 1.5's layouts
+- The single-length rate with two engines in the alternating stream with one payload
+  that starts with a verify PDU, on FV 4, ML 8 contexts: 689 to 692 and 727 to 728
+  bytes run at 5.011 cycles per block (6 of 9,132 streams of `make rate-sweep`). One
+  PDU of each group waits for staging room, and its first block then delays the other
+  threads by two cycles. Five changes to the selection rules and to staging ran that
+  stream at 5.000 and made 24 to 101 other streams miss (`runs/rate_05_eighth_record.rst`),
+  so none is in the RTL. The `rates` run fails on this stream and stays in the
+  sign-off's bench as a listed miss (`signoff/pending`), so the sign-off's coverage
+  and mutant checks, which need every run to pass, judge nothing, and its gate-level
+  runs of `rates` fail as the RTL's do. On a copy of the bench whose `rates` prints
+  the miss without failing, the same sign-off checks give 99.82% of lines, 98.68% of
+  branches, and 28 of 30 and 17 of 20 mutants caught (`tb/README.rst`).
+- The compact derivative's worst setup slack is +0.029 ns, under the project's goal
+  of +0.20 ns (release 1.5: +0.366 ns); the specification's clock is met. The path
+  runs from a K1 capture register beside the key stack, whose clock arrives 0.20 ns
+  after engine 0's, through the K2 fold into round 1. The larger netlist made the
+  derivative place at a density of 0.75 instead of 0.70, where its global route had
+  overflowed, and detailed routing's repair stopped short on these paths
+  (`signoff/pending`, `runs/signoff_14_release_1_6.rst`).
+- The six-context mixed-length figure reads 5.35 cycles per block against release
+  1.5's 5.34: the stream's last PDU waits for the PDU six places before it on its
+  context, which now retires four cycles later, although 33 of the 40 PDUs leave
+  earlier.
+- The kit's density rules and extra DRC rules were not run on release 1.6's layouts
   (`make decks`, over an hour a run); the block carries no fill, and release 1.3's
   layouts failed 12 and 13 density minimums without it.
-- `make views` and `make idle-power` were not run on release 1.5's layouts; the
-  integration notes say which of their figures are from release 1.4.
+- `make views` and `make idle-power` were not run on release 1.6's layouts; the
+  integration notes say which of their figures are from earlier releases.
 - The layouts were not rebuilt in a clean clone.
-- Mutants 10, 28, 95, 102 and 107 of the draw survive and are argued equivalent or
+- Mutants 10, 27, 95, 102 and 107 of the draw survive and are argued equivalent or
   not observable at the ports in `tb/README.rst`. The stimulus that found review case
   F1 is not a testbench run.
 - The power figures come from OpenROAD, as the sign-off's do. The layout tool reads
   release 1.1's idle block at 28.41 mW against OpenROAD's 43.80 mW, because OpenROAD
   adds a flop clock pin's unconditional power group to its matching conditional one
   (`tools/README.rst`).
-- Mixed-length multi-block PDUs run at 5.38 cycles per block on distinct contexts and
-  5.34 over six contexts; the specification holds PDUs of one length to the rate, not
+- Mixed-length multi-block PDUs run at 5.20 cycles per block on distinct contexts and
+  5.35 over six contexts; the specification holds PDUs of one length to the rate, not
   mixed ones (`doc/interface.rst`, Performance).
-- The block is about 1.4 times the planned 31,000 cells (42,690 logic cells); most of
+- The block is about 1.4 times the planned 31,000 cells (43,740 logic cells); most of
   the excess is the core's per-PDU state (`runs/synth_01_engine_count.rst`).
-- The spare boxes hold 47%, 41% and 33% of the control, command and tag units'
-  registers in the base (the farthest, a control register, 401.4 um from a complete
-  cluster) and 64%, 57% and 55% in the derivative, whose box check asks for half.
+- The spare boxes hold 50%, 33% and 29% of the control, command and tag units'
+  registers in the base (the farthest, a control register, 402.4 um from a complete
+  cluster) and 62%, 58% and 50% in the derivative, whose box check asks for half.
 - The lock's bench runs one seed in the sign-off; it cuts a carried install with a
   control reset at one point only (`tb/README.rst`, Limits). A scan shift can set or
   clear the lock, as it can every register.
 - The thread probe (`tb/probes/thread_probe.sv`) still labels six records and counts
-  records 0 to 5 only; it is locked. The rule that the lowest-numbered thread goes
+  records 0 to 5 only, although the block has eight; it is locked. The rule that the lowest-numbered thread goes
   first when two wait together is compared with the ports nowhere (`tb/README.rst`).
 - `make lockstep` compares release 1.3's RTL with release 1.1's; it does not apply
   to the repaired RTL, whose block starts and egress gaps differ by design.
 - No I/O or lock revision is made of the compact derivative (review case C4).
+- `test=workload` fails on seeds 3 and 27 of 1 to 100 at 5.004 cycles per block (one
+  cycle in 1,201); the sign-off runs seed 1, and the cause was not traced (review case
+  G4). `make bank-duty` fails, because `tests/power/banks.tsv` was read from the RTL of
+  `e4f6d8f` and splits the record banks into six (review case G3).
 - Other known weaknesses of the testbench are listed in `tb/README.rst`.
 
 ## Using the repository
