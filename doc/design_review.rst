@@ -626,7 +626,10 @@ The probe flagged nothing, and the review found no RTL fault.
      - ``test=workload`` fails on seeds 3 and 27 of 1 to 100 with either record count:
        1,201 cycles for 240 PDUs, 5.004 cycles per block, against the limit of 5.0.
      - minor
-     - Open (``tb/README.rst``, Limits). The sign-off runs seed 1.
+     - None in the RTL: in seed 3, windows of 240 PDUs take 1,198 to 1,202 cycles
+       depending on where they start, since each PDU's last beat falls at its own
+       place in its 5-cycle slot (``tb/README.rst``, Limits). The sign-off runs
+       seed 1.
      - review runs
    * - G5
      - The held-egress case sends ``HELD_PDUS`` = 11 PDUs whatever the engine count, so a

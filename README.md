@@ -185,8 +185,9 @@ Open, with figures and causes:
   to the repaired RTL, whose block starts and egress gaps differ by design.
 - No I/O or lock revision is made of the compact derivative (review case C4).
 - `test=workload` fails on seeds 3 and 27 of 1 to 100 at 5.004 cycles per block (one
-  cycle in 1,201); the sign-off runs seed 1, and the cause was not traced (review case
-  G4). `make bank-duty` fails, because `tests/power/banks.tsv` was read from the RTL of
+  cycle in 1,201) in its fixed window; other windows of 240 PDUs in seed 3 take 1,198
+  to 1,202 cycles, so the block keeps one PDU every 5 cycles, but the run's check
+  fails on those seeds (review case G4; the sign-off runs seed 1). `make bank-duty` fails, because `tests/power/banks.tsv` was read from the RTL of
   `e4f6d8f` and splits the record banks into six (review case G3).
 - Other known weaknesses of the testbench are listed in `tb/README.rst`.
 
