@@ -67,7 +67,9 @@ The release changes the block and its layout settings:
 The layouts were built from commit `64b4d68` by `make synth` (`THREADS=2`), `make gds`
 (`THREADS=8`), `make eco` and `make keylock` (`THREADS=4`) and `make compact`
 (`THREADS=6`), and each level was signed off once with `--record` (`runs/signoff.csv`,
-`runs/signoff_14_release_1_6.rst`); the figures below come from those runs. A clean
+`runs/signoff_14_release_1_6.rst`); the figures below come from those runs, and the
+compact derivative's verdict from a second sign-off once its setup goal was listed
+as open. A clean
 clone was not rebuilt, and `make signoff`, which runs every step at one thread count,
 was not run whole. Every ECO script and patch of the earlier releases is still used
 by these layouts. Release 1.5 is commit `9f32cee`, release 1.4 `40ce1df`, release 1.3
