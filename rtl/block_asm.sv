@@ -32,9 +32,6 @@ module block_asm #(
   input  logic [8:0]                          allocate_start,
   input  logic                                allocate_beat0_valid,
 
-  // Staging has no room for another PDU of 768 bytes
-  input  logic                                low_room,
-
   // Record writes
   output logic                                check,
   output logic [RECORD_BITS-1:0]              check_index,
@@ -72,8 +69,8 @@ module block_asm #(
   output logic [NUM_ENGINES-1:0]              wake,
   input  logic [THREADS-1:0]                  thread_ready,
   output logic [THREADS-1:0]                  thread_start,
-  output logic [NUM_ENGINES-1:0]              first,
-  output logic [127:0]                        block,
+  output logic [THREADS-1:0]                  first,
+  output logic [THREADS-1:0][127:0]           block,
   output logic [127:0]                        key,
   input  logic [THREADS-1:0]                  thread_done,
   input  logic [THREADS-1:0][127:0]           thread_mac,
@@ -94,6 +91,9 @@ module block_asm #(
 
   // Cycles from selection to start for a job that reads both staging beats
   localparam logic [4:0] NEXT_LEAD = 5'd5;
+
+  // Cycles before a thread's finish from which its next block can be selected
+  localparam logic [4:0] PREPARE_WINDOW = 5'd12;
 
   // Cycles from selection to start for a job that reads no staging beat, and
   // for the install job
@@ -120,6 +120,11 @@ module block_asm #(
   logic [THREADS-1:0][8:0]             address;
   logic [THREADS-1:0]                  complete;
   logic [THREADS-1:0]                  final_block;
+  logic [THREADS-1:0]                  run_final;
+
+  // Next blocks prepared ahead of their thread's finish
+  logic [THREADS-1:0]                  pending;
+  logic [THREADS-1:0][127:0]           prepared;
 
   // Job in preparation
   logic                   job_active;
@@ -158,6 +163,9 @@ module block_asm #(
   logic [13:0]            selected_base;
   logic [8:0]             selected_address;
   logic [15:0]            selected_carry;
+  logic                   selected_early;
+  logic                   selected_wait;
+  logic                   job_load;
 
   // Install job
   logic                   install_started;
@@ -168,6 +176,7 @@ module block_asm #(
 
   for (genvar i = 0; i < THREADS; i++) begin : g_final
     assign final_block[i] = block_number[i] == last_block[i];
+    assign run_final[i]   = final_block[i] & ~pending[i];
   end
 
   assign thread_record  = owner;
@@ -177,11 +186,12 @@ module block_asm #(
   // Threads waiting for their next block
   logic [THREADS-1:0]     continuing;
   logic [THREADS-1:0]     continue_now;
+  logic [THREADS-1:0]     continue_soon;
   logic                   continue_any;
+  logic                   continue_urgent;
   logic [THREAD_BITS-1:0] continue_thread;
 
-  // A thread's next block is selected its own lead ahead of the thread's
-  // finish, so that the job register is never held by a block that waits
+  // Lead of each thread's next block
   logic [THREADS-1:0][4:0] next_lead;
 
   for (genvar i = 0; i < THREADS; i++) begin : g_next_lead
@@ -189,24 +199,39 @@ module block_asm #(
                         : (($signed(base[i]) < -14'sd18) ? 5'd4 : SHORT_LEAD);
   end
 
+  // Take the thread whose next block is due soonest, less its lead; the
+  // lowest-numbered one of a tie
+  logic [THREADS-1:0][5:0] slack;
+  logic [5:0]              least_slack;
+
   always_comb begin
-    continue_any    = 1'b0;
-    continue_thread = '0;
-    for (int i = THREADS - 1; i >= 0; i--) begin
-      continuing[i] = owned[i] & ~owned_install[i] & ~final_block[i]
+    for (int i = 0; i < THREADS; i++) begin
+      slack[i] = 6'(due[i]) - 6'(next_lead[i]);
+      continuing[i] = owned[i] & ~owned_install[i] & ~final_block[i] & ~pending[i]
                     & ~(job_active & (job_kind == JOB_NEXT) & (job_thread == THREAD_BITS'(i)))
-                    & ~(selected & (selected_kind == JOB_NEXT) & (selected_thread == THREAD_BITS'(i)));
-      continue_now[i] = continuing[i] & (due[i] <= next_lead[i]);
-      if (continue_now[i]) begin
-        continue_any    = 1'b1;
+                    & ~((selected | selected_wait) & (selected_kind == JOB_NEXT)
+                        & (selected_thread == THREAD_BITS'(i)));
+      continue_now[i]  = continuing[i] & (due[i] <= next_lead[i]);
+      continue_soon[i] = continuing[i] & (due[i] <= next_lead[i] + PREPARE_WINDOW);
+    end
+    continue_urgent = |continue_now;
+    continue_any    = |continue_soon;
+    continue_thread = '0;
+    least_slack     = 6'sd31;
+    for (int i = 0; i < THREADS; i++) begin
+      if (continue_soon[i] & ($signed(slack[i]) < $signed(least_slack))) begin
         continue_thread = THREAD_BITS'(i);
+        least_slack     = slack[i];
       end
     end
   end
 
-  // Start the prepared block
+  // Start the assembled block
   logic                   job_ready_now;
   logic                   job_starting;
+  logic                   job_transfer;
+  logic                   job_leaving;
+  logic [THREADS-1:0]     job_start;
   logic [THREADS-1:0]     free_now;
   logic [THREADS-1:0]     free_pick;
   logic [THREAD_BITS-1:0] started_thread;
@@ -216,31 +241,36 @@ module block_asm #(
   always_comb begin
     free_pick = '0;
     for (int i = THREADS - 1; i >= 0; i--) begin
-      free_now[i] = ~owned[i] | (thread_done[i] & ~owned_install[i] & final_block[i]);
+      free_now[i] = ~owned[i] | (thread_done[i] & ~owned_install[i] & run_final[i]);
       if (free_now[i] & thread_ready[i]) begin
         free_pick    = '0;
         free_pick[i] = 1'b1;
       end
     end
 
-    thread_start = '0;
+    job_start = '0;
     if (job_ready_now) begin
       if (job_kind == JOB_NEXT) begin
-        thread_start[job_thread] = thread_ready[job_thread];
+        job_start[job_thread] = thread_ready[job_thread];
       end else begin
-        thread_start = free_pick;
+        job_start = free_pick;
       end
     end
 
     started_thread = '0;
     for (int i = 0; i < THREADS; i++) begin
-      if (thread_start[i]) begin
+      if (job_start[i]) begin
         started_thread = THREAD_BITS'(i);
       end
     end
   end
 
-  assign job_starting = |thread_start;
+  // A next block whose thread cannot start yet moves to the thread's
+  // prepared block, and the thread starts it as it finishes
+  assign thread_start = job_start | (pending & thread_ready);
+  assign job_starting = |job_start;
+  assign job_transfer = job_ready_now & (job_kind == JOB_NEXT) & ~thread_ready[job_thread];
+  assign job_leaving  = job_starting | job_transfer;
 
   // Room for a job that does not continue a thread, for each lead
   // A thread counts if it is free, or finishes the last block of its PDU
@@ -253,7 +283,7 @@ module block_asm #(
     room_within = '0;
     for (int lead = 3; lead <= 5; lead++) begin
       for (int i = 0; i < THREADS; i++) begin
-        if (~thread_start[i] & ~first_target[i] & (~owned[i] | (~owned_install[i] & final_block[i]
+        if (~thread_start[i] & ~first_target[i] & (~owned[i] | (~owned_install[i] & run_final[i]
                                                                 & (due[i] <= 5'(lead))))) begin
           room_within[lead] = 1'b1;
         end
@@ -331,12 +361,12 @@ module block_asm #(
   assign continue_read_odd  = $signed(continue_base) < -14'sd10;
   assign continue_complete  = complete[continue_thread];
 
-  // Choose the next job: continuations first, then an install, then a new PDU
-  // A job can be selected in the cycle before a continuation starts, because
-  // its fields wait a cycle in the selection registers. The continuation
-  // starts in the next cycle when its thread finishes then, or has finished
-  // and takes its turn then; an idle thread's turn comes every other cycle.
-  logic job_thread_ready_next;
+  // Choose the next job: a continuation due within its lead, then an install,
+  // then a new PDU, then a continuation due within the preparation window.
+  // A job can be selected in the cycle before the job register frees for
+  // certain, because its fields wait a cycle in the selection registers. A
+  // continuation frees it when it is assembled, by starting or by moving to
+  // its thread's prepared block.
   logic job_starts_next;
   logic selectable;
   logic select_next;
@@ -350,53 +380,76 @@ module block_asm #(
 
   for (genvar i = 0; i < THREADS; i++) begin : g_free_next
     assign free_ready_next[i] = (~owned[i] & ~thread_ready[i])
-                              | (owned[i] & ~owned_install[i] & final_block[i] & (due[i] == 5'd1));
+                              | (owned[i] & ~owned_install[i] & run_final[i] & (due[i] == 5'd1));
   end
 
-  assign job_thread_ready_next = (due[job_thread] == 5'd1)
-                               | ((due[job_thread] == 5'd0) & ~thread_ready[job_thread]);
-  assign job_starts_next   = job_active & (job_kind == JOB_NEXT) & (job_step >= job_ready_step - 3'd1)
-                           & job_thread_ready_next;
+  assign job_starts_next   = job_active & (job_kind == JOB_NEXT) & ~job_leaving
+                           & (job_step >= job_ready_step - 3'd1);
   assign first_starts_next = job_active & (job_kind == JOB_FIRST) & (job_step >= job_ready_step - 3'd1)
                            & (|free_ready_next);
-  assign first_target      = (job_active & (job_kind == JOB_FIRST) & ~job_starting)
-                           ? free_ready_next & ~(free_ready_next - 1'b1) : '0;
+  // A job can also be selected two cycles before the job register frees for
+  // certain. It then waits a cycle in the selection registers, and its first
+  // assembly step reads them in the cycle in which the job register frees.
+  logic [THREADS-1:0] free_ready_two;
+  logic               job_ready_two;
+  logic               job_starts_two;
+  logic               first_starts_two;
+  logic               select_early;
 
-  // While staging is short of room, a first block waits as long as it would
-  // hold the job register past the cycle in which a running thread's next
-  // block must be selected. A PDU that comes late for want of staging room
-  // then delays its own thread only, which moves that thread's finish away
-  // from the others' instead of delaying all four. The running threads'
-  // schedule repeats every block time, so the wait ends after one block time
-  // even where three threads leave no such cycle.
-  logic [THREADS-1:0] imminent;
-  logic               first_held;
-  logic               first_defer;
-  logic [4:0]         first_wait;
-
-  for (genvar i = 0; i < THREADS; i++) begin : g_imminent
-    assign imminent[i] = continuing[i] & (due[i] < 5'(first_lead) + next_lead[i] - 5'd1);
+  for (genvar i = 0; i < THREADS; i++) begin : g_free_two
+    assign free_ready_two[i] = (free_now[i] & thread_ready[i])
+                             | (owned[i] & ~owned_install[i] & run_final[i] & (due[i] == 5'd2));
   end
 
-  assign first_held  = selectable & ~continue_any & eligible & room_within[first_lead] & low_room & (|imminent);
-  assign first_defer = first_held & (first_wait != BLOCK_CYCLES + 5'd1);
+  assign job_ready_two    = job_active & ~job_leaving & (job_step >= job_ready_step - 3'd2);
+  assign job_starts_two   = job_ready_two & (job_kind == JOB_NEXT) & ~job_starts_next;
+  assign first_starts_two = job_ready_two & (job_kind == JOB_FIRST) & ~first_starts_next & (|free_ready_two);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_wait <= '0;
-    end else if (check) begin
-      first_wait <= '0;
-    end else if (first_defer) begin
-      first_wait <= first_wait + 5'd1;
+  always_comb begin
+    first_target = '0;
+    if (job_active & (job_kind == JOB_FIRST) & ~job_leaving) begin
+      first_target = first_starts_next ? (free_ready_next & ~(free_ready_next - 1'b1))
+                                       : (free_ready_two & ~(free_ready_two - 1'b1));
     end
   end
 
-  assign selectable     = ~selected & (~job_active | job_starting | job_starts_next | first_starts_next);
-  assign select_next    = selectable & continue_any;
-  assign select_install = selectable & ~continue_any & install_request & ~install_started
-                        & room_within[INSTALL_LEAD];
-  assign select_first   = selectable & ~continue_any & ~select_install & eligible
-                        & room_within[first_lead] & ~first_defer;
+  // A first block or an install goes ahead of a next block that is not yet
+  // due within its lead, because the next block can still be prepared in time.
+  // A job selected two cycles before the one in the job register leaves
+  // changes the key and subkey captures only after that job has started.
+  logic first_ready;
+  logic install_ready;
+  logic early_window;
+  logic next_ok;
+  logic first_ok;
+  logic install_ok;
+
+  // A first block due within three cycles of its selection also holds back a
+  // next block that is not yet due, which would take the job register then
+  logic first_near;
+
+  always_comb begin
+    first_near = 1'b0;
+    for (int i = 0; i < THREADS; i++) begin
+      if (~thread_start[i] & ~first_target[i] & (~owned[i] | (~owned_install[i] & run_final[i]
+                                                              & (due[i] <= 5'(first_lead) + 5'd3)))) begin
+        first_near = eligible;
+      end
+    end
+  end
+
+  assign first_ready    = eligible & room_within[first_lead];
+  assign install_ready  = install_request & ~install_started & room_within[INSTALL_LEAD];
+  assign selectable     = ~selected & ~selected_wait
+                        & (~job_active | job_leaving | job_starts_next | first_starts_next);
+  assign early_window   = ~selected & ~selected_wait & ~selectable & (job_starts_two | first_starts_two);
+  assign next_ok        = continue_any & (selectable | early_window);
+  assign first_ok       = first_ready & (selectable | early_window);
+  assign install_ok     = install_ready & selectable;
+  assign select_next    = next_ok & (continue_urgent | ~(first_ok | install_ok | first_near));
+  assign select_install = install_ok & ~continue_urgent;
+  assign select_first   = first_ok & ~continue_urgent & ~install_ok;
+  assign select_early   = (select_next | select_first) & ~selectable;
 
   assign check          = skip | refuse | select_first;
   assign check_index    = next_record;
@@ -418,10 +471,14 @@ module block_asm #(
   // Selection stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      selected      <= 1'b0;
-      selected_kind <= JOB_FIRST;
+      selected       <= 1'b0;
+      selected_kind  <= JOB_FIRST;
+      selected_early <= 1'b0;
+      selected_wait  <= 1'b0;
     end else begin
-      selected <= select_next | select_install | select_first;
+      selected       <= select_next | select_install | select_first;
+      selected_early <= select_early;
+      selected_wait  <= selected & selected_early;
       if (select_next | select_install | select_first) begin
         selected_kind <= select_next ? JOB_NEXT : (select_install ? JOB_INSTALL : JOB_FIRST);
       end
@@ -481,21 +538,23 @@ module block_asm #(
       job_active <= 1'b0;
       job_kind   <= JOB_FIRST;
       job_step   <= 3'd0;
-    end else if (selected) begin
+    end else if (job_load) begin
       job_active <= 1'b1;
       job_kind   <= selected_kind;
-      job_step   <= 3'd2;
-    end else if (job_starting) begin
+      job_step   <= selected_wait ? 3'd3 : 3'd2;
+    end else if (job_leaving) begin
       job_active <= 1'b0;
     end else if (job_active & (job_step != 3'd5)) begin
       job_step <= job_step + 3'd1;
     end
   end
 
+  assign job_load = (selected & ~selected_early) | selected_wait;
+
   // Give each engine its own copy of the first-block flag, which fans out
   // to the key select of both its threads
   always_ff @(posedge clk) begin
-    if (selected) begin
+    if (job_load) begin
       job_first <= {NUM_ENGINES{selected_kind != JOB_NEXT}};
     end
   end
@@ -505,13 +564,13 @@ module block_asm #(
 
   clock_gate u_job_gate (
     .clk       (clk),
-    .enable    (selected | (job_active & (job_step == 3'd4) & job_read_odd)),
+    .enable    (job_load | (job_active & (job_step == 3'd4) & job_read_odd)),
     .scan_en   (scan_en),
     .gated_clk (job_clk)
   );
 
   always_ff @(posedge job_clk) begin
-    if (selected) begin
+    if (job_load) begin
       job_record     <= selected_record;
       job_thread     <= selected_thread;
       job_block      <= selected_block;
@@ -598,10 +657,20 @@ module block_asm #(
   logic [15:0]  job_data_id;
   logic         job_beat0_valid;
 
-  assign job_freshness   = record_freshness[job_record];
-  assign job_beat0       = record_beat0[job_record];
-  assign job_data_id     = record_data_id[job_record];
-  assign job_beat0_valid = record_beat0_valid[job_record];
+  logic [RECORD_BITS-1:0] assemble_record;
+  logic [13:0]            assemble_base;
+  logic [7:0]             assemble_block;
+  logic [15:0]            assemble_carry;
+
+  assign assemble_record = selected_wait ? selected_record : job_record;
+  assign assemble_base   = selected_wait ? selected_base : job_base;
+  assign assemble_block  = selected_wait ? selected_block : job_block;
+  assign assemble_carry  = selected_wait ? selected_carry : job_carry;
+
+  assign job_freshness   = record_freshness[assemble_record];
+  assign job_beat0       = record_beat0[assemble_record];
+  assign job_data_id     = record_data_id[assemble_record];
+  assign job_beat0_valid = record_beat0_valid[assemble_record];
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -609,18 +678,18 @@ module block_asm #(
       logic [7:0]  payload;
       logic [7:0]  lane;
 
-      position = job_base + 14'(k);
+      position = assemble_base + 14'(k);
 
       if (k < 2) begin
-        payload = (job_block == 8'd0) ? job_data_id[15 - 8 * k -: 8] : job_carry[8 * k +: 8];
+        payload = (assemble_block == 8'd0) ? job_data_id[15 - 8 * k -: 8] : assemble_carry[8 * k +: 8];
       end else if (k < 10) begin
-        payload = ((job_block == 8'd0) & job_beat0_valid) ? job_beat0[8 * (k - 2) +: 8]
+        payload = ((assemble_block == 8'd0) & job_beat0_valid) ? job_beat0[8 * (k - 2) +: 8]
                                                          : stage_data[8 * (k - 2) +: 8];
       end else begin
         payload = stage_data[8 * (k - 10) +: 8];
       end
 
-      if (((job_block == 8'd0) & (k < 2)) | position[13]) begin
+      if (((assemble_block == 8'd0) & (k < 2)) | position[13]) begin
         lane = payload;
       end else if (position < 14'd8) begin
         lane = job_freshness[63 - 8 * position[2:0] -: 8];
@@ -638,14 +707,16 @@ module block_asm #(
 
   clock_gate u_block_gate (
     .clk       (clk),
-    .enable    (job_active & ((job_step == 3'd2) | ((job_step == 3'd3) & job_read_even)
-                              | ((job_step == 3'd4) & job_read_odd))),
+    .enable    (selected_wait | (job_active & ((job_step == 3'd2) | ((job_step == 3'd3) & job_read_even)
+                              | ((job_step == 3'd4) & job_read_odd)))),
     .scan_en   (scan_en),
     .gated_clk (block_clk)
   );
 
   always_ff @(posedge block_clk) begin
-    if (job_active & (job_step == 3'd2)) begin
+    if (selected_wait) begin
+      block_value <= assembled;
+    end else if (job_active & (job_step == 3'd2)) begin
       block_value <= (job_kind == JOB_INSTALL) ? '0 : assembled;
     end else if (job_active & (job_step == 3'd3) & job_read_even) begin
       block_value[111:48] <= assembled[111:48];
@@ -655,24 +726,51 @@ module block_asm #(
   end
 
   // Engine inputs; the K1 or K2 fold rides in front of round 1
-  assign block = block_value ^ ({128{job_use_k1}} & sub_data) ^ ({128{job_use_k2}} & double(sub_data));
-  assign key   = key_data;
-  assign first = job_first;
-  assign wake  = {NUM_ENGINES{job_active | selected}};
+  // A thread with a prepared block starts it, folded already. The prepared
+  // block is chosen ahead of the fold, so that the subkey capture still sees
+  // one gate and one XOR before the engine.
+  logic [127:0] folded_block;
+
+  assign folded_block = block_value ^ ({128{job_use_k1}} & sub_data) ^ ({128{job_use_k2}} & double(sub_data));
+
+  for (genvar i = 0; i < THREADS; i++) begin : g_block
+    assign block[i] = (pending[i] ? prepared[i] : block_value)
+                    ^ ({128{job_use_k1 & ~pending[i]}} & sub_data)
+                    ^ ({128{job_use_k2 & ~pending[i]}} & double(sub_data));
+    assign first[i] = job_first[i / 2] & ~pending[i];
+  end
+
+  assign key  = key_data;
+  assign wake = {NUM_ENGINES{job_active | selected | selected_wait}};
 
   // Thread bookkeeping
   for (genvar i = 0; i < THREADS; i++) begin : g_thread
-    assign final_done[i] = thread_done[i] & owned[i] & ~owned_install[i] & final_block[i];
+    logic transfer_here;
+
+    assign final_done[i]  = thread_done[i] & owned[i] & ~owned_install[i] & run_final[i];
+    assign transfer_here  = job_transfer & (job_thread == THREAD_BITS'(i));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending[i] <= 1'b0;
+      end else if (transfer_here) begin
+        pending[i] <= 1'b1;
+      end else if (thread_start[i]) begin
+        pending[i] <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         owned[i]         <= 1'b0;
         owned_install[i] <= 1'b0;
         due[i]           <= '0;
-      end else if (thread_start[i]) begin
+      end else if (job_start[i]) begin
         owned[i]         <= 1'b1;
         owned_install[i] <= job_kind == JOB_INSTALL;
         due[i]           <= BLOCK_CYCLES;
+      end else if (thread_start[i]) begin
+        due[i] <= BLOCK_CYCLES;
       end else begin
         if (final_done[i]) begin
           owned[i] <= 1'b0;
@@ -691,7 +789,7 @@ module block_asm #(
 
     clock_gate u_thread_gate (
       .clk       (clk),
-      .enable    (thread_start[i]),
+      .enable    (job_start[i] | transfer_here),
       .scan_en   (scan_en),
       .gated_clk (thread_clk)
     );
@@ -704,6 +802,19 @@ module block_asm #(
       base[i]         <= job_base;
       address[i]      <= job_address;
       complete[i]     <= job_complete;
+    end
+
+    logic prepared_clk;
+
+    clock_gate u_prepared_gate (
+      .clk       (clk),
+      .enable    (transfer_here),
+      .scan_en   (scan_en),
+      .gated_clk (prepared_clk)
+    );
+
+    always_ff @(posedge prepared_clk) begin
+      prepared[i] <= folded_block;
     end
   end
 

@@ -18,7 +18,6 @@ module ingress (
   output logic [63:0]  stage_data,
   input  logic         release_valid,
   input  logic [8:0]   release_beats,
-  output logic         low_room,
 
   // Descriptor of the PDU whose last beat is taken
   output logic         desc_valid,
@@ -37,7 +36,6 @@ module ingress (
 
   localparam int STAGE_BEATS = 512;
   localparam int MAX_BEATS   = 256;
-  localparam int RATE_BEATS  = 96;
 
   // Port registers, two entries
   logic [1:0]       entry_valid;
@@ -97,7 +95,6 @@ module ingress (
   // Take the head beat when staging has room and, on a last beat, lookup has room
   assign stage_this = beat_count < 10'(MAX_BEATS);
   assign room       = used < 10'(STAGE_BEATS);
-  assign low_room   = used > 10'(STAGE_BEATS - RATE_BEATS);
   assign consume    = head_valid & (~stage_this | room) & (~head_last | desc_ready);
   assign pdu_user   = in_pdu ? first_user : head_user;
 

@@ -417,7 +417,6 @@ module secoc_cmac #(
   logic                   emit;
   logic [RECORD_BITS-1:0] emit_index;
   logic [8:0]             drained;
-  logic                   low_room;
   logic [RECORD_BITS-1:0] drain_index;
   logic [THREADS-1:0]                  thread_message;
   logic [THREADS-1:0][RECORD_BITS-1:0] thread_record;
@@ -558,7 +557,6 @@ module secoc_cmac #(
     .stage_data       (stage_write_data),
     .release_valid    (release_valid),
     .release_beats    (release_beats),
-    .low_room         (low_room),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_direction   (desc_direction),
@@ -645,8 +643,8 @@ module secoc_cmac #(
   logic [THREADS-1:0]                  thread_start;
   logic [THREADS-1:0]                  thread_done;
   logic [THREADS-1:0][127:0]           thread_mac;
-  logic [NUM_ENGINES-1:0]              block_first;
-  logic [127:0]                        block_data;
+  logic [THREADS-1:0]                  block_first;
+  logic [THREADS-1:0][127:0]           block_data;
   logic [127:0]                        block_key;
   logic [THREADS-1:0]                  final_done;
 
@@ -674,7 +672,6 @@ module secoc_cmac #(
     .allocate_length     (allocate_length),
     .allocate_start      (allocate_start),
     .allocate_beat0_valid (allocate_beat0_valid),
-    .low_room             (low_room),
     .check               (check),
     .check_index         (check_index),
     .check_error         (check_error),
@@ -722,8 +719,8 @@ module secoc_cmac #(
       .wake    (wake[i]),
       .ready   (thread_ready[2 * i +: 2]),
       .start   (thread_start[2 * i +: 2]),
-      .first   ({2{block_first[i]}}),
-      .block   ({2{block_data}}),
+      .first   (block_first[2 * i +: 2]),
+      .block   (block_data[2 * i +: 2]),
       .key     ({2{block_key}}),
       .done    (thread_done[2 * i +: 2]),
       .mac     (thread_mac[2 * i +: 2])
@@ -906,10 +903,9 @@ module secoc_cmac #(
       (thread_done[i] & u_block_asm.owned[i]) |-> (u_block_asm.due[i] == 5'd0));
   end
 
-  // Starts only on a ready thread, one at a time
+  // Starts only on a ready thread
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
-    (|thread_start) |-> (((thread_start & ~thread_ready) == '0)
-                         && ((thread_start & (thread_start - 1'b1)) == '0)));
+    (|thread_start) |-> ((thread_start & ~thread_ready) == '0));
 
   // One install job per request: none is chosen as the last one reports done
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
