@@ -69,8 +69,8 @@ module block_asm #(
   output logic [NUM_ENGINES-1:0]              wake,
   input  logic [THREADS-1:0]                  thread_ready,
   output logic [THREADS-1:0]                  thread_start,
-  output logic [THREADS-1:0]                  first,
-  output logic [THREADS-1:0][127:0]           block,
+  output logic [NUM_ENGINES-1:0]              first,
+  output logic [NUM_ENGINES-1:0][127:0]       block,
   output logic [127:0]                        key,
   input  logic [THREADS-1:0]                  thread_done,
   input  logic [THREADS-1:0][127:0]           thread_mac,
@@ -726,18 +726,24 @@ module block_asm #(
   end
 
   // Engine inputs; the K1 or K2 fold rides in front of round 1
-  // A thread with a prepared block starts it, folded already. The prepared
-  // block is chosen ahead of the fold, so that the subkey capture still sees
-  // one gate and one XOR before the engine.
+  // Only the thread that has its turn can start on an engine, so its prepared
+  // block, folded already, is chosen by the turn. The choice is made ahead of
+  // the fold, so that the subkey capture still sees one gate and one XOR
+  // before the engine.
   logic [127:0] folded_block;
 
   assign folded_block = block_value ^ ({128{job_use_k1}} & sub_data) ^ ({128{job_use_k2}} & double(sub_data));
 
-  for (genvar i = 0; i < THREADS; i++) begin : g_block
-    assign block[i] = (pending[i] ? prepared[i] : block_value)
-                    ^ ({128{job_use_k1 & ~pending[i]}} & sub_data)
-                    ^ ({128{job_use_k2 & ~pending[i]}} & double(sub_data));
-    assign first[i] = job_first[i / 2] & ~pending[i];
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_block
+    logic         from_prepared;
+    logic [127:0] turn_prepared;
+
+    assign from_prepared = |(pending[2 * e +: 2] & thread_ready[2 * e +: 2]);
+    assign turn_prepared = thread_ready[2 * e + 1] ? prepared[2 * e + 1] : prepared[2 * e];
+    assign block[e]      = (from_prepared ? turn_prepared : block_value)
+                         ^ ({128{job_use_k1 & ~from_prepared}} & sub_data)
+                         ^ ({128{job_use_k2 & ~from_prepared}} & double(sub_data));
+    assign first[e]      = job_first[e] & ~from_prepared;
   end
 
   assign key  = key_data;

@@ -643,8 +643,8 @@ module secoc_cmac #(
   logic [THREADS-1:0]                  thread_start;
   logic [THREADS-1:0]                  thread_done;
   logic [THREADS-1:0][127:0]           thread_mac;
-  logic [THREADS-1:0]                  block_first;
-  logic [THREADS-1:0][127:0]           block_data;
+  logic [NUM_ENGINES-1:0]              block_first;
+  logic [NUM_ENGINES-1:0][127:0]       block_data;
   logic [127:0]                        block_key;
   logic [THREADS-1:0]                  final_done;
 
@@ -719,8 +719,8 @@ module secoc_cmac #(
       .wake    (wake[i]),
       .ready   (thread_ready[2 * i +: 2]),
       .start   (thread_start[2 * i +: 2]),
-      .first   (block_first[2 * i +: 2]),
-      .block   (block_data[2 * i +: 2]),
+      .first   ({2{block_first[i]}}),
+      .block   ({2{block_data[i]}}),
       .key     ({2{block_key}}),
       .done    (thread_done[2 * i +: 2]),
       .mac     (thread_mac[2 * i +: 2])
