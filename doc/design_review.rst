@@ -569,11 +569,11 @@ was found afterwards, by tracing the remaining rate miss.
        (5.011 cycles per block). The hold rule counts the first block's lead from
        its selection, not from its thread's turn.
      - serious
-     - Open. A trial copy that counts from the thread's turn held the block back
-       and ran the 689-byte stream at 5.108, worse. Four further changes to the
-       selection rules and to staging started that block on time and made other
-       streams miss (run record *Rate run 5*); no fix is in the RTL.
-     - bench ``rates`` (fails), ``make rate-sweep``
+     - Prepared next blocks (``d3b8772``, section below): a next block leaves the job
+       register once assembled, so a late first block delays its own thread only,
+       and the hold rule is gone. Changes to the selection rules alone moved the
+       miss to other streams (run records *Rate run 5* and *Rate run 6*).
+     - bench ``rates`` (689 and 727 bytes), ``make rate-sweep``
 
 Eighth record
 -------------
@@ -637,3 +637,66 @@ The probe flagged nothing, and the review found no RTL fault.
      - minor
      - None; the bench takes one engine for the ``rates`` run only.
      - review runs
+
+Prepared next blocks
+--------------------
+
+The prepared next blocks (``d3b8772``: a prepared-block register per thread, next
+blocks selected up to 12 cycles before they are due, and a job selected two cycles
+before the job register frees) were reviewed after the RTL and the restated Block
+timing were written and before the layouts, by a reviewer who had no part in them
+and saw the change, the interface and the specification. The review bound probes
+into the block that check, in every cycle, that no job, selected block or prepared
+block is overwritten before it starts, that every first block starts with its slot's
+key and every K1 or K2 fold uses its slot's subkey, and that every prepared block
+starts as its thread finishes. It ran the twelve bench runs with two engines and with
+one, about 110,000 early selections and 307,000 moves to a prepared block, and ten
+core resets with prepared blocks waiting. The probes flagged nothing, and one of them
+was seen to fail on a copy that selects a job three cycles early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``test=resets,seed=8``: the turn case gives the same egress cycles whichever
+       thread of engine 1 finished last, because the next blocks that tied on engine
+       1 now wait in their prepared blocks, so the bench no longer checks the turn
+       rule.
+     - serious
+     - A new stimulus, in which two next blocks on engine 1 are due with equal slack
+       and their order moves a staging read ahead of an egress read; a copy of the
+       engine that leaves the turn with the thread that finished last fails it.
+     - bench ``resets`` (``tb/README.rst``, Turn after an idle engine 1)
+   * - H2
+     - A next block selected in cycle *c* two cycles before the job register frees
+       waits in the selection register in *c* + 2, and the assembler selects nothing
+       then, where the restated rule let it select in the cycle in which the register
+       frees (``test=random_traffic,seed=2``: a first block selected in cycle 7309
+       instead of 7308, started two cycles later).
+     - serious
+     - *Cepheus-CMAC interface*, Block timing, Selection: no selection in the cycle
+       after that either.
+     - documents; the timing case of ``resets``, worked by hand from the rules
+   * - H3
+     - Working the timing case of ``resets`` by hand from the restated rules gives
+       the RTL's cycles (48, 52, 56, 59 and 194), but item 3 named the oldest PDU
+       "not yet started", which at a first block selected and not yet started would
+       hold a next block back; the rules did not say when a selected block takes the
+       job register.
+     - minor
+     - Item 3 names the oldest PDU whose first block is not yet selected; a block
+       holds the job register from two cycles after its selection (three after an
+       early one) until it frees.
+     - documents; bench ``resets``
+   * - H4
+     - The restated documents held placeholders for figures not yet measured.
+     - minor
+     - Figures put in from the runs.
+     - documents
+

@@ -670,10 +670,9 @@ the figures of single runs, measured as the last column says.
        320th's
    * - PDUs of one length up to 768 bytes, different contexts
      - 5.0 (limit)
-     - **Missed** in one kind of stream that starts with a verify PDU: 5.011 at
-       worst, from ``uniform_worst_cycles_per_block`` of run ``test=rates,seed=12``,
-       in which 1 of 80 streams is above the limit. ``make rate-sweep`` finds 6 of
-       9,132 streams above it (below).
+     - 5.000 at worst, from ``uniform_worst_cycles_per_block`` of run
+       ``test=rates,seed=12`` (81 streams). ``make rate-sweep`` finds 1 of 9,132
+       streams above the limit, one that has not settled in its window (below).
    * - PDUs of 9 to 744 bytes, different contexts
      - no limit
      - 5.20, ``mixed_distinct_cycles_per_block``, run ``test=rates,seed=12``: 40
@@ -681,12 +680,12 @@ the figures of single runs, measured as the last column says.
        to the last PDU's
    * - PDUs of 9 to 744 bytes over six contexts
      - no limit
-     - 5.35, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``: 40
+     - 5.32, ``multi_block_cycles_per_block``, run ``test=backpressure,seed=7``: 40
        PDUs whose lengths step by 389 bytes modulo 736, from the sixth PDU's last
        egress beat to the last PDU's
    * - PDUs of 1,000 to 2,048 bytes over six contexts
      - no limit
-     - 9.89, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``: 10
+     - 9.85, ``long_pdu_cycles_per_block``, run ``test=backpressure,seed=7``: 10
        PDUs, from the first PDU's first ingress beat to the last PDU's last egress
        beat
 
@@ -698,50 +697,24 @@ its payload, so with one payload length it is longer on ingress (at most 768 byt
 with the payload cut back to fit), and with one PDU length its payload is shorter
 and can take a block fewer.
 
-With two engines the block meets the limit at every length of 0 to 768 bytes in
-five of these kinds, and misses it at six lengths in the alternating kind with one
-payload length that starts with a verify PDU. ``make rate-sweep`` measures every
-length of 0 to 768 bytes (24 to 768 for one PDU length) in each kind, on twelve
-contexts of FV 4 and ML 8 and on twelve of FV 8 and ML 16, and finds 6 of 9,132
-streams above the limit:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Stream
-     - FV 4, ML 8
-     - FV 8, ML 16
-   * - Alternating, one payload length, verify first
-     - 5.011 at 689 to 692 and 727 to 728 bytes
-     - met
-   * - Every other kind
-     - met
-     - met
+With two engines every stream of these kinds that has settled in the window meets the
+limit. ``make rate-sweep`` measures every length of 0 to 768 bytes (24 to 768 for one
+PDU length) in each kind, on twelve contexts of FV 4 and ML 8 and on twelve of FV 8
+and ML 16, and finds 1 of 9,132 streams above the limit: the alternating stream of
+24-byte PDUs with one PDU length that starts with a generate PDU, on FV 8, ML 16
+contexts, at 5.006.
 
 PDUs of 24 to 30 bytes on FV 8, ML 16 contexts, alternating with one PDU length,
 take 3 blocks (generate) and 1 block (verify), and their groups do not repeat within
-the window, whichever direction comes first. They read 4.963 to 4.975 cycles per
-block there. Such a stream needs the eighth record: a verify PDU that finishes while
-the generate PDU before it still runs keeps its record until that PDU has left. Over
-PDUs 100 to 980 of a 1,000-PDU stream of 25 bytes, in either direction, no engine
-thread waits between blocks from the 8,500th cycle to the 18,000th, and the last
-egress beats read 5.003 cycles per block, because the window's two ends fall at
-different places in their groups.
-
-The streams of 689 to 728 bytes settle with one PDU in each group late for its
-thread. Its ingress waits for staging room, so its first block is selected with less
-than its lead left before the thread finishes. The block then starts two cycles after
-the thread is free, because a thread starts only on its turn, every other cycle, and
-holds the job register into the cycle in which another thread's next block is due.
-Each of the four threads thus loses 2 cycles in each group: 882 cycles for the 176
-blocks of four 689-byte PDUs, 5.011 cycles per block. The hold rule of Block timing
-does not hold such a first block back, because it counts the lead from the block's
-selection and not from its thread's turn. With all four threads busy, the job
-register is taken in 16 or more of every 20 cycles, so a first block that comes late
-delays either the other threads or its own by a whole block time. Changes to the
-selection rules and to staging that start such a block on time were tried, and each
-made streams of other lengths miss (run record *Rate run 5*).
+the window, whichever direction comes first. They read 4.956 to 5.006 cycles per block
+there. Such a stream needs the eighth record: a verify PDU that finishes while the
+generate PDU before it still runs keeps its record until that PDU has left. No engine
+thread waits between blocks in any of these fourteen windows (``make rate-gaps``), so
+the engines run at one block every 5
+cycles, and the reading departs from 5.0 only because the window's two ends fall at
+different places in their groups. Over PDUs 200 to 960 of a 1,000-PDU stream of 24
+bytes, in which no engine thread waits either, the last egress beats read 4.999
+cycles per block.
 
 These figures are for ``NUM_ENGINES`` = 2. With one engine the block has two threads
 and six records, each limit is 10.0 cycles per block, and up to nine one-beat PDUs are
@@ -784,8 +757,9 @@ first beats as both of these counts allow:
 * the egress: the staged beats of the PDU that have entered the egress output
   register before cycle *c*, or all its beats once its last beat has;
 * the assembler: every beat when the PDU's MAC has been taken before cycle *c*, or
-  when the PDU is refused, else 2\ *k* + 2 beats while its thread runs block *k*
-  of the PDU, started before cycle *c*, and else none.
+  when the PDU is refused, else 2\ *k* + 2 beats for the last block *k* of the PDU
+  that has started, or moved to its thread's prepared block, before cycle *c*, and
+  else none.
 
 In the cycle in which its record is freed, the PDU gives back the rest of its beats.
 Beats given back in cycle *c* are no longer held from cycle *c* + 2.
@@ -799,52 +773,64 @@ install has a lead of 4 cycles.
 
 **Selection.** The assembler prepares one block at a time. It selects the block in
 one cycle, holds it in the selection register in the next cycle and then assembles it
-in the job register. A block selected in cycle *c* can start in cycle *c* plus its
-lead, and it starts in the first cycle from then on in which its thread can start.
-The assembler reads beat 2\ *k* from staging in the cycle of the selection and beat
-2\ *k* + 1 in the cycle after it.
+in the job register, which it holds from cycle *c* + 2 until the register frees. A
+block selected in cycle *c* is assembled in cycle *c* plus its lead. The assembler reads beat 2\ *k* from staging in the cycle of the selection and
+beat 2\ *k* + 1 in the cycle after it.
 
-The assembler never selects in the cycle after a selection. Apart from that cycle it
-can select while the job register is empty, in the cycle in which the block in the
-job register starts, and in the cycle before that start when the start is certain.
-From the cycle before its earliest start on, a block is certain to start in the next
-cycle in these cases:
+A first block or an install starts in the first cycle from its assembly on in which a
+thread can take it (below). A next block starts in the cycle of its assembly if its
+thread can start then. Otherwise it moves in that cycle to its thread's prepared
+block, and the thread starts it in the first cycle from then on in which it can start,
+which is the cycle in which it finishes its current block. Each thread has one
+prepared block, so a thread's next block is selected only once the block before it
+has started. The job register frees in the cycle in which its block starts or moves.
 
-* a next block whose thread finishes in the next cycle, or has finished and takes its
-  turn in the next cycle;
-* a first block, when a thread is free and takes its turn in the next cycle, or
-  finishes the last block of its PDU in the next cycle. The first block will take the
-  lowest-numbered such thread, so that thread does not count as room for the block
-  selected in this cycle.
+The assembler never selects in the cycle after a selection, nor in the cycle after
+that when the selection was made two cycles before the job register frees. Apart from
+those cycles it can select while the job register is empty, in the cycle in which it
+frees, and in each of the two cycles before it frees for certain. A block selected in the second
+cycle before that waits one more cycle in the selection register and takes the job
+register from cycle *c* + 3, and it is still assembled in cycle *c* plus its lead.
+A next block frees the job register in the cycle of its assembly. A first block is
+certain to start:
 
-A key install keeps the job register until it starts.
+* in the next cycle, from the cycle before its assembly on, when a thread is free and
+  takes its turn in the next cycle, or finishes the last block of its PDU in the next
+  cycle;
+* in the cycle after next, from two cycles before its assembly on, when it is not
+  certain to start in the next cycle and a thread is free and takes its turn in this
+  cycle, or finishes the last block of its PDU in the cycle after next.
+
+The first block will take the lowest-numbered such thread, so that thread does not
+count as room for a block selected in this cycle. A key install frees the job register
+only in the cycle in which it starts, and it is selected only while the register is
+empty or frees in this cycle or the next.
 
 In a cycle in which it can select, the assembler takes the first of these that waits:
 
 1. The next block of a PDU in flight, from as many cycles before its thread finishes
-   the current block as the next block's own lead. If several are waiting, the one on the lowest-numbered thread
-   goes first, whatever the order of their PDUs.
+   the current block as the next block's own lead.
 2. A key install, when a thread is free or finishes the last block of its PDU within
    4 cycles.
-3. The first block of the oldest PDU not yet started, from the cycle in which lookup
-   takes its record, when a thread is free or finishes the last block of its PDU
-   within the first block's lead. While more than 416 staging beats are held, it
-   also waits while a running thread whose next block is not yet selected finishes
-   its current block within *L* + *M* - 2 cycles, where *L* is the first block's
-   lead and *M* that next block's lead, so that a PDU that comes late for want of
-   staging room delays only its own thread. It waits so in at most 20 cycles in all
-   (one block time), and is then taken in the next cycle in which rule 3 would take
-   it.
+3. The first block of the oldest PDU whose first block is not yet selected, from the
+   cycle in which lookup takes its record, when a thread is free or finishes the last
+   block of its PDU within the first block's lead.
+4. The next block of a PDU in flight, from its lead plus 12 cycles before its thread
+   finishes the current block. It waits while the first block of item 3 waits and a
+   thread is free or finishes the last block of its PDU within that first block's
+   lead plus 3 cycles.
 
-A thread on which a block starts in the same cycle does not count as room. A first
-block or an install goes to the lowest-numbered thread that is free in its start
-cycle and has its turn then, and a thread is free in the cycle in which it finishes
-the last block of its PDU. A refused PDU takes no block and passes the assembler
-without a selection.
+Of several next blocks, the one whose thread finishes soonest, less the next block's
+lead, goes first, and of a tie the one on the lowest-numbered thread, whatever the
+order of their PDUs. A thread on which a block starts in the same cycle does not count
+as room. A first block or an install goes to the lowest-numbered thread that is free
+in its start cycle and has its turn then, and a thread is free in the cycle in which
+it finishes the last block of its PDU. A refused PDU takes no block and passes the
+assembler without a selection.
 
 **Engine turns.** The two threads of an engine take turns to start, one cycle each,
 while the engine's clock runs. That clock runs from the cycle after the assembler
-selects any block to the cycle in which that block starts, while a thread of the
+selects any block to the cycle in which the job register frees, while a thread of the
 engine computes, and in the cycle in which one of its threads finishes. While the
 clock is stopped, the turn stays with one thread:
 
@@ -903,5 +889,5 @@ takes its record and the assembler selects the block in cycle 4, the block runs 
 cycle 7 to 27, and the last beat of a 30-byte secured PDU leaves in cycle 30. In the
 tie case of ``test=resets,seed=8``, five generate PDUs of 8, 2, 8, 8 and 104 bytes
 follow each other after engine 1 has fallen idle with the turn on thread 3. These
-rules give their last egress beats 48, 52, 57, 60 and 194 cycles after the first
+rules give their last egress beats 48, 52, 56, 59 and 194 cycles after the first
 PDU's last ingress beat, the cycles that the RTL shows in that run.

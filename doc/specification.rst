@@ -446,14 +446,16 @@ one take 480 of the 512 beats, so the ring also holds the next PDU in time for i
 thread only if a PDU that leaves gives its beats back as it goes. The oldest PDU
 therefore gives back each staged beat that the egress has loaded and the assembler
 has read, as soon as both are done with it (*Cepheus-CMAC interface*, Block timing).
-While the ring is that full, a PDU can still reach its thread late, and its first
-block then waits, for one block time at most, for a cycle in which it delays no
-other thread's next block, so that the late thread's finish moves away from the
-others'. The block still misses the rate at six lengths of 689 to 728 bytes in the
-alternating stream with one payload length that starts with a verify PDU
-(*Cepheus-CMAC interface*, Performance). The PDU table has eight records, four
-more than the threads (six with one engine). A PDU keeps its record until its last
-beat is loaded for egress, so the four more hold the next PDU to start and PDUs
+While the ring is that full, a PDU can still reach its thread late. The assembler
+prepares blocks one at a time, and with all four threads busy it needs 12 or more of
+every 20 cycles for their next blocks, so a late first block must not hold up the
+others. Each thread therefore has a prepared-block register: a next block is selected
+up to 12 cycles before it is due, moves there once it is assembled, and starts as its
+thread finishes, so a late first block delays only its own thread. A job can also be
+selected two cycles before the job register frees, which brings the assembler's
+turnover for next blocks to one every 3 cycles. The PDU table has eight records,
+four more than the threads (six with one engine). A PDU keeps its record until its
+last beat is loaded for egress, so the four more hold the next PDU to start and PDUs
 that have finished and wait to leave in order. Streams that alternate 3-block
 generate PDUs with 1-block verify PDUs need the fourth, because a verify PDU that
 finishes while the generate PDU before it still runs keeps its record until that
@@ -478,7 +480,7 @@ die around it (see Floorplan) makes it 1,300 um high (3.46 mm\ :sup:`2`). The
 synthesized cells and macros fill 46.2% of it, and the routed design of run record
 *Trial layout 1* 54.9%.
 
-**RTL freeze.** The RTL is frozen at commit ``fe59304`` with ``NUM_ENGINES`` = 2 and
+**RTL freeze.** The RTL is frozen at commit ``d3b8772`` with ``NUM_ENGINES`` = 2 and
 eight records, and the core's width above (2,657 um) is fixed with it. From the
 freeze on, a change to the RTL needs a reason from a report, a review or a failing
 test, given in its commit message.

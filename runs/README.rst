@@ -444,6 +444,14 @@ record beside this file.
      - -
      - -
      - 45,637 cells after synthesis
+   * - rate_06_prepared_blocks (``make rate-sweep`` on nine copies of the RTL, bench on the RTL of ``09917f9``, ``6192a50`` and ``d3b8772``)
+     - single lengths: 1 of 80 streams above 5.0, then 0 of 81 (727 bytes added); sweep 6 of 9,132 above, then 1 (unsettled, 24 bytes, 5.006); one engine none above 10.0; the copies left 1 to 1,986 streams above
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 49,593 cells after synthesis
    * - trial_01_die_aspect_scan_enable, base and compact derivative on release 1.3's RTL with the 2:1 die
      - sign-off slack checks pass; floorplan checks and both bad outlines as planned
      - +0.280 / +0.339

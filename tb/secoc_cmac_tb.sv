@@ -2621,7 +2621,7 @@ module secoc_cmac_tb #(
                    worst_stream, over, streams);
 
       // Measure alternating streams that start with a verify PDU
-      length_rates(narrow_contexts, '{689, 768}, "contexts 224 to 235 (FV 4, ML 8)", STREAM_ALTERNATE_VERIFY_FIRST,
+      length_rates(narrow_contexts, '{689, 727, 768}, "contexts 224 to 235 (FV 4, ML 8)", STREAM_ALTERNATE_VERIFY_FIRST,
                    worst, worst_stream, over, streams);
       length_rates(wide_contexts, '{768}, "contexts 212 to 223 (FV 8, ML 16)", STREAM_ALTERNATE_VERIFY_FIRST, worst,
                    worst_stream, over, streams);
@@ -3001,7 +3001,7 @@ module secoc_cmac_tb #(
       int fv [5] = '{3, 6, 0, 3, 6};
       int ml [5] = '{5, 10, 15, 4, 9};
       longint ingress_offsets [5] = '{0, 1, 2, 5, 22};
-      longint egress_offsets [5] = '{48, 52, 57, 60, 194};
+      longint egress_offsets [5] = '{48, 52, 56, 59, 194};
       pdu_item warm [3];
       pdu_item pdus [5];
       longint start;
@@ -3057,15 +3057,16 @@ module secoc_cmac_tb #(
       note($sformatf("%0d of 5 last egress beats in the timing case at their cycle", matched));
     endtask
 
-    // Seven PDUs whose next blocks on engine 1 wait in the same cycle, sent
-    // with fixed gaps after a core reset and after one-block PDUs on threads 0
-    // to warm_count - 1. Returns the last ingress and last egress beat of each,
-    // counted from the last ingress beat of the first.
+    // Seven PDUs, two of whose next blocks on engine 1 are selected with
+    // equal slack in the same cycle, sent with fixed gaps after a core reset
+    // and after one-block PDUs on threads 0 to warm_count - 1. Returns the last
+    // ingress and last egress beat of each, counted from the last ingress beat
+    // of the first.
     static task turn_stimulus(int warm_count, output longint offsets[$]);
-      int lengths [7] = '{14, 96, 89, 18, 73, 3, 1};
-      int gaps [7] = '{0, 5, 0, 0, 7, 77, 6};
-      int fv [7] = '{5, 4, 0, 0, 3, 1, 0};
-      int ml [7] = '{1, 9, 7, 11, 7, 1, 2};
+      int lengths [7] = '{59, 47, 27, 92, 21, 76, 54};
+      int gaps [7] = '{0, 12, 4, 8, 4, 2, 14};
+      int fv [7] = '{5, 6, 8, 0, 0, 1, 3};
+      int ml [7] = '{15, 12, 3, 14, 10, 4, 14};
       longint warm_offsets [4] = '{0, 1, 2, 5};
       pdu_item warm [4];
       pdu_item pdus [7];
