@@ -354,8 +354,13 @@ proc move_far_clock_sinks {} {
 # The first round always runs, for the slews and loads of long routes. The
 # sign-off's slow corner adds 12% to the extracted capacitance, and read
 # 0.25 ns less setup slack than this stage, hence the setup margin.
+# Stop once a round gains less than 5 ps of setup with the loads met. Later
+# rounds then only reroute what they touch around the congestion, and a
+# sixth round's detours took 0.17 ns of setup from the base's key captures.
 set round 0
-while {$extracted && ($round == 0 || ![timing_met] || ![loads_met]) && $round < $repair_rounds_max} {
+set progress 1
+set last_setup -1e9
+while {$extracted && $progress && ($round == 0 || ![timing_met] || ![loads_met]) && $round < $repair_rounds_max} {
   incr round
   global_route -start_incremental
   if {$round == 1} {
@@ -384,6 +389,11 @@ while {$extracted && ($round == 0 || ![timing_met] || ![loads_met]) && $round < 
   puts "After repair round $round: $markers router markers, $antennas antenna violations"
   write_stage $stage
   set extracted [time_extracted "round $round"]
+  if {$extracted} {
+    set setup_now [sta::worst_slack_scene [sta::find_scene slow] max]
+    set progress [expr {![loads_met] || $setup_now > $last_setup + 0.005}]
+    set last_setup $setup_now
+  }
 }
 
 # Size the worst paths once more on the wires extracted with the cut
