@@ -4,11 +4,11 @@
 # The widest 2:1 die within the limit: 2,436.48 x 1,218.24 um (2,968,217
 # um2), with a core of 2,396.16 x 1,171.80 um.
 set die_area_max 2969000
-# The synthesized cells and macros fill 59.9% of that core; the check holds
-# the floorplan to 60% +- 1%. Repair, the clock trees, hold buffers and the
-# spare field add about 0.3 mm2 in the base, which gives about 71% after
+# The synthesized cells and macros fill 61.3% of that core; the check holds
+# the floorplan to 61% +- 1%. Repair, the clock trees, hold buffers and the
+# spare field add about 0.3 mm2 in the base, which gives about 72% after
 # routing.
-set core_utilization 0.60
+set core_utilization 0.61
 set place_utilization_max 0.72
 
 # Macros
@@ -68,13 +68,22 @@ set sram_trims_max 6
 # is, so that each box holds at least half of its unit's registers there.
 set stitch_place_options {-timing_driven}
 set spare_box_share_min 0.5
+# With the prepared blocks' registers the tag unit's box held 49% of its
+# registers, and the field at 1.5% left a row sample by the pass-through's
+# east box 271.6 um from a complete cluster, over the 268.7 um that its
+# pitch allows. Boxes over the 5% to 95% quantiles hold more of their units,
+# and at 1.6% of the area the field's pitch allows 325.3 um there (274.4 um).
+set spare_box_quantiles {0.05 0.95}
+set spare_area_share 0.016
 
 # Placement
 # At a density of 0.70 the placer spread logic into the key stack's pin
-# channel, whose wires then had no way out but across the macros (1,375
-# tracks of global route overflow); at 0.75 the logic stays out of it (65
-# tracks), and at 0.65 and 0.62 it spread further (1,262 and 1,962).
-set place_density 0.75
+# channel, whose wires then had no way out but across the macros (1,519
+# tracks of global route overflow). With the prepared blocks' registers
+# and their choice in front of the engines, 0.75 still crowded the engines'
+# inputs (1,482 tracks, horizontal, where the assembler meets the engines);
+# 0.80 gives 131 tracks and 0.85 gives 228.
+set place_density 0.80
 
 # Extraction
 # The kit's cut resistances, which the sign-off's extraction takes, for a
