@@ -396,14 +396,16 @@ while {$extracted && $progress && ($round == 0 || ![timing_met] || ![loads_met])
   }
 }
 
-# Size the worst paths once more on the wires extracted with the cut
-# resistances of sizing_cut_ohms. Only cells change size, so routes change
-# little where the layout is crowded: with those resistances in every round,
-# the first round's buffers left the derivative 40 router markers.
+# Repair loads and size the worst paths once more on the wires extracted
+# with the cut resistances of sizing_cut_ohms. Load repair buffers only the
+# nets over their limits there, and timing repair only sizes cells, so routes
+# change little where the layout is crowded: with those resistances in every
+# round, the first round's buffers left the derivative 40 router markers.
 if {$extracted && $markers == 0 && $antennas == 0 && [llength $sizing_cut_ohms]} {
   set extraction_cut_ohms $sizing_cut_ohms
   time_extracted "cut ohms"
   global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin 0.30 -skip_buffering -skip_gate_cloning
   detailed_placement
   global_route -end_incremental

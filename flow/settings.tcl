@@ -232,9 +232,13 @@ set repair_cap_margin 20
 # Resistance in ohms of each cut layer for the extraction of the routed
 # wires, where it differs from the technology LEF's; empty keeps the LEF's.
 set extraction_cut_ohms {}
-# The same for a last round of detailed routing that only sizes cells;
-# empty runs no such round.
-set sizing_cut_ohms {}
+# The same for a last round of detailed routing that repairs loads and
+# sizes cells; empty runs no such round. These are the kit's cut
+# resistances, which the sign-off's extraction takes: on the technology
+# LEF's, a repair buffer of the base of d3b8772 that drove 3.8 mm of
+# detoured wire read 1.57 ns of slew here and 2.85 ns at the sign-off,
+# against a limit of 2.51 ns.
+set sizing_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Settings of a derivative, over these
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

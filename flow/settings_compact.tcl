@@ -86,11 +86,10 @@ set spare_area_share 0.016
 set place_density 0.80
 
 # Extraction
-# The kit's cut resistances, which the sign-off's extraction takes, for a
-# last round that only sizes cells. On the technology LEF's, the routed
-# stage read the K1 captures into round 1 of both engines 0.2 ns better than
-# the sign-off, whose long nets carried about twice the resistance, so
-# repair stopped short of them (+0.058 ns at the sign-off). With those
-# resistances in every round, the first round's buffers left 40 router
-# markers in the crowded rows beside the key stack.
-set sizing_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# The last round on the kit's cut resistances (the base's settings) matters
+# most here. On the technology LEF's, the routed stage read the K1 captures
+# into round 1 of both engines 0.2 ns better than the sign-off, whose long
+# nets carried about twice the resistance, so repair stopped short of them
+# (+0.058 ns at the sign-off). With those resistances in every round, the
+# first round's buffers left 40 router markers in the crowded rows beside
+# the key stack.
