@@ -452,6 +452,14 @@ record beside this file.
      - -
      - -
      - 49,593 cells after synthesis
+   * - signoff_15_release_1_7, base and compact derivative on the RTL of ``d3b8772`` (flow of ``af8b87e``)
+     - sign-off: base FAIL on one slew (2.611 ns against 2.507 ns), own clock check skew 0.998 ns; compact FAIL on setup (K1 write data into ``u_sub_hi``); compact global route 1,482 tracks at density 0.75, 131 at 0.80
+     - +0.212 / -0.150
+     - 0 / -0.150
+     - +0.097 / +0.063
+     - 63 / 131
+     - 0
+     - 60.2% / 73.7% routed
    * - trial_01_die_aspect_scan_enable, base and compact derivative on release 1.3's RTL with the 2:1 die
      - sign-off slack checks pass; floorplan checks and both bad outlines as planned
      - +0.280 / +0.339

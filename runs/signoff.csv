@@ -1,21 +1,23 @@
 name,figure,value
 secoc_cmac-base,bench_cycles_per_block,5
 secoc_cmac-base,bench_latency_cycles,30
-secoc_cmac-base,bench_long_pdu_cycles_per_block,9.89
-secoc_cmac-base,bench_multi_block_cycles_per_block,5.35
-secoc_cmac-base,cell_area_um2,1.11219e+06
+secoc_cmac-base,bench_long_pdu_cycles_per_block,9.85
+secoc_cmac-base,bench_mixed_distinct_cycles_per_block,5.2
+secoc_cmac-base,bench_multi_block_cycles_per_block,5.32
+secoc_cmac-base,bench_uniform_worst_cycles_per_block,5
+secoc_cmac-base,cell_area_um2,1.19697e+06
 secoc_cmac-base,core_area_um2,3.45531e+06
 secoc_cmac-base,die_area_um2,3.63852e+06
-secoc_cmac-base,excepted_endpoints,1468
+secoc_cmac-base,excepted_endpoints,1470
 secoc_cmac-base,exceptions,9
-secoc_cmac-base,hold_slack_ns,0.137413
+secoc_cmac-base,hold_slack_ns,0.097448
 secoc_cmac-base,max_delays_ns,64
 secoc_cmac-base,period_ns,8
-secoc_cmac-base,power_mw,38.2182
-secoc_cmac-base,setup_slack_ns,0.318544
-secoc_cmac-base,synth_cells,45637
-secoc_cmac-base,timed_endpoints,47630
-secoc_cmac-base,wire_length_um,6.37084e+06
+secoc_cmac-base,power_mw,39.9554
+secoc_cmac-base,setup_slack_ns,0.211664
+secoc_cmac-base,synth_cells,49593
+secoc_cmac-base,timed_endpoints,50245
+secoc_cmac-base,wire_length_um,6.78222e+06
 secoc_cmac-base_keylock,bench_cycles_per_block,5
 secoc_cmac-base_keylock,bench_latency_cycles,30
 secoc_cmac-base_keylock,bench_long_pdu_cycles_per_block,9.89
@@ -72,18 +74,20 @@ secoc_cmac-eco_keylock,timed_endpoints,47638
 secoc_cmac-eco_keylock,wire_length_um,6.41283e+06
 secoc_cmac_compact,bench_cycles_per_block,5
 secoc_cmac_compact,bench_latency_cycles,30
-secoc_cmac_compact,bench_long_pdu_cycles_per_block,9.89
-secoc_cmac_compact,bench_multi_block_cycles_per_block,5.35
-secoc_cmac_compact,cell_area_um2,1.10357e+06
+secoc_cmac_compact,bench_long_pdu_cycles_per_block,9.85
+secoc_cmac_compact,bench_mixed_distinct_cycles_per_block,5.2
+secoc_cmac_compact,bench_multi_block_cycles_per_block,5.32
+secoc_cmac_compact,bench_uniform_worst_cycles_per_block,5
+secoc_cmac_compact,cell_area_um2,1.18587e+06
 secoc_cmac_compact,core_area_um2,2.80782e+06
 secoc_cmac_compact,die_area_um2,2.96822e+06
-secoc_cmac_compact,excepted_endpoints,1468
+secoc_cmac_compact,excepted_endpoints,1470
 secoc_cmac_compact,exceptions,9
-secoc_cmac_compact,hold_slack_ns,0.131211
+secoc_cmac_compact,hold_slack_ns,0.063054
 secoc_cmac_compact,max_delays_ns,64
 secoc_cmac_compact,period_ns,8
-secoc_cmac_compact,power_mw,36.3996
-secoc_cmac_compact,setup_slack_ns,0.02948
-secoc_cmac_compact,synth_cells,45637
-secoc_cmac_compact,timed_endpoints,47672
-secoc_cmac_compact,wire_length_um,5.78787e+06
+secoc_cmac_compact,power_mw,38.211
+secoc_cmac_compact,setup_slack_ns,-0.149617
+secoc_cmac_compact,synth_cells,49593
+secoc_cmac_compact,timed_endpoints,50257
+secoc_cmac_compact,wire_length_um,6.08788e+06
