@@ -24,14 +24,44 @@ memories, the pin corridor and the key stack along the north edge, context and
 staging memories along the south edge, and the egress pins on the east edge under
 the key stack.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 gives the PDU table an eighth record and lays out all five levels again
-from the RTL of `fe59304`. It is not signed off: the testbench's `rates` run still
-fails one stream (Open, below), so the sign-off gives SIGNOFF OPEN on every level,
-with bench, coverage, mutants and gate-level simulation open on that run. On the
-compact derivative the project's setup goal of +0.20 ns is open too (+0.029 ns).
-Every other check passes.
+Release 1.7 mends the single-length rate of release 1.6 and lays out all five levels
+again from the RTL of `d3b8772`. Each engine thread now has a prepared-block
+register: a thread's next block is assembled up to 12 cycles before it is due and
+starts as the thread finishes, so a first block that comes late for want of staging
+room delays only its own thread (*Cepheus-CMAC interface*, Block timing;
+`runs/rate_06_prepared_blocks.rst`). The testbench's `rates` run, which now also
+measures the 727-byte stream, passes with two engines, and so do the sign-off's
+coverage and mutant checks. `make rate-sweep` finds 1 of 9,132 streams above 5.0, an
+alternating 24-byte stream that has not settled in its window and whose engine threads
+never wait there (Open, below). The block has 49,593 cells after synthesis (45,637).
+The change was reviewed before the layouts (review cases H1 to H4 in
+`doc/design_review.rst`).
+
+The layouts were built from commit `af8b87e` by `make synth` (`THREADS=4`), `make gds`
+(`THREADS=8`), `make eco` and `make keylock` (`THREADS=4`) and `make compact`
+(`THREADS=5`). The base and the compact derivative were signed off once with
+`--record` (`runs/signoff.csv`, `runs/signoff_15_release_1_7.rst`), and their own
+checks ran; the figures below come from those runs. The release is not signed off:
+
+- The base gives SIGNOFF FAIL on one slew, 2.611 ns against 2.507 ns at the slow
+  corner, on a load repair buffer's net detoured round the congestion. Its setup
+  slack is +0.212 ns, over the project's goal of +0.20 ns. The project's clock check
+  fails the specification's skew (0.998 ns against 0.6 ns) and insertion delay (2.830
+  ns against 2.7 ns) at the slow corner: the counter captures of `u_fresh_hi` come
+  last, behind a clock gate whose own clock arrives late with a slow edge.
+- The compact derivative gives SIGNOFF FAIL on setup, -0.150 ns on the K1 write
+  data into `u_sub_hi` through a detoured repair buffer's net, and its floorplan check
+  fails its routed utilization (73.7% against 72%).
+- The I/O revision and both lock revisions were built from that base but were not
+  signed off, and their own checks were not run.
+
+All are in `signoff/pending`. Release 1.6 (RTL `fe59304`, layouts from the flow of
+`64b4d68`, figures in `runs/signoff_14_release_1_6.rst`) is the last release whose
+layouts met every specification target of timing, load and clock; its sign-off was
+open only on the rate miss that release 1.7 mends. The integration notes
+(`doc/integration.rst`) still give release 1.6's figures.
 
 - `base` (`build/secoc_cmac`): the egress stream on the east edge.
 - `eco` (`build/secoc_cmac_eco`): the I/O revision, the egress stream on the north
@@ -48,64 +78,42 @@ Every other check passes.
   specification's Compact derivative section). No I/O or lock revision is made of it
   (review case C4).
 
-The release changes the block and its layout settings:
-
-- Records. The PDU table has eight records (six with one engine) instead of seven, so
-  that streams of 24 to 30-byte PDUs that alternate 3-block generate and 1-block
-  verify PDUs no longer wait for records. The rates run fails 1 of its 80 streams
-  instead of 2, and `make rate-sweep` finds 6 of 9,132 streams above 5.0 instead of 12
-  (`runs/rate_05_eighth_record.rst`). The block has 45,637 cells after synthesis
-  (44,476). The change was reviewed before the layouts (review cases G1 to G5 in
-  `doc/design_review.rst`); the held-egress count of the interface was one too high
-  and is corrected.
-- Compact derivative. The larger netlist fills 59.3% of the derivative's fixed core.
-  At the placement density of 0.70 the placer spread logic into the key stack's pin
-  channel and the global route overflowed by 1,375 tracks; the derivative now places
-  at 0.75 (65 tracks), and its floorplan check holds 60% +- 1%
-  (`runs/signoff_14_release_1_6.rst`).
-
-The layouts were built from commit `64b4d68` by `make synth` (`THREADS=2`), `make gds`
-(`THREADS=8`), `make eco` and `make keylock` (`THREADS=4`) and `make compact`
-(`THREADS=6`), and each level was signed off once with `--record` (`runs/signoff.csv`,
-`runs/signoff_14_release_1_6.rst`); the figures below come from those runs, and the
-compact derivative's verdict from a second sign-off once its setup goal was listed
-as open. A clean
-clone was not rebuilt, and `make signoff`, which runs every step at one thread count,
-was not run whole. Every ECO script and patch of the earlier releases is still used
-by these layouts. Release 1.5 is commit `9f32cee`, release 1.4 `40ce1df`, release 1.3
-`d7bbf8f`, release 1.2 `b16ac6c`, release 1.1 `7c07a26` and release 1.0 `31f5617`;
-each stays buildable from there.
+The layout settings changed with it: detailed routing's repair stops once a round
+gains less than 5 ps of setup (a sixth round's detours had cost the base 0.17 ns),
+and the compact derivative places at a density of 0.80 (0.75 overflowed global
+routing by 1,482 tracks where the prepared blocks meet the engines), with a
+floorplan target of 61% and a spare field of 1.6% of the area whose boxes span their
+units' 5% to 95% quantiles.
 
 | Target | Specification | Base | I/O revision | Base, lock | I/O revision, lock | Compact derivative | From |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.319 ns | +0.319 ns | +0.319 ns | +0.319 ns | **+0.029 ns: the project's goal missed** (`signoff/pending`) | sign-off `slack`, `goals` |
-| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.137 ns (fast) | +0.137 ns | +0.137 ns | +0.137 ns | +0.131 ns | sign-off `slack`, `goals` |
-| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress; `m_axis_tready` +0.458 ns | met at 4.0 / 4.4 ns; `m_axis_tready` +0.332 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc`; `make port-margin` |
-| `scan_en` in shift mode | 25% input budget of 40 ns | setup +25.14 ns, hold +0.34 ns (fast); stable 2.63 ns before an edge, held 1.07 ns after | the same tree | the same tree | the same tree | met | sign-off `slack`; `make scan-enable-timing` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | no violation | no violation | no violation | sign-off `electrical` |
-| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | 0.547 ns slow, 0.229 ns fast | the same tree | the same tree | the same tree | 0.396 ns slow, 0.151 ns fast | `scripts/clock_check.py` |
-| Insertion delay | 2.7 ns | 2.195 ns slow | the same | the same | the same | 2.136 ns slow | `scripts/clock_check.py` |
-| SRAM clock no later than its captures | lead at least 0 | met: 0.102 ns slow (`u_fresh_hi`) and 0.029 ns fast (`u_fresh_lo`) at least | the same tree | the same tree | the same tree | met: 0.100 ns slow and 0.029 ns fast at least (`u_fresh_lo`); the key stack 0.196 and 0.212 ns | `scripts/clock_check.py` |
-| Throughput | at most 5.0 cycles per AES block | 5.00 | 5.00 | 5.00 | 5.00 | 5.00 | sign-off bench, run `test=workload` |
-| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block once a stream has settled (10.0 with one engine) | **missed in one verify-first kind: 5.011; 1 of the 80 streams of the rates run and 6 of 9,132 in the sweep above 5.0**; one engine 10.000 in every stream | the same RTL | the same | the same | the same | sign-off bench, run `test=rates` (fails, `signoff/pending`); `make rate-sweep`; `make rates-one-engine` |
-| Latency, one-block PDU | at most 30 cycles | 30 | 30 | 30 | 30 | 30 | sign-off bench, run `test=workload` |
+| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.212 ns | built, not signed off | built, not signed off | built, not signed off | **-0.150 ns: missed** (`signoff/pending`) | sign-off `slack`, `goals` |
+| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.097 ns (fast) | not signed off | not signed off | not signed off | +0.063 ns | sign-off `slack`, `goals` |
+| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress | `m_axis_tready` +0.475 ns in the revision's stage; not signed off | not signed off | not signed off | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc` |
+| Slew, capacitance, fanout | Liberty and SDC limits | **one slew over: 2.611 ns against 2.507 ns** (`signoff/pending`) | not signed off | not signed off | not signed off | no violation | sign-off `electrical` |
+| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | **0.998 ns slow: missed**, 0.321 ns fast | the same tree | the same tree | the same tree | 0.502 ns slow, 0.174 ns fast | `scripts/clock_check.py` |
+| Insertion delay | 2.7 ns | **2.830 ns slow: missed** | the same | the same | the same | 2.030 ns slow | `scripts/clock_check.py` |
+| SRAM clock no later than its captures | lead at least 0 | met: 0.106 ns slow (`u_ctx`) and 0.037 ns fast (`u_ctx`) at least | the same tree | the same tree | the same tree | met: 0.098 ns slow at least | `scripts/clock_check.py` |
+| Throughput | at most 5.0 cycles per AES block | 5.00 | the same RTL | the same | the same | 5.00 | sign-off bench, run `test=workload` |
+| Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block once a stream has settled (10.0 with one engine) | 5.000 in every stream of the rates run but the unsettled 25-byte one (4.969); `make rate-sweep`: 1 of 9,132 streams above 5.0, unsettled (5.006); one engine 10.000 in every stream | the same RTL | the same | the same | the same | sign-off bench, run `test=rates`; `make rate-sweep`; `make rates-one-engine` |
+| Latency, one-block PDU | at most 30 cycles | 30 | the same RTL | the same | the same | 30 | sign-off bench, run `test=workload` |
 | Core accesses behind a held egress | answered; the interface's waits only | every access of an idle context within 64 cycles (6 to 38) | the same RTL | the same | the same | the same | sign-off bench, run `test=backpressure` |
-| Power, workload run | the project's goal at most 50 mW | 38.22 mW | 38.24 mW | 38.22 mW | 38.24 mW | 36.40 mW | sign-off `power`, `goals` |
-| Power split | recorded | internal 21.66, switching 16.54, clock 6.55, sequential 15.05, combinational 12.75 mW | internal 21.66, switching 16.56, clock 6.55, sequential 15.05, combinational 12.76 mW | internal 21.66, switching 16.55, clock 6.55, sequential 15.05, combinational 12.75 mW | internal 21.66, switching 16.57, clock 6.55, sequential 15.05, combinational 12.77 mW | internal 21.41, switching 14.98, clock 5.95, sequential 15.06, combinational 11.51 mW | sign-off `power` |
-| Registers behind a clock gate | the specification's gating plan, at least 70% | 7,549 of 8,872 (85.1%), 56 gates | the same | the same | the same | 7,549 of 8,886 (85.0%), 56 gates | `make gated-share` |
-| Size | about 31,000 cells (ceiling 62,000) | 43,740 logic cells after synthesis (45,637 with buffers); 65,699 placed, 1,020 of them spares | the same | 43,878 logic cells after synthesis; 65,699 placed | the same | 43,740 logic cells after synthesis (the base's netlist); 64,880 placed, 1,139 of them spares | sign-off `size`, `placement` |
-| Outline, utilization | 2:1 die, 50%; die at most 3,712,000 um2 | die 2,697.60 x 1,348.80 um (3,638,523 um2, 2:1); 48.2% after synthesis, 57.8% routed | the same | the same | the same | its own: 2:1 die of at most 2,969,000 um2; 2,436.48 x 1,218.24 um (2,968,217 um2), 59.3% after synthesis, 70.8% routed | sign-off `goals`, `placement`; `scripts/check_floorplan.py` |
-| Area | - | core 2,657.28 x 1,300.32 um, standard cells 1,112,191 um2 | the same | the same | the same | core 2,396.16 x 1,171.80 um, standard cells 1,103,565 um2 | sign-off `placement` |
-| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, 60 spare clusters with three unit boxes | egress on the north edge | as the base | as the I/O revision | 876 pins on the base's edges, egress on the east edge; 20 um halos, 8 chains, 67 spare clusters | `scripts/check_floorplan.py` |
-| ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added or moved | 0 changed | 0 changed | - | sign-off `frozen`, `goals` |
-| Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
-| Density and the kit's extra DRC rules | the kit's rules | not run on release 1.6's layouts | not run | not run | not run | not run | `make decks` |
-| Static IR drop | 3% per rail | 0.09% (1.12 mV) | 0.09% | 0.09% | 0.09% | 0.12% (1.47 mV) | sign-off `ir` |
-| Coverage | 90% of lines and branches | **not judged while `rates` fails**; 99.82%, 98.68% on a copy of the bench without the rate failure | the same | not judged | the same | not judged | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | **not judged while `rates` fails**; 28 of 30, 17 of 20 on a copy of the bench without the rate failure | the same | not judged | the same | not judged | sign-off `mutants` |
-| Planted bench faults | caught | 2 of 2 | 2 of 2 | 3 of 3 (with the ignored lock) | 3 of 3 | 2 of 2 | sign-off `faults` |
-| Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | pass | pass | pass | pass | `tests/scan`, `tests/xcheck` |
+| Power, workload run | the project's goal at most 50 mW | 39.96 mW | not signed off | not signed off | not signed off | 38.21 mW | sign-off `power`, `goals` |
+| Power split | recorded | internal 22.61, switching 17.33, clock 7.23, sequential 15.19, combinational 13.65 mW | - | - | - | internal 22.28, switching 15.91, clock 6.64, sequential 15.14, combinational 12.56 mW | sign-off `power` |
+| Registers behind a clock gate | the specification's gating plan, at least 70% | 8,061 of 9,397 (85.8%), 60 gates | the same | not run | not run | passes | `make gated-share` |
+| Size | about 31,000 cells (ceiling 62,000) | 47,461 logic cells after synthesis (49,593 with buffers); 71,130 placed | the same netlist | not signed off | not signed off | 47,461 logic cells after synthesis (the base's netlist); 70,324 placed | sign-off `size`, `placement` |
+| Outline, utilization | 2:1 die, 50%; die at most 3,712,000 um2 | die 2,697.60 x 1,348.80 um (3,638,523 um2, 2:1); 50.4% after synthesis, 60.2% routed | the same | the same | the same | its own: 2:1 die of at most 2,969,000 um2; 2,436.48 x 1,218.24 um (2,968,217 um2), 61.3% after synthesis, **73.7% routed, over its bound of 72%** | sign-off `goals`, `placement`; `scripts/check_floorplan.py` |
+| Area | - | core 2,657.28 x 1,300.32 um, standard cells 1,196,967 um2 | the same | the same | the same | core 2,396.16 x 1,171.80 um, standard cells 1,185,872 um2 | sign-off `placement` |
+| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, spare field with three unit boxes; the floorplan check passes | egress on the north edge; not checked | not checked | not checked | 876 pins on the base's edges, egress on the east edge; 20 um halos, 8 chains; the spare checks pass | `scripts/check_floorplan.py` |
+| ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | not signed off | not signed off | not signed off | - | sign-off `frozen`, `goals` |
+| Routing | no marker, no antenna violation | 0 and 0 | not signed off | not signed off | not signed off | 0 and 0 | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | pass | not signed off | not signed off | not signed off | pass | sign-off `drc`, `lvs` |
+| Density and the kit's extra DRC rules | the kit's rules | not run on release 1.7's layouts | not run | not run | not run | not run | `make decks` |
+| Static IR drop | 3% per rail | 0.11% (1.28 mV) | not signed off | not signed off | not signed off | 0.15% (1.77 mV) | sign-off `ir` |
+| Coverage | 90% of lines and branches | 99.82%, 98.73% | the same RTL | not signed off | not signed off | 99.82%, 98.73% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | the same RTL | not signed off | not signed off | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Planted bench faults | caught | 2 of 2 | not signed off | not signed off | not signed off | 2 of 2 | sign-off `faults` |
+| Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | not run | not run | not run | pass | `tests/scan`, `tests/xcheck` |
 
 ## Status
 
@@ -117,66 +125,64 @@ and vectors are, and `signoff lock` passes. The lock revisions build from that R
 and bench with one patch (`eco/keylock/keylock.patch`, applied by `make
 keylock-source` to a copy).
 
-Closed in release 1.6:
+Closed in release 1.7:
 
-- The single-length rate of verify-first streams of 24 to 30-byte PDUs alternating
-  with one PDU length: with the eighth record no engine thread waits between blocks
-  in such a stream (`runs/rate_05_eighth_record.rst`).
-- The I/O revision's setup margin: +0.319 ns (+0.332 ns at `m_axis_tready`), over the
-  project's goal of +0.20 ns; the base's hold repair put no delay cell behind that
-  input this time.
-- The own clock check's SRAM rule on the compact derivative: every SRAM clock arrives
-  ahead of its captures (the key stack by 0.196 and 0.212 ns at the slow corner), with
-  a skew of 0.396 ns.
-- Review: the eighth record was reviewed before the layouts (review cases G1 to G5 in
-  `doc/design_review.rst`); the interface's held-egress count is corrected.
+- The single-length rate of verify-first streams alternating with one payload of 689
+  to 692 and 727 to 728 bytes, 5.011 cycles per block in release 1.6: every stream
+  of the rates run, now with the 727-byte one, reads 5.000 with two engines but the
+  unsettled 25-byte one (4.969), and `make rate-sweep` finds 1 of 9,132 streams above
+  the limit instead of 6 (`runs/rate_06_prepared_blocks.rst`). One engine: 0 of 9,132
+  above 10.0.
+- The sign-off's coverage and mutant checks judge the bench again: 99.82% of lines,
+  98.73% of branches, 28 of 30 and 18 of 20 mutants caught; survivors 10, 27, 95 and
+  104 are argued in `tb/README.rst`.
+- The six-context mixed-length figure, 5.35 in release 1.6, reads 5.32.
+- Review: the prepared next blocks were reviewed before the layouts (review cases H1
+  to H4); the turn case of the bench has a new stimulus (H1) and Block timing a rule
+  it lacked (H2).
 
 Open, with figures and causes:
 
-- The single-length rate with two engines in the alternating stream with one payload
-  that starts with a verify PDU, on FV 4, ML 8 contexts: 689 to 692 and 727 to 728
-  bytes run at 5.011 cycles per block (6 of 9,132 streams of `make rate-sweep`). One
-  PDU of each group waits for staging room, and its first block then delays the other
-  threads by two cycles. Five changes to the selection rules and to staging ran that
-  stream at 5.000 and made 24 to 101 other streams miss (`runs/rate_05_eighth_record.rst`),
-  so none is in the RTL. The `rates` run fails on this stream and stays in the
-  sign-off's bench as a listed miss (`signoff/pending`), so the sign-off's coverage
-  and mutant checks, which need every run to pass, judge nothing, and its gate-level
-  runs of `rates` fail as the RTL's do. On a copy of the bench whose `rates` prints
-  the miss without failing, the same sign-off checks give 99.82% of lines, 98.68% of
-  branches, and 28 of 30 and 17 of 20 mutants caught (`tb/README.rst`).
-- The compact derivative's worst setup slack is +0.029 ns, under the project's goal
-  of +0.20 ns (release 1.5: +0.366 ns); the specification's clock is met. The path
-  runs from a K1 capture register beside the key stack, whose clock arrives 0.20 ns
-  after engine 0's, through the K2 fold into round 1. The larger netlist made the
-  derivative place at a density of 0.75 instead of 0.70, where its global route had
-  overflowed, and detailed routing's repair stopped short on these paths
-  (`signoff/pending`, `runs/signoff_14_release_1_6.rst`).
-- The six-context mixed-length figure reads 5.35 cycles per block against release
-  1.5's 5.34: the stream's last PDU waits for the PDU six places before it on its
-  context, which now retires four cycles later, although 33 of the 40 PDUs leave
-  earlier.
-- The kit's density rules and extra DRC rules were not run on release 1.6's layouts
+- `make rate-sweep` finds 1 of 9,132 streams above 5.0 with two engines: PDUs of 24
+  bytes alternating with one PDU length, generate first, on FV 8, ML 16 contexts, at
+  5.006 cycles per block. The stream has not settled in its window (its groups of
+  four PDUs take 37 to 45 cycles), no engine thread waits between blocks there, and
+  over PDUs 200 to 960 of a 1,000-PDU stream it reads 4.999; the window's two ends
+  fall at different places in their groups. The testbench's `rates` run does not
+  measure this stream.
+- Release 1.7's layouts are not signed off (Release 1.7, above; `signoff/pending`;
+  `runs/signoff_15_release_1_7.rst`): the base's one slew over its limit and its clock
+  skew and insertion delay over the specification's, the compact derivative's setup
+  slack of -0.150 ns and routed utilization of 73.7%, and no sign-off or own checks of
+  the I/O and lock revisions. The slew and the compact's setup miss both sit on
+  repair buffers whose nets detailed routing detoured round the congestion that the
+  larger netlist brings; the base's clock miss comes from the counter captures' clock
+  gate. Release 1.6's layouts met these targets.
+- The kit's density rules and extra DRC rules were not run on release 1.7's layouts
   (`make decks`, over an hour a run); the block carries no fill, and release 1.3's
   layouts failed 12 and 13 density minimums without it.
-- `make views` and `make idle-power` were not run on release 1.6's layouts; the
-  integration notes say which of their figures are from earlier releases.
+- `make views` and `make idle-power` were not run on release 1.7's layouts; the
+  integration notes give release 1.6's figures and say which are from earlier
+  releases.
 - The layouts were not rebuilt in a clean clone.
-- Mutants 10, 27, 95, 102 and 107 of the draw survive and are argued equivalent or
-  not observable at the ports in `tb/README.rst`. The stimulus that found review case
-  F1 is not a testbench run.
+- Mutants 10, 27, 95 and 104 of the draw survive and are argued equivalent or not
+  observable at the ports in `tb/README.rst`; 95 and 104 were not made by hand on
+  this RTL. The stimulus that found review case F1 is not a testbench run.
 - The power figures come from OpenROAD, as the sign-off's do. The layout tool reads
   release 1.1's idle block at 28.41 mW against OpenROAD's 43.80 mW, because OpenROAD
   adds a flop clock pin's unconditional power group to its matching conditional one
   (`tools/README.rst`).
 - Mixed-length multi-block PDUs run at 5.20 cycles per block on distinct contexts and
-  5.35 over six contexts; the specification holds PDUs of one length to the rate, not
+  5.32 over six contexts; the specification holds PDUs of one length to the rate, not
   mixed ones (`doc/interface.rst`, Performance).
-- The block is about 1.4 times the planned 31,000 cells (43,740 logic cells); most of
-  the excess is the core's per-PDU state (`runs/synth_01_engine_count.rst`).
-- The spare boxes hold 50%, 33% and 29% of the control, command and tag units'
-  registers in the base (the farthest, a control register, 402.4 um from a complete
-  cluster) and 62%, 58% and 50% in the derivative, whose box check asks for half.
+- The block is about 1.5 times the planned 31,000 cells (47,461 logic cells); most of
+  the excess is the core's per-PDU state (`runs/synth_01_engine_count.rst`) and, since
+  release 1.7, the prepared blocks.
+- The spare boxes of release 1.6's base held 50%, 33% and 29% of the control,
+  command and tag units' registers (the farthest, a control register, 402.4 um from a
+  complete cluster); the base's box shares were not read from release 1.7's layout.
+  The derivative's boxes hold at least half of each unit's registers, as its check
+  asks.
 - The lock's bench runs one seed in the sign-off; it cuts a carried install with a
   control reset at one point only (`tb/README.rst`, Limits). A scan shift can set or
   clear the lock, as it can every register.
@@ -187,7 +193,8 @@ Open, with figures and causes:
   to the repaired RTL, whose block starts and egress gaps differ by design.
 - No I/O or lock revision is made of the compact derivative (review case C4).
 - `test=workload` fails on seeds 3 and 27 of 1 to 100 at 5.004 cycles per block (one
-  cycle in 1,201) in its fixed window; other windows of 240 PDUs in seed 3 take 1,198
+  cycle in 1,201) in its fixed window, on the RTL of `d3b8772` as on that of
+  `fe59304`; other windows of 240 PDUs in seed 3 take 1,198
   to 1,202 cycles, so the block keeps one PDU every 5 cycles, but the run's check
   fails on those seeds (review case G4; the sign-off runs seed 1). `make bank-duty` fails, because `tests/power/banks.tsv` was read from the RTL of
   `e4f6d8f` and splits the record banks into six (review case G3).
