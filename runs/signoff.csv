@@ -38,22 +38,24 @@ secoc_cmac-base_keylock,timed_endpoints,47638
 secoc_cmac-base_keylock,wire_length_um,6.38412e+06
 secoc_cmac-eco,bench_cycles_per_block,5
 secoc_cmac-eco,bench_latency_cycles,30
-secoc_cmac-eco,bench_long_pdu_cycles_per_block,9.89
-secoc_cmac-eco,bench_multi_block_cycles_per_block,5.35
-secoc_cmac-eco,cell_area_um2,1.11219e+06
+secoc_cmac-eco,bench_long_pdu_cycles_per_block,9.85
+secoc_cmac-eco,bench_mixed_distinct_cycles_per_block,5.2
+secoc_cmac-eco,bench_multi_block_cycles_per_block,5.32
+secoc_cmac-eco,bench_uniform_worst_cycles_per_block,5
+secoc_cmac-eco,cell_area_um2,1.19697e+06
 secoc_cmac-eco,core_area_um2,3.45531e+06
 secoc_cmac-eco,die_area_um2,3.63852e+06
 secoc_cmac-eco,eco_cells_added_or_moved,0
-secoc_cmac-eco,excepted_endpoints,1468
+secoc_cmac-eco,excepted_endpoints,1470
 secoc_cmac-eco,exceptions,9
-secoc_cmac-eco,hold_slack_ns,0.137413
+secoc_cmac-eco,hold_slack_ns,0.097448
 secoc_cmac-eco,max_delays_ns,64
 secoc_cmac-eco,period_ns,8
-secoc_cmac-eco,power_mw,38.2362
-secoc_cmac-eco,setup_slack_ns,0.318544
-secoc_cmac-eco,synth_cells,45637
-secoc_cmac-eco,timed_endpoints,47630
-secoc_cmac-eco,wire_length_um,6.39955e+06
+secoc_cmac-eco,power_mw,39.9723
+secoc_cmac-eco,setup_slack_ns,0.211664
+secoc_cmac-eco,synth_cells,49593
+secoc_cmac-eco,timed_endpoints,50245
+secoc_cmac-eco,wire_length_um,6.81141e+06
 secoc_cmac-eco_keylock,bench_cycles_per_block,5
 secoc_cmac-eco_keylock,bench_latency_cycles,30
 secoc_cmac-eco_keylock,bench_long_pdu_cycles_per_block,9.89

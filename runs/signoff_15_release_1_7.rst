@@ -5,9 +5,9 @@ Release 1.7 lays out the RTL of ``d3b8772`` (prepared next blocks, run record *R
 run 6*). The layouts were built in the development build from the flow of
 ``af8b87e`` with ``make synth`` (``THREADS=4``), ``make gds`` (``THREADS=8``), ``make
 eco`` and ``make keylock`` (``THREADS=4``) and ``make compact`` (``THREADS=5``). The
-base and the compact derivative were signed off with ``--record``, and their own
-checks ran. The I/O revision and the two lock revisions were built but not signed
-off, and their own checks were not run. Synthesis gives 49,593 cells (47,461 logic
+base, the compact derivative and the I/O revision were signed off with
+``--record``, and their own checks ran. The two lock revisions were built but not
+signed off, and their own checks were not run. Synthesis gives 49,593 cells (47,461 logic
 cells, 9,265 registers), 3,956 more than release 1.6.
 
 Base
@@ -116,10 +116,19 @@ skew 0.502 ns, insertion 2.030 ns, every SRAM ahead of its captures by 0.098 ns 
 more) but the floorplan check on the routed layout, whose placed utilization is
 73.7% against the bound of 72%.
 
+I/O revision
+------------
+
+The I/O revision's script moved the egress pins with no cell added or moved. Its
+sign-off gives SIGNOFF OPEN: the base's slew pin, which it keeps, is listed. Setup
++0.212 ns, hold +0.097 ns, power 39.97 mW, IR drop 0.11%; ``make port-margin`` gives
+``m_axis_tready`` +0.340 ns in the revision and +0.456 ns on the base. Its own checks
+pass but the clock check, with the base's skew and insertion delay.
+
 Not run
 -------
 
-Sign-off and own checks of the I/O revision and both lock revisions; the kit's
+Sign-off and own checks of both lock revisions; the kit's
 density and extra DRC decks; ``make views``; ``make idle-power``; a rebuild in a
 clean clone; ``make signoff`` as one command. Release 1.6's layouts (flow of
 ``64b4d68``, RTL ``fe59304``) remain the last whose sign-offs passed every timing,
