@@ -5,9 +5,9 @@ Release 1.7 lays out the RTL of ``d3b8772`` (prepared next blocks, run record *R
 run 6*). The layouts were built in the development build from the flow of
 ``af8b87e`` with ``make synth`` (``THREADS=4``), ``make gds`` (``THREADS=8``), ``make
 eco`` and ``make keylock`` (``THREADS=4``) and ``make compact`` (``THREADS=5``). The
-base, the compact derivative and the I/O revision were signed off with
-``--record``, and their own checks ran. The two lock revisions were built but not
-signed off, and their own checks were not run. Synthesis gives 49,593 cells (47,461 logic
+base, the compact derivative, the I/O revision and the base's lock revision were
+signed off with ``--record``, in that order, and the own checks of all five ran. The
+I/O revision's lock revision was signed off after them. Synthesis gives 49,593 cells (47,461 logic
 cells, 9,265 registers), 3,956 more than release 1.6.
 
 Base
@@ -125,11 +125,20 @@ sign-off gives SIGNOFF OPEN: the base's slew pin, which it keeps, is listed. Set
 ``m_axis_tready`` +0.340 ns in the revision and +0.456 ns on the base. Its own checks
 pass but the clock check, with the base's skew and insertion delay.
 
+Lock revisions
+--------------
+
+The base's lock revision, made in metal on spare cells with no cell added, removed,
+resized or moved, gives SIGNOFF OPEN on the base's listed slew: setup +0.212 ns, hold
++0.096 ns, power 39.96 mW, coverage 99.82% and 98.75%, mutants 28 of 30 and 18 of 20,
+3 of 3 planted faults. Its own checks pass but the clock check (skew 1.002 ns,
+insertion delay 2.840 ns at the slow corner). The I/O revision's lock revision's own
+checks fail the same way.
+
 Not run
 -------
 
-Sign-off and own checks of both lock revisions; the kit's
-density and extra DRC decks; ``make views``; ``make idle-power``; a rebuild in a
+The kit's density and extra DRC decks; ``make views``; ``make idle-power``; a rebuild in a
 clean clone; ``make signoff`` as one command. Release 1.6's layouts (flow of
 ``64b4d68``, RTL ``fe59304``) remain the last whose sign-offs passed every timing,
 electrical and clock target.
