@@ -60,22 +60,24 @@ secoc_cmac-eco,timed_endpoints,50245
 secoc_cmac-eco,wire_length_um,6.81141e+06
 secoc_cmac-eco_keylock,bench_cycles_per_block,5
 secoc_cmac-eco_keylock,bench_latency_cycles,30
-secoc_cmac-eco_keylock,bench_long_pdu_cycles_per_block,9.89
-secoc_cmac-eco_keylock,bench_multi_block_cycles_per_block,5.35
-secoc_cmac-eco_keylock,cell_area_um2,1.11219e+06
+secoc_cmac-eco_keylock,bench_long_pdu_cycles_per_block,9.85
+secoc_cmac-eco_keylock,bench_mixed_distinct_cycles_per_block,5.2
+secoc_cmac-eco_keylock,bench_multi_block_cycles_per_block,5.32
+secoc_cmac-eco_keylock,bench_uniform_worst_cycles_per_block,5
+secoc_cmac-eco_keylock,cell_area_um2,1.19697e+06
 secoc_cmac-eco_keylock,core_area_um2,3.45531e+06
 secoc_cmac-eco_keylock,die_area_um2,3.63852e+06
-secoc_cmac-eco_keylock,excepted_endpoints,1472
+secoc_cmac-eco_keylock,excepted_endpoints,1474
 secoc_cmac-eco_keylock,exceptions,9
-secoc_cmac-eco_keylock,hold_slack_ns,0.137413
+secoc_cmac-eco_keylock,hold_slack_ns,0.095933
 secoc_cmac-eco_keylock,keylock_cells_changed,0
 secoc_cmac-eco_keylock,max_delays_ns,64
 secoc_cmac-eco_keylock,period_ns,8
-secoc_cmac-eco_keylock,power_mw,38.2409
-secoc_cmac-eco_keylock,setup_slack_ns,0.318544
-secoc_cmac-eco_keylock,synth_cells,45697
-secoc_cmac-eco_keylock,timed_endpoints,47638
-secoc_cmac-eco_keylock,wire_length_um,6.41283e+06
+secoc_cmac-eco_keylock,power_mw,39.9779
+secoc_cmac-eco_keylock,setup_slack_ns,0.211663
+secoc_cmac-eco_keylock,synth_cells,49380
+secoc_cmac-eco_keylock,timed_endpoints,50253
+secoc_cmac-eco_keylock,wire_length_um,6.8231e+06
 secoc_cmac_compact,bench_cycles_per_block,5
 secoc_cmac_compact,bench_latency_cycles,30
 secoc_cmac_compact,bench_long_pdu_cycles_per_block,9.85

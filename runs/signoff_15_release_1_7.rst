@@ -7,7 +7,9 @@ run 6*). The layouts were built in the development build from the flow of
 eco`` and ``make keylock`` (``THREADS=4``) and ``make compact`` (``THREADS=5``). The
 base, the compact derivative, the I/O revision and the base's lock revision were
 signed off with ``--record``, in that order, and the own checks of all five ran. The
-I/O revision's lock revision was signed off after them. Synthesis gives 49,593 cells (47,461 logic
+I/O revision's lock revision was signed off after them, with the same result as
+the base's lock revision (SIGNOFF OPEN on the listed slew; setup +0.212 ns, hold
++0.096 ns, power 39.98 mW, no cell changed). Synthesis gives 49,593 cells (47,461 logic
 cells, 9,265 registers), 3,956 more than release 1.6.
 
 Base

@@ -43,7 +43,7 @@ The layouts were built from commit `af8b87e` by `make synth` (`THREADS=4`), `mak
 (`THREADS=8`), `make eco` and `make keylock` (`THREADS=4`) and `make compact`
 (`THREADS=5`). The base and the compact derivative were signed off once with
 `--record` (`runs/signoff.csv`, `runs/signoff_15_release_1_7.rst`), then the I/O
-revision and the base's lock revision, and the own checks of all five ran; the figures below come from those runs. The release is not signed off:
+revision and both lock revisions, and the own checks of all five ran; the figures below come from those runs. The release is not signed off:
 
 - The base gives SIGNOFF FAIL on one slew, 2.611 ns against 2.507 ns at the slow
   corner, on a load repair buffer's net detoured round the congestion. Its setup
@@ -59,8 +59,7 @@ revision and the base's lock revision, and the own checks of all five ran; the f
   base's clock skew and insertion delay, which it shares. The base's lock
   revision gives SIGNOFF OPEN on the same slew, with no cell added, removed, resized or
   moved; its own checks fail the clock check (skew 1.002 ns, insertion delay 2.840
-  ns). The I/O revision's lock revision fails the same clock check; its sign-off had
-  not finished at this commit.
+  ns). So does the I/O revision's lock revision.
 
 All are in `signoff/pending`. Release 1.6 (RTL `fe59304`, layouts from the flow of
 `64b4d68`, figures in `runs/signoff_14_release_1_6.rst`) is the last release whose
@@ -92,32 +91,32 @@ units' 5% to 95% quantiles.
 
 | Target | Specification | Base | I/O revision | Base, lock | I/O revision, lock | Compact derivative | From |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.212 ns | +0.212 ns | +0.212 ns | built, not signed off | **-0.150 ns: missed** (`signoff/pending`) | sign-off `slack`, `goals` |
-| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.097 ns (fast) | +0.097 ns | +0.096 ns | not signed off | +0.063 ns | sign-off `slack`, `goals` |
-| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress | met at 4.0 / 4.4 ns; `m_axis_tready` +0.340 ns (+0.456 ns on the base) | met at 4.0 / 4.4 ns | not signed off | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc` |
-| Slew, capacitance, fanout | Liberty and SDC limits | **one slew over: 2.611 ns against 2.507 ns** (`signoff/pending`) | the same pin over, listed | the same pin over, listed | not signed off | no violation | sign-off `electrical` |
-| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | **0.998 ns slow: missed**, 0.321 ns fast | the same tree | 1.002 ns slow | not run | 0.502 ns slow, 0.174 ns fast | `scripts/clock_check.py` |
-| Insertion delay | 2.7 ns | **2.830 ns slow: missed** | the same | 2.840 ns slow | not run | 2.030 ns slow | `scripts/clock_check.py` |
+| Clock, setup | 8 ns at slow 1.08 V 125 C, 5% OCV, 0.24 ns uncertainty; the project's goal at least +0.20 ns | +0.212 ns | +0.212 ns | +0.212 ns | +0.212 ns | **-0.150 ns: missed** (`signoff/pending`) | sign-off `slack`, `goals` |
+| Hold | slow and fast, 50 ps uncertainty; the project's goal at least +0.030 ns | +0.097 ns (fast) | +0.097 ns | +0.096 ns | +0.096 ns | +0.063 ns | sign-off `slack`, `goals` |
+| Port budgets | ingress and egress 3.2 ns, pass-through 4.0 ns, AXI4-Lite 7.0 ns | met at 4.0 ns ingress and 4.4 ns egress | met at 4.0 / 4.4 ns; `m_axis_tready` +0.340 ns (+0.456 ns on the base) | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | met at 4.0 / 4.4 ns | sign-off `slack`, `sdc` |
+| Slew, capacitance, fanout | Liberty and SDC limits | **one slew over: 2.611 ns against 2.507 ns** (`signoff/pending`) | the same pin over, listed | the same pin over, listed | the same pin over, listed | no violation | sign-off `electrical` |
+| Clock skew, registers and SRAMs | 0.6 ns; the project's goal 0.55 ns | **0.998 ns slow: missed**, 0.321 ns fast | the same tree | 1.002 ns slow | 1.002 ns slow | 0.502 ns slow, 0.174 ns fast | `scripts/clock_check.py` |
+| Insertion delay | 2.7 ns | **2.830 ns slow: missed** | the same | 2.840 ns slow | 2.840 ns slow | 2.030 ns slow | `scripts/clock_check.py` |
 | SRAM clock no later than its captures | lead at least 0 | met: 0.106 ns slow (`u_ctx`) and 0.037 ns fast (`u_ctx`) at least | the same tree | the same tree | the same tree | met: 0.098 ns slow at least | `scripts/clock_check.py` |
 | Throughput | at most 5.0 cycles per AES block | 5.00 | the same RTL | the same | the same | 5.00 | sign-off bench, run `test=workload` |
 | Rate, PDUs of one length up to 768 bytes | at most 5.0 cycles per block once a stream has settled (10.0 with one engine) | 5.000 in every stream of the rates run but the unsettled 25-byte one (4.969); `make rate-sweep`: 1 of 9,132 streams above 5.0, unsettled (5.006); one engine 10.000 in every stream | the same RTL | the same | the same | the same | sign-off bench, run `test=rates`; `make rate-sweep`; `make rates-one-engine` |
 | Latency, one-block PDU | at most 30 cycles | 30 | the same RTL | the same | the same | 30 | sign-off bench, run `test=workload` |
 | Core accesses behind a held egress | answered; the interface's waits only | every access of an idle context within 64 cycles (6 to 38) | the same RTL | the same | the same | the same | sign-off bench, run `test=backpressure` |
-| Power, workload run | the project's goal at most 50 mW | 39.96 mW | 39.97 mW | 39.96 mW | not signed off | 38.21 mW | sign-off `power`, `goals` |
+| Power, workload run | the project's goal at most 50 mW | 39.96 mW | 39.97 mW | 39.96 mW | 39.98 mW | 38.21 mW | sign-off `power`, `goals` |
 | Power split | recorded | internal 22.61, switching 17.33, clock 7.23, sequential 15.19, combinational 13.65 mW | - | - | - | internal 22.28, switching 15.91, clock 6.64, sequential 15.14, combinational 12.56 mW | sign-off `power` |
-| Registers behind a clock gate | the specification's gating plan, at least 70% | 8,061 of 9,397 (85.8%), 60 gates | the same | passes | not run | passes | `make gated-share` |
-| Size | about 31,000 cells (ceiling 62,000) | 47,461 logic cells after synthesis (49,593 with buffers); 71,130 placed | the same netlist; 71,130 placed | 47,178 logic cells after synthesis; 71,130 placed | not signed off | 47,461 logic cells after synthesis (the base's netlist); 70,324 placed | sign-off `size`, `placement` |
+| Registers behind a clock gate | the specification's gating plan, at least 70% | 8,061 of 9,397 (85.8%), 60 gates | the same | passes | passes | passes | `make gated-share` |
+| Size | about 31,000 cells (ceiling 62,000) | 47,461 logic cells after synthesis (49,593 with buffers); 71,130 placed | the same netlist; 71,130 placed | 47,178 logic cells after synthesis; 71,130 placed | the same | 47,461 logic cells after synthesis (the base's netlist); 70,324 placed | sign-off `size`, `placement` |
 | Outline, utilization | 2:1 die, 50%; die at most 3,712,000 um2 | die 2,697.60 x 1,348.80 um (3,638,523 um2, 2:1); 50.4% after synthesis, 60.2% routed | the same | the same | the same | its own: 2:1 die of at most 2,969,000 um2; 2,436.48 x 1,218.24 um (2,968,217 um2), 61.3% after synthesis, **73.7% routed, over its bound of 72%** | sign-off `goals`, `placement`; `scripts/check_floorplan.py` |
 | Area | - | core 2,657.28 x 1,300.32 um, standard cells 1,196,967 um2 | the same | the same | the same | core 2,396.16 x 1,171.80 um, standard cells 1,185,872 um2 | sign-off `placement` |
-| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, spare field with three unit boxes; the floorplan check passes | egress on the north edge; the floorplan check passes | as the base; the floorplan check passes | not checked | 876 pins on the base's edges, egress on the east edge; 20 um halos, 8 chains; the spare checks pass | `scripts/check_floorplan.py` |
-| ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added or moved | 0 changed | not signed off | - | sign-off `frozen`, `goals` |
-| Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | not signed off | 0 and 0 | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | pass | pass | pass | not signed off | pass | sign-off `drc`, `lvs` |
+| Pin sides, halos, scan chains, spares | as planned | 876 pins on their edges, 20 um halos, 8 chains, spare field with three unit boxes; the floorplan check passes | egress on the north edge; the floorplan check passes | as the base; the floorplan check passes | as the I/O revision; the floorplan check passes | 876 pins on the base's edges, egress on the east edge; 20 um halos, 8 chains; the spare checks pass | `scripts/check_floorplan.py` |
+| ECO size | I/O: at most 1,500 cells added or moved; lock: none added, removed, resized or moved | - | 0 added or moved | 0 changed | 0 changed | - | sign-off `frozen`, `goals` |
+| Routing | no marker, no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
 | Density and the kit's extra DRC rules | the kit's rules | not run on release 1.7's layouts | not run | not run | not run | not run | `make decks` |
-| Static IR drop | 3% per rail | 0.11% (1.28 mV) | 0.11% (1.28 mV) | 0.11% | not signed off | 0.15% (1.77 mV) | sign-off `ir` |
-| Coverage | 90% of lines and branches | 99.82%, 98.73% | the same RTL | 99.82%, 98.75% | not signed off | 99.82%, 98.73% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | the same RTL | 28 of 30, 18 of 20 | not signed off | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Planted bench faults | caught | 2 of 2 | 2 of 2 | 3 of 3 (with the ignored lock) | not signed off | 2 of 2 | sign-off `faults` |
+| Static IR drop | 3% per rail | 0.11% (1.28 mV) | 0.11% (1.28 mV) | 0.11% | 0.11% | 0.15% (1.77 mV) | sign-off `ir` |
+| Coverage | 90% of lines and branches | 99.82%, 98.73% | the same RTL | 99.82%, 98.75% | 99.82%, 98.75% | 99.82%, 98.73% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | the same RTL | 28 of 30, 18 of 20 | the same draw, passes | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Planted bench faults | caught | 2 of 2 | 2 of 2 | 3 of 3 (with the ignored lock) | 3 of 3 | 2 of 2 | sign-off `faults` |
 | Scan shift, reset state | chains shift, SRAMs unchanged; no unknown control output after reset | pass | pass | pass | pass | pass | `tests/scan`, `tests/xcheck` |
 
 ## Status
